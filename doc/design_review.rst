@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second review of the
+plan later added the cases S1 to S6. The table keeps each finding with its
+failing case, its severity, the fix (or the reason for none) and the test or
+run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first sweep after power-up or a sample reset reads estimator
+       averages that were never written, so simulation carries X and silicon
+       carries random words for hundreds of sweeps.
+     - serious
+     - Every sweep carries a valid tag. The first valid sweep after a reset
+       or an enable carries ``seed`` and writes its own powers without a read.
+     - bench ``sample_reset``; gate simulation from random and all-ones
+       starts (sign-off ``gatesim``)
+   * - R2
+     - The plan's two normalizations put the weights at 22 to 25 cycles and
+       the phase reference at 38 to 41, past the 20 and 32 cycle budgets.
+     - serious
+     - One normalization of the column with the larger diagonal, ``rho``
+       from the unnormalized column in parallel, multipliers of at most three
+       stages, cycle table in the estimator section.
+     - concurrent assertions in the estimator, active in every bench run;
+       bench ``workload``
+   * - R3
+     - Gating the downstream units at cycle 1,024 held each sweep's tail for a
+       whole sweep, and a gated ``out_valid`` register was taken on every edge
+       by a freely clocked sink.
+     - serious
+     - Each unit's gate follows its own activity. The output FIFO and the
+       ``out_*`` registers stay on the free clock.
+     - bench scoreboard in every run; bench ``stall_budget``
+   * - R4
+     - A sink at the mean rate builds a 512-word backlog, and one weight
+       register lets segment s+1's weights meet segment s.
+     - serious
+     - Stated burst and loss-free stall budget, a weight queue for every
+       buffered segment, whole-sweep drop with OVERFLOW.
+     - bench ``stall_budget`` and ``stall_overflow``
+   * - R5
+     - An enable waiting for a sweep boundary was never taken once the input
+       stage was gated. A disable left stale sweeps, one computed with two
+       twiddle tables. The twiddle ERROR rule had no signal.
+     - serious
+     - Input stage and configuration capture on the free clock, fabric
+       shadow registers with PENDING, flush after a disable, STOPPED crosses
+       to the fabric, every table access while running gets ERROR.
+     - bench ``disable_reload``
+   * - R6
+     - A release synchronizer on ``hresetn`` lost the first AHB transfers. A
+       snapshot pending through a long sample reset held ``hreadyout`` low.
+     - serious
+     - ``hresetn`` is used directly. The sample reset state crosses to the
+       fabric, and a pending snapshot completes with ERROR.
+     - bench ``sample_reset`` and ``fabric_reset``
+   * - R7
+     - With a toggle synchronizer a fabric reset after an odd number of
+       clears cleared every sticky bit, and one clear erased later events.
+     - serious
+     - Four-phase request and acknowledge carrying the mask. A fabric reset
+       drops a pending clear. A set wins over a coincident clear.
+     - bench ``fabric_reset`` and ``registers``
+   * - R8
+     - A one-cycle delay on the upper reorder stream made both reads start at
+       cycle 2,048, where the next sweep writes the address being read.
+     - serious
+     - Lower half read from step 2,047, upper half from 2,048, bin 0 its own
+       partner.
+     - assertion in both memory wrappers; FFT unit bench over three sweeps;
+       bench ``workload``
+   * - R9
+     - The east end needed 71% of its placeable area before taps, tree and
+       repair.
+     - serious
+     - Region table with every unit placed, IFFT A in band M, IFFT B in the
+       gap M to E, the estimator in the free R1 slot of column E.
+     - floorplan check in CI; placement density map
+   * - R10
+     - Unit estimates summed to 91,000 cells, not 85,000.
+     - serious
+     - The table totals 85,000.
+     - per-unit cell count of the first synthesis in the run records
+   * - R11
+     - IR drop judged at the typical corner is about 27% kinder than at the
+       required slow corner.
+     - serious
+     - The drop is judged at ss, 1.60 V, 100 C, fed at the met5 strap ends.
+     - sign-off ``ir``
+   * - R12
+     - A ceiling of 170,000 cells would let a 255,000-cell netlist pass.
+     - serious
+     - None: the value is a ceiling at twice the estimate. The size target is
+       held by the first synthesis count with ``SAMPLE_WIDTH`` chosen within
+       12 to 16.
+     - first synthesis count in the README
+   * - R13
+     - ``in_phase[10:0]``, ``hburst`` and ``hprot`` were unread.
+     - minor
+     - The low phase bits interpolate between branches. ``hburst`` and
+       ``hprot`` are listed as unread inputs with the reason.
+     - resampler unit bench; sign-off ``structure``
+   * - R14
+     - ``addr1`` was placed on the north edge of the macros, but most of it is
+       on the east edge.
+     - minor
+     - Read addresses route round the east end, and the address and mask
+       pins are held to the SDC's slew limit.
+     - sign-off ``electrical``
+   * - R15
+     - Macro top edges fell 1.3 to 5.4 um above a 6.9 um grid line.
+     - minor
+     - Rows 524.4 um apart, top edges 0.8 um above a grid line.
+     - floorplan check in CI
+   * - R16
+     - The register block filled C4 over the twiddle table.
+     - minor
+     - It spreads along C4 over columns W and W2.
+     - placement density map
+   * - R17
+     - The spare rule can't hold over macros, a plain grid needs 1.8% of the
+       area, and spare flops without reset leave a new sticky bit X.
+     - minor
+     - Groups on channel and strip centre lines, macro interiors excluded,
+       spare flops with a held reset.
+     - spare pool script (first full pass)
+   * - R18
+     - The resets are not locked as asynchronous inputs.
+     - minor
+     - None: the crossing entries follow the implementation and stand in the
+       sign-off configuration.
+     - sign-off ``crossings``
+   * - R19
+     - In shift mode a reset bounded by ``set_max_delay`` also meets the 25%
+       input budget.
+     - minor
+     - The shift constraints hold the reset through the ``scan_mode``
+       bypass, and the reset's crossing entry is for ``func`` only.
+     - sign-off ``sdc`` and ``crossings`` in mode ``shift``
+   * - S1
+     - With ``C = <a b*>`` the plan's branch ``(C, B)`` lacks a conjugate.
+       For a = 1, b = 2j the output magnitude is 1.34 instead of 2.24, and
+       near b = 1.01j the channels cancel.
+     - serious
+     - Weights ``(A, C)`` or ``(conj(C), B)``, in the normalized weights and
+       in the column that forms ``rho``.
+     - directed case in the estimator unit bench; model test
+   * - S2
+     - A fractional delay word can't follow a sweep that deviates by more
+       than one sample, so with a 1% slow laser every output after the first
+       wrap is one grid point late.
+     - serious
+     - New port ``in_delay[3:0]`` with the integer delay, and a sample
+       history that covers 16 samples of deviation.
+     - resampler unit bench and model test with several samples of total
+       deviation; every bench run's stimulus
+   * - S3
+     - With a fixed gating window, a stall of 150 cycles near word 800 strands
+       up to 150 words in the segment buffers until the next sweep, and a
+       disable then never reaches STOPPED.
+     - serious
+     - The buffer's read side, the weight queue and the combiner stay
+       clocked until the sweep's last word has entered the output FIFO.
+     - bench ``stall_budget``
+   * - S4
+     - A sweep that overflows after 100 of its words have left can't be
+       dropped whole, and the plan's rules then conflict on ``out_last``.
+     - serious
+     - A sweep that has started to leave always sends 1,024 words with
+       ``out_last``, lost segments as zeros, OVERFLOW set. Only sweeps that
+       have not started are dropped whole.
+     - bench ``stall_overflow``; combiner unit bench
+   * - S5
+     - Two CONTROL writes 20 ns apart can mix old and new bits in the sample
+       domain or lose the second value. A second status clear during the
+       handshake is changed in flight or lost.
+     - serious
+     - Transfers go from a holding register that stays fixed until
+       acknowledged. Later writes update the shadow (clear masks are ORed)
+       and start another transfer afterwards.
+     - bench ``registers``; register unit bench
+   * - S6
+     - A disable written after the sweeps have stopped waits for an
+       ``in_sweep_start`` that never comes, so STOPPED never rises.
+     - serious
+     - ENABLE has its own synchronizer. A disable takes effect at the end of
+       the frame in progress, or at once with none.
+     - bench ``disable_reload``; input stage unit bench
