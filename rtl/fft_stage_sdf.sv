@@ -1,0 +1,61 @@
+// One single-path delay feedback stage: butterfly, position counter and output register.
+module fft_stage_sdf #(
+  parameter int WIDTH = 16,
+  parameter int DELAY_BITS = 10,
+  parameter bit ROTATE = 1'b0,
+  parameter int LAG = 1
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic signed [WIDTH-1:0] x_re,
+  input  logic signed [WIDTH-1:0] x_im,
+  input  logic signed [WIDTH-1:0] delay_re,
+  input  logic signed [WIDTH-1:0] delay_im,
+  output logic signed [WIDTH-1:0] feed_re,
+  output logic signed [WIDTH-1:0] feed_im,
+  output logic signed [WIDTH-1:0] y_re,
+  output logic signed [WIDTH-1:0] y_im
+);
+
+  // The counter holds the frame position of x, which entered the FFT LAG steps ago
+  localparam int POSITION_BITS = DELAY_BITS + (ROTATE ? 2 : 1);
+  localparam logic [POSITION_BITS-1:0] START = POSITION_BITS'(-LAG);
+
+  logic [POSITION_BITS-1:0] position;
+  logic                     phase;
+  logic                     rotate;
+  logic signed [WIDTH-1:0]  next_re;
+  logic signed [WIDTH-1:0]  next_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= START;
+    end else begin
+      position <= position + 1'b1;
+    end
+  end
+
+  assign phase = position[DELAY_BITS];
+  assign rotate = ROTATE && position[POSITION_BITS-1];
+
+  fft_butterfly #(
+    .WIDTH (WIDTH)
+  ) u_butterfly (
+    .phase    (phase),
+    .rotate   (rotate),
+    .delay_re (delay_re),
+    .delay_im (delay_im),
+    .x_re     (x_re),
+    .x_im     (x_im),
+    .next_re  (next_re),
+    .next_im  (next_im),
+    .feed_re  (feed_re),
+    .feed_im  (feed_im)
+  );
+
+  always_ff @(posedge clk) begin
+    y_re <= next_re;
+    y_im <= next_im;
+  end
+
+endmodule
