@@ -1,0 +1,457 @@
+Segment buffer, combiner and output stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The segment buffer keeps the local spectra of each channel in a 256-word
+memory, as eight slots of 32 words, with segment ``s`` in slot ``s mod 8``.
+A segment waits there until its coefficients are known. For every segment the
+combiner folds the phase reference into the two weights once, as
+``c_a = ref * w_a`` and ``c_b = ref * w_b``, and keeps them in a weight queue
+of eight entries, one for each slot. It then forms ``y = c_a * a + c_b * b``
+for every word the buffer reads, which is ``ref * (w_a * a + w_b * b)`` with
+the rounding given below. The words pass through a six-word output FIFO to
+the east pins, where a sweep leaves as a burst of 1,024 words, segment by
+segment and in natural index order within a segment.
+
+The buffer is written by ``spec_index``, so the order in which the inverse
+FFT sends the words of a segment does not matter. Because that order is free,
+a slot can only be handed to a new segment once all 32 words of the old one
+have been read. This rule sets the stall budget below.
+
+Ports
+^^^^^
+
+The inputs from the inverse FFTs are the ``spec_*`` stream and those from the
+estimator are the weights and reference pulses, both as in the stream tables.
+Only ``spec_tag[0]`` is used. ``spec_sweep_last`` is read only by an
+assertion.
+
+.. list-table:: combiner ports outside the stream tables
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - meaning
+   * - ``out_data``
+     - 32
+     - out
+     - ``{imag[15:0], real[15:0]}`` of one word, a register at the pin
+   * - ``out_valid``, ``out_last``
+     - 1, 1
+     - out
+     - registers at the pins, ``out_last`` with the 1,024th word of a sweep
+   * - ``out_ready``
+     - 1
+     - in
+     - the sink takes the word on the pins at this edge
+   * - ``sweep_delivered``
+     - 1
+     - out
+     - one-cycle pulse in the cycle after the edge that took an ``out_last``
+       word
+   * - ``sweep_dropped``
+     - 1
+     - out
+     - one-cycle pulse in the cycle after a sweep was dropped whole
+   * - ``sweep_retired``
+     - 1
+     - out
+     - ``sweep_delivered`` or ``sweep_dropped``, so one pulse for every valid
+       sweep
+   * - ``overflow``
+     - 1
+     - out
+     - one-cycle pulse in the cycle after a drop or a zero-filled segment
+
+``out_ready`` feeds only its own register and the load enable of the pin
+registers, and ``out_data``, ``out_valid`` and ``out_last`` come straight from
+flip-flops, so no east port path has logic beyond the pin registers' own.
+
+The top connects the two units with the signals below, all on ``clk_sample``.
+
+.. list-table:: segment buffer to combiner
+   :header-rows: 1
+
+   * - signal
+     - width
+     - dir
+     - meaning
+   * - ``coefficient_start``, ``coefficient_slot``
+     - 1, 3
+     - to combiner
+     - register outputs, one pulse a segment of a valid sweep, 33 cycles after
+       its ``spec_segment_last`` cycle, with the slot ``s mod 8``
+   * - ``coefficient_ready``
+     - 1
+     - to buffer
+     - the segment's coefficients are in the queue at the end of this cycle
+   * - ``slot_accepted``
+     - 8
+     - to combiner
+     - bit ``k``: the last segment judged for slot ``k`` was written there
+   * - ``read_allow``
+     - 1
+     - to buffer
+     - the output FIFO can take one more word
+   * - ``read_valid``
+     - 1
+     - to combiner
+     - the buffer reads a word in this cycle
+   * - ``read_first``, ``read_last``, ``read_zero``, ``read_slot``
+     - 1, 1, 1, 3
+     - to combiner
+     - with ``read_valid``: first word of a segment, last word of a sweep,
+       word of a zero-filled segment, slot
+   * - ``read_a_re``, ``read_a_im``, ``read_b_re``, ``read_b_im``
+     - W each
+     - to combiner
+     - the memories' read registers, two cycles after ``read_valid``
+   * - ``sweep_drop``, ``segment_zero``
+     - 1, 1
+     - to combiner
+     - a sweep is dropped, or a segment zero-filled, in this cycle
+
+Arithmetic
+^^^^^^^^^^
+
+Weights and references are Q1.15 within plus or minus 32,767. The
+coefficients of a segment are exact complex products rounded once and
+saturated to plus or minus 32,767:
+
+``c_re = sat((ref_re * w_re - ref_im * w_im + 2**14) >> 15)``
+
+``c_im = sat((ref_re * w_im + ref_im * w_re + 2**14) >> 15)``
+
+Each output part is the exact sum of four products of a ``W``-bit sample with
+a coefficient, rounded once and saturated the same way:
+
+``y_re = sat((c_a_re a_re - c_a_im a_im + c_b_re b_re - c_b_im b_im + 2**(W-2)) >> (W-1))``
+
+``y_im = sat((c_a_re a_im + c_a_im a_re + c_b_re b_im + c_b_im b_re + 2**(W-2)) >> (W-1))``
+
+The output is Q1.15 whatever ``W`` is, and a word of a zero-filled segment is
+0. For example, with ``W = 16``, ``a = 16,384 + 0j`` (one half),
+``b = 0``, ``w_a = 23,170 + 23,170j`` and ``ref = 0 - 32,767j``, the
+coefficient is ``c_a = 23,169 - 23,169j`` and the word is
+``y = 11,585 - 11,584j``, that is ``0xD2C0_2D41``. A coefficient saturates
+only when the reference and the weight are both near full scale in both
+parts, which a unit reference and normalized weights never are. An output
+can saturate when both channels are near full scale and add in phase.
+
+The products are split by coefficient byte, so that no stage holds more than
+a byte product or a short sum. Stage 1 forms the byte products
+``d * c[7:0]`` and ``d * c[15:8]`` of every term. Stage 2 adds all byte
+products and the rounding constant in two column slices, below and above bit
+``W - 1``, and keeps only the carry of the low slice. Stage 3 adds that carry
+to the high slice and saturates, and the FIFO registers the result. No adder
+is wider than 24 bits. The coefficient products use the same three stages
+with ``W = 16``.
+
+Segment buffer
+^^^^^^^^^^^^^^
+
+The stream is registered at the buffer input, and every word is written to
+its memories in the cycle after it was at the input, at address
+``{s[2:0], spec_index}``. Memory ``u_spectrum_a`` holds ``{a_im, a_re}`` and
+``u_spectrum_b`` holds ``{b_im, b_re}``, each part sign-extended to 16 bits.
+Port 0 writes, port 1 reads.
+
+Each segment of a valid sweep is judged in the cycle in which its first word
+is in the input register. A slot is free if the last word of the segment it
+held was read in an earlier cycle. The judgement has three outcomes.
+
+* The slot is free. The segment is written and the slot is busy until its
+  last word is read.
+* The slot is busy and the sweep has started to leave, that is a word of it
+  was read in an earlier cycle or is read in this one. The segment is
+  zero-filled. Nothing of it is written, and its 32 words are sent as zeros
+  in their places.
+* The slot is busy and the sweep has not started. The whole sweep is dropped.
+  Its slots are freed, and its later segments, weights and coefficients are
+  ignored.
+
+A sweep that is dropped at segment ``s`` below 8 holds slots 0 to ``s - 1``,
+and one dropped later holds all eight. At most two valid sweeps are in the
+buffer at once, the one being read and the next, because a sweep that has
+not started by the judgement of its ninth segment finds slot 0 busy with its
+own segment 0. Zero-filled segments hold no slot, so eight segments later the
+slot can be free again. A sweep that is just too late thus loses its segments
+in runs of eight, and a late segment can be written again after a run of
+zeros.
+
+The reader sends the buffered sweeps in order, one word a cycle, in natural
+index order. It reads word ``m`` of segment ``s`` when the segment's
+coefficients are ready (or the sweep is complete and the next one has begun),
+when ``read_allow`` is high, and when every earlier word has been read. A
+zero-filled segment goes through the same steps without a memory read. Port 0
+never writes the address that port 1 reads in that cycle, because a slot is
+written only after its last read.
+
+Coefficients and the weight queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The estimator sends a segment's weights at most 20 cycles and its reference
+at most 32 cycles after the segment's ``spec_segment_last`` cycle, which we
+call ``T`` here. Both wait in one of two registers picked by the segment
+number's lowest bit, since the next segment with the same parity arrives 64
+cycles later. Our design needs both by ``T + 32``, so weights that come late
+within their own window cost nothing.
+
+``coefficient_start`` comes in ``T + 33`` from a counter that restarts with
+every ``spec_segment_last``. The queue then feeds ``c_a_re``, ``c_a_im``,
+``c_b_re`` and ``c_b_im`` into one two-term product in cycles ``T + 33`` to
+``T + 36``. A shift register collects the first three parts, and the fourth
+writes the slot's entry at the end of ``T + 39``, if ``slot_accepted`` says
+the segment was written. ``coefficient_ready`` is high in ``T + 39``, so the
+first word of segment ``s`` can be read in ``T + 40``. In the cycle after that
+read the combiner loads the entry into its coefficient register, or zero for a
+zero-filled segment. Words of the segment before it are still in the products
+then and keep their own coefficients. Concurrent assertions fail a simulation
+in which a segment's weights or reference are not in by its
+``coefficient_start``, or in which a weight or reference part is -32,768.
+
+.. list-table:: timing of one segment, from its ``spec_segment_last`` cycle ``T``
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - ``T - 30``
+     - first word in the input register, segment judged
+   * - ``T + 20``, ``T + 32``
+     - last cycles for the weights and the reference
+   * - ``T + 33``
+     - ``coefficient_start``
+   * - ``T + 39``
+     - ``coefficient_ready``, queue entry written at its end
+   * - ``n >= T + 40``
+     - read of the segment's first word
+   * - ``n + 2``
+     - memory read registers hold the word, stage 1
+   * - ``n + 4``
+     - stage 3, the FIFO takes the word at its end
+   * - ``n + 6``
+     - the word is on the pins at the earliest
+
+Without a backlog the first word of a sweep is on the pins 46 cycles after
+the ``spec_segment_last`` of its segment 0, which is 77 cycles after its
+``spec_sweep_first`` word was at the buffer input. Its last word follows
+1,023 cycles later, in cycle 1,100 after that first input word.
+
+Output FIFO and pins
+^^^^^^^^^^^^^^^^^^^^
+
+A word moves on an edge with ``out_valid`` and ``out_ready`` both high. The
+pin registers load whenever ``out_ready`` is high or ``out_valid`` is low, so
+``out_valid`` does not wait for ``out_ready``, and a word held on the pins
+stays put while ``out_ready`` is low. Because ``out_ready`` is only
+registered, the FIFO learns one cycle late that the pins took a word. It keeps
+its pointers as of the last cycle and corrects them with that registered
+take.
+
+The FIFO hands the reader credit. ``read_allow`` is high while fewer than six
+words are counted, a word being counted from its read until it has moved from
+the FIFO into the pin registers. At full rate six words are counted in every
+cycle: four in the products, one moving into the pin registers and one whose
+move is not yet known. So six entries carry one word a cycle, and every
+cycle of ``out_ready`` low holds the reads back by one cycle.
+
+Stall budget
+^^^^^^^^^^^^
+
+The stall budget is the number of cycles in which ``out_ready`` may be low
+during one sweep's burst, for a sink that otherwise takes every word, with no
+word lost. It is 154 cycles.
+
+Segment ``s + 8`` is judged in ``T + 226``, with ``T`` the
+``spec_segment_last`` cycle of segment ``s``, so the last word of segment
+``s`` must be read by ``T + 225``. Read at full rate from ``T + 40``, it is
+read in ``T + 71``. That leaves 154 cycles by which the reads may fall
+behind. A sweep reads at the rate its segments become ready, so it cannot
+catch up within its burst, and the cycles of every stall add up. The FIFO
+adds nothing, because at full rate all six of its credits are in use.
+Segments 24 to 31 need their slots back only when the next sweep's segments 0
+to 7 arrive, about a thousand cycles later, so stalls near the end of a burst
+can be far longer.
+
+For example, the sink may hold ``out_ready`` low for 154 cycles from the cycle
+in which the first word of a sweep reaches the pins. At 155 cycles the last
+word of segment 0 is read one cycle too late for segment 8, which is
+zero-filled with segments 9 to 15.
+Segments 16 to 23 find their slots free and are sent, and segments 24 to 31
+are zero-filled again, because the reads are still one cycle behind.
+
+A stall that starts before a sweep has been read from the buffer can also
+drop it. The earlier sweep still holds a slot when the new sweep's segment 0
+to 7 comes, or the FIFO is full with the earlier sweep's last words when the
+new sweep's segment 8 comes.
+
+Events
+^^^^^^
+
+``overflow`` pulses once for a drop and once for every zero-filled segment,
+in the cycle after the judgement. ``sweep_dropped`` pulses in the same cycle
+as the drop's ``overflow``. ``sweep_delivered`` pulses in the cycle after the
+edge that took an ``out_last`` word, also for a sweep with zero-filled
+segments. ``sweep_retired`` is the OR of the two. A drop and a delivery never
+fall in one cycle. A drop needs a sweep that has not started although its
+first segment has been ready, so the reader has lacked credit since then. The
+pins then hold an older word with more behind it, never the earlier sweep's
+last word. An assertion checks that in every simulation.
+
+Clocks and reset
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - enable
+     - clocks
+   * - ``u_segment_buffer.u_input_gate``
+     - ``spec_valid`` or a word in the input register
+     - input register, memory port 0
+   * - ``u_segment_buffer.u_control_gate``
+     - a word in the input register, a pending or starting coefficient
+       sequence, ``coefficient_ready``, a sweep in the buffer, or a read in the
+       last cycle
+     - judgement, slots, reader, memory port 1 and its read registers
+   * - ``u_combiner.u_datapath_gate``
+     - a weights or reference pulse, a coefficient sequence in progress,
+       ``read_valid``, or a word in the products
+     - coefficient sequence and products, word flags
+   * - ``u_combiner.u_coefficient_gate``
+     - the first word of a segment, one cycle after its read
+     - coefficient register
+   * - ``u_combiner.u_weight_queue.g_entry[k].u_gate``
+     - the write of entry ``k``
+     - queue entry ``k``
+   * - ``u_combiner.u_weight_queue.g_parity[p].u_weight_gate``,
+       ``u_reference_gate``
+     - a weights or reference pulse of parity ``p``
+     - the waiting weights and reference
+
+The output FIFO, the pin registers, the ``out_ready`` register and the event
+registers run on the free clock. The read side stays clocked while a sweep is
+in the buffer and until its last word has entered the FIFO, so no word is
+stranded. Every gate takes ``scan_en`` as test enable.
+
+``rst_n`` clears the slots, the reader, the queue sequence, the FIFO pointers
+and the pin registers. The memories, queue entries and datapath registers are
+not reset, and nothing reads them before a valid sweep has written them. A
+reset during a burst loses every sweep in the buffer, and ``out_valid`` falls
+at once. A sweep whose first word comes in the first cycle after the reset is
+taken.
+
+Model and verification
+^^^^^^^^^^^^^^^^^^^^^^
+
+``model/combiner.py`` gives ``combine(a, b, weights, refs, width)``, the 1,024
+words of one sweep, and ``stream(sweeps, ready)``, a cycle-level model of the
+buffer, the reader and the FIFO. ``stream`` takes each sweep's first input
+cycle, its tag and its words, with sweeps at least 2,048 cycles apart, and the
+``out_ready`` value of every cycle, counted from the first cycle after reset. It
+returns the words taken by the sink with their cycles, the cycles of the four
+event pulses, and which sweeps were dropped and which segments zero-filled.
+``stall_budget()`` derives the budget from the model's constants.
+
+``tb/units/combiner_tb.sv`` drives both units together, with the kit's memory
+model and a behavioural clock gate, from files that
+``tb/units/combiner_cases.py`` writes into the build folder. The bench checks
+every word, its ``out_last`` and its cycle, and the cycle of every event
+pulse, against ``stream``. It also fails when a held word changes while
+``out_ready`` is low, when a control output is unknown after reset, and on
+any assertion in the RTL. The generator checks that each directed case has
+the outcome it was written for, using the model.
+
+.. list-table:: unit bench cases
+   :header-rows: 1
+
+   * - case
+     - what it covers
+   * - ``plain``
+     - three valid sweeps and an invalid one, ``out_ready`` high, words in
+       bit-reversed and in random index order
+   * - ``sink_waits``
+     - ``out_ready`` low when a burst begins, high every other cycle for 300
+       cycles, low for three cycles on an ``out_last`` word
+   * - ``budget``
+     - a stall of 154 cycles at its worst place, with no loss, then 155,
+       which zero-fills segments
+   * - ``late_weights``
+     - weights at ``T + 20`` and references at ``T + 32`` with a stall of
+       154 cycles, then both at ``T + 1``
+   * - ``zero_fill``
+     - a stall of 700 cycles after words have left, with ``out_last`` kept
+   * - ``drop_whole``
+     - a sweep dropped at its segment 0 while the earlier sweep holds slot 0,
+       and one dropped at its segment 8 with the FIFO full
+   * - ``tail_overlap``
+     - a sweep's last segments read after the next sweep has begun, no loss
+   * - ``double_drop``
+     - one stall over two sweeps, both dropped, the stalled sweep's slots
+       kept
+   * - ``first_read_race``
+     - a sweep's first read in the cycle that judges its segment 8, which
+       counts as started, and one cycle later, which drops it
+   * - ``random``
+     - eight sweeps, one invalid, under random stalls of 1 to 900 cycles
+   * - ``extremes``
+     - full-scale samples and coefficients, saturation in both directions
+   * - ``reset``
+     - a reset in the last word of a burst, and a sweep in the first cycle
+       after it
+
+``make -f tb/units/combiner.mk`` builds the bench for every W from 12 to 16
+and runs every case. In the run made for this section all 60 runs passed. A
+short four-state simulation of the ``reset``, ``random``, ``first_read_race``
+and ``extremes`` cases at W of 12 and 16 passed as well, with no unknown
+control output after reset. Each check was seen to fail once. A changed
+expected word failed ``plain``, a control register left without reset failed
+the four-state run, a reference one cycle late failed the timing assertion,
+and 27 hand-made RTL mutants (in rounding, saturation, coefficient timing and
+order, credit, slot release, judgement, zero-fill, events and the pin
+handshake) each failed at least one case. The cases ``sink_waits``,
+``tail_overlap``, ``double_drop`` and ``first_read_race``, and the segment 0
+drop in ``drop_whole``, were added because mutants had survived the first
+set. The mutants were run by hand and are not part of the make file.
+
+A trial synthesis of the two units alone, at the slow corner with the block's
+register policy and its macro views, gave the cells below. Its timing,
+estimated before placement with the typical-only macro views, met 9.09 ns. The
+path with least slack by ideal clocks is the coefficient write. It goes from
+stage 3 of the coefficient product through saturation to the eight queue
+entries, and placement should watch it.
+
+.. list-table:: cells of the trial synthesis
+   :header-rows: 1
+
+   * - part
+     - W = 16
+     - W = 12
+   * - segment buffer, with its memories' read registers and two clock gates
+     - 519
+     - 493
+   * - two output products
+     - 6,345
+     - 4,692
+   * - coefficient product
+     - 1,720
+     - 1,642
+   * - weight queue without its product, with 12 clock gates
+     - 1,137
+     - 1,130
+   * - output FIFO and pins
+     - 991
+     - 997
+   * - coefficient register, word flags, events, datapath clock gates
+     - 791
+     - 791
+   * - buffers at the ports of the trial's wrapper
+     - 116
+     - 108
+   * - memory macros
+     - 2
+     - 2
+   * - total
+     - 11,621
+     - 9,855

@@ -1,0 +1,71 @@
+// Sum of products of signed data and Q1.15 coefficients, rounded and saturated to plus or minus 32,767.
+// Each 16-bit coefficient is split into bytes, so the first stage forms byte
+// products only. The second stage sums the byte products in two column slices
+// cut at bit SHIFT, and the third adds the low slice's carry to the high
+// slice and saturates. The result is (sum + 2**(SHIFT-1)) >> SHIFT, and it is
+// registered by the reader, two edges after the operands.
+module dot_product #(
+  parameter int TERMS = 4,
+  parameter int DATA_WIDTH = 16,
+  parameter int SHIFT = 15
+) (
+  input  logic                         clk,
+  input  logic signed [DATA_WIDTH-1:0] data [TERMS],
+  input  logic signed [15:0]           coefficient [TERMS],
+  output logic signed [15:0]           result
+);
+
+  localparam int PRODUCT_WIDTH = DATA_WIDTH + 8;
+  localparam int CARRY_WIDTH = $clog2(2 * TERMS + 1);
+  localparam int LOW_WIDTH = SHIFT + CARRY_WIDTH;
+  localparam int HIGH_WIDTH = DATA_WIDTH + 16 - SHIFT + $clog2(TERMS);
+  localparam logic signed [HIGH_WIDTH:0] UPPER = 32767;
+  localparam logic signed [HIGH_WIDTH:0] LOWER = -32767;
+
+  logic signed [PRODUCT_WIDTH-1:0] low_product [TERMS];
+  logic signed [PRODUCT_WIDTH-1:0] high_product [TERMS];
+  logic        [LOW_WIDTH-1:0]     low_sum;
+  logic signed [HIGH_WIDTH-1:0]    high_sum;
+  logic        [CARRY_WIDTH-1:0]   carry_q;
+  logic signed [HIGH_WIDTH-1:0]    high_q;
+  logic signed [HIGH_WIDTH:0]      total;
+
+  // stage 1: byte products
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TERMS; i++) begin
+      low_product[i] <= data[i] * $signed({1'b0, coefficient[i][7:0]});
+      high_product[i] <= data[i] * $signed(coefficient[i][15:8]);
+    end
+  end
+
+  // stage 2: column slices below and above bit SHIFT
+  always_comb begin
+    low_sum = LOW_WIDTH'(1) << (SHIFT - 1);
+    high_sum = '0;
+    for (int i = 0; i < TERMS; i++) begin
+      low_sum = low_sum + LOW_WIDTH'(low_product[i][SHIFT-1:0]);
+      low_sum = low_sum + LOW_WIDTH'({high_product[i][SHIFT-9:0], 8'b0});
+      high_sum = high_sum + HIGH_WIDTH'(low_product[i] >>> SHIFT);
+      high_sum = high_sum + HIGH_WIDTH'(high_product[i] >>> (SHIFT - 8));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    carry_q <= low_sum[LOW_WIDTH-1:SHIFT];
+    high_q <= high_sum;
+  end
+
+  // stage 3: carry in and saturation
+  assign total = (HIGH_WIDTH + 1)'(high_q) + (HIGH_WIDTH + 1)'(carry_q);
+
+  always_comb begin
+    if (total > UPPER) begin
+      result = UPPER[15:0];
+    end else if (total < LOWER) begin
+      result = LOWER[15:0];
+    end else begin
+      result = total[15:0];
+    end
+  end
+
+endmodule
