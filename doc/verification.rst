@@ -1,0 +1,442 @@
+Verification
+============
+
+The block is checked at the top level by one self-checking testbench,
+``tb/ofdr_combiner_tb.sv``, written from the specification and the interface
+document without reading the RTL beyond the top's port list. It drives the
+ports only and compares every output word with the reference model
+``model/ofdr_model.py``, which composes the unit models into the whole
+datapath. The stimulus, the expected words and a small plan of each run are
+written by ``model/make_cases.py`` into ``tests/cases/<run>/``, and the bench
+reads them with ``$readmemh``. The unit benches under ``tb/units/`` cover each
+unit against its own model function. This page covers the top level.
+
+Testbench
+---------
+
+``clk_sample`` runs at the ``+period_ns`` value (9.09 ns) and ``hclk`` at
+20 ns, starting 7.31 ns late, so the phase between the two clocks moves
+through every value over a run. The bench changes inputs and samples outputs
+on the falling edge of the clock that owns them. This keeps it free of races
+with the design's flops whatever order the simulator runs processes in.
+
+Every run starts the same way. Both resets are low from time zero. The
+sample reset is released for three cycles and asserted again, because in
+simulation a flop behind a closed clock gate is reset only by a falling edge
+of its reset, and the reset synchronizer's output can only fall once it has
+risen. Then ``hresetn`` is released, STATUS must read 0x0000_0007 while the
+sample domain is still in reset, ``rst_sample_n`` is released, STATUS must
+settle to 0x0000_0001, ID and CONTROL must show their reset values, the 512
+twiddle words are written back to back, and every 73rd word is read back
+with its four wait states. Software then writes ENABLE with the run's
+AVG_SHIFT and waits for STOPPED and PENDING to clear before the stimulus
+starts. The scoreboard judges no output before the first sample reset.
+
+The parts of the bench are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it does
+   * - stream driver
+     - plays ``stimulus.hex``, one line a ``clk_sample`` cycle, on
+       ``in_sample_a``, ``in_sample_b``, ``in_phase``, ``in_delay`` and
+       ``in_sweep_start``, and zeros after the end
+   * - AHB master
+     - runs any number of transfers back to back with pipelined address and
+       data phases, counts wait states, records ``hresp`` and fails an ERROR
+       response that lacks its first cycle (``hreadyout`` low with ``hresp``
+       high) or a response with no transfer in its data phase
+   * - scoreboard
+     - takes each word on a ``clk_sample`` edge with ``out_valid`` and
+       ``out_ready`` high and compares it and ``out_last`` with the next
+       line of ``expected.hex``, checks that a word and ``out_valid`` hold
+       while ``out_ready`` is low, that ``out_valid`` is never unknown and is
+       low during a sample reset, and that no word arrives beyond the
+       expected ones
+   * - sink
+     - holds ``out_ready`` high except for the stalls of the plan, each of
+       which starts a given number of cycles after a given word of a given
+       delivered sweep leaves, and, in one run, random low cycles up to a
+       cap a sweep
+   * - end of run
+     - waits for every expected word and for STOPPED, then reads
+       SWEEPS_DELIVERED, SWEEPS_DROPPED and STATUS and compares them with
+       the plan
+   * - watchdog
+     - ends the run with BENCH FAIL after the stimulus length plus 16 frames
+       and 400 us
+   * - planned events
+     - a CONTROL write or other step planned at a stimulus cycle fails the
+       run when the bench reaches it more than 40 cycles late, since the
+       model assumed it there
+
+A run passes when its last line is ``BENCH PASS``. Each failure prints a line
+starting ``BENCH FAIL`` with the run, the sweep and word, and the expected and
+received values, and the last line is then ``BENCH FAIL``. The runs print
+their sweep and word counts, and the workload run prints
+``FIGURE cycles_per_sweep N``, the mean number of cycles between the last
+words of successive sweeps.
+
+The stall triggers react to the words that leave, so a stall lands at the
+same place in the burst whatever the pipeline latency is. A sample reset is
+triggered the same way, in mid-burst.
+
+Stimulus
+--------
+
+Each sweep looks like OFDR data. A fiber of 64 reflectors at random distances
+(bins 12 to 1,010) with Rayleigh amplitudes, four of them 12 dB stronger,
+gives each channel a sum of beat tones. Every reflector has the polarization
+state of its place on the fiber, which turns slowly along it, so the split
+between the channels changes from segment to segment. From sweep to sweep
+the reflector phases take a random step of 0.25 rad (strain) and the
+polarization state drifts. The grid deviates from a linear sweep by a smooth
+drift of 2 to 4.5 samples with a ripple of up to 0.3 samples, so
+``in_delay`` runs from 0 to 4 and ``in_phase`` over its whole range, and the
+samples are taken at the deviated times. The peak is 70% of the 14-bit range
+and the noise is 5 LSB rms. Between sweeps the channels carry noise only. One
+sweep of the ``irregular`` run is driven 1.75 times harder, so that the
+input clips at full scale, and one is 28 dB quieter.
+
+Note that with this stimulus the output words are small: the largest is about
+100 LSB and most segments stay below 30 LSB rms, because the FFT scales by
+1/2,048 and the inverse FFT by 1/32.
+
+Runs
+----
+
+The nine runs are selected by ``+test=NAME``. The counts are those of the current
+cases (``python3 -m model.make_cases`` prints them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - Six sweeps back to back with ``out_ready`` high and AVG_SHIFT 3, a
+       disable in the last sweep and the flush that pushes the last two
+       out. Every word is checked, and the run prints
+       ``FIGURE cycles_per_sweep``. It also gives the activity for power.
+     - throughput of one sweep every 2,048 cycles; design review R2, R3, R8
+   * - ``stall_budget``
+     - Six sweeps with ``out_ready`` low for exactly the stall budget (156
+       cycles) from word 100 of one sweep, and again across the start of the
+       next burst, then 150 cycles from word 800 and 100 cycles from word
+       1,020 of later sweeps. Nothing may be lost, OVERFLOW must stay clear.
+     - the stall budget of the combiner section; R3, R4 and finding S3
+   * - ``stall_overflow``
+     - ``out_ready`` low for 1,700 cycles from word 900 of sweep 0, after all
+       of its segments reached the buffers, so sweep 0 leaves whole and
+       sweep 1 finds no free slot and is dropped whole. Later, 700 cycles
+       from word 300 of a sweep that has started to leave, which then sends
+       1,024 words with ``out_last`` and its lost segments as zeros.
+       SWEEPS_DROPPED must read 1 and OVERFLOW must be set.
+     - R4 and finding S4
+   * - ``irregular``
+     - Seven sweeps with gaps of 0, 1, 37, 3,000, 0 and 523 cycles, so the
+       last two sweeps wait inside during the long gap. AVG_SHIFT starts at
+       8 and changes to 0 and to 5 in mid-frame, taking effect with the next
+       frame. ``out_ready`` drops at random (8% of cycles, at most 100 a
+       sweep). One sweep clips and one is quiet.
+     - framing and AVG_SHIFT rules of the interface document; R3
+   * - ``sample_reset``
+     - ``rst_sample_n`` falls at word 500 of the third sweep, 5 ns after the
+       address phase of a SWEEPS_DELIVERED read, which must end with ERROR
+       within five wait states. During the 60-cycle reset ``out_valid``
+       stays low, STATUS reads 0x0000_0007, counter reads get ERROR and a
+       table read works. The cut sweep has no ``out_last``. An
+       ``in_sweep_start`` comes in the first cycle after the release and
+       must be ignored, and the first valid sweep 300 cycles later must
+       seed the averages. AVG_SHIFT 2 must be sent again after the reset,
+       and the counters start from zero.
+     - R1, R6; reset of one domain alone in the interface document
+   * - ``fabric_reset``
+     - OVERFLOW (from a 600-cycle stall) and EARLY_START (a stray start) are
+       set, a clear of OVERFLOW is written and ``hresetn`` falls in the next
+       cycle, in mid-traffic. A STATUS read in the first cycle after the
+       release must show EARLY_START and PENDING, CONTROL must read its reset
+       value, the datapath must stop as after a disable with the frame in
+       progress still valid, and the counters and EARLY_START must be kept.
+       After an enable with AVG_SHIFT 6 the next sweep must seed.
+     - R6, R7
+   * - ``disable_reload``
+     - A table read and write while running get ERROR and change nothing.
+       ENABLE is cleared in mid-sweep, the sweep completes, a table read
+       before STOPPED gets ERROR, and STOPPED must rise after the flush. The
+       table is reloaded scaled by 3/4 and the datapath enabled again, and
+       the next sweeps must match the model with the new table. A disable
+       after the sweeps have stopped arriving must reach STOPPED, and an
+       enable with no sweeps must clear STOPPED and PENDING and send
+       nothing.
+     - R5 and finding S6
+   * - ``registers``
+     - Reset values, every table word read back, AVG_SHIFT above 8 stored as
+       8, writes to unnamed and read-only bits ignored, reads right behind
+       writes to CONTROL and the table, every ERROR case of the interface
+       document (addresses 0x014 to 0x7FC, misaligned addresses, sizes other
+       than a word, writes to ID and to the counters, table access while
+       running), the transfer behind an ERROR taken in its second cycle, IDLE
+       and BUSY transfers, counter reads back to back (4 to 9 wait states).
+       With sweeps running: two CONTROL writes in consecutive cycles, whose
+       last value must set the averaging of the later sweeps, a clear of
+       EARLY_START while early starts keep arriving (reads 0 at once, 1 after
+       the handshake), a clear with no event, and a clear of OVERFLOW while
+       EARLY_START events arrive (OVERFLOW 0, EARLY_START 1).
+     - R5, R7 and finding S5; bus responses of the interface document
+   * - ``enable_in_flush``
+     - A disable of one ``hclk`` cycle (two CONTROL writes back to back) in
+       mid-frame, after which the next sweep must seed. Then a disable in
+       mid-frame and an enable inside the flush frame that follows: the
+       flush completes, the next sweep start opens a seeding frame, and
+       STOPPED must stay clear throughout.
+     - R1, R5; disable and reload in the interface document
+
+.. list-table:: plan of each run, from ``python3 -m model.make_cases``
+   :header-rows: 1
+
+   * - run
+     - stimulus cycles
+     - words
+     - delivered
+     - dropped
+     - zero-filled segments
+   * - ``workload``
+     - 12,384
+     - 6,144
+     - 6
+     - 0
+     - 0
+   * - ``stall_budget``
+     - 12,384
+     - 6,144
+     - 6
+     - 0
+     - 0
+   * - ``stall_overflow``
+     - 14,432
+     - 6,144
+     - 6
+     - 1
+     - 15
+   * - ``irregular``
+     - 17,993
+     - 7,168
+     - 7
+     - 0
+     - 0
+   * - ``sample_reset``
+     - 18,844
+     - 6,144 (3 before the reset, 3 after)
+     - 3
+     - 0
+     - 0
+   * - ``fabric_reset``
+     - 20,576
+     - 6,144
+     - 6
+     - 0
+     - 16
+   * - ``disable_reload``
+     - 19,096
+     - 5,120
+     - 5
+     - 0
+     - 0
+   * - ``registers``
+     - 8,988
+     - 4,096
+     - 4
+     - 0
+     - 16
+   * - ``enable_in_flush``
+     - 14,432
+     - 6,144
+     - 6
+     - 0
+     - 0
+
+How the expected words are made
+-------------------------------
+
+``model/ofdr_model.py`` follows the specification's pipeline. The pins pass
+through the pin registers, the input stage's framing rules decide which
+frames are valid and which seed, the resampler works on the whole trace, and
+each valid frame's 2,048 samples go through the FFT, the unpack and window
+stage and both inverse FFTs. The estimator keeps its averages from sweep to
+sweep and the combiner forms the 1,024 words. The combiner's cycle model of
+the segment buffer and output FIFO then decides, for the sink's
+``out_ready`` pattern, which sweeps leave whole, which are dropped and which
+segments are sent as zeros. A sample reset starts a fresh model.
+
+The FFT and the reorder move only in framed cycles, so a sweep reaches the
+segment buffer a fixed time after the start of the frame two behind it. The
+generator uses a nominal value for that time. Only the spacing of sweeps
+and the place of each stall within a burst decide the outcome, and the stall
+triggers follow the words that leave, so the nominal value does not matter.
+Where an outcome depends on a few cycles, the generator checks its margin:
+every stall is also moved and stretched by 16 cycles (stalls at the budget
+are only shortened), and the drops and zero-filled segments must stay the
+same, within one segment at each edge of a zero-filled run. The expected
+file marks those edge segments as "all zeros also allowed", so the bench
+accepts a segment that is either exactly the model's or all zeros there.
+
+CONTROL writes are issued when the stimulus reaches a given cycle. The
+generator applies them 12 cycles later and refuses a write within 120 cycles
+before or 12 after a sweep start, so no outcome hinges on the crossing time.
+Two CONTROL writes in consecutive cycles are made between frames, because
+during a frame the interface lets the first value be taken or skipped, which
+would change every later average.
+
+Float check of the model
+------------------------
+
+``model/test_model.py`` (``python3 -m unittest model.test_model``) runs the
+integer chain against the same algorithm in floating point: cubic Lagrange
+resampling with exact weights, ``numpy.fft`` with the 1/2,048 and 1/32
+scales, the float Hann window, a float estimator with the same column choice
+and phase chain, and the float combination. Tolerances are in LSB of the
+output word at ``SAMPLE_WIDTH`` 16, and double for each bit less.
+
+The phase reference of a segment chains through every segment before it.
+Through a faded segment, whose words are a few LSB of noise, ``rho`` is
+decided by rounding, so the float and integer references part by an
+arbitrary rotation from there on. In the workload stimulus this happens at
+about a third of the segments. Each segment is therefore compared after
+removing its common rotation, the rotation step is compared only between two
+strong segments, and a fiber with two reflectors in the middle of every
+segment, where nothing fades, is compared word for word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - seen at W = 16
+   * - rms error of a segment after removing its rotation (workload, W of
+       12, 14 and 16, averaging changes, quiet and clipped sweeps)
+     - 1.8
+     - 1.5
+   * - largest part error in such a segment
+     - 6
+     - 2.9
+   * - change of the rotation between two segments above 2,000 LSB squared
+     - 0.03 rad
+     -
+   * - rms error of a whole sweep, fiber with no faded segment
+     - 2.5
+     - 1.0
+   * - largest part error of such a sweep
+     - 8
+     - 3.0
+   * - weight error of a segment of power P above 1,000 LSB squared, at
+       most one segment a sweep beyond it
+     - 3 / sqrt(P)
+     -
+   * - power of a single-reflector segment after combining, against the
+       power of both channels
+     - within 2%
+     -
+
+The same file checks the combiner's cycle model for the premise of the
+``irregular`` run: random ``out_ready`` low cycles, at most 100 a sweep,
+lose nothing.
+
+Running
+-------
+
+The cases are written by ``python3 -m model.make_cases`` and committed; the
+generator is deterministic, so rerunning it leaves them unchanged unless a
+model changes. The bench builds with Verilator (``--binary --timing``) from
+the RTL files, the kit's SRAM models (a copy with ``VERBOSE`` set to 0, since
+the kit's prints every access), the kit's cell models and
+``tb/ofdr_combiner_tb.sv``. Each run is started from the project's root as
+``tb +test=NAME +period_ns=9.09``, and ``+dump_words`` also prints every word
+taken.
+
+Results
+-------
+
+The nine runs were run on the RTL as it stands in the tree, with
+``SAMPLE_WIDTH`` 16 and the build described above. The nine together took
+3.4 s of CPU in the pass below and 2.1 s in the pass before it, on a machine
+shared with other jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - CPU s
+   * - ``workload``
+     - pass, ``FIGURE cycles_per_sweep 2048`` (every interval 2,048)
+     - 0.27
+   * - ``stall_budget``
+     - pass
+     - 0.24
+   * - ``stall_overflow``
+     - pass, 15 segments zero-filled and one sweep dropped, as the model has
+       them
+     - 0.28
+   * - ``irregular``
+     - fail, 5 of 7 sweeps differ (first: sweep 1, word 32, expected
+       ``ffef0005``, got ``ffef0006``)
+     - 0.47
+   * - ``sample_reset``
+     - pass, the third sweep cut after 510 words, the counter read ended
+       with ERROR after 4 wait states
+     - 0.46
+   * - ``fabric_reset``
+     - fail, sweeps 2 and 3 differ (first: sweep 2, word 133, expected
+       ``fffd0005``, got ``fffe0005``)
+     - 0.50
+   * - ``disable_reload``
+     - pass
+     - 0.45
+   * - ``registers``
+     - fail, sweeps 1 to 3 differ (first: sweep 1, word 172, expected
+       ``0005fff7``, got ``0005fff6``)
+     - 0.34
+   * - ``enable_in_flush``
+     - pass
+     - 0.44
+
+The three failures have one cause. The RTL averages a sweep with the
+AVG_SHIFT in force when the estimator processes it, two frames after the
+sweep was framed, where the interface document says that a new AVG_SHIFT
+applies from the first sweep framed after the sample domain took it. With
+the model changed to take AVG_SHIFT two frames late, every word of the three
+runs matches, which was checked outside the bench from the words that
+``+dump_words`` printed. The runs with a constant AVG_SHIFT pass.
+
+The bench was seen to fail on wrong expectations: a wrong ID value and a
+wrong SWEEPS_DROPPED in the plan each gave BENCH FAIL with the read value.
+``model/test_model.py`` was seen to fail with the channels swapped, with
+the word order within a segment reversed and with every sweep seeding.
+
+Open points
+-----------
+
+* AVG_SHIFT is applied two frames later than the interface document states
+  (see Results). Either the RTL or the document has to change.
+* The interface document says that an ``in_sweep_start`` during a flush
+  frame sets EARLY_START, and the input stage section says that a start
+  while ENABLE is low pulses nothing. The runs avoid the case: their flush
+  frames start in the same cycle as the sweeps that the front end keeps
+  sending, so no start falls inside one.
+* The two CONTROL writes in consecutive cycles are checked between frames
+  only, since during a frame the outcome is free by the interface document.
+* Which segments of a sweep are zero-filled is checked to within one
+  segment at each edge of the lost run, and the cycle at which a word
+  leaves is not checked, since the bench sees only the ports.
+* ``SAMPLE_WIDTH`` is not varied by the bench. The model is checked at 12,
+  14 and 16 against the float chain.
+* The bench has not been run in the four-state simulator or on a netlist.
+  From random start states (``--x-initial unique``) the workload,
+  ``sample_reset`` and ``enable_in_flush`` runs pass for two of four seeds.
+  For the other two, assertions in the RTL without a reset qualifier fire at
+  the first clock edge, before any reset can act.
