@@ -133,7 +133,11 @@ def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None):
             continue
         if start + FRAME_LENGTH > len(re):
             raise ValueError(f"frame at cycle {start} runs past the end of the trace")
-        frame = Frame(start, tag, int(avg_shift[start + 1]), int(table_index[start]))
+        # The estimator takes AVG_SHIFT with the sweep's first word, which
+        # reaches it early in the frame after next.
+        arrival = arrival_of.get(index)
+        shift_cycle = arrival if arrival is not None and arrival < len(avg_shift) else start + 1
+        frame = Frame(start, tag, int(avg_shift[shift_cycle]), int(table_index[start]))
         result = datapath.sweep(re[start:start + FRAME_LENGTH], im[start:start + FRAME_LENGTH],
                                 tables[frame.table], frame)
         sweeps.append(result)
