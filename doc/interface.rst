@@ -288,7 +288,8 @@ STATUS
    * - 9
      - EARLY_START
      - write 1 to clear
-     - an ``in_sweep_start`` arrived while a frame was in progress
+     - an ``in_sweep_start`` arrived with ENABLE set while a frame was in
+       progress
    * - 10
      - reserved
      - write 1 to clear

@@ -6,6 +6,7 @@ python3 -m model.make_cases workload   writes one run
 
 import math
 import pathlib
+import re
 import sys
 
 import numpy as np
@@ -16,7 +17,9 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 HEADER = "// made by model/make_cases.py: change the generator, not this file"
 
-WIDTH = 16
+# The internal width is the top level's default, so the cases follow the RTL.
+WIDTH = int(re.search(r"parameter\s+int\s+SAMPLE_WIDTH\s*=\s*(\d+)",
+                      (ROOT / "rtl" / "ofdr_combiner.sv").read_text())[1])
 PERIOD = 2048
 LEAD = 64
 SAMPLE_LIMIT = 8191

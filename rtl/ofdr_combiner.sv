@@ -1,6 +1,6 @@
 // Polarization-diversity OFDR combiner: top level.
 module ofdr_combiner #(
-  parameter int SAMPLE_WIDTH = 16
+  parameter int SAMPLE_WIDTH = 14
 ) (
   // west: samples and sample clock
   input  logic        clk_sample,
