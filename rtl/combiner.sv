@@ -61,7 +61,7 @@ module combiner #(
   logic               datapath_enable;
   logic               coefficient_clock;
   logic               queue_busy;
-  logic [63:0]        queue_entry;
+  logic [7:0][2:0]    queue_digits [4];
 
   // word flags, one register a pipeline stage
   logic               read_q_valid;
@@ -72,17 +72,15 @@ module combiner #(
   logic [2:0]         stage_valid;
   logic [2:0]         stage_last;
 
-  logic signed [15:0] c_a_re;
-  logic signed [15:0] c_a_im;
-  logic signed [15:0] c_a_im_negated;
-  logic signed [15:0] c_b_re;
-  logic signed [15:0] c_b_im;
-  logic signed [15:0] c_b_im_negated;
+  logic [7:0][2:0]    c_a_re;
+  logic [7:0][2:0]    c_a_im;
+  logic [7:0][2:0]    c_b_re;
+  logic [7:0][2:0]    c_b_im;
 
   logic signed [W-1:0]  real_data [4];
-  logic signed [15:0]   real_coefficient [4];
+  logic [7:0][2:0]      real_digits [4];
   logic signed [W-1:0]  imag_data [4];
-  logic signed [15:0]   imag_coefficient [4];
+  logic [7:0][2:0]      imag_digits [4];
   logic signed [15:0]   y_re;
   logic signed [15:0]   y_im;
 
@@ -119,7 +117,7 @@ module combiner #(
     .coefficient_slot  (coefficient_slot),
     .coefficient_ready (coefficient_ready),
     .read_slot         (read_q_slot),
-    .read_entry        (queue_entry),
+    .read_digits       (queue_digits),
     .busy              (queue_busy)
   );
 
@@ -142,7 +140,7 @@ module combiner #(
     stage_last <= {stage_last[1:0], read_q_last};
   end
 
-  // coefficients of the segment entering the products
+  // coefficients of the segment entering the products, as Booth digits
   clock_gate u_coefficient_gate (
     .clk         (datapath_clock),
     .enable      (read_q_valid & read_q_first),
@@ -154,36 +152,33 @@ module combiner #(
     if (read_q_zero) begin
       c_a_re <= '0;
       c_a_im <= '0;
-      c_a_im_negated <= '0;
       c_b_re <= '0;
       c_b_im <= '0;
-      c_b_im_negated <= '0;
     end else begin
-      c_a_re <= queue_entry[15:0];
-      c_a_im <= queue_entry[31:16];
-      c_a_im_negated <= -$signed(queue_entry[31:16]);
-      c_b_re <= queue_entry[47:32];
-      c_b_im <= queue_entry[63:48];
-      c_b_im_negated <= -$signed(queue_entry[63:48]);
+      c_a_re <= queue_digits[0];
+      c_a_im <= queue_digits[1];
+      c_b_re <= queue_digits[2];
+      c_b_im <= queue_digits[3];
     end
   end
 
   // y_re = c_a_re a_re - c_a_im a_im + c_b_re b_re - c_b_im b_im
   assign real_data = '{read_a_re, read_a_im, read_b_re, read_b_im};
-  assign real_coefficient = '{c_a_re, c_a_im_negated, c_b_re, c_b_im_negated};
+  assign real_digits = '{c_a_re, c_a_im, c_b_re, c_b_im};
 
   // y_im = c_a_re a_im + c_a_im a_re + c_b_re b_im + c_b_im b_re
   assign imag_data = '{read_a_im, read_a_re, read_b_im, read_b_re};
-  assign imag_coefficient = '{c_a_re, c_a_im, c_b_re, c_b_im};
+  assign imag_digits = '{c_a_re, c_a_im, c_b_re, c_b_im};
 
   dot_product #(
     .TERMS      (4),
     .DATA_WIDTH (W),
-    .SHIFT      (W - 1)
+    .SHIFT      (W - 1),
+    .SUBTRACT   (4'b1010)
   ) u_real (
     .clk         (datapath_clock),
     .data        (real_data),
-    .coefficient (real_coefficient),
+    .digit       (real_digits),
     .result      (y_re)
   );
 
@@ -194,7 +189,7 @@ module combiner #(
   ) u_imag (
     .clk         (datapath_clock),
     .data        (imag_data),
-    .coefficient (imag_coefficient),
+    .digit       (imag_digits),
     .result      (y_im)
   );
 

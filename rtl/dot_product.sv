@@ -1,17 +1,19 @@
 // Sum of products of signed data and Q1.15 coefficients, rounded and saturated to plus or minus 32,767.
-// Each 16-bit coefficient is split into bytes, so the first stage forms byte
-// products only. The second stage sums the byte products in two column slices
-// cut at bit SHIFT, and the third adds the low slice's carry to the high
-// slice and saturates. The result is (sum + 2**(SHIFT-1)) >> SHIFT, and it is
-// registered by the reader, two edges after the operands.
+// Each coefficient arrives as its eight radix-4 Booth digits, formed ahead of
+// the coefficient register, so stage 1 only picks and adds four rows for each
+// byte product. Stage 2 sums the byte products in two column slices cut at
+// bit SHIFT, and stage 3 adds the low slice's carry to the high slice and
+// saturates. The result is (sum + 2**(SHIFT-1)) >> SHIFT, registered by the
+// reader two edges after the operands.
 module dot_product #(
   parameter int TERMS = 4,
   parameter int DATA_WIDTH = 16,
-  parameter int SHIFT = 15
+  parameter int SHIFT = 15,
+  parameter logic [TERMS-1:0] SUBTRACT = '0
 ) (
   input  logic                         clk,
   input  logic signed [DATA_WIDTH-1:0] data [TERMS],
-  input  logic signed [15:0]           coefficient [TERMS],
+  input  logic [7:0][2:0]              digit [TERMS],
   output logic signed [15:0]           result
 );
 
@@ -31,10 +33,34 @@ module dot_product #(
   logic signed [HIGH_WIDTH:0]      total;
 
   // stage 1: byte products
+  // Digit d is {negative, double, single}. Digits 0 to 3 stand for the low
+  // byte read as a signed value and digits 4 to 7 for the high byte plus bit
+  // 7, so the two byte products still add up to the whole product. A negative
+  // row is the complement of its magnitude, with its one added as a row of a
+  // single bit. A term with its SUBTRACT bit set enters negated, by flipping
+  // the sign of every digit.
+  function automatic logic signed [PRODUCT_WIDTH-1:0] byte_product(
+    input logic signed [DATA_WIDTH-1:0] value,
+    input logic [3:0][2:0]              digits,
+    input logic                         negate
+  );
+    logic signed [PRODUCT_WIDTH-1:0] total;
+    logic signed [DATA_WIDTH:0]      magnitude;
+    logic                            negative;
+    total = '0;
+    for (int d = 0; d < 4; d++) begin
+      magnitude = (digits[d][0] ? (DATA_WIDTH + 1)'(value) : '0) | (digits[d][1] ? {value, 1'b0} : '0);
+      negative = digits[d][2] ^ negate;
+      magnitude = magnitude ^ {(DATA_WIDTH + 1){negative}};
+      total = total + (PRODUCT_WIDTH'(magnitude) <<< (2 * d)) + (PRODUCT_WIDTH'(negative) << (2 * d));
+    end
+    return total;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < TERMS; i++) begin
-      low_product[i] <= data[i] * $signed({1'b0, coefficient[i][7:0]});
-      high_product[i] <= data[i] * $signed(coefficient[i][15:8]);
+      low_product[i] <= byte_product(data[i], digit[i][3:0], SUBTRACT[i]);
+      high_product[i] <= byte_product(data[i], digit[i][7:4], SUBTRACT[i]);
     end
   end
 

@@ -44,6 +44,7 @@ module output_fifo #(
   logic [COUNT_WIDTH-1:0]   used;
   logic                     load;
   logic                     refill;
+  logic [32:0]              head_word;
 
   function automatic logic [POINTER_WIDTH-1:0] next_entry(input logic [POINTER_WIDTH-1:0] pointer);
     return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + POINTER_WIDTH'(1);
@@ -86,6 +87,18 @@ module output_fifo #(
     end
   end
 
+  // The head is read by comparing it with each legal index, so a pointer value
+  // past the last entry, which the pointer logic never makes, reads entry 0
+  // instead of an undefined word.
+  always_comb begin
+    head_word = storage[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (head == POINTER_WIDTH'(i)) begin
+        head_word = storage[i];
+      end
+    end
+  end
+
   // pin registers
   assign load = out_ready | ~out_valid;
   assign refill = count != '0;
@@ -103,7 +116,7 @@ module output_fifo #(
       out_data <= '0;
       out_last <= 1'b0;
     end else if (load && refill) begin
-      {out_last, out_data} <= storage[head];
+      {out_last, out_data} <= head_word;
     end
   end
 
@@ -112,6 +125,10 @@ module output_fifo #(
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     write |-> count < COUNT_WIDTH'(DEPTH))
     else $error("%m: write into a full output FIFO");
+
+  pointers_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    int'(head) < DEPTH && int'(write_pointer) < DEPTH)
+    else $error("%m: FIFO pointer past the last entry");
 
   credit_covers_words: assert property (@(posedge clk) disable iff (!rst_n)
     count <= used)

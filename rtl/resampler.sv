@@ -39,12 +39,20 @@ module resampler #(
   );
 
   // tap select, two cycles behind the input to meet the history
+  // The select is reset like the history, so the taps, and the Booth digits
+  // formed from them, are known from the first edge after reset in a netlist
+  // simulation too.
   logic [3:0] delay_1;
   logic [3:0] select;
 
-  always_ff @(posedge clk) begin
-    delay_1 <= delay;
-    select <= delay_1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_1 <= '0;
+      select <= '0;
+    end else begin
+      delay_1 <= delay;
+      select <= delay_1;
+    end
   end
 
   // channels

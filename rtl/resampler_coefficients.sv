@@ -106,23 +106,23 @@ module resampler_coefficients (
   end
 
   // interpolation, rounded half up to the table's LSB
-  localparam logic signed [21:0] HALF = 22'sd1024;
+  // The base enters above the 11 fraction bits with the rounding half just
+  // below it, so one sum with one carry chain gives base plus the rounded step.
+  logic signed [26:0] sum_0;
+  logic signed [26:0] sum_1;
+  logic signed [26:0] sum_2;
+  logic signed [26:0] sum_3;
 
-  logic signed [21:0] step_0;
-  logic signed [21:0] step_1;
-  logic signed [21:0] step_2;
-  logic signed [21:0] step_3;
-
-  assign step_0 = ((22'(upper_0)) <<< 6) + 22'(lower_0) + HALF;
-  assign step_1 = ((22'(upper_1)) <<< 6) + 22'(lower_1) + HALF;
-  assign step_2 = ((22'(upper_2)) <<< 6) + 22'(lower_2) + HALF;
-  assign step_3 = ((22'(upper_3)) <<< 6) + 22'(lower_3) + HALF;
+  assign sum_0 = 27'($signed({1'b0, base_delayed_0, 1'b1, 10'b0})) + (27'(upper_0) <<< 6) + 27'(lower_0);
+  assign sum_1 = 27'($signed({1'b0, base_delayed_1, 1'b1, 10'b0})) + (27'(upper_1) <<< 6) + 27'(lower_1);
+  assign sum_2 = 27'($signed({1'b0, base_delayed_2, 1'b1, 10'b0})) + (27'(upper_2) <<< 6) + 27'(lower_2);
+  assign sum_3 = 27'($signed({1'b0, base_delayed_3, 1'b1, 10'b0})) + (27'(upper_3) <<< 6) + 27'(lower_3);
 
   always_ff @(posedge clk) begin
-    magnitude_0 <= 11'($signed({1'b0, base_delayed_0}) + (step_0 >>> 11));
-    coefficient_1 <= 15'($signed({1'b0, base_delayed_1}) + (step_1 >>> 11));
-    coefficient_2 <= 15'($signed({1'b0, base_delayed_2}) + (step_2 >>> 11));
-    magnitude_3 <= 11'($signed({1'b0, base_delayed_3}) + (step_3 >>> 11));
+    magnitude_0 <= sum_0[21:11];
+    coefficient_1 <= sum_1[25:11];
+    coefficient_2 <= sum_2[25:11];
+    magnitude_3 <= sum_3[21:11];
   end
 
 endmodule

@@ -3,7 +3,7 @@
 // two registers each, picked by the segment's parity, until the segment buffer
 // starts the coefficients 33 cycles after the segment's last word, when both
 // are known to be in. One dot_product then forms the four parts in consecutive
-// cycles.
+// cycles. The reader gets an entry as the Booth digits of its four parts.
 module weight_queue (
   input  logic               clk,
   input  logic               rst_n,
@@ -29,12 +29,13 @@ module weight_queue (
 
   // reader
   input  logic [2:0]         read_slot,
-  output logic [63:0]        read_entry,
+  output logic [7:0][2:0]    read_digits [4],
   output logic               busy
 );
 
   // fields of 16 bits from bit 0 up: a_re, a_im, b_re, b_im
   logic [63:0]        entry [8];
+  logic [63:0]        read_entry;
   logic [63:0]        weight [2];
   logic [31:0]        reference [2];
 
@@ -53,18 +54,33 @@ module weight_queue (
   logic signed [15:0] weight_im;
 
   logic signed [15:0] operand_data [2];
-  logic signed [15:0] operand_coefficient [2];
+  logic [7:0][2:0]    operand_coefficient [2];
   logic [2:0]         stage_valid;
   logic [1:0]         stage_part [3];
   logic [2:0]         stage_slot [3];
   logic signed [15:0] part_value;
-  logic [47:0]        staged_parts;
+  logic [63:0]        staged_parts;
   logic               entry_write;
+  logic               entry_write_q;
+  logic [2:0]         entry_slot_q;
   logic [7:0]         entry_clock;
   logic [1:0]         weight_clock;
   logic [1:0]         reference_clock;
   logic [1:0]         weight_seen;
   logic [1:0]         reference_seen;
+
+  // Booth digits, radix 4
+  // Digit d of a value c is -2 c[2d+1] + c[2d] + c[2d-1], held as {negative,
+  // double, single}. Flipping every sign negates the value.
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] value, input logic negate);
+    logic [16:0] padded;
+    padded = {value, 1'b0};
+    for (int d = 0; d < 8; d++) begin
+      booth_digits[d][2] = padded[2 * d + 2] ^ negate;
+      booth_digits[d][1] = (padded[2 * d +: 3] == 3'b100) || (padded[2 * d +: 3] == 3'b011);
+      booth_digits[d][0] = padded[2 * d + 1] ^ padded[2 * d];
+    end
+  endfunction
 
   // part sequence
   assign issue = coefficient_start | sequence_active;
@@ -94,9 +110,9 @@ module weight_queue (
 
   always_ff @(posedge clk) begin
     operand_data[0] <= reference_re;
-    operand_data[1] <= issue_part[0] ? reference_im : -reference_im;
-    operand_coefficient[0] <= issue_part[0] ? weight_im : weight_re;
-    operand_coefficient[1] <= issue_part[0] ? weight_re : weight_im;
+    operand_data[1] <= reference_im;
+    operand_coefficient[0] <= booth_digits(issue_part[0] ? weight_im : weight_re, 1'b0);
+    operand_coefficient[1] <= booth_digits(issue_part[0] ? weight_re : weight_im, !issue_part[0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,28 +139,42 @@ module weight_queue (
   ) u_product (
     .clk         (clk),
     .data        (operand_data),
-    .coefficient (operand_coefficient),
+    .digit       (operand_coefficient),
     .result      (part_value)
   );
 
   assign coefficient_ready = stage_valid[2] & (stage_part[2] == 2'd3);
 
-  // The parts leave the product in four consecutive cycles, so a shift register
-  // holds the first three when the fourth comes.
+  // The parts leave the product in four consecutive cycles into a shift
+  // register, and the entry is written from it in the next cycle, so the
+  // product's saturation drives one register only. The reader loads an entry
+  // two cycles after coefficient_ready at the earliest.
   always_ff @(posedge clk) begin
-    staged_parts <= {part_value, staged_parts[47:16]};
+    staged_parts <= {part_value, staged_parts[63:16]};
   end
 
   // Parts of a segment that was not accepted are dropped, because the slot
   // still belongs to the segment eight places earlier.
   assign entry_write = coefficient_ready & slot_accepted[stage_slot[2]];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write_q <= 1'b0;
+    end else begin
+      entry_write_q <= entry_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_slot_q <= stage_slot[2];
+  end
+
   // Each register group is written through its own clock gate, in place of a
   // multiplexer at every flop.
   for (genvar k = 0; k < 8; k++) begin : g_entry
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write && stage_slot[2] == 3'(k)),
+      .enable      (entry_write_q && entry_slot_q == 3'(k)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[k])
     );
@@ -152,7 +182,7 @@ module weight_queue (
     logic [63:0] value;
 
     always_ff @(posedge entry_clock[k]) begin
-      value <= {part_value, staged_parts};
+      value <= staged_parts;
     end
 
     assign entry[k] = value;
@@ -190,8 +220,14 @@ module weight_queue (
     assign reference[p] = reference_value;
   end
 
+  // reader
   assign read_entry = entry[read_slot];
-  assign busy = issue | (|stage_valid);
+
+  for (genvar p = 0; p < 4; p++) begin : g_read
+    assign read_digits[p] = booth_digits(read_entry[16 * p +: 16], 1'b0);
+  end
+
+  assign busy = issue | (|stage_valid) | entry_write_q;
 
   // estimator format
   weight_range: assert property (@(posedge clk) disable iff (!rst_n)

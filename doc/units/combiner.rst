@@ -84,7 +84,8 @@ The top connects the two units with the signals below, all on ``clk_sample``.
    * - ``coefficient_ready``
      - 1
      - to buffer
-     - the segment's coefficients are in the queue at the end of this cycle
+     - the segment's coefficients are computed, and its first word may be
+       read from the next cycle on
    * - ``slot_accepted``
      - 8
      - to combiner
@@ -139,13 +140,21 @@ parts, which a unit reference and normalized weights never are. An output
 can saturate when both channels are near full scale and add in phase.
 
 The products are split by coefficient byte, so that no stage holds more than
-a byte product or a short sum. Stage 1 forms the byte products
-``d * c[7:0]`` and ``d * c[15:8]`` of every term. Stage 2 adds all byte
-products and the rounding constant in two column slices, below and above bit
-``W - 1``, and keeps only the carry of the low slice. Stage 3 adds that carry
-to the high slice and saturates, and the FIFO registers the result. No adder
-is wider than 24 bits. The coefficient products use the same three stages
-with ``W = 16``.
+a byte product or a short sum. Every coefficient register holds the eight
+radix-4 Booth digits of its coefficient, formed in front of the register, so
+the products start from ready digits. Digit ``d`` is
+``-2 c[2d+1] + c[2d] + c[2d-1]`` (with ``c[-1] = 0``). Digits 0 to 3 add up
+to the low byte read as a signed value, and digits 4 to 7 to
+``c[15:8] + c[7]``, so that the two byte products still add up to
+``d * c``. Stage 1 forms each byte product from four rows, one a digit, and a
+term that is subtracted enters with the sign of every digit turned. Stage 2
+adds all byte products and the rounding constant in two column slices, below
+and above bit ``W - 1``, and keeps only the carry of the low slice. Stage 3
+adds that carry to the high slice and saturates, and the FIFO registers the
+result. No adder is wider than 24 bits. The coefficient products use the same
+three stages with ``W = 16``. For example, ``c = 23,169`` (``0x5A81``) has the
+digits 1, 0, 0, -2, -1, -1, 2, 1 from digit 0 up, which give ``-127`` for the
+low byte and ``91`` for the high byte, and ``91 * 256 - 127 = 23,169``.
 
 Segment buffer
 ^^^^^^^^^^^^^^
@@ -200,15 +209,19 @@ within their own window cost nothing.
 ``coefficient_start`` comes in ``T + 33`` from a counter that restarts with
 every ``spec_segment_last``. The queue then feeds ``c_a_re``, ``c_a_im``,
 ``c_b_re`` and ``c_b_im`` into one two-term product in cycles ``T + 33`` to
-``T + 36``. A shift register collects the first three parts, and the fourth
-writes the slot's entry at the end of ``T + 39``, if ``slot_accepted`` says
-the segment was written. ``coefficient_ready`` is high in ``T + 39``, so the
-first word of segment ``s`` can be read in ``T + 40``. In the cycle after that
-read the combiner loads the entry into its coefficient register, or zero for a
-zero-filled segment. Words of the segment before it are still in the products
-then and keep their own coefficients. Concurrent assertions fail a simulation
-in which a segment's weights or reference are not in by its
-``coefficient_start``, or in which a weight or reference part is -32,768.
+``T + 36``. The parts leave the product in ``T + 36`` to ``T + 39`` into a
+shift register, which holds all four at the end of ``T + 39``, and the slot's
+entry is written from it at the end of ``T + 40`` if ``slot_accepted`` says
+the segment was written. Writing the entry a cycle after the last part keeps
+the saturation of that part away from the 64 entry bits of all eight slots.
+``coefficient_ready`` is high in ``T + 39``, so the first word of segment
+``s`` can be read in ``T + 40``. In the cycle after that read, ``T + 41`` at
+the earliest, the combiner loads the entry, turned into Booth digits, into its
+coefficient register, or zero for a zero-filled segment. Words of the segment
+before it are still in the products then and keep their own coefficients.
+Concurrent assertions fail a simulation in which a segment's weights or
+reference are not in by its ``coefficient_start``, or in which a weight or
+reference part is -32,768.
 
 .. list-table:: timing of one segment, from its ``spec_segment_last`` cycle ``T``
    :header-rows: 1
@@ -222,7 +235,9 @@ in which a segment's weights or reference are not in by its
    * - ``T + 33``
      - ``coefficient_start``
    * - ``T + 39``
-     - ``coefficient_ready``, queue entry written at its end
+     - ``coefficient_ready``, all four parts in the shift register at its end
+   * - ``T + 40``
+     - queue entry written at its end
    * - ``n >= T + 40``
      - read of the segment's first word
    * - ``n + 2``
@@ -254,6 +269,11 @@ the FIFO into the pin registers. At full rate six words are counted in every
 cycle: four in the products, one moving into the pin registers and one whose
 move is not yet known. So six entries carry one word a cycle, and every
 cycle of ``out_ready`` low holds the reads back by one cycle.
+
+The pointers count 0 to 5 in three bits. The head entry is picked by
+comparing the pointer with each of the six indices, so the values 6 and 7,
+which the pointers never take, would read entry 0 rather than an undefined
+word. An assertion holds both pointers below six.
 
 Stall budget
 ^^^^^^^^^^^^
@@ -316,8 +336,8 @@ Clocks and reset
        last cycle
      - judgement, slots, reader, memory port 1 and its read registers
    * - ``u_combiner.u_datapath_gate``
-     - a weights or reference pulse, a coefficient sequence in progress,
-       ``read_valid``, or a word in the products
+     - a weights or reference pulse, a coefficient sequence in progress up to
+       its entry write, ``read_valid``, or a word in the products
      - coefficient sequence and products, word flags
    * - ``u_combiner.u_coefficient_gate``
      - the first word of a segment, one cycle after its read
@@ -415,43 +435,57 @@ handshake) each failed at least one case. The cases ``sink_waits``,
 drop in ``drop_whole``, were added because mutants had survived the first
 set. The mutants were run by hand and are not part of the make file.
 
-A trial synthesis of the two units alone, at the slow corner with the block's
-register policy and its macro views, gave the cells below. Its timing,
-estimated before placement with the typical-only macro views, met 9.09 ns. The
-path with least slack by ideal clocks is the coefficient write. It goes from
-stage 3 of the coefficient product through saturation to the eight queue
-entries, and placement should watch it.
+For the Booth-digit products and the queue entry write in ``T + 40`` the 60
+runs and the four-state runs were repeated, and all passed. Four more
+hand-made mutants each failed ``plain``, ``extremes`` and ``random``: the sign
+of one subtracted term, the sign of the negated queue operand, a wrong digit
+code, and the entry written one cycle later again, which the earliest reads
+in ``plain`` catch in every word. A FIFO pointer that wraps one entry late
+fails the assertion that both FIFO pointers stay below six.
 
-.. list-table:: cells of the trial synthesis
+Synthesis of each unit alone with the block's synthesis script, at the slow
+corner, the sample period, 0.27 ns of setup uncertainty and a 5% derate, gave
+the cells below. The combiner's worst slack by ideal clocks before any repair
+is -0.62 ns at W of 14 and -0.66 ns at W of 16, in the byte products and the
+coefficient product, and the segment buffer's is -1.07 ns, in its reader
+control. Synthesis sizes every adder to just meet its own estimate of the
+layout, so the combiner's figures mostly show how far that estimate lies from
+the ideal-clock timing. The combiner synthesized with a late derate of 1.20
+and timed at 1.05 reaches +0.36 ns at W of 14 and +0.54 ns at W of 16, for
+1.5% and 3.3% more cells. The segment buffer's path has no adder, and there
+the same derate leaves -0.51 ns, from control signals with fanouts of up to
+30 that layout buffers.
+
+.. list-table:: cells of the unit synthesis
    :header-rows: 1
 
    * - part
+     - W = 14
      - W = 16
-     - W = 12
    * - segment buffer, with its memories' read registers and two clock gates
-     - 519
-     - 493
+     - 572
+     - 580
    * - two output products
-     - 6,345
-     - 4,692
+     - 4,895
+     - 5,632
    * - coefficient product
-     - 1,720
-     - 1,642
-   * - weight queue without its product, with 12 clock gates
-     - 1,137
-     - 1,130
+     - 1,493
+     - 1,500
+   * - weight queue without its product
+     - 1,193
+     - 1,192
    * - output FIFO and pins
-     - 991
-     - 997
-   * - coefficient register, word flags, events, datapath clock gates
-     - 791
-     - 791
-   * - buffers at the ports of the trial's wrapper
-     - 116
-     - 108
+     - 932
+     - 933
+   * - coefficient register, word flags, events
+     - 841
+     - 881
+   * - 14 clock gates of the combiner and the queue
+     - 31
+     - 31
    * - memory macros
      - 2
      - 2
    * - total
-     - 11,621
-     - 9,855
+     - 9,959
+     - 10,751

@@ -420,6 +420,20 @@ Resampler pipeline
 
 Input m is at the resampler inputs in cycle m. The table gives the work done
 in each cycle. Every product is split so that no adder is wider than 24 bits.
+In cycle m + 2 the base enters the weight sum shifted above the 11 fraction
+bits, with the rounding half of the step just below it, so a single carry
+chain from bit 6 up gives each weight.
+
+Each tap t is registered as its seven radix-4 Booth digits, digit d being
+-2 t[2d+1] + t[2d] + t[2d-1] with t[-1] = 0. Digits 0 to 3 add up to t[7:0]
+read as a signed byte and digits 4 to 6 to t[13:8] + t[7], so a weight K
+gives two short products, of four and of three rows, that add up to K t. The
+outer taps enter with the sign of every digit turned, so the sums in cycle
+m + 4 only add. The tap -5,000 (``0x2C78``), for example, has the low byte
+120 and the upper part -20 + 0 = -20, and 120 - 20 * 256 = -5,000. The
+rounding constant of the output goes into the final sum rather than the lower
+sum, which keeps the lower sum at four rows. The tap select is reset with the
+history, so the digits are known from the first edge after reset.
 
 .. list-table::
    :header-rows: 1
@@ -434,17 +448,20 @@ in each cycle. Every product is split so that no adder is wider than 24 bits.
      - slope times ``phase[10:6]`` and times ``phase[5:0]``
      -
    * - m + 2
-     - sum, rounding and base, weights registered
-     - four taps picked from the history by ``delay[m]``
+     - one sum of base, rounding half and both products, weights registered
+     - four taps picked from the history by ``delay[m]``, registered as Booth
+       digits
    * - m + 3
      -
-     - each tap times weight bits 7:0 and the bits above
+     - each weight times the tap's low byte (digits 0 to 3) and the bits
+       above (digits 4 to 6)
    * - m + 4
      -
-     - sums of the lower and upper products, rounding constant
+     - sums of the lower and upper products
    * - m + 5
      -
-     - final sum, scaling and saturation, ``re`` and ``im`` registered
+     - final sum with the rounding constant, scaling and saturation, ``re``
+       and ``im`` registered
 
 Verification
 ^^^^^^^^^^^^
@@ -466,3 +483,9 @@ full-scale data with random phase and delay words, each delay with a phase of
 zero, the branch edges and the largest delay, alternating full-scale data that
 saturates, a slow sweep of the delay over its whole range, random frame
 signals and resets between segments.
+
+With the Booth-digit taps and the single weight sum, the resampler bench
+passed at every W from 12 to 16 with no mismatching cycle, and the float tests
+passed. Five hand-made mutants each failed the bench at W of 14: an outer tap
+left positive, a wrong digit code, the one of a negative row left out, the
+output rounding constant halved and the weight rounding half left out.
