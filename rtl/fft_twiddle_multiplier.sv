@@ -28,10 +28,12 @@ module fft_twiddle_multiplier #(
   logic [1:0]               turn;
   logic [1:0]               turn_read;
   logic [1:0]               turn_data;
-  logic signed [15:0]       entry_re;
-  logic signed [15:0]       entry_im;
-  logic signed [16:0]       t_re;
-  logic signed [16:0]       t_im;
+  logic                     swap;
+  logic [3:0]               negate;
+  logic [3:0][16:0]         part;
+  logic [3:0][7:0]          one;
+  logic [3:0][7:0]          two;
+  logic [3:0][7:0]          negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,46 +52,48 @@ module fft_twiddle_multiplier #(
     turn <= exponent[TABLE_BITS+1:TABLE_BITS] - 2'd1;
   end
 
-  // Quarter turns follow the table data
+  // Quarter turns follow the table data. (-j) ** turn takes the parts to (re, im),
+  // (im, -re), (-re, -im) or (-im, re).
   always_ff @(posedge clk) begin
     turn_read <= turn;
     turn_data <= turn_read;
   end
 
-  assign entry_re = table_data[15:0];
-  assign entry_im = table_data[31:16];
+  // The four products take x_re t_re, x_im (-t_im), x_re t_im and x_im t_re. Each part
+  // gets a zero below bit 0, which the lowest digit reads.
+  assign swap = turn_data[0];
+  assign negate[0] = turn_data[1];
+  assign negate[1] = !(turn_data[1] ^ turn_data[0]);
+  assign negate[2] = turn_data[1] ^ turn_data[0];
+  assign negate[3] = turn_data[1];
+  assign part[0] = {swap ? table_data[31:16] : table_data[15:0], 1'b0};
+  assign part[1] = {swap ? table_data[15:0] : table_data[31:16], 1'b0};
+  assign part[2] = part[1];
+  assign part[3] = part[0];
 
+  // Radix-4 Booth digits of the turned parts, one copy for each product to keep the loads
+  // of a register to one row. Negating a part negates each digit, which needs no carry.
   always_ff @(posedge clk) begin
-    case (turn_data)
-      2'd0: begin
-        t_re <= entry_re;
-        t_im <= entry_im;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        one[p][k] <= part[p][2*k+1] ^ part[p][2*k];
+        two[p][k] <= part[p][2*k+2] ? !part[p][2*k+1] && !part[p][2*k] : part[p][2*k+1] && part[p][2*k];
+        negative[p][k] <= part[p][2*k+2] ^ negate[p];
       end
-      2'd1: begin
-        t_re <= entry_im;
-        t_im <= -entry_re;
-      end
-      2'd2: begin
-        t_re <= -entry_re;
-        t_im <= -entry_im;
-      end
-      default: begin
-        t_re <= -entry_im;
-        t_im <= entry_re;
-      end
-    endcase
+    end
   end
 
   complex_multiplier #(
     .WIDTH (WIDTH)
   ) u_product (
-    .clk  (clk),
-    .x_re (x_re),
-    .x_im (x_im),
-    .t_re (t_re),
-    .t_im (t_im),
-    .y_re (y_re),
-    .y_im (y_im)
+    .clk      (clk),
+    .x_re     (x_re),
+    .x_im     (x_im),
+    .one      (one),
+    .two      (two),
+    .negative (negative),
+    .y_re     (y_re),
+    .y_im     (y_im)
   );
 
 endmodule

@@ -227,19 +227,66 @@ to ``W_N ** e`` with ``e = n3 (k1 + 2 k2)``. Its quarter table holds
 ``T[m] = W_N ** (N/4 + m)`` for m = 0 to N/4 - 1, the quarter of the circle
 in which both parts are at most zero, so -1 is exact and +1 is never needed.
 With ``e = (N/4) q + m`` the twiddle is ``(-j) ** (q - 1)`` times ``T[m]``,
-and a turn by ``-j`` maps ``(c, s)`` to ``(s, -c)``. Turning takes one more
-bit, which is why twiddles have 17. The ``W_N`` tables in logic are entries
-``m * 2048 / N`` of the default ``W_2048`` table, so all multipliers round
-their twiddles alike.
+and a turn by ``-j`` maps ``(c, s)`` to ``(s, -c)``. A turned part can reach
+2\ :sup:`15` (``-(-1)``), one more than a table word holds, so twiddles have 17
+bits. The ``W_N`` tables in logic are entries ``m * 2048 / N`` of the default
+``W_2048`` table, so all multipliers round their twiddles alike.
 
-The general multiplier (``complex_multiplier``) takes three steps. The first
-multiplies the sample by three slices of each twiddle part, bits 5:0, 11:6 and
-the signed 16:12, and adds the products of each output part. The second adds
-the slice sums below and above bit 15 of the product apart, with the rounding
-constant below, and the third adds the carry and saturates, so no adder is
-wider than 24 bits. The twiddle is read four steps ahead of its sample: the
-exponent is formed in the first step, the table read is issued in the second,
-its data arrives in the fourth and the turned twiddle is registered there.
+The general multiplier is ``fft_twiddle_multiplier`` with
+``complex_multiplier`` inside. The twiddle is read four steps ahead of its
+sample: the exponent is formed in the first step, the table read is issued in
+the second, its data arrives in the fourth and the turned twiddle is
+registered there. The multiplier then takes three steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers
+     - work
+   * - twiddle
+     - ``one``, ``two``, ``negative``, 8 bits each for each of the four real
+       products
+     - Booth digits of the turned parts
+   * - 1
+     - a sum word and a carry word for each digit group of each output part
+     - rows of ``x`` or ``2 x``, inverted for a negative digit, reduced by
+       full adders only
+   * - 2
+     - ``high`` (``W + 2`` bits) and ``carry`` (3 bits) of each output part
+     - the six words added below and above bit 15 of the product
+   * - 3
+     - ``y_re``, ``y_im``
+     - carry added and saturation
+
+The twiddle register holds each part as the eight radix-4 Booth digits of its
+table word. Digit k of a word v is ``-2 v[2k+1] + v[2k] + v[2k-1]`` with
+``v[-1] = 0``, a value from -2 to 2, and the digits weighted by 4\ :sup:`k`
+add up to v. For example the word -32,768 has the digit -2 at k = 7 and zeros
+below it. A turn that negates a part only flips the sign bits of its digits,
+so the 17th bit never has to be formed and the twiddle step has no carry. The
+four real products ``x_re c``, ``x_im (-s)``, ``x_re s`` and ``x_im c`` each
+get their own copy of the digits, so that a digit register drives one row of
+``W + 1`` bits. A zero digit may carry either sign.
+
+In the first step every digit selects ``x`` or ``2 x`` and inverts it when the
+digit is negative, and the sign bit is added back as a correction bit at the
+row's weight. The digits 0 to 2, 3 to 5, and 6 and 7 form the low, middle and
+top groups, so the product is ``low + 64 middle + 4096 top``. Each row enters
+with its sign bit inverted, which adds 2\ :sup:`W` to it and keeps every word
+positive, so no sign has to be extended. One constant,
+``2**14 - 21845 * 2**(W+1)`` modulo ``2**(W+17)``, takes back the sixteen
+offsets (21,845 is ``1 + 4 + ... + 4**7``) and adds the rounding half. It is
+a multiple of 4,096 and enters the tree of the top group. Each group is
+reduced to a sum word and a carry word by four levels of full adders, with no
+carry chain, because this is the step in which every sample bit drives 32 row
+bits.
+
+The second step adds the bits below bit 15 of the six words of an output part
+for the carry into bit 15, 0 to 5, and the bits above it modulo
+2\ :sup:`W+2`. The third adds the carry to the bits below the output's sign
+beside the test of the bits above them, which needs only the carry out of the
+low bits, and saturates.
 
 The ``W_8`` multiplier (``fft_multiplier_eighth``) has only ``e`` from 0 to 3.
 It forms ``(x_re, x_im)``, ``(x_re + x_im, x_im - x_re)``, ``(x_im, -x_re)``
@@ -519,7 +566,22 @@ not 1,024 cycles in a row, on ``out_first`` off frame position 26 or
 ``pair_first`` off position 29, on an unknown control output, on a bank
 write in the output frame that begins after a reset, and on any number of
 bank reads other than 1,024 and 1,023 for each half a sweep, and the wrapper
-assertion is on throughout. ``make -f tb/units/fft.mk`` runs the float tests,
-checks that ``rtl/fft_twiddle_rom.sv`` matches the model, and runs the bench
-in the simulator for every W from 12 to 16 with the default table and for W of
-16 with a random table.
+assertion is on throughout.
+
+``tb/units/fft_multiplier_tb.sv`` drives ``fft_twiddle_multiplier`` alone, for
+32-point blocks, with a new sample and a new table word in every step, and
+checks 39,996 products bit for bit against ``model.fft.complex_product`` of
+the sample and the word turned by ``model.fft.rotated_twiddle``, from the
+vectors that ``tb/units/fft_multiplier_cases.py`` writes. A third of the
+sample and table parts are drawn from the two ends of their range, the
+values next to them, and -1, 0 and 1, and the generator fails unless both
+output parts clip in both directions. The
+bench was seen to fail on six faults put into a copy of the RTL: a wrong
+offset constant, a wrong carry-out test and a wrong saturation bound in step
+3, a wrong sign for one product, a wrong ``two`` decode and a missing
+correction bit.
+
+``make -f tb/units/fft.mk`` runs the float tests, checks that
+``rtl/fft_twiddle_rom.sv`` matches the model, runs the multiplier bench for
+every W from 12 to 16, and runs the unit bench in the simulator for every W
+from 12 to 16 with the default table and for W of 16 with a random table.

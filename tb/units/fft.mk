@@ -1,4 +1,5 @@
-# Unit bench of fft2048 and reorder: make -f tb/units/fft.mk [FFT_WIDTHS="12 16"]
+# Unit benches of fft2048 with reorder and of the twiddle multiplier alone:
+# make -f tb/units/fft.mk [FFT_WIDTHS="12 16"]
 
 FFT_BUILD ?= build/fft
 FFT_WIDTHS ?= 12 13 14 15 16
@@ -20,14 +21,17 @@ FFT_RTL = rtl/fft2048.sv rtl/fft_stage_sdf.sv rtl/fft_butterfly.sv rtl/fft_delay
 	rtl/fft_multiplier_eighth.sv rtl/complex_multiplier.sv rtl/reorder.sv \
 	rtl/sram_512x32.sv rtl/sram_256x32.sv rtl/clock_gate.sv
 FFT_GENERATOR = tb/units/fft_cases.py
+FFT_MULTIPLIER_RTL = rtl/fft_twiddle_multiplier.sv rtl/complex_multiplier.sv
+FFT_MULTIPLIER_GENERATOR = tb/units/fft_multiplier_cases.py
 
 # Runs: every width with the default table, and W = 16 with random table words
 FFT_RUNS = $(foreach w,$(FFT_WIDTHS),w$(w)_default) w16_random
 
-.PHONY: fft-all fft-model fft-rom-check fft-bench
-.SECONDARY: $(foreach run,$(FFT_RUNS),$(FFT_BUILD)/cases_$(run)/done)
+.PHONY: fft-all fft-model fft-rom-check fft-bench fft-multiplier
+.SECONDARY: $(foreach run,$(FFT_RUNS),$(FFT_BUILD)/cases_$(run)/done) \
+	$(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/multiplier_cases_w$(w)/done $(FFT_BUILD)/multiplier_obj_w$(w)/Vfft_multiplier_tb)
 
-fft-all: fft-model fft-rom-check fft-bench
+fft-all: fft-model fft-rom-check fft-multiplier fft-bench
 
 fft-model:
 	$(PYTHON) -m unittest -v model.test_fft
@@ -37,6 +41,8 @@ fft-rom-check:
 	$(PYTHON) -m model.fft rom | diff - rtl/fft_twiddle_rom.sv
 
 fft-bench: $(foreach run,$(FFT_RUNS),$(FFT_BUILD)/$(run).pass)
+
+fft-multiplier: $(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/multiplier_w$(w).pass)
 
 # The kit's macro model prints every access unless VERBOSE is 0, so the bench
 # compiles a copy with that one parameter changed.
@@ -71,3 +77,18 @@ $(FFT_BUILD)/w%_default.pass: $(FFT_BUILD)/obj_w%/Vfft_tb $(FFT_BUILD)/cases_w%_
 
 $(FFT_BUILD)/w16_random.pass: $(FFT_BUILD)/obj_w16/Vfft_tb $(FFT_BUILD)/cases_w16_random/done
 	$(FFT_RUN)
+
+# Twiddle multiplier alone, random and extreme operands at every width
+$(FFT_BUILD)/multiplier_cases_w%/done: $(FFT_MULTIPLIER_GENERATOR) model/fft.py
+	mkdir -p $(@D)
+	$(PYTHON) $(FFT_MULTIPLIER_GENERATOR) $(@D) $* > $(@D)/generator.log
+	touch $@
+
+$(FFT_BUILD)/multiplier_obj_w%/Vfft_multiplier_tb: tb/units/fft_multiplier_tb.sv $(FFT_MULTIPLIER_RTL)
+	$(VERILATOR) $(FFT_VERILATOR_FLAGS) -GSAMPLE_WIDTH=$* --top-module fft_multiplier_tb -Mdir $(@D) \
+		tb/units/fft_multiplier_tb.sv $(FFT_MULTIPLIER_RTL) > $(@D).log 2>&1 || (tail -40 $(@D).log; exit 1)
+
+$(FFT_BUILD)/multiplier_w%.pass: $(FFT_BUILD)/multiplier_obj_w%/Vfft_multiplier_tb $(FFT_BUILD)/multiplier_cases_w%/done
+	$< +cases=$(patsubst %/,%,$(dir $(word 2,$^))) +verilator+rand+reset+2 > $(@:.pass=.log) 2>&1 \
+		|| (tail -30 $(@:.pass=.log); exit 1); \
+	grep "^fft_multiplier_tb: .* 0 errors" $(@:.pass=.log) && touch $@
