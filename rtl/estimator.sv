@@ -76,17 +76,16 @@ module estimator #(
     end
   end
 
-  // Input registers
+  // Input registers. The samples are registered twice, once for the squares and once for the cross
+  // products, so that each bit drives some twenty gates instead of forty.
   logic                           in_valid;
   logic                           in_last;
   logic [4:0]                     in_position;
   logic [4:0]                     in_segment;
   logic                           in_seed;
   logic [3:0]                     in_shift;
-  logic signed [SAMPLE_WIDTH-1:0] in_a_re;
-  logic signed [SAMPLE_WIDTH-1:0] in_a_im;
-  logic signed [SAMPLE_WIDTH-1:0] in_b_re;
-  logic signed [SAMPLE_WIDTH-1:0] in_b_im;
+  logic signed [SAMPLE_WIDTH-1:0] in_square [4];
+  logic signed [SAMPLE_WIDTH-1:0] in_cross [4];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,10 +101,8 @@ module estimator #(
     in_segment <= spec_segment;
     in_seed <= spec_tag[1];
     in_shift <= word_shift;
-    in_a_re <= a_re;
-    in_a_im <= a_im;
-    in_b_re <= b_re;
-    in_b_im <= b_im;
+    in_square <= '{a_re, a_im, b_re, b_im};
+    in_cross <= '{a_re, a_im, b_re, b_im};
   end
 
   // Steps after the segment's last word: after_last[n] is high n cycles after it
@@ -173,17 +170,18 @@ module estimator #(
     .rdata1()
   );
 
-  // Kept part of each average, S + ~(S >>> k) + ~S[k-1] = S - round(S / 2**k), in two halves
+  // Kept part of each average, S + ~(S >>> k) + ~S[k-1] = S - round(S / 2**k), in two halves.
+  // The lower half of S >>> k needs no more than bit 30 of S, so it is taken from the low word as
+  // that arrives, a cycle ahead of the sum.
   logic       read_pending;
   logic       read_arrived;
   logic       read_high_pending;
   logic       read_high_arrived;
   logic [31:0] stored_low_word;
+  logic [LOW_WIDTH-1:0] shifted_low_inverted;
+  logic       round_carry;
   logic signed [STATE_WIDTH-1:0] stored;
   logic signed [STATE_WIDTH-1:0] stored_shifted;
-  logic [2:0] round_bit;
-  logic       round_carry;
-  logic [LOW_WIDTH-1:0] shifted_low_inverted;
   logic [LOW_WIDTH:0] kept_low_sum;
   logic [LOW_WIDTH-1:0] kept_low;
   logic       kept_carry;
@@ -209,15 +207,14 @@ module estimator #(
   always_ff @(posedge gated_clk) begin
     if (read_arrived && !read_high_arrived) begin
       stored_low_word <= state_read_data;
+      shifted_low_inverted <= ~LOW_WIDTH'(state_read_data >> sweep_shift);
+      round_carry <= sweep_shift == 4'd0 ? 1'b1 : !state_read_data[3'(sweep_shift - 4'd1)];
     end
   end
 
   assign stored = {state_read_data[STATE_WIDTH-33:0], stored_low_word};
   assign stored_shifted = stored >>> sweep_shift;
-  assign round_bit = 3'(sweep_shift - 4'd1);
-  assign round_carry = sweep_shift == 4'd0 ? 1'b1 : !stored[round_bit];
-  assign shifted_low_inverted = ~stored_shifted[LOW_WIDTH-1:0];
-  assign kept_low_sum = (LOW_WIDTH+1)'(stored[LOW_WIDTH-1:0])
+  assign kept_low_sum = (LOW_WIDTH+1)'(stored_low_word[LOW_WIDTH-1:0])
       + (LOW_WIDTH+1)'(shifted_low_inverted)
       + (LOW_WIDTH+1)'(round_carry);
 
@@ -253,10 +250,8 @@ module estimator #(
     .kept_valid,
     .kept_select(kept_offset[2:1]),
     .product_shift,
-    .a_re(in_a_re),
-    .a_im(in_a_im),
-    .b_re(in_b_re),
-    .b_im(in_b_im),
+    .square_sample(in_square),
+    .cross_sample(in_cross),
     .kept_low,
     .kept_high,
     .low_a,

@@ -1,66 +1,97 @@
-// Segment accumulator of one stored quantity, split into a lower and an upper half.
-// The lower half adds the two products, the kept part of the old average and its own sum in one
-// cycle, and the upper half follows a cycle later with the carries. With SUBTRACT the second product
-// is subtracted. The new average is taken in the upper cycle of the segment's last word.
+// Segment accumulator of one stored quantity, from the carry-save pairs of its two products.
+// The pairs are added in the second stage and shifted left in the third. The running sum is split
+// into a lower and an upper half: the lower half adds the shifted sum, the kept part of the old
+// average and its own sum in the fourth stage, and the upper half follows a cycle later with the
+// carries. The new average is taken in the upper cycle of the segment's last word. The word's
+// flags and shift come with its third stage.
 module estimator_accumulator #(
-  parameter int PRODUCT_WIDTH = 40,
+  parameter int PAIR_WIDTH = 33,
+  parameter int SHIFT_MAX = 8,
   parameter int STATE_WIDTH = 46,
   parameter int LOW_WIDTH = 23,
-  parameter bit SUBTRACT = 1'b0,
   parameter int HIGH_WIDTH = STATE_WIDTH - LOW_WIDTH
 ) (
-  input  logic                            clk,
-  input  logic                            low_valid,
-  input  logic                            low_first,
-  input  logic signed [PRODUCT_WIDTH-1:0] product_1,
-  input  logic signed [PRODUCT_WIDTH-1:0] product_2,
-  input  logic                            kept_low_valid,
-  input  logic        [LOW_WIDTH-1:0]     kept_low,
-  input  logic                            high_valid,
-  input  logic                            high_first,
-  input  logic                            high_last,
-  input  logic                            kept_high_valid,
-  input  logic        [HIGH_WIDTH-1:0]    kept_high,
-  output logic        [LOW_WIDTH-1:0]     low_sum,
-  output logic signed [STATE_WIDTH-1:0]   average
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [PAIR_WIDTH-1:0]         sum_1,
+  input  logic [PAIR_WIDTH-1:1]         carry_1,
+  input  logic [PAIR_WIDTH-1:0]         sum_2,
+  input  logic [PAIR_WIDTH-1:1]         carry_2,
+  input  logic [3:0]                    shift,
+  input  logic                          word_first,
+  input  logic                          word_last,
+  input  logic                          kept_valid,
+  input  logic [LOW_WIDTH-1:0]          kept_low,
+  input  logic [HIGH_WIDTH-1:0]         kept_high,
+  output logic [LOW_WIDTH-1:0]          low_sum,
+  output logic signed [STATE_WIDTH-1:0] average
 );
 
+  localparam int PRODUCT_WIDTH = PAIR_WIDTH + SHIFT_MAX;
   localparam int PART_WIDTH = PRODUCT_WIDTH - LOW_WIDTH;
 
-  logic signed [PRODUCT_WIDTH-1:0] second;
-  logic        [LOW_WIDTH+1:0]     low_total;
-  logic        [1:0]               carry;
-  logic signed [PART_WIDTH:0]      products_high;
-  logic signed [HIGH_WIDTH-1:0]    high_sum;
-  logic signed [HIGH_WIDTH-1:0]    high_total;
-
-  // Lower half
-  assign second = SUBTRACT ? ~product_2 : product_2;
-  assign low_total = (low_first ? (LOW_WIDTH+2)'(0) : (LOW_WIDTH+2)'(low_sum))
-      + (LOW_WIDTH+2)'(product_1[LOW_WIDTH-1:0])
-      + (LOW_WIDTH+2)'(second[LOW_WIDTH-1:0])
-      + (kept_low_valid ? (LOW_WIDTH+2)'(kept_low) : (LOW_WIDTH+2)'(0))
-      + (LOW_WIDTH+2)'(SUBTRACT);
+  // Stage 2: the two pairs
+  logic signed [PAIR_WIDTH-1:0] pair_sum;
 
   always_ff @(posedge clk) begin
-    if (low_valid) begin
-      low_sum <= low_total[LOW_WIDTH-1:0];
-      carry <= low_total[LOW_WIDTH+1:LOW_WIDTH];
-      products_high <= $signed(product_1[PRODUCT_WIDTH-1:LOW_WIDTH]) + $signed(second[PRODUCT_WIDTH-1:LOW_WIDTH]);
+    pair_sum <= sum_1 + {carry_1, 1'b0} + sum_2 + {carry_2, 1'b0};
+  end
+
+  // Stage 3: the shift, with the word's flags
+  logic signed [PRODUCT_WIDTH-1:0] product;
+  logic                            low_first;
+  logic                            low_last;
+  logic                            kept_low_valid;
+
+  always_ff @(posedge clk) begin
+    product <= PRODUCT_WIDTH'(pair_sum) <<< shift;
+    low_first <= word_first;
+    kept_low_valid <= kept_valid;
+  end
+
+  // Stage 4: lower half. Words between segments need no gating, because the first word of the
+  // next segment starts from zero and the average is taken only at a valid last word.
+  logic [LOW_WIDTH+1:0]         low_total;
+  logic [1:0]                   carry;
+  logic signed [PART_WIDTH-1:0] product_high;
+  logic                         high_first;
+  logic                         high_last;
+  logic                         kept_high_valid;
+
+  assign low_total = (low_first ? (LOW_WIDTH+2)'(0) : (LOW_WIDTH+2)'(low_sum))
+      + (LOW_WIDTH+2)'(product[LOW_WIDTH-1:0])
+      + (kept_low_valid ? (LOW_WIDTH+2)'(kept_low) : (LOW_WIDTH+2)'(0));
+
+  always_ff @(posedge clk) begin
+    low_sum <= low_total[LOW_WIDTH-1:0];
+    carry <= low_total[LOW_WIDTH+1:LOW_WIDTH];
+    product_high <= product[PRODUCT_WIDTH-1:LOW_WIDTH];
+    high_first <= low_first;
+    kept_high_valid <= kept_low_valid;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_last <= 1'b0;
+      high_last <= 1'b0;
+    end else begin
+      low_last <= word_last;
+      high_last <= low_last;
     end
   end
 
-  // Upper half
+  // Stage 5: upper half
+  logic signed [HIGH_WIDTH-1:0] high_sum;
+  logic signed [HIGH_WIDTH-1:0] high_total;
+
   assign high_total = (high_first ? HIGH_WIDTH'(0) : high_sum)
-      + HIGH_WIDTH'(products_high)
+      + HIGH_WIDTH'(product_high)
       + (kept_high_valid ? $signed(kept_high) : HIGH_WIDTH'(0))
       + HIGH_WIDTH'($signed({1'b0, carry}));
 
   always_ff @(posedge clk) begin
-    if (high_valid) begin
-      high_sum <= high_total;
-    end
-    if (high_valid && high_last) begin
+    high_sum <= high_total;
+    if (high_last) begin
       average <= {high_total, low_sum};
     end
   end

@@ -1,74 +1,170 @@
-// Signed multiplier in three register stages, with an addend and a left shift of the result.
-// product = (a * b + addend * 2**(2 * DIGIT_WIDTH)) << shift, three cycles after the operands.
-// b is split into four digits (the top one signed), each partial sum stays within 24 bits for
-// operands up to 17 x 17, and the addend must not carry the sum out of the product's range.
+// Signed multiplier of the solver pool in three register stages, with an addend:
+// product = a * b + addend * 2**ADDEND_SHIFT, three cycles after the operands.
+// a is recoded into radix-4 digits that each select 0, b or 2b with a sign, so b may come straight
+// from an operand select. The first stage reduces the rows by full adders to four and has no carry
+// along the word. The second stage takes them to two and adds the lower half, and the third adds the
+// upper half.
 module estimator_multiplier #(
-  parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 16,
+  parameter int A_WIDTH = 17,
+  parameter int B_WIDTH = 17,
   parameter int ADDEND_WIDTH = 1,
-  parameter int SHIFT_MAX = 0,
-  parameter int PRODUCT_WIDTH = A_WIDTH + B_WIDTH + SHIFT_MAX
+  parameter int ADDEND_SHIFT = 10,
+  parameter int PRODUCT_WIDTH = A_WIDTH + B_WIDTH
 ) (
   input  logic                            clk,
   input  logic signed [A_WIDTH-1:0]       a,
   input  logic signed [B_WIDTH-1:0]       b,
   input  logic        [ADDEND_WIDTH-1:0]  addend,
-  input  logic        [3:0]               shift,
   output logic signed [PRODUCT_WIDTH-1:0] product
 );
 
-  localparam int DIGIT_WIDTH = (B_WIDTH + 3) / 4;
-  localparam int TOP_WIDTH = B_WIDTH - 3 * DIGIT_WIDTH;
-  localparam int PARTIAL_WIDTH = A_WIDTH + DIGIT_WIDTH + 1;
-  localparam int PAIR_WIDTH = PARTIAL_WIDTH + DIGIT_WIDTH;
-  localparam int FULL_WIDTH = A_WIDTH + B_WIDTH;
-  localparam int UPPER_WIDTH = FULL_WIDTH - 2 * DIGIT_WIDTH;
+  localparam int DIGITS = (A_WIDTH + 1) / 2;
+  localparam int ROWS = DIGITS + 2;
+  localparam int LOW_WIDTH = PRODUCT_WIDTH / 2;
+  localparam int HIGH_WIDTH = PRODUCT_WIDTH - LOW_WIDTH;
 
-  // Stage 1: one partial product per digit of b
-  logic signed [PARTIAL_WIDTH-1:0] partial [4];
-  logic        [ADDEND_WIDTH-1:0]  addend_1;
-  logic        [3:0]               shift_1;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      partial[i] <= a * $signed({1'b0, b[i*DIGIT_WIDTH +: DIGIT_WIDTH]});
+  // Each row is taken as unsigned with its sign bit inverted, which leaves -2**(B_WIDTH + 2i) a row.
+  // Those are added up here into one constant.
+  function automatic logic [PRODUCT_WIDTH-1:0] sign_constant();
+    logic [PRODUCT_WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      total = total - (PRODUCT_WIDTH'(1) << (B_WIDTH + 2 * i));
     end
-    partial[3] <= a * $signed(b[B_WIDTH-1 -: TOP_WIDTH]);
-    addend_1 <= addend;
-    shift_1 <= shift;
+    return total;
+  endfunction
+
+  function automatic int rows_after(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int levels_for(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 4) begin
+      count = 2 * (count / 3) + count % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = levels_for(ROWS);
+
+  // Radix-4 digits of a from the triples a[2i+1], a[2i], a[2i-1]
+  logic [2*DIGITS:0] a_padded;
+  logic [B_WIDTH+1:0] b_padded;
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic [DIGITS-1:0] negative;
+
+  assign a_padded = {(2*DIGITS)'(a), 1'b0};
+  assign b_padded = {(B_WIDTH+1)'(b), 1'b0};
+
+  for (genvar i = 0; i < DIGITS; i++) begin : digit
+    logic [2:0] triple;
+
+    assign triple = a_padded[2*i +: 3];
+    assign one[i] = triple[1] ^ triple[0];
+    assign two[i] = (triple[2] & !triple[1] & !triple[0]) | (!triple[2] & triple[1] & triple[0]);
+    assign negative[i] = triple[2];
   end
 
-  // Stage 2: pairs of digits, the low bits of the lower digit passing through
-  logic signed [PARTIAL_WIDTH-1:0] low_upper;
-  logic signed [PARTIAL_WIDTH-1:0] high_upper;
-  logic signed [PAIR_WIDTH-1:0]    pair_low;
-  logic signed [PAIR_WIDTH-1:0]    pair_high;
-  logic        [ADDEND_WIDTH-1:0]  addend_2;
-  logic        [3:0]               shift_2;
+  // Stage 1: rows reduced three to two, level by level
+  for (genvar level = 0; level <= LEVELS; level++) begin : tree
+    localparam int COUNT = rows_after(ROWS, level);
 
-  assign low_upper = (partial[0] >>> DIGIT_WIDTH) + partial[1];
-  assign high_upper = (partial[2] >>> DIGIT_WIDTH) + partial[3];
+    logic [PRODUCT_WIDTH-1:0] row [COUNT];
 
-  always_ff @(posedge clk) begin
-    pair_low <= {low_upper, partial[0][DIGIT_WIDTH-1:0]};
-    pair_high <= {high_upper, partial[2][DIGIT_WIDTH-1:0]};
-    addend_2 <= addend_1;
-    shift_2 <= shift_1;
+    if (level == 0) begin : partial
+      // Row i is the digit's multiple of b at 2i. Its empty low bits take the +1 that completes the
+      // negation of row i-1, and the constant row takes that of the top row.
+      for (genvar i = 0; i < DIGITS; i++) begin : multiple
+        logic [B_WIDTH:0] selected;
+        logic [B_WIDTH:0] signed_multiple;
+
+        assign selected = ({(B_WIDTH+1){one[i]}} & b_padded[B_WIDTH+1:1])
+            | ({(B_WIDTH+1){two[i]}} & b_padded[B_WIDTH:0]);
+        assign signed_multiple = selected ^ {(B_WIDTH+1){negative[i]}};
+
+        if (i == 0) begin : first
+          assign row[i] = PRODUCT_WIDTH'({!signed_multiple[B_WIDTH], signed_multiple[B_WIDTH-1:0]});
+        end else begin : next
+          assign row[i] = (PRODUCT_WIDTH'({!signed_multiple[B_WIDTH], signed_multiple[B_WIDTH-1:0]})
+              << (2 * i)) | (PRODUCT_WIDTH'(negative[i-1]) << (2 * i - 2));
+        end
+      end
+
+      assign row[DIGITS] = sign_constant() | (PRODUCT_WIDTH'(negative[DIGITS-1]) << (2 * DIGITS - 2));
+      assign row[DIGITS+1] = PRODUCT_WIDTH'(addend) << ADDEND_SHIFT;
+    end else begin : adders
+      localparam int ABOVE = rows_after(ROWS, level - 1);
+      localparam int GROUPS = ABOVE / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : group
+        logic [PRODUCT_WIDTH-1:0] x;
+        logic [PRODUCT_WIDTH-1:0] y;
+        logic [PRODUCT_WIDTH-1:0] z;
+        logic [PRODUCT_WIDTH-1:0] majority;
+
+        assign x = tree[level-1].row[3*g];
+        assign y = tree[level-1].row[3*g+1];
+        assign z = tree[level-1].row[3*g+2];
+        assign majority = (x & y) | (x & z) | (y & z);
+        assign row[2*g] = x ^ y ^ z;
+        assign row[2*g+1] = {majority[PRODUCT_WIDTH-2:0], 1'b0};
+      end
+
+      for (genvar r = 0; r < ABOVE % 3; r++) begin : pass
+        assign row[2*GROUPS+r] = tree[level-1].row[3*GROUPS+r];
+      end
+    end
   end
 
-  // Stage 3: upper sum with the addend, then the shift
-  logic signed [UPPER_WIDTH-1:0] upper;
-  logic signed [FULL_WIDTH-1:0]  full;
-
-  assign upper = UPPER_WIDTH'((pair_low >>> (2 * DIGIT_WIDTH)) + pair_high + PAIR_WIDTH'($signed({1'b0, addend_2})));
-  assign full = {upper, pair_low[2*DIGIT_WIDTH-1:0]};
+  logic [PRODUCT_WIDTH-1:0] row_1 [4];
 
   always_ff @(posedge clk) begin
-    if (SHIFT_MAX > 0) begin
-      product <= PRODUCT_WIDTH'(full) <<< shift_2;
-    end else begin
-      product <= PRODUCT_WIDTH'(full);
-    end
+    row_1 <= tree[LEVELS].row;
+  end
+
+  // Stage 2: the four rows to two, and the lower half of their sum
+  logic [PRODUCT_WIDTH-1:0] sum_first;
+  logic [PRODUCT_WIDTH-1:0] majority_first;
+  logic [PRODUCT_WIDTH-1:0] carry_first;
+  logic [PRODUCT_WIDTH-1:0] sum_2;
+  logic [PRODUCT_WIDTH-1:0] majority_2;
+  logic [PRODUCT_WIDTH-1:0] carry_2;
+  logic [LOW_WIDTH:0]       low_total;
+  logic [LOW_WIDTH-1:0]     low_2;
+  logic                     low_carry_2;
+  logic [HIGH_WIDTH-1:0]    high_sum_2;
+  logic [HIGH_WIDTH-1:0]    high_carry_2;
+
+  assign sum_first = row_1[0] ^ row_1[1] ^ row_1[2];
+  assign majority_first = (row_1[0] & row_1[1]) | (row_1[0] & row_1[2]) | (row_1[1] & row_1[2]);
+  assign carry_first = {majority_first[PRODUCT_WIDTH-2:0], 1'b0};
+  assign sum_2 = sum_first ^ carry_first ^ row_1[3];
+  assign majority_2 = (sum_first & carry_first) | (sum_first & row_1[3]) | (carry_first & row_1[3]);
+  assign carry_2 = {majority_2[PRODUCT_WIDTH-2:0], 1'b0};
+
+  assign low_total = (LOW_WIDTH+1)'(sum_2[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(carry_2[LOW_WIDTH-1:0]);
+
+  always_ff @(posedge clk) begin
+    low_2 <= low_total[LOW_WIDTH-1:0];
+    low_carry_2 <= low_total[LOW_WIDTH];
+    high_sum_2 <= sum_2[PRODUCT_WIDTH-1:LOW_WIDTH];
+    high_carry_2 <= carry_2[PRODUCT_WIDTH-1:LOW_WIDTH];
+  end
+
+  // Stage 3: the upper half
+  always_ff @(posedge clk) begin
+    product <= {high_sum_2 + high_carry_2 + HIGH_WIDTH'(low_carry_2), low_2};
   end
 
 endmodule

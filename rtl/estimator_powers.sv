@@ -1,7 +1,8 @@
 // Segment powers and cross-power, accumulated onto the kept part of the stored averages.
-// Four squares and four products a word are formed in three stages and already shifted left by 8 - k, so the
-// accumulators end each segment on the new average S - round(S / 2**k) + P * 2**(8 - k) once
-// the kept part S - round(S / 2**k) has been added in at its slot within the segment.
+// Each quantity takes two squares or products, as carry-save pairs from the first stage, adds them
+// in the second and shifts the sum left by 8 - k in the third, so the accumulators end each segment
+// on the new average S - round(S / 2**k) + P * 2**(8 - k) once the kept part S - round(S / 2**k)
+// has been added in at its slot within the segment.
 module estimator_powers #(
   parameter int SAMPLE_WIDTH = 16,
   parameter int STATE_WIDTH = 2 * SAMPLE_WIDTH + 14,
@@ -16,10 +17,8 @@ module estimator_powers #(
   input  logic                           kept_valid,
   input  logic [1:0]                     kept_select,
   input  logic [3:0]                     product_shift,
-  input  logic signed [SAMPLE_WIDTH-1:0] a_re,
-  input  logic signed [SAMPLE_WIDTH-1:0] a_im,
-  input  logic signed [SAMPLE_WIDTH-1:0] b_re,
-  input  logic signed [SAMPLE_WIDTH-1:0] b_im,
+  input  logic signed [SAMPLE_WIDTH-1:0] square_sample [4],
+  input  logic signed [SAMPLE_WIDTH-1:0] cross_sample [4],
   input  logic [LOW_WIDTH-1:0]           kept_low,
   input  logic [HIGH_WIDTH-1:0]          kept_high,
   output logic [LOW_WIDTH-1:0]           low_a,
@@ -27,66 +26,71 @@ module estimator_powers #(
   output logic signed [STATE_WIDTH-1:0]  average [4]
 );
 
-  localparam int PRODUCT_WIDTH = 2 * SAMPLE_WIDTH + 8;
+  localparam int PAIR_WIDTH = 2 * SAMPLE_WIDTH + 1;
 
-  // Products: |a|^2, |b|^2 and a conj(b), two of each a word
-  logic signed [SAMPLE_WIDTH-1:0]  sample [4];
-  logic signed [SAMPLE_WIDTH-1:0]  cross_a [4];
-  logic signed [SAMPLE_WIDTH-1:0]  cross_b [4];
-  logic signed [PRODUCT_WIDTH-1:0] product [8];
-
-  assign sample = '{a_re, a_im, b_re, b_im};
-  assign cross_a = '{a_re, a_im, a_im, a_re};
-  assign cross_b = '{b_re, b_im, b_re, b_im};
+  // Samples in the order {a_re, a_im, b_re, b_im}. The squares and the cross products read their
+  // own copies of the input registers, which halves the load on each.
+  logic [PAIR_WIDTH-1:0] sum_row [8];
+  logic [PAIR_WIDTH-1:1] carry_row [8];
 
   for (genvar i = 0; i < 4; i++) begin : square
     estimator_square #(
       .WIDTH(SAMPLE_WIDTH),
-      .SHIFT_MAX(8)
+      .SUM_WIDTH(PAIR_WIDTH)
     ) u_square (
       .clk,
-      .x(sample[i]),
-      .shift(product_shift),
-      .square(product[i])
+      .x(square_sample[i]),
+      .sum_row(sum_row[i]),
+      .carry_row(carry_row[i])
     );
   end
+
+  // Re C_ab = a_re b_re + a_im b_im recodes a into digits and Im C_ab = a_im b_re - a_re b_im
+  // recodes b, so that every sample is recoded in one product and selected in the other
+  logic signed [SAMPLE_WIDTH-1:0] cross_x [4];
+  logic signed [SAMPLE_WIDTH-1:0] cross_y [4];
+
+  assign cross_x = '{cross_sample[2], cross_sample[3], cross_sample[1], cross_sample[0]};
+  assign cross_y = '{cross_sample[0], cross_sample[1], cross_sample[2], cross_sample[3]};
 
   for (genvar i = 0; i < 4; i++) begin : cross_term
     estimator_product #(
       .WIDTH(SAMPLE_WIDTH),
-      .SHIFT_MAX(8)
+      .SUM_WIDTH(PAIR_WIDTH),
+      .NEGATE(i == 3)
     ) u_product (
       .clk,
-      .x(cross_a[i]),
-      .y(cross_b[i]),
-      .shift(product_shift),
-      .product(product[4+i])
+      .x(cross_x[i]),
+      .y(cross_y[i]),
+      .sum_row(sum_row[4+i]),
+      .carry_row(carry_row[4+i])
     );
   end
 
-  // Word flags, delayed to the lower (stage 4) and upper (stage 5) accumulator cycles
-  logic [5:2] valid_stage;
-  logic [5:2] first_stage;
-  logic [5:2] last_stage;
-  logic [5:2] kept_stage;
-  logic [1:0] kept_select_stage [5:2];
+  // Word flags and shift, delayed to the third stage
+  logic [3:2] valid_stage;
+  logic [3:2] first_stage;
+  logic [3:2] last_stage;
+  logic [3:2] kept_stage;
+  logic [1:0] kept_select_stage [3:2];
+  logic [3:0] shift_stage [3:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
     end else begin
-      valid_stage <= {valid_stage[4:2], word_valid};
+      valid_stage <= {valid_stage[2], word_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    first_stage <= {first_stage[4:2], word_first};
-    last_stage <= {last_stage[4:2], word_last};
-    kept_stage <= {kept_stage[4:2], kept_valid};
+    first_stage <= {first_stage[2], word_first};
+    last_stage <= {last_stage[2], word_last};
+    kept_stage <= {kept_stage[2], kept_valid};
     kept_select_stage[2] <= kept_select;
-    for (int i = 3; i <= 5; i++) begin
-      kept_select_stage[i] <= kept_select_stage[i-1];
-    end
+    kept_select_stage[3] <= kept_select_stage[2];
+    shift_stage[2] <= product_shift;
+    shift_stage[3] <= shift_stage[2];
   end
 
   // Accumulators: P_aa, P_bb, Re C_ab, Im C_ab
@@ -94,22 +98,22 @@ module estimator_powers #(
 
   for (genvar q = 0; q < 4; q++) begin : quantity
     estimator_accumulator #(
-      .PRODUCT_WIDTH(PRODUCT_WIDTH),
+      .PAIR_WIDTH(PAIR_WIDTH),
+      .SHIFT_MAX(8),
       .STATE_WIDTH(STATE_WIDTH),
-      .LOW_WIDTH(LOW_WIDTH),
-      .SUBTRACT(q == 3)
+      .LOW_WIDTH(LOW_WIDTH)
     ) u_accumulator (
       .clk,
-      .low_valid(valid_stage[4]),
-      .low_first(first_stage[4]),
-      .product_1(product[2*q]),
-      .product_2(product[2*q+1]),
-      .kept_low_valid(kept_stage[4] && kept_select_stage[4] == 2'(q)),
+      .rst_n,
+      .sum_1(sum_row[2*q]),
+      .carry_1(carry_row[2*q]),
+      .sum_2(sum_row[2*q+1]),
+      .carry_2(carry_row[2*q+1]),
+      .shift(shift_stage[3]),
+      .word_first(first_stage[3]),
+      .word_last(valid_stage[3] && last_stage[3]),
+      .kept_valid(kept_stage[3] && kept_select_stage[3] == 2'(q)),
       .kept_low,
-      .high_valid(valid_stage[5]),
-      .high_first(first_stage[5]),
-      .high_last(last_stage[5]),
-      .kept_high_valid(kept_stage[5] && kept_select_stage[5] == 2'(q)),
       .kept_high,
       .low_sum(low_sum[q]),
       .average(average[q])

@@ -1,62 +1,128 @@
-// Product of two signed samples in three register stages, shifted left: product = x * y << shift.
-// With x = Hx * 2**h + Lx and y = Hy * 2**h + Ly (L the h low bits), the first stage forms the four
-// half-width products, the second adds them, the third shifts.
+// Signed product x * y, or its negative, as a carry-save pair one register stage after the operands.
+// y is recoded into radix-4 digits that each select 0, x or 2x with a sign, and full adders reduce the
+// rows to two. No carry runs along the word in this stage, so its depth is the same at every width.
+// The pair sums to the product modulo 2**SUM_WIDTH.
 module estimator_product #(
   parameter int WIDTH = 16,
-  parameter int SHIFT_MAX = 8,
-  parameter int PRODUCT_WIDTH = 2 * WIDTH + SHIFT_MAX
+  parameter int SUM_WIDTH = 2 * WIDTH + 1,
+  parameter bit NEGATE = 1'b0
 ) (
-  input  logic                            clk,
-  input  logic signed [WIDTH-1:0]         x,
-  input  logic signed [WIDTH-1:0]         y,
-  input  logic        [3:0]               shift,
-  output logic signed [PRODUCT_WIDTH-1:0] product
+  input  logic                    clk,
+  input  logic signed [WIDTH-1:0] x,
+  input  logic signed [WIDTH-1:0] y,
+  output logic [SUM_WIDTH-1:0]    sum_row,
+  output logic [SUM_WIDTH-1:1]    carry_row
 );
 
-  localparam int LOW_WIDTH = (WIDTH + 1) / 2;
-  localparam int HIGH_WIDTH = WIDTH - LOW_WIDTH;
+  localparam int DIGITS = (WIDTH + 1) / 2;
+  localparam int ROWS = DIGITS + 1;
 
-  // Stage 1: products of the halves
-  logic signed [HIGH_WIDTH-1:0]   x_high;
-  logic signed [HIGH_WIDTH-1:0]   y_high;
-  logic        [LOW_WIDTH-1:0]    x_low;
-  logic        [LOW_WIDTH-1:0]    y_low;
-  logic signed [2*HIGH_WIDTH-1:0] high_high;
-  logic        [2*LOW_WIDTH-1:0]  low_low;
-  logic signed [WIDTH:0]          high_low;
-  logic signed [WIDTH:0]          low_high;
-  logic        [3:0]              shift_1;
+  // Each row is taken as unsigned with its sign bit inverted, which leaves -2**(WIDTH + 2i) a row.
+  // Those are added up here into one constant.
+  function automatic logic [SUM_WIDTH-1:0] sign_constant();
+    logic [SUM_WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      total = total - (SUM_WIDTH'(1) << (WIDTH + 2 * i));
+    end
+    return total;
+  endfunction
 
-  assign x_high = x[WIDTH-1:LOW_WIDTH];
-  assign y_high = y[WIDTH-1:LOW_WIDTH];
-  assign x_low = x[LOW_WIDTH-1:0];
-  assign y_low = y[LOW_WIDTH-1:0];
+  function automatic int rows_after(input int rows, input int level);
+    int count;
+    count = rows;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    high_high <= x_high * y_high;
-    low_low <= x_low * y_low;
-    high_low <= x_high * $signed({1'b0, y_low});
-    low_high <= y_high * $signed({1'b0, x_low});
-    shift_1 <= shift;
+  function automatic int levels_for(input int rows);
+    int count;
+    int levels;
+    count = rows;
+    levels = 0;
+    while (count > 2) begin
+      count = 2 * (count / 3) + count % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = levels_for(ROWS);
+
+  // Radix-4 digits of y from the triples y[2i+1], y[2i], y[2i-1]
+  logic [2*DIGITS:0] y_padded;
+  logic [WIDTH+1:0]  x_padded;
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic [DIGITS-1:0] negative;
+
+  assign y_padded = {(2*DIGITS)'(y), 1'b0};
+  assign x_padded = {(WIDTH+1)'(x), 1'b0};
+
+  for (genvar i = 0; i < DIGITS; i++) begin : digit
+    logic [2:0] triple;
+
+    assign triple = y_padded[2*i +: 3];
+    assign one[i] = triple[1] ^ triple[0];
+    assign two[i] = (triple[2] & !triple[1] & !triple[0]) | (!triple[2] & triple[1] & triple[0]);
+    assign negative[i] = triple[2] ^ NEGATE;
   end
 
-  // Stage 2: the outer products side by side, plus the two cross products
-  logic signed [2*WIDTH-1:0] sum;
-  logic signed [2*WIDTH-1:0] sum_q;
-  logic        [3:0]         shift_2;
+  // Rows reduced three to two, level by level
+  for (genvar level = 0; level <= LEVELS; level++) begin : tree
+    localparam int COUNT = rows_after(ROWS, level);
 
-  assign sum = $signed({high_high, low_low})
-      + ((2*WIDTH)'(high_low) <<< LOW_WIDTH)
-      + ((2*WIDTH)'(low_high) <<< LOW_WIDTH);
+    logic [SUM_WIDTH-1:0] row [COUNT];
 
-  always_ff @(posedge clk) begin
-    sum_q <= sum;
-    shift_2 <= shift_1;
+    if (level == 0) begin : partial
+      // Row i is the digit's multiple of x at 2i. Its empty low bits take the +1 that completes the
+      // negation of row i-1, and the constant row takes that of the top row.
+      for (genvar i = 0; i < DIGITS; i++) begin : multiple
+        logic [WIDTH:0] selected;
+        logic [WIDTH:0] signed_multiple;
+
+        assign selected = ({(WIDTH+1){one[i]}} & x_padded[WIDTH+1:1])
+            | ({(WIDTH+1){two[i]}} & x_padded[WIDTH:0]);
+        assign signed_multiple = selected ^ {(WIDTH+1){negative[i]}};
+
+        if (i == 0) begin : first
+          assign row[i] = SUM_WIDTH'({!signed_multiple[WIDTH], signed_multiple[WIDTH-1:0]});
+        end else begin : next
+          assign row[i] = (SUM_WIDTH'({!signed_multiple[WIDTH], signed_multiple[WIDTH-1:0]}) << (2 * i))
+              | (SUM_WIDTH'(negative[i-1]) << (2 * i - 2));
+        end
+      end
+
+      assign row[DIGITS] = sign_constant() | (SUM_WIDTH'(negative[DIGITS-1]) << (2 * DIGITS - 2));
+    end else begin : adders
+      localparam int ABOVE = rows_after(ROWS, level - 1);
+      localparam int GROUPS = ABOVE / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : group
+        logic [SUM_WIDTH-1:0] a;
+        logic [SUM_WIDTH-1:0] b;
+        logic [SUM_WIDTH-1:0] c;
+        logic [SUM_WIDTH-1:0] majority;
+
+        assign a = tree[level-1].row[3*g];
+        assign b = tree[level-1].row[3*g+1];
+        assign c = tree[level-1].row[3*g+2];
+        assign majority = (a & b) | (a & c) | (b & c);
+        assign row[2*g] = a ^ b ^ c;
+        assign row[2*g+1] = {majority[SUM_WIDTH-2:0], 1'b0};
+      end
+
+      for (genvar r = 0; r < ABOVE % 3; r++) begin : pass
+        assign row[2*GROUPS+r] = tree[level-1].row[3*GROUPS+r];
+      end
+    end
   end
 
-  // Stage 3: the shift
   always_ff @(posedge clk) begin
-    product <= PRODUCT_WIDTH'(sum_q) <<< shift_2;
+    sum_row <= tree[LEVELS].row[0];
+    carry_row <= tree[LEVELS].row[1][SUM_WIDTH-1:1];
   end
 
 endmodule

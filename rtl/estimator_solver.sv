@@ -33,6 +33,7 @@ module estimator_solver #(
   // Cycles after the segment's last word
   localparam int LOWER_HALF = 5;
   localparam int COLUMN = 6;
+  localparam int LEVEL = 7;
   localparam int SQUARES_W = 7;
   localparam int RHO_FIRST = 8;
   localparam int RHO_SECOND = 9;
@@ -40,6 +41,7 @@ module estimator_solver #(
   localparam int TABLE_W = 11;
   localparam int RHO_RE_SUM = 11;
   localparam int RHO_IM_SUM = 12;
+  localparam int RHO_POSITION = 13;
   localparam int INTERPOLATE_W = 12;
   localparam int SCALE_W = 15;
   localparam int RHO_NORMALIZE = 15;
@@ -83,9 +85,9 @@ module estimator_solver #(
   logic [$clog2(HIGH_WIDTH)-1:0]       high_position;
   logic                                greater_equal;
   logic [POSITION_WIDTH-1:0]           position;
-  logic [STATE_WIDTH-1:0]              diagonal;
-  logic [WIDE-1:0]                     diagonal_shifted;
+  logic [WIDE-1:0]                     diagonal_shifted [2];
   logic signed [WIDE-1:0]              cross_shifted [2];
+  logic [STATE_WIDTH-1:0]              cross_magnitude [2];
   logic signed [16:0]                  column [3];
 
   assign high_a = average[0][STATE_WIDTH-1:LOW_WIDTH];
@@ -97,34 +99,55 @@ module estimator_solver #(
     .position(high_position)
   );
 
+  // Both diagonals are shifted, so that the compare runs beside the shifts and only picks one
   assign greater_equal = (high_a > high_b) || (high_a == high_b && low_greater_equal);
   assign position = high_found ? POSITION_WIDTH'(LOW_WIDTH + high_position) : POSITION_WIDTH'(low_position);
-  assign diagonal = greater_equal ? average[0] : average[1];
-  assign diagonal_shifted = {diagonal, 15'b0} >> position;
-  assign column[0] = {1'b0, diagonal_shifted[15:0]};
+  assign diagonal_shifted[0] = {average[0], 15'b0} >> position;
+  assign diagonal_shifted[1] = {average[1], 15'b0} >> position;
+  assign column[0] = {1'b0, greater_equal ? diagonal_shifted[0][15:0] : diagonal_shifted[1][15:0]};
 
+  // A cross part overflows 17 bits when its one's complement magnitude has a leading one above the
+  // diagonal's. The two leading ones are found side by side, rather than from the shifted word.
   for (genvar i = 0; i < 2; i++) begin : cross_part
-    logic overflow;
+    logic                      found;
+    logic [POSITION_WIDTH-1:0] top;
+    logic                      overflow;
+
+    assign cross_magnitude[i] = average[2+i] ^ {STATE_WIDTH{average[2+i][STATE_WIDTH-1]}};
+
+    estimator_leading_one #(.WIDTH(STATE_WIDTH)) u_leading (
+      .value(cross_magnitude[i]),
+      .found,
+      .position(top)
+    );
 
     assign cross_shifted[i] = $signed({average[2+i], 15'b0}) >>> position;
-    assign overflow = cross_shifted[i][WIDE-1:16] != {(WIDE-16){cross_shifted[i][16]}};
-    assign column[1+i] = overflow ? (cross_shifted[i][WIDE-1] ? -17'sd65536 : 17'sd65535) : cross_shifted[i][16:0];
+    assign overflow = found && top > position;
+    assign column[1+i] = overflow ? (average[2+i][STATE_WIDTH-1] ? -17'sd65536 : 17'sd65535)
+        : cross_shifted[i][16:0];
   end
 
-  // Fade-hold level: leading one of |C_re| OR |C_im| and the two bits below it
+  // Fade-hold level: leading one of |C_re| OR |C_im| and the two bits below it. The position is
+  // registered with the column and the two bits are read a cycle later, from the same averages.
   logic [STATE_WIDTH-1:0]    cross_merged;
+  logic [POSITION_WIDTH-1:0] cross_position_next;
   logic [POSITION_WIDTH-1:0] cross_position;
   logic [STATE_WIDTH+1:0]    cross_window;
   logic [7:0]                cross_level_next;
 
-  assign cross_merged = (average[2][STATE_WIDTH-1] ? ~average[2] : average[2])
-      | (average[3][STATE_WIDTH-1] ? ~average[3] : average[3]);
+  assign cross_merged = cross_magnitude[0] | cross_magnitude[1];
 
   estimator_leading_one #(.WIDTH(STATE_WIDTH)) u_cross_leading (
     .value(cross_merged),
     .found(),
-    .position(cross_position)
+    .position(cross_position_next)
   );
+
+  always_ff @(posedge clk) begin
+    if (after_last[COLUMN]) begin
+      cross_position <= cross_position_next;
+    end
+  end
 
   assign cross_window = {cross_merged, 2'b0} >> cross_position;
   assign cross_level_next = {6'(cross_position), cross_window[1:0]};
@@ -134,7 +157,6 @@ module estimator_solver #(
   logic               branch;
   logic               column_zero;
   logic               rho_zero;
-  logic               rho_zero_next;
   logic signed [16:0] rho_vector [2];
 
   always_ff @(posedge clk) begin
@@ -144,14 +166,13 @@ module estimator_solver #(
       column_zero <= !high_found && !low_found;
     end else if (after_last[RHO_NORMALIZE]) begin
       vector <= '{rho_vector[0], rho_vector[1], 17'sd0};
-      rho_zero <= rho_zero_next;
     end
   end
 
   // Multiplier pool: M0..M2 take the vector's components, M3 the scalars
   logic signed [16:0]              operand_b [3];
   logic signed [PRODUCT_WIDTH-1:0] product [4];
-  logic [6:0]                      scale_addend;
+  logic [23:0]                     scale_addend [3];
   logic signed [16:0]              operand_a3;
   logic signed [16:0]              operand_b3;
   logic [21:0]                     addend3;
@@ -167,9 +188,9 @@ module estimator_solver #(
   // Operand selects, one-hot and registered, for the cycle that follows
   logic       select_square;
   logic       select_scale;
+  logic       scale_negate;
   logic       scale_even;
   logic [3:0] select_applied [3];
-  logic       select_slope;
   logic       select_ref_re;
   logic       select_ref_im;
   logic [3:0] select_weight;
@@ -178,14 +199,15 @@ module estimator_solver #(
     if (!rst_n) begin
       select_square <= 1'b0;
       select_scale <= 1'b0;
+      scale_negate <= 1'b0;
       select_applied <= '{default: '0};
-      select_slope <= 1'b0;
       select_ref_re <= 1'b0;
       select_ref_im <= 1'b0;
       select_weight <= '0;
     end else begin
       select_square <= after_last[SQUARES_W-1] || after_last[SQUARES_R-1];
       select_scale <= after_last[SCALE_W-1] || after_last[SCALE_R-1];
+      scale_negate <= after_last[SCALE_W-1] && !branch;
       // order of each select: {b_im, b_re, a_im, a_re}
       select_applied[0] <= {after_last[RHO_SECOND-1] && !branch, after_last[RHO_FIRST-1] && !branch,
                             after_last[RHO_SECOND-1] && branch, after_last[RHO_FIRST-1] && branch};
@@ -193,7 +215,6 @@ module estimator_solver #(
                             after_last[RHO_SECOND-1] && !branch, after_last[RHO_FIRST-1] && !branch};
       select_applied[2] <= {after_last[RHO_FIRST-1] && branch, after_last[RHO_SECOND-1] && branch,
                             after_last[RHO_FIRST-1] && !branch, after_last[RHO_SECOND-1] && !branch};
-      select_slope <= after_last[INTERPOLATE_W-1] || after_last[INTERPOLATE_R-1];
       select_ref_re <= after_last[APPLIED_FIRST-1] || after_last[APPLIED_FIRST+1] || after_last[APPLIED_FIRST+3]
           || after_last[APPLIED_FIRST+5];
       select_ref_im <= after_last[APPLIED_FIRST] || after_last[APPLIED_FIRST+2] || after_last[APPLIED_FIRST+4]
@@ -217,7 +238,15 @@ module estimator_solver #(
     end
   end
 
-  assign scale_addend = select_scale ? (scale_even ? 7'd64 : 7'd32) : 7'd0;
+  // The addend enters at bit 10, so 32 or 64 rounds at bit 15 or 16. For the weights with A < B,
+  // M2 subtracts the rounding term instead of adding it, which takes 2**(16 + e) off its result:
+  // the rounded component then comes out one less, and w_a_im = -unit needs no increment.
+  logic [23:0] rounding;
+
+  assign rounding = scale_even ? 24'd64 : 24'd32;
+  assign scale_addend[0] = select_scale ? rounding : 24'd0;
+  assign scale_addend[1] = scale_addend[0];
+  assign scale_addend[2] = select_scale ? (scale_negate ? -rounding : rounding) : 24'd0;
 
   for (genvar i = 0; i < 3; i++) begin : pool
     assign operand_b[i] = ({17{select_square}} & vector[i])
@@ -227,17 +256,16 @@ module estimator_solver #(
         | ({17{select_applied[i][2]}} & applied_b_re)
         | ({17{select_applied[i][3]}} & applied_b_im);
 
-    // The addend enters at bit 10, so 32 or 64 rounds at bit 15 or 16
     estimator_multiplier #(
       .A_WIDTH(17),
       .B_WIDTH(17),
-      .ADDEND_WIDTH(7)
+      .ADDEND_WIDTH(24),
+      .ADDEND_SHIFT(10)
     ) u_multiplier (
       .clk,
       .a(vector[i]),
       .b(operand_b[i]),
-      .addend(scale_addend),
-      .shift(4'd0),
+      .addend(scale_addend[i]),
       .product(product[i])
     );
   end
@@ -246,26 +274,27 @@ module estimator_solver #(
   logic signed [12:0] table_slope;
   logic [12:0]        table_delta;
 
-  assign operand_a3 = ({17{select_slope}} & 17'(table_slope))
+  // The table registers hold zero outside the interpolation cycle, so they need no select
+  assign operand_a3 = 17'(table_slope)
       | ({17{select_ref_re}} & 17'(ref_re))
       | ({17{select_ref_im}} & 17'(ref_im));
-  assign operand_b3 = ({17{select_slope}} & {4'b0, table_delta})
+  assign operand_b3 = {4'b0, table_delta}
       | ({17{select_weight[0]}} & 17'(w_a_re))
       | ({17{select_weight[1]}} & 17'(w_a_im))
       | ({17{select_weight[2]}} & 17'(w_b_re))
       | ({17{select_weight[3]}} & 17'(w_b_im));
-  assign addend3 = select_slope ? {table_level, 5'b0} : 22'd0;
+  assign addend3 = {table_level, 5'b0};
 
   estimator_multiplier #(
     .A_WIDTH(17),
     .B_WIDTH(17),
-    .ADDEND_WIDTH(22)
+    .ADDEND_WIDTH(22),
+    .ADDEND_SHIFT(10)
   ) u_multiplier_scalar (
     .clk,
     .a(operand_a3),
     .b(operand_b3),
     .addend(addend3),
-    .shift(4'd0),
     .product(product[3])
   );
 
@@ -300,6 +329,10 @@ module estimator_solver #(
       table_level <= table_level_next;
       table_slope <= table_slope_next;
       table_delta <= reduced[19] ? reduced[12:0] : {reduced[11:0], 1'b0};
+    end else begin
+      table_level <= '0;
+      table_slope <= '0;
+      table_delta <= '0;
     end
     if (after_last[TABLE_W]) begin
       even_w <= even;
@@ -313,16 +346,23 @@ module estimator_solver #(
   // and (W_b, W_a, C') otherwise. The first cycle gives the real part, the second the imaginary.
   logic signed [RHO_WIDTH-1:0] term [3];
   logic signed [RHO_WIDTH-1:0] rho_sum;
-  logic                        rho_subtract;
+  logic [1:0]                  rho_subtract;
+  logic signed [RHO_WIDTH-1:0] term_signed;
   logic signed [RHO_WIDTH-1:0] rho_re;
   logic signed [RHO_WIDTH-1:0] rho_im;
+
+  // Two copies of the subtract flag, each inverting half of term 2, keep its load low
+  always_ff @(posedge clk) begin
+    rho_subtract <= {2{after_last[RHO_RE_SUM-1] ? !branch : branch}};
+  end
 
   for (genvar i = 0; i < 3; i++) begin : rho_term
     assign term[i] = product[i][33:12];
   end
 
-  assign rho_subtract = after_last[RHO_RE_SUM] ? !branch : branch;
-  assign rho_sum = term[0] + term[1] + (rho_subtract ? ~term[2] : term[2]) + RHO_WIDTH'(rho_subtract);
+  assign term_signed = {term[2][RHO_WIDTH-1:RHO_WIDTH/2] ^ {(RHO_WIDTH-RHO_WIDTH/2){rho_subtract[1]}},
+                        term[2][RHO_WIDTH/2-1:0] ^ {(RHO_WIDTH/2){rho_subtract[0]}}};
+  assign rho_sum = term[0] + term[1] + term_signed + RHO_WIDTH'(rho_subtract[0]);
 
   always_ff @(posedge clk) begin
     if (after_last[RHO_RE_SUM]) begin
@@ -333,8 +373,10 @@ module estimator_solver #(
     end
   end
 
-  // rho normalized like the column, by its leading one of |re| OR |im|
+  // rho normalized like the column, by its leading one of |re| OR |im|. The position is taken in the
+  // free cycle after rho_im, and the shift two cycles later.
   logic [RHO_WIDTH-1:0]         rho_merged;
+  logic [$clog2(RHO_WIDTH)-1:0] rho_position_next;
   logic [$clog2(RHO_WIDTH)-1:0] rho_position;
   logic signed [RHO_WIDTH+14:0] rho_shifted [2];
   logic                         rho_found;
@@ -344,34 +386,55 @@ module estimator_solver #(
   estimator_leading_one #(.WIDTH(RHO_WIDTH)) u_rho_leading (
     .value(rho_merged),
     .found(rho_found),
-    .position(rho_position)
+    .position(rho_position_next)
   );
+
+  always_ff @(posedge clk) begin
+    if (after_last[RHO_POSITION]) begin
+      rho_position <= rho_position_next;
+      rho_zero <= !rho_found;
+    end
+  end
 
   assign rho_shifted[0] = $signed({rho_re, 15'b0}) >>> rho_position;
   assign rho_shifted[1] = $signed({rho_im, 15'b0}) >>> rho_position;
   assign rho_vector[0] = rho_shifted[0][16:0];
   assign rho_vector[1] = rho_shifted[1][16:0];
-  assign rho_zero_next = !rho_found;
 
   // Rounding and saturation of the scaled components
-  function automatic logic signed [15:0] round_unit(input logic signed [PRODUCT_WIDTH-1:0] value,
-                                                    input logic even_shift);
-    logic signed [17:0] shifted;
-    shifted = even_shift ? 18'(value >>> 17) : 18'(value >>> 16);
-    if (shifted > 18'sd32767) begin
-      return 16'sd32767;
-    end
-    if (shifted < -18'sd32767) begin
-      return -16'sd32767;
-    end
-    return shifted[15:0];
-  endfunction
-
+  logic signed [17:0] shifted [3];
   logic signed [15:0] unit [3];
+  logic               round_even [3];
 
   for (genvar i = 0; i < 3; i++) begin : round
-    assign unit[i] = round_unit(product[i], after_last[ROUND_W] ? even_w : even_r);
+    logic above;
+    logic below;
+
+    // Each component has its own copy of the shift choice, which scale_even also holds
+    always_ff @(posedge clk) begin
+      if (after_last[SCALE_W-1]) begin
+        round_even[i] <= even_w;
+      end else if (after_last[SCALE_R-1]) begin
+        round_even[i] <= even_r;
+      end
+    end
+
+    // above: shifted > 32767, and below: shifted < -32767, from the sign and the two bits under it
+    assign shifted[i] = round_even[i] ? 18'(product[i] >>> 17) : 18'(product[i] >>> 16);
+    assign above = !shifted[i][17] && (shifted[i][16] || shifted[i][15]);
+    assign below = shifted[i][17] && !(shifted[i][16] && shifted[i][15] && |shifted[i][14:0]);
+    assign unit[i] = above ? 16'sd32767 : below ? -16'sd32767 : shifted[i][15:0];
   end
+
+  // w_a_im = -unit[2] for A < B, where M2 has made shifted one less than the rounded value, so that
+  // ~shifted is the negation. It saturates at shifted >= 32767 and at shifted <= -32769.
+  logic               at_least;
+  logic               at_most;
+  logic signed [15:0] unit_negated;
+
+  assign at_least = !shifted[2][17] && (shifted[2][16] || shifted[2][15] || &shifted[2][14:0]);
+  assign at_most = shifted[2][17] && !(shifted[2][16] && shifted[2][15]);
+  assign unit_negated = at_least ? -16'sd32767 : at_most ? 16'sd32767 : ~shifted[2][15:0];
 
   // Weights: (D', C') when A >= B, else (conj C', D'), and zero for a column of zero powers
   always_ff @(posedge clk) begin
@@ -388,7 +451,7 @@ module estimator_solver #(
         w_b_im <= unit[2];
       end else begin
         w_a_re <= unit[1];
-        w_a_im <= -unit[2];
+        w_a_im <= unit_negated;
         w_b_re <= unit[0];
         w_b_im <= '0;
       end
@@ -405,7 +468,7 @@ module estimator_solver #(
     .ref_update,
     .next_re(segment_zero ? 16'sd32767 : unit[0]),
     .next_im(segment_zero ? 16'sd0 : unit[1]),
-    .level_load(after_last[COLUMN]),
+    .level_load(after_last[LEVEL]),
     .next_level(cross_level_next),
     .ref_re,
     .ref_im
@@ -420,8 +483,12 @@ module estimator_solver #(
   logic               applied_subtract;
 
   assign applied_term = product[3][33:10];
-  assign applied_subtract = after_last[APPLIED_RESULT+1] || after_last[APPLIED_RESULT+5];
-  assign applied_sum = applied_hold + (applied_subtract ? -applied_term : applied_term) + 24'sd16;
+  assign applied_sum = applied_hold + (applied_term ^ {24{applied_subtract}})
+      + (applied_subtract ? 24'sd17 : 24'sd16);
+
+  always_ff @(posedge clk) begin
+    applied_subtract <= after_last[APPLIED_RESULT] || after_last[APPLIED_RESULT+4];
+  end
 
   always_ff @(posedge clk) begin
     if (after_last[APPLIED_RESULT] || after_last[APPLIED_RESULT+2] || after_last[APPLIED_RESULT+4] || after_last[APPLIED_RESULT+6]) begin

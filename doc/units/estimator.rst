@@ -77,13 +77,23 @@ with the seed tag writes ``P * 2**8`` without reading the memory, so the
 memory is never read before it is written. The bench checks that rule on
 every read.
 
-The RTL adds the shift into the products: every product leaves its
-multiplier already shifted left by ``8 - k`` (by 8 in a seed sweep), and the
-kept part ``S - round(S / 2**k)`` is formed as
-``S + ~(S >>> k) + ~S[k-1]`` in two halves and added to the running sums at
-one word of the segment. Each sum is kept in a lower and an upper half of
-``W + 7`` bits, and the upper half follows the lower one a cycle later with
-the carries.
+The RTL adds the shift into the word's terms. Each quantity has two squares
+or products (``a_re^2`` and ``a_im^2`` for ``P_aa``, ``a_re b_re`` and
+``a_im b_im`` for ``Re C``, ``a_im b_re`` and ``-a_re b_im`` for ``Im C``).
+The first stage forms each of them as a carry-save pair of ``2W + 1`` bits,
+with no carry running along the word: the squares from the bit products
+``x_i x_j``, the products from radix-4 digits of one operand, and the minus
+sign of ``Im C`` by inverting those digits. The second stage adds the two
+pairs, and the third shifts the sum left by ``8 - k`` (by 8 in a seed sweep).
+The samples are registered twice at the input, once for the squares and once
+for the products, so that each bit drives about 20 gates instead of 40. The
+kept part ``S - round(S / 2**k)`` is formed as ``S + ~(S >>> k) + ~S[k-1]``
+in two halves and added to the running sums at one word of the segment. The
+lower half of ``S >>> k`` uses no bit of ``S`` above bit 30, so it is taken
+from the low word of ``S`` in the cycle that word arrives, a cycle ahead of
+the sum. Each running sum is kept in a lower and an upper half of ``W + 7``
+bits, and the upper half follows the lower one a cycle later with the
+carries.
 
 .. list-table:: ``u_state`` words, address ``{segment[4:0], quantity[1:0], half}``
    :header-rows: 1
@@ -190,8 +200,12 @@ Cycle tables
 
 Cycles count from the cycle in which ``spec_segment_last`` of segment ``s``
 is at the input. Multipliers M0 to M2 take the normalizer's vector
-components as one operand, M3 takes scalars. Every multiplier, including the
-eight of the sums, has three register stages.
+components as one operand, M3 takes scalars. Each of the four has three
+register stages. The first recodes the vector component (or M3's first
+operand) into radix-4 digits and reduces the rows by full adders to four, the
+second adds the lower half of the product and the third the upper half, so
+that the operand select in front of the first stage is followed by no carry
+chain.
 
 .. list-table:: weights path
    :header-rows: 1
@@ -201,7 +215,8 @@ eight of the sums, has three register stages.
    * - 0
      - last word at the inputs
    * - 1 to 3
-     - input registers, then the three stages of the squares and products
+     - input registers, then the squares and products as carry-save pairs
+       (1), the sum of each quantity's two pairs (2) and the shift (3)
    * - 4, 5
      - lower and upper halves of the sums, new averages registered at the end
        of cycle 5
@@ -209,7 +224,7 @@ eight of the sums, has three register stages.
      - branch, common shift and saturation into ``(D', C're, C'im)``; the
        averages' write-back starts (cycles 6 to 13)
    * - 7
-     - squares of the column on M0 to M2
+     - squares of the column on M0 to M2; the fade-hold level
    * - 10
      - ``n2``
    * - 11
@@ -234,6 +249,8 @@ eight of the sums, has three register stages.
      - products of ``rho`` on M0 to M2, three a cycle
    * - 11, 12
      - real and imaginary part of ``rho``
+   * - 13
+     - leading one of ``rho``
    * - 15
      - ``rho`` normalized into the vector
    * - 16
@@ -322,8 +339,8 @@ synthesis:
        segment that is segment 0 or has a nonzero ``rho``
    * - ``cross_level``
      - register, 8 bits
-     - level of the segment's averaged cross-power, loaded in cycle 6 and
-       held until cycle 38, so it belongs to the segment whose
+     - level of the segment's averaged cross-power, loaded in cycle 7 and
+       held until cycle 39, so it belongs to the segment whose
        ``ref_update`` is decided in cycle 27
 
 ``cross_level`` is ``{p[5:0], m[1:0]}``, where ``p`` is the position of the
@@ -368,19 +385,35 @@ sweeps.
      - 2.236
 
 The same cases at ``W = 12`` and ``W = 16`` also pass in the four-state
-simulator. Every assertion was seen to fail once on a broken copy of the RTL
-or the stimulus, and every mutant of the RTL that was tried is caught by the
-bench, apart from three that are equivalent on reachable values (a logical
-shift in the ``rho`` window, which only differs for ``|rho| >= 2**21``, zero
-instead of sign extension in the unread upper bits of half 1, and loading
-``cross_level`` one cycle later from averages that hold for 32 cycles).
+simulator (seed 1). Every assertion was seen to fail once on a broken copy of
+the RTL or the stimulus. Before the datapath was restructured for timing,
+every mutant of the RTL that was tried was caught by the bench, apart from
+three that are equivalent on reachable values: a logical shift in the ``rho``
+window, which only differs for ``|rho| >= 2**21``, zero instead of sign
+extension in the unread upper bits of half 1, and loading ``cross_level`` one
+cycle later, which the RTL now does. Of nine mutants tried on the
+restructured parts at ``W = 14``, seven are caught. The two that survive
+change the saturation of ``w_a_im`` for ``A < B``, which no input reaches:
+with ``D'`` at least 2\ :sup:`15` and ``|C'|`` at most 65,536, no normalized
+cross part exceeds 2/sqrt(5) of full scale, about 29,310.
 
-Synthesized alone at ``W = 16`` with the block's settings and the slow
-corner library, the unit maps to 21,259 cells, 2,936 of them flip-flops, and
-meets the 9.09 ns clock by synthesis' own estimate of the layout, with
-0.007 ns to spare. Its report with ideal clocks, before any repair, still
-shows -1.54 ns on the first stage of the pool multipliers, behind their
-operand selection. A build for speed gives 27,470 cells with 0.59 ns to
-spare, its worst path in the column normalization of cycle 6. The eight
-multipliers of the sums take 7,015 of the cells, the pool 5,292 and the
-accumulators 2,992.
+The squares, the products and the pool multiplier are also checked on their
+own by ``tb/units/estimator_arithmetic_tb.sv`` (target
+``estimator-arithmetic`` of the same make file): every sample squared, about
+200,000 random and corner pairs for the products and their negatives, and
+200,000 pool products with extreme operands and addends of both signs. It
+passes at every width from 12 to 16 and was seen to fail on a copy with
+wrong sign constants.
+
+Synthesized alone with the block's script and settings, the slow corner
+library, a 9.09 ns clock, 0.27 ns of uncertainty and 5% derates, the unit
+maps to 16,300 to 16,660 cells at ``W = 14`` and 17,870 to 17,950 at
+``W = 16`` over five synthesis seeds, with 2,728 and 2,890 flip-flops, and
+meets the clock by synthesis' own estimate of the layout in every run. In
+the run at ``W = 16`` with seed 0 the squares and products take 4,010 of the
+cells, the accumulators (with the sums and shifts of stages 2 and 3) 4,345
+and the pool 4,204. The report with ideal clocks, before any repair, shows between
+-0.50 and -0.98 ns as the worst slack over those runs. Its late paths are
+carry chains (the sums of ``rho``, ``n2``, the accumulators and the kept
+parts) that synthesis builds just fast enough for its estimate, and the ideal
+figure of such a chain then lies a few tenths of a nanosecond below zero.

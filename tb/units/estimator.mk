@@ -54,3 +54,25 @@ $(ESTIMATOR_BUILD)/obj_%/estimator_tb: $(ESTIMATOR_RTL) tb/units/estimator_tb.sv
 	  $(ESTIMATOR_CELLS)/primitives.v $(ESTIMATOR_CELLS)/sky130_fd_sc_hd.v \
 	  $(ESTIMATOR_BUILD)/sram_256x32_model.v $(ESTIMATOR_RTL) tb/units/estimator_tb.sv \
 	  > $(ESTIMATOR_BUILD)/compile_$*.log 2>&1 || (tail -40 $(ESTIMATOR_BUILD)/compile_$*.log; exit 1)
+
+# Arithmetic bench of the carry-save squares and products and of the pool multiplier:
+# make -f tb/units/estimator.mk estimator-arithmetic [ESTIMATOR_WIDTHS="12 16"]
+ESTIMATOR_ARITHMETIC_RTL := rtl/estimator_square.sv rtl/estimator_product.sv rtl/estimator_multiplier.sv
+
+.PHONY: estimator-arithmetic
+estimator-arithmetic: $(foreach w,$(ESTIMATOR_WIDTHS),$(ESTIMATOR_BUILD)/arithmetic_$(w)/estimator_arithmetic_tb)
+	@status=0; \
+	for width in $(ESTIMATOR_WIDTHS); do \
+	  log=$(ESTIMATOR_BUILD)/arithmetic_$${width}.log; \
+	  $(ESTIMATOR_BUILD)/arithmetic_$${width}/estimator_arithmetic_tb +verilator+seed+$$width > $$log 2>&1 || status=1; \
+	  grep -q "^PASS estimator arithmetic" $$log || status=1; \
+	  grep -E "^(PASS|FAIL)" $$log | tail -1 || echo "FAIL estimator arithmetic SAMPLE_WIDTH=$$width: no result"; \
+	done; \
+	exit $$status
+
+$(ESTIMATOR_BUILD)/arithmetic_%/estimator_arithmetic_tb: $(ESTIMATOR_ARITHMETIC_RTL) tb/units/estimator_arithmetic_tb.sv
+	mkdir -p $(ESTIMATOR_BUILD)/arithmetic_$*
+	verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  -GSAMPLE_WIDTH=$* --top-module estimator_arithmetic_tb -Mdir $(ESTIMATOR_BUILD)/arithmetic_$* \
+	  -o estimator_arithmetic_tb $(ESTIMATOR_ARITHMETIC_RTL) tb/units/estimator_arithmetic_tb.sv \
+	  > $(ESTIMATOR_BUILD)/arithmetic_compile_$*.log 2>&1 || (tail -40 $(ESTIMATOR_BUILD)/arithmetic_compile_$*.log; exit 1)
