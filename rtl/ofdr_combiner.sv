@@ -1,6 +1,6 @@
 // Polarization-diversity OFDR combiner: top level.
 module ofdr_combiner #(
-  parameter int SAMPLE_WIDTH = 14
+  parameter int SAMPLE_WIDTH = 16
 ) (
   // west: samples and sample clock
   input  logic        clk_sample,
@@ -243,7 +243,10 @@ module ofdr_combiner #(
     .out_im           (spec_a_im)
   );
 
-  // Channel b's control outputs equal channel a's and are left open.
+  // Channel b's control outputs equal channel a's. Only its valid is kept, for
+  // the assertion below that both transforms stay in step.
+  logic spec_valid_b;
+
   ifft32 #(.SAMPLE_WIDTH(W)) u_ifft_b (
     .clk              (clk_sample),
     .rst_n            (rst_n),
@@ -254,7 +257,7 @@ module ofdr_combiner #(
     .in_tag           (bin_tag),
     .in_re            (bin_b_re),
     .in_im            (bin_b_im),
-    .out_valid        (),
+    .out_valid        (spec_valid_b),
     .out_index        (),
     .out_segment      (),
     .out_segment_last (),
@@ -264,6 +267,10 @@ module ofdr_combiner #(
     .out_re           (spec_b_re),
     .out_im           (spec_b_im)
   );
+
+  inverse_transforms_in_step: assert property (@(posedge clk_sample) disable iff (!rst_n)
+    spec_valid_b == spec_valid)
+    else $error("%m: the inverse FFTs of channels a and b are out of step");
 
   // Estimator
   logic               weights_valid;
