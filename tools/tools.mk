@@ -1,0 +1,14 @@
+# Tool commands of the flow; the root Makefile includes this file
+THREADS ?= 8
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = THREADS=$(THREADS) PROJECT_ROOT=$(CURDIR) $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route, through OpenROAD-flow-scripts and by script
+PNR_TOOL := $(shell command -v laypnr)
+PNR_RUN = PROJECT_ROOT=$(CURDIR) $(PNR_TOOL) -exit -no_init -threads $(THREADS)
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS)
+
+# Equivalence, by a job for eqcheck that tools/equivalence.sh writes
+EQUIV_RUN = PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) tools/equivalence.sh
