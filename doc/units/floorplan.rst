@@ -1,0 +1,330 @@
+Floorplan
+---------
+
+The block is laid out on a die of 2,750 x 2,115 um (5.82 mm\ :sup:`2`, 1.30:1),
+long along the data flow, which enters on the west edge and leaves on the
+east edge. The 14 SRAM macros (3.42 mm\ :sup:`2`) stand in a grid of four
+columns and four rows. The logic fills the channels between the rows, the
+strips along the west and east edges and the gaps between the columns. The
+scripts in ``flow/`` build the floorplan by query, from the macros' masters
+and instance names and the ports' names, and ``flow/check_floorplan.tcl``
+holds every placed database to the rules of this section. Coordinates are in
+um from the die origin at the south-west corner.
+
+Outline
+~~~~~~~
+
+The core keeps a 20 um margin on every side, rounded outwards to the site grid
+of 0.46 x 2.72 um. It runs from x = 20.24 to 2,729.64 and from y = 21.76 to
+2,094.40, which makes it 2,709.40 x 2,072.64 um (5.616 mm\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - mm\ :sup:`2`
+   * - die
+     - 5.816
+   * - core
+     - 5.616
+   * - eight 32x512 macros (683.10 x 416.54 um)
+     - 2.276
+   * - six 32x256 macros (479.78 x 397.50 um)
+     - 1.144
+   * - macros with their 10 um halos
+     - 3.707
+   * - soft blockages at the gap mouths
+     - 0.022
+   * - placeable: core outside macros, halos and blockages
+     - 1.887
+
+Utilization is counted as the synthesized cells after scan replacement,
+without tap cells, plus the spare pool at 1.5% of their area, over the
+placeable area. The outline at RTL freeze follows from 58%. The plan's 85,000
+cells at 12.5 um\ :sup:`2` a cell would fill 56% of the placeable area.
+
+Macro grid
+~~~~~~~~~~
+
+The macros stand in four columns (W, W2, M and E from the west) and four rows
+(R1 to R4 from the south). The data flows up column W and down column W2
+through the FFT, across the reorder banks in column M, and out through
+column E to the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - W (32x512)
+     - W2 (32x256)
+     - M (32x512)
+     - E (32x256)
+   * - R4
+     - ``u_fft.u_twiddle``, FS
+     - ``u_fft.u_delay3``, N
+     - ``u_reorder.u_bank3``, FS
+     - ``u_estimator.u_state``, N
+   * - R3
+     - ``u_fft.u_delay2``, N
+     - ``u_fft.u_delay4``, N
+     - ``u_reorder.u_bank2``, FS
+     - ``u_segment_buffer.u_spectrum_b``, FS
+   * - R2
+     - ``u_fft.u_delay1_upper``, N
+     - ``u_fft.u_delay5``, N
+     - ``u_reorder.u_bank1``, N
+     - ``u_segment_buffer.u_spectrum_a``, N
+   * - R1
+     - ``u_fft.u_delay1_lower``, N
+     - FFT stages 6 to 11 (logic)
+     - ``u_reorder.u_bank0``, N
+     - estimator (logic)
+
+A macro is placed only as N or FS (R0 or MX in the database), never rotated,
+because its data pins are met4 shapes meant for vertical access. In N, port
+0's data and mask pins lie on the south edge and port 1's read data on the
+north edge, so the orientations above turn each read port towards the channel
+where its data is used: the reorder banks read into C1, C2 and C3, and both
+spectrum memories read into C2 beside the combiner.
+
+The top edge of every macro lies 0.8 um above a multiple of 6.9 um, as the
+design review asks (finding R15): columns of these macros with their top
+edges a few um higher above that grid are known to overflow in routing. With
+rows 524.4 um apart (76 x 6.9 um) and the first top edge at 463.1 um
+(67 x 6.9 + 0.8), the top edges are at
+463.1, 987.5, 1,511.9 and 2,036.3 um. The 32x256 macros are 19.04 um shorter
+than the 32x512 ones and are aligned by their top edges, so the channel below
+them is 19.04 um taller. The columns start at x = 120.24 (W), 863.34 (W2),
+1,403.12 (M) and 2,146.22 um (E), from a 100 um west strip and 60 um between
+columns.
+
+Every macro has a 10 um halo. The macro placer of the flow also soft-blocks
+the macros and some strips beside them, the west strip beside
+``u_fft.u_delay1_lower`` among them, where the resampler belongs, so
+``flow/channel_blockages.tcl`` removes those blockages and keeps the halos.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - where
+     - width um
+     - rows outside the halos um
+   * - C0
+     - south edge to R1
+     - 24.80
+     - 14.80
+   * - C1, C2, C3
+     - between rows, under a 32x512 macro
+     - 107.86
+     - 87.86
+   * - C1, C2, C3
+     - between rows, under a 32x256 macro
+     - 126.90
+     - 106.90
+   * - C4
+     - R4 to the north edge
+     - 58.10
+     - 48.10
+   * - west strip
+     - west edge to column W
+     - 100.00
+     - 90.00
+   * - gaps W-W2, W2-M, M-E
+     - between columns
+     - 60.00
+     - 40.00
+   * - east strip
+     - column E to the east edge
+     - 103.64
+     - 93.64
+
+The rows between macros are 524.4 - 416.54 = 107.86 um apart. C0 follows from
+the first top edge: 463.1 - 416.54 - 21.76 = 24.80 um. Rows shorter than
+14 um beside a macro get no tap cells, so C0 keeps 14.80 um of rows below the
+halo, just enough for taps. The plan gave C0 as 26.6 um and C4 as 58.7 um,
+counted from an unrounded 20 um core margin. Rounding the core to the site
+grid takes 1.76 um from C0, 0.6 um from C4 and 0.36 um from the east strip.
+
+The gaps between macros that stand side by side carry one 32-bit bus per
+delay line round the macro ends, with a register at each end. To keep room
+for those wires where they turn out of a gap into a channel,
+``flow/channel_blockages.tcl`` puts a soft blockage over the first 30 um of
+each gap at both ends (40 x 30 um between the halos, 18 in all). The global
+placer keeps cells out of them, and repair may still put buffers there.
+
+Pin sides
+~~~~~~~~~
+
+Pins stay on their sides, each bus grouped and ordered by bit with bit 0
+lowest (south on the west and east edges, west on the north and south
+edges). West and east pins are met3, north and south pins met2, all on the
+tracks of their layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports, in order
+     - pitch um
+     - position
+   * - west
+     - ``rst_sample_n``, ``in_sweep_start``, ``in_delay``, ``in_phase``,
+       ``clk_sample``, ``in_sample_a``, ``in_sample_b``
+     - 8.16
+     - centred on C1 (y = 517), beside the resampler and the first FFT stage,
+       within rows R1 and R2 of column W
+   * - east
+     - ``out_ready``, ``out_valid``, ``out_last``, ``out_data``
+     - 2.72
+     - centred on C2 (y = 1,041.4), beside the output FIFO
+   * - north
+     - ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hready``, ``haddr``, ``hclk``, ``hwdata``, ``hrdata``,
+       ``hreadyout``, ``hresp``
+     - 12.42
+     - centred over columns W and W2, above the register block in C4
+   * - south
+     - ``scan_en``, ``scan_mode``, then ``scan_in[i]`` and ``scan_out[i]``
+       side by side for each chain
+     - see below
+     - ``scan_en`` and ``scan_mode`` at x = 30 and 45, chain 0 at x = 75,
+       chain i below the middle of its strip
+
+The scan buses are each ordered by bit but interleaved, so that the input
+and the output of a chain sit together.
+
+Regions and start densities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit has a region of the floorplan, so that no path crosses more than
+one macro column. The regions span the core from south to north and are cut
+at the macro columns' edges. The start density counts the cells of the
+floorplan database (synthesized cells after scan replacement, without taps)
+at their placed sites, plus 1.5% of their area for the spare pool. No region
+may start above 60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x um
+     - placeable mm\ :sup:`2`
+     - units in the plan
+     - planned cells
+     - planned start
+     - start, ``place-5``
+     - placed, ``place-5``
+   * - west strip
+     - 20.24 to 120.24
+     - 0.190
+     - input stage, resamplers
+     - 8k
+     - 52.6%
+     - 53.3%
+     - 58.1%
+   * - bands W and W2 with their gap
+     - 120.24 to 1,343.12
+     - 0.704
+     - FFT, register block (in C4 over W and W2)
+     - 34k
+     - 60.4%
+     - 51.5%
+     - 57.5%
+   * - gap W2 to M and band M
+     - 1,343.12 to 2,086.22
+     - 0.310
+     - reorder control, unpack and window, IFFT A
+     - 12k
+     - 48.4%
+     - 47.7%
+     - 55.6%
+   * - band E with its R1 slot
+     - 2,146.22 to 2,626.00
+     - 0.393
+     - estimator, segment-buffer control
+     - 18k
+     - 57.3%
+     - 51.7%
+     - 57.6%
+   * - gap M to E and east strip
+     - 2,086.22 to 2,146.22 and 2,626.00 to 2,729.64
+     - 0.289
+     - IFFT B, combiner, output FIFO
+     - 13k
+     - 56.2%
+     - 49.4%
+     - 55.7%
+
+The planned start counts the plan's cell estimates at 12.5 um\ :sup:`2` a
+cell over the placeable areas above, which the flow measures from the macro
+grid. Measured so, the plan's 34k cells would start the bands W and W2 at
+60.4%, just over the limit; the plan's own figure of 59% rests on a rounded
+0.71 mm\ :sup:`2`. The first synthesis of the whole RTL settles it: the FFT
+came out at 22,370 cells, and ``place-5`` starts that region at 51.5%. The
+placed figures also count the tap cells and the buffers of placement.
+
+The flow does not fence the units into their regions. The placer puts each
+unit by its connections, and in ``place-5`` it did not follow the plan
+everywhere: the resamplers sit in the bands W and W2 rather than in the west
+strip, which holds a third of the FFT instead, IFFT A lies mostly in band E,
+IFFT B in the bands W and W2, and the unpack stage in the east strip. Every
+region still starts below 60%.
+
+Scan chains
+~~~~~~~~~~~
+
+``flow/scan_replace.tcl`` swaps every flip-flop for its scan twin after the
+floorplan, with SCE on ``scan_en``, and ``flow/scan_stitch.tcl`` stitches 16
+chains by location after global placement. Chain 0 holds the ``hclk``
+registers. Chains 1 to 15 share the ``clk_sample`` registers, gated ones
+included, in strips of equal count from west to east. Each chain runs up the
+west half of its strip and down the east half, so it starts and ends at the
+south edge below its strip, and no chain ends on the first stage of a
+synchronizer. A buffer stands between each scan port and its chain.
+
+Power grid and IR plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width um
+     - pitch um
+   * - met1
+     - rails along the cell rows
+     - 0.48
+     - 2.72
+   * - met4
+     - vertical straps over the cell areas
+     - 1.6
+     - 27.14
+   * - met5
+     - horizontal straps over the whole block, die edge to die edge
+     - 3.2
+     - 27.2 for each net
+
+VDD and VSS straps alternate 13.6 um apart. The met5 straps are the block's
+supply pins. Where they cross a macro they land on the met4 sides of its
+``vccd1`` and ``vssd1`` ring. The chip's grid feeds the straps at their ends
+on the west and east edges, so the drop analysis takes its sources there;
+``flow/export_stage.tcl`` lists these points for each placed database.
+
+We size met5 for a block power of 200 mW at 1.6 V, that is 125 mA on each
+rail: 56 mW for the 14 macros at 4 mW each and an allowance for the logic,
+which no run has measured yet. 76 straps of each net share the current. A
+strap of length L fed from both ends with its load spread evenly drops
+I R / 8 at its middle, where I is the strap's current and R its resistance.
+With met5 at 0.0285 ohm a square, a 3.2 um strap across the 2,750 um die has
+24.5 ohm, and at 1.64 mA it drops 5.0 mV (0.31% of 1.6 V). The met1 rails
+between met4 straps 27.14 um apart drop a few microvolts, and the via stacks
+little more, so the 3% limit leaves room for a block drawing several times
+the planned power. At the strap ends each strap carries 0.82 mA, 0.26 mA/um,
+against the layer's limit of 10 mA/um. Each macro draws 2.5 mA through the
+15 or so straps of each net that cross it, 0.17 mA a crossing, well under the
+2.49 mA that a single via4 cut may carry.

@@ -1,0 +1,45 @@
+# Layout settings of ofdr_combiner for OpenROAD-flow-scripts
+export DESIGN_NAME = ofdr_combiner
+export PLATFORM = sky130hd
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/ofdr_combiner.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Memories
+SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(name).lef)
+# Run-time copies of the macros' Liberty without the 0.04 ns pin slew limit; the SDC sets the limit
+export SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PROJECT_ROOT)/build/lib/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Corners
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Floorplan: the first cut of the specification, 2,750 x 2,115 um with a 20 um core margin
+export DIE_AREA = 0 0 2750 2115
+export CORE_AREA = 20 20 2730 2095
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channel_blockages.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers: signals on met1 to met4, met5 for the grid
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,25 @@
+# Power grid: met1 rails, met4 straps over the cells, met5 straps over the whole block
+
+# Supply connections, the SRAMs' vccd1 and vssd1 included
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid. The met5 straps are the block's supply pins and run from the west edge to
+# the east edge, where the chip's grid feeds them. Their width follows from the drop budget.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# SRAMs: the met5 straps land on the met4 sides of each macro's supply ring
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MX} -halo {10 10 10 10} \
+  -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each run below went from synthesis to placement with ``make place``. Slack is
+at placement, before the clock tree and timing repair, with ideal clocks,
+scan flops, clock gates, 5% OCV and the uncertainties of
+``constraints/func.sdc``: setup at the slow corner (ss, 1.60 V, 100 C), hold
+at the fast one. Cell area counts the standard cells at placement, taps and
+placement buffers included, without the 3.42 mm\ :sup:`2` of macros. No run
+has been routed yet, so global-route overflow and router DRC counts do not
+exist; global placement ended at a density overflow of 0.099 to 0.100 in
+every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS clk_sample / hclk ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - cell area mm\ :sup:`2`
+   * - ``trial-1``, ``trial-2`` (`flow_trial.rst <flow_trial.rst>`__)
+     - generated top, not the design
+     - placement
+     - -2.088 / 0.342, then -0.918 / 0.555
+     - -346.1, then -115.7
+     - 0.055, then 0.100
+     - not routed
+     - not routed
+     - not kept
+   * - ``synth-first``, ``synth-width-2`` (`synth_width.rst <synth_width.rst>`__)
+     - commits ``ddd33a7`` and ``59ae065``
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+   * - ``place-1`` (`place_1.rst <place_1.rst>`__)
+     - first whole RTL, W = 16
+     - placement
+     - -1.950 / 2.992
+     - -272.8
+     - 0.056
+     - not routed
+     - not routed
+     - 1.131
+   * - ``place-2`` (`place_2.rst <place_2.rst>`__)
+     - as ``place-1``
+     - placement
+     - -2.223 / 3.145
+     - -246.0
+     - 0.073
+     - not routed
+     - not routed
+     - 1.110
+   * - ``place-3`` (`place_3.rst <place_3.rst>`__)
+     - estimator and combiner under rework, W = 16
+     - placement
+     - -0.907 / 3.410
+     - -35.3
+     - 0.058
+     - not routed
+     - not routed
+     - 1.107
+   * - ``place-4`` (`place_4.rst <place_4.rst>`__)
+     - W = 14, before the timing restructure
+     - placement
+     - -0.913 / 3.261
+     - -20.0
+     - 0.058
+     - not routed
+     - not routed
+     - 0.979
+   * - ``place-5`` (`place_5.rst <place_5.rst>`__)
+     - commit ``d2f18fa``, W = 16
+     - placement
+     - -0.121 / 2.963
+     - -0.27
+     - 0.089
+     - not routed
+     - not routed
+     - 1.075
+
+The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
+-1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
+(`place_5.png <place_5.png>`__) shows the macros in red and the cells in grey.
