@@ -87,3 +87,13 @@ ci-flow: place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-slack
+
+# Continuous integration, the README's test command: models, the sign-off command's function
+# checks, and the flow at full size
+.PHONY: ci model-tests
+model-tests:
+	python3 -m unittest discover -s model -t . -p 'test_*.py'
+
+ci: model-tests
+	signoff run signoff/ofdr_combiner.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
