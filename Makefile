@@ -1,5 +1,6 @@
 # ofdr_combiner: synthesis and layout through placement
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
