@@ -6,7 +6,9 @@ and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
 plan later added the cases S1 to S6. The table keeps each finding with its
 failing case, its severity, the fix (or the reason for none) and the test or
-run that covers it. Bench runs are named by their ``+test`` argument.
+run that covers it. Bench runs are named by their ``+test`` argument, and
+every bench run named here passes. Checks marked "not run yet" belong to the
+first whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - Every sweep carries a valid tag. The first valid sweep after a reset
        or an enable carries ``seed`` and writes its own powers without a read.
      - bench ``sample_reset``; gate simulation from random and all-ones
-       starts (sign-off ``gatesim``)
+       starts (sign-off ``gatesim``, not run yet)
    * - R2
      - The plan's two normalizations put the weights at 22 to 25 cycles and
        the phase reference at 38 to 41, past the 20 and 32 cycle budgets.
@@ -87,7 +89,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Region table with every unit placed, IFFT A in band M, IFFT B in the
        gap M to E, the estimator in the free R1 slot of column E.
-     - floorplan check in CI; placement density map
+     - floorplan check in CI; placement density map of ``place-5``
    * - R10
      - Unit estimates summed to 91,000 cells, not 85,000.
      - serious
@@ -98,7 +100,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        required slow corner.
      - serious
      - The drop is judged at ss, 1.60 V, 100 C, fed at the met5 strap ends.
-     - sign-off ``ir``
+     - sign-off ``ir`` (not run yet)
    * - R12
      - A ceiling of 170,000 cells would let a 255,000-cell netlist pass.
      - serious
@@ -118,7 +120,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - Read addresses route round the east end, and the address and mask
        pins are held to the SDC's slew limit.
-     - sign-off ``electrical``
+     - sign-off ``electrical`` (not run yet)
    * - R15
      - Macro top edges fell 1.3 to 5.4 um above a 6.9 um grid line.
      - minor
@@ -135,20 +137,21 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - Groups on channel and strip centre lines, macro interiors excluded,
        spare flops with a held reset.
-     - spare pool script (first full pass)
+     - spare pool script (not built yet)
    * - R18
      - The resets are not locked as asynchronous inputs.
      - minor
      - None: the crossing entries follow the implementation and stand in the
        sign-off configuration.
-     - sign-off ``crossings``
+     - sign-off ``crossings`` (not run yet)
    * - R19
      - In shift mode a reset bounded by ``set_max_delay`` also meets the 25%
        input budget.
      - minor
      - The shift constraints hold the reset through the ``scan_mode``
        bypass, and the reset's crossing entry is for ``func`` only.
-     - sign-off ``sdc`` and ``crossings`` in mode ``shift``
+     - sign-off ``sdc`` in mode ``shift`` (early run ``place-5``);
+       ``crossings`` (not run yet)
    * - S1
      - With ``C = <a b*>`` the plan's branch ``(C, B)`` lacks a conjugate.
        For a = 1, b = 2j the output magnitude is 1.34 instead of 2.24, and
