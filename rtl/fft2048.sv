@@ -149,11 +149,13 @@ module fft2048 #(
     end
   end
 
-  // Stage 1: 1,024 words in two memories
+  // Stage 1: 1,024 words in two memories. The -j turns of stages 2, 4, 6, 8 and 10 and
+  // that of W_8 ** 2 are made in the register of the stage before (TURN_NEXT).
   fft_stage_sdf #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (10),
     .ROTATE     (1'b0),
+    .TURN_NEXT  (1'b1),
     .LAG        (LAG_STAGE1)
   ) u_stage1 (
     .clk      (gated_clk),
@@ -218,6 +220,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (9),
     .ROTATE     (1'b1),
+    .TURN_NEXT  (1'b0),
     .LAG        (LAG_STAGE2)
   ) u_stage2 (
     .clk      (gated_clk),
@@ -298,6 +301,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (8),
     .ROTATE     (1'b0),
+    .TURN_NEXT  (1'b1),
     .LAG        (LAG_STAGE3)
   ) u_stage3 (
     .clk      (gated_clk),
@@ -349,6 +353,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (7),
     .ROTATE     (1'b1),
+    .TURN_NEXT  (1'b0),
     .LAG        (LAG_STAGE4)
   ) u_stage4 (
     .clk      (gated_clk),
@@ -424,6 +429,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (6),
     .ROTATE     (1'b0),
+    .TURN_NEXT  (1'b1),
     .LAG        (LAG_STAGE5)
   ) u_stage5 (
     .clk      (gated_clk),
@@ -475,6 +481,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (5),
     .ROTATE     (1'b1),
+    .TURN_NEXT  (1'b0),
     .LAG        (LAG_STAGE6)
   ) u_stage6 (
     .clk      (gated_clk),
@@ -529,6 +536,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (4),
     .ROTATE     (1'b0),
+    .TURN_NEXT  (1'b1),
     .LAG        (LAG_STAGE7)
   ) u_stage7 (
     .clk      (gated_clk),
@@ -558,6 +566,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (3),
     .ROTATE     (1'b1),
+    .TURN_NEXT  (1'b0),
     .LAG        (LAG_STAGE8)
   ) u_stage8 (
     .clk      (gated_clk),
@@ -612,6 +621,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (2),
     .ROTATE     (1'b0),
+    .TURN_NEXT  (1'b1),
     .LAG        (LAG_STAGE9)
   ) u_stage9 (
     .clk      (gated_clk),
@@ -641,6 +651,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (1),
     .ROTATE     (1'b1),
+    .TURN_NEXT  (1'b1),
     .LAG        (LAG_STAGE10)
   ) u_stage10 (
     .clk      (gated_clk),
@@ -684,6 +695,7 @@ module fft2048 #(
     .WIDTH      (WIDTH),
     .DELAY_BITS (0),
     .ROTATE     (1'b0),
+    .TURN_NEXT  (1'b0),
     .LAG        (LAG_STAGE11)
   ) u_stage11 (
     .clk      (gated_clk),

@@ -18,9 +18,12 @@ module fft_delay_sram #(
   input  logic [BANKS-1:0][31:0]      read_data
 );
 
-  logic signed [15:0] wide_re;
-  logic signed [15:0] wide_im;
-  logic [31:0]        word;
+  // Two banks take a register behind their select, so their reads start a step earlier
+  localparam int READ_LEAD = BANKS == 2 ? 4 : 3;
+
+  logic signed [15:0]  wide_re;
+  logic signed [15:0]  wide_im;
+  logic [2*WIDTH-1:0]  word;
 
   // Word layout of the memories: real part in bits 15:0, imaginary part in 31:16
   assign wide_re = feed_re;
@@ -31,12 +34,13 @@ module fft_delay_sram #(
   end
 
   // A word fed in step n is written in step n + 1. The read address leads the write
-  // address by 3, so that word is read in step n + DELAY - 2 and is on read_data in
-  // step n + DELAY, and port 0 never writes the word that port 1 reads.
+  // address by READ_LEAD, so that word is read in step n + DELAY + 1 - READ_LEAD and
+  // reaches delay_re and delay_im in step n + DELAY, and port 0 never writes the word that
+  // port 1 reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
-      read_address <= DELAY_BITS'(3);
+      read_address <= DELAY_BITS'(READ_LEAD);
     end else begin
       write_address <= write_address + 1'b1;
       read_address <= read_address + 1'b1;
@@ -54,15 +58,23 @@ module fft_delay_sram #(
 
       assign write = {write_address[DELAY_BITS-1], ~write_address[DELAY_BITS-1]};
       assign read = {read_address[DELAY_BITS-1], ~read_address[DELAY_BITS-1]};
-      assign word = bank[1] ? read_data[1] : read_data[0];
+
+      // The selected word is registered, so that the butterfly adders start from a flop
+      always_ff @(posedge clk) begin
+        if (bank[1]) begin
+          word <= {read_data[1][16 +: WIDTH], read_data[1][WIDTH-1:0]};
+        end else begin
+          word <= {read_data[0][16 +: WIDTH], read_data[0][WIDTH-1:0]};
+        end
+      end
     end else begin : g_one_bank
       assign write = 1'b1;
       assign read = 1'b1;
-      assign word = read_data[0];
+      assign word = {read_data[0][16 +: WIDTH], read_data[0][WIDTH-1:0]};
     end
   endgenerate
 
   assign delay_re = word[WIDTH-1:0];
-  assign delay_im = word[16 +: WIDTH];
+  assign delay_im = word[2*WIDTH-1:WIDTH];
 
 endmodule

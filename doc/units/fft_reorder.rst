@@ -64,10 +64,9 @@ A butterfly adds and subtracts two ``W``-bit words exactly and keeps the top
 minus infinity. We chose this floor over rounding half up because a one-bit
 shift has the same bias either way, a quarter of an LSB, and the floor of a
 sum or difference of two ``W``-bit words never leaves ``W`` bits, so the
-butterflies need neither a carry in nor saturation. The second stage of each
-pair multiplies the word that arrives in the second half of its block by
-``-j`` first. That only swaps the parts and changes which one is subtracted,
-so it is exact as well.
+butterflies need no saturation. The second stage of each pair multiplies the
+word that arrives in the second half of its block by ``-j`` first. That only
+swaps the parts and changes which one is subtracted, so it is exact as well.
 
 A twiddle multiplier forms each output part as one sum of two exact products
 with a 17-bit twiddle ``(c, s)`` in units of 2\ :sup:`-15`, rounds half up and
@@ -129,6 +128,28 @@ its delay line and sends on the word that leaves it. In the second half it
 sends on the halved sum of the two and writes back their halved difference.
 The second stage of a pair turns the arriving word by ``-j`` where position
 bit ``d + 1`` is set as well.
+
+The turn is made one register early, so that no select sits in front of a
+butterfly adder. The words that a stage turns are delay words of the stage
+before, which sends them in the first half of its own block where the
+position bit below its own delay bit is set. That stage sends each of them
+as ``(im, ~re)``, which is ``-j x`` less ``j``, and the turning stage adds
+the missing one as a carry into its imaginary sum and takes it from its
+imaginary difference:
+
+``sum_im = delay_im + x_im + c``, ``difference_im = delay_im - x_im - c``
+
+with ``c`` = position bit ``d + 1``. For example, stage 2 turns the words at
+its positions 1,536 to 2,047 of a frame. They leave stage 1 one step earlier
+at its positions 512 to 1,023, where stage 1 sends the delay words. A word
+``x = 100 - j 7`` leaves stage 1 as ``(-7, -101)``, and stage 2 forms
+``delay_im - 101 + 1 = delay_im - 100``, which is the imaginary part of
+``delay - j x``. Stages 1, 3, 5, 7 and 9 turn for the stage after them, and
+stage 10 turns for the ``W_8`` multiplier (below). The adders of a stage
+therefore take their operands straight from registers: the input register or
+the register of the unit before, and a delay line, which ends in a register
+in every case (``rdata1`` of a macro, the selected word of stage 1, or the
+last flip-flop of the line).
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +309,49 @@ for the carry into bit 15, 0 to 5, and the bits above it modulo
 beside the test of the bits above them, which needs only the carry out of the
 low bits, and saturates.
 
-The ``W_8`` multiplier (``fft_multiplier_eighth``) has only ``e`` from 0 to 3.
-It forms ``(x_re, x_im)``, ``(x_re + x_im, x_im - x_re)``, ``(x_im, -x_re)``
-or ``(x_im - x_re, -x_re - x_im)`` in its first step, multiplies by 23,170
-(``T[1] = (-23170, -23170)`` of the table) with the same split in the second
-for odd ``e``, and adds the carry and saturates in the third. For even ``e``
-the sample passes unscaled. Its results equal those of the general formula
-with the twiddles of the table, including the clip of ``-x_re`` at
-``x_re = -2**(W-1)``.
+The ``W_8`` multiplier (``fft_multiplier_eighth``) has only ``e`` from 0 to 3,
+``e = k1 + 2 k2`` where ``n3`` is 1. Since ``W_8 ** 2 = -j``, stage 10 sends
+the words with ``n3 k2 = 1`` turned as ``(im, ~re)``, in the same way as the
+turns inside a pair, and the multiplier is left with ``W_8 ** k1`` and the
+missing one ``c``. Taking ``u`` for the word that it receives, the scaled
+words (``k1 = 1``) are
+
+``re = (11585 t_re + 2**13) >> 14`` with ``t_re = u_re + u_im + c``
+
+``im = (11585 t_im + 2**13) >> 14`` with ``t_im = u_im - u_re + c``
+
+which is the general formula for the twiddle 23,170 (1 - j) / 32,768 of the
+table (``T[1] = (-23170, -23170)`` turned), since 23,170 = 2 x 11,585. The
+other words pass unscaled as ``(u_re, u_im + c)``. Both results saturate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - registers
+     - work
+   * - 1
+     - a sum word and a carry word of ``W + 15`` bits for each output part
+     - rows of ``11585 (a + b)`` and the offset reduced by five levels of
+       full adders, or the unscaled word and its carry
+   * - 2
+     - ``high`` (``W + 1`` bits) and ``carry`` (1 bit) of each output part
+     - the two words added below and above bit 14
+   * - 3
+     - ``y_re``, ``y_im``
+     - carry added and saturation
+
+11,585 is ``2**13 + 2**11 + 2**10 + 2**8 + 2**6 + 1``, so each output part
+has twelve rows, six of ``a`` and six of ``b``: ``(u_re, u_im)`` for the real
+part and ``(u_im, ~u_re)`` for the imaginary part. As in the general
+multiplier, each operand enters with its sign bit inverted. The offset
+``2**13 + 11585 (n - 2**W)`` modulo ``2**(W+15)`` takes back the offsets of
+the rows and adds the rounding half and 11,585 for each of the ``n`` carries
+of ``t``, which is ``c`` for the real part and ``c + 1`` for the imaginary
+part. An unscaled word enters step 2 as the pair ``2**14 u`` and
+``2**13 + 2**14 c``. Step 3 is the one of the general multiplier with a carry
+of one bit. The unit bench below holds the results to the general formula,
+including the clip of ``-x_re`` at ``x_re = -2**(W-1)``.
 
 Twiddle table
 ^^^^^^^^^^^^^
@@ -341,8 +397,11 @@ so a word fed in step n is written in step n + 1, read in step n + D - 2 and
 used from the wrapper's ``rdata1`` register in step n + D. Port 0 is never at
 the address of port 1. Stage 1 keeps addresses 0 to 511 in
 ``u_delay1_lower`` and 512 to 1,023 in ``u_delay1_upper``, so each half is
-written for 512 steps and then rests for 512, and its reads run 3 steps ahead.
-Stages 4 and 5 use the low 128 and 64 words of their macros.
+written for 512 steps and then rests for 512. The word of the bank that was
+read is selected into a register of its own, so that the butterfly adders
+start from a flop, and the reads of stage 1 therefore run 4 ahead: read in
+step n + D - 3, in ``rdata1`` in step n + D - 1 and in the selected register
+in step n + D. Stages 4 and 5 use the low 128 and 64 words of their macros.
 
 The twiddle table is read in every step on port 1, at word ``m`` of the
 exponent of the sample that reaches the multiplier three steps later. Port 0
@@ -356,7 +415,7 @@ belongs to the register block.
      - port 1
    * - ``u_fft.u_delay1_lower``, ``u_delay1_upper``
      - write in 512 of every 1,024 steps
-     - read in 512 of every 1,024 steps, 3 ahead
+     - read in 512 of every 1,024 steps, 4 ahead
    * - ``u_fft.u_delay2`` to ``u_delay5``
      - write in every step
      - read in every step, 3 ahead
@@ -581,7 +640,26 @@ offset constant, a wrong carry-out test and a wrong saturation bound in step
 3, a wrong sign for one product, a wrong ``two`` decode and a missing
 correction bit.
 
+``tb/units/fft_eighth_tb.sv`` drives ``fft_multiplier_eighth`` alone with a
+new word in every step and checks 40,000 products bit for bit against
+``model.fft.complex_product`` of the sample and the ``W_8`` twiddle of its
+position, from the vectors of ``tb/units/fft_eighth_cases.py``. The words at
+the positions with ``n3 k2 = 1`` are the samples turned as ``(im, ~re)``, as
+stage 10 sends them. Half of the parts are drawn from the ends of the range,
+the values next to them, and -1, 0 and 1, and the generator fails unless
+both parts clip in both directions for ``e`` = 1 and 3 and the imaginary part
+clips from above for ``e`` = 2. At W = 14 the bench was seen to fail on
+seven faults put into a copy of the RTL: a missing carry in the offset of a
+turned word, a missing carry of an unscaled turned word, a wrong shift of one
+row, a wrong sign bit of an inverted operand, a wrong carry-out test in step
+3, a scale that ignores ``k1``, and the split of step 2 one bit low. The unit
+bench, also at W = 14, was seen to fail on five faults in the butterflies and
+the stage 1 memory: a missing carry in the imaginary sum, the wrong carry in
+the imaginary difference, a turned word sent without its inversion, the turn
+in the wrong quarter, and stage 1 reads only 3 steps ahead of the writes.
+
 ``make -f tb/units/fft.mk`` runs the float tests, checks that
-``rtl/fft_twiddle_rom.sv`` matches the model, runs the multiplier bench for
-every W from 12 to 16, and runs the unit bench in the simulator for every W
-from 12 to 16 with the default table and for W of 16 with a random table.
+``rtl/fft_twiddle_rom.sv`` matches the model, runs the multiplier and ``W_8``
+benches for every W from 12 to 16, and runs the unit bench in the simulator
+for every W from 12 to 16 with the default table and for W of 16 with a
+random table.

@@ -1,4 +1,4 @@
-# Unit benches of fft2048 with reorder and of the twiddle multiplier alone:
+# Unit benches of fft2048 with reorder and of the twiddle and W_8 multipliers alone:
 # make -f tb/units/fft.mk [FFT_WIDTHS="12 16"]
 
 FFT_BUILD ?= build/fft
@@ -23,15 +23,18 @@ FFT_RTL = rtl/fft2048.sv rtl/fft_stage_sdf.sv rtl/fft_butterfly.sv rtl/fft_delay
 FFT_GENERATOR = tb/units/fft_cases.py
 FFT_MULTIPLIER_RTL = rtl/fft_twiddle_multiplier.sv rtl/complex_multiplier.sv
 FFT_MULTIPLIER_GENERATOR = tb/units/fft_multiplier_cases.py
+FFT_EIGHTH_RTL = rtl/fft_multiplier_eighth.sv
+FFT_EIGHTH_GENERATOR = tb/units/fft_eighth_cases.py
 
 # Runs: every width with the default table, and W = 16 with random table words
 FFT_RUNS = $(foreach w,$(FFT_WIDTHS),w$(w)_default) w16_random
 
-.PHONY: fft-all fft-model fft-rom-check fft-bench fft-multiplier
+.PHONY: fft-all fft-model fft-rom-check fft-bench fft-multiplier fft-eighth
 .SECONDARY: $(foreach run,$(FFT_RUNS),$(FFT_BUILD)/cases_$(run)/done) \
-	$(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/multiplier_cases_w$(w)/done $(FFT_BUILD)/multiplier_obj_w$(w)/Vfft_multiplier_tb)
+	$(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/multiplier_cases_w$(w)/done $(FFT_BUILD)/multiplier_obj_w$(w)/Vfft_multiplier_tb) \
+	$(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/eighth_cases_w$(w)/done $(FFT_BUILD)/eighth_obj_w$(w)/Vfft_eighth_tb)
 
-fft-all: fft-model fft-rom-check fft-multiplier fft-bench
+fft-all: fft-model fft-rom-check fft-multiplier fft-eighth fft-bench
 
 fft-model:
 	$(PYTHON) -m unittest -v model.test_fft
@@ -43,6 +46,8 @@ fft-rom-check:
 fft-bench: $(foreach run,$(FFT_RUNS),$(FFT_BUILD)/$(run).pass)
 
 fft-multiplier: $(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/multiplier_w$(w).pass)
+
+fft-eighth: $(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/eighth_w$(w).pass)
 
 # The kit's macro model prints every access unless VERBOSE is 0, so the bench
 # compiles a copy with that one parameter changed.
@@ -85,6 +90,7 @@ $(FFT_BUILD)/multiplier_cases_w%/done: $(FFT_MULTIPLIER_GENERATOR) model/fft.py
 	touch $@
 
 $(FFT_BUILD)/multiplier_obj_w%/Vfft_multiplier_tb: tb/units/fft_multiplier_tb.sv $(FFT_MULTIPLIER_RTL)
+	mkdir -p $(FFT_BUILD)
 	$(VERILATOR) $(FFT_VERILATOR_FLAGS) -GSAMPLE_WIDTH=$* --top-module fft_multiplier_tb -Mdir $(@D) \
 		tb/units/fft_multiplier_tb.sv $(FFT_MULTIPLIER_RTL) > $(@D).log 2>&1 || (tail -40 $(@D).log; exit 1)
 
@@ -92,3 +98,19 @@ $(FFT_BUILD)/multiplier_w%.pass: $(FFT_BUILD)/multiplier_obj_w%/Vfft_multiplier_
 	$< +cases=$(patsubst %/,%,$(dir $(word 2,$^))) +verilator+rand+reset+2 > $(@:.pass=.log) 2>&1 \
 		|| (tail -30 $(@:.pass=.log); exit 1); \
 	grep "^fft_multiplier_tb: .* 0 errors" $(@:.pass=.log) && touch $@
+
+# W_8 multiplier alone, with the words turned as stage 10 sends them, at every width
+$(FFT_BUILD)/eighth_cases_w%/done: $(FFT_EIGHTH_GENERATOR) model/fft.py
+	mkdir -p $(@D)
+	$(PYTHON) $(FFT_EIGHTH_GENERATOR) $(@D) $* > $(@D)/generator.log
+	touch $@
+
+$(FFT_BUILD)/eighth_obj_w%/Vfft_eighth_tb: tb/units/fft_eighth_tb.sv $(FFT_EIGHTH_RTL)
+	mkdir -p $(FFT_BUILD)
+	$(VERILATOR) $(FFT_VERILATOR_FLAGS) -GSAMPLE_WIDTH=$* --top-module fft_eighth_tb -Mdir $(@D) \
+		tb/units/fft_eighth_tb.sv $(FFT_EIGHTH_RTL) > $(@D).log 2>&1 || (tail -40 $(@D).log; exit 1)
+
+$(FFT_BUILD)/eighth_w%.pass: $(FFT_BUILD)/eighth_obj_w%/Vfft_eighth_tb $(FFT_BUILD)/eighth_cases_w%/done
+	$< +cases=$(patsubst %/,%,$(dir $(word 2,$^))) +verilator+rand+reset+2 > $(@:.pass=.log) 2>&1 \
+		|| (tail -30 $(@:.pass=.log); exit 1); \
+	grep "^fft_eighth_tb: .* 0 errors" $(@:.pass=.log) && touch $@
