@@ -10,7 +10,10 @@ export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Memories
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(name).lef)
+# Run-time copies of the macros' LEF with an antenna gate area on each input pin, which the kit's
+# LEF lacks, so that antenna repair protects the nets into the macros
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PROJECT_ROOT)/build/lib/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
 # Run-time copies of the macros' Liberty without the 0.04 ns pin slew limit; the SDC sets the limit
 export SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PROJECT_ROOT)/build/lib/$(name)_TT_1p8V_25C.lib)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
@@ -40,6 +43,20 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock trees: one for each clock, skew bounded so that the tree builder does not trade it for slack
+export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15
+# Repair after the tree in our own hook, once the SDC has been read with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing and antennas
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl

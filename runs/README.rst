@@ -1,15 +1,15 @@
 Runs
 ====
 
-Each run below went from synthesis to placement with ``make place``. Slack is
+Each run up to ``place-5`` went from synthesis to placement with ``make place``,
+and ``route-1`` on to the GDS. Slack of the placement runs is
 at placement, before the clock tree and timing repair, with ideal clocks,
 scan flops, clock gates, 5% OCV and the uncertainties of
 ``constraints/func.sdc``: setup at the slow corner (ss, 1.60 V, 100 C), hold
 at the fast one. Cell area counts the standard cells at placement, taps and
-placement buffers included, without the 3.42 mm\ :sup:`2` of macros. No run
-has been routed yet, so global-route overflow and router DRC counts do not
-exist; global placement ended at a density overflow of 0.099 to 0.100 in
-every run.
+placement buffers included, without the 3.42 mm\ :sup:`2` of macros. Global placement ended at a density
+overflow of 0.099 to 0.100 in every run. The routed run gives its slack with
+propagated clocks on extracted wires, and its cell area after routing.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +86,16 @@ every run.
      - not routed
      - not routed
      - 1.075
+
+   * - ``route-1`` (`route_1.rst <route_1.rst>`__)
+     - commit ``41cbbaf``, W = 16, with the spare pool
+     - detailed routing, filler cells, GDS
+     - -0.460 / 1.452 (-1.708 over all path groups)
+     - -4.99 (-345.1 over all path groups)
+     - 0.092
+     - 6 gcell edges over their free tracks
+     - 0
+     - 1.153
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``

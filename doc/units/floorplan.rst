@@ -286,6 +286,47 @@ west half of its strip and down the east half, so it starts and ends at the
 south edge below its strip, and no chain ends on the first stage of a
 synchronizer. A buffer stands between each scan port and its chain.
 
+Spare pool
+~~~~~~~~~~
+
+``flow/spares.tcl`` places the spare groups after global placement, before
+the scan stitch, so the spare flops join the chains of their clock. Groups
+stand along the centre lines of the west and east strips, the gaps between
+columns and the channels, at most 250 um apart along a line. The two slots of
+row R1 without a macro (columns W2 and E) get three lines each, since one line
+would leave their middles about 220 um from a group. A group holds a tie
+cell, a nand2, nor2, and2, or2, xor2, inverter and 2:1 mux, two scan flops
+with reset on ``clk_sample`` and one on ``hclk``. The two groups nearest the
+register block and the two nearest the estimator hold a second ``hclk``
+flop. Every gate input and every flop's data input is tied low, every reset
+high, and the flops shift on ``scan_en``. The gates and tie cells are
+dont_touch. The flops are not, because the tree builder stops at a dont_touch
+register.
+
+Points inside a macro are not counted in the reach of the pool, because the
+centre of a 32x512 macro lies 218 um from the nearest site.
+``flow/check_spares.tcl`` (``make spares``) measures the pool's share of the
+cell area (taps, fill and decap left out), the largest distance from any
+site to a group, and writes the spare map. It fails outside 1.3% to 1.8% or
+beyond 150 um. In ``route-1`` the pool had 116 groups and 1,280 cells, 1.56%
+of the cell area, and no site lay more than 134.3 um from a group.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets one tree from its pin, with the macros' clock pins on the
+tree of their clock. The twiddle table's port 0 is on ``hclk`` with the
+register block and the fabric spare flops. The tree builder gets a skew limit
+of 0.15 ns, so that it does not trade skew for slack. Timing repair runs
+after the tree in ``flow/cts_repair.tcl``, which first reads the SDC again
+with the tree built, so that the port budgets count from the registers' mean
+arrival. ``flow/check_clocks.tcl`` (``make clocks``) gives the insertion
+delay and skew of each clock and the registers on the port paths at both
+corners, and fails where such a register lies further from its clock's mean
+than 2% of the period or 300 ps, whichever is less. ``route-1`` met that with
+113 ps on ``clk_sample`` and 32 ps on ``hclk``, but its trees are 5.1 and
+4.8 ns deep at the slow corner.
+
 Power grid and IR plan
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,4 +1,4 @@
-# Timing of a placed stage at the slow corner, with the worst paths sorted by unit
+# Timing of a saved stage at the slow and fast corners, with the worst paths sorted by unit
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_libs [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib]
 define_corners slow fast
@@ -9,9 +9,29 @@ foreach lib $sram_libs {
   read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_ODB)
+
+# Placement is timed with ideal clocks. Behind the tree the SDC counts the port budgets from the
+# registers' mean clock arrival.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+if {$parasitics ne "placement"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+if {$parasitics ne "placement"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+switch $parasitics {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extracted {
+    # Timing sees the extracted wires only once they come back as SPEF
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    write_spef $::env(STAGE_DIR)/ofdr_combiner.spef
+    read_spef $::env(STAGE_DIR)/ofdr_combiner.spef
+  }
+  default { error "report_stage.tcl: PARASITICS is $parasitics" }
+}
 
 set out [open $::env(STAGE_DIR)/timing_summary.txt w]
 
@@ -30,9 +50,11 @@ proc unit_of {pin} {
 }
 
 # Worst slack and total negative slack of each clock
-foreach clock {clk_sample hclk} {
+# The row "all" takes every path group, the bounds on crossings and the recovery checks included
+foreach clock {clk_sample hclk all} {
   foreach {check delay scene} {setup max slow hold min fast} {
-    set ends [find_timing_paths -path_group $clock -path_delay $delay -scene $scene \
+    set group [expr {$clock eq "all" ? {} : [list -path_group $clock]}]
+    set ends [find_timing_paths {*}$group -path_delay $delay -scene $scene \
       -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6]
     set worst ""
     set total 0.0
@@ -94,3 +116,5 @@ report_checks -path_delay min -scene fast -group_path_count 5 -digits 3 > $::env
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.rpt
 report_design_area > $::env(STAGE_DIR)/area.rpt
 check_setup -verbose > $::env(STAGE_DIR)/check_setup.rpt
+report_clock_skew -setup -digits 3 > $::env(STAGE_DIR)/clock_skew.rpt
+report_clock_skew -hold -digits 3 >> $::env(STAGE_DIR)/clock_skew.rpt

@@ -1,0 +1,4 @@
+# Antenna repair on the global routes, with a margin below the allowed ratios
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

@@ -1,0 +1,131 @@
+# ECO round on the routed database: setup, hold, slew and the router's leftovers
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+define_corners slow fast
+read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set hold_margin 0.05
+set drc_report $::env(ECO_DIR)/eco_drc.rpt
+
+# Worst setup slack at the slow corner and hold slack at the fast one over every path group, and the
+# pins over their slew or capacitance limit
+proc worst {delay scene} {
+  set ends [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "eco.tcl: no $delay paths at $scene"
+  }
+  return [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+}
+proc measure {label} {
+  set setup [worst max slow]
+  set hold [worst min fast]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set electrical [regexp -all -line {VIOLATED} $text]
+  puts [format "eco %s: setup WNS %.3f ns, hold WNS %.3f ns, %d slew or capacitance misses" $label $setup $hold $electrical]
+  return [list $setup $hold $electrical]
+}
+
+# Router violations left in the routed database's own report
+proc violations {report} {
+  if {![file exists $report]} {
+    error "eco.tcl: no router report $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line -nocase {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Timing sees the extracted wires only once they come back as SPEF
+extract_parasitics -ext_model_file $rules
+write_spef $::env(ECO_DIR)/before.spef
+read_spef $::env(ECO_DIR)/before.spef
+lassign [measure before] setup hold slews
+set drc [violations $::env(ROUTE_DRC)]
+puts "eco before: $drc router violations"
+
+# A clean database passes through unchanged
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $drc == 0} {
+  puts "eco: nothing to mend"
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# Cells as they stand, to find what the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+
+# Only new and resized cells move in legalization
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
+    [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or moved are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# Antennas on the new wires
+if {[check_antennas]} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+write_db $::env(ECO_OUT)
+
+extract_parasitics -ext_model_file $rules
+write_spef $::env(ECO_DIR)/after.spef
+read_spef $::env(ECO_DIR)/after.spef
+measure after
+puts "eco after: [violations $drc_report] router violations"

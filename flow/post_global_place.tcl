@@ -1,0 +1,3 @@
+# Spare pool first, so that the scan stitch takes in the spare flops
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
