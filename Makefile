@@ -1,6 +1,7 @@
 # ofdr_combiner: synthesis and layout through the final GDS
 include tools/tools.mk
 include tools/checks.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
