@@ -91,7 +91,8 @@
       "+test=fabric_reset",
       "+test=disable_reload",
       "+test=registers",
-      "+test=enable_in_flush"
+      "+test=enable_in_flush",
+      "+test=faint_reflectors"
     ]
   },
   "spec": "doc/specification.rst",

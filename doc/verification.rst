@@ -63,7 +63,11 @@ The parts of the bench are:
    * - end of run
      - waits for every expected word and for STOPPED, then reads
        SWEEPS_DELIVERED, SWEEPS_DROPPED and STATUS and compares them with
-       the plan
+       the plan. Sticky bits still set are then cleared with one STATUS
+       write a bit, back to back, so that the second clear is written while
+       the first one is crossing. A read right behind the writes must show
+       them as 0, and a read 30 ``hclk`` cycles later must show STOPPED
+       alone
    * - watchdog
      - ends the run with BENCH FAIL after the stimulus length plus 16 frames
        and 400 us
@@ -100,6 +104,16 @@ and the noise is 5 LSB rms. Between sweeps the channels carry noise only. One
 sweep of the ``irregular`` run is driven 1.75 times harder, so that the
 input clips at full scale, and one is 28 dB quieter.
 
+The ``faint_reflectors`` run has no fiber and no noise. Its first sweep is
+dark (all samples zero) and its second holds nine faint reflectors of 72 to
+142 LSB, each on the last bin of its segment, with ``in_phase`` and
+``in_delay`` zero. The window gives that bin a weight of 315/32,768, so such
+a reflector leaves only a few words of 1 LSB in its segment's local
+spectrum, and the rounding inside the FFT leaves words of a few LSB in most
+other segments. The generator checks that at
+least three segments end the second sweep with ``max(A, B)`` of 1 to 3
+units of the stored average (segments 8, 13 and 28 in the current cases).
+
 Note that with this stimulus the output words are small: the largest is about
 100 LSB and most segments stay below 30 LSB rms, because the FFT scales by
 1/2,048 and the inverse FFT by 1/32.
@@ -107,7 +121,7 @@ Note that with this stimulus the output words are small: the largest is about
 Runs
 ----
 
-The nine runs are selected by ``+test=NAME``. The counts are those of the current
+The ten runs are selected by ``+test=NAME``. The counts are those of the current
 cases (``python3 -m model.make_cases`` prints them).
 
 .. list-table::
@@ -135,14 +149,18 @@ cases (``python3 -m model.make_cases`` prints them).
        sweep 1 finds no free slot and is dropped whole. Later, 700 cycles
        from word 300 of a sweep that has started to leave, which then sends
        1,024 words with ``out_last`` and its lost segments as zeros.
-       SWEEPS_DROPPED must read 1 and OVERFLOW must be set.
-     - R4 and finding S4
+       SWEEPS_DROPPED must read 1 and OVERFLOW must be set. A stray start
+       sets EARLY_START, so that the run ends with both sticky bits to
+       clear back to back.
+     - R4 and finding S4; a clear written while another crosses
    * - ``irregular``
      - Seven sweeps with gaps of 0, 1, 37, 3,000, 0 and 523 cycles, so the
        last two sweeps wait inside during the long gap. AVG_SHIFT starts at
        8 and changes to 0 and to 5 in mid-frame, taking effect with the next
-       frame. ``out_ready`` drops at random (8% of cycles, at most 100 a
-       sweep). One sweep clips and one is quiet.
+       frame. It also changes to 2 at 24 cycles into the fourth frame, before
+       the second sweep has reached the estimator, which must still average
+       that sweep with 0. ``out_ready`` drops at random (8% of cycles, at
+       most 100 a sweep). One sweep clips and one is quiet.
      - framing and AVG_SHIFT rules of the interface document; R3
    * - ``sample_reset``
      - ``rst_sample_n`` falls at word 500 of the third sweep, 5 ns after the
@@ -195,6 +213,12 @@ cases (``python3 -m model.make_cases`` prints them).
        flush completes, the next sweep start opens a seeding frame, and
        STOPPED must stay clear throughout.
      - R1, R5; disable and reload in the interface document
+   * - ``faint_reflectors``
+     - AVG_SHIFT 8, a dark sweep that seeds every average with zero, then
+       the sweep of faint reflectors. Segments whose larger diagonal average
+       is 1 to 3 must be normalized like any other, with ``C'`` saturated
+       only where ``|C|`` exceeds ``max(A, B)``. Every word is checked.
+     - weights of the estimator section at the bottom of the average range
 
 .. list-table:: plan of each run, from ``python3 -m model.make_cases``
    :header-rows: 1
@@ -259,6 +283,12 @@ cases (``python3 -m model.make_cases`` prints them).
      - 6
      - 0
      - 0
+   * - ``faint_reflectors``
+     - 4,192
+     - 2,048
+     - 2
+     - 0
+     - 0
 
 How the expected words are made
 -------------------------------
@@ -288,6 +318,12 @@ accepts a segment that is either exactly the model's or all zeros there.
 CONTROL writes are issued when the stimulus reaches a given cycle. The
 generator applies them 12 cycles later and refuses a write within 120 cycles
 before or 12 after a sweep start, so no outcome hinges on the crossing time.
+As the interface document says, a value that arrives during a frame is held
+back until that frame ends, and the estimator reads the held value when a
+sweep's first word reaches it. A write just after a sweep start therefore
+misses the sweep of two frames back, which by the latencies of the
+specification reaches the estimator about 85 cycles into the frame, and the
+``irregular`` run makes one such write.
 Two CONTROL writes in consecutive cycles are made between frames, because
 during a frame the interface lets the first value be taken or skipped, which
 would change every later average.
@@ -361,10 +397,11 @@ taken.
 Results
 -------
 
-The nine runs were run on the RTL as it stands in the tree, with
-``SAMPLE_WIDTH`` 16 and the build described above. The nine together took
-3.4 s of CPU in the pass below and 2.1 s in the pass before it, on a machine
-shared with other jobs.
+The ten runs below are from the sign-off bench check of this revision
+(Verilator, the RTL as it stands in the tree, ``SAMPLE_WIDTH`` 16). All ten
+pass, and together they took 3.8 s of CPU. The coverage check of the same
+sign-off run measured 99.1% of the RTL's lines and 98.0% of its branches as
+covered.
 
 .. list-table::
    :header-rows: 1
@@ -374,55 +411,164 @@ shared with other jobs.
      - CPU s
    * - ``workload``
      - pass, ``FIGURE cycles_per_sweep 2048`` (every interval 2,048)
-     - 0.27
+     - 0.29
    * - ``stall_budget``
      - pass
-     - 0.24
+     - 0.39
    * - ``stall_overflow``
      - pass, 15 segments zero-filled and one sweep dropped, as the model has
-       them
-     - 0.28
+       them, and both closing clears taken
+     - 0.30
    * - ``irregular``
-     - fail, 5 of 7 sweeps differ (first: sweep 1, word 32, expected
-       ``ffef0005``, got ``ffef0006``)
-     - 0.47
+     - pass
+     - 0.56
    * - ``sample_reset``
      - pass, the third sweep cut after 510 words, the counter read ended
        with ERROR after 4 wait states
-     - 0.46
+     - 0.53
    * - ``fabric_reset``
-     - fail, sweeps 2 and 3 differ (first: sweep 2, word 133, expected
-       ``fffd0005``, got ``fffe0005``)
-     - 0.50
+     - pass
+     - 0.47
    * - ``disable_reload``
      - pass
-     - 0.45
+     - 0.36
    * - ``registers``
-     - fail, sweeps 1 to 3 differ (first: sweep 1, word 172, expected
-       ``0005fff7``, got ``0005fff6``)
-     - 0.34
+     - pass
+     - 0.32
    * - ``enable_in_flush``
      - pass
-     - 0.44
-
-The three failures have one cause. The RTL averages a sweep with the
-AVG_SHIFT in force when the estimator processes it, two frames after the
-sweep was framed, where the interface document says that a new AVG_SHIFT
-applies from the first sweep framed after the sample domain took it. With
-the model changed to take AVG_SHIFT two frames late, every word of the three
-runs matches, which was checked outside the bench from the words that
-``+dump_words`` printed. The runs with a constant AVG_SHIFT pass.
+     - 0.45
+   * - ``faint_reflectors``
+     - pass
+     - 0.10
 
 The bench was seen to fail on wrong expectations: a wrong ID value and a
 wrong SWEEPS_DROPPED in the plan each gave BENCH FAIL with the read value.
 ``model/test_model.py`` was seen to fail with the channels swapped, with
 the word order within a segment reversed and with every sweep seeding.
 
+Mutant survivors
+----------------
+
+Sign-off draws 30 mutants over the whole RTL and 20 more in control logic,
+and a mutant counts as caught when some run fails or hangs. Eight mutants of
+the draw survived the nine earlier runs. Three of them change what the
+ports show in a situation that the runs did not reach, and each now has a
+check, with its expected outcome taken from the specification through the
+model. The other five change nothing at the ports, for the reasons given
+below, and have no test of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - mutant
+     - what it changes, and where that shows
+     - check
+   * - stuck set bit in the leading-one tree of ``Re C``
+       (``u_estimator.u_solver.cross_part[0].u_leading``, bit 2 of the
+       leaves stuck at 1 in the node above them)
+     - A ``Re C`` whose one's complement magnitude is below 4 gets its
+       leading one at bit 2, and 0 counts as found. That only matters when
+       the leading one of ``max(A, B)`` is at bit 0 or 1: ``C're`` then
+       saturates, where the specification saturates only for
+       ``|C| > max(A, B)``. So the stored averages must hold 1 to 3 units,
+       which a dark seed sweep followed by faint reflectors at AVG_SHIFT 8
+       gives.
+     - ``faint_reflectors``; the mutant changes 91 words of the second
+       sweep, in segments 8 and 13 and, through the phase reference, in
+       most segments after them
+   * - ``control_take`` stuck at 1 for ``avg_shift`` in
+       ``u_sample_registers``
+     - AVG_SHIFT follows the fabric's held value at once, also inside a
+       frame. That shows when the value lands in a frame before the sweep
+       of two frames back reaches the estimator, which then averages that
+       sweep with the new value one sweep too early.
+     - ``irregular``, the write 24 cycles into the fourth frame; the mutant
+       changes 3,665 words from sweep 1 on
+   * - ``~clear_request`` stuck at 1 in ``clear_start`` of
+       ``u_registers``
+     - A clear written while an earlier one crosses starts at once and
+       replaces the mask in flight, so one of the two masks never reaches
+       the sample domain.
+     - closing clears of ``stall_overflow``; with the mutant EARLY_START
+       still reads 1 after both handshakes
+   * - ``u_ifft_b.out_valid`` not reset
+     - none at the ports, see below
+     -
+   * - ``u_input.tag`` not reset
+     - none at the ports, see below
+     -
+   * - ``|stage_valid`` stuck at 1 in ``busy`` of
+       ``u_combiner.u_weight_queue``
+     - none at the ports, see below
+     -
+   * - ``u_ifft_a.clock_enable`` stuck at 1
+     - none at the ports, see below
+     -
+   * - ``u_fft.out_first`` not reset
+     - none at the ports, see below
+     -
+
+``u_ifft_b.out_valid`` is read only by the assertion that both inverse FFTs
+stay in step and by the unit's own clock gate. After a reset in the middle
+of a sweep's output it stays high, and the unit runs on for up to 1,024
+cycles with no input. Its other state is reset, its words are read only
+together with channel a's valid, and the first sweep after a reset reaches
+the inverse FFTs at least two frames later. Every word that the unit then
+sends depends only on bins that came in after that sweep's ``in_first``.
+The assertion would fail on it in every run with a reset, but sign-off runs
+its mutants without assertions.
+
+``u_input.tag`` is seen on ``frame_tag`` only in cycles without
+``frame_first``. The FFT takes the tag only together with ``first``, and a
+frame's first cycle always carries a new tag, so a tag kept through a reset
+is never taken.
+
+The weight queue's ``busy`` only opens the combiner's datapath clock gate.
+Stuck high, it keeps that clock running. Every register behind the gate is
+either a pipeline stage whose value is used only with the word that it
+carries, or has a clock gate of its own that opens only when the register
+must load (weights, references, queue entries, coefficients). Extra clock
+edges therefore change no value that is later used, and the mutant only
+costs power.
+
+``u_ifft_a.clock_enable`` stuck high keeps the unit running between sweeps.
+Its word counter then runs on, so ``spec_segment``, ``spec_index`` and
+``spec_sweep_last`` change while ``spec_valid`` is low. The estimator and
+the segment buffer take the first two only together with ``spec_valid``,
+``spec_sweep_last`` feeds assertions only, and ``spec_valid`` itself does not
+change because the start countdown stays at zero between sweeps.
+
+``u_fft.out_first`` is high in one cycle a frame. A reset in that cycle
+leaves it high until the FFT steps again, and the reorder then takes a sweep
+start with the valid bit low. This flips the reorder's write parity, so
+every later sweep is written and read with the other of its two address
+maps. Each sweep is read with the map it was written with, and the next one
+writes into the words just read in either order, so the pairs come out the
+same.
+
+These five arguments were also tried in simulation, which is not a proof.
+Each mutation was made in a copy of the RTL and run with a copy of the
+bench that also prints every change of ``out_valid``, ``out_last``,
+``out_data``, ``hreadyout``, ``hresp`` and ``hrdata``, each on the falling
+edge of its clock. For ``u_fft.out_first`` that copy also moved the sample
+reset of ``sample_reset`` into the cycle in which it is high. In all ten runs and
+the moved reset the traces equal those of the RTL as it is, and the held
+values were seen after the reset (``u_ifft_b.out_valid`` 1,
+``u_input.tag`` 01, ``u_fft.out_first`` 1).
+
+The word counts in the table come from copies of the RTL with one mutation
+each, built with Verilator without assertions, as sign-off runs its mutants,
+and with a behavioural model of the clock gate cell. In sign-off's own
+mutant check the draw is now caught 28 of 30 times over all modules, where
+it was 27, and 17 of 20 times in control logic, where it was 15 (the new
+checks catch the three mutants in ``faint_reflectors``, ``irregular`` and
+``stall_overflow``). The survivors left are the five above.
+
 Open points
 -----------
 
-* AVG_SHIFT is applied two frames later than the interface document states
-  (see Results). Either the RTL or the document has to change.
 * The interface document says that an ``in_sweep_start`` during a flush
   frame sets EARLY_START, and the input stage section says that a start
   while ENABLE is low pulses nothing. The runs avoid the case: their flush

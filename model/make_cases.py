@@ -11,7 +11,7 @@ import sys
 
 import numpy as np
 
-from model import combiner, fft, ofdr_model
+from model import combiner, estimator, fft, ofdr_model, resampler
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -148,12 +148,12 @@ def sweep_samples(fiber, sweep, rng, scale=1.0):
 class Segment:
     """The trace between two sample resets: pins by cursor, and what the sample domain is told."""
 
-    def __init__(self, first, length, rng, avg_shift):
+    def __init__(self, first, length, rng, avg_shift, noise=NOISE):
         self.first = first
         self.length = length
         self.pins = {
-            "sample_a": np.round(rng.normal(0.0, NOISE, size=length)).astype(np.int64),
-            "sample_b": np.round(rng.normal(0.0, NOISE, size=length)).astype(np.int64),
+            "sample_a": np.round(rng.normal(0.0, noise, size=length)).astype(np.int64),
+            "sample_b": np.round(rng.normal(0.0, noise, size=length)).astype(np.int64),
             "phase": np.zeros(length, dtype=np.int64),
             "delay": np.zeros(length, dtype=np.int64),
             "sweep_start": np.zeros(length, dtype=np.int64),
@@ -167,7 +167,7 @@ class Segment:
 class Scenario:
     """One bench run: stimulus, CONTROL writes, output stalls and the plan for the bench."""
 
-    def __init__(self, name, seed, avg_shift, length, segment_at=None):
+    def __init__(self, name, seed, avg_shift, length, segment_at=None, noise=NOISE):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.fiber = Fiber(self.rng)
@@ -187,10 +187,10 @@ class Scenario:
         self.reset_cut = None
         self.first_result = None
         if segment_at is None:
-            self.segments = [Segment(0, length, self.rng, avg_shift)]
+            self.segments = [Segment(0, length, self.rng, avg_shift, noise)]
         else:
-            self.segments = [Segment(0, segment_at, self.rng, avg_shift),
-                             Segment(segment_at, length - segment_at, self.rng, avg_shift)]
+            self.segments = [Segment(0, segment_at, self.rng, avg_shift, noise),
+                             Segment(segment_at, length - segment_at, self.rng, avg_shift, noise)]
 
     def segment_of(self, cursor):
         for segment in reversed(self.segments):
@@ -198,13 +198,23 @@ class Scenario:
                 return segment
         raise ValueError(cursor)
 
-    def sweep(self, start, scale=1.0):
-        """A sweep whose first sample is driven at cursor start."""
+    def sweep(self, start, scale=1.0, samples=None):
+        """A sweep whose first sample is driven at cursor start.
+
+        samples, when given, is the pair (a, b) of the sweep's 2,048 samples
+        on a grid that needs no resampling (in_phase and in_delay zero), in
+        place of the fiber's.
+        """
         segment = self.segment_of(start)
         local = start - segment.first
         if local + PERIOD > segment.length:
             raise ValueError(f"{self.name}: sweep at {start} runs past its segment")
-        a, b, phase, delay = sweep_samples(self.fiber, self.sweep_count, self.rng, scale)
+        if samples is None:
+            a, b, phase, delay = sweep_samples(self.fiber, self.sweep_count, self.rng, scale)
+        else:
+            a, b = samples
+            phase = np.zeros(PERIOD, dtype=np.int64)
+            delay = np.zeros(PERIOD, dtype=np.int64)
         window = slice(local, local + PERIOD)
         segment.pins["sample_a"][window] = a
         segment.pins["sample_b"][window] = b
@@ -412,8 +422,11 @@ def stall_overflow():
     scenario.stall(0, 900, 0, 1700)
     # A stall after the words of a sweep have started to leave
     scenario.stall(3, 300, 0, 700)
+    # A stray start sets EARLY_START too, so that the run ends with two
+    # sticky bits for the bench to clear.
+    scenario.pulses(starts[2] + 600, 1, 1)
     scenario.write(starts[-1] + 1000, False, 4)
-    scenario.final_status = STOPPED | OVERFLOW
+    scenario.final_status = STOPPED | OVERFLOW | EARLY_START
     return scenario
 
 
@@ -427,6 +440,10 @@ def irregular():
         scale = {2: 1.75, 5: 0.04}.get(number, 1.0)
         scenario.sweep(start, scale)
     scenario.write(starts[1] + 900, True, 0)
+    # Early in a frame, before the sweep of two frames back has reached the
+    # estimator. That sweep must still average with 0, and the value 2 holds
+    # from the next sweep on.
+    scenario.write(starts[3] + 24, True, 2)
     scenario.write(starts[4] + 1500, True, 5)
     scenario.write(starts[-1] + 1000, False, 5)
     scenario.plan[PLAN_RANDOM_PERMILLE] = 80
@@ -522,6 +539,58 @@ def registers():
     return scenario
 
 
+# Faint reflectors, each on the last bin of its segment: (segment, amplitude
+# in LSB, phase of channel a, phase of channel b), None for a channel that
+# does not see it. After a dark sweep has seeded every average with zero,
+# they leave some segments with max(A, B) of 1 to 3 units of S. The values
+# were found by a search with the model, and faint_reflectors() checks them,
+# so a change to the rounding of the datapath calls for a new search.
+FAINT_REFLECTORS = (
+    (24, 128, 4.88, None), (25, 104, None, 0.43), (4, 118, 1.04, 0.52),
+    (14, 106, 3.75, None), (28, 80, None, 2.85), (8, 83, 1.92, 0.89),
+    (26, 120, 0.66, None), (2, 142, None, 3.57), (13, 72, 0.4, 2.17),
+)
+FAINT_SEGMENTS = 3
+
+
+def faint_samples():
+    t = np.arange(PERIOD)
+    a = np.zeros(PERIOD)
+    b = np.zeros(PERIOD)
+    for segment, amplitude, phase_a, phase_b in FAINT_REFLECTORS:
+        angle = 2.0 * math.pi * (32 * segment + 31) * t / PERIOD
+        if phase_a is not None:
+            a += amplitude * np.cos(angle + phase_a)
+        if phase_b is not None:
+            b += amplitude * np.cos(angle + phase_b)
+    return np.round(a).astype(np.int64), np.round(b).astype(np.int64)
+
+
+def faint_averages(samples, avg_shift):
+    """Stored averages (A, B, Re C, Im C) of each segment after a dark seed sweep and this one."""
+    zeros = np.zeros(PERIOD, dtype=np.int64)
+    re, im = resampler.resample(samples[0], samples[1], zeros, zeros, WIDTH)
+    (a_re, a_im), (b_re, b_im) = ofdr_model.local_spectra(re, im, tables()[0], WIDTH)
+    averages = []
+    for segment in range(estimator.SEGMENTS):
+        powers = estimator.segment_powers(a_re[segment], a_im[segment], b_re[segment], b_im[segment])
+        averages.append(tuple(estimator.average_update(0, power, avg_shift, False) for power in powers))
+    return averages
+
+
+def faint_reflectors():
+    scenario = Scenario("faint_reflectors", 20, 8, LEAD + 2 * PERIOD + 32, noise=0.0)
+    samples = faint_samples()
+    low = [segment for segment, (a, b, _, _) in enumerate(faint_averages(samples, 8)) if 1 <= max(a, b) <= 3]
+    if len(low) < FAINT_SEGMENTS:
+        raise ValueError(f"faint_reflectors: only segments {low} have averages of 1 to 3")
+    zeros = np.zeros(PERIOD, dtype=np.int64)
+    scenario.sweep(LEAD, samples=(zeros, zeros))
+    scenario.sweep(LEAD + PERIOD, samples=samples)
+    scenario.write(LEAD + PERIOD + 1000, False, 8)
+    return scenario
+
+
 def enable_in_flush():
     scenario = Scenario("enable_in_flush", 19, 3, LEAD + 7 * PERIOD + 32)
     starts = back_to_back(scenario, 7)
@@ -553,6 +622,7 @@ RUNS = {
     "disable_reload": disable_reload,
     "registers": registers,
     "enable_in_flush": enable_in_flush,
+    "faint_reflectors": faint_reflectors,
 }
 
 

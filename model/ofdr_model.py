@@ -104,6 +104,25 @@ def frame_schedule(sweep_start, enable):
     return frames, arrivals
 
 
+def taken_avg_shift(avg_shift, frames):
+    """AVG_SHIFT as the sample domain holds it, from the value on its way there in each cycle.
+
+    A value that arrives while a frame is in progress is taken with the
+    first sample of the next frame, or at once when the frame ends with no
+    frame behind it, so the held value changes only outside frames and in
+    the first cycle of a frame. frames is the list of (start, tag) of
+    frame_schedule(), flush frames included.
+    """
+    taken = np.array(avg_shift, dtype=np.int64)
+    inside = np.zeros(len(taken), dtype=bool)
+    for start, _ in frames:
+        inside[start + 1:start + FRAME_LENGTH] = True
+    for t in np.nonzero(inside)[0]:
+        if t > 0:
+            taken[t] = taken[t - 1]
+    return taken
+
+
 def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None):
     """All frames and valid sweeps of one trace from a sample reset.
 
@@ -113,7 +132,8 @@ def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None):
             with index 0 the pin value of the first cycle whose edge the
             released pin registers take.
         enable, avg_shift, table_index: per-cycle arrays of the same length
-            in registered cycles, as the sample domain sees them.
+            in registered cycles, as they reach the sample domain. AVG_SHIFT
+            is then held through each frame (see taken_avg_shift).
         tables: list of 512-word twiddle tables.
         width: SAMPLE_WIDTH.
         datapath: a Datapath to continue from, or None for a fresh one.
@@ -126,6 +146,7 @@ def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None):
     held = registered(pins)
     frames, arrival_of = frame_schedule(held["sweep_start"], enable)
     re, im = resampler.resample(held["sample_a"], held["sample_b"], held["phase"], held["delay"], width)
+    taken = taken_avg_shift(avg_shift, frames)
     sweeps = []
     arrivals = []
     for index, (start, tag) in enumerate(frames):
@@ -136,8 +157,8 @@ def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None):
         # The estimator takes AVG_SHIFT with the sweep's first word, which
         # reaches it early in the frame after next.
         arrival = arrival_of.get(index)
-        shift_cycle = arrival if arrival is not None and arrival < len(avg_shift) else start + 1
-        frame = Frame(start, tag, int(avg_shift[shift_cycle]), int(table_index[start]))
+        shift_cycle = arrival if arrival is not None and arrival < len(taken) else start + 1
+        frame = Frame(start, tag, int(taken[shift_cycle]), int(table_index[start]))
         result = datapath.sweep(re[start:start + FRAME_LENGTH], im[start:start + FRAME_LENGTH],
                                 tables[frame.table], frame)
         sweeps.append(result)

@@ -687,6 +687,40 @@ module ofdr_combiner_tb;
     end
     check_counters(int'(plan[PLAN_DELIVERED]), int'(plan[PLAN_DROPPED]));
     expect_read(ADDRESS_STATUS, plan[PLAN_FINAL_STATUS]);
+    clear_sticky_bits();
+  endtask
+
+  // Clears of the sticky bits left at the end, one bit a write and back to
+  // back, so that a second clear is written while the first one crosses.
+  // Both must take effect, and no event can set a bit again once stopped.
+  task automatic clear_sticky_bits();
+    logic [31:0] sticky;
+    int count;
+    sticky = plan[PLAN_FINAL_STATUS] & (OVERFLOW | EARLY_START);
+    if (sticky == 0) begin
+      return;
+    end
+    count = 0;
+    if ((sticky & OVERFLOW) != 0) begin
+      batch_entry(count, 1'b1, ADDRESS_STATUS, OVERFLOW);
+      count++;
+    end
+    if ((sticky & EARLY_START) != 0) begin
+      batch_entry(count, 1'b1, ADDRESS_STATUS, EARLY_START);
+      count++;
+    end
+    batch_entry(count, 1'b0, ADDRESS_STATUS, 32'd0);
+    ahb_batch(count + 1);
+    for (int i = 0; i <= count; i++) begin
+      if (batch_error[i]) begin
+        fail($sformatf("transfer %0d of the closing clears got ERROR", i));
+      end
+    end
+    if ((batch_rdata[count] & sticky) != 0) begin
+      fail($sformatf("STATUS right after the closing clears: %08h", batch_rdata[count]));
+    end
+    repeat (30) @(negedge hclk);
+    expect_read(ADDRESS_STATUS, plan[PLAN_FINAL_STATUS] & ~sticky);
   endtask
 
   task automatic report();
@@ -1083,7 +1117,7 @@ module ofdr_combiner_tb;
         run_stream();
         print_throughput();
       end
-      "stall_budget", "stall_overflow", "irregular": run_stream();
+      "stall_budget", "stall_overflow", "irregular", "faint_reflectors": run_stream();
       "sample_reset": run_sample_reset();
       "fabric_reset": run_fabric_reset();
       "disable_reload": run_disable_reload();
