@@ -47,9 +47,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock trees: one for each clock, skew bounded so that the tree builder does not trade it for slack
+# Clock trees: one for each clock. Under a skew limit of about 0.38 ns the tree builder pads every
+# branch to keep that much in hand for legalizing and routing, which made hclk 1.2 ns later. At
+# 0.4 ns it keeps no reserve, and it found no skew worth trading for slack.
 export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
 # Repair after the tree in our own hook, once the SDC has been read with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

@@ -1,4 +1,4 @@
-# ECO round on the routed database: setup, hold, slew and the router's leftovers
+# ECO round on the routed database: setup, hold and the router's leftovers
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 define_corners slow fast
@@ -57,23 +57,27 @@ lassign [measure before] setup hold slews
 set drc [violations $::env(ROUTE_DRC)]
 puts "eco before: $drc router violations"
 
-# A clean database passes through unchanged
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $drc == 0} {
+# A database that meets timing and routes clean passes through unchanged. Slew misses alone do not
+# start a round, because the round does not mend them.
+if {$setup >= 0 && $hold >= 0 && $drc == 0} {
   puts "eco: nothing to mend"
   write_db $::env(ECO_OUT)
   exit
 }
 
-# Cells as they stand, to find what the repair touches
+# Cells as they stand without fillers, to find what the repair touches
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-remove_fillers
+# Setup is repaired by sizing and pin swaps alone, and slew is left to the earlier stages. New
+# buffers must be routed again through the crowded gaps between the macro columns, and in the first
+# ECO runs their nets came back with detours of 0.5 pF that cost up to 1.2 ns of setup.
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization
 set kept {}
@@ -127,5 +131,21 @@ write_db $::env(ECO_OUT)
 extract_parasitics -ext_model_file $rules
 write_spef $::env(ECO_DIR)/after.spef
 read_spef $::env(ECO_DIR)/after.spef
-measure after
-puts "eco after: [violations $drc_report] router violations"
+lassign [measure after] setup_after hold_after slews_after
+set drc_after [violations $drc_report]
+puts "eco after: $drc_after router violations"
+
+# A round that leaves timing worse than it found it, or the routing unclean, stops the flow
+set faults {}
+if {$setup_after < min($setup, 0) - 0.005} {
+  lappend faults [format "setup WNS from %.3f to %.3f ns" $setup $setup_after]
+}
+if {$hold_after < min($hold, 0) - 0.005} {
+  lappend faults [format "hold WNS from %.3f to %.3f ns" $hold $hold_after]
+}
+if {$drc_after > 0} {
+  lappend faults "$drc_after router violations"
+}
+if {[llength $faults]} {
+  error "eco.tcl: the round made things worse: [join $faults {, }]"
+}

@@ -8,8 +8,8 @@ scan flops, clock gates, 5% OCV and the uncertainties of
 ``constraints/func.sdc``: setup at the slow corner (ss, 1.60 V, 100 C), hold
 at the fast one. Cell area counts the standard cells at placement, taps and
 placement buffers included, without the 3.42 mm\ :sup:`2` of macros. Global placement ended at a density
-overflow of 0.099 to 0.100 in every run. The routed run gives its slack with
-propagated clocks on extracted wires, and its cell area after routing.
+overflow of 0.099 to 0.100 in every run. The routed runs give their slack with
+propagated clocks on extracted wires, and their cell area after routing.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +96,15 @@ propagated clocks on extracted wires, and its cell area after routing.
      - 6 gcell edges over their free tracks
      - 0
      - 1.153
+   * - ``route-2`` (`route_2.rst <route_2.rst>`__)
+     - commit ``25e79fc``, W = 16
+     - detailed routing, ECO round, filler cells, GDS
+     - 0.056 / 1.969 (-0.095 / 1.969 before the ECO round)
+     - 0 (-0.251 before the ECO round)
+     - 0.114
+     - 4 gcell edges over their free tracks
+     - 0
+     - 1.154
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``

@@ -317,15 +317,20 @@ Clock trees
 Each clock gets one tree from its pin, with the macros' clock pins on the
 tree of their clock. The twiddle table's port 0 is on ``hclk`` with the
 register block and the fabric spare flops. The tree builder gets a skew limit
-of 0.15 ns, so that it does not trade skew for slack. Timing repair runs
+of 0.4 ns. Under about 0.38 ns it delays every branch to keep that much in
+hand for legalizing and routing, and at 0.4 ns it keeps none and finds no
+skew worth trading for slack. Timing repair runs
 after the tree in ``flow/cts_repair.tcl``, which first reads the SDC again
 with the tree built, so that the port budgets count from the registers' mean
 arrival. ``flow/check_clocks.tcl`` (``make clocks``) gives the insertion
 delay and skew of each clock and the registers on the port paths at both
 corners, and fails where such a register lies further from its clock's mean
-than 2% of the period or 300 ps, whichever is less. ``route-1`` met that with
-113 ps on ``clk_sample`` and 32 ps on ``hclk``, but its trees are 5.1 and
-4.8 ns deep at the slow corner.
+than 2% of the period or 300 ps, whichever is less. ``route-2`` met that with
+169 ps on ``clk_sample`` and 22 ps on ``hclk``, and its trees are 4.1 and
+3.4 ns deep at the slow corner (5.1 and 4.8 ns in ``route-1``). They are that
+deep because the main tree needs over 2 ns to reach its leaves across the
+die, and each clock gate hangs at one of those leaves and drives a subtree as
+wide as its unit.
 
 Power grid and IR plan
 ~~~~~~~~~~~~~~~~~~~~~~
