@@ -155,22 +155,22 @@ check-slack: build/flow/place/ofdr_combiner.def
 	python3 flow/check_slack.py build/flow/place/timing_summary.txt signoff/pending place_slack
 
 # The routed database: constraints, macros, supplies, wiring, router DRC and slack
-check-route: build/flow/route/ofdr_combiner.def
-	STAGE_ODB=$(RESULTS)/5_3_fillcell.odb DRC_REPORT=$(ROUTE_DRC) $(PNR_RUN) flow/check_route.tcl 2>&1 \
-	  | tee build/flow/route/check_route.log
-	@! grep -E "not found|does nothing|matches nothing" build/flow/route/check_route.log
-	python3 flow/check_slack.py build/flow/route/timing_summary.txt signoff/pending route_slack
+check-route: build/flow/eco/ofdr_combiner.def
+	STAGE_ODB=$(RESULTS)/5_route.odb DRC_REPORT=$(CURDIR)/build/flow/eco/eco_drc.rpt $(PNR_RUN) flow/check_route.tcl 2>&1 \
+	  | tee build/flow/eco/check_route.log
+	@! grep -E "not found|does nothing|matches nothing" build/flow/eco/check_route.log
+	python3 flow/check_slack.py build/flow/eco/timing_summary.txt signoff/pending route_slack
 
 # Sign-off's early checks of the constraints and taps on the placed layout
 early: build/flow/place/ofdr_combiner.def
 	signoff run signoff/ofdr_combiner.toml --early build/flow/place/ofdr_combiner.def
 
-# The placed netlist against the RTL
-equivalence: build/flow/place/ofdr_combiner.def
-	$(EQUIV_RUN) build/flow/place/ofdr_combiner.v build/synth/stages build/equivalence $(SYNTH_SOURCES)
+# The routed netlist after the ECO round against the RTL
+equivalence: build/flow/eco/ofdr_combiner.def
+	$(EQUIV_RUN) build/flow/eco/ofdr_combiner.v build/synth/stages build/equivalence $(SYNTH_SOURCES)
 
-# The flow's part of continuous integration, at full size through detailed routing
-ci-flow: route
+# The flow's part of continuous integration, at full size through detailed routing and the ECO round
+ci-flow: eco
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence

@@ -141,14 +141,20 @@ proc port_buffer {bterm name} {
   set x [expr {max([$core xMin], min([$core xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
   $buffer setLocation $x [$core yMin]
   $buffer setPlacementStatus PLACED
-  set port_side [odb::dbNet_create $block ${name}_port]
   if {[$bterm getIoType] eq "INPUT"} {
-    set chain_side [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $port_side
-    [$buffer findITerm A] connect $port_side
+    # The port keeps its net, which carries the port's name, and the chain moves to a new net.
+    # A net named like the port but apart from it would merge with the port in a netlist
+    # written from the DEF.
+    set port_net [$bterm getNet]
+    set chain_side [odb::dbNet_create $block ${name}_chain]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_side
+    }
+    [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $chain_side
   } else {
+    set port_side [odb::dbNet_create $block ${name}_port]
     [$buffer findITerm A] connect [$bterm getNet]
     $bterm disconnect
     $bterm connect $port_side
