@@ -7,8 +7,7 @@ through it and reported the faults they could show. A second review of the
 plan later added the cases S1 to S6. The table keeps each finding with its
 failing case, its severity, the fix (or the reason for none) and the test or
 run that covers it. Bench runs are named by their ``+test`` argument, and
-every bench run named here passes. Checks marked "not run yet" belong to the
-first whole sign-off run.
+every bench run named here passes. Sign-off runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +26,7 @@ first whole sign-off run.
      - Every sweep carries a valid tag. The first valid sweep after a reset
        or an enable carries ``seed`` and writes its own powers without a read.
      - bench ``sample_reset``; gate simulation from random and all-ones
-       starts (sign-off ``gatesim``, not run yet)
+       starts (sign-off ``gatesim``, passes in ``signoff-1`` and ``signoff-2``)
    * - R2
      - The plan's two normalizations put the weights at 22 to 25 cycles and
        the phase reference at 38 to 41, past the 20 and 32 cycle budgets.
@@ -100,7 +99,7 @@ first whole sign-off run.
        required slow corner.
      - serious
      - The drop is judged at ss, 1.60 V, 100 C, fed at the met5 strap ends.
-     - sign-off ``ir`` (not run yet)
+     - sign-off ``ir``: 0.40% in ``signoff-1``
    * - R12
      - A ceiling of 170,000 cells would let a 255,000-cell netlist pass.
      - serious
@@ -120,7 +119,8 @@ first whole sign-off run.
      - minor
      - Read addresses route round the east end, and the address and mask
        pins are held to the SDC's slew limit.
-     - sign-off ``electrical`` (not run yet)
+     - sign-off ``electrical``, which holds the listed macro pins to the
+       SDC's limit (``signoff-2``; other slew misses stay open)
    * - R15
      - Macro top edges fell 1.3 to 5.4 um above a 6.9 um grid line.
      - minor
@@ -137,21 +137,21 @@ first whole sign-off run.
      - minor
      - Groups on channel and strip centre lines, macro interiors excluded,
        spare flops with a held reset.
-     - spare pool script (not built yet)
+     - spare pool check ``flow/check_spares.tcl`` (run ``route-2``)
    * - R18
      - The resets are not locked as asynchronous inputs.
      - minor
      - None: the crossing entries follow the implementation and stand in the
        sign-off configuration.
-     - sign-off ``crossings`` (not run yet)
+     - sign-off ``crossings``, passes in ``signoff-1`` and ``signoff-2``
    * - R19
      - In shift mode a reset bounded by ``set_max_delay`` also meets the 25%
        input budget.
      - minor
      - The shift constraints hold the reset through the ``scan_mode``
        bypass, and the reset's crossing entry is for ``func`` only.
-     - sign-off ``sdc`` in mode ``shift`` (early run ``place-5``);
-       ``crossings`` (not run yet)
+     - sign-off ``sdc`` and ``crossings`` in mode ``shift``, pass in
+       ``signoff-2``
    * - S1
      - With ``C = <a b*>`` the plan's branch ``(C, B)`` lacks a conjugate.
        For a = 1, b = 2j the output magnitude is 1.34 instead of 2.24, and

@@ -105,6 +105,24 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 4 gcell edges over their free tracks
      - 0
      - 1.154
+   * - ``route-3``, judged by ``signoff-1`` (`signoff_1.rst <signoff_1.rst>`__)
+     - commit ``f0b0427``, W = 16, route-1 scripts
+     - GDS, whole sign-off run
+     - flow: -0.481 / 2.632; sign-off: -0.637 (func, ss)
+     - -1.68 (flow)
+     - flow +0.119; sign-off func +0.097, shift -0.764
+     - not recorded
+     - 0 (router and KLayout DRC)
+     - 1.134 (sign-off)
+   * - ``route-4``
+     - commit ``ac69e5b``, W = 16, route-2 settings and the scan port fix
+     - detailed routing, ECO round, GDS
+     - -0.001 / 1.977 (-0.080 before the ECO round)
+     - -0.001
+     - 0.112
+     - not recorded
+     - 0
+     - not recorded
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
