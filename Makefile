@@ -187,4 +187,4 @@ ci: model-tests
 	signoff run signoff/ofdr_combiner.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory fourstate
-	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v

@@ -123,7 +123,11 @@ Results
 Both checks pass. The figures are from a run of ``tools/fourstate.sh`` on
 the RTL of commit 41cbbaf (``SAMPLE_WIDTH`` 16) and a run of ``make
 scan-shift`` on the placed netlist written on 2026-12-22 at 03:58 UTC
-(SHA-1 a50ef5c3).
+(SHA-1 a50ef5c3). CI runs the shift on the routed netlist after the ECO round.
+On that netlist of run ``route-4``, with the clock trees and the spare flops,
+the 16,465 scan flops lie on the 16 chains (281 on ``hclk`` in chain 0, 1,078
+or 1,079 on ``clk_sample`` in each of the others), and 1,207 bits shifted
+through each with no mismatch.
 
 .. list-table:: four-state start-up
    :header-rows: 1
