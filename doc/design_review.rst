@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and who had only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. A second review of the
-plan later added the cases S1 to S6. The table keeps each finding with its
-failing case, its severity, the fix (or the reason for none) and the test or
-run that covers it. Bench runs are named by their ``+test`` argument, and
+The plan was reviewed before design work against the requirements alone.
+The review worked concrete cases through it and kept only the faults it could
+show with a failing case. A second review of the plan later added the cases S1
+to S6. The table keeps each finding with its failing case, its severity, the
+fix (or the reason for none) and the test or run that covers it. Bench runs are named by their ``+test`` argument, and
 every bench run named here passes. Sign-off runs are recorded in ``runs/``.
 
 .. list-table::
