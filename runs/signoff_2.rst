@@ -60,12 +60,15 @@ Diagnosis and next steps
 ------------------------
 
 The scan port fix cleared the structure check. The shorter trees and the ECO
-round cleared setup in both modes and hold in shift. Three misses are left.
+round cleared setup in both modes and hold in shift. Four misses are left.
 
-- The ECO round routes changed nets again after the antenna repair, and one
-  long net into the spectrum memory's data input came out with a ratio of
-  1,413. The ECO stage has to repeat the antenna repair and route again, as
-  the closing notes of the sign-off command advise.
+- One long net into the spectrum memory's data input has an antenna ratio of
+  1,413. The ECO round routes changed nets again after the antenna repair and
+  does not repeat it, which is the likely cause (not yet confirmed). The ECO
+  stage should repeat the antenna repair and route again, as the closing
+  notes of the sign-off command advise.
+- Two DRC markers of rule ct.1_b (maximum mcon length) at (1926.13, 529.29)
+  um, which signoff-1's layout did not have, are not diagnosed yet.
 - The slew misses sit on address nets that detour round the mouths of the
   gaps between macro columns, where the router's free tracks run out. The
   repair after routing can only size what the detours give it. The next step
