@@ -37,7 +37,10 @@ Before and after
    * - antenna
      - pass
      - 1 net
-   * - DRC, LVS, routing, power, IR drop, equivalence, gatesim, crossings
+   * - DRC
+     - 0 markers
+     - 2 markers of rule ct.1_b
+   * - LVS, routing, power, IR drop, equivalence, gatesim, crossings
      - pass
      - pass
 
@@ -45,6 +48,9 @@ Report lines
 ------------
 
 ::
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (1926.13, 529.29)
 
    FAIL  antenna      0 of 1 items passed
          fail nets: 1 nets break an antenna rule: net8676 on met4 at
