@@ -28,7 +28,7 @@ EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-slack \
-  check-route early equivalence image ci-flow FORCE
+  check-route check-power early equivalence image ci-flow signoff power-sources FORCE
 all: final
 
 # Stamps: a stage is redone when the content of its inputs changes, not their dates. Each stamp
@@ -42,7 +42,7 @@ PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl f
 CTS_INPUTS = flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = flow/eco.tcl constraints/func.sdc
+ECO_INPUTS = flow/eco.tcl tools/eco_repair.tcl constraints/func.sdc
 FINAL_INPUTS = flow/gds_pins.py
 $(STAMPS)/%.hash: FORCE
 	@flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -115,7 +115,7 @@ eco: build/flow/eco/ofdr_combiner.def
 build/flow/eco/ofdr_combiner.def: build/flow/route/ofdr_combiner.def $(STAMPS)/eco.hash
 	mkdir -p $(dir $@)
 	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_DIR=$(CURDIR)/$(dir $@) \
-	  ROUTE_DRC=$(ROUTE_DRC) FUNC_SDC=$(CURDIR)/constraints/func.sdc $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(dir $@)eco.log
+	  ROUTE_DRC=$(ROUTE_DRC) FUNC_SDC=$(CURDIR)/constraints/func.sdc ECO_REPAIR=$(CURDIR)/tools/eco_repair.tcl $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(dir $@)eco.log
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	STAGE_ODB=$(RESULTS)/5_route.odb $(EXPORT)
 	STAGE_ODB=$(RESULTS)/5_route.odb PARASITICS=extracted $(REPORT)
@@ -161,6 +161,12 @@ check-route: build/flow/eco/ofdr_combiner.def
 	@! grep -E "not found|does nothing|matches nothing" build/flow/eco/check_route.log
 	python3 flow/check_slack.py build/flow/eco/timing_summary.txt signoff/pending route_slack
 
+# The sign-off configuration feeds the grid at the strap ends of the routed layout
+power-sources: build/flow/eco/ofdr_combiner.def
+	python3 flow/power_sources.py build/flow/eco/supply_feeds.txt signoff/ofdr_combiner.toml
+check-power: build/flow/eco/ofdr_combiner.def
+	python3 flow/power_sources.py build/flow/eco/supply_feeds.txt signoff/ofdr_combiner.toml --check
+
 # Sign-off's early checks of the constraints and taps on the placed layout
 early: build/flow/place/ofdr_combiner.def
 	signoff run signoff/ofdr_combiner.toml --early build/flow/place/ofdr_combiner.def
@@ -176,6 +182,7 @@ ci-flow: eco
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-slack
 	$(MAKE) --no-print-directory check-route
+	$(MAKE) --no-print-directory check-power
 
 # Continuous integration, the README's test command: models, the sign-off command's function
 # checks, and the flow at full size
@@ -188,3 +195,16 @@ ci: model-tests
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v
+
+# Sign-off of the base revision from a clean checkout: the layout to GDS, the project's own checks
+# of what the command does not measure, then the whole command in both modes at every corner. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_FLAGS ?=
+signoff: final
+	@status=0; \
+	for check in check-power check-floorplan spares clocks fourstate; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
+	signoff run signoff/ofdr_combiner.toml $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off run failed"; status=1; }; \
+	exit $$status

@@ -98,5 +98,12 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_sample]
 # The sample reset is asynchronous and reaches only the reset synchronizer, whose release is
 # timed on clk_sample. The bound keeps its assertion within a sample period.
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports rst_sample_n]
-# Its assertion has no hold requirement
-set_false_path -hold -from [get_ports rst_sample_n]
+if {$signoff_run} {
+  # Its assertion has no hold requirement
+  set_false_path -hold -from [get_ports rst_sample_n]
+} else {
+  # In shift mode rst_sample_n is timed like any sample input, and its release must come after the
+  # synchronizer's own flops are clocked at the end of the tree. The flow keeps that removal check
+  # here, with an early arrival only, so that hold repair pads the path into those flops.
+  set_input_delay {*}$sample_edge -min 0.0 [get_ports rst_sample_n]
+}

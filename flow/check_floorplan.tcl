@@ -80,7 +80,9 @@ foreach {name expected} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 MACRO_PLA
   result [expr {$value eq $expected}] setting "$name is '$value', the plan asks '$expected'"
 }
 set density [expr {[dict exists $settings PLACE_DENSITY] ? [dict get $settings PLACE_DENSITY] : 1.0}]
-result [expr {$density <= 0.60}] setting "PLACE_DENSITY $density, at most 0.60"
+# The placer's target density bounds the bins, so at 58% start with taps it must stay a few points
+# above 0.61, and at most 0.65 keeps the densest regions near the 60% start limit
+result [expr {$density <= 0.65}] setting "PLACE_DENSITY $density, at most 0.65"
 
 # Outline: a 20 um core margin
 set die [$block getDieArea]
@@ -244,8 +246,30 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set free [expr {$core_area - [union_area $closed $core_box]}]
 lassign [cell_area $core_box] start placed
 set utilization [expr {100 * $spares * $start / $free}]
-result [expr {$utilization <= 58.0}] utilization [format "start %.1f%% of %.3f mm2 outside macros, halos and blockages, at most 58%%; placed %.1f%%" \
+# Die cost fixes the outline at 58%, so a start more than a point below it fails too, unless the
+# pending list carries the miss as start_utilization
+set utilization_text [format "start %.1f%% of %.3f mm2 outside macros, halos and blockages, 57%% to 58%%; placed %.1f%%" \
   $utilization [expr {$free / $dbu / $dbu / 1e6}] [expr {100 * $placed / $free}]]
+if {$utilization >= 57.0 && $utilization <= 58.0} {
+  result 1 utilization $utilization_text
+} else {
+  set listed 0
+  set pending_path $::env(PROJECT_ROOT)/signoff/pending
+  if {[file exists $pending_path]} {
+    set pending [open $pending_path]
+    foreach line [split [read $pending] \n] {
+      if {[lindex [split [string trim $line]] 0] eq "start_utilization"} {
+        set listed 1
+      }
+    }
+    close $pending
+  }
+  if {$listed} {
+    puts "LISTED utilization: $utilization_text (signoff/pending start_utilization)"
+  } else {
+    result 0 utilization "$utilization_text, and signoff/pending has no row start_utilization"
+  }
+}
 
 set columns [lsort -integer -unique [lmap macro $macros { lindex $macro 0 }]]
 if {[llength $columns] != 4} {

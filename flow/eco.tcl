@@ -17,7 +17,6 @@ set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set hold_margin 0.05
 set drc_report $::env(ECO_DIR)/eco_drc.rpt
 
 # Worst setup slack at the slow corner and hold slack at the fast one over every path group, and the
@@ -57,71 +56,27 @@ lassign [measure before] setup hold slews
 set drc [violations $::env(ROUTE_DRC)]
 puts "eco before: $drc router violations"
 
-# A database that meets timing and routes clean passes through unchanged. Slew misses alone do not
-# start a round, because the round does not mend them.
-if {$setup >= 0 && $hold >= 0 && $drc == 0} {
+# A database that meets timing and limits and routes clean passes through unchanged
+if {$setup >= 0 && $hold >= 0 && $drc == 0 && $slews == 0} {
   puts "eco: nothing to mend"
   write_db $::env(ECO_OUT)
   exit
 }
 
-# Cells as they stand without fillers, to find what the repair touches
+# Repair on the extracted wires: slew, setup and hold, with the changed nets routed again
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set cells_before [llength [$block getInsts]]
+source $::env(ECO_REPAIR)
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more"
 
-# Setup is repaired by sizing and pin swaps alone, and slew is left to the earlier stages. New
-# buffers must be routed again through the crowded gaps between the macro columns, and in the first
-# ECO runs their nets came back with detours of 0.5 pF that cost up to 1.2 ns of setup.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin $hold_margin
-
-# Only new and resized cells move in legalization
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
-    [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires of every net whose pins changed or moved are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-
-# Antennas on the new wires
-if {[check_antennas]} {
+# Antennas on the new wires. Each repair routes its nets again, which can break the rule on
+# another layer, so it is repeated up to three times.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+if {[check_antennas] > 0} {
+  error "eco.tcl: antenna violations left after three repairs"
 }
 
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
