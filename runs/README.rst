@@ -123,6 +123,33 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not recorded
      - 0
      - not recorded
+   * - ``outline-1`` (`outline_1.rst <outline_1.rst>`__)
+     - commit ``a1eb693``, outline at 57.8%
+     - global routing, stopped on congestion
+     - +0.414 / 2.977 after the clock tree
+     - 0 after the clock tree
+     - 0.166 after the clock tree
+     - 6,635 tracks over 115%, 78 gcell edges short
+     - not routed
+     - not recorded
+   * - ``outline-2`` (`outline_2.rst <outline_2.rst>`__)
+     - as ``outline-1``, gaps 70 um, channels 80.26 um
+     - global routing, stopped on congestion
+     - +0.339 / 3.389 after the clock tree
+     - 0 after the clock tree
+     - not recorded
+     - 13,739 tracks over 115%, 2,523 gcell edges short
+     - not routed
+     - not recorded
+   * - ``outline-3`` (`outline_3.rst <outline_3.rst>`__)
+     - as ``outline-1``, outline at 57.7% with the first cut's channels
+     - global routing, stopped on congestion
+     - +0.298 after the clock tree
+     - 0 after the clock tree
+     - 0.165 after the clock tree
+     - 12,454 tracks over 115%, 2,039 gcell edges short
+     - not routed
+     - not recorded
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``

@@ -43,6 +43,19 @@ without tap cells, plus the spare pool at 1.5% of their area, over the
 placeable area. The outline at RTL freeze follows from 58%. The plan's 85,000
 cells at 12.5 um\ :sup:`2` a cell would fill 56% of the placeable area.
 
+The synthesized cells take 0.960 mm\ :sup:`2` with the spare allowance, so
+the first cut starts at 50.9%. We laid out three outlines at 57.7 to 57.8%
+and took each to global routing (runs ``outline-1`` to ``outline-3``): an
+even shrink of channels and strips, wider gaps bought with lower channels,
+and the first cut's channels with the strips and the edge channels C0 and C4
+taken instead. None routed. Signals cross the macro grid only through the
+channels and gaps on met1 to met4, and each outline ran short in one
+direction or both. The best, the even shrink, left 6,635 tracks over 115%
+of what detailed routing fills with ease, against 4,164 for the first cut,
+which routes. The block keeps the first cut, and the miss is listed in
+``signoff/pending``. ``flow/check_floorplan.tcl`` wants a start of 57% to
+58% and passes the first cut only while that row is listed.
+
 Macro grid
 ~~~~~~~~~~
 
