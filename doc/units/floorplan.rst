@@ -345,6 +345,41 @@ deep because the main tree needs over 2 ns to reach its leaves across the
 die, and each clock gate hangs at one of those leaves and drives a subtree as
 wide as its unit.
 
+Routing and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing sees half of met1, 65% of met2 and 85% of met3 and met4,
+because the cell pins and rails crowd the lower two layers. The clock nets
+route on met3 and met4. The block is close to its routing limit with every
+signal between macro columns passing through a channel or a gap, so some
+nets detour round the gap mouths, and a detour of a few hundred um turns a
+short net into a slow one. Antenna diodes are placed on the global routes
+with a 30% margin below the kit's ratios.
+
+Detailed routing is followed by a scripted ECO stage (``flow/eco.tcl``,
+``make eco``) on the routed database. It extracts the wires, and if setup,
+hold, slew, load or the router's own check fails, it removes the fill and
+repairs in up to four rounds. Each round mends slew and load, then setup,
+then hold to a margin of 0.02 ns, routes the nets it changed, extracts them
+again and is undone if it left timing worse. Antenna repair and routing then
+repeat up to three times, because a rerouted net can break the antenna rule
+on another layer, and the stage fails if a violation is left. The fill goes
+back in last. The stage stops the flow if setup or hold came out worse than
+it found them or the router reports any violation.
+
+The hold margin is small on purpose. With 0.05 ns the first ECO rounds
+inserted about 400 hold buffers for endpoints that met hold narrowly, and
+their new nets came back through the crowded gaps with detours that cost
+more setup than they saved.
+
+Sign-off's shift mode times ``rst_sample_n`` like any sample input, and
+there its release must come after the reset synchronizer's own two flops
+are clocked, about 4 ns down the tree. The functional constraints give the
+flow (not sign-off) an early arrival of 0 ns on that port, so the hold
+repair of the flow pads the path into the two flops. Through the
+``scan_mode`` mux, which the timer disables under ``scan_mode`` = 0, no
+other register sees it.
+
 Power grid and IR plan
 ~~~~~~~~~~~~~~~~~~~~~~
 
