@@ -154,3 +154,10 @@ propagated clocks on extracted wires, and their cell area after routing.
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
 (`place_5.png <place_5.png>`__) shows the macros in red and the cells in grey.
+
+``route-5`` and ``signoff-3`` (`signoff_3.rst <signoff_3.rst>`__): commit
+``ea7d6cf``, ``make signoff`` from an empty build folder. The flow's own
+figures after the ECO stage: setup +0.074 ns, hold +0.052 ns, 0 slew misses,
+0 router violations, start utilization 50.9%. Sign-off's: setup -0.103 ns
+(3 endpoints), hold -0.013 ns (1 endpoint), 17 slew pins, 1 antenna net,
+DRC and LVS clean.
