@@ -95,3 +95,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_sweep"   # FIGURE cycles_per_sweep of the sustained workload
 max = 2048
+
+[[goal]]
+figure = "die_area_um2"             # outline at 58% starting utilization of the frozen RTL, spares included
+max = 5585000
