@@ -12,16 +12,16 @@ read_db $::env(STAGE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
 switch $parasitics {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extracted {
     # Timing sees the extracted wires only once they come back as SPEF
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef [file dirname $::env(CLOCK_REPORT)]/ofdr_combiner.spef
-    read_spef [file dirname $::env(CLOCK_REPORT)]/ofdr_combiner.spef
+    source $::env(PROJECT_ROOT)/flow/extraction.tcl
+    set_cut_resistances
+    extract_corners [file dirname $::env(CLOCK_REPORT)]
   }
   default { error "check_clocks.tcl: PARASITICS is $parasitics" }
 }

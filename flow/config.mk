@@ -24,6 +24,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
+# Wire values for estimates at each corner, correlated to sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Floorplan: the first cut of the specification, 2,750 x 2,115 um with a 20 um core margin
 export DIE_AREA = 0 0 2750 2115
 export CORE_AREA = 20 20 2730 2095
@@ -56,6 +59,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
+# Slew and load are repaired 20% inside the limits before routing, because the routed wires
+# extracted with the kit's max rules came out heavier than the estimates: 142 pins over a
+# limit on the route-5 layout before its ECO round
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing and antennas

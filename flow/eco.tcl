@@ -12,9 +12,10 @@ read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+source $::env(PROJECT_ROOT)/flow/extraction.tcl
+set_cut_resistances
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set drc_report $::env(ECO_DIR)/eco_drc.rpt
@@ -49,9 +50,8 @@ proc violations {report} {
 }
 
 # Timing sees the extracted wires only once they come back as SPEF
-extract_parasitics -ext_model_file $rules
-write_spef $::env(ECO_DIR)/before.spef
-read_spef $::env(ECO_DIR)/before.spef
+file mkdir $::env(ECO_DIR)/before $::env(ECO_DIR)/after
+extract_corners $::env(ECO_DIR)/before
 lassign [measure before] setup hold slews
 set drc [violations $::env(ROUTE_DRC)]
 puts "eco before: $drc router violations"
@@ -69,6 +69,50 @@ set cells_before [llength [$block getInsts]]
 source $::env(ECO_REPAIR)
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more"
 
+# Hold at the fast corner on its own min extraction. The repair above extracts the max rules for
+# both corners, which time the fast corner's clock wires heavier than sign-off does and shift the
+# mean clock arrival that the port budgets count from.
+extract_corners $::env(ECO_DIR)/after
+set hold_now [worst min fast]
+puts [format "eco: hold WNS %.3f ns at fast on the min extraction" $hold_now]
+if {$hold_now < 0.02} {
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0 -sequence buffer
+  # Only the new hold buffers move
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]} {
+      $inst setPlacementStatus [dict get $old_cells $name]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again for hold"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
 # Antennas on the new wires. Each repair routes its nets again, which can break the rule on
 # another layer, so it is repeated up to three times.
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
@@ -83,9 +127,7 @@ filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 global_connect
 write_db $::env(ECO_OUT)
 
-extract_parasitics -ext_model_file $rules
-write_spef $::env(ECO_DIR)/after.spef
-read_spef $::env(ECO_DIR)/after.spef
+extract_corners $::env(ECO_DIR)/after
 lassign [measure after] setup_after hold_after slews_after
 set drc_after [violations $drc_report]
 puts "eco after: $drc_after router violations"

@@ -20,15 +20,15 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 if {$parasitics ne "placement"} {
   set_propagated_clock [all_clocks]
 }
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 switch $parasitics {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extracted {
     # Timing sees the extracted wires only once they come back as SPEF
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-    write_spef $::env(STAGE_DIR)/ofdr_combiner.spef
-    read_spef $::env(STAGE_DIR)/ofdr_combiner.spef
+    source $::env(PROJECT_ROOT)/flow/extraction.tcl
+    set_cut_resistances
+    extract_corners $::env(STAGE_DIR)
   }
   default { error "report_stage.tcl: PARASITICS is $parasitics" }
 }

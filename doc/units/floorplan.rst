@@ -356,12 +356,29 @@ nets detour round the gap mouths, and a detour of a few hundred um turns a
 short net into a slow one. Antenna diodes are placed on the global routes
 with a 30% margin below the kit's ratios.
 
+Timing after routing is read on wires extracted as sign-off extracts them:
+the kit's calibre rules, the max set at the slow corner and the min set at
+the fast one, with the cut resistances of the kit's nominal technology LEF
+(``flow/extraction.tcl``). The platform's own rules, which the flow used
+before, lie near the nominal set and its LEF gives the cuts no resistance,
+so on the ``route-5`` layout the flow read +0.074 ns of setup where
+sign-off read -0.103 ns (``signoff-3``). The estimates before routing use
+per-corner wire values (``flow/layer_rc.tcl``): the platform's values with
+the resistance scaled by the ratio of the max or min rules to the
+platform's rules, and the capacitance by the ratio of the total extracted
+capacitance (1.009 max, 0.803 min). Slew and load are repaired 20% inside
+their limits before routing, because routed wires come out longer than
+their global routes where a gap is crowded.
+
 Detailed routing is followed by a scripted ECO stage (``flow/eco.tcl``,
 ``make eco``) on the routed database. It extracts the wires, and if setup,
 hold, slew, load or the router's own check fails, it removes the fill and
 repairs in up to four rounds. Each round mends slew and load, then setup,
 then hold to a margin of 0.02 ns, routes the nets it changed, extracts them
-again and is undone if it left timing worse. Antenna repair and routing then
+again and is undone if it left timing worse. The rounds extract the max
+rules for both corners, so hold is then read again at the fast corner on
+the min extraction, and if it is under 0.02 ns a hold repair to 0.03 ns
+adds buffers, which alone are legalized and routed. Antenna repair and routing then
 repeat up to three times, because a rerouted net can break the antenna rule
 on another layer, and the stage fails if a violation is left. The fill goes
 back in last. The stage stops the flow if setup or hold came out worse than
