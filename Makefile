@@ -28,7 +28,8 @@ EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-slack \
-  check-route check-power early equivalence image ci-flow signoff power-sources FORCE
+  check-route check-power early equivalence image ci-flow signoff power-sources antenna \
+  antenna-report-test FORCE
 all: final
 
 # Stamps: a stage is redone when the content of its inputs changes, not their dates. Each stamp
@@ -43,6 +44,7 @@ CTS_INPUTS = flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl tools/eco_repair.tcl constraints/func.sdc
+ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py
 $(STAMPS)/%.hash: FORCE
 	@flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -110,20 +112,42 @@ build/flow/route/ofdr_combiner.def: build/flow/grt/ofdr_combiner.def $(STAMPS)/r
 	STAGE_ODB=$(RESULTS)/5_3_fillcell.odb $(EXPORT)
 	STAGE_ODB=$(RESULTS)/5_3_fillcell.odb PARASITICS=extracted $(REPORT)
 
-# Scripted ECO on the routed database, which the final stage takes as the flow's 5_route
+# Scripted ECO on the routed database
 eco: build/flow/eco/ofdr_combiner.def
 build/flow/eco/ofdr_combiner.def: build/flow/route/ofdr_combiner.def $(STAMPS)/eco.hash
 	mkdir -p $(dir $@)
-	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_DIR=$(CURDIR)/$(dir $@) \
+	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_eco.odb ECO_DIR=$(CURDIR)/$(dir $@) \
 	  ROUTE_DRC=$(ROUTE_DRC) FUNC_SDC=$(CURDIR)/constraints/func.sdc ECO_REPAIR=$(CURDIR)/tools/eco_repair.tcl $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(dir $@)eco.log
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
-	STAGE_ODB=$(RESULTS)/5_route.odb $(EXPORT)
-	STAGE_ODB=$(RESULTS)/5_route.odb PARASITICS=extracted $(REPORT)
+	STAGE_ODB=$(RESULTS)/5_eco.odb $(EXPORT)
+	STAGE_ODB=$(RESULTS)/5_eco.odb PARASITICS=extracted $(REPORT)
+
+# Sign-off's antenna check on the layout after the ECO round, a diode at every gate it fails, and
+# the check again, on the database that the final stage takes as the flow's 5_route. The
+# router's own check passes gates that this one fails (see the floorplan document, Routing).
+ANTENNA_CHECK = PROJECT_ROOT=$(CURDIR) THREADS=$(THREADS) openroad -no_init -no_splash -exit flow/antenna_check.tcl
+antenna: build/flow/antenna/ofdr_combiner.def
+build/flow/antenna/ofdr_combiner.def: build/flow/eco/ofdr_combiner.def $(SRAM_LEFS) $(STAMPS)/antenna.hash
+	mkdir -p $(dir $@)after
+	rm -f $@
+	ANTENNA_DEF=$(CURDIR)/$< ANTENNA_REPORT=$(CURDIR)/$(dir $@)before.rpt ANTENNA_GATES=$(CURDIR)/$(dir $@)before.txt \
+	  $(ANTENNA_CHECK) 2>&1 | tee $(dir $@)check_before.log
+	ANTENNA_IN=$(RESULTS)/5_eco.odb ANTENNA_OUT=$(RESULTS)/5_route.odb ANTENNA_GATES=$(CURDIR)/$(dir $@)before.txt \
+	  ANTENNA_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/antenna_diodes.tcl 2>&1 | tee $(dir $@)diodes.log
+	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DIR=$(CURDIR)/$(dir $@)after $(PNR_RUN) flow/export_stage.tcl
+	ANTENNA_DEF=$(CURDIR)/$(dir $@)after/ofdr_combiner.def ANTENNA_REPORT=$(CURDIR)/$(dir $@)after.rpt \
+	  ANTENNA_GATES=$(CURDIR)/$(dir $@)after.txt $(ANTENNA_CHECK) 2>&1 | tee $(dir $@)check_after.log
+	@if [ -s $(dir $@)after.txt ]; then echo "antenna: violations left after the diodes, see $(dir $@)after.rpt"; exit 1; fi
+	mv $(dir $@)after/ofdr_combiner.def $@
+
+# The antenna report reader on good, damaged and missing reports
+antenna-report-test:
+	tclsh flow/test_antenna_report.tcl
 
 # Final database, DEF and GDS. The flow's GDS has its pins on datatype 16 alone, so the pins are
 # copied to the drawing datatype, or wires from the chip would stop short of them.
 final: build/flow/final/ofdr_combiner.gds
-build/flow/final/ofdr_combiner.gds: build/flow/eco/ofdr_combiner.def $(STAMPS)/final.hash
+build/flow/final/ofdr_combiner.gds: build/flow/antenna/ofdr_combiner.def $(STAMPS)/final.hash
 	mkdir -p $(dir $@)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	STAGE_ODB=$(RESULTS)/6_final.odb $(EXPORT)
@@ -139,11 +163,11 @@ image: build/flow/place/ofdr_combiner.def
 	  DENSITY_PNG=$(CURDIR)/build/flow/place/density.png $(DRAW)
 
 # The spare pool's share of the cell area, its reach and its map, on the latest routed database
-spares: build/flow/eco/ofdr_combiner.def
+spares: build/flow/antenna/ofdr_combiner.def
 	STAGE_ODB=$(RESULTS)/5_route.odb SPARE_MAP=$(CURDIR)/build/flow/eco/spare_map.txt $(PNR_RUN) flow/check_spares.tcl
 
 # Skew and insertion delay of each clock, and the skew at the port registers, at both corners
-clocks: build/flow/eco/ofdr_combiner.def
+clocks: build/flow/antenna/ofdr_combiner.def
 	STAGE_ODB=$(RESULTS)/5_route.odb CLOCK_REPORT=$(CURDIR)/build/flow/eco/clocks.txt $(PNR_RUN) flow/check_clocks.tcl
 
 # The project's own check of the placed design against the floorplan and scan targets
@@ -156,7 +180,7 @@ check-slack: build/flow/place/ofdr_combiner.def
 
 # The routed database: constraints, macros, supplies, wiring, router DRC and slack
 check-route: build/flow/eco/ofdr_combiner.def
-	STAGE_ODB=$(RESULTS)/5_route.odb DRC_REPORT=$(CURDIR)/build/flow/eco/eco_drc.rpt $(PNR_RUN) flow/check_route.tcl 2>&1 \
+	STAGE_ODB=$(RESULTS)/5_eco.odb DRC_REPORT=$(CURDIR)/build/flow/eco/eco_drc.rpt $(PNR_RUN) flow/check_route.tcl 2>&1 \
 	  | tee build/flow/eco/check_route.log
 	@! grep -E "not found|does nothing|matches nothing" build/flow/eco/check_route.log
 	python3 flow/check_slack.py build/flow/eco/timing_summary.txt signoff/pending route_slack
@@ -190,7 +214,7 @@ ci-flow: eco
 model-tests:
 	python3 -m unittest discover -s model -t . -p 'test_*.py'
 
-ci: model-tests
+ci: model-tests antenna-report-test
 	signoff run signoff/ofdr_combiner.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory fourstate
