@@ -367,6 +367,32 @@ on another layer, and the stage fails if a violation is left. The fill goes
 back in last. The stage stops the flow if setup or hold came out worse than
 it found them or the router reports any violation.
 
+Sign-off's antenna check and the router's own check compute the same ratios
+but not always the same diffusion credit. Where the wire leaves a macro input
+through a via inside the pin shape whose pad stands out of the pin by 40 nm
+or less, sign-off's check credits no diffusion on the pin's layer, even with
+the driver joined through that layer or below, while every other macro input
+with a joined driver keeps its credit, met4 jumpers on the way or not (run
+``antenna-study-1``: of 759 macro pin layers with a joined driver, the 9
+with such a via are uncredited, and in an edited copy of the layout, moving
+one such via 100 nm sideways gave its input the credit and centring another
+on its pin took it away). net8676 into ``din0[1]`` of
+``u_segment_buffer.u_spectrum_a`` is one of the 9 and the only one with
+enough met4 to fail without the credit (1,890.8 against 400, as in
+``signoff-3``).
+
+The antenna stage (``make antenna``) therefore runs sign-off's check on the
+DEF after the ECO stage, with the platform's technology and cell LEF and the
+annotated macro LEF copies in ``build/lib``. At every gate pin that fails,
+it places a ``sky130_fd_sc_hd__diode_2``, for a macro pin in the first free
+row outside the halo next to the pin, legalizes only the diodes, routes the
+touched nets again and checks once more. A violation left after that stops
+the flow, and so does a report that is missing or holds a line the reader
+does not know. Note that the diode gets no credit on the pin's layer at such
+a pin either. On net8676 it is the new route, with about 2.5 um of met4 in
+place of 69 um, that passes, and the same route without the diode passes as
+well (``antenna-1``).
+
 The hold margin is small on purpose. With 0.05 ns the first ECO rounds
 inserted about 400 hold buffers for endpoints that met hold narrowly, and
 their new nets came back through the crowded gaps with detours that cost
