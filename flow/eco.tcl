@@ -14,6 +14,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 source $::env(PROJECT_ROOT)/flow/extraction.tcl
+source $::env(PROJECT_ROOT)/flow/hold_round.tcl
 set_cut_resistances
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -76,41 +77,7 @@ extract_corners $::env(ECO_DIR)/after
 set hold_now [worst min fast]
 puts [format "eco: hold WNS %.3f ns at fast on the min extraction" $hold_now]
 if {$hold_now < 0.02} {
-  set old_cells {}
-  foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [$inst getPlacementStatus]
-  }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 0.03 -setup_margin 0 -sequence buffer
-  # Only the new hold buffers move
-  foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]] && ![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $old_cells $name]} {
-      $inst setPlacementStatus [dict get $old_cells $name]
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets routed again for hold"
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  repair_hold_routed $drc_report
 }
 
 # Antennas on the new wires. Each repair routes its nets again, which can break the rule on

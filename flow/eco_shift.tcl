@@ -1,0 +1,70 @@
+# Hold in shift mode on the database of the ECO round. The functional constraints leave hold
+# between hclk and clk_sample to the synchronizers, while shift mode times both clocks together,
+# so a crossing into a synchronizer's first flop needs its own hold repair (-0.047 ns at ss on
+# u_sample_registers.u_snapshot_sync.stage1 in sign-off's slack check of the route-6 layout).
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_OUT)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
+source $::env(PROJECT_ROOT)/flow/extraction.tcl
+source $::env(PROJECT_ROOT)/flow/hold_round.tcl
+set_cut_resistances
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set dir $::env(ECO_DIR)/shift
+file mkdir $dir
+
+# Worst hold at either corner
+proc worst_hold {} {
+  set worst ""
+  foreach scene {slow fast} {
+    set ends [find_timing_paths -path_delay min -scene $scene -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      error "eco_shift.tcl: no hold paths at $scene"
+    }
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+extract_corners $dir
+set before [worst_hold]
+puts [format "eco shift before: hold WNS %.3f ns" $before]
+if {$before >= 0.02} {
+  puts "eco shift: nothing to mend"
+  exit
+}
+
+remove_fillers
+repair_hold_routed $dir/drc.rpt
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+write_db $::env(ECO_OUT)
+
+extract_corners $dir
+set after [worst_hold]
+puts [format "eco shift after: hold WNS %.3f ns" $after]
+set channel [open $dir/drc.rpt]
+set violations [regexp -all -line -nocase {^\s*violation type} [read $channel]]
+close $channel
+if {$after < 0 || $violations > 0 || [check_antennas] > 0} {
+  error [format "eco_shift.tcl: hold WNS %.3f ns, %d router violations left" $after $violations]
+}

@@ -1,0 +1,43 @@
+# Hold repair on a routed database: the new buffers alone are legalized, and only their nets are
+# routed again
+proc repair_hold_routed {drc_report} {
+  set block [ord::get_db_block]
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0
+
+  # Only the new hold buffers move
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]} {
+      $inst setPlacementStatus [dict get $old_cells $name]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # Nets whose pins changed lose their wires and are routed again
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hold: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
