@@ -177,14 +177,14 @@ check-floorplan: build/flow/place/ofdr_combiner.def
 
 # Negative slack at placement fails unless signoff/pending lists it
 check-slack: build/flow/place/ofdr_combiner.def
-	python3 flow/check_slack.py build/flow/place/timing_summary.txt signoff/pending place_slack
+	python3 flow/check_slack.py build/flow/place/timing_summary.txt place
 
 # The routed database: constraints, macros, supplies, wiring, router DRC and slack
 check-route: build/flow/eco/ofdr_combiner.def
 	STAGE_ODB=$(RESULTS)/5_eco.odb DRC_REPORT=$(CURDIR)/build/flow/eco/eco_drc.rpt $(PNR_RUN) flow/check_route.tcl 2>&1 \
 	  | tee build/flow/eco/check_route.log
 	@! grep -E "not found|does nothing|matches nothing" build/flow/eco/check_route.log
-	python3 flow/check_slack.py build/flow/eco/timing_summary.txt signoff/pending route_slack
+	python3 flow/check_slack.py build/flow/eco/timing_summary.txt route
 
 # The sign-off configuration feeds the grid at the strap ends of the routed layout
 power-sources: build/flow/eco/ofdr_combiner.def
@@ -201,7 +201,7 @@ equivalence: build/flow/eco/ofdr_combiner.def
 	$(EQUIV_RUN) build/flow/eco/ofdr_combiner.v build/synth/stages build/equivalence $(SYNTH_SOURCES)
 
 # The flow's part of continuous integration, at full size through detailed routing and the ECO round
-ci-flow: eco
+ci-flow: antenna
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equivalence

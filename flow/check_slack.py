@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Fails on negative slack of a saved stage unless signoff/pending lists the stage's key, place_slack by default."""
+"""Slack of a saved stage: at placement it is reported against the aims, after routing any negative slack fails."""
 import re
 import sys
 from pathlib import Path
 
 summary = Path(sys.argv[1])
-pending = Path(sys.argv[2])
-KEY = sys.argv[3] if len(sys.argv) > 3 else "place_slack"
-# Aims at placement, before the clock tree and timing repair
-AIMS = {("clk_sample", "setup"): -0.45, ("hclk", "setup"): -1.0} if KEY == "place_slack" else {}
+STAGE = sys.argv[2]
+if STAGE not in ("place", "route"):
+    sys.exit(f"check_slack: stage {STAGE} is neither place nor route")
+# Aims at placement, before the clock tree and timing repair. Placement slack is no target: scan_en
+# reaches every scan flop unbuffered until the repair after the tree, so it is reported only.
+AIMS = {("clk_sample", "setup"): -0.45, ("hclk", "setup"): -1.0} if STAGE == "place" else {}
 if not summary.exists():
     sys.exit(f"check_slack: {summary} is missing")
 
@@ -21,14 +23,16 @@ for line in summary.read_text().splitlines():
 if len(rows) not in (4, 6):
     sys.exit(f"check_slack: {summary} has {len(rows)} slack lines, not 4 or 6")
 
-listed = pending.exists() and any(line.split()[:1] == [KEY] for line in pending.read_text().splitlines())
 negative = False
 for clock, check, corner, wns, tns, failing in rows:
     aim = AIMS.get((clock, check))
     note = f", aim {aim:.2f}" if aim is not None else ""
     print(f"{clock} {check} at {corner}: WNS {wns:.3f} ns, TNS {tns:.3f} ns, {failing} failing{note}")
     negative |= wns < 0
-if negative and not listed:
-    print(f"check_slack: negative slack, and {pending} has no row {KEY}")
+if STAGE == "place":
+    print("check_slack: placement slack reported, " + ("some below zero" if negative else "none below zero"))
+elif negative:
+    print("check_slack: negative slack after routing")
     sys.exit(1)
-print("check_slack: " + ("negative slack, listed as " + KEY if negative else "no negative slack"))
+else:
+    print("check_slack: no negative slack")
