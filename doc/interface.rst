@@ -291,9 +291,10 @@ STATUS
      - an ``in_sweep_start`` arrived with ENABLE set while a frame was in
        progress
    * - 10
-     - reserved
+     - FADE_HOLD
      - write 1 to clear
-     - reads 0, kept for a later sticky bit
+     - respin: the estimator held the phase reference of a segment because its
+       averaged cross-power was below the fade floor. Base revision: reads 0.
 
 STOPPED, SAMPLE_RESET and the sticky bits follow the sample domain through
 two-flop synchronizers, so a change there shows in STATUS within three
@@ -432,8 +433,17 @@ writes is undefined.
 Status bits and write-1-to-clear
 --------------------------------
 
-OVERFLOW and EARLY_START are set in the sample domain and stay set until
-software clears them. A write to STATUS with a 1 in a sticky bit clears that
+OVERFLOW, EARLY_START and, in the respin, FADE_HOLD are set in the sample
+domain and stay set until software clears them. FADE_HOLD is set by every
+fade hold, that is by every segment from 1 to 31 of a valid sweep whose
+averaged cross-power lies below the floor that the specification gives in
+its section 'Respin: fade hold'. The sample domain sets it before the east
+port sends the first word of that segment, and also when the sweep is later
+dropped. So when no clear of bit 10 is written or crossing, a STATUS read
+whose address phase comes at least three ``hclk`` cycles after the sink has
+taken the first word of a held segment returns bit 10 set. In the base
+revision bit 10 has no set source, reads 0, and a write of 1 to it only runs
+an empty clear. A write to STATUS with a 1 in a sticky bit clears that
 bit and leaves the others alone. The clear is sent to the sample domain by a
 request and acknowledge handshake carrying the mask of bits to clear. Clears
 written while a handshake is running are collected into one mask, which is
@@ -492,12 +502,13 @@ Reset of one domain alone
        stops as after a disable, and AVG_SHIFT 4 is sent to the sample domain
        with PENDING set. A clear that the sample domain has not yet taken is
        dropped without clearing anything. The sample domain is not reset, so
-       the sticky bits and the counters are kept, and so are the table
-       contents. STATUS is read correctly from the first cycle after the
+       the sticky bits (FADE_HOLD included) and the counters are kept, and so
+       are the table contents. STATUS is read correctly from the first cycle after the
        reset. A table
        write in its last cycle before the reset asserts may be lost.
    * - ``rst_sample_n`` alone
-     - The datapath, the sticky bits and the counters are reset, and
+     - The datapath, the sticky bits (FADE_HOLD included) and the counters
+       are reset, and
        AVG_SHIFT in the sample domain returns to 4. ``out_valid`` falls at
        once and stays low, so a sweep cut short by the reset has no
        ``out_last``. STATUS shows SAMPLE_RESET and STOPPED, and PENDING stays
@@ -534,8 +545,12 @@ Where requests meet
    * - ENABLE set while ``in_sweep_start`` arrives
      - free: the sweep is framed if ENABLE has already reached the sample
        domain, and ignored otherwise
-   * - sticky event and clear of the same bit in one ``clk_sample`` cycle
+   * - sticky event and clear of the same bit in one ``clk_sample`` cycle,
+       for each of OVERFLOW, EARLY_START and FADE_HOLD
      - the bit stays set
+   * - fade hold of a segment in the ``clk_sample`` cycle in which the sample
+       domain takes a clear of FADE_HOLD
+     - FADE_HOLD stays set and reads 1 once the handshake has finished
    * - sticky event while a clear of that bit is crossing
      - free: the event is cleared if it came before the clear arrived, and
        kept otherwise
@@ -560,3 +575,25 @@ Where requests meet
      - the transfer is abandoned, and the next counter read works normally
    * - status read while the bit changes in the sample domain
      - free: the read returns the old or the new value
+
+Revisions
+---------
+
+The block exists in two revisions with the same ports, pins, timing budgets,
+register map and reset values. The respin adds the fade hold of the
+specification's section 'Respin: fade hold' and gives STATUS bit 10 its set
+source. ID reads 0x4F46_4452 in both, because the respin changes metal only
+and leaves the register block's constants as they are.
+
+Software tells the revisions apart by FADE_HOLD. With the laser off, every
+segment from 1 to 31 of a sweep lies below the fade floor, so the following
+test is enough:
+
+#. Load the table, enable the datapath and write 0x0000_0400 to STATUS.
+#. Let the front end send at least one sweep with the laser off, and wait
+   until SWEEPS_DELIVERED or SWEEPS_DROPPED has counted it.
+#. Read STATUS. Bit 10 set means the respin, and bit 10 clear the base
+   revision.
+
+In normal operation the respin sets bit 10 whenever any segment fades, so
+software that sees the bit set at any time is talking to the respin.

@@ -244,6 +244,143 @@ Units
 .. include:: units/combiner.rst
 .. include:: units/registers.rst
 
+Respin: fade hold
+-----------------
+
+The block is delivered in two revisions that share every mask below li1. The
+base revision is the design described above. The respin is a metal-only
+change of the base layout that adds one rule to the estimator, the fade hold,
+and reports it in STATUS bit 10 (FADE_HOLD in the interface document). Ports,
+latencies, the ID register and every result of a segment that does not fade
+are the same in both revisions.
+
+Rule
+~~~~
+
+In the respin, segment ``s`` of a valid sweep, for ``s`` from 1 to 31, is held
+when its fade-hold level is below the floor of 64:
+
+``hold_s = (cross_level_s < 64)``, which is ``cross_level_s[7:6] == 2'b00``
+
+``cross_level_s`` is the 8-bit level of the estimator section (under
+'Fade-hold provisions') of the segment's new averages of ``Re C`` and ``Im C``,
+the values that this sweep writes back. Level 64 is a leading one at bit 16,
+so a segment is held exactly when both averages lie from -65,536 to 65,535,
+in units of 2\ :sup:`-8` of a sum, that is when the one's complement
+magnitude of each is below 2\ :sup:`16` units (256 sums). The floor is the
+same at every ``SAMPLE_WIDTH``.
+
+With the hold, the reference chain of a sweep becomes
+
+#. ``ref_0 = 32767 + 0j``, whatever the level of segment 0.
+#. ``ref_s = ref_(s-1)`` when ``hold_s`` is true, or when ``rho`` of segment
+   ``s`` is zero as in the base revision.
+#. ``ref_s = rho / |rho|`` otherwise, as in the base revision.
+
+A held reference enters the chain as if it had been computed. It goes out
+with ``reference_valid`` in the segment's cycle 28, the combiner applies it to
+the segment's words, and the applied weights ``W_s = ref_s * w_s`` that the
+next segment's ``rho`` uses are formed from it and from the segment's own
+weights. The weights themselves do not depend on the rule, and neither do the
+averages, so a fade changes only the references and the combined words of
+held segments and of the segments after them.
+
+Segment 0 always takes the start value and is never counted as a fade hold.
+Every sweep starts its chain there, so that a distance bin keeps its phase
+from one sweep to the next. A held segment 0 would carry the last reference
+of the previous sweep into the new one, and after a reset it would hold the
+reference register's unknown content, since that register has no reset.
+
+The rule does not look at the seed tag. In a seed sweep the new averages are
+the sweep's own sums times 2\ :sup:`8`, and a dark segment is held in that
+sweep already. Because segment 0 of every valid sweep, the seed sweep
+included, loads the start value, a held segment always repeats a reference of
+its own sweep. In later sweeps the level follows the averages. A segment that
+goes dark is held only once its average has decayed below the floor: at
+AVG_SHIFT 4 an average keeps 15/16 of its value per dark sweep, so a ``Re C``
+of 2\ :sup:`20` units with ``Im C`` at 0 takes 43 dark sweeps to get there. A
+segment that lights up again is released in the first sweep whose new
+average reaches the floor. Invalid sweeps change neither the averages nor the
+references.
+
+Every hold by the floor is a fade hold and sets FADE_HOLD, also when ``rho``
+of the segment is zero. A segment held only because its ``rho`` is zero,
+with a level of 64 or more, sets nothing. The estimator raises the event in
+cycle 27 of the segment (the cycle of ``ref_update``), and the sticky flop in
+``u_sample_registers`` is set at the end of that cycle, together with the
+reference pulse and before the east port sends any word of the segment. A
+sweep that is later dropped sets the bit as well, because the estimator has
+processed it.
+
+Floor
+~~~~~
+
+The quantity is the averaged cross-power because a fade takes the light out
+of both channels, and it is ``C``, not the powers, that carries the phase the
+chain follows. The floor lies well above what the datapath leaves in a dark
+segment and well below a segment that carries a reflector.
+
+* The averaging rounds once per sweep, so a segment that goes dark keeps a
+  dead band of up to 2\ :sup:`k-1` units, at most 2\ :sup:`7` at AVG_SHIFT 8,
+  which is level 28. A dark segment therefore always ends up held.
+* The FFT's butterflies round down and every multiplier rounds, so the local
+  spectrum of a dark segment still holds words of about half an LSB per part.
+  Even fully correlated between the channels, 32 such words make ``|C|`` of
+  16 sums, 2\ :sup:`12` units or level 48, four octaves under the floor. The
+  model test ``model/test_fade_hold.py`` runs dark sweeps with white noise of
+  up to 64 LSB of the 14-bit inputs through the model and requires every
+  segment's level to stay at 52 or below.
+* A segment whose 32 words are ``a = b = 2`` in both channels gives
+  ``C = 128`` sums, 32,768 units, level 60, and is held. With ``a = b = 3``
+  it gives 288 sums, 73,728 units, level 64, and is not. The floor thus
+  sits at words of about 2.8 LSB in both channels, where half an LSB of
+  rounding already turns a word by some 10 degrees.
+
+Of the floors that the upper bits of the level decide alone (32, 64 and 128),
+only 64 lies between the dark residue and such a faint segment, and its
+compare reads two bits.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The base revision keeps the two pieces that the rule needs, the register
+``u_estimator.u_solver.u_reference.cross_level`` and the single enable net
+``ref_update`` of the reference register. The respin adds, in
+``estimator_reference``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - function
+     - serves
+   * - ``faded``
+     - ``cross_level[7:6] == 2'b00``
+     - hold
+   * - enable of ``ref_re``, ``ref_im``
+     - ``ref_update && !(faded && !segment_zero)``
+     - hold
+   * - ``fade_hold``
+     - ``after_last[27] && faded && !segment_zero``, a port up to
+       ``u_sample_registers``
+     - status bit
+   * - ``sticky_set[2]``
+     - ``fade_hold``, where the base ties it low
+     - status bit
+
+``segment_zero`` and ``after_last[27]`` are the registers that ``ref_update``
+is built from, so the new gates take only register outputs and the base's
+enable net. The sticky bit's flop, its synchronizer and its clear path exist in
+the base netlist, because synthesis keeps every register as written. The
+change is a patch of the RTL in ``eco/``, which sets the top-level parameter
+``FADE_HOLD`` to 1. With ``FADE_HOLD`` at 0 the patched RTL is the base
+revision. The reference model takes the revision as
+``estimator.Estimator(width, revision="respin")``, and ``ofdr_model.Datapath``
+and ``ofdr_model.run`` pass the same keyword on. The default is ``"base"``.
+After each valid sweep the model's estimator lists in ``fade_holds`` the
+segments that the floor held, and ``ofdr_model.SweepResult`` carries that
+list, so that a bench can expect FADE_HOLD from it.
+
 Memories
 --------
 

@@ -348,8 +348,8 @@ leading one of ``|Re C| OR |Im C|`` (one's complement magnitudes of the
 stored averages) and ``m`` the two bits below it, or 0 when no bit is set.
 It rises monotonically with the larger part of ``C`` in steps of a quarter
 octave, so the fade hold is one compare of ``cross_level`` with a constant
-and one AND gate in ``ref_update``. As written that gate would also hold the
-``ref_0`` load of a faded segment 0, which the respin may want to exempt.
+and one AND gate in ``ref_update``. The respin's rule, which exempts segment
+0, is given in the section 'Respin: fade hold'.
 
 Verification and size
 ^^^^^^^^^^^^^^^^^^^^^

@@ -203,8 +203,9 @@ again the bit's synchronizer has long shown the cleared state, and an event
 after the clear shows as a 1.
 
 Bit 2 of ``sticky`` (STATUS bit 10) has its set input tied low and is built
-like the others. Synthesis removes its flops as constant, and the respin that
-gives it a set source builds them again from spare flops.
+like the others. Synthesis keeps its flops, its synchronizer and its clear
+path, because every register stays as written, so the respin only connects a
+set source to it (section 'Respin: fade hold').
 
 Counters
 ^^^^^^^^
