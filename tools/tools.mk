@@ -12,3 +12,6 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS)
 
 # Equivalence, by a job for eqcheck that tools/equivalence.sh writes
 EQUIV_RUN = PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) tools/equivalence.sh
+
+# Top-level testbench in the simulator on the RTL of one folder
+BENCH_RUN = PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) tools/bench.sh
