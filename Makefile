@@ -208,3 +208,59 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
 	signoff run signoff/ofdr_combiner.toml $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off run failed"; status=1; }; \
 	exit $$status
+
+# Respin: the patches of eco/ applied in order to a copy of the frozen RTL, which itself stays as
+# it is so that the targets above rebuild the base revision. The off copy is the respin with its
+# switch FADE_HOLD at 0, which must behave as the base revision.
+RESPIN := build/respin
+RESPIN_PATCHES := eco/fade_hold.diff eco/fade_status.diff
+RESPIN_NETLIST := $(RESPIN)/synth/ofdr_combiner.v
+RESPIN_PATCHED := $(RESPIN)/patch/ofdr_combiner.v
+BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: respin-rtl respin-synth respin-gates respin-equivalence respin-off-equivalence respin-off-bench
+respin-rtl: $(RESPIN)/rtl/files.f
+$(RESPIN)/rtl/files.f: $(RTL_FILES) $(RESPIN_PATCHES)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp $(RTL_FILES) $(dir $@)
+	for patch in $(RESPIN_PATCHES); do \
+	  patch --quiet --fuzz=0 --no-backup-if-mismatch -p2 -d $(dir $@) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(addprefix $(CURDIR)/$(dir $@),$(notdir $(RTL_FILES))) > $@
+
+$(RESPIN)/off/rtl/files.f: $(RESPIN)/rtl/files.f
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp $$(cat $<) $(dir $@)
+	sed -i "s/parameter bit FADE_HOLD = 1'b1/parameter bit FADE_HOLD = 1'b0/" $(dir $@)ofdr_combiner.sv
+	grep -q "parameter bit FADE_HOLD = 1'b0" $(dir $@)ofdr_combiner.sv
+	printf '%s\n' $(addprefix $(CURDIR)/$(dir $@),$(notdir $(RTL_FILES))) > $@
+
+# Synthesis of the patched copy with the base revision's script and constraints
+respin-synth: $(RESPIN_NETLIST)
+$(RESPIN_NETLIST): $(RESPIN)/rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	$(SYNTH_RUN) $(CURDIR)/$@ $(CURDIR)/$(dir $@)stages $$(cat $<) 2>&1 | tee $(dir $@)synth.log
+	python3 flow/cells_by_unit.py $@ > $(dir $@)cells_by_unit.txt
+
+# The gates of each change as a patch of the base netlist in the spare pool's cell types, each
+# change under 30 gates. A new synthesis of the whole design can't be compared with the base cell
+# by cell, because synthesis rebuilds logic far from the change.
+respin-gates: $(RESPIN_PATCHED)
+$(RESPIN_PATCHED): $(NETLIST) flow/respin_netlist.py
+	mkdir -p $(dir $@)
+	python3 flow/respin_netlist.py $(NETLIST) $@ $(dir $@)gates.txt
+
+# The respin netlist and the patched base netlist against the patched RTL, and the base netlist
+# against the off copy
+respin-equivalence: $(RESPIN_NETLIST) $(RESPIN_PATCHED)
+	$(EQUIV_RUN) $(RESPIN_NETLIST) $(RESPIN)/synth/stages $(RESPIN)/equivalence $$(cat $(RESPIN)/rtl/files.f)
+	$(EQUIV_RUN) $(RESPIN_PATCHED) build/synth/stages $(RESPIN)/patch/equivalence $$(cat $(RESPIN)/rtl/files.f)
+respin-off-equivalence: $(NETLIST) $(RESPIN)/off/rtl/files.f
+	$(EQUIV_RUN) $(NETLIST) build/synth/stages $(RESPIN)/off/equivalence $$(cat $(RESPIN)/off/rtl/files.f)
+
+# The base revision's testbench on the off copy
+respin-off-bench: $(RESPIN)/off/rtl/files.f
+	$(BENCH_RUN) $(RESPIN)/off/rtl $(RESPIN)/off/bench $(BENCH_TESTS)
