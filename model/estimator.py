@@ -19,6 +19,10 @@ PRODUCT_DROP = 12
 APPLIED_DROP = 10
 RHO_BITS = 22
 
+# Respin: segments after segment 0 keep the previous reference below this cross-power level
+REVISIONS = ("base", "respin")
+FADE_FLOOR = 64
+
 
 def state_width(width):
     """Width of one stored average: 2W + 6 bits of sum and 8 fraction bits."""
@@ -178,15 +182,20 @@ class Estimator:
     segment), the sweep's tag bits and the averaging weight 2**-avg_shift (avg_shift 0..8;
     larger values act as 8). It returns None for an invalid sweep, which changes nothing,
     and otherwise a list of 32 tuples (w_a, w_b, ref), each a (re, im) pair of Q1.15 integers.
-    After each valid sweep, cross_levels holds the fade-hold level of each segment.
+    After each valid sweep, cross_levels holds the fade-hold level of each segment, and
+    fade_holds the segments whose reference the respin's floor held (always empty in the base).
     """
 
-    def __init__(self, width=16):
+    def __init__(self, width=16, revision="base"):
         if not 12 <= width <= 16:
             raise ValueError("SAMPLE_WIDTH must be 12 to 16")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {REVISIONS}")
         self.width = width
+        self.revision = revision
         self.averages = [None] * SEGMENTS
         self.cross_levels = [0] * SEGMENTS
+        self.fade_holds = []
 
     def process_sweep(self, a_re, a_im, b_re, b_im, seed, valid, avg_shift):
         if not valid:
@@ -196,6 +205,7 @@ class Estimator:
         results = []
         reference = REFERENCE_START
         applied = None
+        self.fade_holds = []
         for segment in range(SEGMENTS):
             words = (a_re[segment], a_im[segment], b_re[segment], b_im[segment])
             for channel in words:
@@ -216,7 +226,10 @@ class Estimator:
                 rho_zero = True
                 if not zero:
                     rho_zero, rho_vector = normalize_complex(*inner_product(applied, branch, vector))
-                if not rho_zero:
+                faded = self.revision == "respin" and self.cross_levels[segment] < FADE_FLOOR
+                if faded:
+                    self.fade_holds.append(segment)
+                if not rho_zero and not faded:
                     reference = unit_scale(rho_vector + (0,))[:2]
             results.append((weights[0], weights[1], reference))
             applied = applied_weights(reference, weights)

@@ -27,12 +27,14 @@ averaging weight in force for the frame; table: index into the list of
 twiddle tables.
 """
 
-SweepResult = namedtuple("SweepResult", "frame words spectra coefficients")
+SweepResult = namedtuple("SweepResult", "frame words spectra coefficients fade_holds")
 SweepResult.__doc__ = """One valid sweep through the datapath.
 
 frame: its Frame; words: the 1,024 output words of combiner.combine();
 spectra: (a, b) local spectra as ifft32.ifft32_segments returns them;
-coefficients: the estimator's 32 (w_a, w_b, ref) tuples.
+coefficients: the estimator's 32 (w_a, w_b, ref) tuples; fade_holds: the
+segments whose reference the respin's fade floor held, each of which sets
+STATUS bit 10 (always empty in the base revision).
 """
 
 
@@ -51,12 +53,13 @@ def local_spectra(re, im, table, width):
 class Datapath:
     """Everything after the resampler, with the estimator averages held across sweeps.
 
-    A new object stands for the state after a sample-domain reset.
+    A new object stands for the state after a sample-domain reset. revision is
+    "base" or "respin".
     """
 
-    def __init__(self, width=16):
+    def __init__(self, width=16, revision="base"):
         self.width = width
-        self.estimator = estimator.Estimator(width)
+        self.estimator = estimator.Estimator(width, revision)
 
     def sweep(self, re, im, table, frame):
         """Process the 2,048 resampled samples of one frame; None for an invalid frame."""
@@ -69,7 +72,7 @@ class Datapath:
         weights = [(w_a, w_b) for w_a, w_b, _ in results]
         references = [reference for _, _, reference in results]
         words = combiner.combine(a, b, weights, references, self.width)
-        return SweepResult(frame, words, (a, b), results)
+        return SweepResult(frame, words, (a, b), results, list(self.estimator.fade_holds))
 
 
 def registered(pins):
@@ -123,7 +126,7 @@ def taken_avg_shift(avg_shift, frames):
     return taken
 
 
-def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None):
+def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None, revision="base"):
     """All frames and valid sweeps of one trace from a sample reset.
 
     Arguments:
@@ -137,12 +140,13 @@ def run(pins, enable, avg_shift, table_index, tables, width=16, datapath=None):
         tables: list of 512-word twiddle tables.
         width: SAMPLE_WIDTH.
         datapath: a Datapath to continue from, or None for a fresh one.
+        revision: "base" or "respin", for a fresh datapath.
 
     Returns (sweeps, arrivals, datapath): sweeps is the list of
     SweepResult of the valid frames in order, arrivals the buffer-input
     cycle of each of them that a later frame pushes out (None otherwise).
     """
-    datapath = datapath or Datapath(width)
+    datapath = datapath or Datapath(width, revision)
     held = registered(pins)
     frames, arrival_of = frame_schedule(held["sweep_start"], enable)
     re, im = resampler.resample(held["sample_a"], held["sample_b"], held["phase"], held["delay"], width)
