@@ -370,7 +370,9 @@ The base revision keeps the two pieces that the rule needs, the register
 
 ``segment_zero`` and ``after_last[27]`` are the registers that ``ref_update``
 is built from, so the new gates take only register outputs and the base's
-enable net. The sticky bit's flop, its synchronizer and its clear path exist in
+enable net. On top of the base netlist the respin takes six gates of the
+spare pool's types, three for the hold and three for the status bit (run
+``respin-rtl-1``). The sticky bit's flop, its synchronizer and its clear path exist in
 the base netlist, because synthesis keeps every register as written. The
 change is a patch of the RTL in ``eco/``, which sets the top-level parameter
 ``FADE_HOLD`` to 1. With ``FADE_HOLD`` at 0 the patched RTL is the base
