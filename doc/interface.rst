@@ -441,7 +441,9 @@ its section 'Respin: fade hold'. The sample domain sets it before the east
 port sends the first word of that segment, and also when the sweep is later
 dropped. So when no clear of bit 10 is written or crossing, a STATUS read
 whose address phase comes at least three ``hclk`` cycles after the sink has
-taken the first word of a held segment returns bit 10 set. In the base
+taken the first word of a held segment returns bit 10 set. This holds for
+segments sent with their data, while a segment sent as zeros after an
+overflow gives no such bound. In the base
 revision bit 10 has no set source, reads 0, and a write of 1 to it only runs
 an empty clear. A write to STATUS with a 1 in a sticky bit clears that
 bit and leaves the others alone. The clear is sent to the sample domain by a

@@ -308,9 +308,9 @@ of the segment is zero. A segment held only because its ``rho`` is zero,
 with a level of 64 or more, sets nothing. The estimator raises the event in
 cycle 27 of the segment (the cycle of ``ref_update``), and the sticky flop in
 ``u_sample_registers`` is set at the end of that cycle, together with the
-reference pulse and before the east port sends any word of the segment. A
-sweep that is later dropped sets the bit as well, because the estimator has
-processed it.
+reference pulse, and so before the combiner can send a word of the segment
+with its data. A sweep that is later dropped, or a segment sent as zeros,
+sets the bit as well, because the estimator has processed it.
 
 Floor
 ~~~~~
