@@ -45,7 +45,7 @@ GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
-FINAL_INPUTS = flow/gds_pins.py
+FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
 $(STAMPS)/%.hash: FORCE
 	@flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:
@@ -156,6 +156,8 @@ build/flow/final/ofdr_combiner.gds: build/flow/antenna/ofdr_combiner.def $(STAMP
 	klayout -zz -rd input=$(RESULTS)/6_final.gds -rd output=$(CURDIR)/$@ -r flow/gds_pins.py
 	LAYOUT_DEF=$(CURDIR)/$(dir $@)ofdr_combiner.def LAYOUT_PNG=$(CURDIR)/$(dir $@)ofdr_combiner.png \
 	  DENSITY_PNG=$(CURDIR)/$(dir $@)density.png $(DRAW)
+	python3 flow/draw_units.py $(dir $@)ofdr_combiner.def $(dir $@)units.png \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 
 # Pictures of a layout and its density
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/draw_layout.tcl >$(dir $@)draw_layout.log 2>&1
