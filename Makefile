@@ -28,7 +28,7 @@ EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-slack \
-  check-route check-power early equivalence image ci-flow signoff power-sources FORCE
+  wire-demand check-route check-power early equivalence image ci-flow signoff power-sources FORCE
 all: final
 
 # Stamps: a stage is redone when the content of its inputs changes, not their dates. Each stamp
@@ -145,6 +145,18 @@ spares: build/flow/eco/ofdr_combiner.def
 # Skew and insertion delay of each clock, and the skew at the port registers, at both corners
 clocks: build/flow/eco/ofdr_combiner.def
 	STAGE_ODB=$(RESULTS)/5_route.odb CLOCK_REPORT=$(CURDIR)/build/flow/eco/clocks.txt $(PNR_RUN) flow/check_clocks.tcl
+
+# Wire demand of the macro grid from the placed design, and the overflow of the global route by
+# region with its picture
+LAYOUT_LEFS = --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(SRAM_LEFS))
+GRT_REPORTS = $(WORK)/reports/sky130hd/ofdr_combiner/base
+wire-demand: build/flow/grt/ofdr_combiner.def
+	python3 flow/wire_demand.py build/flow/place/ofdr_combiner.def $(LAYOUT_LEFS) \
+	  --adjustments-from flow/global_route_setup.tcl --grt-log $(WORK)/logs/sky130hd/ofdr_combiner/base/5_1_grt.log \
+	  --summary build/flow/grt/wire_demand.rst > /dev/null
+	python3 flow/overflow_map.py build/flow/grt/ofdr_combiner.def $$(ls -t $(GRT_REPORTS)/congestion*.rpt | head -1) \
+	  $(LAYOUT_LEFS) --png build/flow/grt/overflow.png | tee build/flow/grt/overflow_by_region.txt
 
 # The project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/flow/place/ofdr_combiner.def

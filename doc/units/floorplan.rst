@@ -169,6 +169,967 @@ for those wires where they turn out of a gap into a channel,
 each gap at both ends (40 x 30 um between the halos, 18 in all). The global
 placer keeps cells out of them, and repair may still put buffers there.
 
+Wire demand
+~~~~~~~~~~~
+
+Signals cross the macro grid only in the channels and gaps, on met1 to met4,
+so the outline is set by how many wires must pass each of them against the
+tracks that are left there. ``flow/wire_demand.py`` (``make wire-demand``)
+measures both from a placed DEF and the LEFs. The tables below are its output
+for the placement of run ``fp-a-0``, the first cut built from commit
+``edacc76``. Regions are named as in the overflow maps: rows R1 to R4 and
+channels C0 to C4 from the south, columns W, W2, M and E, the gaps between
+them (gW-W2, gW2-M, gM-E) and the west and east strips. A row band spans
+the tallest macro of its row, so for a 32x256 macro the region of its own row
+and column holds the 19 um of channel just below it.
+
+For each macro the script lists the connected signal pins on each face, where
+the other ends of their nets sit (weighted so that each bit counts once), the
+median distance to them, and how many bits have an end beyond the opposite
+face, which must go round a macro end.
+
+Past each macro row it counts the nets with pins both below and above the
+middle of the row, and past each column the nets with pins both west and
+east of its middle. Each such net must cross there at least once. It is
+given to the passage (strip, gap, empty slot or channel) nearest the median
+of its pins that lies inside its span, so the counts are a lower bound and
+leave out the wires that run along a passage. The tracks are those of the
+two layers that run across the cut (met2 and met4 past a row, met1 and met3
+past a column). A track counts after the grid only if no supply shape comes
+within its spacing anywhere along the cut: the met1 rails, the met4 straps,
+and the via stack with its met2 and met3 pads that joins every strap to every
+rail. The last track column applies the router's layer adjustments of
+``flow/global_route_setup.tcl``.
+
+The third table counts the cell pins per 6.9 um gcell and the wire of nets
+that lie inside one gcell, which the global router does not see, and turns
+them into the share of each layer that pin access takes. Every pin lands on
+met1 with a pad of 0.64 um of track (the pad at met1's minimum area and the
+spacing on both sides). A pin whose net rises above met1 takes a met2 pad of
+0.76 um, and one whose net rises above met3 a met3 pad of 1.4 um for the
+stacked via. The local wire is split evenly between met1 and met2. The shares
+of the routed wire above each layer come from the layer table of the global
+route of the same placement, and the tracks per gcell from the cut tables.
+
+Macro faces
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - face
+     - bits
+     - other ends by region (share)
+     - median distance um
+     - bits past a macro end
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - S
+     - 40
+     - C0/W 78%, R1/west 10%, C1/W 6%
+     - 73
+     - 3
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - N
+     - 35
+     - C1/W 92%, R2/gW-W2 6%, R1/W2 1%
+     - 25
+     - 1
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - W
+     - 10
+     - R1/west 70%, R2/W 15%, C1/west 5%
+     - 302
+     - 1
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - E
+     - 6
+     - R1/gW-W2 50%, C1/gW-W2 29%, R2/W 12%
+     - 342
+     - 0
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - S
+     - 40
+     - C0/M 50%, C1/M 24%, R1/gW2-M 15%
+     - 200
+     - 12
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - N
+     - 35
+     - C1/M 97%, R2/gM-E 1%, C2/M 1%
+     - 56
+     - 0
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - W
+     - 10
+     - R1/gW2-M 30%, R2/gW2-M 26%, R2/M 25%
+     - 540
+     - 0
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - E
+     - 6
+     - C1/M 50%, R1/gM-E 33%, C1/gM-E 17%
+     - 343
+     - 0
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - S
+     - 40
+     - C1/W 56%, C1/west 12%, R2/west 11%
+     - 193
+     - 6
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - N
+     - 35
+     - C2/W 92%, R2/gW-W2 6%, R1/W2 1%
+     - 27
+     - 1
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - W
+     - 10
+     - R1/west 70%, R1/W 15%, C1/west 5%
+     - 297
+     - 1
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - E
+     - 6
+     - C1/gW-W2 63%, R2/gW-W2 19%, R1/W 13%
+     - 108
+     - 0
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - S
+     - 40
+     - C1/M 73%, C1/W2 14%, C1/gW2-M 5%
+     - 79
+     - 1
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - N
+     - 35
+     - C2/M 95%, C1/M 4%, R2/gW2-M 0%
+     - 32
+     - 2
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - W
+     - 10
+     - R2/gW2-M 51%, R1/M 25%, C2/M 14%
+     - 278
+     - 0
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - E
+     - 6
+     - R2/gM-E 67%, C1/M 17%, C1/gM-E 8%
+     - 14
+     - 0
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - S
+     - 42
+     - R2/W2 68%, C1/W2 28%, R2/gW-W2 2%
+     - 45
+     - 1
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - N
+     - 34
+     - C2/W2 94%, R2/gW2-M 3%, R1/W2 1%
+     - 18
+     - 1
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - W
+     - 9
+     - R2/gW-W2 100%
+     - 21
+     - 0
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - E
+     - 4
+     - R2/gW2-M 100%
+     - 19
+     - 0
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - S
+     - 42
+     - R2/E 84%, R2/gM-E 7%, C2/E 3%
+     - 45
+     - 2
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - N
+     - 34
+     - C2/E 94%, C2/M 3%, R3/E 2%
+     - 24
+     - 1
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - W
+     - 9
+     - R3/E 54%, C2/M 28%, C2/gM-E 19%
+     - 530
+     - 0
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - E
+     - 4
+     - R2/east 75%, R3/E 25%
+     - 194
+     - 0
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - S
+     - 40
+     - C2/W 68%, R3/west 32%
+     - 63
+     - 0
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - N
+     - 35
+     - C3/W 92%, R3/gW-W2 6%, R1/W2 1%
+     - 60
+     - 1
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - W
+     - 10
+     - R3/west 90%, R1/W2 4%, C1/W2 1%
+     - 70
+     - 1
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - E
+     - 6
+     - R3/gW-W2 100%
+     - 18
+     - 0
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - S
+     - 35
+     - C2/M 98%, C1/M 1%, R2/gW2-M 0%
+     - 25
+     - 1
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - N
+     - 40
+     - C3/M 68%, C3/gW2-M 9%, R3/gW2-M 9%
+     - 17
+     - 6
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - W
+     - 10
+     - C2/M 34%, R4/M 30%, R3/gW2-M 15%
+     - 403
+     - 0
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - E
+     - 6
+     - R3/gM-E 42%, R4/M 33%, C2/M 25%
+     - 270
+     - 0
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - S
+     - 42
+     - R3/W2 60%, R3/gW-W2 29%, C3/W2 10%
+     - 186
+     - 5
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - N
+     - 34
+     - C3/W2 94%, R3/gW2-M 3%, R1/W2 1%
+     - 66
+     - 1
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - W
+     - 9
+     - R3/gW-W2 100%
+     - 32
+     - 0
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - E
+     - 4
+     - R3/gW2-M 100%
+     - 55
+     - 0
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - S
+     - 34
+     - R3/E 89%, C2/E 6%, C2/M 3%
+     - 21
+     - 0
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - N
+     - 42
+     - C3/E 87%, R3/E 7%, C2/E 3%
+     - 65
+     - 5
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - W
+     - 9
+     - R2/E 54%, C2/M 28%, C2/gM-E 19%
+     - 511
+     - 0
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - E
+     - 4
+     - R3/E 88%, R2/E 12%
+     - 335
+     - 0
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - S
+     - 35
+     - C3/W 92%, R4/gW-W2 6%, R1/W2 1%
+     - 25
+     - 1
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - N
+     - 72
+     - C4/W 100%
+     - 44
+     - 0
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - W
+     - 10
+     - C4/W 55%, R4/west 40%, C4/W2 0%
+     - 205
+     - 1
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - E
+     - 6
+     - R4/gW-W2 67%, C4/W 17%, C4/gW-W2 17%
+     - 26
+     - 0
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - S
+     - 35
+     - C3/M 91%, C2/M 7%, C1/M 1%
+     - 28
+     - 0
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - N
+     - 40
+     - C4/M 48%, C3/M 28%, R4/gW2-M 20%
+     - 203
+     - 11
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - W
+     - 10
+     - C2/M 34%, R3/M 30%, R3/gW2-M 10%
+     - 666
+     - 0
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - E
+     - 6
+     - R3/gM-E 67%, R3/M 33%
+     - 531
+     - 0
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - S
+     - 42
+     - R4/W2 50%, R4/gW-W2 36%, C3/W2 7%
+     - 176
+     - 2
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - N
+     - 34
+     - C4/W2 94%, R4/gW2-M 3%, R1/W2 1%
+     - 62
+     - 1
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - W
+     - 9
+     - R4/gW-W2 100%
+     - 21
+     - 0
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - E
+     - 4
+     - R4/gW2-M 100%
+     - 21
+     - 0
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - S
+     - 74
+     - R4/E 61%, C3/M 18%, C3/E 12%
+     - 50
+     - 1
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - N
+     - 2
+     - C4/E 53%, C3/M 7%, C3/E 7%
+     - 579
+     - 1
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - W
+     - 9
+     - R4/gM-E 79%, C3/M 11%, C3/gM-E 10%
+     - 24
+     - 0
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - E
+     - 4
+     - R4/east 100%
+     - 14
+     - 0
+
+Pins, local wire and layer shares per gcell
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - gcells
+     - pins per gcell, mean / 90%
+     - local wire per gcell um, 90%
+     - met1
+     - met2
+     - met3
+     - met4
+   * - channels
+     - 18996
+     - 10.0 / 18
+     - 5.7
+     - 0.13
+     - 0.15
+     - 0.10
+     - 0.00
+   * - gaps
+     - 3725
+     - 8.8 / 16
+     - 5.3
+     - 0.12
+     - 0.13
+     - 0.09
+     - 0.00
+   * - strips
+     - 5902
+     - 10.4 / 18
+     - 6.4
+     - 0.13
+     - 0.15
+     - 0.10
+     - 0.00
+   * - empty slots
+     - 7982
+     - 11.0 / 20
+     - 6.6
+     - 0.14
+     - 0.16
+     - 0.11
+     - 0.00
+   * - tracks left by the grid
+     -
+     -
+     -
+     - 0.80
+     - 0.86
+     - 0.59
+     - 0.83
+   * - wire above the layer
+     -
+     -
+     -
+     - 0.74
+     - 0.44
+     - 0.16
+     -
+
+Vertical wires past each macro row
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - passage
+     - width um
+     - bits
+     - tracks
+     - after the grid
+     - by layer
+     - after adjustment
+     - bits per track
+     - pins per 100 um2
+   * - R1
+     - west
+     - 120.2
+     - 195
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 0.78
+     - 15.8
+   * - R1
+     - W2
+     - 599.8
+     - 377
+     - 1955
+     - 1643
+     - met2 1303/1109, met4 652/534
+     - 1175
+     - 0.32
+     - 18.8
+   * - R1
+     - E
+     - 663.8
+     - 276
+     - 2164
+     - 1830
+     - met2 1443/1236, met4 721/594
+     - 1308
+     - 0.21
+     - 20.7
+   * - R2
+     - west
+     - 120.2
+     - 293
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 1.18
+     - 12.8
+   * - R2
+     - gW-W2
+     - 60.0
+     - 147
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.24
+     - 8.0
+   * - R2
+     - gW2-M
+     - 60.0
+     - 124
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.04
+     - 9.7
+   * - R2
+     - gM-E
+     - 60.0
+     - 243
+     - 196
+     - 175
+     - met2 131/118, met4 65/57
+     - 125
+     - 1.94
+     - 10.8
+   * - R2
+     - east
+     - 124.0
+     - 256
+     - 403
+     - 350
+     - met2 269/236, met4 134/114
+     - 250
+     - 1.02
+     - 14.6
+   * - R3
+     - west
+     - 120.2
+     - 179
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 0.72
+     - 13.0
+   * - R3
+     - gW-W2
+     - 60.0
+     - 123
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.04
+     - 9.8
+   * - R3
+     - gW2-M
+     - 60.0
+     - 189
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.59
+     - 11.1
+   * - R3
+     - gM-E
+     - 60.0
+     - 121
+     - 196
+     - 175
+     - met2 131/118, met4 65/57
+     - 125
+     - 0.97
+     - 12.1
+   * - R3
+     - east
+     - 124.0
+     - 94
+     - 403
+     - 350
+     - met2 269/236, met4 134/114
+     - 250
+     - 0.38
+     - 16.3
+   * - R4
+     - west
+     - 120.2
+     - 142
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 0.57
+     - 15.4
+   * - R4
+     - gW-W2
+     - 60.0
+     - 141
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.19
+     - 11.9
+   * - R4
+     - gW2-M
+     - 60.0
+     - 173
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.46
+     - 9.4
+   * - R4
+     - gM-E
+     - 60.0
+     - 174
+     - 196
+     - 175
+     - met2 131/118, met4 65/57
+     - 125
+     - 1.39
+     - 9.5
+   * - R4
+     - east
+     - 124.0
+     - 154
+     - 403
+     - 350
+     - met2 269/236, met4 134/114
+     - 250
+     - 0.62
+     - 16.2
+
+Horizontal wires past each macro column
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - passage
+     - width um
+     - bits
+     - tracks
+     - after the grid
+     - by layer
+     - after adjustment
+     - bits per track
+     - pins per 100 um2
+   * - W
+     - C0
+     - 46.6
+     - 14
+     - 205
+     - 181
+     - met1 137/125, met3 68/56
+     - 110
+     - 0.13
+     - 3.6
+   * - W
+     - C1
+     - 107.9
+     - 187
+     - 475
+     - 343
+     - met1 317/251, met3 158/92
+     - 204
+     - 0.92
+     - 17.0
+   * - W
+     - C2
+     - 107.9
+     - 174
+     - 475
+     - 343
+     - met1 316/250, met3 159/93
+     - 204
+     - 0.85
+     - 14.9
+   * - W
+     - C3
+     - 107.9
+     - 213
+     - 475
+     - 347
+     - met1 317/253, met3 158/94
+     - 206
+     - 1.03
+     - 16.8
+   * - W
+     - C4
+     - 78.7
+     - 154
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.94
+     - 11.0
+   * - W2
+     - R1
+     - 590.0
+     - 451
+     - 2602
+     - 1778
+     - met1 1735/1323, met3 867/455
+     - 1048
+     - 0.43
+     - 18.5
+   * - W2
+     - C2
+     - 126.9
+     - 272
+     - 559
+     - 399
+     - met1 372/292, met3 187/107
+     - 237
+     - 1.15
+     - 17.6
+   * - W2
+     - C3
+     - 126.9
+     - 151
+     - 559
+     - 403
+     - met1 373/295, met3 186/108
+     - 239
+     - 0.63
+     - 16.6
+   * - W2
+     - C4
+     - 78.7
+     - 103
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.63
+     - 10.8
+   * - M
+     - C0
+     - 46.6
+     - 52
+     - 205
+     - 181
+     - met1 137/125, met3 68/56
+     - 110
+     - 0.47
+     - 4.5
+   * - M
+     - C1
+     - 107.9
+     - 192
+     - 475
+     - 343
+     - met1 317/251, met3 158/92
+     - 204
+     - 0.94
+     - 16.7
+   * - M
+     - C2
+     - 107.9
+     - 184
+     - 475
+     - 343
+     - met1 316/250, met3 159/93
+     - 204
+     - 0.90
+     - 14.4
+   * - M
+     - C3
+     - 107.9
+     - 212
+     - 475
+     - 347
+     - met1 317/253, met3 158/94
+     - 206
+     - 1.03
+     - 18.0
+   * - M
+     - C4
+     - 78.7
+     - 120
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.73
+     - 10.4
+   * - E
+     - R1
+     - 590.0
+     - 513
+     - 2602
+     - 1778
+     - met1 1735/1323, met3 867/455
+     - 1048
+     - 0.49
+     - 20.2
+   * - E
+     - C2
+     - 126.9
+     - 182
+     - 559
+     - 399
+     - met1 372/292, met3 187/107
+     - 237
+     - 0.77
+     - 18.0
+   * - E
+     - C3
+     - 126.9
+     - 141
+     - 559
+     - 403
+     - met1 373/295, met3 186/108
+     - 239
+     - 0.59
+     - 16.0
+   * - E
+     - C4
+     - 78.7
+     - 114
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.69
+     - 12.6
+
+The macros' own buses stay short. Of the 1,294 connected macro pins, 71 have
+an end beyond the opposite face, at most 12 on one face (the write face of
+``u_reorder.u_bank0``), and the read and write data of each memory go mostly
+to the channel or slot right at the face. The bits that pass the macro ends
+are the logic-to-logic buses between the units, and they show in the cut
+tables. Past the rows, the gaps carry about one bit per usable track or
+more: gM-E past R2 needs 243 bits on 125 tracks and gW2-M past R3 189 on
+119. The strips are lighter, except both strips past R2. Past the columns,
+channels C1 to C4 need 0.59 to 1.15 bits per track, most in C2 under W2 and
+in C3 under W and M. Most of these places are also among the worst in the
+overflow map of ``fp-a-0`` (below) and in those of the outline runs.
+
+The grid costs more than its share of area suggests. The via stacks under
+the met4 straps, every 13.57 um, leave only 59% of the met3 tracks free along
+a channel, because each met3 pad of a stack blocks the two met3 tracks next
+to its rail, and the rails block a fifth of met1. In the gaps the straps and
+their stacks take 14% of met2 and 17% of met4. The pins, on the other hand,
+take far less than the router's adjustments set aside: at the 90th
+percentile a gcell holds 16 to 20 pins and their access takes 12% to 16% of
+met1 and met2 and at most 11% of met3, against adjustments of 50%, 35% and
+15%.
+
+Overflow of the first cut and the outline runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router reports two figures: the tracks by which gcells ask for
+more than 115% of what detailed routing can fill, with the gcell edges short
+of free tracks, and the overflow over the adjusted capacity by region. The
+outline runs' figures come from their records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die um
+     - start
+     - tracks over 115%
+     - gcell edges short
+     - overflow H / V tracks
+     - worst regions
+   * - ``fp-a-0`` (first cut)
+     - 2,750 x 2,115
+     - 50.9%
+     - 4,322
+     - 3
+     - 12,793 / 17,511
+     - C3/M, R2/gM-E, C2/W, R3/gW2-M
+   * - ``outline-1`` (even shrink)
+     - 2,720.5 x 2,052
+     - 57.8%
+     - 6,635
+     - 78
+     - 15,324 / 19,476
+     - C1/W, R2/east, C3/W, R3/gM-E
+   * - ``outline-2`` (lower channels, wider gaps)
+     - 2,753 x 2,030.5
+     - 57.9% (design)
+     - 13,739
+     - 2,523
+     - not recorded
+     - not recorded
+   * - ``outline-3`` (channels kept, edges taken)
+     - 2,696.3 x 2,068.2
+     - 57.7%
+     - 12,454
+     - 2,039
+     - not recorded
+     - C2/M, R3/gW2-M, R2/gM-E, R3/gW-W2
+
+The maps give the overflow over the adjusted capacity in tracks by region,
+rows from the north. That of
+``fp-a-0`` is made by ``flow/overflow_map.py`` (``make wire-demand``) from the
+router's last congestion report. The record of ``outline-2`` has no map.
+
+.. code-block:: text
+
+   fp-a-0      west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
+   C4             0     11      0      2      0    206     17    301      0
+   R4             0      0    980    151   1536     89   1779    132      6
+   C3             0    147     34     26    197   3407    117    377      2
+   R3             7      0   1061    366   2795    153     41    133      3
+   C2           155   2853     36    933    133   1288    140    839    263
+   R2           818     23    918     90    992     52   2998    102   2409
+   C1             7    359      0      0     18    749      5     30     15
+   R1             0      0      0      0      1      0      0      0      0
+   C0             2      0      0      0      0      0      0      0      0
+
+   outline-1   west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
+   C4             0    355     10     11      3      1      2      1      0
+   R4             0      0   2693     21   2290    102      0      7      0
+   C3             0   2880     14     31     16    484     17     51      0
+   R3             0      0     27     29    617     20   2839    398      5
+   C2             4    213     47     66    142   2684    482   1474    125
+   R2            42      4   1346     14   2080     99   2478     13   4362
+   C1           242   4952     33     43     13    466      6      9      6
+   R1            22      5     11     57      0      0      3      2      0
+   C0            18    310      0      3      0      0      0      0      0
+
+   outline-3   west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
+   C4             0    510     25    112      3      9      0      0      0
+   R4             0     20    287    263    296      7    216    599     87
+   C3            18   1746    119   1326    127   2325     29   2728    152
+   R3           227    220   3628    488   4249    168   2611    585     57
+   C2            49   1335    140    474    158   6801    377   2173     68
+   R2           662    201   3558    373   3450    294   3769    319     50
+   C1           254   2036     24     18     92   1616      49     17      0
+   R1            25      0      0      0      5      0      3      2      0
+
+``outline-1`` shrank the channels by 20.7 um and kept the gaps, so its
+overflow grew most in the channels (C1 and C3 under W) and in the east strip
+past R2, where the estimator's products crowd a strip 21 um narrower. The
+other two took room from one direction to give the other and lost in both.
+
 Pin sides
 ~~~~~~~~~
 
