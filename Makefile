@@ -28,7 +28,7 @@ EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-slack \
-  wire-demand check-route check-power early equivalence image ci-flow signoff power-sources FORCE
+  wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff power-sources FORCE
 all: final
 
 # Stamps: a stage is redone when the content of its inputs changes, not their dates. Each stamp
@@ -37,7 +37,7 @@ all: final
 STAMPS := build/stamps
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
-  flow/pdn.tcl flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
+  flow/pdn.tcl flow/pdn_trim.tcl flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
 PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
@@ -157,6 +157,13 @@ wire-demand: build/flow/grt/ofdr_combiner.def
 	  --summary build/flow/grt/wire_demand.rst > /dev/null
 	python3 flow/overflow_map.py build/flow/grt/ofdr_combiner.def $$(ls -t $(GRT_REPORTS)/congestion*.rpt | head -1) \
 	  $(LAYOUT_LEFS) --png build/flow/grt/overflow.png | tee build/flow/grt/overflow_by_region.txt
+
+# Static drop of the supply grid at global routing, fed at the met5 strap ends
+grid-drop: build/flow/grt/ofdr_combiner.def
+	mkdir -p build/flow/grt/drop
+	STAGE_DEF=$(CURDIR)/build/flow/grt/ofdr_combiner.def STAGE_SDC=$(RESULTS)/5_1_grt.sdc \
+	  SUPPLY_FEEDS=$(CURDIR)/build/flow/grt/supply_feeds.txt DROP_DIR=$(CURDIR)/build/flow/grt/drop \
+	  $(PNR_RUN) flow/grid_drop.tcl 2>&1 | tee build/flow/grt/drop/drop.log
 
 # The project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/flow/place/ofdr_combiner.def

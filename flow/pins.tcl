@@ -53,20 +53,20 @@ proc place_row {ports side start pitch} {
 set west [concat [bus rst_sample_n] [bus in_sweep_start] [bus in_delay] [bus in_phase] \
   [bus clk_sample] [bus in_sample_a] [bus in_sample_b]]
 set west_pitch 8.16
-set channel_c1 517.0
+set channel_c1 506.7
 place_row $west west [expr {$channel_c1 - $west_pitch * ([llength $west] - 1) / 2.0}] $west_pitch
 
 # East: the output stream, beside the output FIFO in channel C2
 set east [concat [bus out_ready] [bus out_valid] [bus out_last] [bus out_data]]
 set east_pitch 2.72
-set channel_c2 1041.4
+set channel_c2 1019.9
 place_row $east east [expr {$channel_c2 - $east_pitch * ([llength $east] - 1) / 2.0}] $east_pitch
 
 # North: AHB over the register block, which spreads along C4 over columns W and W2
 set north [concat [bus hresetn] [bus hsel] [bus htrans] [bus hwrite] [bus hsize] [bus hburst] \
   [bus hprot] [bus hready] [bus haddr] [bus hclk] [bus hwdata] [bus hrdata] [bus hreadyout] [bus hresp]]
 set north_pitch 12.42
-set columns_w_w2 {120.0 1342.88}
+set columns_w_w2 {112.24 1335.12}
 set north_middle [expr {([lindex $columns_w_w2 0] + [lindex $columns_w_w2 1]) / 2.0}]
 place_row $north north [expr {$north_middle - $north_pitch * ([llength $north] - 1) / 2.0}] $north_pitch
 
@@ -75,7 +75,7 @@ place_row $north north [expr {$north_middle - $north_pitch * ([llength $north] -
 place_row [concat [bus scan_en] [bus scan_mode]] south 30.0 15.0
 set scan_in [bus scan_in]
 set scan_out [bus scan_out]
-set strip [expr {2710.0 / 15}]
+set strip [expr {2680.0 / 15}]
 foreach input $scan_in output $scan_out chain [lsearch -all $scan_in *] {
   if {$chain == 0} {
     set middle 75.0

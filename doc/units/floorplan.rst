@@ -1356,16 +1356,27 @@ Power grid and IR plan
      - 0.48
      - 2.72
    * - met4
-     - vertical straps over the cell areas
+     - vertical straps, one pair in each strip and gap and in the middle of
+       each macro column, every fourth pair over the empty slots of row R1
      - 1.6
-     - 27.14
+     - 27.14 over the slots
    * - met5
      - horizontal straps over the whole block, die edge to die edge
      - 3.2
      - 27.2 for each net
 
-VDD and VSS straps alternate 13.6 um apart. The met5 straps are the block's
-supply pins. Where they cross a macro they land on the met4 sides of its
+VDD and VSS straps alternate 13.6 um apart. The grid generator lays met4
+straps every 13.57 um over all cell areas, and ``flow/pdn_trim.tcl`` then
+removes all but those in the table with their via stacks. Each strap takes
+three met4 tracks, and the via stack that joins it to every rail takes four
+met2 tracks and the two met3 tracks beside each rail (see Wire demand). The
+rails in the channels run the whole width of the core, so the straps in the
+gaps and the strips feed them, and the middle pair of each column halves
+their run to about 370 um. The record of run ``fp-a-1`` derives this from
+the drop budget, and ``fp-a-6`` measures it: with the flow's own power
+estimate the worst static drop is 3.09% on this grid against 1.14% on the
+full one (``fp-a-0``), which scales to about 1.0% at the power of sign-off's
+0.39% on the full grid. The met5 straps are the block's supply pins. Where they cross a macro they land on the met4 sides of its
 ``vccd1`` and ``vssd1`` ring. The chip's grid feeds the straps at their ends
 on the west and east edges, so the drop analysis takes its sources there;
 ``flow/export_stage.tcl`` lists these points for each placed database.
@@ -1376,10 +1387,12 @@ which no run has measured yet. 76 straps of each net share the current. A
 strap of length L fed from both ends with its load spread evenly drops
 I R / 8 at its middle, where I is the strap's current and R its resistance.
 With met5 at 0.0285 ohm a square, a 3.2 um strap across the 2,750 um die has
-24.5 ohm, and at 1.64 mA it drops 5.0 mV (0.31% of 1.6 V). The met1 rails
-between met4 straps 27.14 um apart drop a few microvolts, and the via stacks
-little more, so the 3% limit leaves room for a block drawing several times
-the planned power. At the strap ends each strap carries 0.82 mA, 0.26 mA/um,
+24.5 ohm, and at 1.64 mA it drops 5.0 mV (0.31% of 1.6 V). A met1 rail
+(0.26 ohm/um) that serves the two rows beside it draws j = 0.3 uA/um when
+the logic's 144 mW spread evenly, and between straps D apart it drops
+j r D\ :sup:`2` / 8, 1.3 mV (0.08%) at D = 370 um. Most of the 3% limit is
+thus left for the places that draw several times the average. At the strap
+ends each strap carries 0.82 mA, 0.26 mA/um,
 against the layer's limit of 10 mA/um. Each macro draws 2.5 mA through the
 15 or so straps of each net that cross it, 0.17 mA a crossing, well under the
 2.49 mA that a single via4 cut may carry.
