@@ -1,8 +1,8 @@
 Floorplan
 ---------
 
-The block is laid out on a die of 2,750 x 2,115 um (5.82 mm\ :sup:`2`, 1.30:1),
-long along the data flow, which enters on the west edge and leaves on the
+The block is laid out on a die of 2,720.5 x 2,052 um (5.58 mm\ :sup:`2`,
+1.33:1), long along the data flow, which enters on the west edge and leaves on the
 east edge. The 14 SRAM macros (3.42 mm\ :sup:`2`) stand in a grid of four
 columns and four rows. The logic fills the channels between the rows, the
 strips along the west and east edges and the gaps between the columns. The
@@ -14,9 +14,9 @@ um from the die origin at the south-west corner.
 Outline
 ~~~~~~~
 
-The core keeps a 20 um margin on every side, rounded outwards to the site grid
-of 0.46 x 2.72 um. It runs from x = 20.24 to 2,729.64 and from y = 21.76 to
-2,094.40, which makes it 2,709.40 x 2,072.64 um (5.616 mm\ :sup:`2`).
+The core keeps a 20 um margin on every side, rounded to the site grid of
+0.46 x 2.72 um. It runs from x = 20.24 to 2,700.20 and from y = 21.76 to
+2,031.84, which makes it 2,679.96 x 2,010.08 um (5.387 mm\ :sup:`2`).
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,9 @@ of 0.46 x 2.72 um. It runs from x = 20.24 to 2,729.64 and from y = 21.76 to
    * - area
      - mm\ :sup:`2`
    * - die
-     - 5.816
+     - 5.582
    * - core
-     - 5.616
+     - 5.387
    * - eight 32x512 macros (683.10 x 416.54 um)
      - 2.276
    * - six 32x256 macros (479.78 x 397.50 um)
@@ -36,7 +36,7 @@ of 0.46 x 2.72 um. It runs from x = 20.24 to 2,729.64 and from y = 21.76 to
    * - soft blockages at the gap mouths
      - 0.022
    * - placeable: core outside macros, halos and blockages
-     - 1.887
+     - 1.658
 
 Utilization is counted as the synthesized cells after scan replacement,
 without tap cells, plus the spare pool at 1.5% of their area, over the
@@ -44,17 +44,17 @@ placeable area. The outline at RTL freeze follows from 58%. The plan's 85,000
 cells at 12.5 um\ :sup:`2` a cell would fill 56% of the placeable area.
 
 The synthesized cells take 0.960 mm\ :sup:`2` with the spare allowance, so
-the first cut starts at 50.9%. We laid out three outlines at 57.7 to 57.8%
-and took each to global routing (runs ``outline-1`` to ``outline-3``): an
-even shrink of channels and strips, wider gaps bought with lower channels,
-and the first cut's channels with the strips and the edge channels C0 and C4
-taken instead. None routed. Signals cross the macro grid only through the
-channels and gaps on met1 to met4, and each outline ran short in one
-direction or both. The best, the even shrink, left 6,635 tracks over 115%
-of what detailed routing fills with ease, against 4,164 for the first cut,
-which routes. The block keeps the first cut, and the miss is listed in
-``signoff/pending``. ``flow/check_floorplan.tcl`` wants a start of 57% to
-58% and passes the first cut only while that row is listed.
+this outline starts at 57.8% (``fp-a-6``), and the die is 5,582,466
+um\ :sup:`2` against the limit of 5,585,000. The first cut of
+2,750 x 2,115 um started at 50.9%. It is the even shrink of ``outline-1``,
+which with the full supply grid left 6,635 tracks over 115% of what detailed
+routing fills with ease and stopped in global routing, as did the other two
+outline runs (see Wire demand). Signals cross the macro grid only through
+the channels and gaps on met1 to met4, and the via stacks of the met4 straps
+took a large share of those tracks. With the straps that the drop budget
+needs (see Power grid and IR plan) the outline finishes global routing
+(``fp-a-1`` to ``fp-a-7``). ``flow/check_floorplan.tcl`` wants a start of
+57% to 58%.
 
 Macro grid
 ~~~~~~~~~~
@@ -103,12 +103,12 @@ spectrum memories read into C2 beside the combiner.
 The top edge of every macro lies 0.8 um above a multiple of 6.9 um, as the
 design review asks (finding R15): columns of these macros with their top
 edges a few um higher above that grid are known to overflow in routing. With
-rows 524.4 um apart (76 x 6.9 um) and the first top edge at 463.1 um
+rows 503.7 um apart (73 x 6.9 um) and the first top edge at 463.1 um
 (67 x 6.9 + 0.8), the top edges are at
-463.1, 987.5, 1,511.9 and 2,036.3 um. The 32x256 macros are 19.04 um shorter
+463.1, 966.8, 1,470.5 and 1,974.2 um. The 32x256 macros are 19.04 um shorter
 than the 32x512 ones and are aligned by their top edges, so the channel below
-them is 19.04 um taller. The columns start at x = 120.24 (W), 863.34 (W2),
-1,403.12 (M) and 2,146.22 um (E), from a 100 um west strip and 60 um between
+them is 19.04 um taller. The columns start at x = 112.24 (W), 855.34 (W2),
+1,395.12 (M) and 2,138.22 um (E), from a 92 um west strip and 60 um between
 columns.
 
 Every macro has a 10 um halo. The macro placer of the flow also soft-blocks
@@ -132,35 +132,37 @@ Channel widths
      - 14.80
    * - C1, C2, C3
      - between rows, under a 32x512 macro
-     - 107.86
-     - 87.86
+     - 87.16
+     - 67.16
    * - C1, C2, C3
      - between rows, under a 32x256 macro
-     - 126.90
-     - 106.90
+     - 106.20
+     - 86.20
    * - C4
      - R4 to the north edge
-     - 58.10
-     - 48.10
+     - 57.64
+     - 47.64
    * - west strip
      - west edge to column W
-     - 100.00
-     - 90.00
+     - 92.00
+     - 82.00
    * - gaps W-W2, W2-M, M-E
      - between columns
      - 60.00
      - 40.00
    * - east strip
      - column E to the east edge
-     - 103.64
-     - 93.64
+     - 82.20
+     - 72.20
 
-The rows between macros are 524.4 - 416.54 = 107.86 um apart. C0 follows from
+The rows between macros are 503.7 - 416.54 = 87.16 um apart. C0 follows from
 the first top edge: 463.1 - 416.54 - 21.76 = 24.80 um. Rows shorter than
 14 um beside a macro get no tap cells, so C0 keeps 14.80 um of rows below the
-halo, just enough for taps. The plan gave C0 as 26.6 um and C4 as 58.7 um,
-counted from an unrounded 20 um core margin. Rounding the core to the site
-grid takes 1.76 um from C0, 0.6 um from C4 and 0.36 um from the east strip.
+halo, just enough for taps. The shrink from the first cut took 20.7 um
+(3 x 6.9 um, to keep the top edges on their grid) from each of C1 to C3,
+8 um from the west strip and 21.44 um from the east strip, and left the gaps
+at 60 um, since the wire-demand tables show both directions near one bit per
+usable track.
 
 The gaps between macros that stand side by side carry one 32-bit bus per
 delay line round the macro ends, with a register at each end. To keep room
@@ -1149,12 +1151,12 @@ tracks of their layers.
      - ``rst_sample_n``, ``in_sweep_start``, ``in_delay``, ``in_phase``,
        ``clk_sample``, ``in_sample_a``, ``in_sample_b``
      - 8.16
-     - centred on C1 (y = 517), beside the resampler and the first FFT stage,
+     - centred on C1 (y = 506.7), beside the resampler and the first FFT stage,
        within rows R1 and R2 of column W
    * - east
      - ``out_ready``, ``out_valid``, ``out_last``, ``out_data``
      - 2.72
-     - centred on C2 (y = 1,041.4), beside the output FIFO
+     - centred on C2 beside column E (y = 1,019.9), beside the output FIFO
    * - north
      - ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hready``, ``haddr``, ``hclk``, ``hwdata``, ``hrdata``,
@@ -1247,6 +1249,13 @@ everywhere: the resamplers sit in the bands W and W2 rather than in the west
 strip, which holds a third of the FFT instead, IFFT A lies mostly in band E,
 IFFT B in the bands W and W2, and the unpack stage in the east strip. Every
 region still starts below 60%.
+
+The table gives the regions of the first cut. At the locked outline
+(``fp-a-6``) they have 0.167, 0.627, 0.264, 0.363 and 0.236 mm\ :sup:`2` of
+placeable area, in the order of the table, and start at 60.1%, 57.9%, 54.8%,
+60.1% and 55.5%. The west strip and band E go 0.1 point over the limit,
+because the placer, with no fences, packs the resampler and the estimator
+there a little tighter, and the floorplan check fails on those two rows.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1383,16 +1392,16 @@ on the west and east edges, so the drop analysis takes its sources there;
 
 We size met5 for a block power of 200 mW at 1.6 V, that is 125 mA on each
 rail: 56 mW for the 14 macros at 4 mW each and an allowance for the logic,
-which no run has measured yet. 76 straps of each net share the current. A
+which no run has measured yet. 74 straps of each net share the current. A
 strap of length L fed from both ends with its load spread evenly drops
 I R / 8 at its middle, where I is the strap's current and R its resistance.
-With met5 at 0.0285 ohm a square, a 3.2 um strap across the 2,750 um die has
-24.5 ohm, and at 1.64 mA it drops 5.0 mV (0.31% of 1.6 V). A met1 rail
+With met5 at 0.0285 ohm a square, a 3.2 um strap across the 2,720.5 um die
+has 24.2 ohm, and at 1.69 mA it drops 5.1 mV (0.32% of 1.6 V). A met1 rail
 (0.26 ohm/um) that serves the two rows beside it draws j = 0.3 uA/um when
 the logic's 144 mW spread evenly, and between straps D apart it drops
 j r D\ :sup:`2` / 8, 1.3 mV (0.08%) at D = 370 um. Most of the 3% limit is
 thus left for the places that draw several times the average. At the strap
-ends each strap carries 0.82 mA, 0.26 mA/um,
-against the layer's limit of 10 mA/um. Each macro draws 2.5 mA through the
+ends each strap carries 0.84 mA, 0.26 mA/um, against the layer's limit of
+10 mA/um. Each macro draws 2.5 mA through the
 15 or so straps of each net that cross it, 0.17 mA a crossing, well under the
 2.49 mA that a single via4 cut may carry.
