@@ -71,9 +71,9 @@ nets that lie inside one gcell. With the access model of the floorplan
 document (a met1 pad for each pin, a met2 pad for a pin whose net rises
 above met1, a met3 pad where it rises above met3), pin access and local wire
 take 0.12 to 0.14 of met1, 0.14 to 0.16 of met2, 0.06 to 0.07 of met3 and
-nothing on met4. This run keeps the flow's 0.5, 0.35, 0.15 and 0.15, and
-``fp-a-5`` tries the measured shares, rounded up to 0.15, 0.20, 0.10 and
-0.05.
+nothing on met4. This run keeps the flow's 0.5, 0.35, 0.15 and 0.15.
+``fp-a-5`` tries the measured shares on all four layers, rounded up to 0.15,
+0.20, 0.10 and 0.05, and ``fp-a-8`` on met3 and met4 alone.
 
 **Halos.** They stay 10 um. The busiest face (the read face of
 ``u_estimator.u_state``) carries 74 bits, one pin per 6.5 um, and the bits

@@ -118,6 +118,12 @@ The attempt in figures
      - 5,831, 8
      - 6,656, 9
      - -2.526
+   * - ``fp-a-8``
+     - as ``fp-a-6``, measured on met3 and met4
+     - 983
+     - 4,967, 0
+     - 6,243, 1
+     - -1.049
 
 Conclusion
 ----------
@@ -132,7 +138,9 @@ the best (``fp-a-1``) comes close to the first cut. The margin is thin,
 though: after the repair of the global-route stage the runs leave 4,272 to
 6,656 tracks over 115%, against 4,322 at the first cut, which routes clean.
 The router calls four of these five dies ones that close or stay open by the
-technology, and ``fp-a-3`` unlikely to close. What decides between them is the placement, not the grid: the
+technology, and ``fp-a-3`` unlikely to close. ``fp-a-8`` lowers the
+adjustments of met3 and met4 alone to their measured shares on this
+placement, which leaves one short edge and reads -1.049 ns of setup. What decides between them is the placement, not the grid: the
 nets that the placer sends across a macro row (726 to 1,206 across R2) move
 the figures more than any setting of this attempt. The measured layer
 adjustments did not help (``fp-a-5``), and widening one channel and one gap
@@ -141,6 +149,6 @@ drew more cells into them (``fp-a-2``).
 So the grid of this attempt should be kept under whatever placement the
 other attempts settle, and it can't close the outline alone. The best
 figure of this attempt is ``fp-a-1``, which fails the floorplan check's pin
-band on the east edge and has no middle pairs, so ``fp-a-6`` is the
-configuration to build on. Detailed routing, the ECO stage and sign-off's
+band on the east edge and has no middle pairs, so ``fp-a-6`` with the met3
+and met4 adjustments of ``fp-a-8`` is the configuration to build on. Detailed routing, the ECO stage and sign-off's
 drop check were not run for any of these layouts.
