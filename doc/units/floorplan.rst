@@ -1318,8 +1318,11 @@ wide as its unit.
 Routing and the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Global routing sees half of met1, 65% of met2 and 85% of met3 and met4,
-because the cell pins and rails crowd the lower two layers. The clock nets
+Global routing sees half of met1, 65% of met2, 90% of met3 and 95% of met4,
+because the cell pins and rails crowd the lower two layers, while met3 and
+met4 lose only the stacked vias from the pins below, 7% of met3 where the
+pins are densest (Wire demand). Lowering the met1 and met2 adjustments to
+the pins' measured share made global routing worse (``fp-a-5``). The clock nets
 route on met3 and met4. The block is close to its routing limit with every
 signal between macro columns passing through a channel or a gap, so some
 nets detour round the gap mouths, and a detour of a few hundred um turns a
