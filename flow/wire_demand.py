@@ -24,7 +24,7 @@ def read_lef(path, layers, masters):
         if key == "LAYER" and macro is None and len(words) == 2:
             layer = layers.setdefault(words[1], {})
         elif key == "MACRO":
-            macro = masters.setdefault(words[1], {"size": (0.0, 0.0), "pins": {}})
+            macro = masters.setdefault(words[1], {"size": (0.0, 0.0), "pins": {}, "class": ""})
             layer = None
         elif macro is None and layer is not None:
             if key == "DIRECTION":
@@ -42,7 +42,9 @@ def read_lef(path, layers, masters):
             elif key == "END":
                 layer = None
         elif macro is not None:
-            if key == "SIZE":
+            if key == "CLASS" and pin is None:
+                macro["class"] = words[1].rstrip(";")
+            elif key == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif key == "PIN":
                 pin = words[1]
@@ -185,7 +187,7 @@ class Grid:
         self.die = [value / dbu for value in design["die"]]
         self.macros = {}
         for name, (master, x, y, orient) in design["instances"].items():
-            if master in masters and masters[master]["pins"] and len(masters[master]["pins"]) > 40:
+            if masters[master]["class"] == "BLOCK":
                 width, height = masters[master]["size"]
                 self.macros[name] = (master, x / dbu, y / dbu, x / dbu + width, y / dbu + height, orient)
         boxes = list(self.macros.values())
