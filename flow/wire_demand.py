@@ -235,10 +235,10 @@ class Grid:
         """Intervals along y that a horizontal wire can take past column `column`"""
         low, high = self.columns[column]
         blocked = cluster([(box[2], box[4]) for box in self.in_column(column)])
-        return free_intervals(blocked, self.die[1], self.die[3], self.y_bands, "column"), (low, high)
+        return free_intervals(blocked, self.die[1], self.die[3], self.y_bands), (low, high)
 
 
-def free_intervals(blocked, start, end, bands, kind="row"):
+def free_intervals(blocked, start, end, bands):
     free = []
     position = start
     for low, high in blocked + [[end, end]]:
@@ -316,7 +316,7 @@ def free_tracks(design, layer_rules, layer, low, high, span_low, span_high, alon
     rule = layer_rules[layer]
     axis = "X" if along == "x" else "Y"
     if axis not in design["tracks"][layer]:
-        return 0, 0
+        sys.exit(f"wire_demand.py: the DEF has no {axis} tracks on {layer}")
     start, count, step = design["tracks"][layer][axis]
     keep_out = rule.get("spacing", rule["width"]) + rule["width"] / 2
     positions = [(start + step * index) / dbu for index in range(count)]
