@@ -352,9 +352,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
-    parser.add_argument("--adjustments-from", help="script with the global router's layer adjustments")
+    parser.add_argument("--adjustments-from", required=True, help="script with the global router's layer adjustments")
     parser.add_argument("--gcell", type=float, default=6.9, help="gcell size um")
-    parser.add_argument("--grt-log", help="log of the global route of this placement, for its layer table (GRT-0096)")
+    parser.add_argument("--grt-log", required=True,
+                        help="log of the global route of this placement, for its layer table (GRT-0096)")
     parser.add_argument("--run", default="", help="run label named in the tables")
     parser.add_argument("--summary", help="write the tables as reStructuredText here")
     arguments = parser.parse_args()
@@ -363,13 +364,12 @@ def main():
     for path in arguments.lef:
         read_lef(path, layer_rules, masters)
     adjustment = {}
-    if arguments.adjustments_from:
-        for line in open(arguments.adjustments_from):
-            words = line.split()
-            if len(words) == 3 and words[0] == "set_global_routing_layer_adjustment":
-                adjustment[words[1]] = float(words[2])
-        if not adjustment:
-            sys.exit(f"wire_demand.py: no layer adjustments in {arguments.adjustments_from}")
+    for line in open(arguments.adjustments_from):
+        words = line.split()
+        if len(words) == 3 and words[0] == "set_global_routing_layer_adjustment":
+            adjustment[words[1]] = float(words[2])
+    if not adjustment:
+        sys.exit(f"wire_demand.py: no layer adjustments in {arguments.adjustments_from}")
 
     design = read_def(arguments.def_file)
     for name, (master, *_rest) in design["instances"].items():
@@ -478,24 +478,23 @@ def main():
 
     # Share of the routed wire on each layer, from the global route of this placement (GRT-0096)
     usage = {}
-    if arguments.grt_log:
-        in_table = False
-        for line in open(arguments.grt_log):
-            if "GRT-0096" in line:
-                in_table = True
-            elif in_table:
-                words = line.split()
-                if words and words[0].startswith("met") and len(words) >= 3:
-                    usage[words[0]] = float(words[2])
-                elif words and words[0] == "Total":
-                    break
-        if not usage:
-            sys.exit(f"wire_demand.py: no layer table (GRT-0096) in {arguments.grt_log}")
+    in_table = False
+    for line in open(arguments.grt_log):
+        if "GRT-0096" in line:
+            in_table = True
+        elif in_table:
+            words = line.split()
+            if words and words[0].startswith("met") and len(words) >= 3:
+                usage[words[0]] = float(words[2])
+            elif words and words[0] == "Total":
+                break
     total_usage = sum(usage.values())
+    if not total_usage:
+        sys.exit(f"wire_demand.py: no layer table (GRT-0096) in {arguments.grt_log}")
     above = {}
     for layer in ("met1", "met2", "met3"):
         number = int(layer[3:])
-        above[layer] = sum(value for name, value in usage.items() if int(name[3:]) > number) / total_usage if total_usage else 1.0
+        above[layer] = sum(value for name, value in usage.items() if int(name[3:]) > number) / total_usage
 
     # Tracks of a gcell that the grid leaves, from the channel cut (horizontal layers) and the gap
     # cut (vertical layers) of the middle row and column
