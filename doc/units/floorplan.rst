@@ -1,8 +1,8 @@
 Floorplan
 ---------
 
-The block is laid out on a die of 2,750 x 2,115 um (5.82 mm\ :sup:`2`, 1.30:1),
-long along the data flow, which enters on the west edge and leaves on the
+The block is laid out on a die of 2,720.5 x 2,052 um (5.58 mm\ :sup:`2`,
+1.33:1), long along the data flow, which enters on the west edge and leaves on the
 east edge. The 14 SRAM macros (3.42 mm\ :sup:`2`) stand in a grid of four
 columns and four rows. The logic fills the channels between the rows, the
 strips along the west and east edges and the gaps between the columns. The
@@ -14,9 +14,9 @@ um from the die origin at the south-west corner.
 Outline
 ~~~~~~~
 
-The core keeps a 20 um margin on every side, rounded outwards to the site grid
-of 0.46 x 2.72 um. It runs from x = 20.24 to 2,729.64 and from y = 21.76 to
-2,094.40, which makes it 2,709.40 x 2,072.64 um (5.616 mm\ :sup:`2`).
+The core keeps a 20 um margin on every side, rounded to the site grid of
+0.46 x 2.72 um. It runs from x = 20.24 to 2,700.20 and from y = 21.76 to
+2,031.84, which makes it 2,679.96 x 2,010.08 um (5.387 mm\ :sup:`2`).
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,9 @@ of 0.46 x 2.72 um. It runs from x = 20.24 to 2,729.64 and from y = 21.76 to
    * - area
      - mm\ :sup:`2`
    * - die
-     - 5.816
+     - 5.582
    * - core
-     - 5.616
+     - 5.387
    * - eight 32x512 macros (683.10 x 416.54 um)
      - 2.276
    * - six 32x256 macros (479.78 x 397.50 um)
@@ -36,7 +36,7 @@ of 0.46 x 2.72 um. It runs from x = 20.24 to 2,729.64 and from y = 21.76 to
    * - soft blockages at the gap mouths
      - 0.022
    * - placeable: core outside macros, halos and blockages
-     - 1.887
+     - 1.658
 
 Utilization is counted as the synthesized cells after scan replacement,
 without tap cells, plus the spare pool at 1.5% of their area, over the
@@ -44,17 +44,17 @@ placeable area. The outline at RTL freeze follows from 58%. The plan's 85,000
 cells at 12.5 um\ :sup:`2` a cell would fill 56% of the placeable area.
 
 The synthesized cells take 0.960 mm\ :sup:`2` with the spare allowance, so
-the first cut starts at 50.9%. We laid out three outlines at 57.7 to 57.8%
-and took each to global routing (runs ``outline-1`` to ``outline-3``): an
-even shrink of channels and strips, wider gaps bought with lower channels,
-and the first cut's channels with the strips and the edge channels C0 and C4
-taken instead. None routed. Signals cross the macro grid only through the
-channels and gaps on met1 to met4, and each outline ran short in one
-direction or both. The best, the even shrink, left 6,635 tracks over 115%
-of what detailed routing fills with ease, against 4,164 for the first cut,
-which routes. The block keeps the first cut, and the miss is listed in
-``signoff/pending``. ``flow/check_floorplan.tcl`` wants a start of 57% to
-58% and passes the first cut only while that row is listed.
+this outline starts at 57.8% (``fp-a-6``), and the die is 5,582,466
+um\ :sup:`2` against the limit of 5,585,000. The first cut of
+2,750 x 2,115 um started at 50.9%. It is the even shrink of ``outline-1``,
+which with the full supply grid left 6,635 tracks over 115% of what detailed
+routing fills with ease and stopped in global routing, as did the other two
+outline runs (see Wire demand). Signals cross the macro grid only through
+the channels and gaps on met1 to met4, and the via stacks of the met4 straps
+took a large share of those tracks. With the straps that the drop budget
+needs (see Power grid and IR plan) the outline finishes global routing
+(``fp-a-1`` to ``fp-a-7``). ``flow/check_floorplan.tcl`` wants a start of
+57% to 58%.
 
 Macro grid
 ~~~~~~~~~~
@@ -103,12 +103,12 @@ spectrum memories read into C2 beside the combiner.
 The top edge of every macro lies 0.8 um above a multiple of 6.9 um, as the
 design review asks (finding R15): columns of these macros with their top
 edges a few um higher above that grid are known to overflow in routing. With
-rows 524.4 um apart (76 x 6.9 um) and the first top edge at 463.1 um
+rows 503.7 um apart (73 x 6.9 um) and the first top edge at 463.1 um
 (67 x 6.9 + 0.8), the top edges are at
-463.1, 987.5, 1,511.9 and 2,036.3 um. The 32x256 macros are 19.04 um shorter
+463.1, 966.8, 1,470.5 and 1,974.2 um. The 32x256 macros are 19.04 um shorter
 than the 32x512 ones and are aligned by their top edges, so the channel below
-them is 19.04 um taller. The columns start at x = 120.24 (W), 863.34 (W2),
-1,403.12 (M) and 2,146.22 um (E), from a 100 um west strip and 60 um between
+them is 19.04 um taller. The columns start at x = 112.24 (W), 855.34 (W2),
+1,395.12 (M) and 2,138.22 um (E), from a 92 um west strip and 60 um between
 columns.
 
 Every macro has a 10 um halo. The macro placer of the flow also soft-blocks
@@ -132,35 +132,37 @@ Channel widths
      - 14.80
    * - C1, C2, C3
      - between rows, under a 32x512 macro
-     - 107.86
-     - 87.86
+     - 87.16
+     - 67.16
    * - C1, C2, C3
      - between rows, under a 32x256 macro
-     - 126.90
-     - 106.90
+     - 106.20
+     - 86.20
    * - C4
      - R4 to the north edge
-     - 58.10
-     - 48.10
+     - 57.64
+     - 47.64
    * - west strip
      - west edge to column W
-     - 100.00
-     - 90.00
+     - 92.00
+     - 82.00
    * - gaps W-W2, W2-M, M-E
      - between columns
      - 60.00
      - 40.00
    * - east strip
      - column E to the east edge
-     - 103.64
-     - 93.64
+     - 82.20
+     - 72.20
 
-The rows between macros are 524.4 - 416.54 = 107.86 um apart. C0 follows from
+The rows between macros are 503.7 - 416.54 = 87.16 um apart. C0 follows from
 the first top edge: 463.1 - 416.54 - 21.76 = 24.80 um. Rows shorter than
 14 um beside a macro get no tap cells, so C0 keeps 14.80 um of rows below the
-halo, just enough for taps. The plan gave C0 as 26.6 um and C4 as 58.7 um,
-counted from an unrounded 20 um core margin. Rounding the core to the site
-grid takes 1.76 um from C0, 0.6 um from C4 and 0.36 um from the east strip.
+halo, just enough for taps. The shrink from the first cut took 20.7 um
+(3 x 6.9 um, to keep the top edges on their grid) from each of C1 to C3,
+8 um from the west strip and 21.44 um from the east strip, and left the gaps
+at 60 um, since the wire-demand tables show both directions near one bit per
+usable track.
 
 The gaps between macros that stand side by side carry one 32-bit bus per
 delay line round the macro ends, with a register at each end. To keep room
@@ -168,6 +170,967 @@ for those wires where they turn out of a gap into a channel,
 ``flow/channel_blockages.tcl`` puts a soft blockage over the first 30 um of
 each gap at both ends (40 x 30 um between the halos, 18 in all). The global
 placer keeps cells out of them, and repair may still put buffers there.
+
+Wire demand
+~~~~~~~~~~~
+
+Signals cross the macro grid only in the channels and gaps, on met1 to met4,
+so the outline is set by how many wires must pass each of them against the
+tracks that are left there. ``flow/wire_demand.py`` (``make wire-demand``)
+measures both from a placed DEF and the LEFs. The tables below are its output
+for the placement of run ``fp-a-0``, the first cut built from commit
+``edacc76``. Regions are named as in the overflow maps: rows R1 to R4 and
+channels C0 to C4 from the south, columns W, W2, M and E, the gaps between
+them (gW-W2, gW2-M, gM-E) and the west and east strips. A row band spans
+the tallest macro of its row, so for a 32x256 macro the region of its own row
+and column holds the 19 um of channel just below it.
+
+For each macro the script lists the connected signal pins on each face, where
+the other ends of their nets sit (weighted so that each bit counts once), the
+median distance to them, and how many bits have an end beyond the opposite
+face, which must go round a macro end.
+
+Past each macro row it counts the nets with pins both below and above the
+middle of the row, and past each column the nets with pins both west and
+east of its middle. Each such net must cross there at least once. It is
+given to the passage (strip, gap, empty slot or channel) nearest the median
+of its pins that lies inside its span, so the counts are a lower bound and
+leave out the wires that run along a passage. The tracks are those of the
+two layers that run across the cut (met2 and met4 past a row, met1 and met3
+past a column). A track counts after the grid only if no supply shape comes
+within its spacing anywhere along the cut: the met1 rails, the met4 straps,
+and the via stack with its met2 and met3 pads that joins every strap to every
+rail. The last track column applies the router's layer adjustments of
+``flow/global_route_setup.tcl``.
+
+The third table counts the cell pins per 6.9 um gcell and the wire of nets
+that lie inside one gcell, which the global router does not see, and turns
+them into the share of each layer that pin access takes. Every pin lands on
+met1 with a pad of 0.64 um of track (the pad at met1's minimum area and the
+spacing on both sides). A pin whose net rises above met1 takes a met2 pad of
+0.76 um, and one whose net rises above met3 a met3 pad of 1.4 um for the
+stacked via. The local wire is split evenly between met1 and met2. The shares
+of the routed wire above each layer come from the layer table of the global
+route of the same placement, and the tracks per gcell from the cut tables.
+
+Macro faces
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - face
+     - bits
+     - other ends by region (share)
+     - median distance um
+     - bits past a macro end
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - S
+     - 40
+     - C0/W 78%, R1/west 10%, C1/W 6%
+     - 73
+     - 3
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - N
+     - 35
+     - C1/W 92%, R2/gW-W2 6%, R1/W2 1%
+     - 25
+     - 1
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - W
+     - 10
+     - R1/west 70%, R2/W 15%, C1/west 5%
+     - 302
+     - 1
+   * - ``u_fft.u_delay1_lower`` (R1/W, N)
+     - E
+     - 6
+     - R1/gW-W2 50%, C1/gW-W2 29%, R2/W 12%
+     - 342
+     - 0
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - S
+     - 40
+     - C0/M 50%, C1/M 24%, R1/gW2-M 15%
+     - 200
+     - 12
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - N
+     - 35
+     - C1/M 97%, R2/gM-E 1%, C2/M 1%
+     - 56
+     - 0
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - W
+     - 10
+     - R1/gW2-M 30%, R2/gW2-M 26%, R2/M 25%
+     - 540
+     - 0
+   * - ``u_reorder.u_bank0`` (R1/M, N)
+     - E
+     - 6
+     - C1/M 50%, R1/gM-E 33%, C1/gM-E 17%
+     - 343
+     - 0
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - S
+     - 40
+     - C1/W 56%, C1/west 12%, R2/west 11%
+     - 193
+     - 6
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - N
+     - 35
+     - C2/W 92%, R2/gW-W2 6%, R1/W2 1%
+     - 27
+     - 1
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - W
+     - 10
+     - R1/west 70%, R1/W 15%, C1/west 5%
+     - 297
+     - 1
+   * - ``u_fft.u_delay1_upper`` (R2/W, N)
+     - E
+     - 6
+     - C1/gW-W2 63%, R2/gW-W2 19%, R1/W 13%
+     - 108
+     - 0
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - S
+     - 40
+     - C1/M 73%, C1/W2 14%, C1/gW2-M 5%
+     - 79
+     - 1
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - N
+     - 35
+     - C2/M 95%, C1/M 4%, R2/gW2-M 0%
+     - 32
+     - 2
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - W
+     - 10
+     - R2/gW2-M 51%, R1/M 25%, C2/M 14%
+     - 278
+     - 0
+   * - ``u_reorder.u_bank1`` (R2/M, N)
+     - E
+     - 6
+     - R2/gM-E 67%, C1/M 17%, C1/gM-E 8%
+     - 14
+     - 0
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - S
+     - 42
+     - R2/W2 68%, C1/W2 28%, R2/gW-W2 2%
+     - 45
+     - 1
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - N
+     - 34
+     - C2/W2 94%, R2/gW2-M 3%, R1/W2 1%
+     - 18
+     - 1
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - W
+     - 9
+     - R2/gW-W2 100%
+     - 21
+     - 0
+   * - ``u_fft.u_delay5`` (R2/W2, N)
+     - E
+     - 4
+     - R2/gW2-M 100%
+     - 19
+     - 0
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - S
+     - 42
+     - R2/E 84%, R2/gM-E 7%, C2/E 3%
+     - 45
+     - 2
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - N
+     - 34
+     - C2/E 94%, C2/M 3%, R3/E 2%
+     - 24
+     - 1
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - W
+     - 9
+     - R3/E 54%, C2/M 28%, C2/gM-E 19%
+     - 530
+     - 0
+   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
+     - E
+     - 4
+     - R2/east 75%, R3/E 25%
+     - 194
+     - 0
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - S
+     - 40
+     - C2/W 68%, R3/west 32%
+     - 63
+     - 0
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - N
+     - 35
+     - C3/W 92%, R3/gW-W2 6%, R1/W2 1%
+     - 60
+     - 1
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - W
+     - 10
+     - R3/west 90%, R1/W2 4%, C1/W2 1%
+     - 70
+     - 1
+   * - ``u_fft.u_delay2`` (R3/W, N)
+     - E
+     - 6
+     - R3/gW-W2 100%
+     - 18
+     - 0
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - S
+     - 35
+     - C2/M 98%, C1/M 1%, R2/gW2-M 0%
+     - 25
+     - 1
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - N
+     - 40
+     - C3/M 68%, C3/gW2-M 9%, R3/gW2-M 9%
+     - 17
+     - 6
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - W
+     - 10
+     - C2/M 34%, R4/M 30%, R3/gW2-M 15%
+     - 403
+     - 0
+   * - ``u_reorder.u_bank2`` (R3/M, FS)
+     - E
+     - 6
+     - R3/gM-E 42%, R4/M 33%, C2/M 25%
+     - 270
+     - 0
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - S
+     - 42
+     - R3/W2 60%, R3/gW-W2 29%, C3/W2 10%
+     - 186
+     - 5
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - N
+     - 34
+     - C3/W2 94%, R3/gW2-M 3%, R1/W2 1%
+     - 66
+     - 1
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - W
+     - 9
+     - R3/gW-W2 100%
+     - 32
+     - 0
+   * - ``u_fft.u_delay4`` (R3/W2, N)
+     - E
+     - 4
+     - R3/gW2-M 100%
+     - 55
+     - 0
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - S
+     - 34
+     - R3/E 89%, C2/E 6%, C2/M 3%
+     - 21
+     - 0
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - N
+     - 42
+     - C3/E 87%, R3/E 7%, C2/E 3%
+     - 65
+     - 5
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - W
+     - 9
+     - R2/E 54%, C2/M 28%, C2/gM-E 19%
+     - 511
+     - 0
+   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
+     - E
+     - 4
+     - R3/E 88%, R2/E 12%
+     - 335
+     - 0
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - S
+     - 35
+     - C3/W 92%, R4/gW-W2 6%, R1/W2 1%
+     - 25
+     - 1
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - N
+     - 72
+     - C4/W 100%
+     - 44
+     - 0
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - W
+     - 10
+     - C4/W 55%, R4/west 40%, C4/W2 0%
+     - 205
+     - 1
+   * - ``u_fft.u_twiddle`` (R4/W, FS)
+     - E
+     - 6
+     - R4/gW-W2 67%, C4/W 17%, C4/gW-W2 17%
+     - 26
+     - 0
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - S
+     - 35
+     - C3/M 91%, C2/M 7%, C1/M 1%
+     - 28
+     - 0
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - N
+     - 40
+     - C4/M 48%, C3/M 28%, R4/gW2-M 20%
+     - 203
+     - 11
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - W
+     - 10
+     - C2/M 34%, R3/M 30%, R3/gW2-M 10%
+     - 666
+     - 0
+   * - ``u_reorder.u_bank3`` (R4/M, FS)
+     - E
+     - 6
+     - R3/gM-E 67%, R3/M 33%
+     - 531
+     - 0
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - S
+     - 42
+     - R4/W2 50%, R4/gW-W2 36%, C3/W2 7%
+     - 176
+     - 2
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - N
+     - 34
+     - C4/W2 94%, R4/gW2-M 3%, R1/W2 1%
+     - 62
+     - 1
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - W
+     - 9
+     - R4/gW-W2 100%
+     - 21
+     - 0
+   * - ``u_fft.u_delay3`` (R4/W2, N)
+     - E
+     - 4
+     - R4/gW2-M 100%
+     - 21
+     - 0
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - S
+     - 74
+     - R4/E 61%, C3/M 18%, C3/E 12%
+     - 50
+     - 1
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - N
+     - 2
+     - C4/E 53%, C3/M 7%, C3/E 7%
+     - 579
+     - 1
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - W
+     - 9
+     - R4/gM-E 79%, C3/M 11%, C3/gM-E 10%
+     - 24
+     - 0
+   * - ``u_estimator.u_state`` (R4/E, N)
+     - E
+     - 4
+     - R4/east 100%
+     - 14
+     - 0
+
+Pins, local wire and layer shares per gcell
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - gcells
+     - pins per gcell, mean / 90%
+     - local wire per gcell um, 90%
+     - met1
+     - met2
+     - met3
+     - met4
+   * - channels
+     - 18996
+     - 10.0 / 18
+     - 5.7
+     - 0.13
+     - 0.15
+     - 0.10
+     - 0.00
+   * - gaps
+     - 3725
+     - 8.8 / 16
+     - 5.3
+     - 0.12
+     - 0.13
+     - 0.09
+     - 0.00
+   * - strips
+     - 5902
+     - 10.4 / 18
+     - 6.4
+     - 0.13
+     - 0.15
+     - 0.10
+     - 0.00
+   * - empty slots
+     - 7982
+     - 11.0 / 20
+     - 6.6
+     - 0.14
+     - 0.16
+     - 0.11
+     - 0.00
+   * - tracks left by the grid
+     -
+     -
+     -
+     - 0.80
+     - 0.86
+     - 0.59
+     - 0.83
+   * - wire above the layer
+     -
+     -
+     -
+     - 0.74
+     - 0.44
+     - 0.16
+     -
+
+Vertical wires past each macro row
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - passage
+     - width um
+     - bits
+     - tracks
+     - after the grid
+     - by layer
+     - after adjustment
+     - bits per track
+     - pins per 100 um2
+   * - R1
+     - west
+     - 120.2
+     - 195
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 0.78
+     - 15.8
+   * - R1
+     - W2
+     - 599.8
+     - 377
+     - 1955
+     - 1643
+     - met2 1303/1109, met4 652/534
+     - 1175
+     - 0.32
+     - 18.8
+   * - R1
+     - E
+     - 663.8
+     - 276
+     - 2164
+     - 1830
+     - met2 1443/1236, met4 721/594
+     - 1308
+     - 0.21
+     - 20.7
+   * - R2
+     - west
+     - 120.2
+     - 293
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 1.18
+     - 12.8
+   * - R2
+     - gW-W2
+     - 60.0
+     - 147
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.24
+     - 8.0
+   * - R2
+     - gW2-M
+     - 60.0
+     - 124
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.04
+     - 9.7
+   * - R2
+     - gM-E
+     - 60.0
+     - 243
+     - 196
+     - 175
+     - met2 131/118, met4 65/57
+     - 125
+     - 1.94
+     - 10.8
+   * - R2
+     - east
+     - 124.0
+     - 256
+     - 403
+     - 350
+     - met2 269/236, met4 134/114
+     - 250
+     - 1.02
+     - 14.6
+   * - R3
+     - west
+     - 120.2
+     - 179
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 0.72
+     - 13.0
+   * - R3
+     - gW-W2
+     - 60.0
+     - 123
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.04
+     - 9.8
+   * - R3
+     - gW2-M
+     - 60.0
+     - 189
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.59
+     - 11.1
+   * - R3
+     - gM-E
+     - 60.0
+     - 121
+     - 196
+     - 175
+     - met2 131/118, met4 65/57
+     - 125
+     - 0.97
+     - 12.1
+   * - R3
+     - east
+     - 124.0
+     - 94
+     - 403
+     - 350
+     - met2 269/236, met4 134/114
+     - 250
+     - 0.38
+     - 16.3
+   * - R4
+     - west
+     - 120.2
+     - 142
+     - 392
+     - 348
+     - met2 261/234, met4 131/114
+     - 249
+     - 0.57
+     - 15.4
+   * - R4
+     - gW-W2
+     - 60.0
+     - 141
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.19
+     - 11.9
+   * - R4
+     - gW2-M
+     - 60.0
+     - 173
+     - 195
+     - 166
+     - met2 130/112, met4 65/54
+     - 119
+     - 1.46
+     - 9.4
+   * - R4
+     - gM-E
+     - 60.0
+     - 174
+     - 196
+     - 175
+     - met2 131/118, met4 65/57
+     - 125
+     - 1.39
+     - 9.5
+   * - R4
+     - east
+     - 124.0
+     - 154
+     - 403
+     - 350
+     - met2 269/236, met4 134/114
+     - 250
+     - 0.62
+     - 16.2
+
+Horizontal wires past each macro column
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - passage
+     - width um
+     - bits
+     - tracks
+     - after the grid
+     - by layer
+     - after adjustment
+     - bits per track
+     - pins per 100 um2
+   * - W
+     - C0
+     - 46.6
+     - 14
+     - 205
+     - 181
+     - met1 137/125, met3 68/56
+     - 110
+     - 0.13
+     - 3.6
+   * - W
+     - C1
+     - 107.9
+     - 187
+     - 475
+     - 343
+     - met1 317/251, met3 158/92
+     - 204
+     - 0.92
+     - 17.0
+   * - W
+     - C2
+     - 107.9
+     - 174
+     - 475
+     - 343
+     - met1 316/250, met3 159/93
+     - 204
+     - 0.85
+     - 14.9
+   * - W
+     - C3
+     - 107.9
+     - 213
+     - 475
+     - 347
+     - met1 317/253, met3 158/94
+     - 206
+     - 1.03
+     - 16.8
+   * - W
+     - C4
+     - 78.7
+     - 154
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.94
+     - 11.0
+   * - W2
+     - R1
+     - 590.0
+     - 451
+     - 2602
+     - 1778
+     - met1 1735/1323, met3 867/455
+     - 1048
+     - 0.43
+     - 18.5
+   * - W2
+     - C2
+     - 126.9
+     - 272
+     - 559
+     - 399
+     - met1 372/292, met3 187/107
+     - 237
+     - 1.15
+     - 17.6
+   * - W2
+     - C3
+     - 126.9
+     - 151
+     - 559
+     - 403
+     - met1 373/295, met3 186/108
+     - 239
+     - 0.63
+     - 16.6
+   * - W2
+     - C4
+     - 78.7
+     - 103
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.63
+     - 10.8
+   * - M
+     - C0
+     - 46.6
+     - 52
+     - 205
+     - 181
+     - met1 137/125, met3 68/56
+     - 110
+     - 0.47
+     - 4.5
+   * - M
+     - C1
+     - 107.9
+     - 192
+     - 475
+     - 343
+     - met1 317/251, met3 158/92
+     - 204
+     - 0.94
+     - 16.7
+   * - M
+     - C2
+     - 107.9
+     - 184
+     - 475
+     - 343
+     - met1 316/250, met3 159/93
+     - 204
+     - 0.90
+     - 14.4
+   * - M
+     - C3
+     - 107.9
+     - 212
+     - 475
+     - 347
+     - met1 317/253, met3 158/94
+     - 206
+     - 1.03
+     - 18.0
+   * - M
+     - C4
+     - 78.7
+     - 120
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.73
+     - 10.4
+   * - E
+     - R1
+     - 590.0
+     - 513
+     - 2602
+     - 1778
+     - met1 1735/1323, met3 867/455
+     - 1048
+     - 0.49
+     - 20.2
+   * - E
+     - C2
+     - 126.9
+     - 182
+     - 559
+     - 399
+     - met1 372/292, met3 187/107
+     - 237
+     - 0.77
+     - 18.0
+   * - E
+     - C3
+     - 126.9
+     - 141
+     - 559
+     - 403
+     - met1 373/295, met3 186/108
+     - 239
+     - 0.59
+     - 16.0
+   * - E
+     - C4
+     - 78.7
+     - 114
+     - 346
+     - 274
+     - met1 231/195, met3 115/79
+     - 165
+     - 0.69
+     - 12.6
+
+The macros' own buses stay short. Of the 1,294 connected macro pins, 71 have
+an end beyond the opposite face, at most 12 on one face (the write face of
+``u_reorder.u_bank0``), and the read and write data of each memory go mostly
+to the channel or slot right at the face. The bits that pass the macro ends
+are the logic-to-logic buses between the units, and they show in the cut
+tables. Past the rows, the gaps carry about one bit per usable track or
+more: gM-E past R2 needs 243 bits on 125 tracks and gW2-M past R3 189 on
+119. The strips are lighter, except both strips past R2. Past the columns,
+channels C1 to C4 need 0.59 to 1.15 bits per track, most in C2 under W2 and
+in C3 under W and M. Most of these places are also among the worst in the
+overflow map of ``fp-a-0`` (below) and in those of the outline runs.
+
+The grid costs more than its share of area suggests. The via stacks under
+the met4 straps, every 13.57 um, leave only 59% of the met3 tracks free along
+a channel, because each met3 pad of a stack blocks the two met3 tracks next
+to its rail, and the rails block a fifth of met1. In the gaps the straps and
+their stacks take 14% of met2 and 17% of met4. The pins, on the other hand,
+take far less than the router's adjustments set aside: at the 90th
+percentile a gcell holds 16 to 20 pins and their access takes 12% to 16% of
+met1 and met2 and at most 11% of met3, against adjustments of 50%, 35% and
+15%.
+
+Overflow of the first cut and the outline runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router reports two figures: the tracks by which gcells ask for
+more than 115% of what detailed routing can fill, with the gcell edges short
+of free tracks, and the overflow over the adjusted capacity by region. The
+outline runs' figures come from their records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die um
+     - start
+     - tracks over 115%
+     - gcell edges short
+     - overflow H / V tracks
+     - worst regions
+   * - ``fp-a-0`` (first cut)
+     - 2,750 x 2,115
+     - 50.9%
+     - 4,322
+     - 3
+     - 12,793 / 17,511
+     - C3/M, R2/gM-E, C2/W, R3/gW2-M
+   * - ``outline-1`` (even shrink)
+     - 2,720.5 x 2,052
+     - 57.8%
+     - 6,635
+     - 78
+     - 15,324 / 19,476
+     - C1/W, R2/east, C3/W, R3/gM-E
+   * - ``outline-2`` (lower channels, wider gaps)
+     - 2,753 x 2,030.5
+     - 57.9% (design)
+     - 13,739
+     - 2,523
+     - not recorded
+     - not recorded
+   * - ``outline-3`` (channels kept, edges taken)
+     - 2,696.3 x 2,068.2
+     - 57.7%
+     - 12,454
+     - 2,039
+     - not recorded
+     - C2/M, R3/gW2-M, R2/gM-E, R3/gW-W2
+
+The maps give the overflow over the adjusted capacity in tracks by region,
+rows from the north. That of
+``fp-a-0`` is made by ``flow/overflow_map.py`` (``make wire-demand``) from the
+router's last congestion report. The record of ``outline-2`` has no map.
+
+.. code-block:: text
+
+   fp-a-0      west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
+   C4             0     11      0      2      0    206     17    301      0
+   R4             0      0    980    151   1536     89   1779    132      6
+   C3             0    147     34     26    197   3407    117    377      2
+   R3             7      0   1061    366   2795    153     41    133      3
+   C2           155   2853     36    933    133   1288    140    839    263
+   R2           818     23    918     90    992     52   2998    102   2409
+   C1             7    359      0      0     18    749      5     30     15
+   R1             0      0      0      0      1      0      0      0      0
+   C0             2      0      0      0      0      0      0      0      0
+
+   outline-1   west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
+   C4             0    355     10     11      3      1      2      1      0
+   R4             0      0   2693     21   2290    102      0      7      0
+   C3             0   2880     14     31     16    484     17     51      0
+   R3             0      0     27     29    617     20   2839    398      5
+   C2             4    213     47     66    142   2684    482   1474    125
+   R2            42      4   1346     14   2080     99   2478     13   4362
+   C1           242   4952     33     43     13    466      6      9      6
+   R1            22      5     11     57      0      0      3      2      0
+   C0            18    310      0      3      0      0      0      0      0
+
+   outline-3   west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
+   C4             0    510     25    112      3      9      0      0      0
+   R4             0     20    287    263    296      7    216    599     87
+   C3            18   1746    119   1326    127   2325     29   2728    152
+   R3           227    220   3628    488   4249    168   2611    585     57
+   C2            49   1335    140    474    158   6801    377   2173     68
+   R2           662    201   3558    373   3450    294   3769    319     50
+   C1           254   2036     24     18     92   1616      49     17      0
+   R1            25      0      0      0      5      0      3      2      0
+
+``outline-1`` shrank the channels by 20.7 um and kept the gaps, so its
+overflow grew most in the channels (C1 and C3 under W) and in the east strip
+past R2, where the estimator's products crowd a strip 21 um narrower. The
+other two took room from one direction to give the other and lost in both.
 
 Pin sides
 ~~~~~~~~~
@@ -188,12 +1151,12 @@ tracks of their layers.
      - ``rst_sample_n``, ``in_sweep_start``, ``in_delay``, ``in_phase``,
        ``clk_sample``, ``in_sample_a``, ``in_sample_b``
      - 8.16
-     - centred on C1 (y = 517), beside the resampler and the first FFT stage,
+     - centred on C1 (y = 506.7), beside the resampler and the first FFT stage,
        within rows R1 and R2 of column W
    * - east
      - ``out_ready``, ``out_valid``, ``out_last``, ``out_data``
      - 2.72
-     - centred on C2 (y = 1,041.4), beside the output FIFO
+     - centred on C2 beside column E (y = 1,019.9), beside the output FIFO
    * - north
      - ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hready``, ``haddr``, ``hclk``, ``hwdata``, ``hrdata``,
@@ -287,6 +1250,13 @@ strip, which holds a third of the FFT instead, IFFT A lies mostly in band E,
 IFFT B in the bands W and W2, and the unpack stage in the east strip. Every
 region still starts below 60%.
 
+The table gives the regions of the first cut. At the locked outline
+(``fp-a-6``) they have 0.167, 0.627, 0.264, 0.363 and 0.236 mm\ :sup:`2` of
+placeable area, in the order of the table, and start at 60.1%, 57.9%, 54.8%,
+60.1% and 55.5%. The west strip and band E go 0.1 point over the limit,
+because the placer, with no fences, packs the resampler and the estimator
+there a little tighter, and the floorplan check fails on those two rows.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -348,8 +1318,11 @@ wide as its unit.
 Routing and the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Global routing sees half of met1, 65% of met2 and 85% of met3 and met4,
-because the cell pins and rails crowd the lower two layers. The clock nets
+Global routing sees half of met1, 65% of met2, 90% of met3 and 95% of met4,
+because the cell pins and rails crowd the lower two layers, while met3 and
+met4 lose only the stacked vias from the pins below, 7% of met3 where the
+pins are densest (Wire demand). Lowering the met1 and met2 adjustments to
+the pins' measured share made global routing worse (``fp-a-5``). The clock nets
 route on met3 and met4. The block is close to its routing limit with every
 signal between macro columns passing through a channel or a gap, so some
 nets detour round the gap mouths, and a detour of a few hundred um turns a
@@ -438,30 +1411,43 @@ Power grid and IR plan
      - 0.48
      - 2.72
    * - met4
-     - vertical straps over the cell areas
+     - vertical straps, one pair in each strip and gap and in the middle of
+       each macro column, every fourth pair over the empty slots of row R1
      - 1.6
-     - 27.14
+     - 27.14 over the slots
    * - met5
      - horizontal straps over the whole block, die edge to die edge
      - 3.2
      - 27.2 for each net
 
-VDD and VSS straps alternate 13.6 um apart. The met5 straps are the block's
-supply pins. Where they cross a macro they land on the met4 sides of its
+VDD and VSS straps alternate 13.6 um apart. The grid generator lays met4
+straps every 13.57 um over all cell areas, and ``flow/pdn_trim.tcl`` then
+removes all but those in the table with their via stacks. Each strap takes
+three met4 tracks, and the via stack that joins it to every rail takes four
+met2 tracks and the two met3 tracks beside each rail (see Wire demand). The
+rails in the channels run the whole width of the core, so the straps in the
+gaps and the strips feed them, and the middle pair of each column halves
+their run to about 370 um. The record of run ``fp-a-1`` derives this from
+the drop budget, and ``fp-a-6`` measures it: with the flow's own power
+estimate the worst static drop is 3.09% on this grid against 1.14% on the
+full one (``fp-a-0``), which scales to about 1.0% at the power of sign-off's
+0.39% on the full grid. The met5 straps are the block's supply pins. Where they cross a macro they land on the met4 sides of its
 ``vccd1`` and ``vssd1`` ring. The chip's grid feeds the straps at their ends
 on the west and east edges, so the drop analysis takes its sources there;
 ``flow/export_stage.tcl`` lists these points for each placed database.
 
 We size met5 for a block power of 200 mW at 1.6 V, that is 125 mA on each
 rail: 56 mW for the 14 macros at 4 mW each and an allowance for the logic,
-which no run has measured yet. 76 straps of each net share the current. A
+which no run has measured yet. 74 straps of each net share the current. A
 strap of length L fed from both ends with its load spread evenly drops
 I R / 8 at its middle, where I is the strap's current and R its resistance.
-With met5 at 0.0285 ohm a square, a 3.2 um strap across the 2,750 um die has
-24.5 ohm, and at 1.64 mA it drops 5.0 mV (0.31% of 1.6 V). The met1 rails
-between met4 straps 27.14 um apart drop a few microvolts, and the via stacks
-little more, so the 3% limit leaves room for a block drawing several times
-the planned power. At the strap ends each strap carries 0.82 mA, 0.26 mA/um,
-against the layer's limit of 10 mA/um. Each macro draws 2.5 mA through the
+With met5 at 0.0285 ohm a square, a 3.2 um strap across the 2,720.5 um die
+has 24.2 ohm, and at 1.69 mA it drops 5.1 mV (0.32% of 1.6 V). A met1 rail
+(0.26 ohm/um) that serves the two rows beside it draws j = 0.3 uA/um when
+the logic's 144 mW spread evenly, and between straps D apart it drops
+j r D\ :sup:`2` / 8, 1.3 mV (0.08%) at D = 370 um. Most of the 3% limit is
+thus left for the places that draw several times the average. At the strap
+ends each strap carries 0.84 mA, 0.26 mA/um, against the layer's limit of
+10 mA/um. Each macro draws 2.5 mA through the
 15 or so straps of each net that cross it, 0.17 mA a crossing, well under the
 2.49 mA that a single via4 cut may carry.
