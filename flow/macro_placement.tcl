@@ -1,43 +1,47 @@
-# Memory grid: four columns of macros in four rows
+# Memory grid: four columns of four slots, with the two free slots side by side in row R2
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Slots by instance, as column, row and orientation (R0 is N, MX is FS)
+# Slots by instance, as column, row and orientation (R0 is N, MX is FS). Columns from the west:
+# W and W2 hold the FFT, E2 the spectra and the estimator state, E the reorder banks. The free
+# slots of W2 and E2 in row R2 and the gap between them make one field for the FFT tail, the
+# reorder control and the estimator.
 set slots {
-  u_fft.u_twiddle.*         W  4 MX
-  u_fft.u_delay2.*          W  3 R0
-  u_fft.u_delay1_upper.*    W  2 R0
-  u_fft.u_delay1_lower.*    W  1 R0
-  u_fft.u_delay3.*          W2 4 R0
-  u_fft.u_delay4.*          W2 3 R0
-  u_fft.u_delay5.*          W2 2 R0
-  u_reorder.u_bank3.*       M  4 MX
-  u_reorder.u_bank2.*       M  3 MX
-  u_reorder.u_bank1.*       M  2 R0
-  u_reorder.u_bank0.*       M  1 R0
-  u_estimator.u_state.*     E  4 R0
-  u_segment_buffer.u_spectrum_b.* E 3 MX
-  u_segment_buffer.u_spectrum_a.* E 2 R0
+  u_fft.u_twiddle.*               W  4 MX
+  u_fft.u_delay2.*                W  3 R0
+  u_fft.u_delay1_upper.*          W  2 R0
+  u_fft.u_delay1_lower.*          W  1 R0
+  u_fft.u_delay3.*                W2 4 R0
+  u_fft.u_delay4.*                W2 3 R0
+  u_fft.u_delay5.*                W2 1 R0
+  u_segment_buffer.u_spectrum_b.* E2 4 MX
+  u_segment_buffer.u_spectrum_a.* E2 3 R0
+  u_estimator.u_state.*           E2 1 MX
+  u_reorder.u_bank3.*             E  4 MX
+  u_reorder.u_bank2.*             E  3 MX
+  u_reorder.u_bank1.*             E  2 R0
+  u_reorder.u_bank0.*             E  1 R0
 }
 
-# Top edges 0.8 um above a multiple of 6.9 um from the die origin, rows 524.4 um (76 x 6.9) apart
-set row_top(1) [expr {6.9 * 67 + 0.8}]
-foreach row {2 3 4} {
-  set row_top($row) [expr {$row_top([expr {$row - 1}]) + 6.9 * 76}]
-}
-
-# Columns from the west: a 100 um strip, then 60 um between columns
+# Top edges 0.8 um above a multiple of 6.9 um from the die origin, rows 524.4 um (76 x 6.9) apart.
+# Row R1 stands on the core's south edge: its 32x512 macros start 4.1 um and its 32x256 macros
+# 2.44 um above the edge, inside their halos, so no row of cells is left below them.
 set wide [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set narrow [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
+set first_top([$wide getName]) [expr {6.9 * 64 + 0.8}]
+set first_top([$narrow getName]) [expr {6.9 * 61 + 0.8}]
+set row_pitch [expr {6.9 * 76}]
+
+# Columns from the west: a 94 um strip, then 60 um between columns
 set column_width(W) [expr {[$wide getWidth] / double($dbu)}]
 set column_width(W2) [expr {[$narrow getWidth] / double($dbu)}]
-set column_width(M) [expr {[$wide getWidth] / double($dbu)}]
-set column_width(E) [expr {[$narrow getWidth] / double($dbu)}]
+set column_width(E2) [expr {[$narrow getWidth] / double($dbu)}]
+set column_width(E) [expr {[$wide getWidth] / double($dbu)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set column_left(W) [expr {$core_left + 100.0}]
+set column_left(W) [expr {$core_left + 94.0}]
 set column_left(W2) [expr {$column_left(W) + $column_width(W) + 60.0}]
-set column_left(M) [expr {$column_left(W2) + $column_width(W2) + 60.0}]
-set column_left(E) [expr {$column_left(M) + $column_width(M) + 60.0}]
+set column_left(E2) [expr {$column_left(W2) + $column_width(W2) + 60.0}]
+set column_left(E) [expr {$column_left(E2) + $column_width(E2) + 60.0}]
 
 # Place each macro in the slot that its name matches
 set halo [expr {round(10.0 * $dbu)}]
@@ -59,7 +63,8 @@ foreach inst [$block getInsts] {
   }
   lassign $slot column row orientation
   set height [expr {[$master getHeight] / double($dbu)}]
-  set bottom [expr {$row_top($row) - $height}]
+  set top [expr {$row == 1 ? $first_top([$master getName]) : $first_top([$wide getName]) + ($row - 1) * $row_pitch}]
+  set bottom [expr {$top - $height}]
   place_macro -macro_name $name -location [list $column_left($column) $bottom] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst $halo $halo $halo $halo

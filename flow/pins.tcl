@@ -48,40 +48,64 @@ proc place_row {ports side start pitch} {
   }
 }
 
-# West: samples and the sample clock, centred on channel C1 beside the resampler and the first
-# FFT stage
+# West: samples and the sample clock, centred on channel C1 of column W beside the resampler and
+# the first FFT stage
 set west [concat [bus rst_sample_n] [bus in_sweep_start] [bus in_delay] [bus in_phase] \
   [bus clk_sample] [bus in_sample_a] [bus in_sample_b]]
 set west_pitch 8.16
-set channel_c1 517.0
+set channel_c1 496.3
 place_row $west west [expr {$channel_c1 - $west_pitch * ([llength $west] - 1) / 2.0}] $west_pitch
 
-# East: the output stream, beside the output FIFO in channel C2
+# East: the output stream, centred on channel C3 of column E, where the combiner reads both
+# spectra and the output FIFO sits
 set east [concat [bus out_ready] [bus out_valid] [bus out_last] [bus out_data]]
 set east_pitch 2.72
-set channel_c2 1041.4
-place_row $east east [expr {$channel_c2 - $east_pitch * ([llength $east] - 1) / 2.0}] $east_pitch
+set channel_c3 1545.1
+place_row $east east [expr {$channel_c3 - $east_pitch * ([llength $east] - 1) / 2.0}] $east_pitch
 
 # North: AHB over the register block, which spreads along C4 over columns W and W2
 set north [concat [bus hresetn] [bus hsel] [bus htrans] [bus hwrite] [bus hsize] [bus hburst] \
   [bus hprot] [bus hready] [bus haddr] [bus hclk] [bus hwdata] [bus hrdata] [bus hreadyout] [bus hresp]]
 set north_pitch 12.42
-set columns_w_w2 {120.0 1342.88}
+set columns_w_w2 {114.24 1337.12}
 set north_middle [expr {([lindex $columns_w_w2 0] + [lindex $columns_w_w2 1]) / 2.0}]
 place_row $north north [expr {$north_middle - $north_pitch * ([llength $north] - 1) / 2.0}] $north_pitch
 
 # South: scan. Chain 0 shifts on hclk, chains 1 to 15 on clk_sample, each in its own strip of the
-# core, so each chain's input and output pins sit together below the middle of its strip.
-place_row [concat [bus scan_en] [bus scan_mode]] south 30.0 15.0
+# core. Row R1 stands on the south edge, so the pins go to the strips and gaps beside its macros,
+# each chain's pair to the opening nearest the middle of its strip.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+# Openings along the south edge outside the macros of row R1 and their halos, in um: the west
+# strip, the three gaps and the east strip (flow/macro_placement.tcl places the columns)
+set openings {{20.24 104.24} {807.34 847.34} {1347.12 1387.12} {1886.9 1926.9} {2630.0 2679.96}}
+set cursor [lmap opening $openings { lindex $opening 0 }]
+
+place_row [concat [bus scan_en] [bus scan_mode]] south [expr {$core_left + 10.0}] 15.0
+lset cursor 0 [expr {$core_left + 40.0}]
 set scan_in [bus scan_in]
 set scan_out [bus scan_out]
-set strip [expr {2710.0 / 15}]
+set strip [expr {$core_width / 15}]
+set pair_pitch 3.68
 foreach input $scan_in output $scan_out chain [lsearch -all $scan_in *] {
-  if {$chain == 0} {
-    set middle 75.0
-  } else {
-    set middle [expr {20.0 + ($chain - 0.5) * $strip}]
+  set middle [expr {$chain == 0 ? $core_left + 50.0 : $core_left + ($chain - 0.5) * $strip}]
+  set best -1
+  foreach opening $openings position $cursor index [lsearch -all $openings *] {
+    lassign $opening low high
+    if {$position + 2 * $pair_pitch > $high} {
+      continue
+    }
+    set distance [expr {abs($middle - min(max($middle, $position), $high))}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
   }
-  place_row [list $input] south [expr {$middle - 7.5}] 0
-  place_row [list $output] south [expr {$middle + 7.5}] 0
+  if {$best < 0} {
+    error "pins.tcl: no room on the south edge for scan chain $chain"
+  }
+  set position [lindex $cursor $best]
+  place_row [list $input $output] south $position $pair_pitch
+  lset cursor $best [expr {$position + 2 * $pair_pitch}]
 }

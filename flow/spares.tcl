@@ -8,6 +8,8 @@ set core [$block getCoreArea]
 # 250 um keeps every site within 150 um of a group and the pool near 1.5% of the cell area.
 set pitch [expr {250.0 * $dbu}]
 set slot_band [expr {200.0 * $dbu}]
+set halo [expr {10.0 * $dbu}]
+set least_rows [expr {14.0 * $dbu}]
 
 # Macro columns, each with its macros from south to north
 set macros {}
@@ -55,6 +57,14 @@ foreach column $columns left [lrange $middles 0 end-1] right [lrange $middles 1 
   foreach span $spans {
     lassign $span y0 y1
     set height [expr {$y0 - $bottom}]
+
+    # A channel with less than a row of 14 um outside the halos holds no cells, such as the
+    # strip below a macro that stands on the core's edge
+    set halos [expr {($bottom != [$core yMin]) + ($y0 != [$core yMax])}]
+    if {$height - $halos * $halo < $least_rows} {
+      set bottom $y1
+      continue
+    }
     set bands [expr {max(1, int(ceil(double($height) / $slot_band)))}]
     for {set band 0} {$band < $bands} {incr band} {
       set y [expr {$bottom + round(($band + 0.5) * $height / $bands)}]
