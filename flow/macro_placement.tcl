@@ -1,11 +1,13 @@
-# Memory grid: four columns of four slots, with the two free slots side by side in row R2
+# Memory grid: four columns of four slots, with the free slots of the two narrow columns in rows
+# R2 and R3, corner to corner
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Slots by instance, as column, row and orientation (R0 is N, MX is FS). Columns from the west:
 # W and W2 hold the FFT, E2 the spectra and the estimator state, E the reorder banks. The free
-# slots of W2 and E2 in row R2 and the gap between them make one field for the FFT tail, the
-# reorder control and the estimator.
+# slot of W2 in row R2 takes the FFT tail and the estimator beside the state's port in C1. The free
+# slot of E2 in row R3 takes the combiner between the read faces of the two spectra, which face
+# channels C2 and C3.
 set slots {
   u_fft.u_twiddle.*               W  4 MX
   u_fft.u_delay2.*                W  3 R0
@@ -15,7 +17,7 @@ set slots {
   u_fft.u_delay4.*                W2 3 R0
   u_fft.u_delay5.*                W2 1 R0
   u_segment_buffer.u_spectrum_b.* E2 4 MX
-  u_segment_buffer.u_spectrum_a.* E2 3 R0
+  u_segment_buffer.u_spectrum_a.* E2 2 R0
   u_estimator.u_state.*           E2 1 MX
   u_reorder.u_bank3.*             E  4 MX
   u_reorder.u_bank2.*             E  3 MX
