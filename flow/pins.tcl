@@ -79,7 +79,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 # Openings along the south edge outside the macros of row R1 and their halos, in um: the west
 # strip, the three gaps and the east strip (flow/macro_placement.tcl places the columns)
-set openings {{20.24 104.24} {807.34 847.34} {1347.12 1387.12} {1886.9 1956.9} {2660.0 2679.96}}
+set openings {{20.24 104.24} {807.34 847.34} {1347.12 1387.12} {1886.9 1926.9} {2630.0 2679.96}}
 set cursor [lmap opening $openings { lindex $opening 0 }]
 
 place_row [concat [bus scan_en] [bus scan_mode]] south [expr {$core_left + 10.0}] 15.0
