@@ -34,14 +34,13 @@ set first_top([$wide getName]) [expr {6.9 * 64 + 0.8}]
 set first_top([$narrow getName]) [expr {6.9 * 61 + 0.8}]
 set row_pitch [expr {6.9 * 76}]
 
-# Columns from the west: a 124 um strip, then 60 um between columns, which leaves 29.96 um on the
-# east edge
+# Columns from the west: a 94 um strip, then 60 um between columns
 set column_width(W) [expr {[$wide getWidth] / double($dbu)}]
 set column_width(W2) [expr {[$narrow getWidth] / double($dbu)}]
 set column_width(E2) [expr {[$narrow getWidth] / double($dbu)}]
 set column_width(E) [expr {[$wide getWidth] / double($dbu)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set column_left(W) [expr {$core_left + 124.0}]
+set column_left(W) [expr {$core_left + 94.0}]
 set column_left(W2) [expr {$column_left(W) + $column_width(W) + 60.0}]
 set column_left(E2) [expr {$column_left(W2) + $column_width(W2) + 60.0}]
 set column_left(E) [expr {$column_left(E2) + $column_width(E2) + 60.0}]

@@ -67,7 +67,7 @@ place_row $east east [expr {$channel_c3 - $east_pitch * ([llength $east] - 1) / 
 set north [concat [bus hresetn] [bus hsel] [bus htrans] [bus hwrite] [bus hsize] [bus hburst] \
   [bus hprot] [bus hready] [bus haddr] [bus hclk] [bus hwdata] [bus hrdata] [bus hreadyout] [bus hresp]]
 set north_pitch 12.42
-set columns_w_w2 {144.24 1367.12}
+set columns_w_w2 {114.24 1337.12}
 set north_middle [expr {([lindex $columns_w_w2 0] + [lindex $columns_w_w2 1]) / 2.0}]
 place_row $north north [expr {$north_middle - $north_pitch * ([llength $north] - 1) / 2.0}] $north_pitch
 
@@ -79,7 +79,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 # Openings along the south edge outside the macros of row R1 and their halos, in um: the west
 # strip, the three gaps and the east strip (flow/macro_placement.tcl places the columns)
-set openings {{20.24 134.24} {837.34 877.34} {1377.12 1417.12} {1916.9 1956.9} {2660.0 2679.96}}
+set openings {{20.24 104.24} {807.34 847.34} {1347.12 1387.12} {1886.9 1926.9} {2630.0 2679.96}}
 set cursor [lmap opening $openings { lindex $opening 0 }]
 
 place_row [concat [bus scan_en] [bus scan_mode]] south [expr {$core_left + 10.0}] 15.0
