@@ -72,23 +72,3 @@ foreach inst [$block getInsts] {
   odb::dbBox_create $inst $halo $halo $halo $halo
   puts "macro $name [$master getName] column $column row $row $orientation at $column_left($column) $bottom"
 }
-
-# The combiner keeps to the free slot of E2 in row R3, between the gaps' middles and the halos of
-# the two spectra. Left free, the placer gave the slot to IFFT B or the estimator in some runs and
-# pushed the combiner into channel C3, where its own nets overflowed. The output FIFO stays out,
-# beside the east pins.
-set slot_x0 [expr {round(($column_left(E2) - 30.0) * $dbu)}]
-set slot_x1 [expr {round(($column_left(E2) + $column_width(E2) + 30.0) * $dbu)}]
-set slot_y0 [expr {round(($first_top([$wide getName]) + $row_pitch + 10.0) * $dbu)}]
-set slot_y1 [expr {round(($first_top([$wide getName]) + 3 * $row_pitch - [$narrow getHeight] / double($dbu) - 10.0) * $dbu)}]
-set home [odb::dbRegion_create $block combiner]
-odb::dbBox_create $home $slot_x0 $slot_y0 $slot_x1 $slot_y1
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_combiner.* $name] && ![string match u_combiner.u_output_fifo.* $name]} {
-    $home addInst $inst
-    incr members
-  }
-}
-puts "region combiner: $members cells in [expr {$slot_x0 / double($dbu)}] [expr {$slot_y0 / double($dbu)}] [expr {$slot_x1 / double($dbu)}] [expr {$slot_y1 / double($dbu)}]"
