@@ -1,0 +1,185 @@
+fp-c-2: the free slots corner to corner, one in each half of the grid
+=====================================================================
+
+``fp-c-1`` left the lower half of the grid almost free of overflow and the
+upper half full: rows R3 and R4 had no free slot, and the combiner spread along
+channel C3. This run moves spectrum A from row R3 to row R2 of column E2, so
+the free slot of E2 moves to row R3. Everything else is as in ``fp-c-1``
+(commit ``5a3487d``; outline, widths and pitch are derived in
+`fp_c_1.rst <fp_c_1.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - W (32x512)
+     - W2 (32x256)
+     - E2 (32x256)
+     - E (32x512)
+   * - R4
+     - ``u_fft.u_twiddle``, FS
+     - ``u_fft.u_delay3``, N
+     - ``u_segment_buffer.u_spectrum_b``, FS
+     - ``u_reorder.u_bank3``, FS
+   * - R3
+     - ``u_fft.u_delay2``, N
+     - ``u_fft.u_delay4``, N
+     - free
+     - ``u_reorder.u_bank2``, FS
+   * - R2
+     - ``u_fft.u_delay1_upper``, N
+     - free
+     - ``u_segment_buffer.u_spectrum_a``, N
+     - ``u_reorder.u_bank1``, N
+   * - R1
+     - ``u_fft.u_delay1_lower``, N
+     - ``u_fft.u_delay5``, N
+     - ``u_estimator.u_state``, FS
+     - ``u_reorder.u_bank0``, N
+
+The two free slots now touch at a corner across the gap between W2 and E2,
+and every inner channel has a free slot beside it. Spectrum A reads into C2 and
+spectrum B into C3, so the free slot of E2 (479.78 x 651.3 um between their
+halos) lies between the two read faces and is the combiner's place. The
+W2 slot (479.78 x 672 um) takes the FFT tail with the fourth twiddle
+multiplier, and the estimator stands between it and the combiner.
+
+Result
+------
+
+::
+
+    [INFO GRT-9010] 8027 gcell edges exceed the adjusted capacity by 11251 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (1393.8, 1945.8) (1421.4, 1973.4) um: 134% of what detailed
+      routing can fill; 2.5% of the die is above 100%.
+    ... after repair and antenna diodes:
+    [INFO GRT-9010] 7921 gcell edges exceed the adjusted capacity by 11198 tracks; all have free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``fp-c-0``, first cut
+     - ``fp-c-1``
+     - ``fp-c-2``
+   * - die um
+     - 2,750 x 2,115
+     - 2,700 x 2,068
+     - 2,700 x 2,068
+   * - start utilization (``make check-floorplan``)
+     - 50.9%
+     - 57.6% of 1.669 mm\ :sup:`2`
+     - 57.4% of 1.672 mm\ :sup:`2`
+   * - tracks over the adjusted capacity, first route / end
+     - 30,765 / 30,304 (region sum)
+     - 19,130 / 20,599
+     - 11,251 / 11,198
+   * - share of the die above 100%, tightest gcell
+     - 5.9%, 146%
+     - 4.2%, 136%
+     - 2.5%, 134%
+   * - gcell edges short of free tracks at the end
+     - 3
+     - 0
+     - 0
+   * - total wire length m
+     - 7.43
+     - 6.63
+     - 6.57
+   * - setup WNS after the clock tree, slow corner ns
+     - not kept
+     - not kept
+     - +0.322
+   * - setup WNS at global routing, slow corner ns
+     - -3.532
+     - -1.489
+     - -0.174 (clk_sample), -0.971 (recovery)
+   * - hold WNS at global routing, fast corner ns
+     - 0.040
+     - 0.103
+     - 0.073
+
+A second run of the same commit gave the same placement, byte for byte, and
+the same figures.
+
+Overflow left after global routing, in tracks, by region
+(`fp_c_2_congestion.png <fp_c_2_congestion.png>`__, drawn by
+``flow/overflow_regions.py``: orange to red by overflow per gcell, dark red
+above 150% of capacity):
+
+.. code-block:: text
+
+           west      W  gW-W2     W2 gW2-E2     E2  gE2-E      E   east
+    C4        0    283     36    270      3     58      0     14      0
+    R4        0     12    210    295    413      8    807      0     48
+    C3       92    936     70   1257     24      0     51    666     15
+    R3        9      0      6     33     40      2     12      0      0
+    C2       87   1361      0     64     99     25     15    329      0
+    R2      101      0      0     15     37     13   1090      0      0
+    C1       85    533      0      2      3     21    121    538      0
+    R1        4      0      0      0      0      9    443      0      0
+    overflow 10665 tracks on 5649 congested gcells
+
+The placement (`fp_c_2_units.png <fp_c_2_units.png>`__, drawn by
+``flow/unit_map.py``; combiner purple, estimator red, FFT green, resampler
+blue, IFFT A yellow, IFFT B olive, reorder and unpack orange) has the combiner
+in its slot (its real and imaginary halves 132 um rms from their centre, against
+270 um in the first cut), the FFT tail in the W2 slot and the estimator's power
+products beside both.
+
+What limits it
+--------------
+
+Counting the nets of the global route's guides that cross the hottest places
+shows that most of the remaining overflow is the own wiring of units that
+spread along a channel or a gap, not traffic between units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - nets across
+     - mostly
+   * - C3 under W2
+     - 271
+     - estimator solver (107) and the combiner's weight queue (67), each its own
+   * - C2 under W
+     - 136
+     - fourth twiddle multiplier and its table
+   * - C3 under W
+     - 165
+     - first twiddle multiplier and the twiddle table's read data
+   * - gap E2 to E beside R4
+     - 181
+     - output FIFO (72), bank 3's write bus
+   * - gap E2 to E beside R1
+     - 140
+     - IFFT A (81), bank 0's write bus
+
+The banks' shared write bus still has to reach channels C0, C1, C3 and C4 of
+column E, so the gap beside the banks carries it over the whole height.
+
+Timing: the clock tree stage met setup by 0.322 ns and hold by 0.165 ns. At
+global routing two register paths inside the weight queue miss by 0.174 ns,
+and the recovery check of ``u_reset_sync.stage2`` into ``u_ifft_b`` misses by
+0.971 ns: the reset synchronizer stands in the south-west corner beside the
+``scan_mode`` pin, and its net crosses the die to IFFT B through a chain of
+33 repair buffers. That is a matter of the reset tree, not of the
+floorplan, and was not pursued here.
+
+How steady it is
+----------------
+
+The placer decides which unit takes which free slot. With the same floorplan
+and another placement draw (``fp-c-5``) IFFT B took part of the combiner's slot
+and global routing read 16,247 tracks; moving 30 um of strip or gap
+(``fp-c-3``, ``fp-c-4``) had the same effect. Every one of these runs stayed
+well under the first cut, which routes today. See
+`fp_c_3.rst <fp_c_3.rst>`__ and `fp_c_5.rst <fp_c_5.rst>`__.
+
+Not checked: no detailed routing and no sign-off; ``make check-floorplan``
+passes but for the east pin band, which expects the pins in channel C2 of the
+plan's column E and needs changing for this grid (the pins are in C3 of
+column E). The floorplan document, the region table of the plan and the
+spare pool's reach (``make spares``) were not updated or measured for this
+grid.
