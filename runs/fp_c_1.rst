@@ -132,13 +132,12 @@ the halos (``flow/spares.tcl``). ``PLACE_DENSITY`` is 0.63, as in
 Result
 ------
 
-Global routing closed with all gcell edges inside their free tracks::
-
-    [INFO GRT-9010] 10780 gcell edges exceed the adjusted capacity by 19130 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1311.0, 1628.4) (1338.6, 1656.0) um: 136% of what detailed
-      routing can fill; 4.2% of the die is above 100%.
-    ... after repair and antenna diodes:
-    [INFO GRT-9010] 11395 gcell edges exceed the adjusted capacity by 20599 tracks; all have free tracks.
+Global routing closed with every gcell edge inside its free tracks. The first
+route left 19,130 tracks over the adjusted capacity on 10,780 gcell edges, with
+4.2% of the die above 100% and 136% at the tightest gcell, near
+(1,311, 1,628) um. After repair and antenna diodes it ended at 20,599 tracks
+on 11,395 edges. The router's own lines for this and the other runs of
+attempt C are in ``tools/logs/fp_c_global_route.txt``.
 
 ``fp-c-0`` is the first cut of commit ``edacc76`` (2,750 x 2,115 um) taken
 to global routing with the same tools, as a reference. Its numbers equal the
@@ -180,8 +179,8 @@ lead's base run of this session.
      - not reached
      - 0.103
 
-The router prints its warning with the tracks over 115% only when more than
-about 5% of the die is above 100%, so ``fp-c-1`` has no such figure.
+The router gives the tracks over 115% only where more than about 5% of the die
+is above 100%, so ``fp-c-1`` has no such figure.
 
 Overflow left after global routing, in tracks, by region (summed from the last
 congestion report by ``flow/overflow_regions.py``; rows of the 32x512 macros
@@ -212,8 +211,9 @@ pins are there, and the combiner (about 120,000 um\ :sup:`2`) spreads along
 C3 from W2 to the east edge (`fp_c_1_units.png <fp_c_1_units.png>`__, drawn
 from the placed DEF by ``flow/unit_map.py``: combiner purple, estimator red,
 FFT green, IFFT A yellow, IFFT B olive, reorder and unpack orange, resampler
-blue). C3 under the banks alone carries 4,181 tracks, all horizontal. The gaps beside R3 and R4 carry the write buses that the banks
-and spectrum B take from C4.
+blue). C3 under the banks alone carries 4,181 tracks, all horizontal. The
+gaps beside R3 and R4 carry the write buses that the banks and spectrum B take
+from C4.
 
 The setup misses are the estimator's solver, which stretches from the field
 to C3 towards the combiner's weight queue.

@@ -47,13 +47,11 @@ multiplier, and the estimator stands between it and the combiner.
 Result
 ------
 
-::
-
-    [INFO GRT-9010] 8027 gcell edges exceed the adjusted capacity by 11251 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1393.8, 1945.8) (1421.4, 1973.4) um: 134% of what detailed
-      routing can fill; 2.5% of the die is above 100%.
-    ... after repair and antenna diodes:
-    [INFO GRT-9010] 7921 gcell edges exceed the adjusted capacity by 11198 tracks; all have free tracks.
+The first route left 11,251 tracks over the adjusted capacity on 8,027 gcell
+edges, all with free tracks, 2.5% of the die above 100% and 134% at the
+tightest gcell, near (1,394, 1,946) um, in the gap between W2 and E2 beside row R4. After repair
+and antenna diodes it ended at 11,198 tracks on 7,921 edges
+(``tools/logs/fp_c_global_route.txt``).
 
 .. list-table::
    :header-rows: 1

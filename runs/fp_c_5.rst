@@ -62,7 +62,7 @@ worst place moved to the gap between W and W2 beside row R3 (168% at
 (855.6, 1283.4) um). With the region the combiner fills its slot and no other
 unit shows there (`fp_c_6_units.png <fp_c_6_units.png>`__, drawn by
 ``flow/unit_map.py``), so the slot's spare room is lost to the rest (the
-placer raised its density target, GPL-0302), and the end of global routing
+placer had to raise its density target), and the end of global routing
 left more gcell edges short of free tracks. Over
 the two draws the region gained 2,050 tracks of the first route in one and
 lost 750 in the other, with more short edges in both, so it is not kept.
