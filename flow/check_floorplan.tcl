@@ -393,10 +393,27 @@ proc column_macros {left} {
 if {[info exists edge(W)]} {
   set column_w [column_macros [lindex $edge(W) 0]]
   set column_e [column_macros [lindex $edge(E) 0]]
+
+  # The east pins keep to one channel between two macros of column E, the one that holds the
+  # middle of the output bus (C2 in the plan's grid, C3 where the combiner sits in that channel)
+  set east_places [lmap pin [dict get $on_edge east] { lindex $pin 0 }]
+  set east_middle [expr {([tcl::mathfunc::min {*}$east_places] + [tcl::mathfunc::max {*}$east_places]) / 2}]
+  set east_channel -1
+  for {set index 0} {$index < [llength $column_e] - 1} {incr index} {
+    if {$east_middle >= [lindex $column_e $index 3] && $east_middle <= [lindex $column_e [expr {$index + 1}] 1]} {
+      set east_channel $index
+    }
+  }
   set bands [list \
     west "rows R1 and R2 of column W" 1 [lindex $column_w 0 1] [lindex $column_w 1 3] \
-    east "channel C2 beside column E" 1 [lindex $column_e 0 3] [lindex $column_e 1 1] \
     north "columns W and W2" 0 [lindex $edge(W) 0] [lindex $edge(W2) 1]]
+  if {$east_channel < 0} {
+    result 0 pin_band "east pins centred at [um $east_middle] um, beside no channel of column E"
+  } else {
+    set east_rows "R[expr {$east_channel + 5 - [llength $column_e]}] and R[expr {$east_channel + 6 - [llength $column_e]}]"
+    lappend bands east "the channel between rows $east_rows of column E" 1 [lindex $column_e $east_channel 3] \
+      [lindex $column_e [expr {$east_channel + 1}] 1]
+  }
   foreach {side text vertical from to} $bands {
     set outside {}
     foreach pin [dict get $on_edge $side] {
