@@ -5,8 +5,9 @@ fp-c-1: a new macro grid at the locked outline, free slots side by side
 routing. This attempt keeps four columns and four rows of macros, but changes
 which memories stand in which column and where the two free slots go, so that
 the logic gets one larger field in the middle of the die. It was judged at
-global routing on the locked outline of 2,700 x 2,068 um (5,583,600 um\ :sup:`2`,
-1.31:1), with the RTL, constraints and all other scripts of commit ``edacc76``.
+global routing on the locked outline of 2,700 x 2,068 um
+(5,583,600 um\ :sup:`2`, 1.31:1), with the RTL, constraints and all other
+scripts of commit ``edacc76``.
 
 Measurements first
 ------------------

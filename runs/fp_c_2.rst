@@ -49,8 +49,8 @@ Result
 
 The first route left 11,251 tracks over the adjusted capacity on 8,027 gcell
 edges, all with free tracks, 2.5% of the die above 100% and 134% at the
-tightest gcell, near (1,394, 1,946) um, in the gap between W2 and E2 beside row R4. After repair
-and antenna diodes it ended at 11,198 tracks on 7,921 edges
+tightest gcell, near (1,394, 1,946) um, in the gap between W2 and E2 beside row
+R4. After repair and antenna diodes it ended at 11,198 tracks on 7,921 edges
 (``tools/logs/fp_c_global_route.txt``).
 
 .. list-table::
@@ -118,6 +118,11 @@ above 150% of capacity):
     R1        4      0      0      0      0      9    443      0      0
     overflow 10665 tracks on 5649 congested gcells
 
+Of the 10,665 tracks, 7,294 are horizontal (channels) and 3,371 vertical
+(gaps and strips), against 12,793 and 17,511 in ``fp-c-0``: the gaps gained
+most, since every inner channel now has a free slot beside it through which
+wires pass between the macro rows.
+
 The placement (`fp_c_2_units.png <fp_c_2_units.png>`__, drawn by
 ``flow/unit_map.py``; combiner purple, estimator red, FFT green, resampler
 blue, IFFT A yellow, IFFT B olive, reorder and unpack orange) has the combiner
@@ -175,9 +180,20 @@ and global routing read 16,247 tracks; moving 30 um of strip or gap
 well under the first cut, which routes today. See
 `fp_c_3.rst <fp_c_3.rst>`__ and `fp_c_5.rst <fp_c_5.rst>`__.
 
-Not checked: no detailed routing and no sign-off; ``make check-floorplan``
-passes but for the east pin band, which expects the pins in channel C2 of the
-plan's column E and needs changing for this grid (the pins are in C3 of
-column E). The floorplan document, the region table of the plan and the
-spare pool's reach (``make spares``) were not updated or measured for this
-grid.
+Floorplan check: ``make check-floorplan`` on this run's placement passed but
+for the east pin band, which expected the pins in C2 beside the plan's
+column E. Commit ``42bcb92`` lets the band be whichever channel of column E
+holds the middle of the output bus; with it the check passes all 189 items on
+this floorplan, placed again by make with the default draw (a placement
+identical to this run's, byte for byte). Its region table still carries the
+plan's names (``gap W2 to M and band M`` and so on) for what are here the
+columns E2 and E.
+
+The spare pool's check (``flow/check_spares.tcl``, which ``make spares`` runs
+on the routed database) run on the same placed database counts 109 groups and
+1,203 cells, 1.54% of the cell area, and no site farther than 131.6 um from a
+group, within its limits of 1.3% to 1.8% and 150 um.
+
+Not checked: no detailed routing and no sign-off; the spare pool's figures are
+at placement, before the buffers of the later stages. The floorplan document
+was not updated for this grid.
