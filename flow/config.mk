@@ -39,7 +39,8 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# Placement
+# Placement. At the locked outline the cells start at 57.4% and global placement counts 58.3%
+# with the taps, so the target density sits a few points above that.
 export PLACE_DENSITY = 0.63
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
