@@ -174,10 +174,11 @@ How steady it is
 ----------------
 
 The placer decides which unit takes which free slot. With the same floorplan
-and another placement draw (``fp-c-5``) IFFT B took part of the combiner's slot
-and global routing read 16,247 tracks; moving 30 um of strip or gap
-(``fp-c-3``, ``fp-c-4``) had the same effect. Every one of these runs stayed
-well under the first cut, which routes today. See
+and two other placement draws (``fp-c-5``, ``fp-c-8``) global routing read
+16,247 and 12,630 tracks at the first route: in the first of them the estimator
+took the combiner's slot. Moving 30 um of strip or gap (``fp-c-3``,
+``fp-c-4``) had a like effect. Every one of these runs stayed well under the
+first cut, which routes today. See
 `fp_c_3.rst <fp_c_3.rst>`__ and `fp_c_5.rst <fp_c_5.rst>`__.
 
 Floorplan check: ``make check-floorplan`` on this run's placement passed but
