@@ -24,9 +24,10 @@ unit's centre and spread. In orientation N:
      - north face
      - west and east faces
    * - delay lines (6)
-     - write data 32, mask 4, read address 4, from the stage's own logic
-     - read data 32, into the stage's butterfly
-     - write address 7 (west), read address 5 (east)
+     - write data 32, mask 4 and four address bits, from the stage's own logic
+     - read data 32, into the stage's butterfly, and the read clock
+     - write address 7 and the write controls (west), read address 3 to 5 and
+       the read select (east)
    * - twiddle table
      - AHB load and read-back (32 + 32), register block
      - read data 32, first twiddle multiplier
