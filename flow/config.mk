@@ -27,9 +27,9 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 # Wire values for estimates at each corner, correlated to sign-off's extraction
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
-# Floorplan: the first cut of the specification, 2,750 x 2,115 um with a 20 um core margin
-export DIE_AREA = 0 0 2750 2115
-export CORE_AREA = 20 20 2730 2095
+# Floorplan: the locked outline, 2,700 x 2,068 um (5,583,600 um2) with a 20 um core margin
+export DIE_AREA = 0 0 2700 2068
+export CORE_AREA = 20 20 2680 2048
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
@@ -42,8 +42,9 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# Placement
-export PLACE_DENSITY = 0.60
+# Placement. At the locked outline the cells start at 57.4% and global placement counts 58.3%
+# with the taps, so the target density sits a few points above that.
+export PLACE_DENSITY = 0.63
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
