@@ -47,11 +47,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock trees: one for each clock. Under a skew limit of about 0.38 ns the tree builder pads every
-# branch to keep that much in hand for legalizing and routing, which made hclk 1.2 ns later. At
-# 0.4 ns it keeps no reserve, and it found no skew worth trading for slack.
-export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
+# Clock trees: entry buffers, trunks, clock gates at a hub and taps, built by our own script
+# before the flow's tree step, which then only keeps them
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -keep_tree
 # Repair after the tree in our own hook, once the SDC has been read with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
