@@ -142,9 +142,17 @@ image: build/flow/place/ofdr_combiner.def
 spares: build/flow/eco/ofdr_combiner.def
 	STAGE_ODB=$(RESULTS)/5_route.odb SPARE_MAP=$(CURDIR)/build/flow/eco/spare_map.txt $(PNR_RUN) flow/check_spares.tcl
 
-# Skew and insertion delay of each clock, and the skew at the port registers, at both corners
+# Insertion delay and skew of each clock at both corners, one corner in each session. STOCK_ODB
+# adds the same rows for a second database, such as the stock tree on the same placement.
+CLOCK_LAYOUTS = built=$(RESULTS)/5_route.odb $(if $(STOCK_ODB),stock=$(STOCK_ODB))
 clocks: build/flow/eco/ofdr_combiner.def
-	STAGE_ODB=$(RESULTS)/5_route.odb CLOCK_REPORT=$(CURDIR)/build/flow/eco/clocks.txt $(PNR_RUN) flow/check_clocks.tcl
+	rm -f build/flow/eco/clocks.txt
+	for corner in slow fast; do \
+	  for layout in $(CLOCK_LAYOUTS); do \
+	    LAYOUT_LABEL=$${layout%%=*} STAGE_ODB=$${layout#*=} CLOCK_CORNER=$$corner \
+	      CLOCK_REPORT=$(CURDIR)/build/flow/eco/clocks.txt $(PNR_RUN) flow/check_clocks.tcl || exit 1; \
+	  done; \
+	done
 
 # The project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/flow/place/ofdr_combiner.def

@@ -8,6 +8,7 @@ placed netlist with its stitched scan chains and shifts a pattern through
 every chain. Both run in the four-state simulator and are started with
 ``make fourstate`` and ``make scan-shift`` (the targets and the scripts are in
 ``tools/``, see ``tools/README.rst``). Each takes a few seconds with 4 threads.
+A third check, of the layout's clock trees, is described after them.
 
 Four-state start-up
 -------------------
@@ -117,6 +118,29 @@ unknown bit therefore all fail. The last line is ``SCAN SHIFT PASS`` only
 when all 16 chains had no mismatch and compared every bit, and
 ``tools/scan_shift.py`` also wants exit code 0 and one result line a chain.
 
+Clock trees
+-----------
+
+``flow/check_clocks.tcl`` (``make clocks``) reports the clock trees of a
+saved layout, which sign-off's clocks check does not give in this form. It
+runs once for each corner, in a session that has only that corner's
+libraries loaded, so that no figure mixes the delays of the slow and the
+fast corner. For each clock it gives the number of register clock pins, the
+insertion delay at them (midway between the early and the late arrival of
+the rising edge) as minimum, 1st percentile, mean, 99th percentile and
+maximum, the skew as maximum less minimum, and the range of the macros'
+clock pins, followed by the timer's ``report_clock_skew``. ``make clocks``
+runs it on the database after the ECO round at both corners, and with
+``STOCK_ODB`` set it adds the same rows for a second database, such as the
+tree builder's stock tree on the same placement, so that a report shows the
+structure before and after.
+
+The check fails where a clock reaches no register, where a macro clock pin
+is reached by no clock, where no macro clock pin is found, and where the
+timer gives no arrival at a register or macro clock pin. The skew of the
+registers on port paths is not judged here, because sign-off's clocks check
+judges it.
+
 Results
 -------
 
@@ -217,6 +241,18 @@ runs failed with a non-zero exit code.
      - the netlist cut off after 12,000,000 bytes, and a path that does not
        exist
      - netlist not read
+   * - clock trees
+     - a copy of the tree step's database of run ``clk-9`` with the ``hclk``
+       pin cut from its entry cell, made by ``tests/cases/clocks/cut_hclk.tcl``
+       (``IN_ODB`` and ``OUT_ODB`` name the two databases), checked at the
+       slow corner with placement parasitics
+     - ``FAIL bad slow: hclk reaches no register`` and ``FAIL bad slow: no
+       clock reaches u_fft.u_twiddle.u_macro/clk0``, exit code 1; the
+       ``clk_sample`` row is still reported
+   * - clock trees
+     - ``CLOCK_CORNER=typical``, a corner the check does not know
+     - stopped with ``check_clocks.tcl: CLOCK_CORNER is typical`` before any
+       database is read, exit code 1
 
 Open points
 -----------

@@ -1,12 +1,17 @@
-# Clock trees of a saved stage: insertion delay and skew of each clock, and the registers on port paths
+# Clock trees of a saved stage at one corner: insertion and skew of each clock, the macros' clock pins
+set corner $::env(CLOCK_CORNER)
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set platform $::env(FLOW_HOME)/platforms/sky130hd
-define_corners slow fast
-read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+switch $corner {
+  slow { set cell_lib $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib }
+  fast { set cell_lib $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib }
+  default { error "check_clocks.tcl: CLOCK_CORNER is $corner" }
+}
+
+# One corner alone is loaded, so that no figure mixes the delays of two corners
+read_liberty $cell_lib
 foreach lib [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib] {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
+  read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
 set ::clock_tree_built 1
@@ -19,43 +24,41 @@ switch $parasitics {
   global_routing { estimate_parasitics -global_routing }
   extracted {
     # Timing sees the extracted wires only once they come back as SPEF
+    set spef [file dirname $::env(CLOCK_REPORT)]/clocks_$corner.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef [file dirname $::env(CLOCK_REPORT)]/ofdr_combiner.spef
-    read_spef [file dirname $::env(CLOCK_REPORT)]/ofdr_combiner.spef
+    write_spef $spef
+    read_spef $spef
   }
   default { error "check_clocks.tcl: PARASITICS is $parasitics" }
 }
+set label [file rootname [file tail $::env(STAGE_ODB)]]
+if {[info exists ::env(LAYOUT_LABEL)]} {
+  set label $::env(LAYOUT_LABEL)
+}
 
-# Registers on port paths stay within the smaller of these of their clock's mean arrival. The
-# allowance for blocks with macros (3% or 500 ps) is printed beside it.
-set port_share 0.02
-set port_limit 0.300
-set macro_share 0.03
-set macro_limit 0.500
-set corners {slow fast}
 set failures {}
-set out [open $::env(CLOCK_REPORT) w]
-
+set out [open $::env(CLOCK_REPORT) a]
 proc say {text} {
   global out
   puts $text
   puts $out $text
 }
 
-# Early and late arrival of a clock's rising edge at a pin, from the timer's report
-proc arrival {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "check_clocks.tcl: no rising arrival of $clock at [get_full_name $pin] at $corner: $text"
+# Arrival of the rising clock edge at a pin, midway between early and late
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || abs($value) > 1e3} {
+      return ""
+    }
   }
-  return [list $early $late]
+  return [expr {($early + $late) / 2.0}]
 }
 
 # Clock pins of each clock's registers; clock gates and macros are no sinks
 set sinks {}
 foreach clock {clk_sample hclk} {
-  set period [get_property [get_clocks $clock] period]
-  dict set periods $clock $period
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set gate 0
@@ -75,6 +78,7 @@ foreach clock {clk_sample hclk} {
 
 # Clock pins of the macros, by the clock that reaches each
 set macro_pins {}
+set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -83,114 +87,74 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {/clk[0-9]*$} [get_full_name $pin]]} {
       continue
     }
-    with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+    incr macro_count
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    set reached 0
     foreach clock {clk_sample hclk} {
       if {[string first "($clock ^) r " $text] >= 0} {
         dict lappend macro_pins $clock $pin
+        set reached 1
       }
+    }
+    if {!$reached} {
+      lappend failures "no clock reaches [get_full_name $pin]"
     }
   }
 }
 
-# Insertion delay and skew of each clock at each corner
-say [format "%-10s %-5s %8s %8s %8s %8s %8s %8s" clock corner sinks min_ns mean_ns max_ns skew_ns macros_ns]
-set latency {}
-set means {}
+if {$macro_count == 0} {
+  lappend failures "no macro clock pin found"
+}
+
+# Insertion delay and skew of each clock
+say [format "%-8s %-10s %-5s %6s %8s %8s %8s %8s %8s %8s  %s" layout clock corner sinks min_ns p1_ns mean_ns \
+  p99_ns max_ns skew_ns macros_ns]
 dict for {clock pins} $sinks {
-  foreach corner $corners {
-    set values {}
-    foreach pin $pins {
-      lassign [arrival $pin $clock $corner] early late
-      set middle [expr {($early + $late) / 2.0}]
-      dict set latency $clock $corner [get_full_name $pin] $middle
-      lappend values $middle
-    }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict set means $clock $corner $mean
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set macro_text "none"
-    if {[dict exists $macro_pins $clock]} {
-      set macro_values {}
-      foreach pin [dict get $macro_pins $clock] {
-        lassign [arrival $pin $clock $corner] early late
-        lappend macro_values [expr {($early + $late) / 2.0}]
-      }
-      set macro_text [format "%.3f..%.3f" [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values]]
-    }
-    say [format "%-10s %-5s %8d %8.3f %8.3f %8.3f %8.3f %s" $clock $corner [llength $values] $low $mean $high \
-      [expr {$high - $low}] $macro_text]
-  }
-}
-foreach corner $corners {
-  say ""
-  say "report_clock_skew at $corner:"
-  with_output_to_variable text {report_clock_skew -setup -scenes $corner -digits 3}
-  say $text
-}
-
-# Registers on the port paths: the first registers behind inputs and the last ones before outputs
-set port_registers {}
-foreach port [get_ports {in_* out_* h*}] {
-  set name [get_full_name $port]
-  if {$name eq "hclk"} {
-    continue
-  }
-  set input [expr {[get_property $port direction] eq "input"}]
-  if {[info commands all_fanout] ne ""} {
-    set ends [expr {$input ? [all_fanout -from $port -endpoints_only -flat] : [all_fanin -to $port -startpoints_only -flat]}]
-  } else {
-    set ends [expr {$input ? [get_fanout -from $port -endpoints_only -flat] : [get_fanin -to $port -startpoints_only -flat]}]
-  }
-  foreach pin $ends {
-    if {[get_property $pin is_port]} {
+  set values {}
+  foreach pin $pins {
+    set value [arrival $pin]
+    if {$value eq ""} {
+      lappend failures "no arrival of $clock at [get_full_name $pin]"
       continue
     }
-    set cell [get_cells -of_objects $pin]
-    foreach clock_pin [get_pins -of_objects $cell] {
-      set pin_name [get_full_name $clock_pin]
-      foreach clock {clk_sample hclk} {
-        if {[dict exists $latency $clock slow $pin_name]} {
-          dict set port_registers $clock $pin_name $name
-        }
+    lappend values $value
+  }
+  if {![llength $values]} {
+    continue
+  }
+  set values [lsort -real $values]
+  set count [llength $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+  set low [lindex $values 0]
+  set high [lindex $values end]
+  set p1 [lindex $values [expr {int(0.01 * ($count - 1))}]]
+  set p99 [lindex $values [expr {int(0.99 * ($count - 1))}]]
+  set macro_text "none"
+  if {[dict exists $macro_pins $clock]} {
+    set macro_values {}
+    foreach pin [dict get $macro_pins $clock] {
+      set value [arrival $pin]
+      if {$value eq ""} {
+        lappend failures "no arrival of $clock at [get_full_name $pin]"
+        continue
       }
+      lappend macro_values $value
+    }
+    if {[llength $macro_values]} {
+      set macro_text [format "%.3f..%.3f (%d pins)" [tcl::mathfunc::min {*}$macro_values] \
+        [tcl::mathfunc::max {*}$macro_values] [llength $macro_values]]
     }
   }
+  say [format "%-8s %-10s %-5s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $label $clock $corner $count \
+    $low $p1 $mean $p99 $high [expr {$high - $low}] $macro_text]
 }
-
 say ""
-say [format "%-10s %-5s %9s %11s %11s %11s  %s" clock corner registers worst_ps limit_ps macro_ps worst_register]
-dict for {clock registers} $port_registers {
-  set period [dict get $periods $clock]
-  set limit [expr {min($port_share * $period, $port_limit)}]
-  set macro_allowance [expr {min($macro_share * $period, $macro_limit)}]
-  foreach corner $corners {
-    set mean [dict get $means $clock $corner]
-    set worst -1
-    set worst_name ""
-    dict for {pin port} $registers {
-      set off [expr {abs([dict get $latency $clock $corner $pin] - $mean)}]
-      if {$off > $worst} {
-        set worst $off
-        set worst_name "$pin ($port)"
-      }
-    }
-    say [format "%-10s %-5s %9d %11.0f %11.0f %11.0f  %s" $clock $corner [dict size $registers] \
-      [expr {1000 * $worst}] [expr {1000 * $limit}] [expr {1000 * $macro_allowance}] $worst_name]
-    if {$worst > $limit} {
-      lappend failures [format "%s at %s: a port register %.0f ps from the mean, over %.0f ps" $clock $corner \
-        [expr {1000 * $worst}] [expr {1000 * $limit}]]
-    }
-  }
-}
-foreach clock {clk_sample hclk} {
-  if {![dict exists $port_registers $clock]} {
-    lappend failures "no port register found on $clock"
-  }
-}
+say "$label: report_clock_skew at $corner:"
+with_output_to_variable text {report_clock_skew -setup -digits 3}
+say $text
 
 foreach failure $failures {
-  say "FAIL $failure"
+  say "FAIL $label $corner: $failure"
 }
 close $out
 if {[llength $failures]} {
