@@ -151,6 +151,72 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not routed
      - not recorded
 
+The clock runs ``clk-0`` to ``clk-9`` start from one placed database (the
+first cut, commit ``edacc76``) and replace only the tree step and what
+follows it. Insertion delay is the mean at the registers at the slow corner,
+and skew the spread between the earliest and the latest, both after the tree
+step with placement parasitics (``flow/check_clocks.tcl``). Slack is after the
+tree step, and after global routing where that was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock structure
+     - ``clk_sample`` insertion / skew ns
+     - setup, hold after the tree ns
+     - setup WNS / TNS, hold after global routing ns
+   * - ``clk-0`` (`clk_0.rst <clk_0.rst>`__)
+     - stock tree
+     - 4.007 / 0.085
+     - +0.304, +0.166
+     - -3.532 / -5.188, +0.040
+   * - ``clk-1`` (`clk_1.rst <clk_1.rst>`__)
+     - trunk, hub, fishbones, taps; repair free to change it
+     - 4.466 / 2.873
+     - -0.656, +0.089
+     - not run
+   * - ``clk-2`` (`clk_2.rst <clk_2.rst>`__)
+     - as ``clk-1``, kept from repair
+     - 3.934 / 1.569
+     - +0.238, +0.166
+     - -1.695 / -12.579, +0.008
+   * - ``clk-3`` (`clk_3.rst <clk_3.rst>`__)
+     - gates left in place
+     - 5.521 / 4.114
+     - -1.091, +0.090
+     - not run
+   * - ``clk-4`` (`clk_4.rst <clk_4.rst>`__)
+     - port taps, split stops
+     - 4.107 / 1.321
+     - +0.241, +0.166
+     - not run
+   * - ``clk-5`` (`clk_5.rst <clk_5.rst>`__)
+     - sliced taps, fixed target
+     - 3.937 / 1.328
+     - +0.251, +0.166
+     - not run
+   * - ``clk-6`` (`clk_6.rst <clk_6.rst>`__)
+     - one inverter for each run at a stop
+     - 3.610 / 1.170
+     - +0.247, +0.166
+     - not run
+   * - ``clk-7`` (`clk_7.rst <clk_7.rst>`__)
+     - macro pins on taps of their own
+     - 3.664 / 0.388
+     - +0.285, +0.162
+     - -0.994 / -71.342, +0.023
+   * - ``clk-8`` (`clk_8.rst <clk_8.rst>`__)
+     - 97% target, tighter skew limit below the taps
+     - 3.774 / 0.341
+     - +0.262, +0.166
+     - not run
+   * - ``clk-9`` (`clk_9.rst <clk_9.rst>`__)
+     - every buffer and inverter followed, 95% target
+     - 3.761 / 0.354
+     - +0.238, +0.166
+     - -1.360 / -9.349, +0.064
+
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
 (`place_5.png <place_5.png>`__) shows the macros in red and the cells in grey.

@@ -327,23 +327,119 @@ of the cell area, and no site lay more than 134.3 um from a group.
 Clock trees
 ~~~~~~~~~~~
 
-Each clock gets one tree from its pin, with the macros' clock pins on the
-tree of their clock. The twiddle table's port 0 is on ``hclk`` with the
-register block and the fabric spare flops. The tree builder gets a skew limit
-of 0.4 ns. Under about 0.38 ns it delays every branch to keep that much in
-hand for legalizing and routing, and at 0.4 ns it keeps none and finds no
-skew worth trading for slack. Timing repair runs
-after the tree in ``flow/cts_repair.tcl``, which first reads the SDC again
-with the tree built, so that the port budgets count from the registers' mean
-arrival. ``flow/check_clocks.tcl`` (``make clocks``) gives the insertion
-delay and skew of each clock and the registers on the port paths at both
-corners, and fails where such a register lies further from its clock's mean
-than 2% of the period or 300 ps, whichever is less. ``route-2`` met that with
-169 ps on ``clk_sample`` and 22 ps on ``hclk``, and its trees are 4.1 and
-3.4 ns deep at the slow corner (5.1 and 4.8 ns in ``route-1``). They are that
-deep because the main tree needs over 2 ns to reach its leaves across the
-die, and each clock gate hangs at one of those leaves and drives a subtree as
-wide as its unit.
+Both clocks run on a structure that ``flow/clock_tree.tcl`` builds in the
+hook before the flow's tree step, which then keeps it (``CTS_ARGS =
+-keep_tree``). The script finds its objects by query: the lanes from the
+placed macros, the clock pins, the clock gates, the macros' clock pins and
+the registers on port paths. It holds no coordinate of this floorplan, so it
+follows the macro grid when that changes.
+
+The structure follows the channels and gaps, because cells can only stand
+there. The centre lines of the free spans between the macro columns (halos
+included) and the core edges are the vertical lanes, and those between the
+rows are the horizontal ones. On the first cut they lie at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - um
+   * - vertical: west strip, gaps W-W2, W2-M and M-E, east strip
+     - x = 65.2, 833.3, 1,373.1, 2,116.2 and 2,682.8
+   * - horizontal: C0, C1, C2, C3 and C4
+     - y = 29.2, 517.0, 1,041.4, 1,565.8 and 2,070.3
+
+From each clock pin an entry cell at the core edge starts a trunk of
+``clkinv_16`` that runs to the nearest lane, along it and along the hub's
+lane to the hub, with cells at most 650 um apart. The hub is the lane
+crossing nearest the centre of the clock's registers, gated ones included:
+gap W2-M at C2 (1,373.1, 1,041.4) for ``clk_sample``, in the middle of the
+die, and gap W-W2 at C3 (833.3, 1,565.8) for ``hclk``. A trunk with an odd
+number of cells starts with a buffer, so the clock reaches the hub upright.
+Inverters are used because at the slow corner a ``clkinv_16`` drives a
+trunk stage of 0.1 to 0.15 pF in 0.15 to 0.2 ns, where a ``clkbuf_16`` takes
+0.33 to 0.4 ns.
+
+The clock gates stand at the hub: the nine gates on ``clk_sample`` and the
+thirteen behind the combiner's datapath gate, which that gate drives
+directly. Each gate's output, and the trunk's end for the registers on no
+gate, is a root with a buffer at the hub and a fishbone of its own. Every
+sink of a root goes to the nearest tap point: the lane crossings and points
+along the lanes about 400 um apart. Registers, registers on port paths and
+macro clock pins get separate taps at a point, so that a port register hangs
+on a short branch near its pin and the delay rounds below can set the macros
+apart from the registers. A group of more than 120 sinks is cut into slices,
+each with its own tap. The fishbone runs from the hub along the hub's row
+(the spine) and up and down the vertical lanes (the ribs), with a stop at
+every lane crossing on the way to a tap. A stop has one inverter for each
+run that leaves it and one for every three taps, all driven by the wire that
+arrives there. A single inverter for all of them drove up to 0.43 pF at the
+hub and took 0.51 ns (``clk-5``). Each tap is an inverter where the trunk
+arrives inverted and a buffer where it arrives upright.
+
+``clock_tree_synthesis -clk_nets`` then builds a tree under every tap and
+under every gate behind a gate, with the skew limit of 0.4 ns that the stock
+tree had. The structure's own nets are not listed, so the tree builder does
+not buffer them again. It balances each tap's tree but not the taps against
+each other, and before balancing the taps of ``clk_sample`` lie 2.0 to
+4.1 ns from the pin (``clk-9``). Three rounds then put ``clkbuf_2`` delay
+cells, about 0.2 ns each, ahead of every early tap, up to the latency that
+95% of the clock's sinks reach at their taps: 3.89 ns for ``clk_sample`` and
+3.23 ns for ``hclk`` in ``clk-9``. The target is set in the first round,
+because a target taken anew each round crept up by 0.27 ns (``clk-4``). The rounds follow
+every cell with one input and one output, the tree builder's ``clkinvlp``
+cells among them. Last, every cell of the structure and of the trees below it
+is set dont_touch, so that the repair after the tree leaves them as built.
+``clk-1`` had no such setting, and after the repair its ``clk_sample``
+registers spread over 2.87 ns.
+
+The structure's nets get no non-default rule. Whether the tree builder gives
+the upper levels of the trees below the taps its default rule was not
+checked.
+
+.. list-table:: clock trees after the tree step on the same placement, stock tree (``clk-0``) against ``clk-9`` (``flow/check_clocks.tcl``, placement parasitics)
+   :header-rows: 1
+
+   * - clock, corner
+     - stock: min, mean, max insertion ns
+     - stock: skew ns
+     - ``clk-9``: min, mean, max ns
+     - ``clk-9``: skew ns
+   * - ``clk_sample``, slow
+     - 3.980, 4.007, 4.066
+     - 0.085
+     - 3.615, 3.761, 3.969
+     - 0.354
+   * - ``clk_sample``, fast
+     - 1.544, 1.635, 1.676
+     - 0.131
+     - 1.418, 1.535, 1.643
+     - 0.226
+   * - ``hclk``, slow
+     - 3.290, 3.306, 3.344
+     - 0.054
+     - 2.996, 3.111, 3.492
+     - 0.496
+   * - ``hclk``, fast
+     - 1.335, 1.397, 1.418
+     - 0.083
+     - 1.175, 1.259, 1.502
+     - 0.326
+
+The structure has 3,233 buffers and inverters (1,123 of them delay cells)
+against the stock tree's 1,824. After global routing its worst setup slack
+is -1.360 ns against -3.532 ns for the stock tree, the total -9.349 ns against
+-5.188 ns, each on 28 endpoints, and hold +0.064 ns against +0.040 ns
+(``clk-9``). It takes 0.25 ns off the mean insertion of ``clk_sample`` at
+the slow corner, but leaves four times the stock tree's skew. That skew comes
+from the taps above the 95% target, the 0.2 ns steps of the delay cells and
+the spread inside each tap's tree; how much each adds was not measured. On the way to the latest taps the trunk to the hub takes
+0.94 ns and a gate 0.45 to 0.57 ns (``clk-2``, ``clk-5``).
+
+``flow/check_clocks.tcl`` (``make clocks``) reports the insertion delay and
+skew of each clock at each corner, with that corner alone loaded, and the
+range of the macros' clock pins. Sign-off's clocks check judges the registers
+on port paths.
 
 Routing and the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
