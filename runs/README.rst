@@ -151,7 +151,7 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not routed
      - not recorded
 
-The clock runs ``clk-0`` to ``clk-9`` start from one placed database (the
+The clock runs ``clk-0`` to ``clk-10`` start from one placed database (the
 first cut, commit ``edacc76``) and replace only the tree step and what
 follows it. Insertion delay is the mean at the registers at the slow corner,
 and skew the spread between the earliest and the latest, both after the tree
@@ -216,6 +216,11 @@ tree step, and after global routing where that was run.
      - 3.761 / 0.354
      - +0.238, +0.166
      - -1.360 / -9.349, +0.064
+   * - ``clk-10`` (`clk_10.rst <clk_10.rst>`__)
+     - delay steps of 0.165 ns
+     - 3.831 / 0.446
+     - +0.198, +0.166
+     - not run
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
