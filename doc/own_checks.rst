@@ -153,6 +153,10 @@ the 16,465 scan flops lie on the 16 chains (281 on ``hclk`` in chain 0, 1,078
 or 1,079 on ``clk_sample`` in each of the others), and 1,207 bits shifted
 through each with no mismatch.
 
+The clock check passed on the tree step's database of run ``clk-9`` at both
+corners, with placement parasitics (``runs/clk_9.rst`` has its rows). It has
+not yet run on a routed database with the new clock structure.
+
 .. list-table:: four-state start-up
    :header-rows: 1
 
