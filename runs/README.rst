@@ -151,7 +151,7 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not routed
      - not recorded
 
-The clock runs ``clk-0`` to ``clk-10`` start from one placed database (the
+The clock runs ``clk-0`` to ``clk-11`` start from one placed database (the
 first cut, commit ``edacc76``) and replace only the tree step and what
 follows it. Insertion delay is the mean at the registers at the slow corner,
 and skew the spread between the earliest and the latest, both after the tree
@@ -220,6 +220,11 @@ tree step, and after global routing where that was run.
      - delay steps of 0.165 ns
      - 3.831 / 0.446
      - +0.198, +0.166
+     - not run
+   * - ``clk-11`` (`clk_11.rst <clk_11.rst>`__)
+     - early taps one size smaller
+     - 3.759 / 0.394
+     - +0.328, +0.166
      - not run
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
