@@ -40,7 +40,7 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
   flow/pdn.tcl flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
 PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
-CTS_INPUTS = flow/cts_repair.tcl flow/tie_padding.tcl
+CTS_INPUTS = flow/clock_tree.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
@@ -169,9 +169,17 @@ image: build/flow/place/ofdr_combiner.def
 spares: build/flow/antenna/ofdr_combiner.def
 	STAGE_ODB=$(RESULTS)/5_route.odb SPARE_MAP=$(CURDIR)/build/flow/eco/spare_map.txt $(PNR_RUN) flow/check_spares.tcl
 
-# Skew and insertion delay of each clock, and the skew at the port registers, at both corners
+# Insertion delay and skew of each clock at both corners, one corner in each session. STOCK_ODB
+# adds the same rows for a second database, such as the stock tree on the same placement.
+CLOCK_LAYOUTS = built=$(RESULTS)/5_route.odb $(if $(STOCK_ODB),stock=$(STOCK_ODB))
 clocks: build/flow/antenna/ofdr_combiner.def
-	STAGE_ODB=$(RESULTS)/5_route.odb CLOCK_REPORT=$(CURDIR)/build/flow/eco/clocks.txt $(PNR_RUN) flow/check_clocks.tcl
+	rm -f build/flow/eco/clocks.txt
+	for corner in slow fast; do \
+	  for layout in $(CLOCK_LAYOUTS); do \
+	    LAYOUT_LABEL=$${layout%%=*} STAGE_ODB=$${layout#*=} CLOCK_CORNER=$$corner \
+	      CLOCK_REPORT=$(CURDIR)/build/flow/eco/clocks.txt $(PNR_RUN) flow/check_clocks.tcl || exit 1; \
+	  done; \
+	done
 
 # Wire demand of the macro grid from the placed design, and the overflow of the global route by
 # region with its picture

@@ -51,11 +51,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock trees: one for each clock. Under a skew limit of about 0.38 ns the tree builder pads every
-# branch to keep that much in hand for legalizing and routing, which made hclk 1.2 ns later. At
-# 0.4 ns it keeps no reserve, and it found no skew worth trading for slack.
+# Clock trees: the tree builder's own trees, one for each clock. Under a skew limit of about
+# 0.38 ns it pads every branch to keep that much in hand, which made hclk 1.2 ns later; at 0.4 ns
+# it keeps no reserve. CLOCK_STRUCTURE=designed builds entry buffers, trunks, the clock gates at a
+# hub and taps by our own script instead (runs clk-0 to clk-11); it is not the default, because
+# its skew is four times the stock tree's.
+CLOCK_STRUCTURE ?= stock
+ifeq ($(CLOCK_STRUCTURE),designed)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -keep_tree
+else
 export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
+endif
 # Repair after the tree in our own hook, once the SDC has been read with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
