@@ -28,7 +28,12 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 export DIE_AREA = 0 0 2750 2115
 export CORE_AREA = 20 20 2730 2095
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+# The cross-power level register has no reader until the fade-hold respin, whose metal-only change
+# needs its flops and their logic in the base layout. The floorplan removes unloaded cells, so
+# they are kept through that step and released after it.
+export RESPIN_REGISTERS = u_estimator.u_solver.u_reference.cross_level*
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_respin_registers.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channel_blockages.tcl
 export MACRO_PLACE_HALO = 10 10
