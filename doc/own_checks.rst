@@ -1,8 +1,8 @@
 Own simulation checks
 =====================
 
-Two short simulations cover what the top-level testbench and sign-off leave
-open. The first starts the RTL with every register unknown and checks that
+Two short simulations and one layout comparison cover what the top-level
+testbench and sign-off leave open. The first starts the RTL with every register unknown and checks that
 the control outputs are known once the resets act. The second takes the
 placed netlist with its stitched scan chains and shifts a pattern through
 every chain. Both run in the four-state simulator and are started with
@@ -233,3 +233,40 @@ Open points
   on the synthesized netlist would remove that, but it was not tried.
 * The four-state run checks only the outputs. An internal register that
   stays unknown without reaching an output in this run is not found.
+
+Layers below li1 of the respin
+==============================
+
+The respin may change only the masks from li1 up, so
+``flow/compare_base_layers.py`` (``make respin-compare``) compares the base's
+final GDS with the respin's on every other layer. It reads both files with
+KLayout's Python module, takes every layer and datatype that either file holds
+except li1, mcon, met1 to met5 with their vias, the pad opening and the MiM
+capacitor plates (GDS layers 67 to 72, 76, 89 and 97), and forms the
+exclusive OR of the two files' shapes on each one, flattened through the
+hierarchy. A cell that moved therefore shows up even though its own
+definition is unchanged. Text labels on those layers are compared in the same
+way. The check fails on any polygon or label in an exclusive OR, on files
+whose top cells or database units differ, on a file with more than one top
+cell, and when neither file has a layer below li1. Its table of layers goes to
+``build/respin/compare/layers.txt``.
+
+In sky130 the compared layers are the wells, diffusion and taps, poly,
+licon, the implants, the threshold and resistor markers, the cell outlines
+and boundaries, and whatever marker layers the macros bring: 30 layer and
+datatype pairs in the base's GDS. One pass over two files of 178 MB takes
+about two minutes.
+
+Seen to fail
+------------
+
+``tests/move_one_cell.py`` writes a copy of a GDS with one logic cell moved by
+one site (0.46 um) in x, the cell nearest the die's origin, so that it picks
+the same one every time. ``make respin-compare-moved`` makes that copy of the
+base's GDS and passes only if the comparison then fails. On the base GDS of
+the layout built at 16:14 UTC on 2026-12-22 the generator moved the
+``sky130_fd_sc_hd__buf_1`` at (24.840, 21.760) um, and the comparison failed
+with exit code 1 on 12 of the 30 layers, among them diffusion (65/20, four
+polygons, 1.21 um\ :sup:`2`), poly (66/20, ten polygons) and licon (66/44,
+22 polygons), all within 2 um of the cell. The same script passed on the
+base's GDS against itself.
