@@ -163,10 +163,13 @@ check-route: build/flow/eco/ofdr_combiner.def
 	python3 flow/check_slack.py build/flow/eco/timing_summary.txt signoff/pending route_slack
 
 # The sign-off configuration feeds the grid at the strap ends of the routed layout
+# The respin keeps the base's grid, so both configurations get the same points.
 power-sources: build/flow/eco/ofdr_combiner.def
 	python3 flow/power_sources.py build/flow/eco/supply_feeds.txt signoff/ofdr_combiner.toml
+	python3 flow/power_sources.py build/flow/eco/supply_feeds.txt signoff/ofdr_combiner_respin.toml
 check-power: build/flow/eco/ofdr_combiner.def
 	python3 flow/power_sources.py build/flow/eco/supply_feeds.txt signoff/ofdr_combiner.toml --check
+	python3 flow/power_sources.py build/flow/eco/supply_feeds.txt signoff/ofdr_combiner_respin.toml --check
 
 # Sign-off's early checks of the constraints and taps on the placed layout
 early: build/flow/place/ofdr_combiner.def
@@ -197,9 +200,11 @@ ci: model-tests
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v
 
-# Sign-off of the base revision from a clean checkout: the layout to GDS, the project's own checks
-# of what the command does not measure, then the whole command in both modes at every corner. Every
-# step runs, and the target fails if any of them failed.
+# Sign-off of both revisions from a clean checkout. The base first: the layout to GDS, the project's
+# own checks of what the command does not measure, then the whole command in both modes at every
+# corner. Then the respin: its metal-only layout on the base's final database, the comparison of
+# the layers below li1, the scan shift, and its own whole run. Every step runs, and the target fails
+# if any of them failed.
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
@@ -208,4 +213,63 @@ signoff: final
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
 	signoff run signoff/ofdr_combiner.toml $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off run failed"; status=1; }; \
+	$(MAKE) --no-print-directory respin-final respin-design || { echo "signoff: the respin's layout failed"; status=1; }; \
+	$(MAKE) --no-print-directory respin-compare || { echo "signoff: respin-compare failed"; status=1; }; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/respin/final/ofdr_combiner.v || { echo "signoff: the respin's scan-shift failed"; status=1; }; \
+	signoff run signoff/ofdr_combiner_respin.toml $(SIGNOFF_FLAGS) || { echo "signoff: the respin's sign-off run failed"; status=1; }; \
 	exit $$status
+
+# Respin: the patched RTL's netlist compared with the base netlist, the difference mapped onto the
+# spare cells of the base's final database and wired on metal only, then the final views. The
+# patched netlist comes from the respin's synthesis target.
+RESPIN_NETLIST ?= build/respin/synth/ofdr_combiner.v
+RESPIN_BASE ?= $(RESULTS)/6_final.odb
+RESPIN_BASE_GDS ?= build/flow/final/ofdr_combiner.gds
+RESPIN_RESULTS := $(WORK)/results/sky130hd/ofdr_combiner/respin
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+ROUTE_THREADS ?= $(THREADS)
+# KLayout's Python module runs the layer comparison
+PYTHON_EXE ?= python3
+
+.PHONY: respin-change respin-eco respin-final respin-compare respin-compare-moved respin-design
+respin-change: build/respin/eco/change.tcl
+build/respin/eco/change.tcl: $(RESPIN_NETLIST) $(NETLIST) flow/respin_change.py
+	mkdir -p $(dir $@)
+	python3 flow/respin_change.py --liberty $(CELL_LIB) --base $(NETLIST) --patched $(RESPIN_NETLIST) \
+	  --tcl $@ --report $(dir $@)change.txt
+
+# The change on the spare pool, routed incrementally
+respin-eco: $(RESPIN_RESULTS)/5_route.odb
+$(RESPIN_RESULTS)/5_route.odb: build/respin/eco/change.tcl $(RESPIN_BASE) flow/respin_eco.tcl constraints/func.sdc
+	mkdir -p $(RESPIN_RESULTS) build/respin/eco
+	ECO_BASE=$(RESPIN_BASE) ECO_CHANGE=$(CURDIR)/build/respin/eco/change.tcl ECO_OUT=$@ \
+	  ECO_DIR=$(CURDIR)/build/respin/eco FUNC_SDC=$(CURDIR)/constraints/func.sdc THREADS=$(THREADS) \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/respin_eco.tcl 2>&1 | tee build/respin/eco/eco.log
+	cp $(dir $(RESPIN_BASE))6_final.sdc $(RESPIN_RESULTS)/5_route.sdc
+
+# Final database, DEF, netlist and GDS of the respin, as the base's final stage makes them
+respin-final: build/respin/final/ofdr_combiner.gds
+build/respin/final/ofdr_combiner.gds: $(RESPIN_RESULTS)/5_route.odb
+	mkdir -p $(dir $@)
+	$(ORFS) FLOW_VARIANT=respin do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESPIN_RESULTS)/6_final.def $(dir $@)ofdr_combiner.def
+	cp $(RESPIN_RESULTS)/6_final.v $(dir $@)ofdr_combiner.v
+	cp $(RESPIN_RESULTS)/6_final.odb $(dir $@)ofdr_combiner.odb
+	klayout -zz -rd input=$(RESPIN_RESULTS)/6_final.gds -rd output=$(CURDIR)/$@ -r flow/gds_pins.py
+
+# Every layer below li1 of the respin's GDS equals the base's
+respin-compare: build/respin/final/ofdr_combiner.gds $(RESPIN_BASE_GDS)
+	mkdir -p build/respin/compare
+	$(PYTHON_EXE) flow/compare_base_layers.py $(RESPIN_BASE_GDS) $< --report build/respin/compare/layers.txt
+
+# The comparison must fail on the base's GDS with one cell moved
+respin-compare-moved: $(RESPIN_BASE_GDS)
+	mkdir -p build/respin/compare
+	$(PYTHON_EXE) tests/move_one_cell.py $< build/respin/compare/moved_cell.gds
+	! $(PYTHON_EXE) flow/compare_base_layers.py $< build/respin/compare/moved_cell.gds \
+	  --report build/respin/compare/moved_cell.txt
+
+# Design description of the respin for its sign-off configuration
+respin-design: build/respin/design.json
+build/respin/design.json: design.json build/respin/rtl/files.f flow/respin_design.py
+	python3 flow/respin_design.py design.json build/respin/rtl/files.f $@
