@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Top-level testbench in Poppy on the RTL of a folder: tools/bench.sh RTL_FOLDER BUILD TEST..
+# BENCH_FILE and BENCH_TOP name another bench, BENCH_ARGS adds plusargs to every run.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,6 +9,9 @@ build=$2
 shift 2
 [ $# -gt 0 ] || { echo "BENCH FAIL: no tests named"; exit 1; }
 threads=${THREADS:-2}
+bench_file=${BENCH_FILE:-tb/ofdr_combiner_tb.sv}
+bench_top=${BENCH_TOP:-ofdr_combiner_tb}
+read -r -a bench_args <<< "${BENCH_ARGS:-}"
 seed=${SEED:-1}
 pdk_libs=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 cells=$pdk_libs/sky130_fd_sc_hd/verilog
@@ -36,7 +40,7 @@ done
   echo "--timescale 1ns/1ps"
   echo "-v $cells/primitives.v"
   echo "-v $cells/sky130_fd_sc_hd.v"
-  printf '%s\n' "${sram_copies[@]}" "${sources[@]}" tb/ofdr_combiner_tb.sv
+  printf '%s\n' "${sram_copies[@]}" "${sources[@]}" "$bench_file"
 } > "$build/files.f"
 
 # Every test runs, and the script fails if any of them did
@@ -44,8 +48,8 @@ failed=()
 for test in "$@"; do
   log=$build/$test.log
   status=0
-  timeout 1200 poppy sim -f "$build/files.f" --top ofdr_combiner_tb --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" --cache "$build/cache" "+test=$test" > "$log" 2>&1 || status=$?
+  timeout 1200 poppy sim -f "$build/files.f" --top "$bench_top" --seed "$seed" --threads "$threads" \
+    --build-threads "$threads" --cache "$build/cache" "+test=$test" "${bench_args[@]}" > "$log" 2>&1 || status=$?
   if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log"; then
     echo "$test: pass"
   else
