@@ -2,12 +2,17 @@
 
 python3 -m model.make_cases            writes every run and the twiddle tables
 python3 -m model.make_cases workload   writes one run
+
+Each run is written for both revisions. The base revision's stimulus, plan and
+expected words go into tests/cases/<run>/, and the respin's plan and expected
+words into tests/cases/respin/<run>/, beside the same stimulus.
 """
 
 import math
 import pathlib
 import re
 import sys
+from collections import namedtuple
 
 import numpy as np
 
@@ -15,6 +20,7 @@ from model import combiner, estimator, fft, ofdr_model, resampler
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+RESPIN_CASES = CASES / "respin"
 HEADER = "// made by model/make_cases.py: change the generator, not this file"
 
 # The internal width is the top level's default, so the cases follow the RTL.
@@ -25,7 +31,7 @@ LEAD = 64
 SAMPLE_LIMIT = 8191
 NOISE = 5.0
 
-# plan entries, read by tb/ofdr_combiner_tb.sv
+# plan entries, read by tb/ofdr_combiner_tb.sv and tb/ofdr_combiner_respin_tb.sv
 PLAN_CYCLES = 0
 PLAN_WORDS = 1
 PLAN_DELIVERED = 2
@@ -43,15 +49,27 @@ PLAN_RANDOM_CAP = 29
 PLAN_EVENT = 30
 PLAN_SEED = 40
 PLAN_ZERO_SEGMENTS = 41
+PLAN_FADE_BEFORE_RESET = 42
+PLAN_FADE_AT_STOP = 43
+PLAN_CLEARS = 44
+PLAN_CLEAR_FIRST = 45
+PLAN_CLEAR_STEP = 46
+PLAN_CLEAR_SETS = 47
+PLAN_CLEAR_GROUPS = 48
+PLAN_CLEAR_PERIOD = 49
 PLAN_WRITES = 64
 PLAN_WRITE = 65
+PLAN_PROBES = 80
+PLAN_PROBE = 81
 PLAN_DEPTH = 128
 MAX_STALLS = 4
+MAX_PROBES = 15
 NO_ENTRY = 0xFFFFFFFF
 
 STOPPED = 0x001
 OVERFLOW = 0x100
 EARLY_START = 0x200
+FADE_HOLD = 0x400
 
 # A CONTROL write reaches the sample domain within about 10 cycles of the
 # cursor at which the bench issues it. The model applies it after this
@@ -186,6 +204,13 @@ class Scenario:
         self.sweep_count = 0
         self.reset_cut = None
         self.first_result = None
+        # FADE_HOLD checks of the respin bench: STATUS reads after given words,
+        # the fabric reset and the read once stopped, clears of bit 10
+        self.probes = []
+        self.fabric_reset_at = None
+        self.stopped_by = None
+        self.fade_clears = []
+        self.clear_series = None
         if segment_at is None:
             self.segments = [Segment(0, length, self.rng, avg_shift, noise)]
         else:
@@ -289,9 +314,9 @@ def ready_with_stalls(sweeps, arrivals, stalls, length):
     return ready
 
 
-def stream_of(scenario, segment, skip, tables, stalls):
+def stream_of(scenario, segment, skip, tables, stalls, revision="base"):
     pins, (enable, avg_shift, table) = segment_model_inputs(segment, skip)
-    sweeps, arrivals, _ = ofdr_model.run(pins, enable, avg_shift, table, tables, WIDTH)
+    sweeps, arrivals, _ = ofdr_model.run(pins, enable, avg_shift, table, tables, WIDTH, revision=revision)
     length = len(enable) + 6 * PERIOD
     ready = ready_with_stalls(sweeps, arrivals, stalls, length)
     result = ofdr_model.output_stream(sweeps, arrivals, ready)
@@ -488,6 +513,8 @@ def fabric_reset():
     # sweeps 0 to 3 were framed before the reset and all leave before STOPPED
     scenario.plan[PLAN_EVENT + 1] = 4
     scenario.plan[PLAN_EVENT + 2] = 0
+    scenario.fabric_reset_at = reset_at
+    scenario.stopped_by = enable_at
     return scenario
 
 
@@ -533,6 +560,7 @@ def registers():
     scenario.plan[PLAN_EVENT + 5] = starts[3] + 1000
     scenario.pulses(starts[3] + 1300, 100, 4)
     scenario.plan[PLAN_EVENT + 6] = starts[3] + 1350
+    scenario.fade_clears = [starts[3] + 1350]
     scenario.plan[PLAN_EVENT + 7] = 2
     scenario.write(starts[3] + 1850, False, 6)
     scenario.final_status = STOPPED | EARLY_START
@@ -612,6 +640,131 @@ def enable_in_flush():
     return scenario
 
 
+# Respin: fade hold. Each segment of these sweeps carries one tone in the
+# middle of its band in both channels, so its cross-power level follows the
+# tone's amplitude. With AVG_SHIFT 0 the averages are the sweep's own sums, so
+# a segment fades in exactly the sweep that leaves it dark. Noise of 5 LSB
+# leaves a dark segment at about level 45, and the two faint amplitudes put a
+# segment just under the floor (level 60 to 63) and just over it (64 to 67).
+# The amplitudes were found with the model, and fade_levels() checks them.
+TONE_BIN = 16
+BRIGHT = 300
+FAINT_HELD = 42
+FAINT_LIT = 58
+
+
+def tone_samples(seed, dark=(), held=(), lit=()):
+    """Samples (a, b) of a sweep with a tone in every segment: none in dark, faint in held and lit."""
+    rng = np.random.default_rng(seed)
+    t = np.arange(PERIOD)
+    a = np.zeros(PERIOD)
+    b = np.zeros(PERIOD)
+    phases = rng.uniform(0.0, 2.0 * math.pi, size=(estimator.SEGMENTS, 2))
+    for segment in range(estimator.SEGMENTS):
+        amplitude = 0 if segment in dark else FAINT_HELD if segment in held else FAINT_LIT if segment in lit else BRIGHT
+        angle = 2.0 * math.pi * (32 * segment + TONE_BIN) * t / PERIOD
+        a += amplitude * np.cos(angle + phases[segment, 0])
+        b += 0.8 * amplitude * np.cos(angle + phases[segment, 1])
+    a += rng.normal(0.0, NOISE, size=PERIOD)
+    b += rng.normal(0.0, NOISE, size=PERIOD)
+    return np.round(a).astype(np.int64), np.round(b).astype(np.int64)
+
+
+def fade_levels(sweep):
+    """Cross-power level of each segment of a sweep at AVG_SHIFT 0, from its local spectra."""
+    (a_re, a_im), (b_re, b_im) = sweep.spectra
+    levels = []
+    for segment in range(estimator.SEGMENTS):
+        powers = estimator.segment_powers(a_re[segment], a_im[segment], b_re[segment], b_im[segment])
+        levels.append(estimator.cross_level(*(power << estimator.FRACTION_BITS for power in powers[2:])))
+    return levels
+
+
+class FadeScenario(Scenario):
+    """A run of tone sweeps, each with its planned faded segments, checked against the respin model."""
+
+    def __init__(self, name, seed, length, segment_at=None):
+        super().__init__(name, seed, 0, length, segment_at)
+        self.intended = []
+
+    def tone_sweep(self, start, dark=(), held=(), lit=()):
+        samples = tone_samples(self.plan[PLAN_SEED] * 100 + self.sweep_count, dark, held, lit)
+        self.intended.append((set(range(1, estimator.SEGMENTS)) & (set(dark) | set(held)), set(held), set(lit)))
+        self.sweep(start, samples=samples)
+
+    def check_fades(self, traces, revision):
+        sweeps = [sweep for trace in traces for sweep in trace.sweeps]
+        for number, (sweep, (holds, held, lit)) in enumerate(zip(sweeps, self.intended)):
+            levels = fade_levels(sweep)
+            below = {segment for segment in range(1, estimator.SEGMENTS) if levels[segment] < estimator.FADE_FLOOR}
+            if below != holds or set(sweep.fade_holds) != (holds if revision == "respin" else set()):
+                raise ValueError(f"{self.name}: sweep {number} holds {sweep.fade_holds}, planned {sorted(holds)}")
+            if any(not 60 <= levels[s] < 64 for s in held) or any(not 64 <= levels[s] < 68 for s in lit):
+                raise ValueError(f"{self.name}: sweep {number} faint levels {[levels[s] for s in sorted(held | lit)]}")
+
+
+def fade_hold():
+    # Segment 0 dark in the seed sweep and the next two, then a sweep with
+    # fades in mid-sweep, cut by a sample reset at word 500 with the bit set.
+    # After the reset the same again with other segments.
+    segment_at = LEAD + 7 * PERIOD + 16
+    first_after = segment_at + 300
+    scenario = FadeScenario("fade_hold", 21, first_after + 4 * PERIOD + 32, segment_at)
+    starts = [LEAD + number * PERIOD for number in range(7)]
+    for start in starts[:3]:
+        scenario.tone_sweep(start, dark=(0,))
+    scenario.tone_sweep(starts[3], dark=(1, 9, 10, 20, 31), held=(14, 25), lit=(15, 26))
+    for start in starts[4:]:
+        scenario.tone_sweep(start)
+    scenario.pulses(segment_at, 1, 1)
+    after = [first_after + number * PERIOD for number in range(4)]
+    scenario.tone_sweep(after[0], dark=(0,))
+    scenario.tone_sweep(after[1], dark=(0,))
+    scenario.tone_sweep(after[2], dark=(0, 2, 3, 30), held=(17,), lit=(18,))
+    scenario.tone_sweep(after[3])
+    scenario.write(after[3] + 1000, False, 0)
+    scenario.plan[PLAN_SEGMENT] = segment_at
+    scenario.plan[PLAN_RESET_SWEEP] = 3
+    scenario.plan[PLAN_RESET_WORD] = 500
+    scenario.plan[PLAN_RESET_CYCLES] = 60
+    scenario.reset_cut = 3
+    # (trace, delivered sweep of the trace, word)
+    scenario.probes = [(0, 1, 40), (0, 2, 40), (0, 3, 32), (1, 0, 40), (1, 1, 40), (1, 2, 64)]
+    return scenario
+
+
+# Clears of FADE_HOLD while the estimator takes a dark sweep, which holds a
+# segment every 32 cycles for about 1,000 cycles of each frame. Each group of
+# clears falls into one such stretch, with the read after each clear 88 cycles
+# (800 ns) later. The clears are 117 cycles apart, 21 more than a multiple
+# of 32, and each group starts 2 cycles later in its frame than the one
+# before, so that the 36 clears fall at all 32 phases of the segment.
+CLEAR_FIRST = 260
+CLEAR_STEP = 117
+CLEAR_COUNT = 6
+CLEAR_GROUP_SHIFT = 2
+CLEAR_READ = 88
+
+
+def fade_status():
+    # A bright seed sweep, six dark sweeps and four bright ones. The clears
+    # run while the dark sweeps pass the estimator, and the fabric reset
+    # comes while it takes the bright ones, with the bit set and no new fade.
+    scenario = FadeScenario("fade_status", 22, LEAD + 11 * PERIOD + 32)
+    starts = [LEAD + number * PERIOD for number in range(11)]
+    scenario.tone_sweep(starts[0])
+    for start in starts[1:7]:
+        scenario.tone_sweep(start, dark=range(estimator.SEGMENTS))
+    for start in starts[7:]:
+        scenario.tone_sweep(start)
+    scenario.clear_series = (starts[3] + CLEAR_FIRST, CLEAR_STEP, CLEAR_COUNT, PERIOD + CLEAR_GROUP_SHIFT, 6)
+    reset_at = starts[10] + 800
+    scenario.model_control(reset_at, enable=False, avg_shift=4)
+    scenario.fabric_reset_at = reset_at
+    scenario.plan[PLAN_EVENT] = reset_at
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "stall_budget": stall_budget,
@@ -623,10 +776,125 @@ RUNS = {
     "registers": registers,
     "enable_in_flush": enable_in_flush,
     "faint_reflectors": faint_reflectors,
+    "fade_hold": fade_hold,
+    "fade_status": fade_status,
 }
+FADE_RUNS = ("fade_hold", "fade_status")
 
 
-def build(scenario):
+# FADE_HOLD as the bench reads it. A sweep reaches the estimator about 85
+# cycles into the frame two after its own, one word a cycle, and segment s
+# raises its event 27 cycles after its first word. The generator takes that
+# time within EVENT_MARGIN either way, and refuses a check whose outcome would
+# change within it.
+EVENT_OFFSET = 112
+EVENT_MARGIN = 100
+SEGMENT_CYCLES = combiner.WORDS
+
+Trace = namedtuple("Trace", "segment skip sweeps arrivals result")
+
+
+def processed(trace):
+    """Sweeps that reach the estimator, in order, each with its outcome (dropped, or its zero-filled segments)."""
+    leaving = [(sweep, arrival) for sweep, arrival in zip(trace.sweeps, trace.arrivals) if arrival is not None]
+    return [(sweep, arrival, outcome) for (sweep, arrival), outcome in zip(leaving, trace.result.outcomes)]
+
+
+def fade_events(trace):
+    """Stimulus cycle of every fade hold of a trace."""
+    offset = trace.segment.first + trace.skip - ofdr_model.STREAM_OFFSET + EVENT_OFFSET
+    return [offset + arrival + SEGMENT_CYCLES * segment
+            for sweep, arrival, _ in processed(trace) for segment in sweep.fade_holds]
+
+
+def fade_at_cursor(scenario, trace, cursor, clears):
+    """Bit 10 at a read issued at a stimulus cycle, with clears of it written at the cycles given."""
+    outcomes = set()
+    for shift in (-EVENT_MARGIN, EVENT_MARGIN):
+        events = [event + shift for event in fade_events(trace)]
+        outcomes.add(int(any(event < cursor and not any(event < clear < cursor for clear in clears)
+                             for event in events)))
+    if len(outcomes) != 1:
+        raise ValueError(f"{scenario.name}: FADE_HOLD at stimulus cycle {cursor} depends on the pipeline's timing")
+    return outcomes.pop()
+
+
+def fade_after_word(scenario, trace, delivered, word, settled=True):
+    """Bit 10 when the sink has taken a word of the trace's delivered sweep `delivered`.
+
+    A settled read comes at least three hclk cycles after the word, so the
+    word's own segment counts.
+    """
+    sweeps = processed(trace)
+    position = [number for number, (_, _, outcome) in enumerate(sweeps) if outcome != "dropped"][delivered]
+    last_segment = word // combiner.WORDS if settled else word // combiner.WORDS - 1
+    if any(sweep.fade_holds for sweep, _, _ in sweeps[:position]) \
+            or any(segment <= last_segment for segment in sweeps[position][0].fade_holds):
+        return 1
+    # The next sweep reaches the estimator a frame later, after the words of
+    # this one have left, unless stalls hold them back.
+    later = sweeps[position:position + (3 if scenario.stalls else 1)]
+    if any(sweep.fade_holds for sweep, _, _ in later):
+        raise ValueError(f"{scenario.name}: FADE_HOLD at word {word} of sweep {delivered} is not decided")
+    return 0
+
+
+def clear_cursors(scenario):
+    first, step, count, period, groups = scenario.clear_series
+    return [first + group * period + number * step for group in range(groups) for number in range(count)]
+
+
+def clear_series_sets(scenario, trace):
+    """Whether fade holds come every segment from before each clear of the series to after the read behind it."""
+    events = sorted(fade_events(trace))
+    for clear in clear_cursors(scenario):
+        window = [event for event in events
+                  if clear - 2 * EVENT_MARGIN <= event <= clear + CLEAR_READ + 2 * EVENT_MARGIN]
+        if not window or window[0] > clear - EVENT_MARGIN or window[-1] < clear + CLEAR_READ + EVENT_MARGIN \
+                or max(later - earlier for earlier, later in zip(window, window[1:])) > SEGMENT_CYCLES:
+            return 0
+    return 1
+
+
+def fade_entries(scenario, traces, plan, revision):
+    """Plan entries of the FADE_HOLD checks, and bit 10 of the final STATUS."""
+    first_delivered = []
+    count = 0
+    for number, trace in enumerate(traces):
+        first_delivered.append(count)
+        count += scenario.reset_cut + 1 if number == 0 and scenario.reset_cut is not None else len(trace.result.delivered)
+    if len(scenario.probes) > MAX_PROBES:
+        raise ValueError("too many probes")
+    plan[PLAN_PROBES] = len(scenario.probes)
+    for index, (number, delivered, word) in enumerate(scenario.probes):
+        value = fade_after_word(scenario, traces[number], delivered, word)
+        plan[PLAN_PROBE + 3 * index:PLAN_PROBE + 3 * index + 3] = [first_delivered[number] + delivered, word, value]
+    if scenario.reset_cut is not None:
+        plan[PLAN_FADE_BEFORE_RESET] = fade_after_word(scenario, traces[0], scenario.reset_cut,
+                                                       plan[PLAN_RESET_WORD], settled=False)
+    clears = list(scenario.fade_clears)
+    if scenario.clear_series is not None:
+        first, step, count, period, groups = scenario.clear_series
+        sets = clear_series_sets(scenario, traces[0])
+        if fade_events(traces[0]) and not sets:
+            raise ValueError(f"{scenario.name}: the fade holds do not cover every clear of the series")
+        plan[PLAN_CLEARS:PLAN_CLEAR_PERIOD + 1] = [count, first, step, sets, groups, period]
+        clears += clear_cursors(scenario)
+    if scenario.fabric_reset_at is not None:
+        before = fade_at_cursor(scenario, traces[0], scenario.fabric_reset_at, clears)
+        if fade_at_cursor(scenario, traces[0], scenario.fabric_reset_at + 40, clears) != before:
+            raise ValueError(f"{scenario.name}: a fade hold during the fabric reset")
+        plan[PLAN_FADE_BEFORE_RESET] = before
+        stopped_by = scenario.stopped_by if scenario.stopped_by is not None else scenario.length
+        plan[PLAN_FADE_AT_STOP] = fade_at_cursor(scenario, traces[0], stopped_by, clears)
+    last_clears = clears if len(traces) == 1 else []
+    if fade_at_cursor(scenario, traces[-1], 1 << 30, last_clears):
+        plan[PLAN_FINAL_STATUS] |= FADE_HOLD
+    if isinstance(scenario, FadeScenario):
+        scenario.check_fades(traces, revision)
+
+
+def build(scenario, revision="base"):
     """Run the model over the scenario; returns (stimulus words, expected lines, plan, zero-filled segments)."""
     plan = scenario.plan
     all_lines = []
@@ -634,10 +902,12 @@ def build(scenario):
     delivered = 0
     dropped = 0
     cut = scenario.reset_cut
+    traces = []
     for number, segment in enumerate(scenario.segments):
         skip = 0 if number == 0 else 2
         stalls = scenario.stalls if number == 0 else []
-        sweeps, arrivals, result = stream_of(scenario, segment, skip, tables(), stalls)
+        sweeps, arrivals, result = stream_of(scenario, segment, skip, tables(), stalls, revision)
+        traces.append(Trace(segment, skip, sweeps, arrivals, result))
         lines, zeros = expected_words(sweeps, arrivals, result)
         if number == 0 and cut is not None:
             lines = lines[:(cut + 1) * ofdr_model.SWEEP_WORDS]
@@ -660,6 +930,8 @@ def build(scenario):
     for index, (cursor, value) in enumerate(scenario.writes):
         plan[PLAN_WRITE + 2 * index] = cursor
         plan[PLAN_WRITE + 2 * index + 1] = value
+    if revision == "respin" or scenario.name in FADE_RUNS:
+        fade_entries(scenario, traces, plan, revision)
 
     stimulus = []
     for segment in scenario.segments:
@@ -681,18 +953,26 @@ def write_hex(path, values, digits, comment):
 
 
 def write_run(name):
-    scenario = RUNS[name]()
-    stimulus, lines, plan, zero_segments = build(scenario)
-    folder = CASES / name
-    folder.mkdir(parents=True, exist_ok=True)
-    write_hex(folder / "stimulus.hex", stimulus, 13,
-              "one cycle a line: {in_sweep_start, in_delay[3:0], in_phase[15:0], in_sample_b[13:0], in_sample_a[13:0]}")
-    write_hex(folder / "expected.hex", lines, 9,
-              "one output word a line: {zero allowed, out_last, out_data[31:0]}")
-    write_hex(folder / "plan.hex", [value & 0xFFFFFFFF for value in plan], 8,
-              "run parameters, indexed as in the testbench's PLAN_ names")
-    print(f"{name}: {len(stimulus)} cycles, {len(lines)} words, delivered {plan[PLAN_DELIVERED]}, "
-          f"dropped {plan[PLAN_DROPPED]}, zero-filled segments {zero_segments}")
+    stimulus_written = None
+    for revision, folder in (("base", CASES / name), ("respin", RESPIN_CASES / name)):
+        scenario = RUNS[name]()
+        stimulus, lines, plan, zero_segments = build(scenario, revision)
+        folder.mkdir(parents=True, exist_ok=True)
+        if stimulus_written is None:
+            write_hex(folder / "stimulus.hex", stimulus, 13,
+                      "one cycle a line: {in_sweep_start, in_delay[3:0], in_phase[15:0], in_sample_b[13:0], in_sample_a[13:0]}")
+            stimulus_written = stimulus
+        elif stimulus != stimulus_written:
+            raise ValueError(f"{name}: the stimulus differs between the revisions")
+        write_hex(folder / "expected.hex", lines, 9,
+                  "one output word a line: {zero allowed, out_last, out_data[31:0]}")
+        write_hex(folder / "plan.hex", [value & 0xFFFFFFFF for value in plan], 8,
+                  "run parameters, indexed as in the testbench's PLAN_ names")
+        fades = ""
+        if revision == "respin":
+            fades = f", FADE_HOLD at the end {int(bool(plan[PLAN_FINAL_STATUS] & FADE_HOLD))}"
+        print(f"{name} ({revision}): {len(stimulus)} cycles, {len(lines)} words, delivered {plan[PLAN_DELIVERED]}, "
+              f"dropped {plan[PLAN_DROPPED]}, zero-filled segments {zero_segments}{fades}")
 
 
 def write_tables():
