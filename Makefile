@@ -264,3 +264,28 @@ respin-off-equivalence: $(NETLIST) $(RESPIN)/off/rtl/files.f
 # The base revision's testbench on the off copy
 respin-off-bench: $(RESPIN)/off/rtl/files.f
 	$(BENCH_RUN) $(RESPIN)/off/rtl $(RESPIN)/off/bench $(BENCH_TESTS)
+
+# The respin's testbench: the base revision's runs and the fade-hold runs, with the expectations
+# of the revision that +revision names. On the patched RTL it expects the respin, and on the
+# frozen RTL the base revision, whose STATUS bit 10 must read 0 through every fade.
+RESPIN_BENCH = BENCH_FILE=tb/ofdr_combiner_respin_tb.sv BENCH_TOP=ofdr_combiner_respin_tb
+RESPIN_BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("tb/respin_bench.json"))["plusargs"]))')
+
+.PHONY: respin-bench respin-bench-base respin-bench-bad-input
+respin-bench: $(RESPIN)/rtl/files.f
+	$(RESPIN_BENCH) BENCH_ARGS=+revision=respin $(BENCH_RUN) $(RESPIN)/rtl $(RESPIN)/bench $(RESPIN_BENCH_TESTS)
+
+respin-bench-base:
+	$(RESPIN_BENCH) BENCH_ARGS=+revision=base $(BENCH_RUN) rtl $(RESPIN)/bench_base $(RESPIN_BENCH_TESTS)
+
+# The respin's expectations on the frozen RTL, where every run must fail
+respin-bench-bad-input:
+	@status=0; \
+	for test in $(RESPIN_BENCH_TESTS); do \
+	  if $(RESPIN_BENCH) BENCH_ARGS=+revision=respin $(BENCH_RUN) rtl $(RESPIN)/bench_bad $$test > /dev/null; then \
+	    echo "$$test: passes on the base revision"; status=1; \
+	  else \
+	    echo "$$test: fails on the base revision"; \
+	  fi; \
+	done; \
+	exit $$status
