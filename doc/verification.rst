@@ -586,3 +586,236 @@ Open points
   ``sample_reset`` and ``enable_in_flush`` runs pass for two of four seeds.
   For the other two, assertions in the RTL without a reset qualifier fire at
   the first clock edge, before any reset can act.
+
+Respin testbench
+================
+
+The respin adds the fade hold and its status bit FADE_HOLD (STATUS bit 10),
+as the specification's section 'Respin: fade hold' and the interface
+document give them. Its bench, ``tb/ofdr_combiner_respin_tb.sv``, is the
+base bench with bit 10 named and expected, two more runs, and its cases
+chosen by ``+revision=respin`` (the default) or ``+revision=base``. It was
+written from those two documents and the model, without the respin's RTL
+patch. The base bench, its runs and its cases stay as they are.
+
+Cases of both revisions
+-----------------------
+
+``python3 -m model.make_cases`` runs the model once for each revision. The
+stimulus and the base revision's plan and expected words go into
+``tests/cases/<run>/``, as before, and the respin's plan and expected words
+(the model at ``revision="respin"``) into ``tests/cases/respin/<run>/``. The
+stimulus is the same for both. The base revision's files of the ten earlier
+runs come out unchanged, so the base bench reads what it read before.
+
+The model lists in ``fade_holds`` which segments of each sweep were held. The
+generator turns that list into the bench's expectations of bit 10, on the
+rules of the interface document:
+
+* A STATUS read whose address phase comes at least three ``hclk`` cycles
+  after the sink has taken the first word of a held segment reads 1, and so
+  does every later read until a clear or a sample reset.
+* A read reads 0 while no segment since the last sample reset or clear has
+  been held. The generator claims 0 only where the next sweep that reaches
+  the estimator comes a frame later, after the words read so far have left.
+* A read at a given stimulus cycle (a fabric reset, a read once stopped, the
+  end of a run) is judged from when the estimator takes each held segment:
+  about 85 cycles into the frame two after the sweep's own, then 32 cycles a
+  segment and 27 into the segment. The generator takes that time within
+  100 cycles either way and refuses a check whose outcome changes within
+  that margin.
+
+At the respin, every sweep of the ten base cases that reaches the estimator
+holds 9 to 31 segments, so each of these runs ends with bit 10 set, and its
+words differ from the base revision's from the first held segment on.
+
+Changes to the base runs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - at the respin
+   * - every run
+     - every word against the respin model, the final STATUS with bit 10 as
+       the model gives it, and bit 10 among the closing clears, so that a
+       run ends with three clears written back to back where all three bits
+       are set
+   * - ``sample_reset``
+     - bit 10 must read set in the STATUS read just before the reset, 0 in
+       the reads during it (STATUS 0x0000_0007), and 0 after the release
+       until the datapath has taken CONTROL again
+   * - ``fabric_reset``
+     - bit 10 must read set before the reset, in the first cycle after it
+       and once stopped, because the sample domain keeps its sticky bits
+   * - ``registers``
+     - the clear of OVERFLOW also clears bit 10, which must read 0 in the
+       read right behind the write. Fade holds arrive while that clear
+       crosses, so the read 600 ns later does not judge bit 10.
+
+Fade-hold runs
+--------------
+
+The bench allows twelve runs, so the directed cases are two runs, each with
+several parts. Their sweeps are tones, one in the middle of each segment's
+band in both channels, with 5 LSB of noise, at AVG_SHIFT 0, so that a
+segment's averages are the sweep's own sums and a segment fades in exactly
+the sweep that leaves it dark. A dark segment ends at a level of 32 to 49, a
+lit one at about 80. Two faint amplitudes put a segment just under the
+floor (level 60 to 63, held) and just over it (64 to 67, not held). The
+generator checks in every sweep that the model holds exactly the planned
+segments and that the faint ones have those levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it checks
+     - covers
+   * - ``fade_hold``
+     - Segment 0 dark in the seed sweep and the two after it. Their words
+       must match the model, whose segment 0 always takes the start value,
+       and bit 10 must read 0 after word 40 of the second and third sweep.
+       The fourth sweep fades in mid-sweep (segments 1, 9, 10, 20 and 31
+       dark, 14 and 25 just under the floor, 15 and 26 just over it). Bit 10
+       must read 1 three ``hclk`` cycles after its word 32, the first word
+       of the first held segment. ``rst_sample_n`` then falls at word 500
+       of that sweep, with the bit set. During the reset STATUS reads
+       0x0000_0007, after it bit 10 reads 0, and the first sweep after the
+       reset seeds. The same follows once more with segment 0 dark in the
+       seed sweep after the reset, so that a hold of segment 0 would use the
+       reference register's content from before the reset. The third sweep
+       after the reset fades in segments 2, 3 and 30 (dark) and 17 (just
+       under the floor, with 18 just over it), and bit 10 must read 1 after
+       its word 64.
+     - rule and segment 0 of the section 'Respin: fade hold', the bound of
+       write-1-to-clear, reset of ``rst_sample_n`` alone
+   * - ``fade_status``
+     - A lit seed sweep, six dark sweeps and four lit ones. While the
+       estimator takes the dark sweeps it holds a segment every 32 cycles,
+       and the bench clears bit 10 36 times, six in each sweep, 117 cycles
+       apart and two cycles later in each sweep than in the one before, so
+       that the clears fall at all 32 phases of the segment. Each
+       clear is a write of 0x0000_0400 with a STATUS read right behind it,
+       which must show bit 10 as 0, and a read 800 ns later must show it set
+       again. Later, while the estimator takes lit sweeps, ``hresetn`` falls
+       for four cycles with the bit set: STATUS must read 0x0000_0402 in the
+       first cycle after it, CONTROL its reset value, the datapath must stop
+       with every sweep delivered, and bit 10 must still be set once
+       stopped.
+     - a set that meets a clear, reset of ``hresetn`` alone
+   * - every run, at ``+revision=base`` on the frozen RTL
+     - the base revision's words, and bit 10 reads 0 in every read above,
+       through every fade
+     - the base revision's bit 10
+
+.. list-table:: plan of the fade-hold runs, from ``python3 -m model.make_cases``
+   :header-rows: 1
+
+   * - run
+     - stimulus cycles
+     - words
+     - delivered
+     - dropped
+     - zero-filled segments
+   * - ``fade_hold``
+     - 22,940
+     - 8,192 (4 sweeps before the reset, 4 after)
+     - 4
+     - 0
+     - 0
+   * - ``fade_status``
+     - 22,624
+     - 11,264
+     - 11
+     - 0
+     - 0
+
+Running
+-------
+
+``make respin-bench`` runs the twelve runs in the simulator on the patched
+copy of ``make respin-rtl``, ``make respin-bench-base`` runs them on the
+frozen RTL at ``+revision=base``, and ``make respin-bench-bad-input`` runs
+the respin's expectations on the frozen RTL, where each run must fail. The
+runs and their plusargs are listed in ``tb/respin_bench.json``, which is the
+``bench`` entry of the respin's design description for sign-off. Each of
+the three targets takes under a minute.
+
+Results
+-------
+
+The runs below were made at commit ``be17f37`` with two threads. ``respin-bench-1`` to ``respin-bench-bad-1`` ran in the simulator
+through ``tools/bench.sh``, and ``respin-function-1`` is the sign-off
+command's bench, coverage and mutant checks (Verilator) on the patched RTL,
+with the respin bench as the ``bench`` entry of its design description. The
+record is in the runs folder under ``respin_bench.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - what
+     - result
+   * - ``respin-bench-1``
+     - ``make respin-bench``, patched RTL, respin cases
+     - all twelve runs pass, 6.9 s for the twelve
+   * - ``respin-bench-base-1``
+     - ``make respin-bench-base``, frozen RTL, base cases
+     - all twelve pass, and bit 10 reads 0 in every read of the fade-hold
+       runs, after 36 clears too
+   * - ``respin-bench-bad-1``
+     - ``make respin-bench-bad-input``, frozen RTL, respin cases
+     - all twelve fail, each on its words and on bit 10 (for example
+       ``sweep 3 word 32: FADE_HOLD reads 0, expected 1`` in ``fade_hold``,
+       and ``clear 0.0: STATUS 00000000 800 ns after it`` in
+       ``fade_status``)
+   * - ``respin-function-1``
+     - ``signoff run`` of the respin's configuration, ``--only
+       bench,coverage,mutants``
+     - bench 16 of 16 items, coverage 99.1% of lines (1,600 of 1,614) and
+       98.0% of branches (779 of 795), mutants 28 of 30 over all modules
+       and 17 of 20 in control logic, all three passing
+
+In ``respin-bench-1``, the probes of ``fade_hold`` read 0x0000_0000 after
+word 40 of sweeps 1, 2, 4 and 5 and 0x0000_0400 after word 32 of sweep 3 and
+word 64 of sweep 6, every one of the 36 clears of ``fade_status`` was
+followed by a set, and STATUS read 0x0000_0402 in the first cycle after its
+fabric reset (0x0000_0702 in ``fabric_reset``).
+
+The five mutants that survive in ``respin-function-1`` are the five of the
+base revision's draw, with the same reasons (see 'Mutant survivors' above).
+The default draw put no mutant into the respin's new logic, so the mutant
+check says nothing about it. That logic is checked by the fade-hold runs
+and by the bad input of ``respin-bench-bad-1``, on which the frozen RTL
+stands for a respin with the hold and the bit left out.
+
+Open points of the respin bench
+-------------------------------
+
+* The bench can't see in which ``clk_sample`` cycle a clear reaches the
+  sample domain, so it can't tell whether one of the 36 clears of
+  ``fade_status`` met a fade hold in the same cycle. The clears are issued
+  at all 32 phases of the segment, within the jitter of the ``hclk`` edges
+  and the crossing, so one of them is likely to. Every one of them must read
+  0 at once and 1 after the next hold, which the set-wins rule and the rule
+  for later events both give.
+* The generator's times of the fade holds rest on the interface document's
+  figure of about 85 cycles into the frame, with 100 cycles of margin
+  either way. A pipeline that took a sweep much later would fail the
+  ``fade_status`` clears and the reads before a fabric reset.
+* Not covered by a check of its own: a segment held only because its
+  ``rho`` is zero with a level of 64 or more (which must set nothing), a
+  dropped sweep or a zero-filled segment setting the bit (``stall_overflow``
+  has both, but other holds set the bit anyway), averaging at AVG_SHIFT
+  above 0 in the fade-hold runs (the ten base runs at the respin hold at
+  AVG_SHIFT 0 to 8), a clear of bit 10 crossing at ``hresetn`` or at
+  ``rst_sample_n``, and the revision test of the interface document's
+  section 'Revisions' as software would run it.
+* The bench ran on the patched RTL in the four-state simulator of
+  ``tools/bench.sh`` and in Verilator under sign-off. It was not run on the
+  respin's netlists (sign-off's gate-level check).

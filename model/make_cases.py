@@ -646,7 +646,7 @@ def enable_in_flush():
 # a segment fades in exactly the sweep that leaves it dark. Noise of 5 LSB
 # leaves a dark segment at about level 45, and the two faint amplitudes put a
 # segment just under the floor (level 60 to 63) and just over it (64 to 67).
-# The amplitudes were found with the model, and fade_levels() checks them.
+# The amplitudes were found with the model, and FadeScenario.check_fades() checks them.
 TONE_BIN = 16
 BRIGHT = 300
 FAINT_HELD = 42
