@@ -21,6 +21,8 @@ missing = [name for name in design["files"] if os.path.basename(name) not in pat
 if missing:
     raise SystemExit("respin_design.py: the patched RTL lacks %s" % ", ".join(missing))
 design["files"] = [patched[os.path.basename(name)] for name in design["files"]]
+# The respin's bench: the base runs with respin expectations and the directed fade-hold runs
+design["bench"] = json.load(open(os.path.join(root, "tb/respin_bench.json")))
 with open(args.output, "w") as out:
     json.dump(design, out, indent=2)
     out.write("\n")
