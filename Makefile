@@ -141,6 +141,7 @@ build/flow/antenna/ofdr_combiner.def: build/flow/eco/ofdr_combiner.def $(SRAM_LE
 	  ANTENNA_GATES=$(CURDIR)/$(dir $@)after.txt $(ANTENNA_CHECK) 2>&1 | tee $(dir $@)check_after.log
 	@if [ -s $(dir $@)after.txt ]; then echo "antenna: violations left after the diodes, see $(dir $@)after.rpt"; exit 1; fi
 	mv $(dir $@)after/ofdr_combiner.def $@
+	STAGE_ODB=$(RESULTS)/5_route.odb STAGE_DIR=$(CURDIR)/$(dir $@) PARASITICS=extracted $(PNR_RUN) flow/report_stage.tcl
 
 # The antenna report reader on good, damaged and missing reports
 antenna-report-test:

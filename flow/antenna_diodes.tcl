@@ -1,4 +1,5 @@
-# Antenna diodes at the gates that flow/antenna_check.tcl listed, on the database after the ECO round
+# Antenna diodes, or buffers at macro pins, at the gates that flow/antenna_check.tcl listed, on the
+# database after the ECO round
 set channel [open $::env(ANTENNA_GATES)]
 set gates {}
 foreach line [split [read $channel] "\n"] {
@@ -18,6 +19,11 @@ if {![dict size $gates]} {
   exit
 }
 
+# Libraries for the buffers at macro pins
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach lib [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib] {
+  read_liberty $lib
+}
 read_db $::env(ANTENNA_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,6 +75,30 @@ foreach key [dict keys $gates] {
     lassign [$inst getLocation] x y
   }
 
+  # A macro pin gets a buffer in place of a diode. The check credits no diffusion on the pin's
+  # layer where the wire leaves the pin through a via inside the pin, so a diode there does not
+  # lift the limit, while a buffer leaves the pin a short net and puts the long wire on a cell's
+  # gate, which is credited as usual.
+  if {[[$inst getMaster] isBlock]} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin_path] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name antenna_buffer -net_name antenna_net
+    set pin_net [$iterm getNet]
+    set buffer ""
+    foreach driver [$pin_net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set buffer [$driver getInst]
+      }
+    }
+    if {$buffer eq "" || $pin_net eq $net} {
+      error "antenna_diodes.tcl: no buffer was put before $pin_path"
+    }
+    incr index
+    dict set diodes $buffer [list $x $y $pin_path $net_name]
+    lappend nets $net $pin_net
+    continue
+  }
+
   set diode [odb::dbInst_create $block $diode_master signoff_antenna_[incr index]]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
@@ -118,4 +148,4 @@ if {$violations > 0} {
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
 write_db $::env(ANTENNA_OUT)
-puts "antenna: [dict size $diodes] diodes placed and routed"
+puts "antenna: [dict size $diodes] diodes and buffers placed and routed"
