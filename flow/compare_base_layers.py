@@ -4,6 +4,7 @@
 import argparse
 import sys
 import time
+from collections import Counter
 
 import klayout.db as db
 
@@ -59,12 +60,12 @@ def main():
                 texts.append(db.Texts())
                 continue
             regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
-            texts.append(db.Texts(layout.top_cell().begin_shapes_rec(index), store))
+            texts.append(db.Texts(layout.top_cell().begin_shapes_rec(index)))
         difference = regions[0] ^ regions[1]
         area = difference.area() * base.dbu * base.dbu
         polygons = difference.count()
-        text_difference = texts[0] ^ texts[1] if hasattr(texts[0], "__xor__") else None
-        text_count = text_difference.count() if text_difference is not None else 0
+        labels = [Counter((t.string, t.trans.disp.x, t.trans.disp.y) for t in group.each()) for group in texts]
+        text_count = sum(((labels[0] - labels[1]) + (labels[1] - labels[0])).values())
         shapes = regions[0].count()
         same = polygons == 0 and text_count == 0
         failed += not same

@@ -654,7 +654,7 @@ class Change:
 
     def new_flop(self, inst, pin):
         cell, pins = self.patched.insts[inst]
-        if not re.search(r"__df(r?)tp_\d+$", cell) or pin != "Q":
+        if not re.search(r"__df[xr]tp_\d+$", cell) or pin != "Q":
             raise SystemExit("respin_change.py: new register %s (%s) has no spare of its kind" % (inst, cell))
         if inst not in self.flops:
             self.flops[inst] = {"cell": cell, "q_net": pins[pin], "domain": self.clock_domain(pins["CLK"]),
@@ -687,11 +687,31 @@ class Change:
         if value in self.index:
             return self.index[value]
         old = self.current[self.base_sinks[key]]
-        for source in self.cone_nets(self.patched, [net], limit=200):
+        joins = (("or2", lambda a, b: a | b), ("and2", lambda a, b: a & b))
+        cone = self.cone_nets(self.patched, [net], limit=200)
+        for source in cone:
             extra = self.patched_values[source]
-            for kind, function in (("or2", lambda a, b: a | b), ("and2", lambda a, b: a & b)):
+            for kind, function in joins:
                 if function(old, extra) == value and extra != value:
                     return self.gate(kind, [("sink", key), self.build(source)], key[0])
+
+        # The old value joined with one new gate over two values that the layout already has, such
+        # as a set term that the patched netlist spreads over several cells
+        have = {}
+        for source in cone:
+            found = self.index.get(self.patched_values[source])
+            if found is not None:
+                have.setdefault(self.patched_values[source], found)
+        pairs = list(have.items())
+        for first in range(len(pairs)):
+            for second in range(first + 1, len(pairs)):
+                (a, ref_a), (b, ref_b) = pairs[first], pairs[second]
+                for inner in ("nor2", "nand2", "and2", "or2"):
+                    extra = SPARE_TYPES[inner][2](a, b)
+                    for kind, function in joins:
+                        if function(old, extra) == value and extra != value:
+                            made = self.gate(inner, [ref_a, ref_b], key[0])
+                            return self.gate(kind, [("sink", key), made], key[0])
         return self.build(net)
 
     def sweep(self):
@@ -809,11 +829,12 @@ def write_outputs(change, tcl_path, report_path):
         for index in change.used:
             gate = change.gates[index]
             pins = " ".join("%s %s" % (pin, reference(change, ref)) for pin, ref in gate["inputs"].items())
-            out.write("  {g%d %s {%s} {%s}}\n" % (index, gate["kind"], pins, gate["origin"]))
+            out.write("  {g%d %s {%s} {%s} {%s}}\n" % (index, gate["kind"], pins, gate["origin"],
+                                                   " ".join(sorted(serve[index]))))
         out.write("}\nset change_flops {\n")
         for name, flop in sorted(change.flops.items()):
             pins = " ".join("%s %s" % (pin, reference(change, ref)) for pin, ref in flop["inputs"].items())
-            out.write("  {{%s} %s {%s}}\n" % (name, flop["domain"], pins))
+            out.write("  {{%s} %s {%s} {%s}}\n" % (name, flop["domain"], pins, name.split(".")[0]))
         out.write("}\nset change_rewires {\n")
         for net, ref in change.rewire_sources:
             inst, pin = change.base.driver[net]

@@ -54,6 +54,13 @@ proc extract {name} {
 }
 extract before
 lassign [measure before] setup_before hold_before slews_before
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set limits_before [dict create]
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
+    dict set limits_before $pin 1
+  }
+}
 set antennas_before [check_antennas]
 
 # Spare pool: free gates keep every input on their group's low tie and leave the output open;
@@ -151,12 +158,12 @@ proc loads_place {net} {
 # other nodes
 set nodes {}
 foreach gate $change_gates {
-  lassign $gate id kind pins origin
-  dict set nodes $id [dict create kind $kind pins $pins origin $origin fixed {} links {} role "gate"]
+  lassign $gate id kind pins origin units
+  dict set nodes $id [dict create kind $kind pins $pins origin $origin fixed {} links {} role "gate" units $units]
 }
 foreach flop $change_flops {
-  lassign $flop name domain pins
-  dict set nodes $name [dict create kind $domain pins $pins origin $name fixed {} links {} role "flop"]
+  lassign $flop name domain pins units
+  dict set nodes $name [dict create kind $domain pins $pins origin $name fixed {} links {} role "flop" units $units]
 }
 proc add_fixed {id place} {
   if {[llength $place] == 2} {
@@ -165,7 +172,6 @@ proc add_fixed {id place} {
 }
 proc add_link {a b} {
   dict with ::nodes $a { lappend links $b }
-  dict with ::nodes $b { lappend links $a }
 }
 proc source_place {ref} {
   switch [lindex $ref 0] {
@@ -177,7 +183,10 @@ proc source_place {ref} {
 dict for {id node} $nodes {
   foreach {pin ref} [dict get $node pins] {
     switch [lindex $ref 0] {
-      gate - flop { add_link $id [lindex $ref 1] }
+      gate - flop {
+        add_link $id [lindex $ref 1]
+        add_link [lindex $ref 1] $id
+      }
       tie { }
       default { add_fixed $id [source_place $ref] }
     }
@@ -196,9 +205,20 @@ foreach sink $change_sinks {
   }
 }
 
-# Each node goes to the nearest free spare of its kind, from the centroid of its fixed pins and
-# of its linked nodes. Nodes with the most fixed pins go first, and the centroids are worked out
-# again after each choice.
+# Each node goes to the nearest free spare of its kind, from the median in x and in y of its fixed
+# pins and its linked nodes, which gives the shortest wires in Manhattan measure: a gate between
+# two pins near the register block and one in the estimator sits at the register block, and only
+# one wire is long. Nodes with the most fixed pins go first, and the medians are worked out again
+# after each choice.
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $values $middle]
+  }
+  return [expr {([lindex $values $middle-1] + [lindex $values $middle]) / 2.0}]
+}
 proc anchor {id places} {
   set points [dict get $::nodes $id fixed]
   foreach link [dict get $::nodes $id links] {
@@ -209,13 +229,8 @@ proc anchor {id places} {
   if {![llength $points]} {
     return {}
   }
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] [llength $points]]
+  return [list [median [lmap point $points { lindex $point 0 }]] [median [lmap point $points { lindex $point 1 }]] \
+    [llength $points]]
 }
 set chosen [dict create]
 set places [dict create]
@@ -264,6 +279,176 @@ while {[llength $open]} {
   lappend choice_lines [format "%-5s %-6s %-26s %-9s %7.1f %7.1f %7.1f  %d points at (%.1f, %.1f); next free %s" \
     $id $kind [$inst getName] $group $x $y $distance $count $ax $ay $next]
 }
+# Long connections get repeaters: a chain of free spare gates that the shortest-path search below
+# finds with the least estimated delay. At the slow corner a size-2 inverter took about 0.3 ns
+# plus 1.2 ps for each um of wire it drives, the NAND or NOR with joined inputs a little more, and
+# the size-2 AND or OR, which are two stages, about 0.6 ns plus as much for the wire. No hop is
+# longer than 300 um, which keeps a size-2 inverter's slew under the limit. The first is at most
+# 200 um from a new gate or flop, since a NOR rises slowly and the flops are size 1, and at most
+# 150 um from a cell of the base, whose net may already be near its limit: a base net gets no new
+# wire longer than that. The chain does not invert. The size-1 mux and XOR are left out.
+set reach 300.0
+set first_reach 200.0
+set base_reach 150.0
+set buffer_pins {inv {A} nand2 {A B} nor2 {A B} and2 {A B} or2 {A B}}
+set stage_delay {inv {0.3 0.0012} nand2 {0.35 0.0014} nor2 {0.4 0.0018} and2 {0.6 0.0012} or2 {0.65 0.0012}}
+set inverting {inv nand2 nor2}
+set repeaters 0
+proc point_of {ref} {
+  if {[lindex $ref 0] in {gate flop}} {
+    return [dict get $::places [lindex $ref 1]]
+  }
+  return [source_place $ref]
+}
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc stage {kind hop} {
+  lassign [dict get $::stage_delay $kind] fixed slope
+  return [expr {$fixed + $slope * $hop}]
+}
+proc repeat {ref target label units} {
+  set source [point_of $ref]
+  set length [manhattan $source $target]
+  switch [lindex $ref 0] {
+    gate - flop { set first $::first_reach }
+    default { set first $::base_reach }
+  }
+  if {$length <= $first} {
+    return $ref
+  }
+
+  # Candidates in the box around both ends, one of each kind in a group
+  set x0 [expr {min([lindex $source 0], [lindex $target 0]) - $::reach}]
+  set x1 [expr {max([lindex $source 0], [lindex $target 0]) + $::reach}]
+  set y0 [expr {min([lindex $source 1], [lindex $target 1]) - $::reach}]
+  set y1 [expr {max([lindex $source 1], [lindex $target 1]) + $::reach}]
+  set cells {}
+  set seen {}
+  foreach cell $::pool {
+    lassign $cell kind group inst x y
+    if {![dict exists $::buffer_pins $kind] || [$inst getName] in $::taken || "$group $kind" in $seen} {
+      continue
+    }
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      continue
+    }
+    lappend seen "$group $kind"
+    lappend cells [list $kind $group $inst $x $y]
+  }
+
+  # Shortest path over (cell, parity); the source is state -1
+  set count [llength $cells]
+  set cost [dict create]
+  set before [dict create]
+  set done [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $cells $index] kind group inst x y
+    set hop [manhattan $source [list $x $y]]
+    if {$hop <= $first} {
+      set parity [expr {$kind in $::inverting}]
+      dict set cost "$index $parity" 0.0
+      dict set before "$index $parity" -1
+    }
+  }
+  set best {}
+  while {1} {
+    set state {}
+    dict for {key value} $cost {
+      if {![dict exists $done $key] && (![llength $state] || $value < [lindex $state 1])} {
+        set state [list $key $value]
+      }
+    }
+    if {![llength $state]} {
+      break
+    }
+    lassign $state key value
+    dict set done $key 1
+    lassign $key index parity
+    lassign [lindex $cells $index] kind group inst x y
+    set here [list $x $y]
+    if {[llength $best] && $value >= [lindex $best 1]} {
+      break
+    }
+    set last [manhattan $here $target]
+    if {$parity == 0 && $last <= $::reach} {
+      set total [expr {$value + [stage $kind $last]}]
+      if {![llength $best] || $total < [lindex $best 1]} {
+        set best [list $key $total]
+      }
+    }
+    for {set next 0} {$next < $count} {incr next} {
+      lassign [lindex $cells $next] next_kind next_group next_inst nx ny
+      if {$next == $index} {
+        continue
+      }
+      set hop [manhattan $here [list $nx $ny]]
+      if {$hop > $::reach} {
+        continue
+      }
+      set next_key "$next [expr {$parity ^ ($next_kind in $::inverting)}]"
+      set total [expr {$value + [stage $kind $hop]}]
+      if {![dict exists $done $next_key] && (![dict exists $cost $next_key] || $total < [dict get $cost $next_key])} {
+        dict set cost $next_key $total
+        dict set before $next_key $key
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "respin_eco.tcl: no chain of free spares repeats $label over [format %.0f $length] um"
+  }
+
+  # The chain from the source, then its cells wired in order
+  set chain {}
+  for {set key [lindex $best 0]} {$key ne "-1"} {set key [dict get $before $key]} {
+    set chain [linsert $chain 0 [lindex $key 0]]
+  }
+  set current $ref
+  set here $source
+  set step 0
+  foreach index $chain {
+    lassign [lindex $cells $index] kind group inst x y
+    incr step
+    set id r$::repeaters
+    incr ::repeaters
+    set pins {}
+    foreach pin [dict get $::buffer_pins $kind] {
+      lappend pins $pin $current
+    }
+    dict set ::nodes $id [dict create kind $kind pins $pins origin "repeater on $label" fixed {} links {} role gate \
+      units $units]
+    dict set ::chosen $id $inst
+    dict set ::places $id [list $x $y]
+    lappend ::taken [$inst getName]
+    lappend ::choice_lines [format "%-5s %-6s %-26s %-9s %7.1f %7.1f %7.1f  repeater %d of %d on %s (%.0f um), %.0f um from the last; chain estimate %.2f ns" \
+      $id $kind [$inst getName] $group $x $y [manhattan [list $x $y] $target] $step [llength $chain] $label $length \
+      [manhattan $here [list $x $y]] [lindex $best 1]]
+    set current [list gate $id]
+    set here [list $x $y]
+  }
+  return $current
+}
+foreach id [dict keys $nodes] {
+  set pins {}
+  foreach {pin ref} [dict get $nodes $id pins] {
+    if {[lindex $ref 0] ne "tie"} {
+      set ref [repeat $ref [dict get $places $id] "$id/$pin" [dict get $nodes $id units]]
+    }
+    lappend pins $pin $ref
+  }
+  dict set nodes $id pins $pins
+}
+set sinks_repeated {}
+foreach sink $change_sinks {
+  lassign $sink inst pin ref
+  if {[lindex $ref 0] in {gate flop}} {
+    set ref [repeat $ref [centre [$block findInst $inst]] "$inst/$pin" [dict get $nodes [lindex $ref 1] units]]
+  }
+  lappend sinks_repeated [list $inst $pin $ref]
+}
+set change_sinks $sinks_repeated
+puts "respin: $repeaters repeaters on long connections"
+
 set report [open $eco_dir/spare_choice.txt w]
 puts $report "# Spare cell of each new gate and flop: the nearest free one of its kind to the centroid of the"
 puts $report "# pins and chosen neighbours it connects to; the next nearest is given for comparison"
@@ -300,7 +485,7 @@ set sink_nets [dict create]
 foreach sink $change_sinks {
   lassign $sink inst pin ref
   set iterm [[$block findInst $inst] findITerm $pin]
-  dict set sink_nets "$inst $pin" [$iterm getNet]
+  dict set sink_nets [list $inst $pin] [$iterm getNet]
 }
 
 # Nets that take new logic at their driver: the driver moves to a net of its own
@@ -428,6 +613,8 @@ if {[dict size $cells_after] != [dict size $cells_before]} {
   lappend faults "[expr {[dict size $cells_after] - [dict size $cells_before]}] cells added"
 }
 
+set cell_faults [llength $faults]
+
 # Every rewired net with a driver and a load has its wires again
 dict for {name net} $touched {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
@@ -438,6 +625,22 @@ dict for {name net} $touched {
 # Timing of the new wiring
 extract after
 lassign [measure after] setup_after hold_after slews_after
+
+# Pins over their slew or load limit on the nets that the change wired, which the base had not
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst pin]} {
+    continue
+  }
+  set found [$block findInst $inst]
+  if {$found eq "NULL" || [$found findITerm $pin] eq "NULL"} {
+    continue
+  }
+  set net [[$found findITerm $pin] getNet]
+  if {$net ne "NULL" && [dict exists $touched [$net getName]] && ![dict exists $limits_before "$inst/$pin"]} {
+    lappend faults "[string trim $line]"
+  }
+}
 set report [open $eco_dir/respin_timing.txt w]
 puts $report "# Worst paths through each new gate and flop output"
 dict for {id net} $node_nets {
@@ -456,17 +659,29 @@ dict for {id net} $node_nets {
 close $report
 puts [exec cat $eco_dir/respin_timing.txt]
 
-# Spare cells the respin uses
+# Spare cells the respin uses, and their count by the unit whose registers they serve
 set used [open $eco_dir/spares_used.txt w]
-puts $used "# Spare cells wired by the respin: instance, kind, node of the change, and its source gate"
+puts $used "# Spare cells wired by the respin: instance, kind, node of the change, units served, origin"
+set per_unit [dict create]
 dict for {id inst} $chosen {
-  puts $used [format "%-26s %-6s %-5s %s" [$inst getName] [dict get $nodes $id kind] $id [dict get $nodes $id origin]]
+  set units [dict get $nodes $id units]
+  puts $used [format "%-26s %-6s %-5s %-36s %s" [$inst getName] [dict get $nodes $id kind] $id $units [dict get $nodes $id origin]]
+  foreach unit $units {
+    dict incr per_unit "$unit [expr {[dict get $nodes $id role] eq "flop" ? "flops" : "gates"}]"
+  }
+}
+dict for {key count} $per_unit {
+  puts $used "# $key: $count"
+  puts "respin: spare [lindex $key 1] serving [lindex $key 0]: $count"
+  if {[lindex $key 1] eq "gates" && $count >= 30} {
+    lappend faults "$count spare gates serve [lindex $key 0], not under 30"
+  }
 }
 close $used
 
 set drc [expr {[file exists $drc_report] ? [regexp -all -line -nocase {^\s*violation type} [read [open $drc_report]]] : 0}]
 puts [format "respin: %d cells moved, resized, added or removed; %d router violations; %d antenna nets (base %d)" \
-  [llength [lsearch -all -not $faults {*timing*}]] $drc $antennas $antennas_before]
+  $cell_faults $drc $antennas $antennas_before]
 puts [format "respin: setup WNS %.3f -> %.3f ns, hold WNS %.3f -> %.3f ns, slew or capacitance misses %d -> %d" \
   $setup_before $setup_after $hold_before $hold_after $slews_before $slews_after]
 if {$drc > 0} {

@@ -9,11 +9,12 @@ synth = "build/respin/synth/ofdr_combiner.v"
 def = "build/respin/final/ofdr_combiner.def"
 gds = "build/respin/final/ofdr_combiner.gds"
 
-# Against the base's final layout, only wires and vias from li1 up may change
+# Against the base's final layout: every cell, the clock tree's cells and sinks, the pins and the
+# outline stay, and no layer from li1 up is held, so that the change and the router may rewire them
 [frozen]
 start = "build/flow/final/ofdr_combiner.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+layers = []
 reason = "the respin ships as new masks from li1 up over the base's wafers: the change uses spare cells that the base placed, so every cell, the clock tree and the pins keep their place, and only the wiring changes"
 
 [[goal]]
