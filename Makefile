@@ -231,7 +231,8 @@ ROUTE_THREADS ?= $(THREADS)
 # KLayout's Python module runs the layer comparison
 PYTHON_EXE ?= python3
 
-.PHONY: respin-change respin-eco respin-final respin-compare respin-compare-moved respin-design
+.PHONY: respin-change respin-eco respin-final respin-compare respin-compare-moved respin-design \
+  respin-layout-equivalence
 respin-change: build/respin/eco/change.tcl
 build/respin/eco/change.tcl: $(RESPIN_NETLIST) $(NETLIST) flow/respin_change.py
 	mkdir -p $(dir $@)
@@ -273,3 +274,8 @@ respin-compare-moved: $(RESPIN_BASE_GDS)
 respin-design: build/respin/design.json
 build/respin/design.json: design.json build/respin/rtl/files.f flow/respin_design.py
 	python3 flow/respin_design.py design.json build/respin/rtl/files.f $@
+
+# The respin's final netlist against the patched RTL
+respin-layout-equivalence: build/respin/final/ofdr_combiner.gds
+	$(EQUIV_RUN) build/respin/final/ofdr_combiner.v build/respin/synth/stages build/respin/equivalence-layout \
+	  $$(cat build/respin/rtl/files.f)

@@ -270,3 +270,10 @@ with exit code 1 on 12 of the 30 layers, among them diffusion (65/20, four
 polygons, 1.21 um\ :sup:`2`), poly (66/20, ten polygons) and licon (66/44,
 22 polygons), all within 2 um of the cell. The same script passed on the
 base's GDS against itself.
+
+Result
+------
+
+On the respin layout of run ``respin-eco-3`` against its base, the comparison
+passed: 30 layer and datatype pairs below li1, none different, in 242 s. That
+run's base was a trial database, not the base revision that will ship.

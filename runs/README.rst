@@ -161,3 +161,11 @@ figures after the ECO stage: setup +0.074 ns, hold +0.052 ns, 0 slew misses,
 0 router violations, start utilization 50.9%. Sign-off's: setup -0.103 ns
 (3 endpoints), hold -0.013 ns (1 endpoint), 17 slew pins, 1 antenna net,
 DRC and LVS clean.
+
+``respin-eco-1`` to ``respin-eco-3`` (`respin_eco.rst <respin_eco.rst>`__)
+tried the respin's ECO scripts on trial base databases. The made-up two-gate
+change and the respin with its fade event registered passed (+1.808 and
++1.113 ns setup through the new cells, 0 cells moved or added, 0 router
+violations, no layer below li1 changed). The respin patches as they stand
+missed setup by 1.586 ns on the status bit's path, which crosses about 3 mm
+from the estimator to the register block.

@@ -380,6 +380,60 @@ repair of the flow pads the path into the two flops. Through the
 ``scan_mode`` mux, which the timer disables under ``scan_mode`` = 0, no
 other register sees it.
 
+The metal-only respin
+~~~~~~~~~~~~~~~~~~~~~
+
+The respin is built from the base's final database and changes only wires
+and vias from li1 up. Its patched RTL is synthesized with the base's script,
+and ``flow/respin_change.py`` (``make respin-change``) compares that netlist
+with the base netlist. Both are simulated over 2,048 random patterns from
+their registers, inputs and macro outputs, which pair by name, so every net
+gets a value that stands for its function. A register input whose value
+differs has changed. Where a named net that keeps its value in the patched
+netlist can take a new value at its driver and so mend changed registers
+without touching any other, the new logic goes in at that driver. This is how
+the reference register's enable ``ref_update`` takes the fade hold, and all
+32 inputs of the register follow. Other changed inputs get their old net
+joined with one new gate, or logic rebuilt from the patched netlist. The new
+logic is written in the pool's seven gate types, every value that the base
+layout already has is taken from it, and the result is checked again on a
+second draw of patterns. The script stops on a new register that no spare
+flop can stand for, and at 30 spare gates for one unit. Equivalence itself is
+proved later, on the final netlist.
+
+``flow/respin_eco.tcl`` (``make respin-eco``) then works on the routed
+database. Each new gate goes to the nearest free spare of its kind from the
+median of the pins it connects to, which keeps all but one wire short, and
+``spare_choice.txt`` gives the group, the distance and the next free
+candidate for each. A connection longer than 300 um gets a chain of spare
+gates as repeaters, found by a shortest-path search over the free spares
+with an estimated delay per hop (inverters first, AND and OR with joined
+inputs if needed, never inverting overall). The spare gates leave their tie
+nets, the touched nets lose their wires, and the incremental global route and
+the detailed router wire them again. Antenna violations would be mended with
+metal bridges only, since no diode may be added. The script fails if any cell
+moved, changed master or came in, if a touched net has no wires, on router
+violations, on more antenna nets than the base, on new slew or load misses
+on the nets it wired, and on negative slack through a new cell.
+``spares_used.txt`` lists the spare cells it wired. ``make respin-final``
+writes the final database, DEF, netlist and GDS as the base's final stage
+does, and ``make respin-compare`` compares the layers below li1 with the
+base's GDS.
+
+The base keeps the cross-power level register for this. Nothing reads it in
+the base, so the floorplan step would remove it, 218 cells with its 8 flops and the logic
+in front of them, as unloaded. ``flow/keep_respin_registers.tcl`` holds them
+through that step, and ``flow/post_floorplan.tcl`` releases them before the
+clock tree.
+
+The status bit's sticky flop and its synchronizer sit in the register block,
+about 3 mm (Manhattan) from the reference register. At the slow corner a
+size-2 spare inverter takes 0.26 to 0.55 ns for each hop of up to 300 um, so
+that wire alone takes about 6 ns of the 8.2 ns that the sample clock leaves,
+and with the level logic in front the path misses by 1.6 ns
+(``respin-eco-2``). With the fade event registered in a spare sample flop near
+the middle of the wire it passes with 1.1 ns to spare (``respin-eco-3``).
+
 Power grid and IR plan
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,192 @@
+respin-eco-1 to respin-eco-3: the metal-only ECO on spare cells
+=================================================================
+
+These runs tried ``flow/respin_change.py`` and ``flow/respin_eco.tcl`` before
+the respin's layout is settled. Each one took a patched synthesized netlist,
+derived the change against the base netlist, put it on the spare pool of a
+base final database, routed it incrementally and checked the result. They ran
+on 2 threads (4 for the detailed route) in a few minutes each. None of them
+is the respin's final layout, because the base layout that the closure runs
+settle is not built yet.
+
+Two base databases were used.
+
+* ``base-lead``: the final database of the base layout built on 2026-12-22
+  at 16:14 UTC, before the floorplan kept the level register. That register had been
+  removed as unloaded logic, 218 cells with the logic in front of it, so
+  the fade hold could not be tried on it.
+* ``base-keep``: the same flow settings with the floorplan hook that keeps
+  the level register (commit ``ad52a5e``), built in the helper's own build
+  folder. Global routing stopped with GRT-0232 after the repair that follows
+  it (a full reroute left 802 gcell edges short), so this database was built
+  with ``SKIP_INCREMENTAL_REPAIR=1``, without that repair. Its setup is
+  therefore -1.134 ns at the slow corner and 244 pins miss a slew or load
+  limit before any change. It serves to try the ECO, not as a base revision.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - base
+     - spare cells
+     - worst slack through the new cells, setup / hold ns
+     - result
+   * - ``respin-eco-1``
+     - made up: the reference register's enable ANDed with
+       ``ref_re[15] | ref_im[15]``
+       (``tests/cases/eco_trial/two_gates.patch``)
+     - ``base-lead``
+     - 2 gates
+     - +1.808 / +0.936
+     - pass
+   * - ``respin-eco-2``
+     - the respin patches ``eco/fade_hold.diff`` and
+       ``eco/fade_status.diff`` of branch ``respin`` (commit ``6b8497d``)
+     - ``base-keep``
+     - 5 gates, 18 repeaters
+     - -1.586 / +0.416 (the status bit); +1.734 through the reference
+       enable
+     - setup missed
+   * - ``respin-eco-3``
+     - as ``respin-eco-2``, with the fade event registered in the sample
+       domain before it sets the status bit (a trial patch in the build
+       folder)
+     - ``base-keep``
+     - 5 gates, 1 sample flop, 18 repeaters
+     - +1.113 / +0.172
+     - pass, then final GDS, layer comparison and sign-off's ``frozen``
+
+Every run kept every cell: 0 cells moved, resized, added or removed, 0
+router violations and 0 antenna nets after routing, the same count of slew
+and load misses as its base, and every rewired net routed.
+
+The change
+----------
+
+On the respin patches the comparison found 33 register inputs that change:
+the 32 data inputs of the reference register and the data input of
+``u_sample_registers.sticky[2]``. One net, ``u_estimator.u_solver.ref_update``,
+takes the new logic at its driver and mends all 32 reference inputs at once,
+and the sticky input takes its old value ORed with the fade event. The
+result was checked on a second draw of 2,048 patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - function
+     - change
+   * - ``g0`` or2
+     - ``cross_level[7] | cross_level[6]``, the level at or above 64
+     - both
+   * - ``g1`` or2
+     - ``g0 | segment_zero``, the reference may load
+     - both
+   * - ``g2`` and2
+     - ``ref_update & g1``, the new enable, at the old net's driver
+     - fade hold
+   * - ``g3`` nor2
+     - ``~(~reference_step | g1)``, the fade event
+     - status bit
+   * - ``g4`` or2
+     - old ``sticky[2]`` input ``| g3``
+     - status bit
+
+The first version rebuilt the sticky input from the patched netlist's own
+cells, 4 gates for the status bit. Looking for the set term as one gate over
+values the layout already has brought it to 2.
+
+Spare choice and repeaters
+--------------------------
+
+Each gate went to the nearest free spare of its kind from the median of its
+pins. In ``respin-eco-2`` the fade hold's gates sit in groups ``spare_031`` to
+``spare_033`` and ``spare_111``, within 110 um of the reference register,
+and ``g4`` in ``spare_061`` next to the sticky flop, 15 um from its pins.
+The fade event must cross 2,971 um (Manhattan) from the estimator to the
+register block, since the sticky flop and its synchronizer sit there.
+
+.. code-block:: text
+
+   g2    and2   spare_031_and   spare_031  2097.1  1062.2  22.9  4 points at (2084.4, 1043.1); next free spare_107 at 107.8 um
+   g4    or2    spare_061_or    spare_061   145.1  2065.8  14.7  3 points at (150.7, 2079.4); next free spare_008 at 135.3 um
+
+Three ways of repeating that wire were tried on ``respin-eco-2``'s change
+before the present one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeaters
+     - setup through the status bit ns
+     - cause
+   * - none, gates at the centroid of their pins
+     - -1.01
+     - one or2 drove 0.30 pF, 2.36 ns slew
+   * - AND gates at even steps of 350 um, gates at the centroid
+     - -3.80
+     - the gates sat midway, so three wires were long, and each AND took
+       about 1 ns
+   * - inverters first, even steps, gates at the median
+     - -2.91
+     - 7 repeaters, but hops of up to 770 um gave 1.4 ns slew
+   * - shortest path over the free spares, hops of at most 300 um
+       (``respin-eco-2``)
+     - -1.59
+     - the estimator's gated clock launches at 3.97 ns, five gates take
+       3.6 ns and 14 inverters 5.9 ns
+
+At the slow corner a size-2 inverter took 0.26 to 0.55 ns a hop and a size-2
+OR about 1 ns, so a path of 3 mm with the level logic in it does not fit the
+8.2 ns that the sample clock leaves. Registering the fade event in the sample
+domain, as ``respin-eco-3`` does, gives each half of the wire a whole period:
+the spare flop went to ``spare_078`` near the middle (1114.3, 1576.2), with
++1.113 ns on its input side and +2.994 ns on its output side. The register
+sets the status bit one sample cycle later, which is a change to the
+respin's RTL and its specification, not to the layout, and is left to them.
+
+Checks on ``respin-eco-3``
+--------------------------
+
+``make respin-final`` wrote the final database, DEF, netlist and GDS, and
+``make respin-compare`` compared the GDS with the base's: 30 layer and
+datatype pairs below li1, none different, in 242 s. ``signoff run
+signoff/ofdr_combiner_respin.toml --only lock,frozen`` passed against the
+base's final DEF:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 122 s
+           pass placement: 0 changes
+           pass base_layers: 0 changes
+           pass clock_tree: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=143
+
+The 143 rerouted nets include clock nets next to the new wires, which the
+detailed router moved. The equivalence checker (``tools/equivalence.sh`` on
+the final netlist, ``make respin-layout-equivalence``) proved the layout equal
+to the trial RTL with ``scan_en`` at 0: "Verdict: EQUIVALENT (exit 0)", 14
+macros compared at their pins, in about two minutes. The spare cells used were 7 gates for the fade hold's
+unit and 20 gates and 1 flop for the status bit's, the two shared gates
+counted in both.
+
+Not checked
+-----------
+
+* No run used a base layout that will ship: ``base-keep`` skipped the repair
+  after global routing, and the base's closure runs are not finished.
+* Sign-off's equivalence, slack, electrical and antenna checks were not run
+  on any respin layout, nor its DRC and LVS. The layout of ``respin-eco-2``
+  went through neither the final stage nor the equivalence checker, since it
+  missed setup. Slack here is the flow's own, on
+  wires extracted by the platform's rules, which read lighter than the kit's
+  max rules that sign-off uses.
+* Hold was read at the fast corner only through the new cells, and the
+  respin's bench was not run on its netlist.
