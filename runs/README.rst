@@ -245,3 +245,11 @@ class. Sign-off's antenna check withholds the diffusion credit at the 9 of
 with 40 nm of pad or less outside it. The antenna stage (commit ``454c9b4``)
 cleared net8676 from 1,890.80 to 101.20 against 400 on met4 with one diode
 and a reroute, with setup, hold and router violations unchanged.
+
+``respin-eco-1`` to ``respin-eco-3`` (`respin_eco.rst <respin_eco.rst>`__)
+tried the respin's ECO scripts on trial base databases. The made-up two-gate
+change and the respin with its fade event registered passed (+1.808 and
++1.113 ns setup through the new cells, 0 cells moved or added, 0 router
+violations, no layer below li1 changed). The respin patches as they stand
+missed setup by 1.586 ns on the status bit's path, which crosses about 3 mm
+from the estimator to the register block.
