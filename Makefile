@@ -36,7 +36,7 @@ all: final
 # of earlier stages keep their dates within build/ and are prerequisites as usual.
 STAMPS := build/stamps
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/grid.tcl flow/pins.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
   flow/pdn.tcl flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
 PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/cts_repair.tcl flow/tie_padding.tcl

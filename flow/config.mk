@@ -24,9 +24,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
-# Floorplan: the first cut of the specification, 2,750 x 2,115 um with a 20 um core margin
-export DIE_AREA = 0 0 2750 2115
-export CORE_AREA = 20 20 2730 2095
+# Floorplan: the locked outline, 2,720.5 x 2,052 um with a 20 um core margin
+export DIE_AREA = 0 0 2720.5 2052
+export CORE_AREA = 20 20 2700.5 2032
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
@@ -40,7 +40,7 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.63
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl

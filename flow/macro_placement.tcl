@@ -1,4 +1,5 @@
 # Memory grid: four columns of macros in four rows
+source $::env(FLOW_DIR)/grid.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -6,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set slots {
   u_fft.u_twiddle.*         W  4 MX
   u_fft.u_delay2.*          W  3 R0
-  u_fft.u_delay1_upper.*    W  2 R0
+  u_fft.u_delay1_upper.*    W  2 MX
   u_fft.u_delay1_lower.*    W  1 R0
   u_fft.u_delay3.*          W2 4 R0
   u_fft.u_delay4.*          W2 3 R0
@@ -20,13 +21,13 @@ set slots {
   u_segment_buffer.u_spectrum_a.* E 2 R0
 }
 
-# Top edges 0.8 um above a multiple of 6.9 um from the die origin, rows 524.4 um (76 x 6.9) apart
-set row_top(1) [expr {6.9 * 67 + 0.8}]
+# Top edges on the grid's rows
+set row_top(1) $grid_first_top
 foreach row {2 3 4} {
-  set row_top($row) [expr {$row_top([expr {$row - 1}]) + 6.9 * 76}]
+  set row_top($row) [expr {$row_top([expr {$row - 1}]) + $grid_row_pitch}]
 }
 
-# Columns from the west: a 100 um strip, then 60 um between columns
+# Columns from the west
 set wide [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set narrow [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
 set column_width(W) [expr {[$wide getWidth] / double($dbu)}]
@@ -34,10 +35,10 @@ set column_width(W2) [expr {[$narrow getWidth] / double($dbu)}]
 set column_width(M) [expr {[$wide getWidth] / double($dbu)}]
 set column_width(E) [expr {[$narrow getWidth] / double($dbu)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set column_left(W) [expr {$core_left + 100.0}]
-set column_left(W2) [expr {$column_left(W) + $column_width(W) + 60.0}]
-set column_left(M) [expr {$column_left(W2) + $column_width(W2) + 60.0}]
-set column_left(E) [expr {$column_left(M) + $column_width(M) + 60.0}]
+set column_left(W) [expr {$core_left + $grid_west_strip}]
+set column_left(W2) [expr {$column_left(W) + $column_width(W) + $grid_column_gap}]
+set column_left(M) [expr {$column_left(W2) + $column_width(W2) + $grid_column_gap}]
+set column_left(E) [expr {$column_left(M) + $column_width(M) + $grid_column_gap}]
 
 # Place each macro in the slot that its name matches
 set halo [expr {round(10.0 * $dbu)}]
