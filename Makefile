@@ -38,7 +38,7 @@ STAMPS := build/stamps
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/grid.tcl flow/pins.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
   flow/pdn.tcl flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
-PLACE_INPUTS = flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
+PLACE_INPUTS = flow/unit_regions.tcl flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk

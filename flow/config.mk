@@ -39,7 +39,8 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# Placement
+# Placement, with each unit held to its region of the floorplan
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/unit_regions.tcl
 export PLACE_DENSITY = 0.63
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -3,7 +3,11 @@ source $::env(FLOW_DIR)/grid.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Slots by instance, as column, row and orientation (R0 is N, MX is FS)
+# Slots by instance, as column, row and orientation (R0 is N, MX is FS). The upper stage-1 delay
+# is mirrored, so that the read faces of both stage-1 delays meet in channel C1 beside the first
+# butterfly. In column E the state macro stands on the free slot of row R1, where the estimator
+# has its region, with its read-modify-write face down. Spectrum A is mirrored above it, so that
+# both spectrum memories are written from C3.
 set slots {
   u_fft.u_twiddle.*         W  4 MX
   u_fft.u_delay2.*          W  3 R0
@@ -16,9 +20,9 @@ set slots {
   u_reorder.u_bank2.*       M  3 MX
   u_reorder.u_bank1.*       M  2 R0
   u_reorder.u_bank0.*       M  1 R0
-  u_estimator.u_state.*     E  4 R0
-  u_segment_buffer.u_spectrum_b.* E 3 MX
-  u_segment_buffer.u_spectrum_a.* E 2 R0
+  u_estimator.u_state.*     E  2 R0
+  u_segment_buffer.u_spectrum_a.* E 3 MX
+  u_segment_buffer.u_spectrum_b.* E 4 R0
 }
 
 # Top edges on the grid's rows
