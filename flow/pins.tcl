@@ -61,10 +61,11 @@ set west_pitch 8.16
 set channel_c1 [expr {$grid_first_top + $channel_height / 2}]
 place_row $west west [expr {$channel_c1 - $west_pitch * ([llength $west] - 1) / 2.0}] $west_pitch
 
-# East: the output stream, beside the output FIFO in channel C2
+# East: the output stream, beside the output FIFO in channel C2. Column E holds 32x256 macros,
+# which stand 19.04 um lower than a row's 32x512 macros, so C2 is centred higher there.
 set east [concat [bus out_ready] [bus out_valid] [bus out_last] [bus out_data]]
 set east_pitch 2.72
-set channel_c2 [expr {$channel_c1 + $grid_row_pitch}]
+set channel_c2 [expr {$grid_first_top + $grid_row_pitch + ($grid_row_pitch - 397.5) / 2}]
 place_row $east east [expr {$channel_c2 - $east_pitch * ([llength $east] - 1) / 2.0}] $east_pitch
 
 # North: AHB over the register block, which spreads along C4 over columns W and W2
