@@ -150,10 +150,96 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 12,454 tracks over 115%, 2,039 gcell edges short
      - not routed
      - not recorded
+   * - ``fp-b-1``, ``fp-b-2`` (`fp_b_1.rst <fp_b_1.rst>`__)
+     - commit ``d571c41``, outline of ``outline-1``; ``fp-b-2`` with the plan's orientations
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 13,325 and 11,202 tracks over 115%, 3,994 and 3,782 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-b-3`` (`fp_b_3.rst <fp_b_3.rst>`__)
+     - every unit in a region by columns, placement without timing (not kept)
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 36,314 tracks over 115%, 18,434 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-b-4`` (`fp_b_4.rst <fp_b_4.rst>`__)
+     - estimator region, column E reordered; stage-1 upper delay in N
+     - global routing
+     - -0.840 / 2.479 at global route
+     - -15.789
+     - 0.112
+     - 6,089 tracks over 115%, 81 gcell edges short
+     - not routed
+     - 1.143
+   * - ``fp-b-5``, ``fp-b-6`` (`fp_b_5.rst <fp_b_5.rst>`__, `fp_b_6.rst <fp_b_6.rst>`__)
+     - four and three unit regions
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 11,204 and 18,631 tracks over 115%, 2,127 and 9,648 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-b-7`` (`fp_b_7.rst <fp_b_7.rst>`__)
+     - commit ``30ef6c7``
+     - global routing
+     - -0.082 / 2.929 at global route; reset recovery -0.193
+     - -3.488
+     - 0.071
+     - 2,352 tracks over 115%, no gcell edge short
+     - not routed
+     - 1.125
+   * - ``fp-b-8`` (`fp_b_8.rst <fp_b_8.rst>`__)
+     - as ``fp-b-7``, placement seed 2
+     - global routing
+     - -0.272 / 2.598 at global route
+     - -0.957
+     - 0.100
+     - under the warning level (20,314 summed over gcells)
+     - not routed
+     - 1.138
+   * - ``fp-b-9`` (`fp_b_9.rst <fp_b_9.rst>`__)
+     - east pins inside C2 beside column E
+     - global routing, stopped on congestion after repair
+     - not reported
+     - not reported
+     - not reported
+     - 6,038 tracks over 115%, 583 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-b-10`` (`fp_b_10.rst <fp_b_10.rst>`__)
+     - as ``fp-b-9`` with a region for IFFT B (not kept)
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 29,839 tracks over 115%, 14,558 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-b-11`` (`fp_b_11.rst <fp_b_11.rst>`__)
+     - as ``fp-b-9``, placement seed 2
+     - global routing
+     - -2.165 / 2.022 at global route
+     - -15.611
+     - -0.260
+     - 2,364 tracks over 115%, 1 gcell edge short
+     - not routed
+     - 1.137
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
 (`place_5.png <place_5.png>`__) shows the macros in red and the cells in grey.
+
+The ``fp-b`` runs lay out the outline of ``outline-1`` (2,720.5 x 2,052 um,
+57.8% at the start) and stop at global routing. Their slack is the flow's at
+global route, after its repair, and their cell area is that of the global
+route's database without the macros.
 
 ``route-5`` and ``signoff-3`` (`signoff_3.rst <signoff_3.rst>`__): commit
 ``ea7d6cf``, ``make signoff`` from an empty build folder. The flow's own
