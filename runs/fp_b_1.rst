@@ -13,12 +13,14 @@ with four threads from the synthesized netlist of the frozen RTL.
 Measurement before the runs
 ---------------------------
 
-We read the placed first cut (the placement of ``route-5``, commit
-``edacc76``) and followed every signal pin of each macro through buffers and
-inverters to the cells at its other end. The table gives the face that each
-bus leaves from, the channel where the other ends sit on average, and their
-mean Manhattan distance from the pin. The other ends of a write bus include
-the pins of the macros that share it.
+We read a placement of the first cut (2,750 x 2,115 um, the plan's grid) from
+the main line's build folder, and followed every signal pin of each macro
+through buffers and inverters to the cells at its other end
+(``flow/macro_faces.tcl``, summed by ``flow/macro_faces.py``). The table
+gives the face that each bus leaves from, the channel where most of its other
+ends sit and their mean Manhattan distance from the pin. The other ends of a
+write bus include the pins of the macros that share it. An earlier read of
+another placement of the same cut gave distances within 3% of these.
 
 .. list-table::
    :header-rows: 1
@@ -30,49 +32,49 @@ the pins of the macros that share it.
      - read ends, mean um
    * - ``u_fft.u_delay1_lower``, W R1, N
      - C0
-     - C2, 1,054
+     - C2, 1,055
      - C1
-     - C2, 687
+     - C2, 692
    * - ``u_fft.u_delay1_upper``, W R2, N
      - C1
-     - C2, 566
+     - C2, 571
      - C2
-     - C2, 96
+     - C2, 100
    * - ``u_fft.u_delay2``, W R3, N
      - C2
-     - R3 height, west strip, 281
+     - C2 and C3, 287
      - C3
-     - C3, 296
+     - C3, 280
    * - ``u_fft.u_delay4``, W2 R3, N
      - C2
-     - C3, 477
+     - C3, 486
      - C3
-     - C3, 148
+     - C3, 149
    * - ``u_fft.u_delay5``, W2 R2, N
      - C1
-     - C1, 90
+     - C1, 83
      - C2
-     - C1, 486
+     - C1, 455
    * - ``u_reorder.u_bank0``, M R1, N
      - C0
-     - C2, 1,183
+     - C2, 1,169
      - C1
-     - C1, 145
+     - C1, 124
    * - ``u_reorder.u_bank3``, M R4, FS
      - C4
-     - C1, 1,579
+     - C1 and C2, 1,565
      - C3
-     - C2, 576
+     - C2, 580
    * - ``u_segment_buffer.u_spectrum_a``, E R2, N
      - C1
-     - C2, 404
+     - C1 and C2, 385
      - C2
-     - C1, 379
+     - C1 and C2, 383
    * - ``u_estimator.u_state``, E R4, N
      - C3 (read-modify-write)
-     - C3 (``din0``), 363
+     - C3 (``din0``), 362
      - C3
-     - C4 (``dout0``), 461
+     - C4 (``dout0``), 452
 
 The shared write bus of the stage-1 pair went from C2 down past two macro
 rows to the lower macro's face in C0, and the first butterfly sat in C2. The
