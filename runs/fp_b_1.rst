@@ -83,8 +83,8 @@ whole column whatever the orientation: mirroring banks 0 and 3 would gather
 the writes in C1 and C3 but send two read buses two rows to the unpack stage,
 which saves nothing.
 
-By unit, the placer did not follow the plan's regions. The estimator's solver
-stood at (1,253, 1,516) um in column W2 and its power products at
+By unit, the placer did not follow the plan's regions. In the earlier
+placement the estimator's solver stood at (1,253, 1,516) um in column W2 and its power products at
 (2,336, 1,677) um, 1,080 um apart with 260 nets between them; IFFT A sat in
 the free slot of column E and IFFT B in the east strip, where the plan puts
 the estimator and the combiner.
