@@ -29,14 +29,20 @@ lassign $columns column_w column_w2 column_m column_e
 # The estimator takes the free slot of row R1 in column E with the gap beside it, below the
 # state macro's read-modify-write face, and the east strip up to channel C2. Without a region
 # the placer spread it over four columns (fp-b-2), and its own nets made the largest share of
-# the overflow of global routing.
+# the overflow of global routing. IFFT B takes the east part of the free slot of row R1 in
+# column W2 with the gap beside it. Where the placer put neither IFFT there, both were stretched
+# along the channels and global routing failed (fp-b-12).
 set halo [expr {round(10.0 * $dbu)}]
 set slot_top [lindex $column_e 2 0 0]
 set strip_top [lindex $column_e 2 1 0]
+set w2_slot_top [lindex $column_w2 2 0 0]
+set w2_slot_split [expr {round([lindex $column_w2 0] + 0.45 * ([lindex $column_w2 1] - [lindex $column_w2 0]))}]
 set regions [list \
   estimator [list [list [lindex $column_m 1] [$core yMin] [$core xMax] $slot_top] \
     [list [lindex $column_e 1] $slot_top [$core xMax] $strip_top]] \
     {u_estimator.*} \
+  ifft_b [list [list $w2_slot_split [$core yMin] [lindex $column_m 0] $w2_slot_top]] \
+    {u_ifft_b.*} \
 ]
 
 # Free area of a box: outside the macros and their halos
