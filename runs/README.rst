@@ -231,6 +231,33 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 2,364 tracks over 115%, 1 gcell edge short
      - not routed
      - 1.137
+   * - ``fp-b-12`` (`fp_b_12.rst <fp_b_12.rst>`__)
+     - as ``fp-b-9`` with spectrum B mirrored (not kept)
+     - global routing, stopped on congestion after repair
+     - not reported
+     - not reported
+     - not reported
+     - 7,724 tracks over 115%, 1,047 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-b-13`` (`fp_b_13.rst <fp_b_13.rst>`__)
+     - as ``fp-b-9`` with a region for IFFT B
+     - global routing
+     - -2.660 / 3.422 at global route
+     - -105.183
+     - 0.036
+     - 4,389 tracks over 115%, 4 gcell edges short
+     - not routed
+     - 1.145
+   * - ``fp-b-14`` (`fp_b_13.rst <fp_b_13.rst>`__)
+     - as ``fp-b-13``, placement seed 2
+     - global routing
+     - -1.410 / 3.212 at global route
+     - -7.967
+     - 0.069
+     - 2,641 tracks over 115%, 5 gcell edges short
+     - not routed
+     - 1.141
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
