@@ -31,7 +31,10 @@ lassign $columns column_w column_w2 column_m column_e
 # the placer spread it over four columns (fp-b-2), and its own nets made the largest share of
 # the overflow of global routing. IFFT B takes the east part of the free slot of row R1 in
 # column W2 with the gap beside it. Where the placer put neither IFFT there, both were stretched
-# along the channels and global routing failed (fp-b-12).
+# along the channels and global routing failed (fp-b-12). IFFT A takes channels C3 and C4 from
+# the gap W to W2 to column M, between the FFT's third stage and the write face of spectrum A.
+# Left free, it was drawn along C3 and C4 in the passing runs (fp-b-8, fp-b-14) and along C1
+# and C2 across the reorder and unpack stages in a failing one (fp-b-15).
 set halo [expr {round(10.0 * $dbu)}]
 set slot_top [lindex $column_e 2 0 0]
 set strip_top [lindex $column_e 2 1 0]
@@ -43,6 +46,8 @@ set regions [list \
     {u_estimator.*} \
   ifft_b [list [list $w2_slot_split [$core yMin] [lindex $column_m 0] $w2_slot_top]] \
     {u_ifft_b.*} \
+  ifft_a [list [list [lindex $column_w 1] [lindex $column_m 2 2 1] [lindex $column_m 1] [$core yMax]]] \
+    {u_ifft_a.*} \
 ]
 
 # Free area of a box: outside the macros and their halos
