@@ -39,7 +39,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# Placement, with the estimator and IFFT B held to their regions for global placement
+# Placement, with the estimator and both IFFTs held to their regions for global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/unit_regions.tcl
 export PLACE_DENSITY = 0.63
 export GPL_TIMING_DRIVEN = 1
