@@ -258,6 +258,42 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 2,641 tracks over 115%, 5 gcell edges short
      - not routed
      - 1.141
+   * - ``fp-b-15`` (`fp_b_15.rst <fp_b_15.rst>`__)
+     - as ``fp-b-13``, placement seed 3
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 12,332 tracks over 115%, 2,282 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-b-16`` (`fp_b_16.rst <fp_b_16.rst>`__)
+     - commit ``88dcf60``, both IFFTs held
+     - global routing
+     - -1.813 / 3.291 at global route
+     - -47.343
+     - 0.063
+     - 1,968 tracks over 115%, 4 gcell edges short
+     - not routed
+     - 1.142
+   * - ``fp-b-17`` (`fp_b_16.rst <fp_b_16.rst>`__)
+     - as ``fp-b-16``, placement seed 3
+     - global routing
+     - -0.314 / 3.327 at global route
+     - -0.358
+     - 0.100
+     - 1,783 tracks over 115%, 1 gcell edge short
+     - not routed
+     - 1.136
+   * - ``fp-b-18`` (`fp_b_16.rst <fp_b_16.rst>`__)
+     - as ``fp-b-16``, placement seed 2
+     - global routing
+     - -1.446 / 2.906 at global route
+     - -12.806
+     - 0.067
+     - 1,718 tracks over 115%, 1 gcell edge short
+     - not routed
+     - 1.140
 
 The aims for placement are a worst slack of -0.45 ns on ``clk_sample`` and
 -1.0 ns on ``hclk``. ``place-5`` meets both. The picture of ``place-5``
