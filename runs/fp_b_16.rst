@@ -125,7 +125,9 @@ IFFT A's region takes C3 under column W2, where that multiplier stood in
 stage 4.
 
 Not checked: no detailed routing and no sign-off check on any of the three.
-The floorplan check was not run on these placements; on ``fp-b-11`` (the
-same floorplan without the IFFT regions) it passed the start utilization and
-pin bands and failed the plan's region densities of the west strip and of
-columns W and W2 (61.9% and 61.7% against 60%).
+The floorplan check on the placement of ``fp-b-18`` passed 190 items, among
+them the start utilization (57.8% of 1.658 mm\ :sup:`2`) and the pin bands,
+and failed two: the plan's region densities of the west strip (65.9%) and of
+columns W and W2 with their gap (60.2%), against 60%. The resamplers and both
+IFFTs stand there, so the plan's region table would have to follow this
+floorplan before that rule can hold.
