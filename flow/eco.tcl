@@ -80,6 +80,11 @@ if {$hold_now < 0.02} {
   repair_hold_routed $drc_report
 }
 
+# Slew and load 10% inside the limits on the sign-off extraction. Sign-off's extractor reads a
+# few pins slower than ours: the reset bypass mux's select came out at 0.754 ns against 0.75 on a
+# layout where this stage found none over the limit (route-7).
+repair_routed $drc_report [list repair_design -slew_margin 10 -cap_margin 10]
+
 # Antennas on the new wires. Each repair routes its nets again, which can break the rule on
 # another layer, so it is repeated up to three times.
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {

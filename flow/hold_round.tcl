@@ -1,15 +1,15 @@
-# Hold repair on a routed database: the new buffers alone are legalized, and only their nets are
-# routed again
-proc repair_hold_routed {drc_report} {
+# Repair on a routed database: the new buffers alone are legalized, and only their nets are routed
+# again. The repair is a command such as repair_timing -hold.
+proc repair_routed {drc_report repair} {
   set block [ord::get_db_block]
   set old_cells {}
   foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [$inst getPlacementStatus]
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin 0.03 -setup_margin 0
+  {*}$repair
 
-  # Only the new hold buffers move
+  # Only the new buffers move
   foreach inst [$block getInsts] {
     if {[dict exists $old_cells [$inst getName]] && ![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
@@ -37,7 +37,11 @@ proc repair_hold_routed {drc_report} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "hold: [dict size $touched] nets routed again"
+  puts "[lindex $repair 0]: [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
+proc repair_hold_routed {drc_report} {
+  repair_routed $drc_report [list repair_timing -hold -hold_margin 0.03 -setup_margin 0]
 }
