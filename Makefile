@@ -233,3 +233,80 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
 	signoff run signoff/ofdr_combiner.toml $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off run failed"; status=1; }; \
 	exit $$status
+
+# Hand-off views of each revision for the chip: GDS, LEF abstract, Liberty at the slow and the fast
+# corner, the netlist with and without supply pins, SPEF at max and min RC and the SDC of each mode,
+# in build/handoff/REVISION/. The respin's final database comes from its own ECO targets.
+.PHONY: handoff handoff-base handoff-respin handoff-notes handoff-notes-base handoff-notes-respin
+HANDOFF := build/handoff
+BASE_ODB := $(RESULTS)/6_final.odb
+BASE_GDS := build/flow/final/ofdr_combiner.gds
+RESPIN_GOAL ?= respin-final
+RESPIN_ODB ?= build/respin/final/ofdr_combiner.odb
+RESPIN_GDS ?= build/respin/final/ofdr_combiner.gds
+CORNER_SLOW := ss_100C_1v60
+CORNER_FAST := ff_n40C_1v95
+HANDOFF_FILES := ofdr_combiner.gds ofdr_combiner.lef ofdr_combiner.v ofdr_combiner_power.v \
+  ofdr_combiner_max.spef ofdr_combiner_min.spef ofdr_combiner_$(CORNER_SLOW).lib \
+  ofdr_combiner_$(CORNER_FAST).lib ofdr_combiner_func.sdc ofdr_combiner_shift.sdc
+
+handoff: handoff-base handoff-respin
+
+handoff-base: $(BASE_GDS) $(HANDOFF)/views.sdc
+	$(call handoff_views,base,$(BASE_ODB),$(BASE_GDS))
+
+handoff-respin: $(RESPIN_GOAL) $(HANDOFF)/views.sdc
+	$(call handoff_views,respin,$(RESPIN_ODB),$(RESPIN_GDS))
+
+# Liberty views are written from the functional constraints without a driving cell on the clock
+# ports, since the model would count that cell into every arc.
+$(HANDOFF)/views.sdc: constraints/func.sdc
+	mkdir -p $(dir $@)
+	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
+	grep -q -- '^set_driving_cell.*-no_clocks' $@
+
+# One layout session, then one timing session for each Liberty corner and for each mode's SDC as
+# sign-off reads it. A failed session shows the end of its log.
+HANDOFF_SESSION = > $$log 2>&1 || { tail -n 20 $$log; exit 1; }
+
+# handoff_views REVISION, ODB, GDS
+define handoff_views
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(3) $(HANDOFF)/$(1)/ofdr_combiner.gds
+	log=$(HANDOFF)/$(1)/layout.log; HANDOFF_ODB=$(abspath $(2)) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1) \
+	  $(PNR_RUN) flow/handoff_layout.tcl $(HANDOFF_SESSION)
+	for corner in $(CORNER_SLOW):max $(CORNER_FAST):min; do \
+	  log=$(HANDOFF)/$(1)/liberty_$${corner%:*}.log; \
+	  HANDOFF_ODB=$(abspath $(2)) HANDOFF_CORNER=$${corner%:*} SIGNOFF_MODE=func \
+	    HANDOFF_SPEF=$(CURDIR)/$(HANDOFF)/$(1)/ofdr_combiner_$${corner#*:}.spef HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/views.sdc \
+	    HANDOFF_LIBERTY=$(CURDIR)/$(HANDOFF)/$(1)/ofdr_combiner_$${corner%:*}.lib \
+	    $(PNR_RUN) flow/handoff_timing.tcl $(HANDOFF_SESSION); \
+	done
+	for mode in func shift; do \
+	  log=$(HANDOFF)/$(1)/sdc_$$mode.log; \
+	  HANDOFF_ODB=$(abspath $(2)) HANDOFF_CORNER=$(CORNER_SLOW) SIGNOFF_MODE=$$mode \
+	    HANDOFF_SPEF=$(CURDIR)/$(HANDOFF)/$(1)/ofdr_combiner_max.spef HANDOFF_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    HANDOFF_SDC_OUT=$(CURDIR)/$(HANDOFF)/$(1)/ofdr_combiner_$$mode.sdc \
+	    $(PNR_RUN) flow/handoff_timing.tcl $(HANDOFF_SESSION); \
+	done
+	cd $(HANDOFF)/$(1) && for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "handoff: $(1)/$$file is missing or empty"; exit 1; }; \
+	done
+	ls -l $(HANDOFF)/$(1)
+endef
+
+# Committed hand-off notes in doc/handoff/: the pin order, the spare-cell map and each revision's
+# timing summary from its sign-off report
+SIGNOFF_REPORTS ?= build/signoff
+handoff-notes: handoff-notes-base handoff-notes-respin
+
+handoff-notes-base: $(BASE_GDS)
+	mkdir -p doc/handoff
+	PIN_DB=$(BASE_ODB) PIN_REVISION=base PIN_ORDER=$(CURDIR)/doc/handoff/pin_order.txt $(PNR_RUN) flow/pin_order.tcl
+	SPARE_DB=$(BASE_ODB) SPARE_REVISION=base SPARE_MAP=$(CURDIR)/doc/handoff/spare_map.txt $(PNR_RUN) flow/spare_map.tcl
+	python3 flow/timing_summary.py $(SIGNOFF_REPORTS)/ofdr_combiner base doc/handoff/timing_base.txt
+
+handoff-notes-respin: handoff-notes-base $(RESPIN_GOAL)
+	SPARE_DB=$(abspath $(RESPIN_ODB)) SPARE_REVISION=respin SPARE_MAP=$(CURDIR)/doc/handoff/spare_map.txt $(PNR_RUN) flow/spare_map.tcl
+	python3 flow/timing_summary.py $(SIGNOFF_REPORTS)/ofdr_combiner_respin respin doc/handoff/timing_respin.txt
