@@ -246,7 +246,7 @@ RESPIN_ODB ?= build/respin/final/ofdr_combiner.odb
 RESPIN_GDS ?= build/respin/final/ofdr_combiner.gds
 CORNER_SLOW := ss_100C_1v60
 CORNER_FAST := ff_n40C_1v95
-HANDOFF_FILES := ofdr_combiner.gds ofdr_combiner.lef ofdr_combiner.v ofdr_combiner_power.v \
+HANDOFF_FILES := ofdr_combiner.gds ofdr_combiner.lef ofdr_combiner.def ofdr_combiner.v ofdr_combiner_power.v \
   ofdr_combiner_max.spef ofdr_combiner_min.spef ofdr_combiner_$(CORNER_SLOW).lib \
   ofdr_combiner_$(CORNER_FAST).lib ofdr_combiner_func.sdc ofdr_combiner_shift.sdc
 
@@ -265,8 +265,8 @@ $(HANDOFF)/views.sdc: constraints/func.sdc
 	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
 	grep -q -- '^set_driving_cell.*-no_clocks' $@
 
-# One layout session, then one timing session for each Liberty corner and for each mode's SDC as
-# sign-off reads it. A failed session shows the end of its log.
+# One layout session, one extraction for each RC corner, then one timing session for each Liberty
+# corner and for each mode's SDC as sign-off reads it. A failed session shows the end of its log.
 HANDOFF_SESSION = > $$log 2>&1 || { tail -n 20 $$log; exit 1; }
 
 # handoff_views REVISION, ODB, GDS
@@ -276,6 +276,12 @@ define handoff_views
 	cp $(3) $(HANDOFF)/$(1)/ofdr_combiner.gds
 	log=$(HANDOFF)/$(1)/layout.log; HANDOFF_ODB=$(abspath $(2)) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1) \
 	  $(PNR_RUN) flow/handoff_layout.tcl $(HANDOFF_SESSION)
+	for rc in max min; do \
+	  log=$(HANDOFF)/$(1)/spef_$$rc.log; \
+	  HANDOFF_DEF=$(CURDIR)/$(HANDOFF)/$(1)/ofdr_combiner.def HANDOFF_RC=$$rc \
+	    HANDOFF_SPEF=$(CURDIR)/$(HANDOFF)/$(1)/ofdr_combiner_$$rc.spef PROJECT_ROOT=$(CURDIR) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_spef.tcl $(HANDOFF_SESSION); \
+	done
 	for corner in $(CORNER_SLOW):max $(CORNER_FAST):min; do \
 	  log=$(HANDOFF)/$(1)/liberty_$${corner%:*}.log; \
 	  HANDOFF_ODB=$(abspath $(2)) HANDOFF_CORNER=$${corner%:*} SIGNOFF_MODE=func \
