@@ -1,0 +1,333 @@
+Integration notes
+=================
+
+``ofdr_combiner`` is one flat sky130hd block with 14 SRAM macros. It takes
+two detector channels and the phase word of the auxiliary interferometer on
+its west edge at 110 MHz, sends the combined distance spectra on its east edge
+as a valid/ready stream, and is set up over AHB-Lite on its north edge at
+50 MHz. Its scan ports sit on the south edge. The die is 2,750 x 2,115 um, and
+every signal inside it routes on met1 to met4, with met5 carrying the supply.
+This document gives what the chip needs to place, route, power, time and test
+the block. What software sees at the ports and in the registers is in the
+interface document, and the block's design in the specification.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the views of both revisions from a clean checkout into
+``build/handoff/base/`` and ``build/handoff/respin/``. Each folder holds the
+same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``ofdr_combiner.gds``
+     - the final layout with the SRAM macros merged in, each pin shape on the
+       drawing datatype as well as the pin datatype
+   * - ``ofdr_combiner.lef``
+     - abstract for placement and routing at the chip, with antenna data on
+       every pin
+   * - ``ofdr_combiner.def``
+     - the final placement and routing, from which the SPEF files are
+       extracted
+   * - ``ofdr_combiner_ss_100C_1v60.lib``, ``ofdr_combiner_ff_n40C_1v95.lib``
+     - timing models at the slow and the fast corner
+   * - ``ofdr_combiner.v``
+     - netlist without supply pins and without fill, decap and tap cells, for
+       simulation and timing
+   * - ``ofdr_combiner_power.v``
+     - netlist with ``VDD`` and ``VSS`` and every cell, for LVS of the chip
+   * - ``ofdr_combiner_max.spef``, ``ofdr_combiner_min.spef``
+     - parasitics with the PDK's calibre extraction rules, max RC for the slow
+       corner and min RC for the fast one, extracted as sign-off extracts (in
+       run ``handoff-1`` both files equalled sign-off's own)
+   * - ``ofdr_combiner_func.sdc``, ``ofdr_combiner_shift.sdc``
+     - the constraints of each mode as sign-off reads them, written out with
+       every port delay tied to its reference register
+   * - ``layout.log``, ``spef_*.log``, ``liberty_*.log``, ``sdc_*.log``
+     - logs of the sessions that wrote the views
+
+Short text files in ``doc/handoff/`` are committed with the project and made
+by ``make handoff-notes``: the pin order (``pin_order.txt``), the spare
+cell map (``spare_map.txt``) and the timing summary of each revision
+(``timing_base.txt``, ``timing_respin.txt``). Each names its generator in its
+first line.
+
+Each timing model is written in a session that has only its own corner
+loaded, so the fast model carries the fast clock-to-output delays. The
+constraints behind the models are the functional ones without the driving
+cell on ``clk_sample`` and ``hclk``, which the model would otherwise count into
+every arc. The SRAMs have typical timing views only, so every arc through a
+macro is an estimate. The models hold the functional mode, in which
+``scan_en`` and ``scan_mode`` are held low and carry no arcs.
+
+Ports and budgets
+-----------------
+
+The block's constraints drive every input with a ``sky130_fd_sc_hd__buf_4``
+and load every output with 20 fF. The chip's loads and wires are its own
+to time against the Liberty models, whose pins give the capacitance and the
+block's slew and load limits. Budgets are the part of the clock period that
+the block leaves to the chip outside it. They count from the mean clock
+arrival at the block's own port registers, not from the clock pin (see
+Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - side
+     - ports
+     - clock
+     - input delay, min to max
+     - output delay, min to max
+   * - samples and sweep start
+     - west
+     - ``in_sample_a``, ``in_sample_b``, ``in_phase``, ``in_delay``,
+       ``in_sweep_start``
+     - ``clk_sample``
+     - 0 to 3.2 ns
+     -
+   * - output stream
+     - east
+     - ``out_data``, ``out_valid``, ``out_last``, ``out_ready`` (in)
+     - ``clk_sample``
+     - 0 to 3.6 ns
+     - 0 to 3.6 ns
+   * - AHB-Lite
+     - north
+     - ``h*``, ``hresetn`` included
+     - ``hclk``
+     - 0 to 11 ns
+     - 0 to 11 ns
+   * - scan
+     - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - own chain's clock
+     - 0 to a quarter of the period
+     - 0 to a quarter of the period
+   * - sample reset
+     - west
+     - ``rst_sample_n``
+     - asynchronous
+     - assertion within 9.0 ns
+     -
+
+``hburst``, ``hprot`` and ``htrans[0]`` are not read and have no gate behind
+their pins, so the chip may connect or tie them as suits its bus. ``scan_en`` and
+``scan_mode`` must be held low in functional use. Every crossing between the
+two clocks is inside the block, with its own synchronizers.
+
+Clocks and resets
+-----------------
+
+``clk_sample`` (110 MHz) enters on the west edge and ``hclk`` (50 MHz) on the
+north edge. The two are asynchronous to each other. Each drives one clock tree
+inside the block, with the macros' clock pins on the tree of their clock.
+Because the trees are deep, the registers see each edge several nanoseconds
+after the pin. The Liberty models carry this delay in every arc, so the chip
+must time the block through the models and balance its own tree against
+them. Sign-off's mean arrival at the port registers in run ``handoff-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+   * - ``clk_sample``
+     - 4.467 ns
+     - 2.522 ns
+     - 1.696 ns
+   * - ``hclk``
+     - 3.804 ns
+     - 2.182 ns
+     - 1.467 ns
+
+The block has two reset pins, one for each clock domain. ``rst_sample_n`` is
+asserted asynchronously and released inside the block through a two-flop
+synchronizer. It must be held low for at least four ``clk_sample`` cycles.
+``hresetn`` is used as it arrives, so the chip releases it synchronously to
+``hclk``, as AMBA requires. Both clocks must run while either reset is
+asserted, and at power-up both resets must be held low together for at least
+three ``hclk`` cycles.
+
+Either domain may be reset alone. A reset of ``hresetn`` alone clears CONTROL,
+so the datapath stops as after a disable, while the sticky status bits, the
+sweep counters and the twiddle table are kept. A reset of ``rst_sample_n``
+alone clears the datapath, the sticky bits and the counters, drops
+``out_valid`` at once (a sweep cut short has no ``out_last``) and keeps the
+fabric registers, so framing starts again with the first ``in_sweep_start``
+after the release if ENABLE is still set. In both cases every handshake
+between the domains returns to idle. The interface document gives the full
+behaviour, with the bus responses during a reset, in its section 'Reset of
+one domain alone'.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, for the standard cells and the
+SRAMs alike (the macros' ``vccd1`` and ``vssd1``). Its supply pins are its
+met5 straps: 76 straps of each net, 3.2 um wide, run from the west edge to the
+east edge at a pitch of 27.2 um, with VDD and VSS alternating 13.6 um apart.
+The chip's grid must feed every strap at both ends, on the west and on the
+east edge, where the abstract gives each strap a pin shape of its own
+(1.6 um long). Sign-off's drop analysis takes its sources at exactly these
+points, 1 um inside the die.
+
+The block drew 233 mW at the slow corner on the sign-off workload (run
+``signoff-3``), which is about 146 mA on each rail at 1.60 V. The
+specification gives the block 3% of the supply as static drop on each rail,
+counted from the strap ends, and run ``signoff-2`` measured 0.39% (6.3 mV),
+with each macro counted at 4 mW. Drops add across the levels, so the chip's
+grid from its pads to the strap ends must stay within whatever its own budget
+leaves after the block's 3%.
+
+Abstract
+--------
+
+The abstract blocks the whole outline, from (0, 0) to (2,750, 2,115) um, on
+every layer from li1 to met5, and on the wells. Nothing of the chip may route
+over the block. The chip reaches the signal pins at the die edge and the
+supply straps at their ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - shape at the edge
+   * - west and east signals
+     - met3
+     - 0.8 x 0.3 um
+   * - north and south signals
+     - met2
+     - 0.14 x 0.49 um
+   * - ``VDD``, ``VSS``
+     - met5
+     - the straps, each with a 1.6 um end piece at both edges
+
+``doc/handoff/pin_order.txt`` gives the side, layer, order and centre of every
+signal pin, counted on each side from its south or west end. The pins keep the
+floorplan's order: each bus is grouped and ordered by bit, with bit 0 at the
+south or west end. The order is the same in both revisions.
+
+Antennas at the pins
+--------------------
+
+The abstract gives each signal pin the antenna data of the block's side of the
+net, so that the chip's antenna check can include it: the gate area behind
+the pin (``ANTENNAGATEAREA``), the diffusion area on the net
+(``ANTENNADIFFAREA``), the block's metal and cut areas by layer
+(``ANTENNAPARTIALMETALAREA`` and its side and cut forms) and the largest
+cumulative ratios inside the block. ``doc/handoff/pin_order.txt`` lists the
+gate and diffusion areas of each pin and the diodes on its net.
+
+Every input drives exactly one cell inside the block, most often a buffer or
+a hold delay cell, with a gate area of 0.126 to 0.495 um\ :sup:`2`. The
+exceptions are the two clock pins, which each drive an
+inverter of the tree's root (3.96 um\ :sup:`2`), ``in_sweep_start`` and
+``scan_en`` (1.98 and 1.485 um\ :sup:`2`), and the eight unread inputs, which
+drive nothing. Six inputs already have a diode on their net inside the block
+(``rst_sample_n``, ``in_delay[0]`` to ``in_delay[2]``, ``out_ready`` and
+``scan_mode``, 0.4347 um\ :sup:`2` each), placed by the router's antenna
+repair. Every output is driven by a cell with at least
+0.34 um\ :sup:`2` of drain diffusion, most by a ``sky130_fd_sc_hd__buf_2``
+(0.4455 um\ :sup:`2`). A long wire of the chip into an input without a diode
+should get a diode at the chip's side, and the chip's check must read the
+block's values from the abstract, since the block's own check knows nothing
+of the chip's wires. These figures are from the base revision of run
+``handoff-1``.
+
+Scan and test modes
+-------------------
+
+Every flip-flop of the block is a scan flop, on one of 16 chains, and each
+chain stays inside one clock domain. A buffer stands between each scan port
+and its chain, and no chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - ``hclk``
+     - 281
+   * - 1
+     - ``clk_sample``
+     - 1,078
+   * - 2 to 15
+     - ``clk_sample``
+     - 1,079 each
+
+``scan_en`` selects shift in every scan flop and is also the test enable of
+every clock gate, so all gated clocks run while it is high. ``scan_mode`` is
+held high for the whole test. It bypasses the reset synchronizer, so that
+``rst_sample_n`` reaches the sample registers directly. In shift both clocks
+run at 25 MHz, in phase, from one timing generator, so the block's
+constraints time the two domains together in that mode. Shift and capture
+cycles are both timed in ``ofdr_combiner_shift.sdc``. The chains were shifted
+end to end in simulation on the final netlist of run ``handoff-1`` (16,465
+flops, 1,207 bits a chain, no mismatch). No ATPG patterns come with the block,
+and its fault coverage has not been measured.
+
+Revisions
+---------
+
+The block comes in two revisions with the same ports, pins, pin order,
+abstract, budgets, register map and reset values. The base revision is the
+layout of the frozen RTL. The respin adds the fade hold of the specification's
+section 'Respin: fade hold' and gives STATUS bit 10 (FADE_HOLD) its set
+source. It changes only li1 and the layers above it, uses spare cells that
+are already placed, and keeps every cell and the clock trees. Its GDS has no
+difference from the base below li1, so both revisions share every mask below
+li1.
+
+ID reads the same value in both, so software tells them apart by FADE_HOLD,
+as the interface document describes in its section 'Revisions': with the
+laser off, every segment after the first lies below the fade floor, and a
+sweep sets bit 10 only in the respin. ``doc/handoff/spare_map.txt`` lists every
+spare group with its cells and places, and which of them the respin uses.
+
+What is not signed off
+----------------------
+
+Neither revision is signed off yet. The base revision's last whole sign-off
+run (``signoff-3``, layout ``route-5``) leaves these misses, each listed in
+``signoff/pending`` with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure at ``signoff-3``
+     - what it means for the chip
+   * - setup at ss in functional mode
+     - -0.103 ns on 3 endpoints inside the reorder unit
+     - none at the ports
+   * - hold at ff in both modes
+     - -0.013 ns on one endpoint, from ``out_ready``
+     - at ff the chip must hold ``out_ready`` 0.013 ns longer than the
+       budget's minimum of 0 asks; the hold arc of the fast model includes
+       this
+   * - slew at ss
+     - 17 pins over 0.75 ns, worst 0.909 ns, all inside the block
+     - none at the ports
+   * - antenna
+     - one net inside the block (into an SRAM data pin), ratio 1,890.8
+       against 400
+     - none at the ports
+   * - starting utilization and die area
+     - 50.9% against 58%, die 5,816,250 um\ :sup:`2` against the goal of
+       5,585,000
+     - the outline may still shrink, which would move every pin and strap
+
+The respin has not yet been built and judged, so ``build/handoff/respin/`` and
+``doc/handoff/timing_respin.txt`` do not exist yet. The timing summary of the
+base in ``doc/handoff/timing_base.txt`` comes from sign-off's timing, clock,
+constraint and electrical checks of run ``handoff-1``, not from a whole run.
