@@ -200,40 +200,6 @@ early: build/flow/place/ofdr_combiner.def
 equivalence: build/flow/eco/ofdr_combiner.def
 	$(EQUIV_RUN) build/flow/eco/ofdr_combiner.v build/synth/stages build/equivalence $(SYNTH_SOURCES)
 
-# The flow's part of continuous integration, at full size through detailed routing and the ECO round
-ci-flow: eco
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory check-slack
-	$(MAKE) --no-print-directory check-route
-	$(MAKE) --no-print-directory check-power
-
-# Continuous integration, the README's test command: models, the sign-off command's function
-# checks, and the flow at full size
-.PHONY: ci model-tests
-model-tests:
-	python3 -m unittest discover -s model -t . -p 'test_*.py'
-
-ci: model-tests antenna-report-test
-	signoff run signoff/ofdr_combiner.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory fourstate
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v
-
-# Sign-off of the base revision from a clean checkout: the layout to GDS, the project's own checks
-# of what the command does not measure, then the whole command in both modes at every corner. Every
-# step runs, and the target fails if any of them failed.
-SIGNOFF_FLAGS ?=
-signoff: final
-	@status=0; \
-	for check in check-power check-floorplan spares clocks fourstate; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
-	signoff run signoff/ofdr_combiner.toml $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off run failed"; status=1; }; \
-	exit $$status
-
 # Hand-off views of each revision for the chip: GDS, LEF abstract, Liberty at the slow and the fast
 # corner, the netlist with and without supply pins, SPEF at max and min RC and the SDC of each mode,
 # in build/handoff/REVISION/. The respin's final database comes from its own ECO targets.
@@ -316,3 +282,37 @@ handoff-notes-base: $(BASE_GDS)
 handoff-notes-respin: handoff-notes-base $(RESPIN_GOAL)
 	SPARE_DB=$(abspath $(RESPIN_ODB)) SPARE_REVISION=respin SPARE_MAP=$(CURDIR)/doc/handoff/spare_map.txt $(PNR_RUN) flow/spare_map.tcl
 	python3 flow/timing_summary.py $(SIGNOFF_REPORTS)/ofdr_combiner_respin respin doc/handoff/timing_respin.txt
+
+# The flow's part of continuous integration, at full size through detailed routing and the ECO round
+ci-flow: eco
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory check-slack
+	$(MAKE) --no-print-directory check-route
+	$(MAKE) --no-print-directory check-power
+
+# Continuous integration, the README's test command: models, the sign-off command's function
+# checks, and the flow at full size
+.PHONY: ci model-tests
+model-tests:
+	python3 -m unittest discover -s model -t . -p 'test_*.py'
+
+ci: model-tests antenna-report-test
+	signoff run signoff/ofdr_combiner.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v
+
+# Sign-off of the base revision from a clean checkout: the layout to GDS, the project's own checks
+# of what the command does not measure, then the whole command in both modes at every corner. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_FLAGS ?=
+signoff: final
+	@status=0; \
+	for check in check-power check-floorplan spares clocks fourstate; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
+	signoff run signoff/ofdr_combiner.toml $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off run failed"; status=1; }; \
+	exit $$status
