@@ -322,6 +322,10 @@ run (``signoff-3``, layout ``route-5``) leaves these misses, each listed in
      - one net inside the block (into an SRAM data pin), ratio 1,890.8
        against 400
      - none at the ports
+   * - skew of the port registers, by the project's own clock check
+     - one ``clk_sample`` port register 243 ps from the mean at ss against
+       182 ps (``route-5``); sign-off's clocks check passes it
+     - none beyond what the models carry
    * - starting utilization and die area
      - 50.9% against 58%, die 5,816,250 um\ :sup:`2` against the goal of
        5,585,000

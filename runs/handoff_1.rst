@@ -11,8 +11,8 @@ on the command line), took 124 s. Sign-off's timing groups ran once on the
 rebuilt layout, ``signoff run signoff/ofdr_combiner.toml -j 2 --only
 slack,sdc,clocks,electrical`` into a folder of its own (698 s), and gave the
 report from which ``doc/handoff/timing_base.txt`` is made. The respin half of
-``make handoff`` did not run, because the respin's ECO targets do not exist
-yet.
+``make handoff`` ran only on a trial database (below), because the respin's
+final database does not exist yet.
 
 Extraction
 ----------
@@ -54,6 +54,12 @@ Checks of the views
   good report by deleting one thing: the sdc check, one hold figure, the
   clocks check's port-skew items, and the whole report. Each run stopped with
   exit code 1 and named what was missing, and no summary file was written.
+- The spare map's rule for a used spare cell was tried on the respin ECO's
+  trial database of a made-up two-gate change. It found exactly the two cells
+  that the ECO reported wiring (``spare_075_or`` and ``spare_076_and``), and
+  none on the base. The respin half of ``make handoff`` ran on that trial
+  database in 128 s, with the base GDS standing in for the respin's, which
+  the trial did not make.
 - The scan shift check on the final netlist passed: 16,465 scan flops on 16
   chains, 281 on ``hclk`` in chain 0 and 1,078 or 1,079 on ``clk_sample`` in
   the others, 1,207 bits through each with no mismatch.
