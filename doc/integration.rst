@@ -213,7 +213,8 @@ supply straps at their ends.
 ``doc/handoff/pin_order.txt`` gives the side, layer, order and centre of every
 signal pin, counted on each side from its south or west end. The pins keep the
 floorplan's order: each bus is grouped and ordered by bit, with bit 0 at the
-south or west end. The order is the same in both revisions.
+south or west end. The respin's sign-off holds its pins and their order to
+the base's, so the file serves both revisions.
 
 Antennas at the pins
 --------------------
@@ -284,9 +285,9 @@ abstract, budgets, register map and reset values. The base revision is the
 layout of the frozen RTL. The respin adds the fade hold of the specification's
 section 'Respin: fade hold' and gives STATUS bit 10 (FADE_HOLD) its set
 source. It changes only li1 and the layers above it, uses spare cells that
-are already placed, and keeps every cell and the clock trees. Its GDS has no
-difference from the base below li1, so both revisions share every mask below
-li1.
+are already placed, and keeps every cell and the clock trees. Its GDS must
+not differ from the base's below li1, which the project's own layer comparison
+checks, so that both revisions share every mask below li1.
 
 ID reads the same value in both, so software tells them apart by FADE_HOLD,
 as the interface document describes in its section 'Revisions': with the
