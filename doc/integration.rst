@@ -45,7 +45,8 @@ same files.
        run ``handoff-1`` both files equalled sign-off's own)
    * - ``ofdr_combiner_func.sdc``, ``ofdr_combiner_shift.sdc``
      - the constraints of each mode as sign-off reads them, written out with
-       every port delay tied to its reference register
+       every port delay tied to its reference register; the reason for each
+       timing exception stands beside it in ``constraints/``
    * - ``layout.log``, ``spef_*.log``, ``liberty_*.log``, ``sdc_*.log``
      - logs of the sessions that wrote the views
 
