@@ -51,7 +51,7 @@ same files.
      - logs of the sessions that wrote the views
 
 Short text files in ``doc/handoff/`` are committed with the project and made
-by ``make handoff-notes``: the pin order (``pin_order.txt``), the spare
+by ``make handoff-notes`` once ``make signoff`` has judged both revisions: the pin order (``pin_order.txt``), the spare
 cell map (``spare_map.txt``) and the timing summary of each revision
 (``timing_base.txt``, ``timing_respin.txt``). Each names its generator in its
 first line.
