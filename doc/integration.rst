@@ -6,7 +6,7 @@ two detector channels and the phase word of the auxiliary interferometer on
 its west edge at 110 MHz, sends the combined distance spectra on its east edge
 as a valid/ready stream, and is set up over AHB-Lite on its north edge at
 50 MHz. Its scan ports sit on the south edge. The die is 2,750 x 2,115 um, and
-every signal inside it routes on met1 to met4, with met5 carrying the supply.
+its signals route on met1 to met4, with met5 carrying the supply.
 This document gives what the chip needs to place, route, power, time and test
 the block. What software sees at the ports and in the registers is in the
 interface document, and the block's design in the specification.
@@ -38,7 +38,7 @@ same files.
      - netlist without supply pins and without fill, decap and tap cells, for
        simulation and timing
    * - ``ofdr_combiner_power.v``
-     - netlist with ``VDD`` and ``VSS`` and every cell, for LVS of the chip
+     - netlist with ``VDD`` and ``VSS`` and all cells, for LVS of the chip
    * - ``ofdr_combiner_max.spef``, ``ofdr_combiner_min.spef``
      - parasitics with the PDK's calibre extraction rules, max RC for the slow
        corner and min RC for the fast one, extracted as sign-off extracts (in
@@ -67,10 +67,10 @@ macro is an estimate. The models hold the functional mode, in which
 Ports and budgets
 -----------------
 
-The block's constraints drive every input with a ``sky130_fd_sc_hd__buf_4``
-and load every output with 20 fF. The chip's loads and wires are its own
-to time against the Liberty models, whose pins give the capacitance and the
-block's slew and load limits. Budgets are the part of the clock period that
+The block's constraints drive each input with a ``sky130_fd_sc_hd__buf_4``
+and load each output with 20 fF. The chip times its own loads and wires
+against the Liberty models, whose pins give the capacitance and the slew and
+load limits. Budgets are the part of the clock period that
 the block leaves to the chip outside it. They count from the mean clock
 arrival at the block's own port registers, not from the clock pin (see
 Clocks).
@@ -128,7 +128,7 @@ Clocks and resets
 north edge. The two are asynchronous to each other. Each drives one clock tree
 inside the block, with the macros' clock pins on the tree of their clock.
 Because the trees are deep, the registers see each edge several nanoseconds
-after the pin. The Liberty models carry this delay in every arc, so the chip
+after the pin. The Liberty models carry this delay in their arcs, so the chip
 must time the block through the models and balance its own tree against
 them. Sign-off's mean arrival at the port registers in run ``handoff-1``:
 
@@ -176,8 +176,8 @@ met5 straps: 76 straps of each net, 3.2 um wide, run from the west edge to the
 east edge at a pitch of 27.2 um, with VDD and VSS alternating 13.6 um apart.
 The chip's grid must feed every strap at both ends, on the west and on the
 east edge, where the abstract gives each strap a pin shape of its own
-(1.6 um long). Sign-off's drop analysis takes its sources at exactly these
-points, 1 um inside the die.
+(1.6 um long). Sign-off's drop analysis takes its sources at these points,
+1 um inside the die.
 
 The block drew 233 mW at the slow corner on the sign-off workload (run
 ``signoff-3``), which is about 146 mA on each rail at 1.60 V. The
@@ -228,7 +228,7 @@ the pin (``ANTENNAGATEAREA``), the diffusion area on the net
 cumulative ratios inside the block. ``doc/handoff/pin_order.txt`` lists the
 gate and diffusion areas of each pin and the diodes on its net.
 
-Every input drives exactly one cell inside the block, most often a buffer or
+Each input drives one cell inside the block, most often a buffer or
 a hold delay cell, with a gate area of 0.126 to 0.495 um\ :sup:`2`. The
 exceptions are the two clock pins, which each drive an
 inverter of the tree's root (3.96 um\ :sup:`2`), ``in_sweep_start`` and
@@ -268,7 +268,7 @@ and its chain, and no chain inverts.
      - 1,079 each
 
 ``scan_en`` selects shift in every scan flop and is also the test enable of
-every clock gate, so all gated clocks run while it is high. ``scan_mode`` is
+each clock gate, so all gated clocks run while it is high. ``scan_mode`` is
 held high for the whole test. It bypasses the reset synchronizer, so that
 ``rst_sample_n`` reaches the sample registers directly. In shift both clocks
 run at 25 MHz, in phase, from one timing generator, so the block's
@@ -286,7 +286,7 @@ abstract, budgets, register map and reset values. The base revision is the
 layout of the frozen RTL. The respin adds the fade hold of the specification's
 section 'Respin: fade hold' and gives STATUS bit 10 (FADE_HOLD) its set
 source. It changes only li1 and the layers above it, uses spare cells that
-are already placed, and keeps every cell and the clock trees. Its GDS must
+are already placed, and keeps all cells and the clock trees. Its GDS must
 not differ from the base's below li1, which the project's own layer comparison
 checks, so that both revisions share every mask below li1.
 
