@@ -221,7 +221,8 @@ handoff: handoff-base handoff-respin
 handoff-base: $(BASE_GDS) $(HANDOFF)/views.sdc
 	$(call handoff_views,base,$(BASE_ODB),$(BASE_GDS))
 
-handoff-respin: $(RESPIN_GOAL) $(HANDOFF)/views.sdc
+# The base's final stage comes first, since it writes the database that the respin's ECO starts from
+handoff-respin: $(BASE_GDS) $(RESPIN_GOAL) $(HANDOFF)/views.sdc
 	$(call handoff_views,respin,$(RESPIN_ODB),$(RESPIN_GDS))
 
 # Liberty views are written from the functional constraints without a driving cell on the clock
