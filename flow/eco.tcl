@@ -80,10 +80,12 @@ if {$hold_now < 0.02} {
   repair_hold_routed $drc_report
 }
 
-# Slew and load 10% inside the limits on the sign-off extraction. Sign-off's extractor reads a
-# few pins slower than ours: the reset bypass mux's select came out at 0.754 ns against 0.75 on a
-# layout where this stage found none over the limit (route-7).
+# Slew and load 10% inside the limits, with scan_mode freed from case analysis: the timer gives no
+# slew on a net it holds constant, while sign-off judges it. The reset bypass mux's select, on
+# scan_mode, came out at 0.754 ns against 0.75 on route-7 (so-check-3, so-check-4).
+unset_case_analysis [get_ports scan_mode]
 repair_routed $drc_report [list repair_design -slew_margin 10 -cap_margin 10]
+set_case_analysis 0 [get_ports scan_mode]
 
 # Antennas on the new wires. Each repair routes its nets again, which can break the rule on
 # another layer, so it is repeated up to three times.
