@@ -1,22 +1,29 @@
 Floorplan
 ---------
 
-The block is laid out on a die of 2,720.5 x 2,052 um (5.58 mm\ :sup:`2`,
-1.33:1), long along the data flow, which enters on the west edge and leaves on the
-east edge. The 14 SRAM macros (3.42 mm\ :sup:`2`) stand in a grid of four
-columns and four rows. The logic fills the channels between the rows, the
-strips along the west and east edges and the gaps between the columns. The
-scripts in ``flow/`` build the floorplan by query, from the macros' masters
-and instance names and the ports' names, and ``flow/check_floorplan.tcl``
-holds every placed database to the rules of this section. Coordinates are in
-um from the die origin at the south-west corner.
+The block is laid out on a die of 2,700 x 2,068 um (5.58 mm\ :sup:`2`,
+1.31:1), long along the data flow, which enters on the west edge and leaves on
+the east edge. The 14 SRAM macros (3.42 mm\ :sup:`2`) stand in a grid of four
+columns and four rows with two free slots, one in each half of the die. The
+logic fills the free slots, the channels between the rows, the strips along
+the west and east edges and the gaps between the columns. The scripts in
+``flow/`` build the floorplan by query, from the macros' masters and instance
+names and the ports' names, with one exception: ``flow/pins.tcl`` holds the
+channel centres and the openings of the south edge as numbers, which must be
+changed by hand with the grid. ``flow/check_floorplan.tcl`` holds every
+placed database to the rules of this section. Coordinates are in um from the
+die origin at the south-west corner.
+
+This grid is attempt C at the locked outline (runs ``fp-c-1`` to ``fp-c-8``),
+built through detailed routing as ``int-1``. How it was chosen over the plan's
+grid is told in Three attempts at the locked outline below.
 
 Outline
 ~~~~~~~
 
-The core keeps a 20 um margin on every side, rounded to the site grid of
-0.46 x 2.72 um. It runs from x = 20.24 to 2,700.20 and from y = 21.76 to
-2,031.84, which makes it 2,679.96 x 2,010.08 um (5.387 mm\ :sup:`2`).
+The core keeps a margin of 20 um on every side, rounded to the site grid of
+0.46 x 2.72 um (20.04 to 22.56 um). It runs from x = 20.24 to 2,679.96 and from y = 21.76 to
+2,045.44, which makes it 2,659.72 x 2,023.68 um (5.382 mm\ :sup:`2`).
 
 .. list-table::
    :header-rows: 1
@@ -24,45 +31,45 @@ The core keeps a 20 um margin on every side, rounded to the site grid of
    * - area
      - mm\ :sup:`2`
    * - die
-     - 5.582
+     - 5.584
    * - core
-     - 5.387
+     - 5.382
    * - eight 32x512 macros (683.10 x 416.54 um)
      - 2.276
    * - six 32x256 macros (479.78 x 397.50 um)
      - 1.144
-   * - macros with their 10 um halos
-     - 3.707
-   * - soft blockages at the gap mouths
-     - 0.022
+   * - macros with their 10 um halos, inside the core
+     - 3.692
+   * - soft blockages at the gap mouths (16 of 40 x 30 um)
+     - 0.019
    * - placeable: core outside macros, halos and blockages
-     - 1.658
+     - 1.672
+
+The halos of row R1 reach 5.9 um (32x512) and 7.6 um (32x256) below the core
+edge, so the macros with their halos inside the core take 0.016 mm\ :sup:`2`
+less than the 3.707 mm\ :sup:`2` of the whole halos.
 
 Utilization is counted as the synthesized cells after scan replacement,
 without tap cells, plus the spare pool at 1.5% of their area, over the
 placeable area. The outline at RTL freeze follows from 58%. The plan's 85,000
-cells at 12.5 um\ :sup:`2` a cell would fill 56% of the placeable area.
+cells at 12.5 um\ :sup:`2` a cell would fill 64% of the placeable area, but
+the synthesized cells are smaller.
 
-The synthesized cells take 0.960 mm\ :sup:`2` with the spare allowance, so
-this outline starts at 57.8% (``fp-a-6``), and the die is 5,582,466
-um\ :sup:`2` against the limit of 5,585,000. The first cut of
-2,750 x 2,115 um started at 50.9%. It is the even shrink of ``outline-1``,
-which with the full supply grid left 6,635 tracks over 115% of what detailed
-routing fills with ease and stopped in global routing, as did the other two
-outline runs (see Wire demand). Signals cross the macro grid only through
-the channels and gaps on met1 to met4, and the via stacks of the met4 straps
-took a large share of those tracks. With the straps that the drop budget
-needs (see Power grid and IR plan) the outline finishes global routing
-(``fp-a-1`` to ``fp-a-7``). ``flow/check_floorplan.tcl`` wants a start of
-57% to 58%.
+The floorplan database of ``int-1`` holds 84,332 logic cells, which take
+0.960 mm\ :sup:`2` with the spare allowance, and ``flow/check_floorplan.tcl``
+reads a start of 57.4% of 1.672 mm\ :sup:`2` on its placement, inside the
+check's window of 57% to 58%. ``fp-c-2`` read
+the same. The die is 5,583,600 um\ :sup:`2` against the limit of 5,585,000.
+The first cut of 2,750 x 2,115 um started at 50.9%.
 
 Macro grid
 ~~~~~~~~~~
 
-The macros stand in four columns (W, W2, M and E from the west) and four rows
+The macros stand in four columns (W, W2, E2 and E from the west) and four rows
 (R1 to R4 from the south). The data flows up column W and down column W2
-through the FFT, across the reorder banks in column M, and out through
-column E to the east edge.
+through the FFT, whose tail stage sits in the free slot of W2. The reorder
+banks stand in column E, and the two spectrum memories in column E2 with the
+combiner in the free slot between them.
 
 .. list-table::
    :header-rows: 1
@@ -70,46 +77,95 @@ column E to the east edge.
    * - row
      - W (32x512)
      - W2 (32x256)
-     - M (32x512)
-     - E (32x256)
+     - E2 (32x256)
+     - E (32x512)
    * - R4
      - ``u_fft.u_twiddle``, FS
      - ``u_fft.u_delay3``, N
+     - ``u_segment_buffer.u_spectrum_b``, FS
      - ``u_reorder.u_bank3``, FS
-     - ``u_estimator.u_state``, N
    * - R3
      - ``u_fft.u_delay2``, N
      - ``u_fft.u_delay4``, N
+     - free: combiner
      - ``u_reorder.u_bank2``, FS
-     - ``u_segment_buffer.u_spectrum_b``, FS
    * - R2
      - ``u_fft.u_delay1_upper``, N
-     - ``u_fft.u_delay5``, N
-     - ``u_reorder.u_bank1``, N
+     - free: FFT tail, estimator
      - ``u_segment_buffer.u_spectrum_a``, N
+     - ``u_reorder.u_bank1``, N
    * - R1
      - ``u_fft.u_delay1_lower``, N
-     - FFT stages 6 to 11 (logic)
+     - ``u_fft.u_delay5``, N
+     - ``u_estimator.u_state``, FS
      - ``u_reorder.u_bank0``, N
-     - estimator (logic)
+
+The units named in the free slots are where the placer put them in
+``fp-c-2`` and ``int-1``. The flow does not fence them, and another
+placement draw can swap them (see Regions and start densities).
+
+The two free slots touch at a corner across the gap between W2 and E2, so
+every inner channel has a free slot beside it, through which wires pass
+between the macro rows. The slot of W2 is 479.78 x 672.00 um between the
+macros and the slot of E2 479.78 x 651.30 um.
 
 A macro is placed only as N or FS (R0 or MX in the database), never rotated,
 because its data pins are met4 shapes meant for vertical access. In N, port
-0's data and mask pins lie on the south edge and port 1's read data on the
-north edge, so the orientations above turn each read port towards the channel
-where its data is used: the reorder banks read into C1, C2 and C3, and both
-spectrum memories read into C2 beside the combiner.
+0's write data and mask lie on the south face and port 1's read data on the
+north face. The orientations turn the faces as follows:
+
+- Spectrum A (N) reads into C2 and spectrum B (FS) into C3, so both read
+  faces look into the combiner's slot.
+- The estimator state (FS) turns its only live port, port 0, north into C1,
+  beside the free slot of W2.
+- The twiddle table (FS) turns its AHB load and read-back north into C4,
+  where the register block is, and reads south into C3.
+- The reorder banks read into C1 (bank 0), C2 (banks 1 and 2) and C3
+  (bank 3). Their shared write bus comes from FFT stage 11 and runs up the
+  gap beside column E.
+
+The macros of row R1 stand on the core's south edge, so the write faces of
+``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and ``u_reorder.u_bank0`` (about
+40 bits each) look at the die edge with no channel below them. The router
+takes their wires round the macros' south faces on met1 to met4, partly in
+the 20 um margin outside the core, and above C4 it does the same in the north
+margin. In ``int-1``, 117 nets have routed wire below the core and 638 above
+it, the nets of the south and north pins included (counted from the routed
+DEF). The chip's own routing must therefore keep out of the
+block's margin on the south and north edges.
 
 The top edge of every macro lies 0.8 um above a multiple of 6.9 um, as the
 design review asks (finding R15): columns of these macros with their top
-edges a few um higher above that grid are known to overflow in routing. With
-rows 503.7 um apart (73 x 6.9 um) and the first top edge at 463.1 um
-(67 x 6.9 + 0.8), the top edges are at
-463.1, 966.8, 1,470.5 and 1,974.2 um. The 32x256 macros are 19.04 um shorter
-than the 32x512 ones and are aligned by their top edges, so the channel below
-them is 19.04 um taller. The columns start at x = 112.24 (W), 855.34 (W2),
-1,395.12 (M) and 2,138.22 um (E), from a 92 um west strip and 60 um between
-columns.
+edges a few um higher above that grid are known to overflow in routing. The
+rows are 524.4 um apart (76 x 6.9 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - top edge of the 32x512 macros um
+     - top edge of the 32x256 macros um
+   * - R4
+     - 2,015.6 (292 x 6.9 + 0.8)
+     - 2,015.6
+   * - R3
+     - 1,491.2 (216 x 6.9 + 0.8)
+     - 1,491.2
+   * - R2
+     - 966.8 (140 x 6.9 + 0.8)
+     - 966.8
+   * - R1
+     - 442.4 (64 x 6.9 + 0.8)
+     - 421.7 (61 x 6.9 + 0.8)
+
+In rows R2 to R4 the 32x256 macros, 19.04 um shorter than the 32x512 ones,
+are aligned by their top edges, so the channel below them is 19.04 um
+taller. In row R1 they stand 20.7 um (3 x 6.9 um) lower, so that both types
+stand inside their halos on the core edge: the 32x512 macros 4.10 um and the
+32x256 macros 2.44 um above it. The columns start at x = 114.24 (W),
+857.34 (W2), 1,397.12 (E2) and 1,936.90 um (E), from a 94 um west strip and
+60 um between columns. ``flow/check_floorplan.tcl`` passed the top edges of
+all 14 macros on the placement of ``int-1``.
 
 Every macro has a 10 um halo. The macro placer of the flow also soft-blocks
 the macros and some strips beside them, the west strip beside
@@ -126,50 +182,67 @@ Channel widths
      - where
      - width um
      - rows outside the halos um
-   * - C0
-     - south edge to R1
-     - 24.80
-     - 14.80
    * - C1, C2, C3
      - between rows, under a 32x512 macro
-     - 87.16
-     - 67.16
-   * - C1, C2, C3
-     - between rows, under a 32x256 macro
-     - 106.20
-     - 86.20
+     - 107.86
+     - 87.86
+   * - C3 in column W2
+     - between delay lines 4 and 3, under a 32x256 macro
+     - 126.90
+     - 106.90
+   * - C1 in column E2
+     - between the estimator state and spectrum A
+     - 147.60
+     - 127.60
    * - C4
-     - R4 to the north edge
-     - 57.64
-     - 47.64
+     - R4 to the north edge of the core
+     - 29.84
+     - 19.84
    * - west strip
-     - west edge to column W
-     - 92.00
-     - 82.00
-   * - gaps W-W2, W2-M, M-E
+     - west edge of the core to column W
+     - 94.00
+     - 84.00
+   * - gaps W-W2, W2-E2, E2-E
      - between columns
      - 60.00
      - 40.00
    * - east strip
-     - column E to the east edge
-     - 82.20
-     - 72.20
+     - column E to the east edge of the core
+     - 59.96
+     - 49.96
 
-The rows between macros are 503.7 - 416.54 = 87.16 um apart. C0 follows from
-the first top edge: 463.1 - 416.54 - 21.76 = 24.80 um. Rows shorter than
-14 um beside a macro get no tap cells, so C0 keeps 14.80 um of rows below the
-halo, just enough for taps. The shrink from the first cut took 20.7 um
-(3 x 6.9 um, to keep the top edges on their grid) from each of C1 to C3,
-8 um from the west strip and 21.44 um from the east strip, and left the gaps
-at 60 um, since the wire-demand tables show both directions near one bit per
-usable track.
+There is no channel C0, and the channels beside a free slot (C1 and C2 of
+W2, C2 and C3 of E2) are part of it. The widths follow from the locked outline and the
+macro sizes (``fp-c-1``):
+
+- Across, the macros take 2 x 683.10 + 2 x 479.78 = 2,325.76 um of the
+  core's 2,659.72 um. The three gaps stay at 60 um, as the kit's notes advise
+  between SRAMs, which leaves 153.96 um for the strips. The west strip gets
+  94 um, whose 84 um of rows hold 0.17 mm\ :sup:`2`, about what the resampler
+  needs at 58%. The east strip keeps 59.96 um for the banks' read address
+  pins on their east faces and the output pins.
+- Up, the four rows of 32x512 macros take 4 x 416.54 = 1,666.16 um. The row
+  pitch stays at the first cut's 524.4 um, because ``outline-2`` showed that
+  the channels can't give up height, so C1 to C3 keep 107.86 um. Row R1
+  stands on the core edge, and C4 takes what is left:
+  4.10 + 1,666.16 + 3 x 107.86 + 29.84 = 2,023.68 um. Its 19.84 um of rows
+  hold the register block (about 9,000 um\ :sup:`2` of cells), which spreads
+  along C4 over columns W and W2.
+
+Against the first cut the die lost 50 um of width from the strips and 47 um
+of height from C0 and C4. ``fp-c-3`` and ``fp-c-4`` moved 30 um into the gap
+beside the banks or into the west strip, and each lost more to a swing of the
+big units between the free slots than the width gained, so the widths above
+stay. C4 is the thinnest channel, and its wire demand has not been measured
+on this grid.
 
 The gaps between macros that stand side by side carry one 32-bit bus per
 delay line round the macro ends, with a register at each end. To keep room
 for those wires where they turn out of a gap into a channel,
 ``flow/channel_blockages.tcl`` puts a soft blockage over the first 30 um of
-each gap at both ends (40 x 30 um between the halos, 18 in all). The global
-placer keeps cells out of them, and repair may still put buffers there.
+each gap at both ends (40 x 30 um between the halos, 16 in all on this grid).
+The global placer keeps cells out of them, and repair may still put buffers
+there.
 
 Wire demand
 ~~~~~~~~~~~
@@ -179,9 +252,12 @@ so the outline is set by how many wires must pass each of them against the
 tracks that are left there. ``flow/wire_demand.py`` (``make wire-demand``)
 measures both from a placed DEF and the LEFs. The tables below are its output
 for the placement of run ``fp-a-0``, the first cut built from commit
-``edacc76``. Regions are named as in the overflow maps: rows R1 to R4 and
-channels C0 to C4 from the south, columns W, W2, M and E, the gaps between
-them (gW-W2, gW2-M, gM-E) and the west and east strips. A row band spans
+``edacc76``. They are for the plan's grid of that cut (2,750 x 2,115 um,
+columns W, W2, M and E, the free slots in row R1 of W2 and E, a channel C0),
+not for the adopted grid, on which the script has not been run yet. Regions
+are named as in the overflow maps of that grid: rows R1 to R4 and channels C0
+to C4 from the south, columns W, W2, M and E, the gaps between them (gW-W2,
+gW2-M, gM-E) and the west and east strips. A row band spans
 the tallest macro of its row, so for a 32x256 macro the region of its own row
 and column holds the 19 um of channel just below it.
 
@@ -1031,7 +1107,7 @@ channels C1 to C4 need 0.59 to 1.15 bits per track, most in C2 under W2 and
 in C3 under W and M. Most of these places are also among the worst in the
 overflow map of ``fp-a-0`` (below) and in those of the outline runs.
 
-The grid costs more than its share of area suggests. The via stacks under
+The supply grid costs more than its share of area suggests. The via stacks under
 the met4 straps, every 13.57 um, leave only 59% of the met3 tracks free along
 a channel, because each met3 pad of a stack blocks the two met3 tracks next
 to its rail, and the rails block a fifth of met1. In the gaps the straps and
@@ -1132,13 +1208,117 @@ overflow grew most in the channels (C1 and C3 under W) and in the east strip
 past R2, where the estimator's products crowd a strip 21 um narrower. The
 other two took room from one direction to give the other and lost in both.
 
+Three attempts at the locked outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline runs showed that the plan's grid, shrunk evenly to the area
+limit, does not route. Three attempts then looked for a layout at a locked
+outline of about 5.58 mm\ :sup:`2`, each judged at global routing. The router
+reports the tracks over 115% of what detailed routing can fill only where
+more than about 5% of the die is above 100%. The overflow over the adjusted
+capacity is summed by region from its last congestion report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline and grid
+     - overflow over the adjusted capacity at the end, tracks
+     - tracks over 115%, gcell edges short, at the end
+     - share of the die above 100%, tightest gcell
+     - setup WNS at global routing ns
+   * - ``fp-a-0`` (first cut)
+     - 2,750 x 2,115, plan's grid, full supply grid
+     - 30,304
+     - 4,322, 3
+     - 6%, 145%
+     - -3.532
+   * - ``fp-a-1``
+     - 2,720.5 x 2,052, plan's grid, straps in gaps, strips and slots
+     - 20,379
+     - 4,272, 15
+     - 6%, 152%
+     - -1.116
+   * - ``fp-a-6``
+     - as ``fp-a-1``, with a strap pair in each column's middle
+     - 25,716
+     - 6,168, 5
+     - not recorded
+     - -2.477
+   * - ``fp-a-8``
+     - as ``fp-a-6``, met3 and met4 adjustments 0.10 and 0.05
+     - 20,937 (other capacity)
+     - 6,243, 1
+     - not recorded
+     - -1.049
+   * - ``fp-c-2``
+     - 2,700 x 2,068, attempt C's grid, full supply grid
+     - 10,665
+     - below the router's warning, 0
+     - 2.5%, 134%
+     - -0.174, recovery -0.971
+   * - ``fp-c-5``, ``fp-c-8``
+     - as ``fp-c-2``, placement seeds 2 and 3
+     - 16,177, 11,825
+     - below the router's warning, 2 and 0
+     - 3.7%, 168%; 2.1%, 139%
+     - -1.305, recovery -2.139; -0.929, recovery -0.780
+   * - ``int-1``
+     - as ``fp-c-2``, on the flow of this revision
+     - 12,751 (router's total)
+     - below the router's warning, 0
+     - 2.6%, 138%
+     - +0.198
+
+The fp-c records were made on a flow branched at commit ``edacc76``, without
+the per-corner wire values, the slew and load margins and the extraction of
+this revision, so their timing is not comparable with that of ``int-1``.
+
+Attempt A (``fp-a-1`` to ``fp-a-8``) kept the plan's grid at 2,720.5 x 2,052 um
+and took routing room from the supply grid. ``flow/pdn_trim.tcl`` thinned the
+met4 straps to one pair in each strip and gap, in the middle of each column
+and every fourth pair over the empty slots, 65 of 831, which the drop budget
+allows (``fp-a-1``, measured in ``fp-a-6``). On one placement this took the
+first global route from 7,242 tracks over 115% and 399 short edges, which
+stopped, to 4,755 and none (``fp-a-4`` against ``fp-a-3``). Measured layer
+adjustments for met1 and met2 made it worse (``fp-a-5``), and those for met3
+and met4 gained little (``fp-a-8``). Every placement finished global routing,
+but with 1 to 15 short edges and as many tracks over 115% as the first cut,
+and the placement moved the figures more than any setting: 726 to 1,206 nets
+crossed row R2 from one run to the next.
+
+Attempt B is on its own branch, with runs named ``fp-b-1`` onwards. Its
+records are not in this revision, and its figures are not in the table.
+
+Attempt C (``fp-c-1`` to ``fp-c-8``) changed which memory stands in which
+slot. The first cut's overflow map showed almost none next to the two free
+slots of row R1 and most of it in the gaps beside rows R2 to R4 and in C2
+and C3, so the free slots moved up to where the wiring is. ``fp-c-1`` put
+them side by side in row R2 of W2 and E2, which left the upper half full and
+the combiner spread along C3 (20,599 tracks at the end). ``fp-c-2`` moved
+spectrum A down to row R2, so that the slots touch at a corner and the
+combiner has a slot between the spectra's read faces. It halved the overflow
+of the first cut, with most of the gain in the gaps (3,371 vertical tracks
+against 17,511), and needs neither a thinned supply grid nor changed layer
+adjustments. ``fp-c-3`` and ``fp-c-4`` (other widths), ``fp-c-5`` and
+``fp-c-8`` (other placement draws) and ``fp-c-6`` and ``fp-c-7`` (a placement
+region for the combiner, not kept) stayed between 10,600 and 16,200 tracks.
+
+Attempt C was taken because every one of its runs kept well under the first
+cut, which routes clean, and because ``int-1`` took the ``fp-c-2`` grid
+through detailed routing, the ECO stage and the antenna stage with 0 router
+violations. No run of attempt A went past global routing. The weak points of
+C are the share that the placement draw decides (which unit takes which free
+slot) and the reset recovery path, which missed at global routing in all
+three draws of ``fp-c-2`` (see Reset synchronizer).
+
 Pin sides
 ~~~~~~~~~
 
 Pins stay on their sides, each bus grouped and ordered by bit with bit 0
 lowest (south on the west and east edges, west on the north and south
 edges). West and east pins are met3, north and south pins met2, all on the
-tracks of their layers.
+tracks of their layers. ``flow/pins.tcl`` places them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1151,111 +1331,130 @@ tracks of their layers.
      - ``rst_sample_n``, ``in_sweep_start``, ``in_delay``, ``in_phase``,
        ``clk_sample``, ``in_sample_a``, ``in_sample_b``
      - 8.16
-     - centred on C1 (y = 506.7), beside the resampler and the first FFT stage,
-       within rows R1 and R2 of column W
+     - centred on C1 of column W (y = 496.3), beside the resampler and the
+       first FFT stage, within rows R1 and R2 of column W
    * - east
      - ``out_ready``, ``out_valid``, ``out_last``, ``out_data``
      - 2.72
-     - centred on C2 beside column E (y = 1,019.9), beside the output FIFO
+     - centred on C3 of column E (y = 1,545.1), the channel of the combiner
    * - north
      - ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hready``, ``haddr``, ``hclk``, ``hwdata``, ``hrdata``,
        ``hreadyout``, ``hresp``
      - 12.42
-     - centred over columns W and W2, above the register block in C4
+     - centred over columns W and W2 (x = 114.24 to 1,337.12), above the
+       register block in C4
    * - south
      - ``scan_en``, ``scan_mode``, then ``scan_in[i]`` and ``scan_out[i]``
        side by side for each chain
-     - see below
-     - ``scan_en`` and ``scan_mode`` at x = 30 and 45, chain 0 at x = 75,
-       chain i below the middle of its strip
+     - 15 for the first two, 3.68 within a chain's pair
+     - ``scan_en`` and ``scan_mode`` at x = 30.24 and 45.24, then each chain's
+       pair in the opening nearest the middle of its strip that has room
 
-The scan buses are each ordered by bit but interleaved, so that the input
-and the output of a chain sit together.
+Row R1 stands on the south edge, so the south pins can only go where no
+macro or halo of R1 is: the west strip (x = 20.24 to 104.24), the three gaps
+(807.34 to 847.34, 1,347.12 to 1,387.12 and 1,886.90 to 1,926.90) and the
+east strip (2,630.00 to 2,679.96). A gap takes five pairs. The scan buses are
+each ordered by bit but interleaved, so that the input and the output of a
+chain sit together.
+
+``flow/pins.tcl`` holds these openings and the two channel centres as
+numbers, which repeat the arithmetic of ``flow/macro_placement.tcl``, and
+``flow/check_floorplan.tcl`` checks the west, north and east bands but not
+where the south pins stand. A change of a strip or gap width must therefore
+be carried into ``flow/pins.tcl`` by hand. The east band of the check accepts
+whichever channel of column E holds the middle of the output bus, C3 here.
+On the placement of ``int-1`` the check passed all three bands (west 25.86 to
+966.80 um, north 114.24 to 1,337.12 um, east 1,491.20 to 1,599.06 um).
 
 Regions and start densities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each unit has a region of the floorplan, so that no path crosses more than
-one macro column. The regions span the core from south to north and are cut
-at the macro columns' edges. The start density counts the cells of the
-floorplan database (synthesized cells after scan replacement, without taps)
-at their placed sites, plus 1.5% of their area for the spare pool. No region
-may start above 60%.
+Each unit should have a region of the floorplan, so that no path crosses more
+than one macro column. The start density counts the cells of the floorplan
+database (synthesized cells after scan replacement, without taps) at their
+placed sites, plus 1.5% of their area for the spare pool. No region may
+start above 60%.
+
+``flow/check_floorplan.tcl`` still cuts and names its regions by the plan's
+columns W, W2, M and E. On this grid its cuts fall at the edges of columns W,
+W2, E2 and E, so its regions are those of the table below, under the names
+in the second column. The figures are the check's on the placement of
+``int-1``. The placed figures also count the tap cells, the spare pool and
+the buffers of placement.
 
 .. list-table::
    :header-rows: 1
 
    * - region
+     - name in the check
      - x um
      - placeable mm\ :sup:`2`
-     - units in the plan
-     - planned cells
-     - planned start
-     - start, ``place-5``
-     - placed, ``place-5``
+     - start, ``int-1``
+     - placed, ``int-1``
    * - west strip
-     - 20.24 to 120.24
-     - 0.190
-     - input stage, resamplers
-     - 8k
-     - 52.6%
-     - 53.3%
-     - 58.1%
-   * - bands W and W2 with their gap
-     - 120.24 to 1,343.12
-     - 0.704
-     - FFT, register block (in C4 over W and W2)
-     - 34k
-     - 60.4%
-     - 51.5%
-     - 57.5%
-   * - gap W2 to M and band M
-     - 1,343.12 to 2,086.22
-     - 0.310
-     - reorder control, unpack and window, IFFT A
-     - 12k
-     - 48.4%
-     - 47.7%
-     - 55.6%
-   * - band E with its R1 slot
-     - 2,146.22 to 2,626.00
-     - 0.393
-     - estimator, segment-buffer control
-     - 18k
-     - 57.3%
-     - 51.7%
-     - 57.6%
-   * - gap M to E and east strip
-     - 2,086.22 to 2,146.22 and 2,626.00 to 2,729.64
-     - 0.289
-     - IFFT B, combiner, output FIFO
-     - 13k
-     - 56.2%
-     - 49.4%
+     - west strip
+     - 20.24 to 114.24
+     - 0.173
+     - 56.8%
+     - 64.2%
+   * - bands W and W2 with their gap and the W2 slot
+     - bands W and W2 with their gap
+     - 114.24 to 1,337.12
+     - 0.652
+     - 58.2%
+     - 65.1%
+   * - gap W2 to E2 and band E2 with its slot
+     - gap W2 to M and band M
+     - 1,337.12 to 1,876.90
+     - 0.465
+     - 58.4%
+     - 65.1%
+   * - band E
+     - band E with its R1 slot
+     - 1,936.90 to 2,620.00
+     - 0.194
      - 55.7%
+     - 64.7%
+   * - gap E2 to E and east strip
+     - gap M to E and east strip
+     - 1,876.90 to 1,936.90 and 2,620.00 to 2,679.96
+     - 0.188
+     - 54.3%
+     - 62.4%
 
-The planned start counts the plan's cell estimates at 12.5 um\ :sup:`2` a
-cell over the placeable areas above, which the flow measures from the macro
-grid. Measured so, the plan's 34k cells would start the bands W and W2 at
-60.4%, just over the limit; the plan's own figure of 59% rests on a rounded
-0.71 mm\ :sup:`2`. The first synthesis of the whole RTL settles it: the FFT
-came out at 22,370 cells, and ``place-5`` starts that region at 51.5%. The
-placed figures also count the tap cells and the buffers of placement.
+The plan's table of units by region was written for its own grid and does not
+match this one. Here the flow does not fence the units, and the placer puts
+each one by its connections. In ``fp-c-2`` and ``int-1`` (the same draw) the
+combiner fills the slot of E2, the FFT tail with the fourth twiddle
+multiplier the slot of W2, and the estimator's power products stand beside
+both. Another placement seed (``fp-c-5``) put the estimator into the
+combiner's slot and the combiner into C3, with 16,177 tracks of overflow
+against 10,665. A region for the combiner alone (``fp-c-6``, ``fp-c-7``)
+gained in one draw and lost in the other, and was not kept. Regions for the
+estimator, the IFFTs and the FFT tail have not been tried, so which unit
+takes which slot is still left to the placement draw.
 
-The flow does not fence the units into their regions. The placer puts each
-unit by its connections, and in ``place-5`` it did not follow the plan
-everywhere: the resamplers sit in the bands W and W2 rather than in the west
-strip, which holds a third of the FFT instead, IFFT A lies mostly in band E,
-IFFT B in the bands W and W2, and the unpack stage in the east strip. Every
-region still starts below 60%.
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
 
-The table gives the regions of the first cut. At the locked outline
-(``fp-a-6``) they have 0.167, 0.627, 0.264, 0.363 and 0.236 mm\ :sup:`2` of
-placeable area, in the order of the table, and start at 60.1%, 57.9%, 54.8%,
-60.1% and 55.5%. The west strip and band E go 0.1 point over the limit,
-because the placer, with no fences, packs the resampler and the estimator
-there a little tighter, and the floorplan check fails on those two rows.
+The synchronized sample reset reaches 1,293 reset pins, in every unit of the
+sample domain. Global placement leaves the synchronizer by its pin in the
+south-west corner. In ``int-1`` it stood at about (25, 24) um, its release
+crossed the die to IFFT B through more than 20 repair buffers, and the recovery check into ``u_ifft_b`` was the block's worst
+path: +0.098 ns in the flow after the ECO stage and 0.036 ns at sign-off
+(``so-int-1``). At global routing it missed in all three draws of the
+``fp-c-2`` floorplan (-0.971, -2.139 and -0.780 ns in ``fp-c-2``, ``fp-c-5``
+and ``fp-c-8``).
+
+``flow/reset_sync_place.tcl`` therefore runs after global placement. It
+follows the release from the second stage through plain gates (the
+``scan_mode`` bypass mux among them) to the ``RESET_B`` and ``SET_B`` pins,
+and moves the synchronizer's cells and the gates that the release drives
+directly to the mean position of those pins. Detailed placement then
+legalizes them. The script stops the flow if it finds other than two
+synchronizer flops or fewer than 1,000 reset pins. The first run with it is
+``route-7``.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1265,9 +1464,12 @@ floorplan, with SCE on ``scan_en``, and ``flow/scan_stitch.tcl`` stitches 16
 chains by location after global placement. Chain 0 holds the ``hclk``
 registers. Chains 1 to 15 share the ``clk_sample`` registers, gated ones
 included, in strips of equal count from west to east. Each chain runs up the
-west half of its strip and down the east half, so it starts and ends at the
-south edge below its strip, and no chain ends on the first stage of a
-synchronizer. A buffer stands between each scan port and its chain.
+west half of its strip and down the east half, so it starts and ends near the
+south edge below its strip, and its pins stand in the nearest opening
+between the macros of row R1. No chain ends on the first stage of a
+synchronizer. A buffer stands between each scan port and its chain. On the
+placement of ``int-1`` the 16,444 scan flops are all on chains, the sample
+chains 1,078 flops each.
 
 Spare pool
 ~~~~~~~~~~
@@ -1275,31 +1477,41 @@ Spare pool
 ``flow/spares.tcl`` places the spare groups after global placement, before
 the scan stitch, so the spare flops join the chains of their clock. Groups
 stand along the centre lines of the west and east strips, the gaps between
-columns and the channels, at most 250 um apart along a line. The two slots of
-row R1 without a macro (columns W2 and E) get three lines each, since one line
-would leave their middles about 220 um from a group. A group holds a tie
-cell, a nand2, nor2, and2, or2, xor2, inverter and 2:1 mux, two scan flops
-with reset on ``clk_sample`` and one on ``hclk``. The two groups nearest the
-register block and the two nearest the estimator hold a second ``hclk``
-flop. Every gate input and every flop's data input is tied low, every reset
-high, and the flops shift on ``scan_en``. The gates and tie cells are
-dont_touch. The flops are not, because the tree builder stops at a dont_touch
-register.
+columns and the channels, at most 250 um apart along a line. A span of a
+column without a macro that is taller than 200 um gets one line per 200 um:
+the free slot of W2 with its channels (672 um) and that of E2 (651.3 um) get
+four lines each. A channel with less than 14 um of rows outside the halos
+gets no line, so there is none below row R1. A group holds a tie cell, a
+nand2, nor2, and2, or2, xor2, inverter and 2:1 mux, two scan flops with reset
+on ``clk_sample`` and one on ``hclk``. The two groups nearest the centre of
+the register block's cells and the two nearest that of the estimator's cells
+hold a second ``hclk`` flop. Every gate input and every flop's data input is
+tied low, every reset high, and the flops shift on ``scan_en``. The gates and
+tie cells are dont_touch. The flops are not, because the tree builder stops
+at a dont_touch register.
+
+On this grid the estimator spreads over both free slots, and the centre of
+its cells falls in the gap between W2 and E2, so the two estimator groups
+with a second ``hclk`` flop are chosen by that centre and not by the cells
+that the respin touches (``u_estimator.u_solver.u_reference`` and
+``u_sample_registers.sticky``).
 
 Points inside a macro are not counted in the reach of the pool, because the
 centre of a 32x512 macro lies 218 um from the nearest site.
 ``flow/check_spares.tcl`` (``make spares``) measures the pool's share of the
 cell area (taps, fill and decap left out), the largest distance from any
 site to a group, and writes the spare map. It fails outside 1.3% to 1.8% or
-beyond 150 um. In ``route-1`` the pool had 116 groups and 1,280 cells, 1.56%
-of the cell area, and no site lay more than 134.3 um from a group.
+beyond 150 um. On the placed database of ``fp-c-2`` the pool had 109 groups
+and 1,203 cells, 1.54% of the cell area, and no site lay more than 131.6 um
+from a group. On the first cut (``route-1``) it had 116 groups.
 
 Clock trees
 ~~~~~~~~~~~
 
-Both clocks run on a structure that ``flow/clock_tree.tcl`` builds in the
-hook before the flow's tree step, which then keeps it (``CTS_ARGS =
--keep_tree``). The script finds its objects by query: the lanes from the
+The flow builds the tree builder's own tree for each clock (``CLOCK_STRUCTURE
+= stock``, the default). With ``CLOCK_STRUCTURE = designed``, both clocks run
+on a structure that ``flow/clock_tree.tcl`` builds in the hook before the
+flow's tree step, which then keeps it (``CTS_ARGS = -keep_tree``). The script finds its objects by query: the lanes from the
 placed macros, the clock pins, the clock gates, the macros' clock pins and
 the registers on port paths. It holds no coordinate of this floorplan, so it
 follows the macro grid when that changes.
@@ -1307,7 +1519,9 @@ follows the macro grid when that changes.
 The structure follows the channels and gaps, because cells can only stand
 there. The centre lines of the free spans between the macro columns (halos
 included) and the core edges are the vertical lanes, and those between the
-rows are the horizontal ones. On the first cut they lie at:
+rows are the horizontal ones. The clock runs were made on the first cut,
+whose grid had the columns W, W2, M and E and a channel C0, and there they
+lie at:
 
 .. list-table::
    :header-rows: 1
@@ -1414,11 +1628,14 @@ on port paths.
 Routing and the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Global routing sees half of met1, 65% of met2, 90% of met3 and 95% of met4,
-because the cell pins and rails crowd the lower two layers, while met3 and
-met4 lose only the stacked vias from the pins below, 7% of met3 where the
-pins are densest (Wire demand). Lowering the met1 and met2 adjustments to
-the pins' measured share made global routing worse (``fp-a-5``). The clock nets
+Global routing sees half of met1, 65% of met2 and 85% of met3 and met4
+(``flow/global_route_setup.tcl``), because the cell pins and rails crowd the
+lower two layers. Lowering the met1 and met2 adjustments to the pins'
+measured share made global routing worse (``fp-a-5``). The pins' stacked vias
+take only 7% of met3 where the pins are densest (Wire demand), and
+adjustments of 0.10 and 0.05 on met3 and met4 left one short gcell edge
+where 0.15 left five on the same placement (``fp-a-8``), but attempt C
+routed without them, so the flow keeps 0.15. The clock nets
 route on met3 and met4. The block is close to its routing limit with every
 signal between macro columns passing through a channel or a gap, so some
 nets detour round the gap mouths, and a detour of a few hundred um turns a
@@ -1507,43 +1724,48 @@ Power grid and IR plan
      - 0.48
      - 2.72
    * - met4
-     - vertical straps, one pair in each strip and gap and in the middle of
-       each macro column, every fourth pair over the empty slots of row R1
+     - vertical straps over every cell area, channels, strips, gaps and free
+       slots alike
      - 1.6
-     - 27.14 over the slots
+     - 27.14 for each net
    * - met5
      - horizontal straps over the whole block, die edge to die edge
      - 3.2
      - 27.2 for each net
 
-VDD and VSS straps alternate 13.6 um apart. The grid generator lays met4
-straps every 13.57 um over all cell areas, and ``flow/pdn_trim.tcl`` then
-removes all but those in the table with their via stacks. Each strap takes
-three met4 tracks, and the via stack that joins it to every rail takes four
-met2 tracks and the two met3 tracks beside each rail (see Wire demand). The
-rails in the channels run the whole width of the core, so the straps in the
-gaps and the strips feed them, and the middle pair of each column halves
-their run to about 370 um. The record of run ``fp-a-1`` derives this from
-the drop budget, and ``fp-a-6`` measures it: with the flow's own power
-estimate the worst static drop is 3.09% on this grid against 1.14% on the
-full one (``fp-a-0``), which scales to about 1.0% at the power of sign-off's
-0.39% on the full grid. The met5 straps are the block's supply pins. Where they cross a macro they land on the met4 sides of its
-``vccd1`` and ``vssd1`` ring. The chip's grid feeds the straps at their ends
-on the west and east edges, so the drop analysis takes its sources there;
-``flow/export_stage.tcl`` lists these points for each placed database.
+VDD and VSS straps alternate, 13.57 um apart on met4 and 13.6 um on met5
+(``flow/pdn.tcl``). The met5 straps are the block's supply pins. At this
+outline there are 74 of each net, VDD from y = 48.96 to 2,034.56 and VSS from
+35.36 to 2,020.96, and the chip's grid feeds them at their ends on the west
+and east edges, at x = 1 and 2,699 (``int-1``). The drop analysis takes its
+sources there, and ``flow/export_stage.tcl`` lists these points for each
+placed database. Where a met5 strap crosses a macro it lands on the met4
+sides of the macro's ``vccd1`` and ``vssd1`` ring. The macros of row R1 are
+reached by the lowest straps.
+
+Each met4 strap takes three met4 tracks, and the via stack that joins it to
+every rail takes four met2 tracks and the two met3 tracks beside each rail
+(see Wire demand). Attempt A thinned the met4 straps to 65 of 831 for that
+reason (``fp-a-1`` to ``fp-a-8``). The adopted grid routes without the trim,
+so the flow keeps the full grid.
 
 We size met5 for a block power of 200 mW at 1.6 V, that is 125 mA on each
 rail: 56 mW for the 14 macros at 4 mW each and an allowance for the logic,
-which no run has measured yet. 74 straps of each net share the current. A
-strap of length L fed from both ends with its load spread evenly drops
-I R / 8 at its middle, where I is the strap's current and R its resistance.
-With met5 at 0.0285 ohm a square, a 3.2 um strap across the 2,720.5 um die
-has 24.2 ohm, and at 1.69 mA it drops 5.1 mV (0.32% of 1.6 V). A met1 rail
-(0.26 ohm/um) that serves the two rows beside it draws j = 0.3 uA/um when
-the logic's 144 mW spread evenly, and between straps D apart it drops
-j r D\ :sup:`2` / 8, 1.3 mV (0.08%) at D = 370 um. Most of the 3% limit is
-thus left for the places that draw several times the average. At the strap
-ends each strap carries 0.84 mA, 0.26 mA/um, against the layer's limit of
-10 mA/um. Each macro draws 2.5 mA through the
-15 or so straps of each net that cross it, 0.17 mA a crossing, well under the
-2.49 mA that a single via4 cut may carry.
+which no run has measured yet. The 74 straps of each net share the current,
+1.69 mA each. A strap of length L fed from both ends with its load spread
+evenly drops I R / 8 at its middle, where I is the strap's current and R its
+resistance. With met5 at 0.0285 ohm a square, a 3.2 um strap of 2,698 um
+between its feeds has 24.0 ohm, and it drops 5.1 mV (0.32% of 1.6 V). A met1
+rail (0.26 ohm/um) that serves the two rows beside it draws j = 0.3 uA/um
+when the logic's 144 mW spread evenly over the placeable area, and between
+straps D apart it drops j r D\ :sup:`2` / 8, under 0.01 mV at D = 27.14 um.
+Most of the 3% limit is thus left for the places that draw several times the
+average. At the strap ends each strap carries 0.84 mA, 0.26 mA/um, against
+the layer's limit of 10 mA/um. Each macro draws 2.5 mA through the 15 or so
+straps of each net that cross it, 0.17 mA a crossing, well under the 2.49 mA
+that a single via4 cut may carry.
+
+Sign-off read a worst static drop of 0.40% on the full grid of the first cut
+(``signoff-1``). The partial sign-off run ``so-int-1`` did not run the grid,
+power and drop checks, so the drop on this outline has not been checked by
+sign-off.
