@@ -7,6 +7,11 @@ show with a failing case. A second review of the plan later added the cases S1
 to S6. The table keeps each finding with its failing case, its severity, the
 fix (or the reason for none) and the test or run that covers it. Bench runs are named by their ``+test`` argument, and
 every bench run named here passes. Sign-off runs are recorded in ``runs/``.
+A review of the adopted macro grid (attempt C) on the trial build ``int-1``
+and its partial sign-off ``so-int-1`` added the findings F1 to F13. Its
+notes on what it found in order on ``int-1`` (orientations, top edges, gaps,
+pin sides, tap coverage, spare reach, router violations) are not rows. A
+finding whose fix is not in the flow is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +205,131 @@ every bench run named here passes. Sign-off runs are recorded in ``runs/``.
      - ENABLE has its own synchronizer. A disable takes effect at the end of
        the frame in progress, or at once with none.
      - bench ``disable_reload``; input stage unit bench
+   * - F1
+     - The floorplan document described the first cut where the adopted grid
+       differs: die, columns (W, W2, M, E), free slots in R1, top edges, the
+       channel table with C0, the west and east pin centres, the scan pins,
+       the spare lines, the region names and the supply figures.
+     - serious
+     - The floorplan document describes the adopted grid, derives its widths
+       and gives the region starts of ``int-1``. Open: the floorplan check
+       still names its regions by the plan's columns, and the pending row
+       ``start_utilization`` is still listed though the check passes at
+       57.4%.
+     - floorplan check on the placement of ``int-1`` (189 of 189 items)
+   * - F2
+     - The cross-power level register ``cross_level[7:0]`` that the respin's
+       fade hold reads has no reader in the base, and the floorplan removed
+       it: none of the layouts of ``int-1`` holds it, so the fade hold could
+       not be built from the spare pool.
+     - serious
+     - ``flow/keep_respin_registers.tcl`` keeps the registers named by
+       ``RESPIN_REGISTERS`` through the floorplan, and
+       ``flow/post_floorplan.tcl`` releases them afterwards.
+     - open: ``int-1`` predates the fix, and no recorded run on this grid has
+       the register yet
+   * - F3
+     - The reset synchronizer stood by its pin in the south-west corner, and
+       its release crossed the die to IFFT B through more than 20 repair
+       buffers: the recovery check into ``u_ifft_b`` was the worst path,
+       +0.098 ns in the flow and 0.036 ns at sign-off, and it missed at
+       global routing in all three draws of ``fp-c-2`` (-0.780 to
+       -2.139 ns).
+     - serious
+     - ``flow/reset_sync_place.tcl`` moves the synchronizer and the gates
+       that its release drives (the ``scan_mode`` mux among them) to the
+       middle of the 1,293 reset pins after global placement. A retiming
+       stage per unit, the fallback if that leaves under about 0.3 ns, is not
+       in the RTL.
+     - ``route-7``; the miss in ``int-1`` and ``so-int-1``
+   * - F4
+     - Which unit takes which free slot is left to the placer. Other seeds
+       or a 30 um width change swap the estimator, IFFT B and the combiner
+       between the slots (10.6k to 16.2k tracks of overflow, setup at global
+       routing +0.236 to -2.371 ns), and only the default draw was routed.
+     - minor
+     - None yet: no unit regions, no second routed draw, and the floorplan
+       check does not check the units' places.
+     - open
+   * - F5
+     - Channel C4 is 29.84 um (19.84 um of rows) under four macro faces and
+       the register block. An estimate scaled from the first cut's wire demand
+       gives about 1.4 bits per usable track, and in ``int-1`` many nets route in
+       the north margin above the core.
+     - minor
+     - The floorplan document states that the router uses the margins. The
+       wire demand of this grid has not been measured.
+     - open
+   * - F6
+     - The write faces of ``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and
+       ``u_reorder.u_bank0`` look at the south die edge with no channel, so
+       their wires run outside the core. The statement that signals cross
+       the grid only through channels and gaps no longer held, and the
+       ``fp-c-2`` record still names C0.
+     - minor
+     - The floorplan document says that both margins carry signal wiring and
+       that the chip's routing must keep out of them (117 nets below the
+       core and 638 above it in ``int-1``, pin nets included). Open: the
+       ``fp-c-2`` record and the integration notes.
+     - ``int-1``
+   * - F7
+     - ``flow/pins.tcl`` holds the south openings and the channel centres
+       as numbers that repeat the macro placement's arithmetic, so a width
+       change would leave scan pins under a macro, and the floorplan check
+       does not check the south pins.
+     - minor
+     - None in the flow. The floorplan document names the numbers and says
+       they must follow a width change by hand.
+     - open
+   * - F8
+     - The floorplan check was fitted to the design: the east band accepts
+       any channel of column E that holds the middle of the output bus, the
+       regions carry the plan's names, and neither the R1 top edges nor the
+       height of C4 are checked against this grid.
+     - minor
+     - None in the check. The floorplan document gives the names the check
+       uses for each region of this grid.
+     - open
+   * - F9
+     - The second ``hclk`` flops of the spare pool go to the two groups
+       nearest the estimator's centre, which on this grid lies in the gap
+       between W2 and E2, 340 to 460 um from
+       ``u_estimator.u_solver.u_reference`` that the respin changes
+       (``int-1``).
+     - minor
+     - None in the flow. The floorplan document states it.
+     - open
+   * - F10
+     - The supply figures were those of a wider die: 76 met5 straps a net
+       and 24.5 ohm a strap.
+     - note
+     - The floorplan document gives 74 straps a net (from the supply feeds
+       of ``int-1``), 24.0 ohm and 5.1 mV (0.32%) at 125 mA a rail. Sign-off
+       has not run its grid, power and drop checks on this outline.
+     - open
+   * - F11
+     - The fp-c records were made on a flow branched at ``edacc76``, without
+       the per-corner wire values, slew and load margins and extraction of
+       the later flow, so their timing is not comparable with that of later
+       runs.
+     - note
+     - The floorplan document says so where it tabulates them. ``int-1``
+       builds the grid on the current flow.
+     - ``int-1``
+   * - F12
+     - The ECO stage of ``int-1`` ran for one slew pin and left setup at
+       0.098 ns, down from 0.242 ns. ``flow/eco.tcl`` undoes a round only
+       when slack gets worse and negative, while the floorplan document says
+       worse.
+     - note
+     - None yet.
+     - open
+   * - F13
+     - The gaps stay at 60 um though the E2-E gap beside R2 kept 1,090
+       tracks of overflow in ``fp-c-2``, and the output FIFO was placed in
+       the E2-E gap beside R4, about 1,000 um from the east pins.
+     - note
+     - None: wider gaps lost more to swings of the units than they gained
+       (``fp-c-3``). The floorplan document no longer says that the FIFO
+       sits at the east pins. Setup met with the FIFO there.
+     - ``so-int-1`` (setup 0.036 ns, on the reset recovery path)
