@@ -150,6 +150,190 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 12,454 tracks over 115%, 2,039 gcell edges short
      - not routed
      - not recorded
+   * - ``fp-a-0`` (`fp_a_0.rst <fp_a_0.rst>`__)
+     - commit ``edacc76``, first cut
+     - global routing
+     - -3.532 / 1.908
+     - -5.079
+     - 0.040
+     - 4,322 tracks over 115%, 3 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-1`` (`fp_a_1.rst <fp_a_1.rst>`__)
+     - outline 2,720.5 x 2,052, thinned straps
+     - global routing
+     - -1.116 / 2.800
+     - not recorded
+     - 0.061
+     - 4,272 tracks over 115%, 15 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-2`` (`fp_a_2.rst <fp_a_2.rst>`__)
+     - as ``fp-a-1``, other channel and gap widths
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 13,015 tracks over 115%, 837 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-3`` (`fp_a_3.rst <fp_a_3.rst>`__)
+     - as ``fp-a-1``, straps over the slots only
+     - global routing
+     - -1.930 / 2.624
+     - not recorded
+     - 0.101
+     - 5,618 tracks over 115%, 2 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-4`` (`fp_a_4.rst <fp_a_4.rst>`__)
+     - as ``fp-a-3``, full supply grid
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 7,242 tracks over 115%, 399 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-5`` (`fp_a_5.rst <fp_a_5.rst>`__)
+     - as ``fp-a-3``, measured layer adjustments
+     - global routing
+     - -1.274 (clk_sample)
+     - not recorded
+     - not recorded
+     - 6,340 tracks over 115%, 1 gcell edge short
+     - not routed
+     - not recorded
+   * - ``fp-a-6`` (`fp_a_6.rst <fp_a_6.rst>`__)
+     - as ``fp-a-3``, strap pair in each column middle
+     - global routing
+     - -2.477 / 2.271
+     - not recorded
+     - 0.097
+     - 6,168 tracks over 115%, 5 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-7`` (`fp_a_7.rst <fp_a_7.rst>`__)
+     - as ``fp-a-6``, placement seed 2
+     - global routing
+     - -2.526 / 2.898
+     - not recorded
+     - 0.003
+     - 6,656 tracks over 115%, 9 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-8`` (`fp_a_8.rst <fp_a_8.rst>`__)
+     - as ``fp-a-6``, met3 and met4 adjustments 0.10 and 0.05
+     - global routing
+     - -1.049 (clk_sample)
+     - not recorded
+     - 0.094
+     - 6,243 tracks over 115%, 1 gcell edge short
+     - not routed
+     - not recorded
+   * - ``fp-c-1`` (`fp_c_1.rst <fp_c_1.rst>`__)
+     - outline 2,700 x 2,068, free slots side by side in R2
+     - global routing
+     - -1.489
+     - not recorded
+     - 0.103
+     - 20,599 tracks over the adjusted capacity, 0 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-c-2`` (`fp_c_2.rst <fp_c_2.rst>`__)
+     - as ``fp-c-1``, free slots W2-R2 and E2-R3 (adopted)
+     - global routing
+     - -0.174, recovery -0.971
+     - not recorded
+     - 0.073
+     - 11,198 tracks over the adjusted capacity, 0 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-c-3``, ``fp-c-4`` (`fp_c_3.rst <fp_c_3.rst>`__)
+     - as ``fp-c-2``, gap E2-E 90 um, then west strip 124 um
+     - global routing
+     - +0.236, then -2.371
+     - not recorded
+     - 0.035, then 0.061
+     - 16,208, then 14,055 tracks over the adjusted capacity, 0 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-c-5``, ``fp-c-8`` (`fp_c_5.rst <fp_c_5.rst>`__)
+     - as ``fp-c-2``, placement seeds 2 and 3
+     - global routing
+     - -1.305, recovery -2.139, then -0.929, recovery -0.780
+     - not recorded
+     - 0.101, then 0.100
+     - 16,177 (2 gcell edges short), then 11,825 (0) tracks over the adjusted capacity, region sums
+     - not routed
+     - not recorded
+   * - ``fp-c-6``, ``fp-c-7`` (`fp_c_5.rst <fp_c_5.rst>`__)
+     - as ``fp-c-2``, region for the combiner, seeds 1 and 2
+     - global routing
+     - -1.359, then +0.108
+     - not recorded
+     - 0.090, then -0.070
+     - 10,614 (9 gcell edges short), then 13,233 (12) tracks over the adjusted capacity, region sums
+     - not routed
+     - not recorded
+   * - ``int-1``, judged by ``so-int-1`` (no record yet)
+     - commit ``52d27fb``, the ``fp-c-2`` grid on the later flow, without the respin register and the reset synchronizer placement
+     - ECO stage, antenna stage, GDS; partial sign-off
+     - flow: 0.242 / 2.763, recovery 0.098; sign-off: 0.036
+     - 0
+     - flow 0.114; sign-off 0.099
+     - 12,751 tracks over the adjusted capacity, 0 gcell edges short
+     - 0 (router)
+     - 1.110 (sign-off)
+   * - ``antenna-1`` (`antenna_1.rst <antenna_1.rst>`__)
+     - copies of the ``route-5`` class layouts, antenna stage of commit ``454c9b4``
+     - antenna stage after the ECO stage
+     - unchanged by the stage
+     - unchanged
+     - unchanged
+     - not recorded
+     - 0 (router); net8676 1,890.80 to 101.20 against 400
+     - not recorded
+   * - ``respin-rtl-1`` (`respin_rtl.rst <respin_rtl.rst>`__)
+     - respin patches on RTL freeze ``eb414bd``, run at ``f88f0bc``
+     - synthesis, six gates added to the base netlist, equivalence
+     - not placed (synthesis: met with 0.15 ns to spare)
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed (83,620 cells)
+   * - ``respin-bench-1`` (`respin_bench.rst <respin_bench.rst>`__)
+     - patched RTL, commit ``be17f37``
+     - simulation, 12 of 12 runs pass
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+   * - ``handoff-1`` (`handoff_1.rst <handoff_1.rst>`__)
+     - commit ``edacc76``, the ``route-5`` layout rebuilt
+     - GDS, hand-off views, sign-off timing groups
+     - sign-off: -0.103 (func, ss), as ``signoff-3``
+     - not recorded
+     - sign-off -0.013
+     - not recorded
+     - not recorded
+     - not recorded
+
+The fp-a and fp-c runs stop at global routing and give their slack there,
+setup at the slow corner and hold at the fast one. Attempt A's runs give the
+router's tracks over 115% of what detailed routing can fill and the gcell edges
+short of free tracks after the repair of the global-route stage. Attempt C's
+runs stayed below the share of the die at which the router reports that
+figure, so they give the overflow over the adjusted capacity at the end. The
+floorplan document, section Three attempts at the locked outline, compares
+the two. ``int-1`` is the ``fp-c-2`` grid built to the GDS, and ``so-int-1``
+ran sign-off's placement, macros, antenna, electrical, slack, clocks, routing
+and goals checks on it. Its electrical check failed only because a pending
+slew row no longer had a miss to cover, and its goals check had no bench
+figure. The grid, power, drop, DRC, LVS and the other checks were not run.
 
 The clock runs ``clk-0`` to ``clk-11`` start from one placed database (the
 first cut, commit ``edacc76``) and replace only the tree step and what
