@@ -101,7 +101,7 @@ combiner in the free slot between them.
      - ``u_reorder.u_bank0``, N
 
 The units named in the free slots are where the placer put them in
-``fp-c-2`` and ``int-1``. The flow does not fence them, and another
+``fp-c-2``. The flow does not fence them, and another
 placement draw can swap them (see Regions and start densities).
 
 The two free slots touch at a corner across the gap between W2 and E2, so
@@ -1425,8 +1425,7 @@ the buffers of placement.
 
 The plan's table of units by region was written for its own grid and does not
 match this one. Here the flow does not fence the units, and the placer puts
-each one by its connections. In ``fp-c-2`` and ``int-1`` (the same draw) the
-combiner fills the slot of E2, the FFT tail with the fourth twiddle
+each one by its connections. In ``fp-c-2`` the combiner fills the slot of E2, the FFT tail with the fourth twiddle
 multiplier the slot of W2, and the estimator's power products stand beside
 both. Another placement seed (``fp-c-5``) put the estimator into the
 combiner's slot and the combiner into C3, with 16,177 tracks of overflow
@@ -1440,9 +1439,10 @@ Reset synchronizer
 
 The synchronized sample reset reaches 1,293 reset pins, in every unit of the
 sample domain. Global placement leaves the synchronizer by its pin in the
-south-west corner. In ``int-1`` it stood at about (25, 24) um, its release
-crossed the die to IFFT B through more than 20 repair buffers, and the recovery check into ``u_ifft_b`` was the block's worst
-path: +0.098 ns in the flow after the ECO stage and 0.036 ns at sign-off
+south-west corner. In ``int-1`` its two flops and the bypass mux stood
+within 12 um of the core's corner at (20.24, 21.76) um, its release crossed the die to IFFT B through more
+than 20 repair buffers, and the recovery check into ``u_ifft_b`` was the
+block's worst path: +0.098 ns in the flow after the ECO stage and 0.036 ns at sign-off
 (``so-int-1``). At global routing it missed in all three draws of the
 ``fp-c-2`` floorplan (-0.971, -2.139 and -0.780 ns in ``fp-c-2``, ``fp-c-5``
 and ``fp-c-8``).
@@ -1637,7 +1637,8 @@ adjustments of 0.10 and 0.05 on met3 and met4 left one short gcell edge
 where 0.15 left five on the same placement (``fp-a-8``), but attempt C
 routed without them, so the flow keeps 0.15. The clock nets
 route on met3 and met4. The block is close to its routing limit with every
-signal between macro columns passing through a channel or a gap, so some
+signal between macro columns passing through a channel, a gap or a free
+slot, so some
 nets detour round the gap mouths, and a detour of a few hundred um turns a
 short net into a slow one. Antenna diodes are placed on the global routes
 with a 30% margin below the kit's ratios.
