@@ -1282,9 +1282,10 @@ allows (``fp-a-1``, measured in ``fp-a-6``). On one placement this took the
 first global route from 7,242 tracks over 115% and 399 short edges, which
 stopped, to 4,755 and none (``fp-a-4`` against ``fp-a-3``). Measured layer
 adjustments for met1 and met2 made it worse (``fp-a-5``), and those for met3
-and met4 gained little (``fp-a-8``). Every placement finished global routing,
-but with 1 to 15 short edges and as many tracks over 115% as the first cut,
-and the placement moved the figures more than any setting: 726 to 1,206 nets
+and met4 gained little (``fp-a-8``). At the outline of ``fp-a-1`` every
+placement with the thinned grid finished global routing, but with 1 to 15
+short edges and 4,272 to 6,656 tracks over 115%, against 4,322 for the first
+cut. Other widths (``fp-a-2``) stopped on congestion, and the placement moved the figures more than any setting: 726 to 1,206 nets
 crossed row R2 from one run to the next.
 
 Attempt B is on its own branch, with runs named ``fp-b-1`` onwards. Its
