@@ -122,14 +122,23 @@ diff -u a/rtl/sample_registers.sv b/rtl/sample_registers.sv
    input  logic        sweep_delivered,
    input  logic        sweep_dropped,
    output logic        enable,
-@@ -91,9 +92,7 @@ module sample_registers (
+@@ -91,9 +92,16 @@ module sample_registers (
    end
  
    // sticky status bits
 -  // Bit 2 has no set source yet. It keeps the same flops and handshake as the
 -  // others so that a later metal-only change can give it one.
 -  assign sticky_set = {1'b0, early_start, overflow};
-+  assign sticky_set = {fade_hold, early_start, overflow};
++  // The fade event comes from the estimator, about 3 mm away, so it is registered once before it
++  // sets bit 2, and the bit is set one cycle later. The flop needs no reset, because the event is
++  // low while the estimator is in reset.
++  logic fade_hold_q;
++
++  always_ff @(posedge clk) begin
++    fade_hold_q <= fade_hold;
++  end
++
++  assign sticky_set = {fade_hold_q, early_start, overflow};
    assign clear_take = clear_request_sync & ~clear_acknowledge;
    assign sticky_clear = clear_take ? clear_mask : 3'b000;
  

@@ -11,32 +11,41 @@ REFERENCE = "u_estimator.u_solver.u_reference"
 LIMIT = 30
 SPARE_TYPES = {"sky130_fd_sc_hd__nand2_2", "sky130_fd_sc_hd__nor2_2", "sky130_fd_sc_hd__and2_2",
                "sky130_fd_sc_hd__or2_2", "sky130_fd_sc_hd__xor2_1", "sky130_fd_sc_hd__inv_2",
-               "sky130_fd_sc_hd__mux2_1"}
+               "sky130_fd_sc_hd__mux2_1", "sky130_fd_sc_hd__sdfrtp_1", "sky130_fd_sc_hd__conb_1"}
 
-# change, instance, cell, inputs {pin: net}, output (pin, net)
+# change, instance, cell, inputs {pin: net}, outputs {pin: net}
 GATES = [
     ("hold", f"{REFERENCE}.fade_level_or", "sky130_fd_sc_hd__or2_2",
      {"A": f"{REFERENCE}.cross_level[7]", "B": f"{REFERENCE}.cross_level[6]"},
-     ("X", f"{REFERENCE}.level_above_floor")),
+     {"X": f"{REFERENCE}.level_above_floor"}),
     ("hold", f"{REFERENCE}.fade_keep_or", "sky130_fd_sc_hd__or2_2",
      {"A": f"{REFERENCE}.level_above_floor", "B": "u_estimator.segment_zero"},
-     ("X", f"{REFERENCE}.reference_keep")),
+     {"X": f"{REFERENCE}.reference_keep"}),
     ("hold", f"{REFERENCE}.fade_load_and", "sky130_fd_sc_hd__and2_2",
      {"A": "u_estimator.u_solver.ref_update", "B": f"{REFERENCE}.reference_keep"},
-     ("X", f"{REFERENCE}.reference_load")),
+     {"X": f"{REFERENCE}.reference_load"}),
     ("status", f"{REFERENCE}.fade_keep_inv", "sky130_fd_sc_hd__inv_2",
      {"A": f"{REFERENCE}.reference_keep"},
-     ("Y", f"{REFERENCE}.faded_after_zero")),
+     {"Y": f"{REFERENCE}.faded_after_zero"}),
     ("status", f"{REFERENCE}.fade_event_and", "sky130_fd_sc_hd__and2_2",
      {"A": "u_estimator.tail[27]", "B": f"{REFERENCE}.faded_after_zero"},
-     ("X", f"{REFERENCE}.fade_hold")),
+     {"X": f"{REFERENCE}.fade_hold"}),
+    ("status", "u_sample_registers.fade_tie", "sky130_fd_sc_hd__conb_1",
+     {},
+     {"HI": "u_sample_registers.fade_tie_high", "LO": "u_sample_registers.fade_tie_low"}),
+    ("status", "u_sample_registers.fade_hold_q", "sky130_fd_sc_hd__sdfrtp_1",
+     {"CLK": "clk_sample", "D": f"{REFERENCE}.fade_hold", "RESET_B": "u_sample_registers.fade_tie_high",
+      "SCE": "scan_en", "SCD": "u_sample_registers.fade_tie_low"},
+     {"Q": "u_sample_registers.fade_hold_q"}),
     ("status", "u_sample_registers.fade_sticky_or", "sky130_fd_sc_hd__or2_2",
-     {"A": "@u_sample_registers.sticky[2]$_DFF_PP0_.D", "B": f"{REFERENCE}.fade_hold"},
-     ("X", "u_sample_registers.sticky_next_fade")),
+     {"A": "@u_sample_registers.sticky[2]$_DFF_PP0_.D", "B": "u_sample_registers.fade_hold_q"},
+     {"X": "u_sample_registers.sticky_next_fade"}),
 ]
 
 # Every load of the reference register's enable moves behind the new AND gate, and the sticky flop
-# of STATUS bit 10 takes the OR of its old input and the event.
+# of STATUS bit 10 takes the OR of its old input and the event. The event is registered in a spare
+# sample flop first, because the estimator lies about 3 mm from the sticky flop. Its reset and
+# scan data are tied as the spare cell's are, and scan_en is held low in function.
 MOVE_LOADS = [("u_estimator.u_solver.ref_update", f"{REFERENCE}.reference_load")]
 MOVE_PINS = [("u_sample_registers.sticky[2]$_DFF_PP0_", "D", "u_sample_registers.sticky_next_fade")]
 
@@ -72,7 +81,7 @@ def main():
         fail("no instances found")
 
     # Inputs that name a pin take the net on that pin in the base netlist
-    for change, name, cell, inputs, output in GATES:
+    for change, name, cell, inputs, outputs in GATES:
         if cell not in SPARE_TYPES:
             fail(f"{name}: {cell} is not a spare cell type")
         for pin, net in inputs.items():
@@ -85,7 +94,7 @@ def main():
                     fail(f"{owner} has no pin {owner_pin}")
                 inputs[pin] = pins[owner_pin].strip().lstrip("\\")
 
-    new_nets = {output[1] for _, _, _, _, output in GATES}
+    new_nets = {net for _, _, _, _, outputs in GATES for net in outputs.values()}
     for _, name, _, inputs, _ in GATES:
         for net in inputs.values():
             if net not in new_nets and not re.search(r"(wire|input)\s+(\[[^\]]*\]\s*)?" + re.escape(escaped(net)), text):
@@ -134,16 +143,16 @@ def main():
         fail("no wire declarations found")
     text = text[:first_wire + 1] + wires + text[first_wire + 1:]
     added = []
-    for change, name, cell, inputs, (pin, net) in GATES:
-        pins = [f"    .{p}({escaped(n)})" for p, n in inputs.items()] + [f"    .{pin}({escaped(net)})"]
+    for change, name, cell, inputs, outputs in GATES:
+        pins = [f"    .{p}({escaped(n)})" for p, n in {**inputs, **outputs}.items()]
         added.append(f"  {cell} {escaped(name)} (\n" + ",\n".join(pins) + "\n  );")
     text = text.replace("\nendmodule", "\n" + "\n".join(added) + "\nendmodule", 1)
     with open(sys.argv[2], "w") as out:
         out.write(text)
 
     lines = [f"{change:<8} {name:<56} {cell:<26} "
-             + " ".join(f"{p}={n}" for p, n in inputs.items()) + f" {pin}={net}"
-             for change, name, cell, inputs, (pin, net) in GATES]
+             + " ".join(f"{p}={n}" for p, n in {**inputs, **outputs}.items())
+             for change, name, cell, inputs, outputs in GATES]
     lines += [f"moved: {name}.{pin} -> {new_net}" for name, pin, new_net in edits]
     lines += [f"gates of {change}: {count}" for change, count in sorted(counts.items())]
     report = "\n".join(lines) + "\n"
