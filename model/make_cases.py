@@ -783,11 +783,12 @@ FADE_RUNS = ("fade_hold", "fade_status")
 
 
 # FADE_HOLD as the bench reads it. A sweep reaches the estimator about 85
-# cycles into the frame two after its own, one word a cycle, and segment s
-# raises its event 27 cycles after its first word. The generator takes that
-# time within EVENT_MARGIN either way, and refuses a check whose outcome would
-# change within it.
-EVENT_OFFSET = 112
+# cycles into the frame two after its own, one word a cycle, segment s raises
+# its event 27 cycles after its first word, and the sample domain sets the
+# sticky bit one cycle later. The generator takes that time within
+# EVENT_MARGIN either way, and refuses a check whose outcome would change
+# within it.
+EVENT_OFFSET = 113
 EVENT_MARGIN = 100
 SEGMENT_CYCLES = combiner.WORDS
 
