@@ -437,9 +437,10 @@ OVERFLOW, EARLY_START and, in the respin, FADE_HOLD are set in the sample
 domain and stay set until software clears them. FADE_HOLD is set by every
 fade hold, that is by every segment from 1 to 31 of a valid sweep whose
 averaged cross-power lies below the floor that the specification gives in
-its section 'Respin: fade hold'. The sample domain sets it before the east
-port sends the first word of that segment, and also when the sweep is later
-dropped. So when no clear of bit 10 is written or crossing, a STATUS read
+its section 'Respin: fade hold'. The sample domain sets it one ``clk_sample``
+cycle after the estimator's fade hold, at least 17 cycles before the first
+word of that segment can be on the east port, and also when the sweep is
+later dropped. So when no clear of bit 10 is written or crossing, a STATUS read
 whose address phase comes at least three ``hclk`` cycles after the sink has
 taken the first word of a held segment returns bit 10 set. This holds for
 segments sent with their data, while a segment sent as zeros after an
@@ -456,7 +457,10 @@ the handshake is still running. An event that the sample domain records in
 the same ``clk_sample`` cycle as the clear, or later, sets the bit again,
 because a set wins over a coincident clear. Such a bit reads as 1 once the
 handshake has finished, at most ten ``hclk`` cycles after the write, or 20
-when the clear had to wait for an earlier one. An event
+when the clear had to wait for an earlier one. A fade hold is recorded in
+the ``clk_sample`` cycle after the one in which the estimator holds the
+segment, so a hold in the cycle just before the clear is taken also sets the
+bit again. An event
 recorded before the clear reaches the sample domain is cleared with it, so
 whether an event that happens while the clear is crossing survives is free.
 
@@ -551,7 +555,7 @@ Where requests meet
        for each of OVERFLOW, EARLY_START and FADE_HOLD
      - the bit stays set
    * - fade hold of a segment in the ``clk_sample`` cycle in which the sample
-       domain takes a clear of FADE_HOLD
+       domain takes a clear of FADE_HOLD, or in the cycle before
      - FADE_HOLD stays set and reads 1 once the handshake has finished
    * - sticky event while a clear of that bit is crossing
      - free: the event is cleared if it came before the clear arrived, and

@@ -306,11 +306,14 @@ references.
 Every hold by the floor is a fade hold and sets FADE_HOLD, also when ``rho``
 of the segment is zero. A segment held only because its ``rho`` is zero,
 with a level of 64 or more, sets nothing. The estimator raises the event in
-cycle 27 of the segment (the cycle of ``ref_update``), and the sticky flop in
-``u_sample_registers`` is set at the end of that cycle, together with the
-reference pulse, and so before the combiner can send a word of the segment
-with its data. A sweep that is later dropped, or a segment sent as zeros,
-sets the bit as well, because the estimator has processed it.
+cycle 27 of the segment (the cycle of ``ref_update``), counted from the
+segment's last word. ``u_sample_registers`` registers it once, because the
+estimator lies about 3 mm from the sticky flop, and the sticky flop is set at
+the end of cycle 28, the cycle of ``reference_valid``. The combiner reads the
+segment's first word in cycle 40 at the earliest and puts it on the pins in
+cycle 46 at the earliest, so the bit is set 11 cycles before that read. A
+sweep that is later dropped, or a segment sent as zeros, sets the bit as
+well, because the estimator has processed it.
 
 Floor
 ~~~~~
@@ -364,15 +367,21 @@ The base revision keeps the two pieces that the rule needs, the register
      - ``after_last[27] && faded && !segment_zero``, a port up to
        ``u_sample_registers``
      - status bit
+   * - ``fade_hold_q`` in ``u_sample_registers``
+     - ``fade_hold`` one ``clk_sample`` cycle later, a flop without reset
+     - status bit
    * - ``sticky_set[2]``
-     - ``fade_hold``, where the base ties it low
+     - ``fade_hold_q``, where the base ties it low
      - status bit
 
 ``segment_zero`` and ``after_last[27]`` are the registers that ``ref_update``
 is built from, so the new gates take only register outputs and the base's
-enable net. On top of the base netlist the respin takes six gates of the
-spare pool's types, three for the hold and three for the status bit (run
-``respin-rtl-1``). The sticky bit's flop, its synchronizer and its clear path exist in
+enable net. On top of the base netlist the respin takes eight cells of the
+spare pool's types (run ``respin-rtl-2``): three gates for the hold, and for
+the status bit three gates, one spare sample flop for ``fade_hold_q`` and the
+tie cell that holds the flop's reset and scan data. The flop needs no reset,
+because ``after_last`` is reset and keeps the event low while the sample
+domain is in reset. The sticky bit's flop, its synchronizer and its clear path exist in
 the base netlist, because synthesis keeps every register as written. The
 change is a patch of the RTL in ``eco/``, which sets the top-level parameter
 ``FADE_HOLD`` to 1. With ``FADE_HOLD`` at 0 the patched RTL is the base

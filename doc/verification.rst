@@ -619,9 +619,10 @@ rules of the interface document:
   been held. The generator claims 0 only where the next sweep that reaches
   the estimator comes a frame later, after the words read so far have left.
 * A read at a given stimulus cycle (a fabric reset, a read once stopped, the
-  end of a run) is judged from when the estimator takes each held segment:
-  about 85 cycles into the frame two after the sweep's own, then 32 cycles a
-  segment and 27 into the segment. The generator takes that time within
+  end of a run) is judged from when the sticky bit records each held
+  segment: the estimator takes a sweep about 85 cycles into the frame two
+  after the sweep's own, then 32 cycles a segment, and the bit is set 28
+  cycles into the segment. The generator takes that time within
   100 cycles either way and refuses a check whose outcome changes within
   that margin.
 

@@ -205,7 +205,8 @@ after the clear shows as a 1.
 Bit 2 of ``sticky`` (STATUS bit 10) has its set input tied low and is built
 like the others. Synthesis keeps its flops, its synchronizer and its clear
 path, because every register stays as written, so the respin only connects a
-set source to it (section 'Respin: fade hold').
+set source to it, registered once in a spare sample flop (section 'Respin:
+fade hold').
 
 Counters
 ^^^^^^^^
