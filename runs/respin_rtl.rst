@@ -1,5 +1,5 @@
-Respin RTL: patches, synthesis and gate count (run respin-rtl-1)
-================================================================
+Respin RTL: patches, synthesis and gate count (runs respin-rtl-1 and respin-rtl-2)
+=================================================================================
 
 Run ``respin-rtl-1`` takes the frozen RTL of the base revision (the sources
 of RTL freeze ``eb414bd``), applies the two patches of ``eco/`` with ``make
@@ -163,3 +163,114 @@ Timing, slew and placement of the six gates are for the layout ECO and were
 not looked at here. The sign-off command's bench, coverage and mutant
 checks were not run on the patched RTL, and the respin's directed runs do
 not exist yet.
+
+Registered fade event (run respin-rtl-2)
+----------------------------------------
+
+Laid out on the spare cells, the status bit's half of ``respin-rtl-1``
+missed setup by 1.586 ns at the slow corner (``respin-eco-2``), because the
+fade event ran combinationally for about 3 mm from the estimator to the
+sticky flop in ``u_sample_registers``. With the event registered in one
+spare sample flop near the middle of that wire, the trial layout met timing
+with +1.113 ns (``respin-eco-3``). ``eco/fade_status.diff`` now holds that
+register as ``fade_hold_q`` in ``u_sample_registers``, a ``clk_sample`` flop
+without reset, and ``sticky_set[2]`` takes it in place of ``fade_hold``.
+FADE_HOLD is therefore set at the end of the segment's cycle 28 instead of
+27. The flop needs no reset, because the estimator's ``tail`` register is
+reset and holds ``fade_hold`` low through a sample reset.
+
+``make respin-gates`` adds the flop as the spare pool's scan flop
+(``sdfrtp_1``) with reset and scan data on a tie cell, as the spare cells
+are built, and scan enable on ``scan_en``. The status bit now takes five cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cell
+     - cell type
+     - inputs
+     - output
+   * - status bit
+     - ``fade_keep_inv``, ``fade_event_and``
+     - INV, AND2
+     - as in ``respin-rtl-1``
+     - ``fade_hold``
+   * - status bit
+     - ``fade_tie``
+     - tie cell
+     - none
+     - ``fade_tie_high``, ``fade_tie_low``
+   * - status bit
+     - ``fade_hold_q``
+     - scan flop with reset
+     - ``fade_hold`` on D, ``clk_sample``, reset and scan data tied,
+       ``scan_en``
+     - ``fade_hold_q``
+   * - status bit
+     - ``fade_sticky_or``
+     - OR2
+     - the base's D net of ``sticky[2]``, ``fade_hold_q``
+     - new D of ``sticky[2]``
+
+The hold keeps its 3 gates, and the status bit takes 5 cells (three gates,
+one flop and one tie cell), both under the limit of 30. It was run at
+commit ``f3c3120`` plus the changes of branch ``rfix``, with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``respin-rtl-1``
+     - ``respin-rtl-2``
+   * - ``make respin-synth``, cells (macros not counted)
+     - 83,620
+     - 83,247
+   * - registers
+     - 16,127
+     - 16,128
+   * - synthesis' estimate of the layout
+     - met with 0.15 ns to spare
+     - met with 0.11 ns to spare
+   * - ``make respin-equivalence``, both netlists against the patched RTL
+     - EQUIVALENT, exit 0
+     - EQUIVALENT, exit 0
+   * - ``make respin-off-equivalence``
+     - EQUIVALENT, exit 0
+     - EQUIVALENT, exit 0
+   * - ``make respin-off-bench``
+     - 10 of 10 pass
+     - 10 of 10 pass
+   * - ``make respin-bench``
+     - 12 of 12 pass (``respin-bench-1``)
+     - 12 of 12 pass
+   * - ``make respin-bench-base``
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - ``make respin-bench-bad-input``
+     - 12 of 12 fail, as they must
+     - 12 of 12 fail, as they must
+   * - ``make model-tests``
+     - 57 pass
+     - 57 pass
+
+The respin bench relies on three timings of the bit, and all three still
+hold with the extra cycle. The bit is set from the segment's cycle 29 on,
+while the combiner reads the segment's first word in cycle 40 at the
+earliest, so a read three ``hclk`` cycles after the sink has taken that word
+still sees it. ``fade_status`` needs a hold every 32 cycles from before each
+clear to after the read 800 ns behind it, which one cycle does not change.
+The case generator places each event within 100 cycles either way. Its
+offset moves from 112 to 113 cycles for the extra cycle, and ``python3 -m
+model.make_cases`` then writes every file of ``tests/cases`` unchanged.
+The reference model needed no change. Lines from the bench::
+
+    sweep 3 word 32: STATUS 00000400
+    36 clears of FADE_HOLD, set again after 36 of them
+    STATUS in the first cycle after the fabric reset: 00000402
+
+Not run for ``respin-rtl-2``: the four-state check, the lint, the broken
+patches against the equivalence checker, and the sign-off command's bench,
+coverage and mutant checks. The layout of this RTL on the spare cells is
+``respin-eco-3``, made from the trial RTL with the same logic, and its
+change was not made again from this patch.
