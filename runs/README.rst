@@ -86,7 +86,6 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not routed
      - not routed
      - 1.075
-
    * - ``route-1`` (`route_1.rst <route_1.rst>`__)
      - commit ``41cbbaf``, W = 16, with the spare pool
      - detailed routing, filler cells, GDS
@@ -152,27 +151,6 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not recorded
    * - ``fp-b-1``, ``fp-b-2`` (`fp_b_1.rst <fp_b_1.rst>`__)
      - commit ``d571c41``, outline of ``outline-1``; ``fp-b-2`` with the plan's orientations
-
-   * - ``fp-a-0`` (`fp_a_0.rst <fp_a_0.rst>`__)
-     - commit ``edacc76``, first cut
-     - global routing
-     - -3.532 / 1.908
-     - -5.079
-     - 0.040
-     - 4,322 tracks over 115%, 3 gcell edges short
-     - not routed
-     - not recorded
-   * - ``fp-a-1`` (`fp_a_1.rst <fp_a_1.rst>`__)
-     - outline 2,720.5 x 2,052, thinned straps
-     - global routing
-     - -1.116 / 2.800
-     - not recorded
-     - 0.061
-     - 4,272 tracks over 115%, 15 gcell edges short
-     - not routed
-     - not recorded
-   * - ``fp-a-2`` (`fp_a_2.rst <fp_a_2.rst>`__)
-     - as ``fp-a-1``, other channel and gap widths
      - global routing, stopped on congestion
      - not reached
      - not reached
@@ -182,21 +160,6 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not recorded
    * - ``fp-b-3`` (`fp_b_3.rst <fp_b_3.rst>`__)
      - every unit in a region by columns, placement without timing (not kept)
-
-     - 13,015 tracks over 115%, 837 gcell edges short
-     - not routed
-     - not recorded
-   * - ``fp-a-3`` (`fp_a_3.rst <fp_a_3.rst>`__)
-     - as ``fp-a-1``, straps over the slots only
-     - global routing
-     - -1.930 / 2.624
-     - not recorded
-     - 0.101
-     - 5,618 tracks over 115%, 2 gcell edges short
-     - not routed
-     - not recorded
-   * - ``fp-a-4`` (`fp_a_4.rst <fp_a_4.rst>`__)
-     - as ``fp-a-3``, full supply grid
      - global routing, stopped on congestion
      - not reached
      - not reached
@@ -330,7 +293,48 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 1,718 tracks over 115%, 1 gcell edge short
      - not routed
      - 1.140
-
+   * - ``fp-a-0`` (`fp_a_0.rst <fp_a_0.rst>`__)
+     - commit ``edacc76``, first cut
+     - global routing
+     - -3.532 / 1.908
+     - -5.079
+     - 0.040
+     - 4,322 tracks over 115%, 3 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-1`` (`fp_a_1.rst <fp_a_1.rst>`__)
+     - outline 2,720.5 x 2,052, thinned straps
+     - global routing
+     - -1.116 / 2.800
+     - not recorded
+     - 0.061
+     - 4,272 tracks over 115%, 15 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-2`` (`fp_a_2.rst <fp_a_2.rst>`__)
+     - as ``fp-a-1``, other channel and gap widths
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
+     - 13,015 tracks over 115%, 837 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-3`` (`fp_a_3.rst <fp_a_3.rst>`__)
+     - as ``fp-a-1``, straps over the slots only
+     - global routing
+     - -1.930 / 2.624
+     - not recorded
+     - 0.101
+     - 5,618 tracks over 115%, 2 gcell edges short
+     - not routed
+     - not recorded
+   * - ``fp-a-4`` (`fp_a_4.rst <fp_a_4.rst>`__)
+     - as ``fp-a-3``, full supply grid
+     - global routing, stopped on congestion
+     - not reached
+     - not reached
+     - not reached
      - 7,242 tracks over 115%, 399 gcell edges short
      - not routed
      - not recorded
