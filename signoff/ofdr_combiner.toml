@@ -74,5 +74,5 @@ reason = "held from acknowledge to the next request, and loaded into hrdata only
 # sources lines below are generated from that file by flow/power_sources.py (make power-sources);
 # make check-power fails when they differ from the routed layout.
 [power]
-sources.VDD = [["met5", 1.00, 2088.96], ["met5", 2749.00, 2088.96], ["met5", 1.00, 2061.76], ["met5", 2749.00, 2061.76], ["met5", 1.00, 2034.56], ["met5", 2749.00, 2034.56], ["met5", 1.00, 2007.36], ["met5", 2749.00, 2007.36], ["met5", 1.00, 1980.16], ["met5", 2749.00, 1980.16], ["met5", 1.00, 1952.96], ["met5", 2749.00, 1952.96], ["met5", 1.00, 1925.76], ["met5", 2749.00, 1925.76], ["met5", 1.00, 1898.56], ["met5", 2749.00, 1898.56], ["met5", 1.00, 1871.36], ["met5", 2749.00, 1871.36], ["met5", 1.00, 1844.16], ["met5", 2749.00, 1844.16], ["met5", 1.00, 1816.96], ["met5", 2749.00, 1816.96], ["met5", 1.00, 1789.76], ["met5", 2749.00, 1789.76], ["met5", 1.00, 1762.56], ["met5", 2749.00, 1762.56], ["met5", 1.00, 1735.36], ["met5", 2749.00, 1735.36], ["met5", 1.00, 1708.16], ["met5", 2749.00, 1708.16], ["met5", 1.00, 1680.96], ["met5", 2749.00, 1680.96], ["met5", 1.00, 1653.76], ["met5", 2749.00, 1653.76], ["met5", 1.00, 1626.56], ["met5", 2749.00, 1626.56], ["met5", 1.00, 1599.36], ["met5", 2749.00, 1599.36], ["met5", 1.00, 1572.16], ["met5", 2749.00, 1572.16], ["met5", 1.00, 1544.96], ["met5", 2749.00, 1544.96], ["met5", 1.00, 1517.76], ["met5", 2749.00, 1517.76], ["met5", 1.00, 1490.56], ["met5", 2749.00, 1490.56], ["met5", 1.00, 1463.36], ["met5", 2749.00, 1463.36], ["met5", 1.00, 1436.16], ["met5", 2749.00, 1436.16], ["met5", 1.00, 1408.96], ["met5", 2749.00, 1408.96], ["met5", 1.00, 1381.76], ["met5", 2749.00, 1381.76], ["met5", 1.00, 1354.56], ["met5", 2749.00, 1354.56], ["met5", 1.00, 1327.36], ["met5", 2749.00, 1327.36], ["met5", 1.00, 1300.16], ["met5", 2749.00, 1300.16], ["met5", 1.00, 1272.96], ["met5", 2749.00, 1272.96], ["met5", 1.00, 1245.76], ["met5", 2749.00, 1245.76], ["met5", 1.00, 1218.56], ["met5", 2749.00, 1218.56], ["met5", 1.00, 1191.36], ["met5", 2749.00, 1191.36], ["met5", 1.00, 1164.16], ["met5", 2749.00, 1164.16], ["met5", 1.00, 1136.96], ["met5", 2749.00, 1136.96], ["met5", 1.00, 1109.76], ["met5", 2749.00, 1109.76], ["met5", 1.00, 1082.56], ["met5", 2749.00, 1082.56], ["met5", 1.00, 1055.36], ["met5", 2749.00, 1055.36], ["met5", 1.00, 1028.16], ["met5", 2749.00, 1028.16], ["met5", 1.00, 1000.96], ["met5", 2749.00, 1000.96], ["met5", 1.00, 973.76], ["met5", 2749.00, 973.76], ["met5", 1.00, 946.56], ["met5", 2749.00, 946.56], ["met5", 1.00, 919.36], ["met5", 2749.00, 919.36], ["met5", 1.00, 892.16], ["met5", 2749.00, 892.16], ["met5", 1.00, 864.96], ["met5", 2749.00, 864.96], ["met5", 1.00, 837.76], ["met5", 2749.00, 837.76], ["met5", 1.00, 810.56], ["met5", 2749.00, 810.56], ["met5", 1.00, 783.36], ["met5", 2749.00, 783.36], ["met5", 1.00, 756.16], ["met5", 2749.00, 756.16], ["met5", 1.00, 728.96], ["met5", 2749.00, 728.96], ["met5", 1.00, 701.76], ["met5", 2749.00, 701.76], ["met5", 1.00, 674.56], ["met5", 2749.00, 674.56], ["met5", 1.00, 647.36], ["met5", 2749.00, 647.36], ["met5", 1.00, 620.16], ["met5", 2749.00, 620.16], ["met5", 1.00, 592.96], ["met5", 2749.00, 592.96], ["met5", 1.00, 565.76], ["met5", 2749.00, 565.76], ["met5", 1.00, 538.56], ["met5", 2749.00, 538.56], ["met5", 1.00, 511.36], ["met5", 2749.00, 511.36], ["met5", 1.00, 484.16], ["met5", 2749.00, 484.16], ["met5", 1.00, 456.96], ["met5", 2749.00, 456.96], ["met5", 1.00, 429.76], ["met5", 2749.00, 429.76], ["met5", 1.00, 402.56], ["met5", 2749.00, 402.56], ["met5", 1.00, 375.36], ["met5", 2749.00, 375.36], ["met5", 1.00, 348.16], ["met5", 2749.00, 348.16], ["met5", 1.00, 320.96], ["met5", 2749.00, 320.96], ["met5", 1.00, 293.76], ["met5", 2749.00, 293.76], ["met5", 1.00, 266.56], ["met5", 2749.00, 266.56], ["met5", 1.00, 239.36], ["met5", 2749.00, 239.36], ["met5", 1.00, 212.16], ["met5", 2749.00, 212.16], ["met5", 1.00, 184.96], ["met5", 2749.00, 184.96], ["met5", 1.00, 157.76], ["met5", 2749.00, 157.76], ["met5", 1.00, 130.56], ["met5", 2749.00, 130.56], ["met5", 1.00, 103.36], ["met5", 2749.00, 103.36], ["met5", 1.00, 76.16], ["met5", 2749.00, 76.16], ["met5", 1.00, 48.96], ["met5", 2749.00, 48.96]]
-sources.VSS = [["met5", 1.00, 2075.36], ["met5", 2749.00, 2075.36], ["met5", 1.00, 2048.16], ["met5", 2749.00, 2048.16], ["met5", 1.00, 2020.96], ["met5", 2749.00, 2020.96], ["met5", 1.00, 1993.76], ["met5", 2749.00, 1993.76], ["met5", 1.00, 1966.56], ["met5", 2749.00, 1966.56], ["met5", 1.00, 1939.36], ["met5", 2749.00, 1939.36], ["met5", 1.00, 1912.16], ["met5", 2749.00, 1912.16], ["met5", 1.00, 1884.96], ["met5", 2749.00, 1884.96], ["met5", 1.00, 1857.76], ["met5", 2749.00, 1857.76], ["met5", 1.00, 1830.56], ["met5", 2749.00, 1830.56], ["met5", 1.00, 1803.36], ["met5", 2749.00, 1803.36], ["met5", 1.00, 1776.16], ["met5", 2749.00, 1776.16], ["met5", 1.00, 1748.96], ["met5", 2749.00, 1748.96], ["met5", 1.00, 1721.76], ["met5", 2749.00, 1721.76], ["met5", 1.00, 1694.56], ["met5", 2749.00, 1694.56], ["met5", 1.00, 1667.36], ["met5", 2749.00, 1667.36], ["met5", 1.00, 1640.16], ["met5", 2749.00, 1640.16], ["met5", 1.00, 1612.96], ["met5", 2749.00, 1612.96], ["met5", 1.00, 1585.76], ["met5", 2749.00, 1585.76], ["met5", 1.00, 1558.56], ["met5", 2749.00, 1558.56], ["met5", 1.00, 1531.36], ["met5", 2749.00, 1531.36], ["met5", 1.00, 1504.16], ["met5", 2749.00, 1504.16], ["met5", 1.00, 1476.96], ["met5", 2749.00, 1476.96], ["met5", 1.00, 1449.76], ["met5", 2749.00, 1449.76], ["met5", 1.00, 1422.56], ["met5", 2749.00, 1422.56], ["met5", 1.00, 1395.36], ["met5", 2749.00, 1395.36], ["met5", 1.00, 1368.16], ["met5", 2749.00, 1368.16], ["met5", 1.00, 1340.96], ["met5", 2749.00, 1340.96], ["met5", 1.00, 1313.76], ["met5", 2749.00, 1313.76], ["met5", 1.00, 1286.56], ["met5", 2749.00, 1286.56], ["met5", 1.00, 1259.36], ["met5", 2749.00, 1259.36], ["met5", 1.00, 1232.16], ["met5", 2749.00, 1232.16], ["met5", 1.00, 1204.96], ["met5", 2749.00, 1204.96], ["met5", 1.00, 1177.76], ["met5", 2749.00, 1177.76], ["met5", 1.00, 1150.56], ["met5", 2749.00, 1150.56], ["met5", 1.00, 1123.36], ["met5", 2749.00, 1123.36], ["met5", 1.00, 1096.16], ["met5", 2749.00, 1096.16], ["met5", 1.00, 1068.96], ["met5", 2749.00, 1068.96], ["met5", 1.00, 1041.76], ["met5", 2749.00, 1041.76], ["met5", 1.00, 1014.56], ["met5", 2749.00, 1014.56], ["met5", 1.00, 987.36], ["met5", 2749.00, 987.36], ["met5", 1.00, 960.16], ["met5", 2749.00, 960.16], ["met5", 1.00, 932.96], ["met5", 2749.00, 932.96], ["met5", 1.00, 905.76], ["met5", 2749.00, 905.76], ["met5", 1.00, 878.56], ["met5", 2749.00, 878.56], ["met5", 1.00, 851.36], ["met5", 2749.00, 851.36], ["met5", 1.00, 824.16], ["met5", 2749.00, 824.16], ["met5", 1.00, 796.96], ["met5", 2749.00, 796.96], ["met5", 1.00, 769.76], ["met5", 2749.00, 769.76], ["met5", 1.00, 742.56], ["met5", 2749.00, 742.56], ["met5", 1.00, 715.36], ["met5", 2749.00, 715.36], ["met5", 1.00, 688.16], ["met5", 2749.00, 688.16], ["met5", 1.00, 660.96], ["met5", 2749.00, 660.96], ["met5", 1.00, 633.76], ["met5", 2749.00, 633.76], ["met5", 1.00, 606.56], ["met5", 2749.00, 606.56], ["met5", 1.00, 579.36], ["met5", 2749.00, 579.36], ["met5", 1.00, 552.16], ["met5", 2749.00, 552.16], ["met5", 1.00, 524.96], ["met5", 2749.00, 524.96], ["met5", 1.00, 497.76], ["met5", 2749.00, 497.76], ["met5", 1.00, 470.56], ["met5", 2749.00, 470.56], ["met5", 1.00, 443.36], ["met5", 2749.00, 443.36], ["met5", 1.00, 416.16], ["met5", 2749.00, 416.16], ["met5", 1.00, 388.96], ["met5", 2749.00, 388.96], ["met5", 1.00, 361.76], ["met5", 2749.00, 361.76], ["met5", 1.00, 334.56], ["met5", 2749.00, 334.56], ["met5", 1.00, 307.36], ["met5", 2749.00, 307.36], ["met5", 1.00, 280.16], ["met5", 2749.00, 280.16], ["met5", 1.00, 252.96], ["met5", 2749.00, 252.96], ["met5", 1.00, 225.76], ["met5", 2749.00, 225.76], ["met5", 1.00, 198.56], ["met5", 2749.00, 198.56], ["met5", 1.00, 171.36], ["met5", 2749.00, 171.36], ["met5", 1.00, 144.16], ["met5", 2749.00, 144.16], ["met5", 1.00, 116.96], ["met5", 2749.00, 116.96], ["met5", 1.00, 89.76], ["met5", 2749.00, 89.76], ["met5", 1.00, 62.56], ["met5", 2749.00, 62.56], ["met5", 1.00, 35.36], ["met5", 2749.00, 35.36]]
+sources.VDD = [["met5", 1.00, 2034.56], ["met5", 2699.00, 2034.56], ["met5", 1.00, 2007.36], ["met5", 2699.00, 2007.36], ["met5", 1.00, 1980.16], ["met5", 2699.00, 1980.16], ["met5", 1.00, 1952.96], ["met5", 2699.00, 1952.96], ["met5", 1.00, 1925.76], ["met5", 2699.00, 1925.76], ["met5", 1.00, 1898.56], ["met5", 2699.00, 1898.56], ["met5", 1.00, 1871.36], ["met5", 2699.00, 1871.36], ["met5", 1.00, 1844.16], ["met5", 2699.00, 1844.16], ["met5", 1.00, 1816.96], ["met5", 2699.00, 1816.96], ["met5", 1.00, 1789.76], ["met5", 2699.00, 1789.76], ["met5", 1.00, 1762.56], ["met5", 2699.00, 1762.56], ["met5", 1.00, 1735.36], ["met5", 2699.00, 1735.36], ["met5", 1.00, 1708.16], ["met5", 2699.00, 1708.16], ["met5", 1.00, 1680.96], ["met5", 2699.00, 1680.96], ["met5", 1.00, 1653.76], ["met5", 2699.00, 1653.76], ["met5", 1.00, 1626.56], ["met5", 2699.00, 1626.56], ["met5", 1.00, 1599.36], ["met5", 2699.00, 1599.36], ["met5", 1.00, 1572.16], ["met5", 2699.00, 1572.16], ["met5", 1.00, 1544.96], ["met5", 2699.00, 1544.96], ["met5", 1.00, 1517.76], ["met5", 2699.00, 1517.76], ["met5", 1.00, 1490.56], ["met5", 2699.00, 1490.56], ["met5", 1.00, 1463.36], ["met5", 2699.00, 1463.36], ["met5", 1.00, 1436.16], ["met5", 2699.00, 1436.16], ["met5", 1.00, 1408.96], ["met5", 2699.00, 1408.96], ["met5", 1.00, 1381.76], ["met5", 2699.00, 1381.76], ["met5", 1.00, 1354.56], ["met5", 2699.00, 1354.56], ["met5", 1.00, 1327.36], ["met5", 2699.00, 1327.36], ["met5", 1.00, 1300.16], ["met5", 2699.00, 1300.16], ["met5", 1.00, 1272.96], ["met5", 2699.00, 1272.96], ["met5", 1.00, 1245.76], ["met5", 2699.00, 1245.76], ["met5", 1.00, 1218.56], ["met5", 2699.00, 1218.56], ["met5", 1.00, 1191.36], ["met5", 2699.00, 1191.36], ["met5", 1.00, 1164.16], ["met5", 2699.00, 1164.16], ["met5", 1.00, 1136.96], ["met5", 2699.00, 1136.96], ["met5", 1.00, 1109.76], ["met5", 2699.00, 1109.76], ["met5", 1.00, 1082.56], ["met5", 2699.00, 1082.56], ["met5", 1.00, 1055.36], ["met5", 2699.00, 1055.36], ["met5", 1.00, 1028.16], ["met5", 2699.00, 1028.16], ["met5", 1.00, 1000.96], ["met5", 2699.00, 1000.96], ["met5", 1.00, 973.76], ["met5", 2699.00, 973.76], ["met5", 1.00, 946.56], ["met5", 2699.00, 946.56], ["met5", 1.00, 919.36], ["met5", 2699.00, 919.36], ["met5", 1.00, 892.16], ["met5", 2699.00, 892.16], ["met5", 1.00, 864.96], ["met5", 2699.00, 864.96], ["met5", 1.00, 837.76], ["met5", 2699.00, 837.76], ["met5", 1.00, 810.56], ["met5", 2699.00, 810.56], ["met5", 1.00, 783.36], ["met5", 2699.00, 783.36], ["met5", 1.00, 756.16], ["met5", 2699.00, 756.16], ["met5", 1.00, 728.96], ["met5", 2699.00, 728.96], ["met5", 1.00, 701.76], ["met5", 2699.00, 701.76], ["met5", 1.00, 674.56], ["met5", 2699.00, 674.56], ["met5", 1.00, 647.36], ["met5", 2699.00, 647.36], ["met5", 1.00, 620.16], ["met5", 2699.00, 620.16], ["met5", 1.00, 592.96], ["met5", 2699.00, 592.96], ["met5", 1.00, 565.76], ["met5", 2699.00, 565.76], ["met5", 1.00, 538.56], ["met5", 2699.00, 538.56], ["met5", 1.00, 511.36], ["met5", 2699.00, 511.36], ["met5", 1.00, 484.16], ["met5", 2699.00, 484.16], ["met5", 1.00, 456.96], ["met5", 2699.00, 456.96], ["met5", 1.00, 429.76], ["met5", 2699.00, 429.76], ["met5", 1.00, 402.56], ["met5", 2699.00, 402.56], ["met5", 1.00, 375.36], ["met5", 2699.00, 375.36], ["met5", 1.00, 348.16], ["met5", 2699.00, 348.16], ["met5", 1.00, 320.96], ["met5", 2699.00, 320.96], ["met5", 1.00, 293.76], ["met5", 2699.00, 293.76], ["met5", 1.00, 266.56], ["met5", 2699.00, 266.56], ["met5", 1.00, 239.36], ["met5", 2699.00, 239.36], ["met5", 1.00, 212.16], ["met5", 2699.00, 212.16], ["met5", 1.00, 184.96], ["met5", 2699.00, 184.96], ["met5", 1.00, 157.76], ["met5", 2699.00, 157.76], ["met5", 1.00, 130.56], ["met5", 2699.00, 130.56], ["met5", 1.00, 103.36], ["met5", 2699.00, 103.36], ["met5", 1.00, 76.16], ["met5", 2699.00, 76.16], ["met5", 1.00, 48.96], ["met5", 2699.00, 48.96]]
+sources.VSS = [["met5", 1.00, 2020.96], ["met5", 2699.00, 2020.96], ["met5", 1.00, 1993.76], ["met5", 2699.00, 1993.76], ["met5", 1.00, 1966.56], ["met5", 2699.00, 1966.56], ["met5", 1.00, 1939.36], ["met5", 2699.00, 1939.36], ["met5", 1.00, 1912.16], ["met5", 2699.00, 1912.16], ["met5", 1.00, 1884.96], ["met5", 2699.00, 1884.96], ["met5", 1.00, 1857.76], ["met5", 2699.00, 1857.76], ["met5", 1.00, 1830.56], ["met5", 2699.00, 1830.56], ["met5", 1.00, 1803.36], ["met5", 2699.00, 1803.36], ["met5", 1.00, 1776.16], ["met5", 2699.00, 1776.16], ["met5", 1.00, 1748.96], ["met5", 2699.00, 1748.96], ["met5", 1.00, 1721.76], ["met5", 2699.00, 1721.76], ["met5", 1.00, 1694.56], ["met5", 2699.00, 1694.56], ["met5", 1.00, 1667.36], ["met5", 2699.00, 1667.36], ["met5", 1.00, 1640.16], ["met5", 2699.00, 1640.16], ["met5", 1.00, 1612.96], ["met5", 2699.00, 1612.96], ["met5", 1.00, 1585.76], ["met5", 2699.00, 1585.76], ["met5", 1.00, 1558.56], ["met5", 2699.00, 1558.56], ["met5", 1.00, 1531.36], ["met5", 2699.00, 1531.36], ["met5", 1.00, 1504.16], ["met5", 2699.00, 1504.16], ["met5", 1.00, 1476.96], ["met5", 2699.00, 1476.96], ["met5", 1.00, 1449.76], ["met5", 2699.00, 1449.76], ["met5", 1.00, 1422.56], ["met5", 2699.00, 1422.56], ["met5", 1.00, 1395.36], ["met5", 2699.00, 1395.36], ["met5", 1.00, 1368.16], ["met5", 2699.00, 1368.16], ["met5", 1.00, 1340.96], ["met5", 2699.00, 1340.96], ["met5", 1.00, 1313.76], ["met5", 2699.00, 1313.76], ["met5", 1.00, 1286.56], ["met5", 2699.00, 1286.56], ["met5", 1.00, 1259.36], ["met5", 2699.00, 1259.36], ["met5", 1.00, 1232.16], ["met5", 2699.00, 1232.16], ["met5", 1.00, 1204.96], ["met5", 2699.00, 1204.96], ["met5", 1.00, 1177.76], ["met5", 2699.00, 1177.76], ["met5", 1.00, 1150.56], ["met5", 2699.00, 1150.56], ["met5", 1.00, 1123.36], ["met5", 2699.00, 1123.36], ["met5", 1.00, 1096.16], ["met5", 2699.00, 1096.16], ["met5", 1.00, 1068.96], ["met5", 2699.00, 1068.96], ["met5", 1.00, 1041.76], ["met5", 2699.00, 1041.76], ["met5", 1.00, 1014.56], ["met5", 2699.00, 1014.56], ["met5", 1.00, 987.36], ["met5", 2699.00, 987.36], ["met5", 1.00, 960.16], ["met5", 2699.00, 960.16], ["met5", 1.00, 932.96], ["met5", 2699.00, 932.96], ["met5", 1.00, 905.76], ["met5", 2699.00, 905.76], ["met5", 1.00, 878.56], ["met5", 2699.00, 878.56], ["met5", 1.00, 851.36], ["met5", 2699.00, 851.36], ["met5", 1.00, 824.16], ["met5", 2699.00, 824.16], ["met5", 1.00, 796.96], ["met5", 2699.00, 796.96], ["met5", 1.00, 769.76], ["met5", 2699.00, 769.76], ["met5", 1.00, 742.56], ["met5", 2699.00, 742.56], ["met5", 1.00, 715.36], ["met5", 2699.00, 715.36], ["met5", 1.00, 688.16], ["met5", 2699.00, 688.16], ["met5", 1.00, 660.96], ["met5", 2699.00, 660.96], ["met5", 1.00, 633.76], ["met5", 2699.00, 633.76], ["met5", 1.00, 606.56], ["met5", 2699.00, 606.56], ["met5", 1.00, 579.36], ["met5", 2699.00, 579.36], ["met5", 1.00, 552.16], ["met5", 2699.00, 552.16], ["met5", 1.00, 524.96], ["met5", 2699.00, 524.96], ["met5", 1.00, 497.76], ["met5", 2699.00, 497.76], ["met5", 1.00, 470.56], ["met5", 2699.00, 470.56], ["met5", 1.00, 443.36], ["met5", 2699.00, 443.36], ["met5", 1.00, 416.16], ["met5", 2699.00, 416.16], ["met5", 1.00, 388.96], ["met5", 2699.00, 388.96], ["met5", 1.00, 361.76], ["met5", 2699.00, 361.76], ["met5", 1.00, 334.56], ["met5", 2699.00, 334.56], ["met5", 1.00, 307.36], ["met5", 2699.00, 307.36], ["met5", 1.00, 280.16], ["met5", 2699.00, 280.16], ["met5", 1.00, 252.96], ["met5", 2699.00, 252.96], ["met5", 1.00, 225.76], ["met5", 2699.00, 225.76], ["met5", 1.00, 198.56], ["met5", 2699.00, 198.56], ["met5", 1.00, 171.36], ["met5", 2699.00, 171.36], ["met5", 1.00, 144.16], ["met5", 2699.00, 144.16], ["met5", 1.00, 116.96], ["met5", 2699.00, 116.96], ["met5", 1.00, 89.76], ["met5", 2699.00, 89.76], ["met5", 1.00, 62.56], ["met5", 2699.00, 62.56], ["met5", 1.00, 35.36], ["met5", 2699.00, 35.36]]
