@@ -28,7 +28,7 @@ EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-slack \
-  wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff power-sources \
+  wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
   antenna antenna-report-test FORCE
 all: final
 
@@ -347,11 +347,22 @@ ci: model-tests antenna-report-test
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-respin || status=1; \
+	exit $$status
+
+# Each revision alone; the respin's half takes the base's final database as it stands
+signoff-base: final
+	@status=0; \
 	for check in check-power check-floorplan spares clocks fourstate; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
 	signoff run signoff/ofdr_combiner.toml $(SIGNOFF_FLAGS) || { echo "signoff: the sign-off run failed"; status=1; }; \
+	exit $$status
+
+signoff-respin: final
+	@status=0; \
 	$(MAKE) --no-print-directory respin-final respin-design || { echo "signoff: the respin's layout failed"; status=1; }; \
 	$(MAKE) --no-print-directory respin-compare || { echo "signoff: respin-compare failed"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/respin/final/ofdr_combiner.v || { echo "signoff: the respin's scan-shift failed"; status=1; }; \
