@@ -190,3 +190,28 @@ Not checked
   max rules that sign-off uses.
 * Hold was read at the fast corner only through the new cells, and the
   respin's bench was not run on its netlist.
+
+respin-eco-4: the respin on route-7
+-----------------------------------
+
+``make respin-final THREADS=4`` on the ``route-7`` base with the patches of
+``respin-rtl-2`` (fade event registered) found the change in 3 gates for the
+fade hold and 5 cells for the status bit, placed them and their repeater
+chains on the spares and routed them with 0 cells moved or added. Setup and
+hold through the new cells stayed at +0.058 and +0.098 ns, but 7 slew or
+load misses came with the new wires, and the script stopped on them::
+
+   FAIL spare_072_and/B                         0.75    1.49   -0.74 (VIOLATED)
+   FAIL u_estimator.u_solver._4352_/Y           0.75    1.49   -0.74 (VIOLATED)
+   FAIL spare_060_or/A                          0.75    0.87   -0.12 (VIOLATED)
+   FAIL u_sample_registers._226_/Y              0.75    0.87   -0.12 (VIOLATED)
+   FAIL spare_071_inv/A                         0.75    0.79   -0.04 (VIOLATED)
+   FAIL spare_072_nor/Y                         0.75    0.79   -0.04 (VIOLATED)
+
+The worst is the fade-hold enable's driver, a base cell whose net gains a
+branch to the nearest spare group. Shorter reaches for the repeater chains
+(260, 150 and 60 um; then 300, 200 and 100 um from a base cell) left no chain
+of free spares that could repeat ``g1/B`` over its 240 um, so the script's
+reaches stay as they were and the respin's layout is open. A fix needs a
+repeater of the base net taken from a spare group close to its driver, or a
+stronger spare gate there.
