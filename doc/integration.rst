@@ -5,7 +5,7 @@ Integration notes
 two detector channels and the phase word of the auxiliary interferometer on
 its west edge at 110 MHz, sends the combined distance spectra on its east edge
 as a valid/ready stream, and is set up over AHB-Lite on its north edge at
-50 MHz. Its scan ports sit on the south edge. The die is 2,750 x 2,115 um, and
+50 MHz. Its scan ports sit on the south edge. The die is 2,700 x 2,068 um, and
 its signals route on met1 to met4, with met5 carrying the supply.
 This document gives what the chip needs to place, route, power, time and test
 the block. What software sees at the ports and in the registers is in the
@@ -172,7 +172,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, for the standard cells and the
 SRAMs alike (the macros' ``vccd1`` and ``vssd1``). Its supply pins are its
-met5 straps: 76 straps of each net, 3.2 um wide, run from the west edge to the
+met5 straps: 74 straps of each net, 3.2 um wide, run from the west edge to the
 east edge at a pitch of 27.2 um, with VDD and VSS alternating 13.6 um apart.
 The chip's grid must feed every strap at both ends, on the west and on the
 east edge, where the abstract gives each strap a pin shape of its own
@@ -190,7 +190,7 @@ leaves after the block's 3%.
 Abstract
 --------
 
-The abstract blocks the whole outline, from (0, 0) to (2,750, 2,115) um, on
+The abstract blocks the whole outline, from (0, 0) to (2,700, 2,068) um, on
 every layer from li1 to met5, and on the wells. Nothing of the chip may route
 over the block. The chip reaches the signal pins at the die edge and the
 supply straps at their ends.

@@ -9,14 +9,16 @@ switch $corner {
 }
 
 # One corner alone is loaded, so that no figure mixes the delays of two corners
-read_liberty $cell_lib
+define_corners $corner
+read_liberty -corner $corner $cell_lib
 foreach lib [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib] {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
 read_db $::env(STAGE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
+set layer_rc_corners [list $corner]
 source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
 switch $parasitics {

@@ -16,7 +16,11 @@ set capacitance_scale(slow) 1.009
 set capacitance_scale(fast) 0.803
 set cut_resistance {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
 
-foreach corner {slow fast} {
+# A session with one corner alone names it in layer_rc_corners
+if {![info exists layer_rc_corners]} {
+  set layer_rc_corners {slow fast}
+}
+foreach corner $layer_rc_corners {
   foreach {layer capacitance resistance slow_ratio fast_ratio} $layer_values {
     set ratio [expr {$corner eq "slow" ? $slow_ratio : $fast_ratio}]
     set_layer_rc -corner $corner -layer $layer \
