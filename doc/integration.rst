@@ -179,10 +179,10 @@ east edge, where the abstract gives each strap a pin shape of its own
 (1.6 um long). Sign-off's drop analysis takes its sources at these points,
 1 um inside the die.
 
-The block drew 233 mW at the slow corner on the sign-off workload (run
-``signoff-3``), which is about 146 mA on each rail at 1.60 V. The
+The block drew 228.5 mW at the slow corner on the sign-off workload (run
+``signoff-4``), which is about 143 mA on each rail at 1.60 V. The
 specification gives the block 3% of the supply as static drop on each rail,
-counted from the strap ends, and run ``signoff-2`` measured 0.39% (6.3 mV),
+counted from the strap ends, and run ``signoff-4`` measured 0.35% (5.6 mV),
 with each macro counted at 4 mW. Drops add across the levels, so the chip's
 grid from its pads to the strap ends must stay within whatever its own budget
 leaves after the block's 3%.
@@ -299,39 +299,11 @@ spare group with its cells and places, and which of them the respin uses.
 What is not signed off
 ----------------------
 
-Neither revision is signed off yet. The base revision's last whole sign-off
-run (``signoff-3``, layout ``route-5``) leaves these misses, each listed in
-``signoff/pending`` with its figure:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure at ``signoff-3``
-     - what it means for the chip
-   * - setup at ss in functional mode
-     - -0.103 ns on 3 endpoints inside the reorder unit
-     - none at the ports
-   * - hold at ff in both modes
-     - -0.013 ns on one endpoint, from ``out_ready``
-     - at ff the chip must hold ``out_ready`` 0.013 ns longer than the
-       budget's minimum of 0 asks; the hold arc of the fast model includes
-       this
-   * - slew at ss
-     - 17 pins over 0.75 ns, worst 0.909 ns, all inside the block
-     - none at the ports
-   * - antenna
-     - one net inside the block (into an SRAM data pin), ratio 1,890.8
-       against 400
-     - none at the ports
-   * - skew of the port registers, by the project's own clock check
-     - one ``clk_sample`` port register 243 ps from the mean at ss against
-       182 ps (``route-5``); sign-off's clocks check passes it
-     - none beyond what the models carry
-   * - starting utilization and die area
-     - 50.9% against 58%, die 5,816,250 um\ :sup:`2` against the goal of
-       5,585,000
-     - the outline may still shrink, which would move every pin and strap
+The base revision is signed off: run ``signoff-4`` (layout ``route-7``) gave
+SIGNOFF PASS with setup +0.100 ns and hold +0.060 ns at their worst corners,
+no slew, load or antenna miss, 0 DRC markers and a clean LVS. The respin is
+not signed off: its metal-only ECO on the spare cells leaves 7 slew or load
+misses inside the block (worst 1.49 ns), so no respin layout exists yet.
 
 The respin has not yet been built and judged, so ``build/handoff/respin/`` and
 ``doc/handoff/timing_respin.txt`` do not exist yet. The timing summary of the

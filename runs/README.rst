@@ -585,3 +585,12 @@ change and the respin with its fade event registered passed (+1.808 and
 violations, no layer below li1 changed). The respin patches as they stand
 missed setup by 1.586 ns on the status bit's path, which crosses about 3 mm
 from the estimator to the register block.
+
+``route-7`` (`route_7.rst <route_7.rst>`__) and ``signoff-4``
+(`signoff_4.rst <signoff_4.rst>`__): attempt C's grid at the locked outline of
+2,700 x 2,068 um with the flow of commit ``c65e035``, routed clean, flow
+setup +0.042 ns and hold +0.100 ns after the ECO and antenna stages. The whole
+sign-off of the base revision from a clean archive gave SIGNOFF PASS (29
+checks), setup +0.100 ns, hold +0.060 ns, IR drop 0.35%, 0 DRC markers; the
+own clocks check stopped on a fault of its own, fixed in ``f0f89d4`` and
+passed by hand on the same database.
