@@ -440,10 +440,10 @@ PYTHON_EXE ?= python3
 .PHONY: respin-change respin-eco respin-final respin-compare respin-compare-moved respin-design \
   respin-layout-equivalence
 respin-change: build/respin/eco/change.tcl
-build/respin/eco/change.tcl: $(RESPIN_NETLIST) $(NETLIST) flow/respin_change.py
+build/respin/eco/change.tcl: $(RESPIN_NETLIST) $(NETLIST) $(RESPIN_BASE) flow/respin_change.py
 	mkdir -p $(dir $@)
 	python3 flow/respin_change.py --liberty $(CELL_LIB) --base $(NETLIST) --patched $(RESPIN_NETLIST) \
-	  --tcl $@ --report $(dir $@)change.txt
+	  --layout $(dir $(RESPIN_BASE))6_final.v --tcl $@ --report $(dir $@)change.txt
 
 # The change on the spare pool, routed incrementally
 respin-eco: $(RESPIN_RESULTS)/5_route.odb

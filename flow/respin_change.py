@@ -36,13 +36,14 @@ def read_liberty(path):
             text = line.strip()
             match = re.match(r'cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text)
             if match:
-                cell = {"inputs": [], "outputs": {}, "clocks": set(), "sequential": False}
+                cell = {"inputs": [], "outputs": {}, "clocks": set(), "sequential": False, "max_cap": {}}
                 cells[match.group(1)] = cell
                 cell_depth = depth
             elif cell is not None:
                 match = re.match(r'pin\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text)
                 if match and depth == cell_depth + 1:
-                    pin = {"name": match.group(1), "direction": None, "function": None, "clock": False}
+                    pin = {"name": match.group(1), "direction": None, "function": None, "clock": False,
+                           "max_cap": None}
                     pin_depth = depth
                 elif re.match(r"(ff|latch|statetable|ff_bank|latch_bank)\s*\(", text) and depth == cell_depth + 1:
                     cell["sequential"] = True
@@ -55,6 +56,9 @@ def read_liberty(path):
                         pin["function"] = match.group(1)
                     if re.match(r'clock\s*:\s*"?true"?', text):
                         pin["clock"] = True
+                    match = re.match(r'max_capacitance\s*:\s*"?([\d.eE+-]+)"?', text)
+                    if match:
+                        pin["max_cap"] = float(match.group(1))
             depth += text.count("{") - text.count("}")
             if pin is not None and depth <= pin_depth:
                 if pin["direction"] == "input":
@@ -63,6 +67,7 @@ def read_liberty(path):
                         cell["clocks"].add(pin["name"])
                 elif pin["direction"] == "output":
                     cell["outputs"][pin["name"]] = pin["function"]
+                    cell["max_cap"][pin["name"]] = pin["max_cap"]
                 pin = None
             if cell is not None and depth <= cell_depth:
                 cell = None
@@ -325,9 +330,11 @@ def checked_forms(cell, liberty):
 
 # The change
 class Change:
-    def __init__(self, base, patched, seed):
+    def __init__(self, base, patched, seed, weak=frozenset()):
         self.base = base
         self.patched = patched
+        # Base nets whose driver in the layout can't carry a new branch to a spare group
+        self.weak = set(weak)
         self.base_values = simulate(base, seed)
         self.patched_values = simulate(patched, seed)
         self.current = dict(self.base_values)
@@ -363,7 +370,7 @@ class Change:
     def build_index(self, tainted):
         index = {}
         for net, value in self.base_values.items():
-            if net in tainted or net not in self.base.driver or rare(value):
+            if net in tainted or net not in self.base.driver or rare(value) or net in self.weak:
                 continue
             current = index.get(value)
             if current is None or self.rank(net) < self.rank(current[1]):
@@ -687,6 +694,10 @@ class Change:
         if value in self.index:
             return self.index[value]
         old = self.current[self.base_sinks[key]]
+        if self.base_sinks[key] in self.weak:
+            # The old value comes from a cell too weak to reach a spare group: the new value is
+            # built from the patched netlist's cells instead
+            return self.build(net)
         joins = (("or2", lambda a, b: a | b), ("and2", lambda a, b: a & b))
         cone = self.cone_nets(self.patched, [net], limit=200)
         for source in cone:
@@ -873,6 +884,29 @@ def write_outputs(change, tcl_path, report_path):
     return counts
 
 
+def weak_nets(base, layout_path, liberty, limit):
+    """Base nets whose driver in the base's final netlist has a maximum load under the limit (pF)."""
+    masters = {}
+    text = open(layout_path).read()
+    for cell, name in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", text, flags=re.M):
+        masters[name.lstrip("\\")] = cell
+    if not masters:
+        raise SystemExit("respin_change.py: no standard cells read from %s" % layout_path)
+    weak = {}
+    missing = 0
+    for net, (inst, pin) in base.driver.items():
+        if inst == "PORT":
+            continue
+        cell = masters.get(inst)
+        if cell is None:
+            missing += 1
+            continue
+        limit_here = liberty.get(cell, {}).get("max_cap", {}).get(pin)
+        if limit_here is not None and limit_here < limit:
+            weak[net] = (inst, cell, limit_here)
+    return weak, missing
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True)
@@ -881,12 +915,18 @@ def main():
     parser.add_argument("--tcl", required=True, help="the change for the layout script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--max-gates", type=int, default=29, help="spare gates allowed for each unit")
+    parser.add_argument("--layout", required=True, help="the base's final netlist, for the drive of each cell")
+    parser.add_argument("--weak-cap", type=float, default=0.05,
+                        help="a base cell whose output takes less than this many pF gives no new branch")
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
     base = Netlist(args.base, liberty)
     patched = Netlist(args.patched, liberty)
-    change = Change(base, patched, "draw-1").derive()
+    weak, missing = weak_nets(base, args.layout, liberty, args.weak_cap)
+    print("respin_change: %d base nets driven by cells under %.3f pF in the layout; %d drivers not in it"
+          % (len(weak), args.weak_cap, missing))
+    change = Change(base, patched, "draw-1", weak).derive()
     failures = verify(change, "draw-2")
     counts = write_outputs(change, args.tcl, args.report)
     print(open(args.report).read(), end="")

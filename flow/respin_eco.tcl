@@ -20,6 +20,82 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set eco_dir $::env(ECO_DIR)
 source $::env(ECO_CHANGE)
 
+# A net that takes new logic at its driver may run through buffers or inverters that repair put
+# after the driver; each net of the chain with the driver's sense carries the same value. The
+# change takes the last such net before the chain fans out, so that the new gate drives the loads
+# and takes its input from the chain's last driver, not from the first cell, which repair may have
+# left at size 0 (the phase-reference enable's driver is an a21boi_0, whose slew passed 0.75 ns on
+# 104 um of new wire in respin-eco-4).
+proc chain_end {net} {
+  set best $net
+  set sense 0
+  for {set step 0} {$step < 16} {incr step} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(buf|inv)_\d+$} $master -> family]} {
+      break
+    }
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+    set sense [expr {$sense ^ ($family eq "inv")}]
+    if {!$sense} {
+      set best $net
+    }
+  }
+  return $best
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  error "respin_eco.tcl: net [$net getName] has no driver"
+}
+set moved_rewires {}
+foreach rewire $change_rewires {
+  lassign $rewire name inst pin ref
+  set base [[ord::get_db_block] findInst $inst]
+  set start [[$base findITerm $pin] getNet]
+  set end [chain_end $start]
+  if {$end ne $start} {
+    lassign [net_driver $end] end_inst end_pin
+    puts "respin: [$start getName] taken at [$end getName] after the repair chain, driven by $end_inst ([[[[ord::get_db_block] findInst $end_inst] getMaster] getName])"
+    set old [list raw $name $inst $pin]
+    set new [list raw [$end getName] $end_inst $end_pin]
+    set gates {}
+    foreach gate $change_gates {
+      lassign $gate id kind pins origin units
+      set mapped {}
+      foreach {p r} $pins {
+        lappend mapped $p [expr {[lrange $r 0 end] eq $old ? $new : $r}]
+      }
+      lappend gates [list $id $kind $mapped $origin $units]
+    }
+    set change_gates $gates
+    set rewire [list [$end getName] $end_inst $end_pin $ref]
+  }
+  lappend moved_rewires $rewire
+}
+set change_rewires $moved_rewires
+
 # Every cell's master, place and orientation, to prove afterwards that none moved or came in
 proc snapshot {} {
   set cells [dict create]
@@ -283,13 +359,18 @@ while {[llength $open]} {
 # finds with the least estimated delay. At the slow corner a size-2 inverter took about 0.3 ns
 # plus 1.2 ps for each um of wire it drives, the NAND or NOR with joined inputs a little more, and
 # the size-2 AND or OR, which are two stages, about 0.6 ns plus as much for the wire. No hop is
-# longer than 300 um, which keeps a size-2 inverter's slew under the limit. The first is at most
-# 200 um from a new gate or flop, since a NOR rises slowly and the flops are size 1, and at most
-# 150 um from a cell of the base, whose net may already be near its limit: a base net gets no new
-# wire longer than that. The chain does not invert. The size-1 mux and XOR are left out.
+# longer than its driver's reach below (300 um for a size-2 inverter, 140 um for a NOR, which
+# rises slowly, 170 um for the size-1 flops), and the first is at most 150 um from a cell of the
+# base, whose net may already be near its limit: a base net gets no new wire longer than that.
+# Base cells too weak for that (the change's generator leaves their outputs alone) are not tapped.
+# The chain does not invert. The size-1 mux and XOR are left out.
 set reach 300.0
-set first_reach 200.0
 set base_reach 150.0
+# Longest wire each spare kind drives: the load that keeps its slow-corner rise under 0.7 ns at
+# an input slew of 0.3 ns (Liberty: inv_2 0.097 pF, nand2_2 0.086, and2_2 0.087, or2_2 0.088,
+# nor2_2 0.039, the size-1 flops 0.047 to 0.053), over 0.25 fF a um of routed wire, which
+# respin-eco-4 measured on a nor2_2 that reached 0.79 ns on 166 um.
+set drive_reach {inv 300.0 nand2 300.0 nor2 140.0 and2 300.0 or2 300.0 flop 170.0}
 set buffer_pins {inv {A} nand2 {A B} nor2 {A B} and2 {A B} or2 {A B}}
 set stage_delay {inv {0.3 0.0012} nand2 {0.35 0.0014} nor2 {0.4 0.0018} and2 {0.6 0.0012} or2 {0.65 0.0012}}
 set inverting {inv nand2 nor2}
@@ -311,7 +392,15 @@ proc repeat {ref target label units} {
   set source [point_of $ref]
   set length [manhattan $source $target]
   switch [lindex $ref 0] {
-    gate - flop { set first $::first_reach }
+    gate { set first [dict get $::drive_reach [dict get $::nodes [lindex $ref 1] kind]] }
+    flop { set first [dict get $::drive_reach flop] }
+    raw {
+      # The driver moved to a net of its own, which the new wire alone loads: its size sets the
+      # reach (size 1 as a base net's branch, size 2 and up as a size-2 spare inverter)
+      set master [[[ord::get_db_block] findInst [lindex $ref 2]] getMaster]
+      regexp {_(\d+)$} [$master getName] -> size
+      set first [expr {$size >= 2 ? [dict get $::drive_reach inv] : $::base_reach}]
+    }
     default { set first $::base_reach }
   }
   if {$length <= $first} {
@@ -371,7 +460,8 @@ proc repeat {ref target label units} {
       break
     }
     set last [manhattan $here $target]
-    if {$parity == 0 && $last <= $::reach} {
+    set limit [dict get $::drive_reach $kind]
+    if {$parity == 0 && $last <= $limit} {
       set total [expr {$value + [stage $kind $last]}]
       if {![llength $best] || $total < [lindex $best 1]} {
         set best [list $key $total]
@@ -383,7 +473,7 @@ proc repeat {ref target label units} {
         continue
       }
       set hop [manhattan $here [list $nx $ny]]
-      if {$hop > $::reach} {
+      if {$hop > $limit} {
         continue
       }
       set next_key "$next [expr {$parity ^ ($next_kind in $::inverting)}]"
