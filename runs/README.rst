@@ -594,3 +594,10 @@ sign-off of the base revision from a clean archive gave SIGNOFF PASS (29
 checks), setup +0.100 ns, hold +0.060 ns, IR drop 0.35%, 0 DRC markers; the
 own clocks check stopped on a fault of its own, fixed in ``f0f89d4`` and
 passed by hand on the same database.
+
+``respin-eco-4`` and ``respin-eco-5`` (`respin_eco.rst <respin_eco.rst>`__):
+the respin on the ``route-7`` base. ``respin-eco-4`` stopped on 7 slew or
+load misses, worst 1.49 ns at a size-0 driver of the base. ``respin-eco-5``
+(commit ``bb21086``) leaves such drivers alone and routed with 0 misses, setup
+and hold unchanged at +0.058 / +0.098 ns on the flow's extraction, 0 cells
+moved, no layer below li1 changed and the layout equivalent to the patched RTL.

@@ -215,3 +215,53 @@ of free spares that could repeat ``g1/B`` over its 240 um, so the script's
 reaches stay as they were and the respin's layout is open. A fix needs a
 repeater of the base net taken from a spare group close to its driver, or a
 stronger spare gate there.
+
+respin-eco-5: weak base drivers left alone
+------------------------------------------
+
+``make respin-final THREADS=8`` at commit ``bb21086`` on the same ``route-7``
+base (rebuilt by ``make final THREADS=8`` from the committed flow, equal to the
+one that ``signoff-4`` judged). Two causes of respin-eco-4's misses were
+mended in the scripts, not in the design:
+
+* The phase-reference enable ``u_estimator.u_solver.ref_update`` is driven by
+  an ``a21boi_0`` (0.026 pF maximum load; its rise passes 0.75 ns at about
+  0.012 pF), which repair followed with an ``inv_1`` and an ``inv_4``. The
+  layout script now takes a net that gets new logic at its driver where that
+  chain of single-load buffers and inverters ends with the driver's sense:
+  ``u_estimator.u_solver.u_reference._029_``, driven by the ``inv_4``, whose
+  loads sit together near (1,040, 905) um. The new AND drives those loads and
+  takes its input from the ``inv_4``.
+* The status bit's old input comes from ``u_sample_registers._226_``, also an
+  ``a21boi_0``, 47 um from the nearest spare group. The change generator now
+  reads the base's final netlist and does not tap a base cell whose output
+  takes under 0.05 pF: the register's new input is built from that cell's
+  inputs (``nand2``, ``and2``, ``or2`` in ``spare_060``) instead of one OR on
+  its output. ``_226_`` keeps its place and its output net, now without a load.
+* Each repeater hop is limited by the reach of the gate that drives it (the
+  load that keeps its slow-corner rise under 0.7 ns, over 0.25 fF a um):
+  140 um for a NOR, which rose to 0.79 ns over 166 um, and 170 um for the
+  size-1 flops.
+
+.. code-block:: text
+
+   respin: u_estimator.u_solver.ref_update taken at u_estimator.u_solver.u_reference._029_ after the repair chain, driven by u_estimator.u_solver.u_reference._165_ (sky130_fd_sc_hd__inv_4)
+   respin: 10 repeaters on long connections
+   respin: spare gates serving u_estimator: 5
+   respin: spare gates serving u_sample_registers: 16
+   respin: spare flops serving u_sample_registers: 1
+   respin: 0 cells moved, resized, added or removed; 0 router violations; 0 antenna nets (base 0)
+   respin: setup WNS 0.058 -> 0.058 ns, hold WNS 0.098 -> 0.098 ns, slew or capacitance misses 0 -> 0
+   respin: PASS
+
+The fade hold takes 3 gates (``g0``, ``g1``, ``g2``) and the two inverters
+that repeat ``segment_zero`` to ``g1``; the status bit takes 4 gates, 8
+repeaters and the spare flop. The least setup slack through a new cell is
+2.576 ns and the least hold slack 0.193 ns (the spare flop's output), on the
+flow's own extraction. ``make respin-compare``: 30 layer and datatype pairs
+below li1, none different, in 237 s. ``make respin-layout-equivalence``:
+"Verdict: EQUIVALENT (exit 0)" against the patched RTL with ``scan_en`` at 0,
+14 macros compared at their pins.
+
+Not checked here: sign-off's own checks of the respin (its run is recorded
+apart), and the respin's bench on this netlist.
