@@ -303,6 +303,34 @@ define handoff_views
 	ls -l $(HANDOFF)/$(1)
 endef
 
+# The flow's last timing reading of each revision's final layout, beside sign-off's: OpenROAD
+# extracts with the kit's calibre rules (max, min), then one session a mode and corner.
+# final_timing REVISION, DEF, ODB
+define final_timing
+	rm -rf build/timing/$(1)
+	mkdir -p build/timing/$(1)
+	for rc in max min; do \
+	  log=build/timing/$(1)/spef_$$rc.log; \
+	  HANDOFF_DEF=$(abspath $(2)) HANDOFF_RC=$$rc HANDOFF_SPEF=$(CURDIR)/build/timing/$(1)/$$rc.spef \
+	    PROJECT_ROOT=$(CURDIR) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_spef.tcl \
+	    $(HANDOFF_SESSION); \
+	done
+	for mode in func shift; do for corner in $(CORNER_SLOW):max $(CORNER_FAST):min; do \
+	  log=build/timing/$(1)/$${mode}_$${corner%:*}.log; \
+	  FINAL_ODB=$(abspath $(3)) FINAL_CORNER=$${corner%:*} FINAL_MODE=$$mode \
+	    FINAL_SPEF=$(CURDIR)/build/timing/$(1)/$${corner#*:}.spef FINAL_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    FINAL_TIMING_REPORT=$(CURDIR)/build/timing/$(1)/slack.txt $(PNR_RUN) flow/final_timing.tcl \
+	    $(HANDOFF_SESSION); \
+	done; done
+	@echo "final-timing $(1): worst slack in ns by mode and corner, on OpenROAD's extraction"
+	@cat build/timing/$(1)/slack.txt
+endef
+.PHONY: final-timing final-timing-respin
+final-timing: build/flow/final/ofdr_combiner.gds
+	$(call final_timing,base,build/flow/final/ofdr_combiner.def,$(BASE_ODB))
+final-timing-respin: $(RESPIN_GOAL)
+	$(call final_timing,respin,build/respin/final/ofdr_combiner.def,$(RESPIN_ODB))
+
 # Committed hand-off notes in doc/handoff/: the pin order, the spare-cell map and each revision's
 # timing summary from its sign-off report
 SIGNOFF_REPORTS ?= build/signoff
@@ -354,7 +382,7 @@ signoff: final
 # Each revision alone; the respin's half takes the base's final database as it stands
 signoff-base: final
 	@status=0; \
-	for check in check-power check-floorplan spares clocks fourstate; do \
+	for check in final-timing check-power check-floorplan spares clocks fourstate; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \
@@ -365,6 +393,7 @@ signoff-respin: final
 	@status=0; \
 	$(MAKE) --no-print-directory respin-final respin-design || { echo "signoff: the respin's layout failed"; status=1; }; \
 	$(MAKE) --no-print-directory respin-compare || { echo "signoff: respin-compare failed"; status=1; }; \
+	$(MAKE) --no-print-directory final-timing-respin || { echo "signoff: final-timing-respin failed"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/respin/final/ofdr_combiner.v || { echo "signoff: the respin's scan-shift failed"; status=1; }; \
 	signoff run signoff/ofdr_combiner_respin.toml $(SIGNOFF_FLAGS) || { echo "signoff: the respin's sign-off run failed"; status=1; }; \
 	exit $$status
