@@ -212,11 +212,11 @@ finding whose fix is not in the flow is marked open.
        the spare lines, the region names and the supply figures.
      - serious
      - The floorplan document describes the adopted grid, derives its widths
-       and gives the region starts of ``int-1``. Open: the floorplan check
-       still names its regions by the plan's columns, and the pending row
-       ``start_utilization`` is still listed though the check passes at
-       57.4%.
-     - floorplan check on the placement of ``int-1`` (189 of 189 items)
+       and gives the region starts of ``int-1``. Open: the floorplan check still names its regions by the
+       plan's columns. The pending row ``start_utilization`` is gone, since
+       the check passes at 57.4% (``signoff-4``).
+     - floorplan check on the placement of ``int-1`` and of ``route-7``
+       (189 of 189 items)
    * - F2
      - The cross-power level register ``cross_level[7:0]`` that the respin's
        fade hold reads has no reader in the base, and the floorplan removed
@@ -226,8 +226,8 @@ finding whose fix is not in the flow is marked open.
      - ``flow/keep_respin_registers.tcl`` keeps the registers named by
        ``RESPIN_REGISTERS`` through the floorplan, and
        ``flow/post_floorplan.tcl`` releases them afterwards.
-     - open: ``int-1`` predates the fix, and no recorded run on this grid has
-       the register yet
+     - ``route-7`` holds the register; the respin reads it in
+       ``respin-eco-5``
    * - F3
      - The reset synchronizer stood by its pin in the south-west corner, and
        its release crossed the die to IFFT B through more than 20 repair
@@ -304,9 +304,9 @@ finding whose fix is not in the flow is marked open.
        and 24.5 ohm a strap.
      - note
      - The floorplan document gives 74 straps a net (from the supply feeds
-       of ``int-1``), 24.0 ohm and 5.1 mV (0.32%) at 125 mA a rail. Sign-off
-       has not run its grid, power and drop checks on this outline.
-     - open
+       of ``int-1``), 24.0 ohm and 5.1 mV (0.32%) at 125 mA a rail.
+     - sign-off's grid, power and drop checks on this outline in
+       ``signoff-4``: 0.35% (5.6 mV) at 228.5 mW
    * - F11
      - The fp-c records were made on a flow branched at ``edacc76``, without
        the per-corner wire values, slew and load margins and extraction of
