@@ -299,13 +299,14 @@ spare group with its cells and places, and which of them the respin uses.
 What is not signed off
 ----------------------
 
-The base revision is signed off: run ``signoff-4`` (layout ``route-7``) gave
-SIGNOFF PASS with setup +0.100 ns and hold +0.060 ns at their worst corners,
-no slew, load or antenna miss, 0 DRC markers and a clean LVS. The respin is
-not signed off: its metal-only ECO on the spare cells leaves 7 slew or load
-misses inside the block (worst 1.49 ns), so no respin layout exists yet.
+Both revisions are signed off on the same base layout (``route-7``). Run
+``signoff-4`` gave the base SIGNOFF PASS with setup +0.100 ns and hold
++0.060 ns at their worst corners, and run ``signoff-5`` gave the respin
+SIGNOFF PASS with +0.100 ns and +0.063 ns, the frozen table unchanged and no
+cell added, moved or resized. Neither has a slew, load or antenna miss, and
+both have 0 DRC markers and a clean LVS. ``doc/handoff/timing_base.txt`` and
+``doc/handoff/timing_respin.txt`` come from those two reports.
 
-The respin has not yet been built and judged, so ``build/handoff/respin/`` and
-``doc/handoff/timing_respin.txt`` do not exist yet. The timing summary of the
-base in ``doc/handoff/timing_base.txt`` comes from sign-off's timing, clock,
-constraint and electrical checks of run ``handoff-1``, not from a whole run.
+The SRAM macros have typical timing views only, so paths through them are
+estimates at the slow and fast corners, and their power and the IR drop are
+estimates too. No ATPG patterns come with the block.

@@ -52,7 +52,9 @@ def summary(report_dir, revision):
             if kind not in pair:
                 raise MissingSection(f"no {kind} slack for {mode} at {corner}")
 
-    layouts = [name for name in report["inputs"] if name.endswith((".def", ".odb"))]
+    # The respin's report also reads the base's layout, as the start of its frozen check
+    layouts = [name for name in report["inputs"] if name.endswith((".def", ".odb"))
+               and ("/respin/" in name) == (revision == "respin")]
     if not layouts:
         raise MissingSection(f"{path} names no layout among its inputs")
     lines = [

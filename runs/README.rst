@@ -464,6 +464,42 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not recorded
      - not recorded
      - not recorded
+   * - ``route-7``, judged by ``signoff-4`` (`route_7.rst <route_7.rst>`__, `signoff_4.rst <signoff_4.rst>`__)
+     - commit ``c65e035``, attempt C's grid at the locked outline
+     - GDS; whole sign-off of the base revision, SIGNOFF PASS
+     - flow: +0.042 / +2.553; sign-off: +0.100 (func, ss)
+     - 0
+     - flow +0.100; sign-off +0.060 (shift, ff)
+     - 0 gcell edges short
+     - 0 (router and sign-off)
+     - 1.110 (sign-off)
+   * - ``respin-eco-5`` (`respin_eco.rst <respin_eco.rst>`__)
+     - commit ``bb21086``, respin patches on the ``route-7`` base
+     - metal-only ECO on the spare cells, final stage, GDS
+     - flow: +0.058, unchanged by the ECO
+     - 0
+     - flow +0.098, unchanged
+     - not recorded
+     - 0 (router)
+     - 0 cells added, moved or resized
+   * - ``signoff-5`` (`signoff_5.rst <signoff_5.rst>`__)
+     - commit ``bb21086``, layout of ``respin-eco-5``
+     - whole sign-off of the respin, SIGNOFF PASS
+     - sign-off: +0.100 (func, ss)
+     - 0
+     - sign-off +0.063 (shift, ff)
+     - not recorded
+     - 0 (sign-off)
+     - 1.110 (sign-off)
+   * - ``clk-12`` (`clk_12.rst <clk_12.rst>`__)
+     - commit ``d539f3f``, ``CLOCK_STRUCTURE=designed`` on the ``route-7`` grid
+     - ECO stage; the antenna stage stopped on one macro pin net
+     - flow: +0.198 / +2.347 after the ECO stage
+     - 0
+     - flow +0.103
+     - not recorded
+     - 0 (router)
+     - not recorded
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -601,3 +637,14 @@ load misses, worst 1.49 ns at a size-0 driver of the base. ``respin-eco-5``
 (commit ``bb21086``) leaves such drivers alone and routed with 0 misses, setup
 and hold unchanged at +0.058 / +0.098 ns on the flow's extraction, 0 cells
 moved, no layer below li1 changed and the layout equivalent to the patched RTL.
+
+``signoff-5`` (`signoff_5.rst <signoff_5.rst>`__): the whole sign-off of the
+respin on the layout of ``respin-eco-5`` gave SIGNOFF PASS (30 checks), with
+the frozen table unchanged in all six items, 0 cells added, moved, removed
+or resized, setup +0.100 ns, hold +0.063 ns, IR drop 0.35%, 0 DRC markers
+and a clean LVS.
+
+``clk-12`` (`clk_12.rst <clk_12.rst>`__): the designed clock structure on the
+adopted grid gave 156 ps more setup slack than the stock tree after the ECO
+stage, but the antenna stage could not mend a pin on a macro face that stands
+on the core's edge, so it was not adopted.

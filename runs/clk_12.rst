@@ -44,6 +44,14 @@ legalization moved it 147 um away and the wire it left still read 585.87::
     antenna: antenna_buffer42532 on net18491 at (844.56, 38.08) um for u_fft.u_delay5.u_macro/din0[2], 157.43 um from the aimed point
     antenna: antenna_net36522 at u_fft.u_delay5.u_macro/din0[2] on met4, side area ratio 585.87 against 400.00
 
+The pin lies on the south face of ``u_fft.u_delay5``, whose bottom edge
+stands at y = 24.2 um, 2.4 um above the core's, so no row lies below the
+pin. Its driver stands west of the macro at (840.9, 225.8) um, and any wire
+to the pin runs along the south face. Whether that wire's met4 run passes
+depends on how the router takes it, and with the stock tree it did. A fix
+needs rows or a free site at such faces, or a layer change on the run to the
+pin, which are floorplan or routing changes.
+
 The designed structure gave 156 ps more setup slack than the stock tree at
 the same stage on this grid. It is not adopted here: the antenna stage needs
 a second way to mend a pin with no free site beside it (a diode there, or a

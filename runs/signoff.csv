@@ -13,3 +13,17 @@ ofdr_combiner,setup_slack_ns,0.099955
 ofdr_combiner,synth_cells,83994
 ofdr_combiner,timed_endpoints,85385
 ofdr_combiner,wire_length_um,4.74092e+06
+ofdr_combiner-respin,bench_cycles_per_sweep,2048
+ofdr_combiner-respin,cell_area_um2,1.10959e+06
+ofdr_combiner-respin,core_area_um2,5.38242e+06
+ofdr_combiner-respin,die_area_um2,5.5836e+06
+ofdr_combiner-respin,excepted_endpoints,172
+ofdr_combiner-respin,exceptions,9
+ofdr_combiner-respin,hold_slack_ns,0.063051
+ofdr_combiner-respin,max_delays_ns,9
+ofdr_combiner-respin,period_ns,9.09
+ofdr_combiner-respin,power_mw,227.907
+ofdr_combiner-respin,setup_slack_ns,0.099954
+ofdr_combiner-respin,synth_cells,83233
+ofdr_combiner-respin,timed_endpoints,85387
+ofdr_combiner-respin,wire_length_um,4.74404e+06
