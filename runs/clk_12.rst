@@ -52,6 +52,11 @@ depends on how the router takes it, and with the stock tree it did. A fix
 needs rows or a free site at such faces, or a layer change on the run to the
 pin, which are floorplan or routing changes.
 
+A second try added a diode beside any macro pin's buffer that landed more
+than 20 um from its aimed point (``signoff_antenna_2`` at (843.64, 38.08) um).
+OpenROAD's check gave the same 585.87 against 400 and did not credit it, so
+that change was not kept.
+
 The designed structure gave 156 ps more setup slack than the stock tree at
 the same stage on this grid. It is not adopted here: the antenna stage needs
 a second way to mend a pin with no free site beside it (a diode there, or a
