@@ -297,8 +297,9 @@ finding whose fix is not in the flow is marked open.
        ``u_estimator.u_solver.u_reference`` that the respin changes
        (``int-1``).
      - minor
-     - None in the flow. The floorplan document states it.
-     - open
+     - None in the flow. The floorplan document states it. The respin
+       needs no ``hclk`` flop: its one new register is in the sample domain.
+     - ``respin-eco-5`` (spare flop ``spare_073_sample_1``)
    * - F10
      - The supply figures were those of a wider die: 76 met5 straps a net
        and 24.5 ohm a strap.
@@ -322,8 +323,9 @@ finding whose fix is not in the flow is marked open.
        when slack gets worse and negative, while the floorplan document says
        worse.
      - note
-     - None yet.
-     - open
+     - The floorplan document states the rule as the stage applies it:
+       a stop only for slack that ends worse and below zero.
+     - ``route-7``, whose ECO stage took setup to +0.042 ns and kept it
    * - F13
      - The gaps stay at 60 um though the E2-E gap beside R2 kept 1,090
        tracks of overflow in ``fp-c-2``, and the output FIFO was placed in

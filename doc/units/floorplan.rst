@@ -1669,8 +1669,10 @@ the min extraction, and if it is under 0.02 ns a hold repair to 0.03 ns
 adds buffers, which alone are legalized and routed. Antenna repair and routing then
 repeat up to three times, because a rerouted net can break the antenna rule
 on another layer, and the stage fails if a violation is left. The fill goes
-back in last. The stage stops the flow if setup or hold came out worse than
-it found them or the router reports any violation.
+back in last. The stage stops the flow if setup or hold came out more than
+5 ps worse than it found them and below zero, or if the router reports any
+violation. A round that only spends positive slack is kept, as in ``int-1``,
+where one slew pin took setup from +0.242 to +0.098 ns.
 
 Sign-off's antenna check and the router's own check compute the same ratios
 but not always the same diffusion credit. Where the wire leaves a macro input
