@@ -270,7 +270,10 @@ finding whose fix is not in the flow is marked open.
      - The floorplan document says that both margins carry signal wiring and
        that the chip's routing must keep out of them (117 nets below the
        core and 638 above it in ``int-1``, pin nets included). Open: the
-       ``fp-c-2`` record and the integration notes.
+       ``fp-c-2`` record and the integration notes. A pin on such a face has
+       no row in front of it, so the antenna stage's buffer lands over 100 um
+       away and its wire can still break the rule (``clk-12``, 585.87
+       against 400).
      - ``int-1``
    * - F7
      - ``flow/pins.tcl`` holds the south openings and the channel centres
