@@ -305,7 +305,10 @@ Both revisions are signed off on the same base layout (``route-7``). Run
 SIGNOFF PASS with +0.100 ns and +0.063 ns, the frozen table unchanged and no
 cell added, moved or resized. Neither has a slew, load or antenna miss, and
 both have 0 DRC markers and a clean LVS. ``doc/handoff/timing_base.txt`` and
-``doc/handoff/timing_respin.txt`` come from those two reports.
+``doc/handoff/timing_respin.txt`` come from those two reports. The release
+run ``signoff-6`` (release 1.0, commit ``8bc2c2f``) built both layouts again
+from a clean checkout, byte for byte the same, and gave the same verdicts and
+figures.
 
 The SRAM macros have typical timing views only, so paths through them are
 estimates at the slow and fast corners, and their power and the IR drop are

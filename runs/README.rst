@@ -491,6 +491,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not recorded
      - 0 (sign-off)
      - 1.110 (sign-off)
+   * - ``signoff-6``, release run (`signoff_6.rst <signoff_6.rst>`__)
+     - commit ``8bc2c2f`` (release 1.0), fresh clone, empty build folder
+     - ``make signoff``: both revisions, SIGNOFF PASS, every own check passes
+     - sign-off: +0.100 (func, ss) in both; flow reading +0.099
+     - 0
+     - sign-off +0.060 (base), +0.063 (respin), shift, ff
+     - not recorded
+     - 0 (sign-off)
+     - 1.110 (sign-off)
    * - ``clk-12`` (`clk_12.rst <clk_12.rst>`__)
      - commit ``d539f3f``, ``CLOCK_STRUCTURE=designed`` on the ``route-7`` grid
      - ECO stage; the antenna stage stopped on one macro pin net
@@ -648,3 +657,8 @@ and a clean LVS.
 adopted grid gave 156 ps more setup slack than the stock tree after the ECO
 stage, but the antenna stage could not mend a pin on a macro face that stands
 on the core's edge, so it was not adopted.
+
+``signoff-6`` (`signoff_6.rst <signoff_6.rst>`__) is the release run of
+release 1.0: ``make signoff`` in a fresh clone of commit ``8bc2c2f`` built
+both layouts byte for byte as ``route-7`` and ``respin-eco-5`` and gave
+SIGNOFF PASS for both revisions, with every own check passing, in 77 minutes.
