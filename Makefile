@@ -37,7 +37,7 @@ all: final
 # of earlier stages keep their dates within build/ and are prerequisites as usual.
 STAMPS := build/stamps
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/memory_grid.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
   flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl flow/scan_replace.tcl constraints/func.sdc \
   tools/tools.mk
 PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl

@@ -281,9 +281,12 @@ finding whose fix is not in the flow is marked open.
        change would leave scan pins under a macro, and the floorplan check
        does not check the south pins.
      - minor
-     - None in the flow. The floorplan document names the numbers and says
-       they must follow a width change by hand.
-     - open
+     - ``flow/memory_grid.tcl`` holds the grid's row tops, column edges
+       and halo, and both the macro placement and ``flow/pins.tcl`` read it,
+       so the channel centres and south openings follow a width change. The
+       floorplan check still does not check the south pins.
+     - rebuild of ``route-7`` from the shared grid, final DEF byte for byte
+       the same (sha256 ``2117f41dbd1f9c6a``)
    * - F8
      - The floorplan check was fitted to the design: the east band accepts
        any channel of column E that holds the middle of the output bus, the

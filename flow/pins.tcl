@@ -1,6 +1,6 @@
-# Pins on their sides, grouped by bus and ordered by bit
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# Pins on their sides, grouped by bus and ordered by bit. The macros are not placed yet, so the
+# channels and openings come from the memory grid that the macro placement uses.
+source $::env(FLOW_DIR)/memory_grid.tcl
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -53,21 +53,23 @@ proc place_row {ports side start pitch} {
 set west [concat [bus rst_sample_n] [bus in_sweep_start] [bus in_delay] [bus in_phase] \
   [bus clk_sample] [bus in_sample_a] [bus in_sample_b]]
 set west_pitch 8.16
-set channel_c1 496.3
+set wide_height [expr {[$wide getHeight] / double($dbu)}]
+set channel_c1 [expr {($first_top([$wide getName]) + $first_top([$wide getName]) + $row_pitch - $wide_height) / 2.0}]
 place_row $west west [expr {$channel_c1 - $west_pitch * ([llength $west] - 1) / 2.0}] $west_pitch
 
 # East: the output stream, centred on channel C3 of column E, where the combiner reads both
 # spectra and the output FIFO sits
 set east [concat [bus out_ready] [bus out_valid] [bus out_last] [bus out_data]]
 set east_pitch 2.72
-set channel_c3 1545.1
+set channel_c3 [expr {($first_top([$wide getName]) + 2 * $row_pitch + $first_top([$wide getName]) + 3 * $row_pitch \
+  - $wide_height) / 2.0}]
 place_row $east east [expr {$channel_c3 - $east_pitch * ([llength $east] - 1) / 2.0}] $east_pitch
 
 # North: AHB over the register block, which spreads along C4 over columns W and W2
 set north [concat [bus hresetn] [bus hsel] [bus htrans] [bus hwrite] [bus hsize] [bus hburst] \
   [bus hprot] [bus hready] [bus haddr] [bus hclk] [bus hwdata] [bus hrdata] [bus hreadyout] [bus hresp]]
 set north_pitch 12.42
-set columns_w_w2 {114.24 1337.12}
+set columns_w_w2 [list $column_left(W) [expr {$column_left(W2) + $column_width(W2)}]]
 set north_middle [expr {([lindex $columns_w_w2 0] + [lindex $columns_w_w2 1]) / 2.0}]
 place_row $north north [expr {$north_middle - $north_pitch * ([llength $north] - 1) / 2.0}] $north_pitch
 
@@ -77,9 +79,17 @@ place_row $north north [expr {$north_middle - $north_pitch * ([llength $north] -
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
-# Openings along the south edge outside the macros of row R1 and their halos, in um: the west
-# strip, the three gaps and the east strip (flow/macro_placement.tcl places the columns)
-set openings {{20.24 104.24} {807.34 847.34} {1347.12 1387.12} {1886.9 1926.9} {2630.0 2679.96}}
+# Openings along the south edge outside the macros of row R1 and their halos: the west strip, the
+# three gaps and the east strip
+set core_right [expr {[$core xMax] / double($dbu)}]
+set openings {}
+set low $core_left
+foreach column {W W2 E2 E} {
+  lappend openings [list $low [expr {$column_left($column) - $halo_um}]]
+  set low [expr {$column_left($column) + $column_width($column) + $halo_um}]
+}
+lappend openings [list $low $core_right]
+puts "pins: channels C1 at $channel_c1 and C3 at $channel_c3 um, openings $openings"
 set cursor [lmap opening $openings { lindex $opening 0 }]
 
 place_row [concat [bus scan_en] [bus scan_mode]] south [expr {$core_left + 10.0}] 15.0

@@ -8,9 +8,10 @@ columns and four rows with two free slots, one in each half of the die. The
 logic fills the free slots, the channels between the rows, the strips along
 the west and east edges and the gaps between the columns. The scripts in
 ``flow/`` build the floorplan by query, from the macros' masters and instance
-names and the ports' names, with one exception: ``flow/pins.tcl`` holds the
-channel centres and the openings of the south edge as numbers, which must be
-changed by hand with the grid. ``flow/check_floorplan.tcl`` holds every
+names and the ports' names. The pins are placed before the macros, so
+``flow/pins.tcl`` takes the channel centres and the openings of the south
+edge from ``flow/memory_grid.tcl``, the row tops, column edges and halo that
+the macro placement also reads. ``flow/check_floorplan.tcl`` holds every
 placed database to the rules of this section. Coordinates are in um from the
 die origin at the south-west corner.
 
@@ -1359,11 +1360,10 @@ east strip (2,630.00 to 2,679.96). A gap takes five pairs. The scan buses are
 each ordered by bit but interleaved, so that the input and the output of a
 chain sit together.
 
-``flow/pins.tcl`` holds these openings and the two channel centres as
-numbers, which repeat the arithmetic of ``flow/macro_placement.tcl``, and
+``flow/pins.tcl`` works these openings and the two channel centres out from
+``flow/memory_grid.tcl``, so they follow a change of a strip or gap width.
 ``flow/check_floorplan.tcl`` checks the west, north and east bands but not
-where the south pins stand. A change of a strip or gap width must therefore
-be carried into ``flow/pins.tcl`` by hand. The east band of the check accepts
+where the south pins stand. The east band of the check accepts
 whichever channel of column E holds the middle of the output bus, C3 here.
 On the placement of ``int-1`` the check passed all three bands (west 25.86 to
 966.80 um, north 114.24 to 1,337.12 um, east 1,491.20 to 1,599.06 um).
