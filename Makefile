@@ -27,7 +27,7 @@ ROUTE_DRC = $(WORK)/reports/sky130hd/ofdr_combiner/base/5_route_drc.rpt
 EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-slack \
+.PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved check-slack \
   wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
   antenna antenna-report-test FORCE
 all: final
@@ -205,6 +205,13 @@ grid-drop: build/flow/grt/ofdr_combiner.def
 # The project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/flow/place/ofdr_combiner.def
 	STAGE_ODB=$(RESULTS)/3_place.odb START_CELLS=build/flow/floorplan/logic_cells.txt $(PNR_RUN) flow/check_floorplan.tcl
+
+# The floorplan check must fail on the placement with the east pins moved into channel C2
+check-floorplan-moved: build/flow/place/ofdr_combiner.def
+	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CURDIR)/build/flow/place/east_moved.odb \
+	  $(PNR_RUN) tests/move_east_pins.tcl
+	! STAGE_ODB=$(CURDIR)/build/flow/place/east_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
+	  $(PNR_RUN) flow/check_floorplan.tcl
 
 # Negative slack at placement fails unless signoff/pending lists it
 check-slack: build/flow/place/ofdr_combiner.def

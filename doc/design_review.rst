@@ -293,9 +293,12 @@ finding whose fix is not in the flow is marked open.
        regions carry the plan's names, and neither the R1 top edges nor the
        height of C4 are checked against this grid.
      - minor
-     - None in the check. The floorplan document gives the names the check
-       uses for each region of this grid.
-     - open
+     - The check names its regions by this grid's columns (W, W2, E2, E),
+       and its east band is channel C3 alone. Top edges of every macro, R1
+       included, are held to the 6.9 um grid. Open: the height of C4 is not
+       checked.
+     - ``make check-floorplan`` on ``route-7`` (189 of 189);
+       ``make check-floorplan-moved`` fails it with the east pins in C2
    * - F9
      - The second ``hclk`` flops of the spare pool go to the two groups
        nearest the estimator's centre, which on this grid lies in the gap

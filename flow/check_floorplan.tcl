@@ -275,7 +275,7 @@ set columns [lsort -integer -unique [lmap macro $macros { lindex $macro 0 }]]
 if {[llength $columns] != 4} {
   result 0 regions "macros stand in [llength $columns] columns, not 4"
 } else {
-  foreach column {W W2 M E} left $columns {
+  foreach column {W W2 E2 E} left $columns {
     set right $left
     foreach macro $macros {
       if {[lindex $macro 0] == $left} {
@@ -287,10 +287,10 @@ if {[llength $columns] != 4} {
   lassign $core_box cx0 cy0 cx1 cy1
   set regions [list \
     "west strip" [list [list $cx0 $cy0 [lindex $edge(W) 0] $cy1]] \
-    "bands W and W2 with their gap" [list [list [lindex $edge(W) 0] $cy0 [lindex $edge(W2) 1] $cy1]] \
-    "gap W2 to M and band M" [list [list [lindex $edge(W2) 1] $cy0 [lindex $edge(M) 1] $cy1]] \
-    "band E with its R1 slot" [list [list [lindex $edge(E) 0] $cy0 [lindex $edge(E) 1] $cy1]] \
-    "gap M to E and east strip" [list [list [lindex $edge(M) 1] $cy0 [lindex $edge(E) 0] $cy1] \
+    "bands W and W2 with their gap and the W2 slot" [list [list [lindex $edge(W) 0] $cy0 [lindex $edge(W2) 1] $cy1]] \
+    "gap W2 to E2 and band E2 with its slot" [list [list [lindex $edge(W2) 1] $cy0 [lindex $edge(E2) 1] $cy1]] \
+    "band E" [list [list [lindex $edge(E) 0] $cy0 [lindex $edge(E) 1] $cy1]] \
+    "gap E2 to E and east strip" [list [list [lindex $edge(E2) 1] $cy0 [lindex $edge(E) 0] $cy1] \
       [list [lindex $edge(E) 1] $cy0 $cx1 $cy1]]]
   foreach {region boxes} $regions {
     set room 0.0
@@ -394,25 +394,16 @@ if {[info exists edge(W)]} {
   set column_w [column_macros [lindex $edge(W) 0]]
   set column_e [column_macros [lindex $edge(E) 0]]
 
-  # The east pins keep to one channel between two macros of column E, the one that holds the
-  # middle of the output bus (C2 in the plan's grid, C3 where the combiner sits in that channel)
-  set east_places [lmap pin [dict get $on_edge east] { lindex $pin 0 }]
-  set east_middle [expr {([tcl::mathfunc::min {*}$east_places] + [tcl::mathfunc::max {*}$east_places]) / 2}]
-  set east_channel -1
-  for {set index 0} {$index < [llength $column_e] - 1} {incr index} {
-    if {$east_middle >= [lindex $column_e $index 3] && $east_middle <= [lindex $column_e [expr {$index + 1}] 1]} {
-      set east_channel $index
-    }
-  }
+  # The east pins keep to channel C3, between rows R3 and R4 of column E, where the combiner and
+  # the output FIFO sit
   set bands [list \
     west "rows R1 and R2 of column W" 1 [lindex $column_w 0 1] [lindex $column_w 1 3] \
     north "columns W and W2" 0 [lindex $edge(W) 0] [lindex $edge(W2) 1]]
-  if {$east_channel < 0} {
-    result 0 pin_band "east pins centred at [um $east_middle] um, beside no channel of column E"
+  if {[llength $column_e] != 4} {
+    result 0 pin_band "column E holds [llength $column_e] macros, not 4"
   } else {
-    set east_rows "R[expr {$east_channel + 5 - [llength $column_e]}] and R[expr {$east_channel + 6 - [llength $column_e]}]"
-    lappend bands east "the channel between rows $east_rows of column E" 1 [lindex $column_e $east_channel 3] \
-      [lindex $column_e [expr {$east_channel + 1}] 1]
+    lappend bands east "channel C3 between rows R3 and R4 of column E" 1 [lindex $column_e 2 3] \
+      [lindex $column_e 3 1]
   }
   foreach {side text vertical from to} $bands {
     set outside {}

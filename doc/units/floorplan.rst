@@ -1363,8 +1363,9 @@ chain sit together.
 ``flow/pins.tcl`` works these openings and the two channel centres out from
 ``flow/memory_grid.tcl``, so they follow a change of a strip or gap width.
 ``flow/check_floorplan.tcl`` checks the west, north and east bands but not
-where the south pins stand. The east band of the check accepts
-whichever channel of column E holds the middle of the output bus, C3 here.
+where the south pins stand. The east band is channel C3, between rows R3
+and R4 of column E, and ``make check-floorplan-moved`` shows the check
+failing once the east pins are moved one row pitch south into C2.
 On the placement of ``int-1`` the check passed all three bands (west 25.86 to
 966.80 um, north 114.24 to 1,337.12 um, east 1,491.20 to 1,599.06 um).
 
@@ -1377,10 +1378,8 @@ database (synthesized cells after scan replacement, without taps) at their
 placed sites, plus 1.5% of their area for the spare pool. No region may
 start above 60%.
 
-``flow/check_floorplan.tcl`` still cuts and names its regions by the plan's
-columns W, W2, M and E. On this grid its cuts fall at the edges of columns W,
-W2, E2 and E, so its regions are those of the table below, under the names
-in the second column. The figures are the check's on the placement of
+``flow/check_floorplan.tcl`` cuts its regions at the edges of columns W,
+W2, E2 and E and names them as in the table below. The figures are the check's on the placement of
 ``int-1``. The placed figures also count the tap cells, the spare pool and
 the buffers of placement.
 
@@ -1388,37 +1387,31 @@ the buffers of placement.
    :header-rows: 1
 
    * - region
-     - name in the check
      - x um
      - placeable mm\ :sup:`2`
      - start, ``int-1``
      - placed, ``int-1``
    * - west strip
-     - west strip
      - 20.24 to 114.24
      - 0.173
      - 56.8%
      - 64.2%
    * - bands W and W2 with their gap and the W2 slot
-     - bands W and W2 with their gap
      - 114.24 to 1,337.12
      - 0.652
      - 58.2%
      - 65.1%
    * - gap W2 to E2 and band E2 with its slot
-     - gap W2 to M and band M
      - 1,337.12 to 1,876.90
      - 0.465
      - 58.4%
      - 65.1%
    * - band E
-     - band E with its R1 slot
      - 1,936.90 to 2,620.00
      - 0.194
      - 55.7%
      - 64.7%
    * - gap E2 to E and east strip
-     - gap M to E and east strip
      - 1,876.90 to 1,936.90 and 2,620.00 to 2,679.96
      - 0.188
      - 54.3%
