@@ -616,9 +616,9 @@ figures after the ECO stage: setup +0.074 ns, hold +0.052 ns, 0 slew misses,
 DRC and LVS clean.
 
 ``antenna-study-1`` and ``antenna-1`` (`antenna_1.rst <antenna_1.rst>`__):
-copies of the lead's route-stage and ECO-stage layouts of the ``route-5``
-class. Sign-off's antenna check withholds the diffusion credit at the 9 of
-759 macro pin layers whose wire leaves the pin by a via inside the pin shape
+copies of the route-stage and ECO-stage layouts of a main-line build of the
+``route-5`` class. Sign-off's antenna check withholds the diffusion credit at
+the 9 of 759 macro pin layers whose wire leaves the pin by a via inside the pin shape
 with 40 nm of pad or less outside it. The antenna stage (commit ``454c9b4``)
 cleared net8676 from 1,890.80 to 101.20 against 400 on met4 with one diode
 and a reroute, with setup, hold and router violations unchanged.

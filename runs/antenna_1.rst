@@ -6,11 +6,12 @@ antenna-study-1 and antenna-1: diffusion credit at macro inputs, and the antenna
 ``u_segment_buffer.u_spectrum_a``, at a side-area ratio of 1,890.8 on met4
 against 400. Sign-off's check (OpenROAD's ``check_antennas``) gave it no
 diffusion credit, while the router's own check allowed 3,134.6 with the
-credit. Both runs here work on copies of the lead's build of the current
-main, taken at 16:22 UTC: the route-stage DEF, and the ECO stage's database
-and DEF. The lead's ECO stage was being changed at the time, so that database
-is of the ``route-5`` class but not the one ``signoff-3`` judged. net8676 is
-routed the same in both copies and reads the same 1,890.80.
+credit. Both runs here work on copies of a build of the current main line
+in another build folder, taken at 16:22 UTC: the route-stage DEF, and the ECO
+stage's database and DEF. The ECO stage on the main line was being changed at
+the time, so that database is of the ``route-5`` class but not the one
+``signoff-3`` judged. net8676 is routed the same in both copies and reads
+the same 1,890.80.
 
 antenna-study-1: where the credit is lost
 -----------------------------------------
@@ -82,7 +83,7 @@ check was not read. The rule above separates one layout and moved two vias,
 and was not tried on other layouts. The script models wires at their default
 widths and the M3M4 top pad as a 0.33 um square.
 
-antenna-1: the antenna stage on the lead's layout
+antenna-1: the antenna stage on the copied layout
 -------------------------------------------------
 
 ``make -o build/flow/eco/ofdr_combiner.def antenna THREADS=2`` at commit

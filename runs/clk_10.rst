@@ -3,7 +3,7 @@ clk-10: delay steps from a measured cell
 
 As ``clk-9``, with the step of the delay rounds at 0.165 ns in place of
 0.2 ns. A chain of ``clkbuf_2`` delay cells in ``clk-9`` took 0.150 to
-0.161 ns a cell at the slow corner in a session with that corner alone
+0.161 ns a cell at the slow corner in a timing run with that corner alone
 loaded, and 0.188 ns for the cell that drives the tap.
 
 Result

@@ -36,7 +36,7 @@ The tree step's rounds::
     clock_tree: clk_sample round 3, taps 3.787 to 4.159 ns, target 3.887 ns
     clock_tree: 3233 cells of the clock structure kept from repair
 
-.. list-table:: ``flow/check_clocks.tcl``, placement parasitics after the tree step, one corner loaded in each session
+.. list-table:: ``flow/check_clocks.tcl``, placement parasitics after the tree step, one corner loaded at a time
    :header-rows: 1
 
    * - figure

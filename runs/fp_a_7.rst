@@ -3,14 +3,13 @@ fp-a-7: fp-a-6 with another placement seed
 
 The configuration of ``fp-a-6``, placed with ``GLOBAL_PLACEMENT_ARGS =
 -random_seed 2``, to see how far the figures move with the placement alone.
-A first try with the laypnr variable ``PNR_SEED`` did not reach the placer
-(same placement as ``fp-a-6``) and is not counted.
+A first try that set the seed through the place-and-route tool's own variable
+did not reach the placer (same placement as ``fp-a-6``) and is not counted.
 
-Global routing completed::
-
-    first route:   5831 tracks over 115%, 8 gcell edges short
-    after repair:  6656 tracks over 115%, 9 gcell edges short ... such dies close or stay open by
-                   the technology
+Global routing completed. The first route left 5,831 tracks over 115% and 8
+gcell edges short, and the repair after it 6,656 tracks and 9 edges. The
+router rated the result as a die that may close or stay open, depending on
+the technology.
 
 809 nets cross row R2 and 931 row R3 (983 and 750 in ``fp-a-6``), and the
 worst places moved from the gap between M and E and the east strip to the

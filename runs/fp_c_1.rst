@@ -12,8 +12,8 @@ scripts of commit ``edacc76``.
 Measurements first
 ------------------
 
-``flow/unit_links.py`` on the lead's placed first cut (``route-5`` scripts)
-gives the bits on each macro face and where their other ends sit, and each
+``flow/unit_links.py`` on a placed main-line build of the first cut
+(``route-5`` scripts) gives the bits on each macro face and where their other ends sit, and each
 unit's centre and spread. In orientation N:
 
 .. list-table::
@@ -142,8 +142,8 @@ on 11,395 edges. The router's own lines for this and the other runs of
 attempt C are in ``tools/logs/fp_c_global_route.txt``.
 
 ``fp-c-0`` is the first cut of commit ``edacc76`` (2,750 x 2,115 um) taken
-to global routing with the same tools, as a reference. Its numbers equal the
-lead's base run of this session.
+to global routing with the same tools, as a reference. Its numbers equal those
+of the main-line build of the same first cut.
 
 .. list-table::
    :header-rows: 1

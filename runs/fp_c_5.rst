@@ -80,7 +80,7 @@ What the five runs say about the grid: at the locked outline it stays between
 10,600 and 16,200 tracks of overflow and 2.1% to 3.7% of the die above 100%,
 against 30,304 tracks and 5.9% for the first cut (``fp-c-0``), which routes
 clean today. Which big unit lands in which free slot decides where in that
-range a run falls. The lead's build with the default seed reproduces
+range a run falls. A main-line build with the default seed reproduces
 ``fp-c-2`` exactly.
 
 Not checked: no detailed routing; three draws are a small sample. The region

@@ -11,14 +11,14 @@ settle is not built yet.
 
 Two base databases were used.
 
-* ``base-lead``: the final database of the base layout built on 2026-12-22
+* ``base-main``: the final database of the base layout built on 2026-12-22
   at 16:14 UTC, before the floorplan kept the level register. That register had been
   removed as unloaded logic, 218 cells with the logic in front of it, so
   the fade hold could not be tried on it.
 * ``base-keep``: the same flow settings with the floorplan hook that keeps
-  the level register (commit ``ad52a5e``), built in the helper's own build
-  folder. Global routing stopped with GRT-0232 after the repair that follows
-  it (a full reroute left 802 gcell edges short), so this database was built
+  the level register (commit ``ad52a5e``), built in a build folder
+  of its own. Global routing stopped with GRT-0232 after the repair that
+  follows it (a full reroute left 802 gcell edges short), so this database was built
   with ``SKIP_INCREMENTAL_REPAIR=1``, without that repair. Its setup is
   therefore -1.134 ns at the slow corner and 244 pins miss a slew or load
   limit before any change. It serves to try the ECO, not as a base revision.
@@ -39,7 +39,7 @@ Runs
      - made up: the reference register's enable ANDed with
        ``ref_re[15] | ref_im[15]``
        (``tests/cases/eco_trial/two_gates.patch``)
-     - ``base-lead``
+     - ``base-main``
      - 2 gates
      - +1.808 / +0.936
      - pass

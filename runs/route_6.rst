@@ -77,5 +77,5 @@ between columns M and E, 2.2 to 2.7 mm of wire for 450 um of distance
 were undone because their new nets detoured too and cost 0.4 to 1.3 ns of
 setup. The wire-demand table of the floorplan document puts 243 bits on
 125 tracks in that gap past row R2, so the cure is the floorplan, which
-issue 8 changes anyway. This layout was not taken to a whole sign-off run,
-DRC, LVS or the own checks.
+the move to the locked outline changes anyway. This layout was not taken to
+a whole sign-off run, DRC, LVS or the own checks.
