@@ -39,9 +39,9 @@ whose global-route settings are those of ``edacc76``.
      - 4,539,132
      - 4,567,801
 
-The tree step's log: ``Latency 3980.7 - 4064.5 ps, skew 83.8 ps`` for
-``clk_sample`` with a path depth of 15 to 20, and ``clk_sample reaches a
-clock gate or divider 2494.2 ps before its last register``. The gates hang
+The tree step's log gives ``clk_sample`` a latency of 3,980.7 to 4,064.5 ps,
+a skew of 83.8 ps and a path depth of 15 to 20, and ``clk_sample`` reaches a
+clock gate or divider 2,494.2 ps before its last register. The gates hang
 at leaves of the main tree: the clock reaches ``u_ifft_b``'s gate 2.38 ns
 after the pin, and the gate's subtree takes 1.41 ns over the unit.
 

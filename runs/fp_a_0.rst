@@ -8,11 +8,10 @@ the same commit). It gives the placement that the wire-demand tables of the
 floorplan document are measured on, and an overflow map made the same way as
 those of the attempts at the locked outline.
 
-Global routing::
-
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 145%
-      near (1393.8, 952.2) um. With 4322 tracks over 115% and 3 gcell edges short of free
-      tracks (0.6 tracks a crowded gcell), most such dies close.
+After the repair of its stage, global routing left 4,322 tracks over 115%
+and 3 gcell edges short of free tracks (0.6 tracks per crowded gcell).
+Demand passed what detailed routing can fill on 6% of the die and peaked at
+145% near (1393.8, 952.2) um. The router rated the die as likely to close.
 
 The first global route read 4,043 tracks over 115% and no short edge, and
 the repair after it added the rest. Overflow over the adjusted capacity

@@ -86,22 +86,20 @@ floorplan rules fail, and a wider one would need a larger die.
 Result
 ------
 
-Global routing completed::
+Global routing completed. The first route left 3,018 tracks over 115% and 5
+gcell edges short of free tracks (0.5 tracks per crowded gcell), and the
+repair of the global-route stage after it 4,272 tracks and 15 short edges
+(0.6 tracks per crowded gcell). In both, demand passed what detailed routing
+can fill on 6% of the die. It peaked at 155% near (1393.8, 1421.4) um after
+the first route and at 152% near (1393.8, 1435.2) um after the repair. The
+router rated the first result as likely to close, and the second as one
+that may close or stay open, depending on the technology.
 
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 155%
-      near (1393.8, 1421.4) um. With 3018 tracks over 115% and 5 gcell edges short of free
-      tracks (0.5 tracks a crowded gcell), most such dies close.
-    ...
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 152%
-      near (1393.8, 1435.2) um. With 4272 tracks over 115% and 15 gcell edges short of free
-      tracks (0.6 tracks a crowded gcell), such dies close or stay open by the technology
-
-The first figure is that of the first global route, the second that after the
-repair of the global-route stage. ``outline-1`` at the same outline with the
-full grid left 6,635 tracks over 115% and 78 short edges and stopped, and the
-first cut (``fp-a-0``) leaves 4,322 and 3. Overflow over the adjusted
-capacity by region, after the repair, 10,504 tracks horizontal and 9,875
-vertical (``outline-1``: 15,324 and 19,476):
+``outline-1`` at the same outline with the full grid left 6,635 tracks over
+115% and 78 short edges and stopped, and the first cut (``fp-a-0``) leaves
+4,322 and 3. Overflow over the adjusted capacity by region, after the
+repair, 10,504 tracks horizontal and 9,875 vertical (``outline-1``: 15,324
+and 19,476):
 
 .. code-block:: text
 

@@ -9,14 +9,13 @@ gap between M and E to 72 um, the gap with the most bits per track, and the
 west strip to 94 um, both taken from the east strip (68.2 um). The die and
 the start stayed.
 
-Global routing failed::
-
-    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 205%
-      near (1311.0, 883.2) um. With 13015 tracks over 115% and 837 gcell edges short of free
-      tracks (1.1 tracks a crowded gcell), it is unlikely to close
-    [WARNING GRT-1285] 1242 nets must cross the edge of the area from (0.0, 0.0) to
-      (2720.5, 890.1) um, but at these settings the router counts 977 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing failed. It left 13,015 tracks over 115% and 837 gcell edges
+short of free tracks (1.1 tracks per crowded gcell), and demand passed what
+detailed routing can fill on 10% of the die, with a peak of 205% near
+(1311.0, 883.2) um. The 1,242 nets that must cross the edge of the area from
+(0.0, 0.0) to (2720.5, 890.1) um found only 977 tracks across it at these
+settings. The router rated the die as not likely to close and stopped with
+``GRT-0116``.
 
 Overflow over the adjusted capacity after the first global route, 21,866
 tracks horizontal and 22,705 vertical:

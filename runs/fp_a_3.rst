@@ -7,10 +7,9 @@ removes a met5 piece in channel C0 that the trim left without a strap below
 it, and the east pins are centred on channel C2 beside column E
 (``channel_c2`` = 1,019.9 um). The layer adjustments are the flow's.
 
-Global routing completed::
-
-    first route:   4755 tracks over 115%, 0 gcell edges short
-    after repair:  5618 tracks over 115%, 2 gcell edges short ... it is unlikely to close
+Global routing completed. The first route left 4,755 tracks over 115% and no
+gcell edge short, and the repair after it 5,618 tracks and 2 short edges.
+The router rated the result as not likely to close.
 
 Overflow over the adjusted capacity after the repair, 9,112 tracks
 horizontal and 16,309 vertical:

@@ -8,14 +8,12 @@ that of ``fp-a-3`` (975 across R2 against 986, 833 across column W2 against
 860), so the runs differ in the grid alone. It stands in for ``outline-1``
 with today's scripts, and its map is close to that of ``outline-1``.
 
-Global routing failed::
-
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 158%
-      near (1393.8, 800.4) um. With 7242 tracks over 115% and 399 gcell edges short of free
-      tracks (1.0 tracks a crowded gcell), it is unlikely to close
-    [WARNING GRT-1285] 900 nets must cross the edge of the area from (1400.7, 869.4) to
-      (2608.2, 1366.2) um, but at these settings the router counts 675 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing failed. Demand passed what detailed routing can fill on 6% of
+the die, with a peak of 158% near (1393.8, 800.4) um and 1.0 tracks per
+crowded gcell, and the 900 nets that must cross the edge of the area from
+(1400.7, 869.4) to (2608.2, 1366.2) um found only 675 tracks across it at
+these settings. The router rated the die as not likely to close and stopped
+with ``GRT-0116``.
 
 .. list-table::
    :header-rows: 1

@@ -9,11 +9,11 @@ over the empty slots of row R1: 65 of 831 straps. The middle pairs are new
 against ``fp-a-3``, whose drop was higher than the budget's margin should
 allow.
 
-Global routing completed::
-
-    first route:   4476 tracks over 115%, 1 gcell edge short
-    after repair:  6168 tracks over 115%, 5 gcell edges short ... such dies close or stay open by
-                   the technology (made ones: four in five on sky130 ...)
+Global routing completed. The first route left 4,476 tracks over 115% and 1
+gcell edge short, and the repair after it 6,168 tracks and 5 short edges.
+The router rated the result as one that may close or stay open, depending
+on the technology, and by its count four in five such dies made on sky130
+closed.
 
 Overflow over the adjusted capacity after the repair, 8,931 tracks
 horizontal and 16,785 vertical:
@@ -137,8 +137,9 @@ with the thinned grid finished global routing with 1 to 15 short edges, and
 the best (``fp-a-1``) comes close to the first cut. The margin is thin,
 though: after the repair of the global-route stage the runs leave 4,272 to
 6,656 tracks over 115%, against 4,322 at the first cut, which routes clean.
-The router calls four of these five dies ones that close or stay open by the
-technology, and ``fp-a-3`` unlikely to close. ``fp-a-8`` lowers the
+The router rated four of these five dies as ones that may close or stay
+open, depending on the technology, and ``fp-a-3`` as not likely to close.
+``fp-a-8`` lowers the
 adjustments of met3 and met4 alone to their measured shares on this
 placement, which leaves one short edge and reads -1.049 ns of setup. What decides between them is the placement, not the grid: the
 nets that the placer sends across a macro row (726 to 1,206 across R2) move

@@ -38,7 +38,8 @@ tracks over 115% stayed within 1%, and the short edges fell from 5 to 1. The
 and the worst are a twiddle product in ``u_ifft_b`` (-1.049 ns), one path
 from ``u_reorder`` to ``u_unpack`` (-1.002 ns) and the estimator's
 accumulators to its solver (-0.961 ns, 17 endpoints). The router
-calls it a die that closes or stays open by the technology. This is the
+rated it as a die that may close or stay open, depending on the technology.
+This is the
 configuration that attempt A ends with, and the flow keeps these
 adjustments. Overflow over the adjusted capacity after the repair, 7,856
 tracks horizontal and 13,081 vertical (not comparable with runs at other

@@ -119,13 +119,11 @@ N, the plan's orientation, as the reference at this outline.
      - 36,420 (horizontal 12,007, vertical 24,413)
      - GRT-0116 at the first global route
 
-``fp-b-2``::
-
-    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 362%
-      near (1393.8, 1407.6) um. With 11202 tracks over 115% and 3782 gcell edges short of free
-      tracks (1.3 tracks a crowded gcell), it is unlikely to close
-    [WARNING GRT-1285] 1379 nets must cross the edge of the area from (117.3, 862.5) to
-      (2070.0, 1462.8) um, but at these settings the router counts 931 tracks across it
+In ``fp-b-2`` demand passed what detailed routing can fill on 7% of the die,
+with a peak of 362% near (1393.8, 1407.6) um and 1.3 tracks per crowded
+gcell, and the router rated the die as not likely to close. The 1,379 nets
+that must cross the edge of the area from (117.3, 862.5) to (2070.0, 1462.8)
+um found only 931 tracks across it at these settings.
 
 Both are far worse than ``outline-1`` (6,635 tracks, 78 edges short), which
 ran the same outline with the scripts of commit ``a1eb693``. The mirrored

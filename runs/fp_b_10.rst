@@ -12,12 +12,11 @@ C3 nearer the combiner.
 Result
 ------
 
-::
-
-    [WARNING GRT-9012] 14% of the die asks for more than detailed routing can fill, up to 435%
-      near (1393.8, 924.6) um. With 29839 tracks over 115% and 14558 gcell edges short of free
-      tracks (1.8 tracks a crowded gcell), it is unlikely to close
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing failed with 29,839 tracks over 115% and 14,558 gcell edges
+short of free tracks (1.8 tracks per crowded gcell). Demand passed what
+detailed routing can fill on 14% of the die and peaked at 435% near
+(1393.8, 924.6) um. The router rated the die as not likely to close and
+stopped with ``GRT-0116``.
 
 The overflow summed over gcells was 68,734. IFFT B stayed in its corner but
 lay along C3 and C4 as before. The combiner lost that corner and went to the

@@ -8,15 +8,13 @@ this floorplan passes global routing, not to choose a seed.
 Result
 ------
 
-Global routing ended without an error::
-
-    [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 150%
-      near (1393.8, 924.6) um. With 1778 tracks over 115% and 0 gcell edges short of free
-      tracks (0.3 tracks a crowded gcell), most such dies close.
-    ...
-    [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 154%
-      near (1393.8, 910.8) um. With 2364 tracks over 115% and 1 gcell edges short of free
-      tracks (0.4 tracks a crowded gcell), most such dies close.
+Global routing ended without an error. The first round left 1,778 tracks
+over 115% and no gcell edge short of free tracks (0.3 tracks per crowded
+gcell), with a peak of 150% of what detailed routing can fill near
+(1393.8, 924.6) um. After the repair it left 2,364 tracks and 1 short edge
+(0.4 tracks per crowded gcell), with a peak of 154% near (1393.8, 910.8) um.
+Demand passed what detailed routing can fill on 5% of the die in both, and
+the router rated the die as likely to close.
 
 The overflow summed over gcells was 21,613 after the first round and 22,035
 after repair (horizontal 8,936, vertical 13,099):

@@ -10,16 +10,14 @@ C3, one row nearer the combiner, and written from C4.
 Result
 ------
 
-::
-
-    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 160%
-      near (1393.8, 565.8) um. With 5289 tracks over 115% and 4 gcell edges short of free
-      tracks (0.5 tracks a crowded gcell), most such dies close.
-    ...
-    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 200%
-      near (2139.0, 1076.4) um. With 7724 tracks over 115% and 1047 gcell edges short of free
-      tracks (0.7 tracks a crowded gcell), it is unlikely to close
-    [ERROR GRT-0232] Routing congestion too high.
+Global routing failed. The first round left 5,289 tracks over 115% and 4
+gcell edges short of free tracks (0.5 tracks per crowded gcell), with a peak
+of 160% of what detailed routing can fill near (1393.8, 565.8) um, and the
+router rated the die as likely to close. After the repair it left 7,724
+tracks and 1,047 short edges (0.7 tracks per crowded gcell), with a peak of
+200% near (2139.0, 1076.4) um. Demand passed what detailed routing can fill
+on 9% of the die in both. The router then rated the die as not likely to
+close and stopped with ``GRT-0232`` (routing congestion too high).
 
 The overflow summed over gcells was 39,898 in the first round (``fp-b-9``:
 25,745) and 40,530 after the repair of the design rules. This time the

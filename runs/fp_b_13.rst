@@ -15,13 +15,11 @@ region; ``fp-b-13`` with the default placement seed, ``fp-b-14`` with seed 2.
 Result
 ------
 
-Both passed global routing::
-
-    fp-b-13  [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to
-             163% near (110.4, 1062.6) um. With 4389 tracks over 115% and 4 gcell edges short
-             of free tracks (0.5 tracks a crowded gcell), most such dies close.
-    fp-b-14  [WARNING GRT-9012] ... With 2641 tracks over 115% and 5 gcell edges short of free
-             tracks (0.4 tracks a crowded gcell), most such dies close.
+Both passed global routing, and the router rated both dies as likely to
+close. After the repair ``fp-b-13`` had 0.5 tracks per crowded gcell, with
+demand above what detailed routing can fill on 7% of the die and a peak of
+163% near (110.4, 1062.6) um, and ``fp-b-14`` had 0.4 tracks per crowded
+gcell.
 
 .. list-table::
    :header-rows: 1

@@ -8,11 +8,10 @@ third draw to see whether that region is enough.
 Result
 ------
 
-Global routing failed in its first round::
-
-    [WARNING GRT-9012] ... near (1393.8, 579.6) um. With 12332 tracks over 115% and 2282 gcell
-      edges short of free tracks (1.1 tracks a crowded gcell), it is unlikely to close
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing failed in its first round with 12,332 tracks over 115% and
+2,282 gcell edges short of free tracks (1.1 tracks per crowded gcell), and
+the most crowded place lay near (1393.8, 579.6) um. The router rated the die
+as not likely to close and stopped with ``GRT-0116``.
 
 The overflow summed over gcells was 45,207, vertical 29,128 of it. IFFT B
 stood in its region, but IFFT A was drawn along C1 and C2 across columns W2

@@ -15,7 +15,7 @@ this outline its east strip and gap M to E would start at 88% with IFFT B
 and the combiner as synthesized.
 
 The placer closes a region to every cell of no region, buffers of ports and
-of timing-driven placement among them (``GPL-9040``), and a first try with
+of timing-driven placement among them, and a first try with
 regions over the whole core stopped with ``GPL-0301`` (149% in the top
 level). This run therefore left a 5 um ring along the core edge free for the
 port buffers and ran global placement without timing (``GPL_TIMING_DRIVEN``
@@ -31,12 +31,11 @@ port buffers and ran global placement without timing (``GPL_TIMING_DRIVEN``
 Result
 ------
 
-::
-
-    [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 435%
-      near (1393.8, 1104.0) um. With 36314 tracks over 115% and 18434 gcell edges short of free
-      tracks (2.3 tracks a crowded gcell), it is unlikely to close
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing failed with 36,314 tracks over 115% and 18,434 gcell edges
+short of free tracks (2.3 tracks per crowded gcell). Demand passed what
+detailed routing can fill on 13% of the die and peaked at 435% near
+(1393.8, 1104.0) um. The router rated the die as not likely to close and
+stopped with ``GRT-0116``.
 
 The overflow summed over gcells rose from 36,420 (``fp-b-2``) to 67,674. The
 regions of columns are made of channels 67 um high and gaps 40 um wide, so a

@@ -38,15 +38,12 @@ Result
 
 Global routing passed its first round at the level of the first cut, and the
 stage ended without an error. Its timing repair then added buffers, and the
-last round of the stage counted more::
-
-    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 159%
-      near (1393.8, 883.2) um. With 4344 tracks over 115% and 0 gcell edges short of free
-      tracks (0.5 tracks a crowded gcell), most such dies close.
-    ...
-    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 164%
-      near (1393.8, 814.2) um. With 6089 tracks over 115% and 81 gcell edges short of free
-      tracks (0.7 tracks a crowded gcell), it is unlikely to close
+last round of the stage counted more. In the first round demand passed what
+detailed routing can fill on 7% of the die, with a peak of 159% near
+(1393.8, 883.2) um and 0.5 tracks per crowded gcell, and the router rated
+the die as likely to close. In the last round it was 8% of the die, with a
+peak of 164% near (1393.8, 814.2) um and 0.7 tracks per crowded gcell, and
+the router rated the die as not likely to close.
 
 .. list-table::
    :header-rows: 1

@@ -20,12 +20,11 @@ Result
 
 The four regions took 1.11 mm\ :sup:`2` at about 51%, which left the other
 units 73% of the rest (``GPL-0019`` in the top level; the placer raised its
-target density to 0.74)::
-
-    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 310%
-      near (1393.8, 565.8) um. With 11204 tracks over 115% and 2127 gcell edges short of free
-      tracks (0.9 tracks a crowded gcell), it is unlikely to close
-    [ERROR GRT-0116] Global routing finished with congestion.
+target density to 0.74). Global routing failed with 11,204 tracks over 115%
+and 2,127 gcell edges short of free tracks (0.9 tracks per crowded gcell).
+Demand passed what detailed routing can fill on 10% of the die and peaked at
+310% near (1393.8, 565.8) um. The router rated the die as not likely to
+close and stopped with ``GRT-0116``.
 
 The overflow summed over gcells was 45,703 (``fp-b-4``: 33,198 in its first
 round). The two IFFTs, now without a compact place, were stretched along the

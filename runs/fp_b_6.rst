@@ -7,12 +7,11 @@ more room (66% at the start of global placement instead of 73%).
 Result
 ------
 
-::
-
-    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 469%
-      near (855.6, 565.8) um. With 18631 tracks over 115% and 9648 gcell edges short of free
-      tracks (1.6 tracks a crowded gcell), it is unlikely to close
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing failed with 18,631 tracks over 115% and 9,648 gcell edges
+short of free tracks (1.6 tracks per crowded gcell). Demand passed what
+detailed routing can fill on 10% of the die and peaked at 469% near
+(855.6, 565.8) um. The router rated the die as not likely to close and
+stopped with ``GRT-0116``.
 
 The overflow summed over gcells was 47,243, vertical 30,766 of it. The
 resamplers filled their region from 208 to 1,810 um up the west strip,

@@ -18,16 +18,13 @@ placement of ``fp-b-8``, which has the same floorplan) counts a start of
 Global routing
 --------------
 
-The stage ended without an error. Its first round and the round after the
-timing repair::
-
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 135%
-      near (179.4, 496.8) um. With 2031 tracks over 115% and 0 gcell edges short of free
-      tracks (0.3 tracks a crowded gcell), most such dies close.
-    ...
-    [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 146%
-      near (110.4, 552.0) um. With 2352 tracks over 115% and 0 gcell edges short of free
-      tracks (0.4 tracks a crowded gcell), most such dies close.
+The stage ended without an error. Its first round left 2,031 tracks over
+115% and no gcell edge short of free tracks (0.3 tracks per crowded gcell),
+with demand above what detailed routing can fill on 6% of the die and a peak
+of 135% near (179.4, 496.8) um. The round after the timing repair left 2,352
+tracks and again no short edge (0.4 tracks per crowded gcell), with 5% of
+the die above and a peak of 146% near (110.4, 552.0) um. The router rated
+the die as likely to close after both rounds.
 
 .. list-table::
    :header-rows: 1

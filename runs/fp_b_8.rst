@@ -10,11 +10,10 @@ holds, not to choose a seed.
 Result
 ------
 
-Global routing ended without an error and printed no ``GRT-9012`` warning in
-any round; its first round reported::
-
-    [INFO GRT-9011] Tightest area (1393.8, 1794.0) (1421.4, 1821.6) um: 161% of what detailed
-      routing can fill; 4.8% of the die is above 100%.
+Global routing ended without an error and gave no congestion warning in any
+round. In its first round the tightest area, from (1393.8, 1794.0) to
+(1421.4, 1821.6) um, asked for 161% of what detailed routing can fill, and
+4.8% of the die was above 100%.
 
 .. list-table::
    :header-rows: 1

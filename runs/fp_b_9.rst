@@ -10,16 +10,15 @@ pins fell below it. ``flow/pins.tcl`` now centres them on C2 beside column E
 Result
 ------
 
-Global routing failed after the timing repair of its stage::
-
-    [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 165%
-      near (110.4, 552.0) um. With 3061 tracks over 115% and 7 gcell edges short of free
-      tracks (0.5 tracks a crowded gcell), most such dies close.
-    ...
-    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 200%
-      near (1393.8, 1145.4) um. With 6038 tracks over 115% and 583 gcell edges short of free
-      tracks (0.8 tracks a crowded gcell), it is unlikely to close
-    [ERROR GRT-0232] Routing congestion too high.
+Global routing failed after the timing repair of its stage. The first round
+left 3,061 tracks over 115% and 7 gcell edges short of free tracks (0.5
+tracks per crowded gcell), with demand above what detailed routing can fill
+on 6% of the die and a peak of 165% near (110.4, 552.0) um, and the router
+rated the die as likely to close. After the repair it left 6,038 tracks and
+583 short edges (0.8 tracks per crowded gcell), with 7% of the die above and
+a peak of 200% near (1393.8, 1145.4) um. The router then rated the die as
+not likely to close and stopped with ``GRT-0232`` (routing congestion too
+high).
 
 .. list-table::
    :header-rows: 1

@@ -43,18 +43,18 @@ Placement and the clock tree were fine: the floorplan check passed except
 two regions (west strip 61.4%, band E 60.9% against 60%) and the east pins
 (fixed in the scripts before the next run), and timing met after the tree
 (clk_sample +0.414 ns, hold +0.166 ns). Global routing did not close, and
-the flow stopped at the routing after the repair of the global-route stage::
-
-    [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill, up to 172%
-      near (1393.8, 897.0) um. With 6635 tracks over 115% and 78 gcell edges short of free
-      tracks (0.8 tracks a crowded gcell), it is unlikely to close
-    [WARNING GRT-1285] 1172 nets must cross the edge of the area from (2070.0, 869.4) to
-      (2720.5, 2052.0) um, but at these settings the router counts 926 tracks across it
-    [ERROR GRT-0232] Routing congestion too high.
+the flow stopped at the routing after the repair of the global-route stage.
+It left 6,635 tracks over 115% and 78 gcell edges short of free tracks (0.8
+tracks per crowded gcell), and demand passed what detailed routing can fill
+on 7% of the die, with a peak of 172% near (1393.8, 897.0) um. The 1,172
+nets that must cross the edge of the area from (2070.0, 869.4) to
+(2720.5, 2052.0) um found only 926 tracks across it at these settings. The
+router rated the die as not likely to close and stopped with ``GRT-0232``
+(routing congestion too high).
 
 The same scripts on the first cut (a separate run of commit ``a1eb693`` to
 global routing) give 4,164 tracks over 115% and no gcell edge short of
-tracks, which the router reports as a die that most often closes. Detailed
+tracks, which the router rated as likely to close. Detailed
 routing of that layout ended with no violation in ``route-4``.
 
 The overflow left after global routing, in tracks, by region of the macro

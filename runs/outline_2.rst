@@ -33,14 +33,13 @@ measurement. Timing met after the clock tree (clk_sample +0.339 ns).
 Result
 ------
 
-Global routing was far worse than in ``outline-1``::
-
-    [WARNING GRT-9012] 9% of the die asks for more than detailed routing can fill, up to 242%
-      near (2166.6, 910.8) um. With 13739 tracks over 115% and 2523 gcell edges short of free
-      tracks (1.3 tracks a crowded gcell), it is unlikely to close
-    [WARNING GRT-1285] 1437 nets must cross the edge of the area from (0.0, 952.2) to
-      (1580.1, 2030.5) um, but at these settings the router counts 1095 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+Global routing was far worse than in ``outline-1``. It left 13,739 tracks
+over 115% and 2,523 gcell edges short of free tracks (1.3 tracks per crowded
+gcell), and demand passed what detailed routing can fill on 9% of the die,
+with a peak of 242% near (2166.6, 910.8) um. The 1,437 nets that must cross
+the edge of the area from (0.0, 952.2) to (1580.1, 2030.5) um found only
+1,095 tracks across it at these settings. The router rated the die as not
+likely to close and stopped with ``GRT-0116``.
 
 The lower channels cost more than the wider gaps gave: the nets between the
 FFT in the west and the rest cross the macro rows only through the channels,

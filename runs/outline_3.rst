@@ -37,14 +37,13 @@ Result
 
 Placement ran, band E started at 61.8% (over the 60% region limit), and
 timing met after the clock tree (clk_sample +0.298 ns). Global routing failed
-again, worse than ``outline-1``::
-
-    [WARNING GRT-9012] 10% of the die asks for more than detailed routing can fill, up to 172%
-      near (1297.2, 924.6) um. With 12454 tracks over 115% and 2039 gcell edges short of free
-      tracks (1.1 tracks a crowded gcell), it is unlikely to close
-    [WARNING GRT-1285] 2015 nets must cross the edge of the area from (0.0, 648.6) to
-      (2587.5, 1173.0) um, but at these settings the router counts 1543 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+again, worse than ``outline-1``. It left 12,454 tracks over 115% and 2,039
+gcell edges short of free tracks (1.1 tracks per crowded gcell), and demand
+passed what detailed routing can fill on 10% of the die, with a peak of 172%
+near (1297.2, 924.6) um. The 2,015 nets that must cross the edge of the area
+from (0.0, 648.6) to (2587.5, 1173.0) um found only 1,543 tracks across it
+at these settings. The router rated the die as not likely to close and
+stopped with ``GRT-0116``.
 
 Overflow by region, in tracks:
 

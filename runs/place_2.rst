@@ -1,5 +1,5 @@
 place-2: scan_en by its own clock, and the check's first real input
-=================================================================
+===================================================================
 
 Same RTL as ``place-1``. The SDC kept a ``scan_en`` budget on each clock and
 cut the two pairings that meet no real path, the ``hclk`` budget at the

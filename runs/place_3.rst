@@ -1,5 +1,5 @@
 place-3: shift clocks timed together, scan_en on clk_sample
-==========================================================
+===========================================================
 
 The RTL was the working tree that became commit ``ddd33a7`` (93,813 cells
 at ``SAMPLE_WIDTH`` 16, the count of ``synth-first``).

@@ -35,11 +35,9 @@ The equivalence check of the placed netlist against this copy ended without
 an answer after its budget of 1,200 s (exit 2), and so did a check of the
 synthesis netlist alone and two variants of the job on it (registers that
 the reset leaves unset chosen after reset, 600 s; unread registers as
-spares, which the checker refused for its settings)::
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end
-   of its wall budget; no-proof no relation between the registers was found
-   diagnosis: 289 registers have no partner
+spares, which the checker refused for its settings). The search used up its
+time without a proof and found no relation between the registers, and the
+checker listed 289 registers without a partner.
 
 We did not find the cause. On the RTL of ``place-5`` the same job proves the
 placed netlist in 28 s, so it may lie in the multipliers that the later

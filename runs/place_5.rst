@@ -54,15 +54,13 @@ in chain 0, and 1,056 or 1,057 in each of chains 1 to 15. The 22 clock gates
 take their test enable from ``scan_en``. Sign-off's early run
 passed its 49 items (timed endpoints 99,815, 8 exceptions, 494 excepted
 endpoints). The equivalence check proved the placed netlist equal to the RTL
-in 28 s::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode replace, with registers free (not paired one to one), assuming inputs
-   held at constants: scan_en=0; the run starts from a reset ... rst_sample_n=0,
-   hresetn=0, all at once; the golden powers up in whatever state serves;
-   control_rule: off (glitches on clocks and resets are not looked for); boxes,
-   compared at their pins alone: 14; instances dropped: 0 in the golden, 25113
-   in the candidate
+in 28 s (exit 0), and the proof's certificate was checked. Registers were
+left free, not paired one to one, and ``scan_en`` was held at 0. The run
+started from a reset with ``rst_sample_n`` and ``hresetn`` low at once, and
+the RTL could power up in whatever state serves. Glitches on clocks and
+resets were not looked for. Fourteen boxes were compared at their pins
+alone, and 25,113 instances of the placed netlist were dropped (none of the
+RTL).
 
 The slack check fails, as it should while ``signoff/pending`` has no row
 ``place_slack``: the slack at placement is negative, if within its aim.

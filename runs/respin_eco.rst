@@ -172,8 +172,8 @@ base's final DEF:
 The 143 rerouted nets include clock nets next to the new wires, which the
 detailed router moved. The equivalence checker (``tools/equivalence.sh`` on
 the final netlist, ``make respin-layout-equivalence``) proved the layout equal
-to the trial RTL with ``scan_en`` at 0: "Verdict: EQUIVALENT (exit 0)", 14
-macros compared at their pins, in about two minutes. The spare cells used were 7 gates for the fade hold's
+to the trial RTL with ``scan_en`` at 0 (exit 0), with 14 macros compared at
+their pins, in about two minutes. The spare cells used were 7 gates for the fade hold's
 unit and 20 gates and 1 flop for the status bit's, the two shared gates
 counted in both.
 
@@ -259,9 +259,9 @@ that repeat ``segment_zero`` to ``g1``; the status bit takes 4 gates, 8
 repeaters and the spare flop. The least setup slack through a new cell is
 2.576 ns and the least hold slack 0.193 ns (the spare flop's output), on the
 flow's own extraction. ``make respin-compare``: 30 layer and datatype pairs
-below li1, none different, in 237 s. ``make respin-layout-equivalence``:
-"Verdict: EQUIVALENT (exit 0)" against the patched RTL with ``scan_en`` at 0,
-14 macros compared at their pins.
+below li1, none different, in 237 s. ``make respin-layout-equivalence``
+proved the layout equal to the patched RTL with ``scan_en`` at 0 (exit 0),
+with 14 macros compared at their pins.
 
 Not checked here: sign-off's own checks of the respin (its run is recorded
 apart), and the respin's bench on this netlist.

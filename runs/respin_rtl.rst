@@ -1,5 +1,5 @@
 Respin RTL: patches, synthesis and gate count (runs respin-rtl-1 and respin-rtl-2)
-=================================================================================
+==================================================================================
 
 Run ``respin-rtl-1`` takes the frozen RTL of the base revision (the sources
 of RTL freeze ``eb414bd``), applies the two patches of ``eco/`` with ``make

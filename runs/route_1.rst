@@ -56,13 +56,32 @@ pool, which dropped a group within 125 um of another on a crossing line
 (1.27%, a site 193.0 um from a group, in channel C2 beside column M), and
 on a copy of the final database without groups 0 to 29 (1.16%, 295.5 um).
 
-The tree builder reported::
+The tree builder's own figures:
 
-   Clock net "clk_sample"  Sinks 16104  Path depth 17 - 21
-   Latency 4893.1 - 4950.9 ps, skew 57.8 ps, largest slew at a register 164.8 ps
-   Clock net "hclk"  Sinks 282  Path depth 16 - 17
-   Latency 4398.7 - 4435.7 ps, skew 36.9 ps
-   clk_sample reaches a clock gate or divider 2579.5 ps before its last register
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - path depth
+     - latency ps
+     - skew ps
+     - largest slew at a register ps
+   * - clk_sample
+     - 16,104
+     - 17 to 21
+     - 4,893.1 to 4,950.9
+     - 57.8
+     - 164.8
+   * - hclk
+     - 282
+     - 16 to 17
+     - 4,398.7 to 4,435.7
+     - 36.9
+     - not reported
+
+By the builder's count, clk_sample reaches a clock gate or divider 2,579.5 ps
+before its last register.
 
 ``flow/check_clocks.tcl`` on the routed database (registers' latency midway
 between early and late):
