@@ -49,11 +49,11 @@ def main():
     parser.add_argument("--gcell", type=float, default=6.9)
     arguments = parser.parse_args()
 
-    layers, masters = {}, {}
+    layers, masters, sites = {}, {}, {}
     for path in arguments.lef:
-        read_lef(path, layers, masters)
+        read_lef(path, layers, masters, sites)
     design = read_def(arguments.def_file)
-    grid = Grid(design, masters)
+    grid = Grid(design, masters, sites)
     entries = read_congestion(arguments.congestion)
 
     # Table by region, rows from the north
@@ -66,9 +66,9 @@ def main():
             table[(row, column)] += overflow
             totals[kind] += overflow
     columns = [name for name, _, _ in grid.x_bands]
-    print("      " + "".join(f"{name:>7}" for name in columns))
+    print(" " * 13 + "".join(f"{name:>12}" for name in columns))
     for name, _, _ in reversed(grid.y_bands):
-        print(f"{name:<6}" + "".join(f"{table[(name, column)]:>7}" for column in columns))
+        print(f"{name:<13}" + "".join(f"{table[(name, column)]:>12}" for column in columns))
     print(f"horizontal {totals['H']} vertical {totals['V']} tracks over capacity")
 
     if arguments.png:

@@ -9,19 +9,25 @@ import sys
 SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
 
 
-# LEF: layers of the technology, sizes and signal pins of the cells and macros
+# LEF: layers and sites of the technology, sizes and signal pins of the cells and macros
 
-def read_lef(path, layers, masters):
+def read_lef(path, layers, masters, sites):
     layer = None
     macro = None
     pin = None
     pin_layer = None
+    site = None
     for line in open(path):
         words = line.split()
         if not words:
             continue
         key = words[0]
-        if key == "LAYER" and macro is None and len(words) == 2:
+        if key == "SITE" and macro is None and len(words) == 2:
+            site = words[1]
+        elif key == "SIZE" and macro is None and layer is None and site is not None:
+            sites[site] = (float(words[1]), float(words[3]))
+            site = None
+        elif key == "LAYER" and macro is None and len(words) == 2:
             layer = layers.setdefault(words[1], {})
         elif key == "MACRO":
             macro = masters.setdefault(words[1], {"size": (0.0, 0.0), "pins": {}, "class": ""})
@@ -60,7 +66,7 @@ def read_lef(path, layers, masters):
                 macro = None
 
 
-# DEF: outline, tracks, instances, ports, nets and the supply shapes
+# DEF: outline, rows, tracks, instances, ports, nets and the supply shapes
 
 def statements(lines):
     text = []
@@ -73,7 +79,7 @@ def statements(lines):
 
 def read_def(path):
     design = {"tracks": collections.defaultdict(dict), "instances": {}, "ports": {}, "nets": {},
-              "vias": {}, "shapes": collections.defaultdict(list), "blockages": []}
+              "vias": {}, "shapes": collections.defaultdict(list), "blockages": [], "rows": []}
     section = None
     body = []
     for line in open(path):
@@ -87,6 +93,9 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [int(n) for n in re.findall(r"-?\d+", line)]
                 design["die"] = numbers[:4]
+            elif words[0] == "ROW":
+                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                design["rows"].append((words[2], x, y, x + count * step))
             elif words[0] == "UNITS":
                 design["dbu"] = int(words[3])
             elif words[0] == "TRACKS":
@@ -178,13 +187,20 @@ def cluster(intervals):
 
 
 def column_names(count):
-    return ["W", "W2", "M", "E"] if count == 4 else [f"K{index + 1}" for index in range(count)]
+    return ["W", "W2", "E2", "E"] if count == 4 else [f"K{index + 1}" for index in range(count)]
 
 
 class Grid:
-    def __init__(self, design, masters):
+    def __init__(self, design, masters, sites):
         dbu = design["dbu"]
         self.die = [value / dbu for value in design["die"]]
+        heights = {name: sites[name][1] for name, *_rest in design["rows"] if name in sites}
+        if not design["rows"] or len(heights) < len({row[0] for row in design["rows"]}):
+            sys.exit("wire_demand.py: the DEF has no rows, or a row's site is not in the LEFs")
+        self.core = [min(row[1] for row in design["rows"]) / dbu, min(row[2] for row in design["rows"]) / dbu,
+                     max(row[3] for row in design["rows"]) / dbu,
+                     max(row[2] / dbu + heights[row[0]] for row in design["rows"])]
+        self.row_spans = [(row[1] / dbu, row[2] / dbu, row[3] / dbu, heights[row[0]]) for row in design["rows"]]
         self.macros = {}
         for name, (master, x, y, orient) in design["instances"].items():
             if masters[master]["class"] == "BLOCK":
@@ -195,18 +211,24 @@ class Grid:
         self.rows = cluster([(box[2], box[4]) for box in boxes])
         self.column_names = column_names(len(self.columns))
         self.row_names = [f"R{index + 1}" for index in range(len(self.rows))]
-        # Bands along x: strips, columns and the gaps between them
-        self.x_bands = [("west", self.die[0], self.columns[0][0])]
+
+        # Bands along x: margins, strips, columns and the gaps between them
+        self.x_bands = [("west margin", self.die[0], self.core[0]), ("west", self.core[0], self.columns[0][0])]
         for index, (low, high) in enumerate(self.columns):
             self.x_bands.append((self.column_names[index], low, high))
             if index + 1 < len(self.columns):
                 gap = f"g{self.column_names[index]}-{self.column_names[index + 1]}"
                 self.x_bands.append((gap, high, self.columns[index + 1][0]))
-        self.x_bands.append(("east", self.columns[-1][1], self.die[2]))
-        self.y_bands = [("C0", self.die[1], self.rows[0][0])]
+        self.x_bands += [("east", self.columns[-1][1], self.core[2]), ("east margin", self.core[2], self.die[2])]
+
+        # Bands along y: row R1 stands on the core's south edge, so below it there is only the
+        # halo's sliver of core and the margin; channel Ck lies above row Rk, and C4 ends at the core
+        self.y_bands = [("south margin", self.die[1], self.core[1]), ("south edge", self.core[1], self.rows[0][0])]
         for index, (low, high) in enumerate(self.rows):
             self.y_bands.append((self.row_names[index], low, high))
-            self.y_bands.append((f"C{index + 1}", high, self.rows[index + 1][0] if index + 1 < len(self.rows) else self.die[3]))
+            top = self.rows[index + 1][0] if index + 1 < len(self.rows) else self.core[3]
+            self.y_bands.append((f"C{index + 1}", high, top))
+        self.y_bands.append(("north margin", self.core[3], self.die[3]))
 
     def band(self, bands, value):
         for name, low, high in bands:
@@ -229,29 +251,52 @@ class Grid:
         """Intervals along x that a vertical wire can take past row `row`"""
         low, high = self.rows[row]
         blocked = cluster([(box[1], box[3]) for box in self.in_row(row)])
-        return free_intervals(blocked, self.die[0], self.die[2], self.x_bands), (low, high)
+        return (free_intervals(blocked, self.die[0], self.die[2], (self.core[0], self.core[2]), self.x_bands,
+                               self.column_names), (low, high))
 
     def passages_across_column(self, column):
         """Intervals along y that a horizontal wire can take past column `column`"""
         low, high = self.columns[column]
         blocked = cluster([(box[2], box[4]) for box in self.in_column(column)])
-        return free_intervals(blocked, self.die[1], self.die[3], self.y_bands), (low, high)
+        return (free_intervals(blocked, self.die[1], self.die[3], (self.core[1], self.core[3]), self.y_bands,
+                               self.row_names), (low, high))
+
+    def passages_along_channel(self, channel):
+        """Intervals along x of channel `channel` (0 for C1), one per band of the core"""
+        name = f"C{channel + 1}"
+        low, high = next((a, b) for band, a, b in self.y_bands if band == name)
+        passages = [(band, a, b) for band, a, b in self.x_bands if "margin" not in band]
+        return passages, (low, high)
+
+    def row_area(self, low, high):
+        """Area of the placement rows inside [low, high] along y, um2"""
+        return sum((x1 - x0) * height for x0, y, x1, height in self.row_spans if low <= y and y + height <= high)
 
 
-def free_intervals(blocked, start, end, bands):
+def free_intervals(blocked, start, end, core, bands, macro_bands):
+    """Free intervals between the blocked ones, cut at the core's edges, each named by the band of its
+    middle, or as the slot of a macro band that it spans whole"""
     free = []
     position = start
     for low, high in blocked + [[end, end]]:
         if low > position + 1e-6:
             free.append((position, low))
         position = max(position, high)
-    named = []
+    pieces = []
     for low, high in free:
+        cuts = [low] + [edge for edge in core if low + 1e-6 < edge < high - 1e-6] + [high]
+        pieces += list(zip(cuts, cuts[1:]))
+    named = []
+    for low, high in pieces:
         middle = (low + high) / 2
         name = None
         for band, band_low, band_high in bands:
             if band_low - 1e-6 <= middle < band_high:
                 name = band
+        spanned = [band for band, band_low, band_high in bands
+                   if band in macro_bands and low - 1e-6 <= band_low and band_high <= high + 1e-6]
+        if spanned:
+            name = f"slot {spanned[0]}"
         named.append((name if name else "?", low, high))
     return named
 
@@ -338,6 +383,95 @@ def free_tracks(design, layer_rules, layer, low, high, span_low, span_high, alon
     return len(positions), free
 
 
+# Routed wire: nets past each cut's middle by passage and layer, and nets in the margins
+
+def routed_report(path, grid, crossings, cut_rows, title):
+    design = {"dbu": None}
+    for line in open(path):
+        if line.startswith("UNITS"):
+            design["dbu"] = int(line.split()[3])
+            break
+    if not design["dbu"]:
+        sys.exit(f"wire_demand.py: no UNITS in {path}")
+    dbu = design["dbu"]
+    core = [int(round(value * dbu)) for value in grid.core]
+    cuts = [(kind, name, passages, int(round(middle * dbu))) for kind, name, passages, low, high, middle in crossings]
+    past = collections.defaultdict(set)
+    above, below, routed = set(), set(), set()
+    port_nets = set()
+    macros = {}
+    in_nets = False
+    text = []
+    for line in open(path):
+        if not in_nets:
+            in_nets = line.startswith("NETS ")
+            words = line.split()
+            if len(words) > 2 and words[0] == "-" and words[1] in grid.macros:
+                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                macros[words[1]] = (int(place.group(1)), int(place.group(2))) if place else None
+            continue
+        if line.startswith("END NETS"):
+            break
+        text.append(line)
+        if not line.rstrip().endswith(";"):
+            continue
+        statement = " ".join(text)
+        text = []
+        match = re.match(r"\s*- (\S+)", statement)
+        if not match or re.search(r"\+ USE (POWER|GROUND)", statement):
+            continue
+        net = match.group(1)
+        if "( PIN " in statement.split("+")[0]:
+            port_nets.add(net)
+        for part in re.split(r"(?:\+ ROUTED|\+ FIXED|NEW) ", statement)[1:]:
+            layer = part.split()[0]
+            part = part.split("RECT")[0].split("VIRTUAL")[0]
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part):
+                last_x, last_y = points[-1] if points else (None, None)
+                points.append((last_x if x == "*" else int(x), last_y if y == "*" else int(y)))
+            if points:
+                routed.add(net)
+            for x, y in points:
+                if y > core[3]:
+                    above.add(net)
+                if y < core[1]:
+                    below.add(net)
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                for kind, name, passages, middle in cuts:
+                    if kind == "column" and y0 == y1 and min(x0, x1) < middle < max(x0, x1):
+                        past[(kind, name, grid.band(passages, y0 / dbu), layer)].add(net)
+                    elif kind != "column" and x0 == x1 and min(y0, y1) < middle < max(y0, y1):
+                        past[(kind, name, grid.band(passages, x0 / dbu), layer)].add(net)
+    # The routed design must keep the placement's macros; its nets differ by the buffers of later stages
+    for name, box in grid.macros.items():
+        if macros.get(name) != (int(round(box[1] * dbu)), int(round(box[2] * dbu))):
+            sys.exit(f"wire_demand.py: macro {name} is not placed in {path} as in the placed DEF")
+    if not routed:
+        sys.exit(f"wire_demand.py: no routed wire in {path}")
+
+    lines = []
+    heading = "Routed nets in the margins"
+    lines.append(f"\n{heading}{title}\n" + "^" * len(heading + title) + "\n")
+    lines.append(rst_table(["margin", "nets with wire there", "of them with a port"], [
+        [f"north, above y = {grid.core[3]:.2f}", len(above), len(above & port_nets)],
+        [f"south, below y = {grid.core[1]:.2f}", len(below), len(below & port_nets)]]))
+    heading = "Routed nets past each cut's middle"
+    lines.append(f"\n{heading}{title}\n" + "^" * len(heading + title) + "\n")
+    rows = []
+    for kind, name, passages, middle in cuts:
+        for passage, a, b in passages:
+            layers = sorted({key[3] for key in past if key[:3] == (kind, name, passage)})
+            nets = set().union(*[past[(kind, name, passage, layer)] for layer in layers]) if layers else set()
+            bits, usable = cut_rows.get((kind, name, passage), (0, 0))
+            rows.append([name, passage, bits, len(nets),
+                         ", ".join(f"{layer} {len(past[(kind, name, passage, layer)])}" for layer in layers),
+                         f"{usable:.0f}"])
+    lines.append(rst_table(["cut", "passage", "bits estimated", "routed nets", "by layer", "tracks after adjustment"],
+                           rows))
+    return "\n".join(lines)
+
+
 # Report
 
 def rst_table(headers, rows, indent=""):
@@ -356,13 +490,14 @@ def main():
     parser.add_argument("--gcell", type=float, default=6.9, help="gcell size um")
     parser.add_argument("--grt-log", required=True,
                         help="log of the global route of this placement, for its layer table (GRT-0096)")
+    parser.add_argument("--routed", help="routed DEF of the same placement, for the wire past the cuts and the margins")
     parser.add_argument("--run", default="", help="run label named in the tables")
     parser.add_argument("--summary", help="write the tables as reStructuredText here")
     arguments = parser.parse_args()
 
-    layer_rules, masters = {}, {}
+    layer_rules, masters, sites = {}, {}, {}
     for path in arguments.lef:
-        read_lef(path, layer_rules, masters)
+        read_lef(path, layer_rules, masters, sites)
     adjustment = {}
     for line in open(arguments.adjustments_from):
         words = line.split()
@@ -377,7 +512,7 @@ def main():
             sys.exit(f"wire_demand.py: no LEF for {master} ({name})")
     if not design["nets"] or not design["shapes"]:
         sys.exit("wire_demand.py: the DEF has no nets or no supply shapes")
-    grid = Grid(design, masters)
+    grid = Grid(design, masters, sites)
     if len(grid.macros) == 0:
         sys.exit("wire_demand.py: no macros found")
     point = pin_points(design, masters, grid)
@@ -546,7 +681,7 @@ def main():
     out.append(f"\n{heading}{title}\n" + "^" * len(heading + title) + "\n")
     out.append(rst_table(headers, rows))
 
-    # Vertical wires past each macro row, and horizontal wires past each macro column
+    # Vertical wires past each macro row and across each channel, horizontal wires past each macro column
     crossings = []
     for row_index in range(len(grid.rows)):
         passages, (low, high) = grid.passages_across_row(row_index)
@@ -556,13 +691,16 @@ def main():
         passages, (low, high) = grid.passages_across_column(column_index)
         middle = (low + high) / 2
         crossings.append(("column", grid.column_names[column_index], passages, low, high, middle))
+    for channel_index in range(len(grid.rows)):
+        passages, (low, high) = grid.passages_along_channel(channel_index)
+        crossings.append(("channel", f"C{channel_index + 1}", passages, low, high, (low + high) / 2))
 
     demand = collections.Counter()
     for net, points in net_points.items():
         xs = [p[2] for p in points]
         ys = [p[3] for p in points]
         for kind, name, passages, low, high, middle in crossings:
-            if kind == "row":
+            if kind in ("row", "channel"):
                 if not (min(ys) < middle < max(ys)):
                     continue
                 values, span = xs, (min(xs), max(xs))
@@ -582,20 +720,21 @@ def main():
 
     headers = ["cut", "passage", "width um", "bits", "tracks", "after the grid", "by layer",
                "after adjustment", "bits per track", "pins per 100 um2"]
-    for kind in ("row", "column"):
+    cut_rows = {}
+    for kind in ("row", "channel", "column"):
         rows = []
         for crossing_kind, name, passages, low, high, middle in crossings:
             if crossing_kind != kind:
                 continue
             layers = [layer for layer, rule in layer_rules.items()
-                      if rule.get("direction") == ("VERTICAL" if kind == "row" else "HORIZONTAL")
+                      if rule.get("direction") == ("HORIZONTAL" if kind == "column" else "VERTICAL")
                       and "pitch" in rule and layer.startswith("met") and layer in design["tracks"]
                       and layer not in ("met5",)]
             for passage, a, b in passages:
                 raw = free = usable = 0.0
                 split = []
                 for layer in layers:
-                    if kind == "row":
+                    if kind != "column":
                         total, left = free_tracks(design, layer_rules, layer, a, b, low, high, "x")
                     else:
                         total, left = free_tracks(design, layer_rules, layer, a, b, low, high, "y")
@@ -604,15 +743,66 @@ def main():
                     split.append(f"{layer} {total}/{left}")
                     usable += left * (1 - adjustment.get(layer, 0.0))
                 bits = demand[(kind, name, passage, a)]
-                if kind == "row":
+                if kind != "column":
                     pins = area_pins(a, b, low, high) / max(1e-9, (b - a) * (high - low)) * 100
                 else:
                     pins = area_pins(low, high, a, b) / max(1e-9, (b - a) * (high - low)) * 100
                 rows.append([name, passage, f"{b - a:.1f}", bits, f"{raw:.0f}", f"{free:.0f}", ", ".join(split), f"{usable:.0f}",
                              f"{bits / usable:.2f}" if usable else "no tracks", f"{pins:.1f}"])
-        heading = "Vertical wires past each macro row" if kind == "row" else "Horizontal wires past each macro column"
+                cut_rows[(kind, name, passage)] = (bits, usable)
+        heading = {"row": "Vertical wires past each macro row", "channel": "Vertical wires across each channel",
+                   "column": "Horizontal wires past each macro column"}[kind]
         out.append(f"\n{heading}{title}\n" + "^" * len(heading + title) + "\n")
         out.append(rst_table(headers, rows))
+
+    # Channels: room for cells, and the terminals that the channel's wires must reach
+    dbu = design["dbu"]
+    channels = [(f"C{index + 1}",) + next((a, b) for band, a, b in grid.y_bands if band == f"C{index + 1}")
+                for index in range(len(grid.rows))]
+
+    def channel_of(x, y, face, instance):
+        if face == "N":
+            y = grid.macros[instance][4] + 1e-3
+        elif face == "S":
+            y = grid.macros[instance][2] - 1e-3
+        y = min(max(y, grid.core[1]), grid.core[3] - 1e-3)
+        return grid.band(grid.y_bands, y)
+
+    cell_area = collections.Counter()
+    for name, (master, x, y, orient) in design["instances"].items():
+        if name in grid.macros:
+            continue
+        width, height = masters[master]["size"]
+        cell_area[grid.band(grid.y_bands, y / dbu + height / 2)] += width * height
+    terminals = collections.defaultdict(collections.Counter)
+    nets_at = collections.defaultdict(set)
+    leaving = collections.defaultdict(set)
+    for net, points in net_points.items():
+        places = set()
+        for instance, pin, x, y, face in points:
+            place = channel_of(x, y, face, instance)
+            kind = "ports" if instance == "PIN" else "macro pins" if face else "cell pins"
+            terminals[place][kind] += 1
+            places.add(place)
+        for place in places:
+            nets_at[place].add(net)
+            if len(places) > 1:
+                leaving[place].add(net)
+    headers = ["channel", "height um", "row area um2", "cell area um2", "cells over rows", "cell pins",
+               "macro pins", "ports", "nets", "nets leaving"]
+    rows = []
+    for name, low, high in channels:
+        row_area = grid.row_area(low, high)
+        rows.append([name, f"{high - low:.2f}", f"{row_area:.0f}", f"{cell_area[name]:.0f}",
+                     f"{cell_area[name] / row_area:.2f}" if row_area else "no rows",
+                     terminals[name]["cell pins"], terminals[name]["macro pins"], terminals[name]["ports"],
+                     len(nets_at[name]), len(leaving[name])])
+    heading = "Channels"
+    out.append(f"\n{heading}{title}\n" + "^" * len(heading + title) + "\n")
+    out.append(rst_table(headers, rows))
+
+    if arguments.routed:
+        out.append(routed_report(arguments.routed, grid, crossings, cut_rows, title))
 
     text = "\n".join(out) + "\n"
     if arguments.summary:

@@ -509,6 +509,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not recorded
      - 0 (router)
      - not recorded
+   * - ``demand-1`` (`demand_1.rst <demand_1.rst>`__)
+     - the placement and layout of ``route-7`` (release 1.0), ``flow/wire_demand.py`` with the adopted grid's regions
+     - wire demand of the grid from the placed and routed DEFs, no stage run
+     - as ``route-7``, not rerun
+     - not rerun
+     - not rerun
+     - ``route-7``'s global route: 7,141 horizontal and 7,193 vertical tracks over capacity, 325 of them in C4 over column W
+     - not rerun
+     - not rerun
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the

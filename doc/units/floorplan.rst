@@ -234,8 +234,8 @@ Against the first cut the die lost 50 um of width from the strips and 47 um
 of height from C0 and C4. ``fp-c-3`` and ``fp-c-4`` moved 30 um into the gap
 beside the banks or into the west strip, and each lost more to a swing of the
 big units between the free slots than the width gained, so the widths above
-stay. C4 is the thinnest channel, and its wire demand has not been measured
-on this grid.
+stay. C4 is the thinnest channel. Its rows hold cells as densely as the other
+channels, but over column W it is short of tracks (see Wire demand).
 
 The gaps between macros that stand side by side carry one 32-bit bus per
 delay line round the macro ends, with a register at each end. To keep room
@@ -251,16 +251,16 @@ Wire demand
 Signals cross the macro grid only in the channels and gaps, on met1 to met4,
 so the outline is set by how many wires must pass each of them against the
 tracks that are left there. ``flow/wire_demand.py`` (``make wire-demand``)
-measures both from a placed DEF and the LEFs. The tables below are its output
-for the placement of run ``fp-a-0``, the first cut built from commit
-``edacc76``. They are for the plan's grid of that cut (2,750 x 2,115 um,
-columns W, W2, M and E, the free slots in row R1 of W2 and E, a channel C0),
-not for the adopted grid, on which the script has not been run yet. Regions
-are named as in the overflow maps of that grid: rows R1 to R4 and channels C0
-to C4 from the south, columns W, W2, M and E, the gaps between them (gW-W2,
-gW2-M, gM-E) and the west and east strips. A row band spans
-the tallest macro of its row, so for a 32x256 macro the region of its own row
-and column holds the 19 um of channel just below it.
+measures both from a placed DEF and the LEFs. It finds the grid from the
+macros and the core from the DEF's rows, and names the regions as the
+overflow maps do: rows R1 to R4 and channels C1 to C4 from the south, columns
+W, W2, E2 and E, the gaps between them (gW-W2, gW2-E2, gE2-E), the west and
+east strips, and the margins outside the core. The sliver of core below row
+R1, inside the halos, is the south edge. A passage that spans a whole macro
+row or column is a free slot (slot W2, slot E2 past a row, slot R2, slot R3
+past a column). A row band spans the tallest macro of its row, so for a
+32x256 macro the region of its own row and column holds the 19 um of channel
+just below it.
 
 For each macro the script lists the connected signal pins on each face, where
 the other ends of their nets sit (weighted so that each bit counts once), the
@@ -272,9 +272,11 @@ middle of the row, and past each column the nets with pins both west and
 east of its middle. Each such net must cross there at least once. It is
 given to the passage (strip, gap, empty slot or channel) nearest the median
 of its pins that lies inside its span, so the counts are a lower bound and
-leave out the wires that run along a passage. The tracks are those of the
-two layers that run across the cut (met2 and met4 past a row, met1 and met3
-past a column). A track counts after the grid only if no supply shape comes
+leave out the wires that run along a passage. The same count across the
+middle of each channel, split by the bands along it, gives the vertical
+wires through the channel. The tracks are those of the
+two layers that run across the cut (met2 and met4 past a row or across a
+channel, met1 and met3 past a column). A track counts after the grid only if no supply shape comes
 within its spacing anywhere along the cut: the met1 rails, the met4 straps,
 and the via stack with its met2 and met3 pads that joins every strap to every
 rail. The last track column applies the router's layer adjustments of
@@ -290,8 +292,97 @@ stacked via. The local wire is split evenly between met1 and met2. The shares
 of the routed wire above each layer come from the layer table of the global
 route of the same placement, and the tracks per gcell from the cut tables.
 
-Macro faces
-^^^^^^^^^^^
+For each channel the script also gives the area of its rows and of the cells
+placed in them, and the terminals there: cell pins, the macro pins on the
+faces that look into it, and the ports of the die edge beside it. Given the
+routed DEF of the same layout (``--routed``), it counts the routed nets whose
+wire crosses the middle of each cut, by passage and layer, and the nets with
+wire in the north and south margins, taking the centre lines of the wires and
+vias.
+
+Adopted grid
+^^^^^^^^^^^^
+
+Run ``demand-1`` measured the placement of ``route-7`` (release 1.0), with
+the routed DEF of the same layout. The table gives, for each channel, the
+bits past the middle of each macro column against the usable met1 and met3
+tracks there, after the supply shapes and the router's adjustments, and the
+share of the channel's rows that the cells take. Where the channel is part of
+a free slot, the slot's figures are in the script's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - height um
+     - cells over rows
+     - past W, bits / tracks
+     - past W2
+     - past E2
+     - past E
+   * - C4
+     - 29.84
+     - 0.70
+     - 137 / 61
+     - 63 / 61
+     - 44 / 61
+     - 51 / 61
+   * - C3
+     - 107.86
+     - 0.68
+     - 120 / 204
+     - 225 / 237
+     - slot
+     - 241 / 204
+   * - C2
+     - 107.86
+     - 0.66
+     - 54 / 206
+     - slot
+     - slot
+     - 208 / 206
+   * - C1
+     - 107.86
+     - 0.67
+     - 82 / 206
+     - slot
+     - 145 / 275
+     - 177 / 206
+   * - north margin
+     - 22.56
+     - no rows
+     - 9 / 60
+     - 2 / 60
+     - 0 / 60
+     - 0 / 60
+
+C4 holds 3,440 nets with a terminal in it: 10,471 cell pins, the 188 pins of
+the north faces of row R4 and the 87 ports of the north edge. Past the middle
+of column W, where the register block sits between the twiddle table's north
+face and the AHB pins, 137 bits must run along C4 against 61 usable tracks
+(102 after the supply shapes, 73 on met1 and 29 on met3), 2.2 bits per
+track, the highest of any cut on this grid. The routed layout carries 86
+nets there inside the core and 70 more in the north margin, and the global
+route leaves 325 tracks over the adjusted capacity in C4 and 584 in the
+margin above column W. Across C4 the vertical wires need at most 0.38 bits
+per usable met2 and met4 track. The cells fill 0.70 of C4's rows,
+against 0.66 to 0.68 in C1 to C3, so C4 is short of tracks rather
+than of room. At its usable 2.0 tracks per um, C4 would need about 67 um to
+carry the bits past W inside the core. In the routed layout 567 nets have
+wire above the core (87 of them with a port) and 118 below it (34 with a
+port), so the margins must stay free of the chip's own wiring.
+
+First cut
+^^^^^^^^^
+
+The tables below are the script's output for the placement of run
+``fp-a-0``, the first cut built from commit ``edacc76``, on the plan's grid
+of that cut (2,750 x 2,115 um, columns W, W2, M and E, the free slots in row
+R1 of W2 and E, a channel C0). They use that grid's names: channels C0 to C4,
+column M in place of E2, and the gaps gW2-M and gM-E.
+
+Macro faces of the first cut
+""""""""""""""""""""""""""""
 
 .. list-table::
    :header-rows: 1
@@ -639,8 +730,8 @@ Macro faces
      - 14
      - 0
 
-Pins, local wire and layer shares per gcell
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Pins, local wire and layer shares per gcell of the first cut
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
 
 .. list-table::
    :header-rows: 1
@@ -702,8 +793,8 @@ Pins, local wire and layer shares per gcell
      - 0.16
      -
 
-Vertical wires past each macro row
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Vertical wires past each macro row of the first cut
+"""""""""""""""""""""""""""""""""""""""""""""""""""
 
 .. list-table::
    :header-rows: 1
@@ -899,8 +990,8 @@ Vertical wires past each macro row
      - 0.62
      - 16.2
 
-Horizontal wires past each macro column
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Horizontal wires past each macro column of the first cut
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""
 
 .. list-table::
    :header-rows: 1
