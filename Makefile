@@ -338,6 +338,61 @@ final-timing: build/flow/final/ofdr_combiner.gds
 final-timing-respin: $(RESPIN_GOAL)
 	$(call final_timing,respin,build/respin/final/ofdr_combiner.def,$(RESPIN_ODB))
 
+# Clock figures of a final layout at the slow and the fast corner, for comparing clock structures:
+# insertion delay and skew of each clock over every register and macro clock pin and over the port
+# registers, the clock network's power at the workload's activity, and the largest difference in
+# cell count between two registers' clock paths. Extraction as in final-timing, then one timing
+# session a corner. The activity is the workload's on the layout's own netlist, as sign-off's
+# power check writes it, and the macros draw what the sign-off configuration allows them.
+SIGNOFF_ACTIVITY := build/signoff/power/activity/activity.tcl
+MACRO_MW = $(shell python3 -c 'import tomllib; power = tomllib.load(open("signoff/ofdr_combiner.limits.toml", "rb"))["power"]; \
+  print(" ".join(f"{name} {mw}" for name, mw in power["macro_mw"].items()))')
+
+$(SIGNOFF_ACTIVITY): build/flow/final/ofdr_combiner.gds
+	signoff run signoff/ofdr_combiner.toml --only power --out build/signoff/power
+
+# clock_figures LABEL, DEF, ODB, ACTIVITY
+define clock_figures
+	rm -rf build/clock_figures/$(1)
+	mkdir -p build/clock_figures/$(1)
+	@test -s $(4) || { echo "clock-figures: no activity file $(4)"; exit 1; }
+	for rc in max min; do \
+	  log=build/clock_figures/$(1)/spef_$$rc.log; \
+	  HANDOFF_DEF=$(abspath $(2)) HANDOFF_RC=$$rc HANDOFF_SPEF=$(CURDIR)/build/clock_figures/$(1)/$$rc.spef \
+	    PROJECT_ROOT=$(CURDIR) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_spef.tcl \
+	    $(HANDOFF_SESSION); \
+	done
+	for corner in $(CORNER_SLOW):max $(CORNER_FAST):min; do \
+	  log=build/clock_figures/$(1)/figures_$${corner%:*}.log; \
+	  FIGURES_ODB=$(abspath $(3)) FIGURES_CORNER=$${corner%:*} FIGURES_LABEL=$(1) \
+	    FIGURES_SPEF=$(CURDIR)/build/clock_figures/$(1)/$${corner#*:}.spef FIGURES_ACTIVITY=$(abspath $(4)) \
+	    FIGURES_MACRO_MW="$(MACRO_MW)" FIGURES_REPORT=$(CURDIR)/build/clock_figures/$(1)/clock_figures.txt \
+	    $(PNR_RUN) flow/clock_figures.tcl $(HANDOFF_SESSION); \
+	done
+	@cat build/clock_figures/$(1)/clock_figures.txt
+endef
+
+.PHONY: clock-figures clock-figures-layout clock-figures-cut
+clock-figures: build/flow/final/ofdr_combiner.gds $(SIGNOFF_ACTIVITY)
+	$(call clock_figures,base,build/flow/final/ofdr_combiner.def,$(BASE_ODB),$(SIGNOFF_ACTIVITY))
+
+# Any final layout: FIGURES_ODB with FIGURES_DEF written from it, FIGURES_ACTIVITY from sign-off's
+# power check on that layout, and FIGURES_LABEL, which names the folder
+clock-figures-layout:
+	@test -n "$(FIGURES_ODB)" -a -n "$(FIGURES_DEF)" -a -n "$(FIGURES_ACTIVITY)" -a -n "$(FIGURES_LABEL)" || \
+	  { echo "clock-figures-layout: set FIGURES_ODB, FIGURES_DEF, FIGURES_ACTIVITY and FIGURES_LABEL"; exit 1; }
+	$(call clock_figures,$(FIGURES_LABEL),$(FIGURES_DEF),$(FIGURES_ODB),$(FIGURES_ACTIVITY))
+
+# The clock figures must fail on a copy of a final database with one flip-flop's clock pin cut,
+# and say that no clock reaches it; the base's final layout unless FIGURES_ODB and the rest are set
+CUT_ODB := $(CURDIR)/build/clock_figures/cut_register_clock.odb
+clock-figures-cut:
+	mkdir -p build/clock_figures
+	IN_ODB=$(abspath $(or $(FIGURES_ODB),$(BASE_ODB))) OUT_ODB=$(CUT_ODB) $(PNR_RUN) tests/cases/clocks/cut_register_clock.tcl
+	! $(MAKE) --no-print-directory clock-figures-layout FIGURES_LABEL=cut FIGURES_ODB=$(CUT_ODB) \
+	  FIGURES_DEF=$(or $(FIGURES_DEF),build/flow/final/ofdr_combiner.def) FIGURES_ACTIVITY=$(or $(FIGURES_ACTIVITY),$(SIGNOFF_ACTIVITY))
+	grep "^FAIL cut .*: no clock reaches .*/CLK$$" build/clock_figures/cut/clock_figures.txt
+
 # Committed hand-off notes in doc/handoff/: the pin order, the spare-cell map and each revision's
 # timing summary from its sign-off report
 SIGNOFF_REPORTS ?= build/signoff
