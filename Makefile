@@ -27,7 +27,8 @@ ROUTE_DRC = $(WORK)/reports/sky130hd/ofdr_combiner/base/5_route_drc.rpt
 EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved check-slack \
+.PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved \
+  check-floorplan-unit-moved check-slack \
   wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
   antenna antenna-report-test FORCE
 all: final
@@ -38,15 +39,20 @@ all: final
 STAMPS := build/stamps
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/memory_grid.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
-  flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl flow/scan_replace.tcl constraints/func.sdc \
-  tools/tools.mk
-PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
+  flow/unit_areas.tcl flow/unit_placement.tcl flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl \
+  flow/scan_replace.tcl constraints/func.sdc tools/tools.mk $(STAMPS)/floorplan.options
+PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
+  $(STAMPS)/place.options
 CTS_INPUTS = flow/clock_tree.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
+# Options given to make join the inputs of the stage they change, empty for the settings' defaults
+option_file = $(shell mkdir -p $(STAMPS); [ "$$(cat $(1) 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $(1))
+$(call option_file,$(STAMPS)/floorplan.options,UNIT_PLACEMENT=$(UNIT_PLACEMENT))
+$(call option_file,$(STAMPS)/place.options,PLACEMENT_DRAW=$(PLACEMENT_DRAW))
 $(STAMPS)/%.hash: FORCE
 	@flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:
@@ -212,6 +218,14 @@ check-floorplan-moved: build/flow/place/ofdr_combiner.def
 	  $(PNR_RUN) tests/move_east_pins.tcl
 	! STAGE_ODB=$(CURDIR)/build/flow/place/east_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
 	  $(PNR_RUN) flow/check_floorplan.tcl
+
+# The floorplan check must fail on the placement with the combiner's cells moved into the W2 slot
+check-floorplan-unit-moved: build/flow/place/ofdr_combiner.def
+	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CURDIR)/build/flow/place/unit_moved.odb \
+	  $(PNR_RUN) tests/move_unit.tcl
+	! STAGE_ODB=$(CURDIR)/build/flow/place/unit_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
+	  $(PNR_RUN) flow/check_floorplan.tcl | tee build/flow/place/unit_moved.log
+	grep -q "^FAIL unit_place: combiner" build/flow/place/unit_moved.log
 
 # Negative slack at placement fails unless signoff/pending lists it
 check-slack: build/flow/place/ofdr_combiner.def

@@ -38,3 +38,8 @@ foreach left $macros {
     }
   }
 }
+
+# Unit regions, when the layout settings ask for them
+if {[info exists ::env(UNIT_PLACEMENT_TCL)]} {
+  source $::env(UNIT_PLACEMENT_TCL)
+}

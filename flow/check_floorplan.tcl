@@ -596,6 +596,45 @@ if {[llength $lengths] > 2} {
     "sample chains of $shortest to $longest flops, within 10% of the longest"
 }
 
+# ---------------------------------------------------------------------------------------------
+# Unit places: each big unit's cell area inside the area that the memory grid gives it, with the
+# same boxes as the unit placement but whole, since the regions are sized to the cells of the
+# floorplan database and gone after global placement
+if {[catch {source $::env(PROJECT_ROOT)/flow/unit_areas.tcl} message]} {
+  result 0 unit_place "no unit areas on this grid: $message"
+} else {
+  # Detailed placement and repair move a few cells of a fenced unit past its boxes; a unit that lost
+  # its slot to another keeps well under this share
+  set least_share 90.0
+  foreach {unit include exclude boxes} $unit_areas {
+    set total 0.0
+    set inside 0.0
+    foreach inst [unit_cells $include $exclude] {
+      set master [$inst getMaster]
+      set area [expr {double([$master getWidth]) * [$master getHeight]}]
+      set total [expr {$total + $area}]
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      foreach entry $boxes {
+        lassign [lindex $entry 0] x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set inside [expr {$inside + $area}]
+          break
+        }
+      }
+    }
+    set where [join [lmap entry $boxes { lmap value [lindex $entry 0] { um $value } }] ", "]
+    if {$total == 0} {
+      result 0 unit_place "$unit: no cells match $include"
+      continue
+    }
+    set share [expr {100 * $inside / $total}]
+    result [expr {$share >= $least_share}] unit_place [format "%s: %.1f%% of %.0f um2 inside %s, at least %.0f%%" \
+      $unit $share [expr {$total / $dbu / $dbu}] $where $least_share]
+  }
+}
+
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {
   exit 1

@@ -39,6 +39,14 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_respin_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channel_blockages.tcl
+# Units in the free slots: free leaves them to the global placer, script gives the big units
+# regions on the memory grid for global placement (flow/unit_placement.tcl)
+UNIT_PLACEMENT ?= free
+ifeq ($(UNIT_PLACEMENT),script)
+export UNIT_PLACEMENT_TCL = $(FLOW_DIR)/unit_placement.tcl
+else ifneq ($(UNIT_PLACEMENT),free)
+$(error UNIT_PLACEMENT is '$(UNIT_PLACEMENT)', not free or script)
+endif
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
