@@ -210,7 +210,8 @@ grid-drop: build/flow/grt/ofdr_combiner.def
 
 # The project's own check of the placed design against the floorplan and scan targets
 check-floorplan: build/flow/place/ofdr_combiner.def
-	STAGE_ODB=$(RESULTS)/3_place.odb START_CELLS=build/flow/floorplan/logic_cells.txt $(PNR_RUN) flow/check_floorplan.tcl
+	UNIT_PLACEMENT=$(UNIT_PLACEMENT) STAGE_ODB=$(RESULTS)/3_place.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
+	  $(PNR_RUN) flow/check_floorplan.tcl
 
 # The floorplan check must fail on the placement with the east pins moved into channel C2
 check-floorplan-moved: build/flow/place/ofdr_combiner.def
@@ -219,11 +220,14 @@ check-floorplan-moved: build/flow/place/ofdr_combiner.def
 	! STAGE_ODB=$(CURDIR)/build/flow/place/east_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
 	  $(PNR_RUN) flow/check_floorplan.tcl
 
-# The floorplan check must fail on the placement with the combiner's cells moved into the W2 slot
+# The floorplan check must pass a placement made with UNIT_PLACEMENT=script and fail on it with the
+# combiner's cells moved into the W2 slot
 check-floorplan-unit-moved: build/flow/place/ofdr_combiner.def
+	UNIT_PLACEMENT=script STAGE_ODB=$(RESULTS)/3_place.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
+	  $(PNR_RUN) flow/check_floorplan.tcl
 	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CURDIR)/build/flow/place/unit_moved.odb \
 	  $(PNR_RUN) tests/move_unit.tcl
-	! STAGE_ODB=$(CURDIR)/build/flow/place/unit_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
+	! UNIT_PLACEMENT=script STAGE_ODB=$(CURDIR)/build/flow/place/unit_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
 	  $(PNR_RUN) flow/check_floorplan.tcl | tee build/flow/place/unit_moved.log
 	grep -q "^FAIL unit_place: combiner" build/flow/place/unit_moved.log
 

@@ -600,6 +600,8 @@ if {[llength $lengths] > 2} {
 # Unit places: each big unit's cell area inside the area that the memory grid gives it, with the
 # same boxes as the unit placement but whole, since the regions are sized to the cells of the
 # floorplan database and gone after global placement
+# Under UNIT_PLACEMENT=free the placer chooses the slots, so the shares are only reported
+set unit_mode [expr {[info exists ::env(UNIT_PLACEMENT)] && $::env(UNIT_PLACEMENT) ne "" ? $::env(UNIT_PLACEMENT) : "free"}]
 if {[catch {source $::env(PROJECT_ROOT)/flow/unit_areas.tcl} message]} {
   result 0 unit_place "no unit areas on this grid: $message"
 } else {
@@ -630,8 +632,13 @@ if {[catch {source $::env(PROJECT_ROOT)/flow/unit_areas.tcl} message]} {
       continue
     }
     set share [expr {100 * $inside / $total}]
-    result [expr {$share >= $least_share}] unit_place [format "%s: %.1f%% of %.0f um2 inside %s, at least %.0f%%" \
-      $unit $share [expr {$total / $dbu / $dbu}] $where $least_share]
+    set text [format "%s: %.1f%% of %.0f um2 inside %s, at least %.0f%%" $unit $share [expr {$total / $dbu / $dbu}] \
+      $where $least_share]
+    if {$unit_mode eq "free"} {
+      puts "NOTE unit_place: $text (not held, UNIT_PLACEMENT=free)"
+    } else {
+      result [expr {$share >= $least_share}] unit_place $text
+    }
   }
 }
 
