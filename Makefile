@@ -18,6 +18,18 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_LIBS := $(foreach name,$(SRAM_NAMES),build/lib/$(name)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),build/lib/$(name).lef)
 
+# Layout options: the floorplan (edge: release 1.0's core margin, banded: rows in front of every
+# macro face), the units' places (free: the placer's choice, script) and the clock structure
+# (stock: the tree builder's trees, designed: flow/clock_tree.tcl)
+FLOORPLAN ?= edge
+UNIT_PLACEMENT ?= free
+CLOCK_STRUCTURE ?= stock
+export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE
+# The respin's change leaves alone the outputs of base cells that drive less than this many pF,
+# and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
+# banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
+RESPIN_WEAK_CAP ?= 0.05
+
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/sky130hd/ofdr_combiner/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -28,7 +40,7 @@ EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved \
-  check-floorplan-unit-moved check-slack \
+  check-floorplan-thin-band check-floorplan-unit-moved check-slack \
   wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
   antenna antenna-report-test FORCE
 all: final
@@ -40,21 +52,19 @@ STAMPS := build/stamps
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/memory_grid.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
   flow/unit_areas.tcl flow/unit_placement.tcl flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl \
-  flow/scan_replace.tcl constraints/func.sdc tools/tools.mk $(STAMPS)/floorplan.options
-PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
-  $(STAMPS)/place.options
+  flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
+PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
-# Options given to make join the inputs of the stage they change, empty for the settings' defaults
-option_file = $(shell mkdir -p $(STAMPS); [ "$$(cat $(1) 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $(1))
-$(call option_file,$(STAMPS)/floorplan.options,UNIT_PLACEMENT=$(UNIT_PLACEMENT))
-$(call option_file,$(STAMPS)/place.options,PLACEMENT_DRAW=$(PLACEMENT_DRAW))
+FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT)
+PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW)
+CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 $(STAMPS)/%.hash: FORCE
-	@flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
+	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:
 
 # Synthesis
@@ -219,6 +229,20 @@ check-floorplan-moved: build/flow/place/ofdr_combiner.def
 	  $(PNR_RUN) tests/move_east_pins.tcl
 	! STAGE_ODB=$(CURDIR)/build/flow/place/east_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
 	  $(PNR_RUN) flow/check_floorplan.tcl
+
+# The channel-height check must pass the banded placement and fail on a copy with row R1 a grid
+# step lower, which leaves one row in the south band, and a channel and C4 a step thinner
+check-floorplan-thin-band: build/flow/place/ofdr_combiner.def
+	STAGE_ODB=$(RESULTS)/3_place.odb START_CELLS=build/flow/floorplan/logic_cells.txt FLOORPLAN=banded \
+	  $(PNR_RUN) flow/check_floorplan.tcl > build/flow/place/thin_band_good.txt || true
+	! grep "^FAIL \(outline\|channel_height\|band\)" build/flow/place/thin_band_good.txt
+	grep -q "^PASS channel_height: .* band between the core's south edge" build/flow/place/thin_band_good.txt
+	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CURDIR)/build/flow/place/thin_band.odb $(PNR_RUN) tests/thin_band.tcl
+	STAGE_ODB=$(CURDIR)/build/flow/place/thin_band.odb START_CELLS=build/flow/floorplan/logic_cells.txt FLOORPLAN=banded \
+	  $(PNR_RUN) flow/check_floorplan.tcl > build/flow/place/thin_band.txt || true
+	grep "^FAIL channel_height: .* band between the core's south edge" build/flow/place/thin_band.txt
+	grep "^FAIL channel_height: .* channel between" build/flow/place/thin_band.txt
+	grep "^FAIL channel_height: .* C4 between" build/flow/place/thin_band.txt
 
 # The floorplan check must pass a placement made with UNIT_PLACEMENT=script and fail on it with the
 # combiner's cells moved into the W2 slot
@@ -552,7 +576,7 @@ respin-change: build/respin/eco/change.tcl
 build/respin/eco/change.tcl: $(RESPIN_NETLIST) $(NETLIST) $(RESPIN_BASE) flow/respin_change.py
 	mkdir -p $(dir $@)
 	python3 flow/respin_change.py --liberty $(CELL_LIB) --base $(NETLIST) --patched $(RESPIN_NETLIST) \
-	  --layout $(dir $(RESPIN_BASE))6_final.v --tcl $@ --report $(dir $@)change.txt
+	  --layout $(dir $(RESPIN_BASE))6_final.v --weak-cap $(RESPIN_WEAK_CAP) --tcl $@ --report $(dir $@)change.txt
 
 # The change on the spare pool, routed incrementally
 respin-eco: $(RESPIN_RESULTS)/5_route.odb

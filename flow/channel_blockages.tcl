@@ -39,6 +39,20 @@ foreach left $macros {
   }
 }
 
+# The south band: rows between the core's south edge and the halos of row R1, kept free of logic
+# at global placement, so that the repair and antenna cells of the write faces find sites there
+set core [$block getCoreArea]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin] - $halo)}]
+  }
+}
+if {$band_top > [$core yMin]} {
+  set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_top]
+  $blockage setSoft
+}
+
 # Unit regions, when the layout settings ask for them
 if {[info exists ::env(UNIT_PLACEMENT_TCL)]} {
   source $::env(UNIT_PLACEMENT_TCL)

@@ -84,17 +84,26 @@ set density [expr {[dict exists $settings PLACE_DENSITY] ? [dict get $settings P
 # above 0.61, and at most 0.65 keeps the densest regions near the 60% start limit
 result [expr {$density <= 0.65}] setting "PLACE_DENSITY $density, at most 0.65"
 
-# Outline: a 20 um core margin
+# Outline: a 20 um core margin, except on the south edge of the banded floorplan, where the core
+# reaches down to the band in front of row R1
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "edge"}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
-set least [tcl::mathfunc::min {*}$margins]
-set most [tcl::mathfunc::max {*}$margins]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-result [expr {$least >= 20 * $dbu && $most < 20 * $dbu + $row_height}] outline \
-  "die [um [$die dx]] x [um [$die dy]] um, core margins [lmap margin $margins { um $margin }] um, 20 um up to a row"
+if {$floorplan eq "banded"} {
+  set wide_margins [lreplace $margins 1 1]
+  set south_ok [expr {[lindex $margins 1] == 2 * $row_height}]
+} else {
+  set wide_margins $margins
+  set south_ok 1
+}
+set least [tcl::mathfunc::min {*}$wide_margins]
+set most [tcl::mathfunc::max {*}$wide_margins]
+result [expr {$south_ok && $least >= 20 * $dbu && $most < 20 * $dbu + $row_height}] outline \
+  "floorplan $floorplan: die [um [$die dx]] x [um [$die dy]] um, core margins [lmap margin $margins { um $margin }] um (west, south, east, north), 20 um up to a row[expr {$floorplan eq "banded" ? ", south two rows" : ""}]"
 
 # Routing layers of the database: signals met1 to met4
 set low [$tech findRoutingLayer [$block getMinRoutingLayer]]
@@ -307,6 +316,76 @@ if {[llength $columns] != 4} {
     result [expr {$share <= 60.0}] region_density [format "%s: start %.1f%% of %.3f mm2, at most 60%%; placed %.1f%%" \
       $region $share [expr {$room / $dbu / $dbu / 1e6}] [expr {100 * $placed / $room}]]
   }
+}
+
+# Channel heights: the rows outside the halos between the macros of each column, from the core's
+# south edge to row R1 and from row R4 to the core's north edge. The least heights are those of
+# the floorplan document's Channel widths: 87.86 um between rows, 19.84 um in C4, and three rows
+# in the south band, which the edge floorplan of release 1.0 does not have.
+set least_height(channel) 87.8
+set least_height(C4) 19.8
+set least_height(band) [expr {3 * $row_height / double($dbu)}]
+if {[info exists edge(W)]} {
+  foreach column {W W2 E2 E} {
+    set column_stack [lsort -integer -index 1 [lmap macro $macros {
+      expr {[lindex $macro 0] == [lindex $edge($column) 0] ? $macro : [continue]}
+    }]]
+    set floor [$core yMin]
+    set below "the core's south edge"
+    set spans {}
+    foreach macro $column_stack {
+      set name [[lindex $macro 4] getName]
+      lappend spans [expr {$below eq "the core's south edge" ? "band" : "channel"}] $below $name \
+        [expr {([lindex $macro 1] - 10 * $dbu - $floor) / double($dbu)}]
+      set floor [expr {[lindex $macro 3] + 10 * $dbu}]
+      set below $name
+    }
+    lappend spans C4 $below "the core's north edge" [expr {([$core yMax] - $floor) / double($dbu)}]
+    foreach {kind from to height} $spans {
+      set text [format "column %s, %s between %s and %s: %.2f um of rows" $column $kind $from $to $height]
+      if {$kind eq "channel" && $height > 400.0} {
+        puts "INFO channel_height: $text, a free slot"
+      } elseif {$kind eq "band" && $floorplan ne "banded"} {
+        puts "SKIP channel_height: $text; the edge floorplan of release 1.0 has no south band"
+      } else {
+        result [expr {$height >= $least_height($kind)}] channel_height \
+          [format "%s, at least %.2f um" $text $least_height($kind)]
+      }
+    }
+  }
+}
+
+# The south band is reserved for the cells of repair, the clock structure and the antenna stage:
+# a soft blockage covers it, and no cell of the floorplan database stands in it
+if {$floorplan eq "banded"} {
+  set band_top [$core yMax]
+  foreach macro $macros {
+    set band_top [expr {min($band_top, [lindex $macro 1] - 10 * $dbu)}]
+  }
+  set band [list [$core xMin] [$core yMin] [$core xMax] $band_top]
+  set covered [union_area $soft $band]
+  set wanted [union_area [list $band] $band]
+  result [expr {$wanted > 0 && $covered >= 0.99 * $wanted}] band_blockage \
+    [format "south band %s to %s um high, %.0f%% under a soft blockage" [um [$core yMin]] [um $band_top] \
+    [expr {$wanted > 0 ? 100 * $covered / $wanted : 0}]]
+  set logic 0
+  set others 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set y [expr {$y + [$master getHeight] / 2}]
+    if {$y >= [$core yMin] && $y < $band_top} {
+      if {[dict exists $start_cells [$inst getName]]} {
+        incr logic
+      } else {
+        incr others
+      }
+    }
+  }
+  result [expr {$logic == 0}] band_cells "$logic cells of the floorplan database in the south band, none allowed; $others others (taps, spares, buffers)"
 }
 
 # Pins: sides, buses grouped and ordered by bit, bands beside their logic, layers met1 to met4

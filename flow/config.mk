@@ -27,9 +27,16 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 # Wire values for estimates at each corner, correlated to sign-off's extraction
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
-# Floorplan: the locked outline, 2,700 x 2,068 um (5,583,600 um2) with a 20 um core margin
+# Floorplan: the locked outline, 2,700 x 2,068 um (5,583,600 um2) with a 20 um core margin.
+# FLOORPLAN=banded brings the core's south edge down to 5.44 um, so that a band of three rows
+# stands in front of the write faces of row R1, whose macros stay where they are.
+FLOORPLAN ?= edge
 export DIE_AREA = 0 0 2700 2068
+ifeq ($(FLOORPLAN),banded)
+export CORE_AREA = 20 5.44 2680 2048
+else
 export CORE_AREA = 20 20 2680 2048
+endif
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 # The cross-power level register has no reader until the fade-hold respin, whose metal-only change
 # needs its flops and their logic in the base layout. The floorplan removes unloaded cells, so

@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset 13.6 -extend_to_boundary
+# The met5 straps keep release 1.0's places, the lowest at y = 35.36 um, wherever the core's south
+# edge lies, so that the block's supply pins don't move
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 27.2 -offset [expr {35.36 - $core_bottom}] -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

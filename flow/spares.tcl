@@ -10,6 +10,7 @@ set pitch [expr {250.0 * $dbu}]
 set slot_band [expr {200.0 * $dbu}]
 set halo [expr {10.0 * $dbu}]
 set least_rows [expr {14.0 * $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Macro columns, each with its macros from south to north
 set macros {}
@@ -61,6 +62,17 @@ foreach column $columns left [lrange $middles 0 end-1] right [lrange $middles 1 
     # A channel with less than a row of 14 um outside the halos holds no cells, such as the
     # strip below a macro that stands on the core's edge
     set halos [expr {($bottom != [$core yMin]) + ($y0 != [$core yMax])}]
+    if {$bottom == [$core yMin] && $y0 != [$core yMax]} {
+      # The south band of the banded floorplan: three rows below the halos of row R1, with
+      # its line in the middle of those rows
+      set band_rows [expr {$y0 - $halo - $bottom}]
+      if {$band_rows >= 3 * $row_height} {
+        set y [expr {$bottom + $row_height * round(0.5 * $band_rows / $row_height - 0.5) + $row_height / 2}]
+        lappend lines [list $left $y $right $y]
+      }
+      set bottom $y1
+      continue
+    }
     if {$height - $halos * $halo < $least_rows} {
       set bottom $y1
       continue
@@ -139,7 +151,6 @@ set gates {
 set flop_pins {D low RESET_B high SCE scan SCD low CLK}
 set clock_nets [dict create sample [[$block findBTerm clk_sample] getNet] fabric [[$block findBTerm hclk] getNet]]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set number 0
 set created 0

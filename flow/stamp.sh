@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Rewrites a stage's stamp only when the content of its inputs changes: stamp.sh STAMP FILE...
+# Rewrites a stage's stamp only when the content of its inputs or its settings change:
+# STAMP_SETTINGS=... stamp.sh STAMP FILE...
 set -euo pipefail
 stamp=$1
 shift
@@ -9,7 +10,7 @@ for file in "$@"; do
     exit 1
   fi
 done
-hash=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
+hash=$({ sha256sum "$@"; if [[ -n ${STAMP_SETTINGS:-} ]]; then echo "$STAMP_SETTINGS"; fi; } | sha256sum | cut -d' ' -f1)
 if [[ ! -f $stamp || $(cat "$stamp") != "$hash" ]]; then
   mkdir -p "$(dirname "$stamp")"
   echo "$hash" > "$stamp"
