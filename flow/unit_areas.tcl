@@ -55,21 +55,23 @@ set channel_c1_e2 [channel_above E2 0]
 set channel_c3_e [channel_above E 2]
 set gap_w2_e2 [list $column_x1(W2) [lindex $slot_w2 1] $column_x0(E2) [lindex $slot_w2 3]]
 set gap_e2_e [list $column_x1(E2) [lindex $slot_e2 1] $column_x0(E) [$core yMax]]
-set west_strip [list [$core xMin] [$core yMin] $column_x0(W) [$core yMax]]
+# The west strip starts above the south band, where the banded floorplan has one
+set strip_bottom [expr {max([$core yMin], [lindex $stack(W) 0 1] - round(10.0 * $dbu))}]
+set west_strip [list [$core xMin] $strip_bottom $column_x0(W) [$core yMax]]
 set east_c3 [list $column_x1(E) [lindex $channel_c3_e 1] [$core xMax] [lindex $channel_c3_e 3]]
 
 # Units by instance name, with the boxes each takes in order and the side each box is filled from.
-# The estimator's state port faces C1 of E2, so the estimator takes that channel and the gap beside
-# the W2 slot before the slot, whose west part is left to the FFT tail. The combiner reads both
-# spectra across the full width of the E2 slot and takes the slot from the west, towards the
-# estimator's weights. IFFT B takes the gap east of that slot, beside the unpack logic in C2 of E
-# and on the way up to the write face of spectrum B, and the rest of the slot from the east. The
-# output FIFO sits at the east pins in C3.
+# The combiner reads both spectra across the full width of the E2 slot and writes the output FIFO
+# at the east pins, so it takes the slot from the east. The estimator's state port faces C1 of E2,
+# and its weights go to the combiner, so it takes that channel, the gap beside the W2 slot, the
+# rest of the E2 slot and then the W2 slot from the east, whose west part is left to the FFT tail
+# that reads u_fft.u_delay5 and writes u_fft.u_delay4 there. The output FIFO sits at the east pins
+# in C3. IFFT A, IFFT B and the FFT take the rest.
 set unit_areas [list \
   resampler {u_resampler.* u_input.*} {} [list [list $west_strip south]] \
-  estimator {u_estimator.*} {} [list [list $channel_c1_e2 west] [list $gap_w2_e2 south] [list $slot_w2 east]] \
-  combiner {u_combiner.*} {u_combiner.u_output_fifo.*} [list [list $slot_e2 west]] \
-  ifft_b {u_ifft_b.*} {} [list [list $gap_e2_e south] [list $slot_e2 east]] \
+  combiner {u_combiner.*} {u_combiner.u_output_fifo.*} [list [list $slot_e2 east]] \
+  estimator {u_estimator.*} {} [list [list $channel_c1_e2 west] [list $gap_w2_e2 south] [list $slot_e2 west] \
+    [list $slot_w2 east]] \
   output_fifo {u_combiner.u_output_fifo.*} {} [list [list $east_c3 south] [list $channel_c3_e east]]]
 
 # Standard cells of a unit

@@ -81,6 +81,25 @@ foreach {unit include exclude boxes} $unit_areas {
     if {$wanted <= 0} {
       break
     }
+    # A box that another unit's region already reaches into ends where that region begins
+    foreach other $placed_boxes {
+      lassign $other ox0 oy0 ox1 oy1
+      lassign $box x0 y0 x1 y1
+      if {min($x1, $ox1) > max($x0, $ox0) && min($y1, $oy1) > max($y0, $oy0)} {
+        switch $side {
+          west { set box [list $x0 $y0 [expr {min($x1, $ox0)}] $y1] }
+          east { set box [list [expr {max($x0, $ox1)}] $y0 $x1 $y1] }
+          south { set box [list $x0 $y0 $x1 [expr {min($y1, $oy0)}]] }
+          north { set box [list $x0 [expr {max($y0, $oy1)}] $x1 $y1] }
+        }
+      }
+    }
+
+    lassign $box x0 y0 x1 y1
+    if {$x1 <= $x0 || $y1 <= $y0} {
+      continue
+    }
+
     # A sliver left over would only crowd the cells that spill into it, so the unit takes it too
     set room [open_area $box]
     if {$room > 1.05 * $wanted} {
