@@ -82,10 +82,26 @@ if {$hold_now < 0.02} {
 
 # Slew and load 10% inside the limits, with scan_mode freed from case analysis: the timer gives no
 # slew on a net it holds constant, while sign-off judges it. The reset bypass mux's select, on
-# scan_mode, came out at 0.754 ns against 0.75 on route-7 (so-check-3, so-check-4).
-unset_case_analysis [get_ports scan_mode]
-repair_routed $drc_report [list repair_design -slew_margin 10 -cap_margin 10]
-set_case_analysis 0 [get_ports scan_mode]
+# scan_mode, came out at 0.754 ns against 0.75 on route-7 (so-check-3, so-check-4). The slew
+# repair buffers without regard to timing, and on a reset tree it has cost up to 1 ns of recovery
+# slack, so if setup comes out below what the stage found, setup is repaired once more on the
+# changed wires. New wires can detour round a crowded gap and miss the limit again, so the pair
+# repeats up to three times.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_routed $drc_report [list repair_design -slew_margin 10 -cap_margin 10]
+  set_case_analysis 0 [get_ports scan_mode]
+  extract_corners $::env(ECO_DIR)/after
+  lassign [measure "slew repair $pass"] setup_now hold_now slews_now
+  if {$setup_now < min($setup, 0.0)} {
+    repair_routed $drc_report [list repair_timing -setup -setup_margin 0.03 -skip_gate_cloning]
+    extract_corners $::env(ECO_DIR)/after
+    lassign [measure "setup repair $pass"] setup_now hold_now slews_now
+  }
+  if {$slews_now == 0} {
+    break
+  }
+}
 
 # Antennas on the new wires. Each repair routes its nets again, which can break the rule on
 # another layer, so it is repeated up to three times.
