@@ -248,18 +248,26 @@ finding whose fix is not in the flow is marked open.
        between the slots (10.6k to 16.2k tracks of overflow, setup at global
        routing +0.236 to -2.371 ns), and only the default draw was routed.
      - minor
-     - None yet: no unit regions, no second routed draw, and the floorplan
-       check does not check the units' places.
-     - open
+     - ``UNIT_PLACEMENT = script`` gives the resampler, the estimator, the
+       combiner and the output FIFO regions from the data flow for global
+       placement (``flow/unit_areas.tcl``, ``flow/unit_placement.tcl``), and
+       the floorplan check holds each at 90% or more of its cell area inside
+       its boxes. ``make check-floorplan-unit-moved`` sees it fail with the
+       combiner moved into the W2 slot.
+     - ``fp-d-7`` and the second placement draw ``fp-d-8``
    * - F5
      - Channel C4 is 29.84 um (19.84 um of rows) under four macro faces and
        the register block. An estimate scaled from the first cut's wire demand
        gives about 1.4 bits per usable track, and in ``int-1`` many nets route in
        the north margin above the core.
      - minor
-     - The floorplan document states that the router uses the margins. The
-       wire demand of this grid has not been measured.
-     - open
+     - Measured on ``route-7``'s placement: past column W's middle 137
+       bits must run along C4 against 61 usable tracks, so C4 is short of
+       tracks, not of room, and 70 nets run in the north margin. A taller C4
+       would take height from C1 to C3, which are near their own limits, so
+       C4 and the north margin stay, and the integration notes keep the
+       margin free of the chip's wires.
+     - ``demand-1``
    * - F6
      - The write faces of ``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and
        ``u_reorder.u_bank0`` look at the south die edge with no channel, so
@@ -273,8 +281,9 @@ finding whose fix is not in the flow is marked open.
        ``fp-c-2`` record and the integration notes. A pin on such a face has
        no row in front of it, so the antenna stage's buffer lands over 100 um
        away and its wire can still break the rule (``clk-12``, 585.87
-       against 400).
-     - ``int-1``
+       against 400). Fixed by the banded floorplan: three rows stand in
+       front of every write face of row R1.
+     - ``int-1``; ``fp-d-7`` (antenna stage with nothing to mend)
    * - F7
      - ``flow/pins.tcl`` holds the south openings and the channel centres
        as numbers that repeat the macro placement's arithmetic, so a width
@@ -295,8 +304,10 @@ finding whose fix is not in the flow is marked open.
      - minor
      - The check names its regions by this grid's columns (W, W2, E2, E),
        and its east band is channel C3 alone. Top edges of every macro, R1
-       included, are held to the 6.9 um grid. Open: the height of C4 is not
-       checked.
+       included, are held to the 6.9 um grid. The rows of every channel, C4
+       and the south band are held to the heights of the floorplan
+       document, and ``make check-floorplan-thin-band`` sees the check fail
+       on a band, a channel and C4 made one grid step thinner.
      - ``make check-floorplan`` on ``route-7`` (189 of 189);
        ``make check-floorplan-moved`` fails it with the east pins in C2
    * - F9
@@ -341,6 +352,133 @@ finding whose fix is not in the flow is marked open.
        the E2-E gap beside R4, about 1,000 um from the east pins.
      - note
      - None: wider gaps lost more to swings of the units than they gained
-       (``fp-c-3``). The floorplan document no longer says that the FIFO
-       sits at the east pins. Setup met with the FIFO there.
-     - ``so-int-1`` (setup 0.036 ns, on the reset recovery path)
+       (``fp-c-3``). The unit regions put the output FIFO at the east pins
+       in C3 of column E.
+     - ``so-int-1`` (setup 0.036 ns, on the reset recovery path);
+       ``fp-d-7`` (FIFO 99.7% inside its area)
+
+Review of the release 1.1 floorplan
+-----------------------------------
+
+The banded floorplan, the unit regions and the designed clock structure were
+reviewed as a proposal, against the requirements and the floorplan section
+of the specification, before any run on them. The review added the findings
+G1 to G16, each kept here with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The band's rows get no line of spare groups, since the spare script
+       skips spans under 14 um of rows, while the spare check measures every
+       row: a site under ``u_fft.u_delay1_lower`` would lie about 371 um from
+       a group.
+     - serious
+     - The band gets its own line of groups, in its middle row, at the pool's
+       250 um pitch.
+     - the spares check of the whole sign-off run on the banded layout
+   * - G2
+     - A new base changes every layer, so the respin must be built again on
+       it.
+     - serious
+     - The respin is rebuilt on the new base with the same patches and
+       scripts. On the banded base the status bit's NAND took a
+       ``nor2b_2``'s net through 96 um of new wire and reached 0.80 ns, so
+       the change generator leaves alone the outputs of cells under 0.09 pF
+       of drive there (``RESPIN_WEAK_CAP``), and rebuilds their values from
+       their inputs.
+     - ``fp-d-7``'s respin: 0 slew misses, 19 spare gates and a spare flop
+   * - G3
+     - The section's claims rested on no run.
+     - serious
+     - Runs ``fp-d-1`` to ``fp-d-8`` and the whole sign-off of both
+       revisions on the options.
+     - ``fp-d-7``, ``fp-d-8``
+   * - G4
+     - The start of 57.4% holds only because the band is blocked, and no
+       check held the blockage or the band's emptiness.
+     - minor
+     - The floorplan document gives both figures (57.4% blocked, about
+       56.5% counted as placeable) and the reason, and the floorplan check
+       holds the blockage over the whole band and finds no logic cell in it.
+     - ``make check-floorplan`` on ``fp-d-7`` (0 logic cells in the band)
+   * - G5
+     - The outline check took any south margin of a row or more.
+     - minor
+     - The banded outline must have exactly two rows below the core.
+     - ``make check-floorplan`` on ``fp-d-7``
+   * - G6
+     - The thin-band test could fail on a database without a band.
+     - minor
+     - The test first requires the check to pass the band on the good
+       database.
+     - ``make check-floorplan-thin-band``
+   * - G7
+     - The channel and C4 heights were never seen to fail.
+     - minor
+     - The thin-band copy also takes a grid step from a channel and from
+       C4, and the test needs all three to fail.
+     - ``make check-floorplan-thin-band``
+   * - G8
+     - Under the macros of row R1 the band's met4 straps stop at the halo
+       and reach no met5 strap, so those rails are fed along met1 over up to
+       700 um.
+     - minor
+     - The floorplan document says so. The band holds only repair, spare and
+       antenna cells.
+     - sign-off's drop check on the banded layout
+   * - G9
+     - The band's rails and via stacks take met3 tracks under R1 that wires
+       to the south pins used.
+     - minor
+     - None in the layout. Routing ended without violations.
+     - ``fp-d-7``
+   * - G10
+     - Cells now stand 5.44 um from the south die edge.
+     - note
+     - The integration notes say so.
+     - doc/integration.rst
+   * - G11
+     - The band's height was not derived, and the pin list was wrong.
+     - note
+     - The floorplan document derives it from the margin, the halo and the
+       rows that fit, and lists the pins of the kit's LEF.
+     - the floorplan document, South band
+   * - G12
+     - The clock structure's lanes miss the band only because it is under
+       10 um of free span.
+     - note
+     - The floorplan document says that the structure puts no cell there.
+     - ``fp-d-7``
+   * - G13
+     - The designed structure was not the default, with four times the stock
+       tree's skew.
+     - minor
+     - Made the default in release 1.1 only after a whole sign-off of both
+       revisions passes on it.
+     - the release run
+   * - G14
+     - The unit regions were not in the code, and the estimator with the
+       FFT tail would overfill the W2 slot.
+     - minor
+     - Regions sized from each unit's cells, the estimator spread over C1 of
+       E2, the gap beside the W2 slot, the E2 slot and part of the W2 slot.
+     - ``fp-d-7``
+   * - G15
+     - The rest of the floorplan section described the edge floorplan.
+     - minor
+     - The floorplan document describes the banded floorplan with release
+       1.0's as an option.
+     - the floorplan document
+   * - G16
+     - CI never sees the band while the default is the edge floorplan.
+     - note
+     - CI runs the default layout, which becomes the banded one with
+       release 1.1.
+     - CI after release 1.1

@@ -518,6 +518,24 @@ propagated clocks on extracted wires, and their cell area after routing.
      - ``route-7``'s global route: 7,141 horizontal and 7,193 vertical tracks over capacity, 325 of them in C4 over column W
      - not rerun
      - not rerun
+   * - ``fp-d-1`` to ``fp-d-5`` (`fp_d.rst <fp_d.rst>`__)
+     - working commits after ``1cf3242``, ``CLOCK_STRUCTURE=designed`` with the banded or edge floorplan and the first unit regions or none
+     - ECO stage; stopped there on setup, or left 15 to 39 slew misses
+     - flow: -0.924 to +0.109 after the ECO stage
+     - see the record
+     - flow +0.075 to +0.089
+     - 10,723 to 31,607 tracks at global routing
+     - 0 (router)
+     - not recorded
+   * - ``fp-d-6``, ``fp-d-7`` (`fp_d.rst <fp_d.rst>`__)
+     - working commits, then ``96f8b79``: ``FLOORPLAN=banded UNIT_PLACEMENT=script CLOCK_STRUCTURE=designed``
+     - GDS, with the respin; antenna stage with nothing to mend
+     - flow: +0.063 / +3.152 after the ECO stage; OpenROAD's extraction +0.134; sign-off (timing and electrical only) +0.135
+     - 0
+     - sign-off +0.095
+     - 15,426 tracks at global routing
+     - 0 (router)
+     - not recorded
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the

@@ -245,6 +245,79 @@ each gap at both ends (40 x 30 um between the halos, 16 in all on this grid).
 The global placer keeps cells out of them, and repair may still put buffers
 there.
 
+South band
+~~~~~~~~~~
+
+In release 1.0 the write faces of row R1 (``u_fft.u_delay1_lower``,
+``u_fft.u_delay5`` and ``u_reorder.u_bank0``) stand 2.44 to 4.10 um above the core's south edge, inside their halos, so no
+cell can stand in front of them. The repair and antenna cells of those pins
+then land outside the macro's span. In ``clk-12`` the antenna stage found no
+site near ``u_fft.u_delay5/din0[2]``, and the buffer that repair put on that
+net stood 147 um away.
+
+The banded floorplan (``FLOORPLAN = banded``) brings the core's south edge down
+from 21.76 to 5.44 um, two site rows above the die edge, and leaves every macro
+where it was. The halos of row R1 end at y = 14.20 um (32x256) and 15.86 um
+(32x512), so three whole rows, y = 5.44 to 13.60 um, stand between the core
+edge and the halos, across the whole core. That is what fits: a fourth row
+would leave a single row's height (2.72 um) between the core and the die edge,
+where the south pins and their wires stand, and moving row R1 up would take a
+6.9 um step from C1.
+
+Three rows are more than a write face needs. The kit's LEF puts on the south
+face of each macro in N the write data ``din0`` (32 bits), the mask
+``wmask0`` (4), ``clk0``, one or two ``addr0`` bits and a few ``addr1`` bits,
+about 42 pins, of which the delay lines and the reorder banks connect about
+40. In the worst case each gets a diode and a repair buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - row length um
+   * - a ``diode_2`` (2 sites) at each of 40 pins
+     - 37
+   * - a ``buf_2`` (8 sites) on each of 40 nets
+     - 147
+   * - both, against one row under a 32x256 macro (480 um)
+     - 38%
+
+One row would hold them. The other two leave room where the pins bunch, and
+for the tap cells, the via stacks under the met4 straps and the spare groups
+of the band (see Spare pool). The top row of the band lies 10.6 um below a
+32x256 face and 12.3 um below a 32x512 face.
+
+The band takes none of the placeable area. A soft blockage over it
+(``flow/channel_blockages.tcl``) keeps the logic out at global placement, so
+that the band stays free for the cells that repair, the tree builder under
+the taps and the antenna stage put there, as the halos stay free for the
+macros' wires. Counted as placeable, the band would take the start from
+57.4% to about 56.5%. The floorplan check holds the blockage over the whole
+band and finds no cell of the floorplan database in it.
+
+The met5 straps keep their places (the lowest VSS strap at y = 35.36 um and
+the lowest VDD strap at 48.96 um, 13.6 and 27.2 um above the edge floorplan's
+core edge), because ``flow/pdn.tcl`` sets their offset from the core's edge to
+match, so the block's supply pins and the drop analysis's feed points do not
+move. In the strips and the gaps the met4 straps reach down over the band and
+join its rails to met5. Under the macros of row R1 the met4 straps of the band
+stop at the halo and reach no met5 strap, so the band's rails there are fed
+along met1 from the gaps, over up to 700 um. At the block's average current
+density such a rail drops about 5 mV at its middle, and the band holds only
+repair and antenna cells. The clock structure puts no cell in the band,
+because its lanes run only where a free span is wider than 10 um. The
+signal pins on the south edge stay in the openings between the columns.
+
+North of row R4, C4 keeps its 19.84 um of rows. Its faces are the read faces
+of R4 and the twiddle table's AHB port, which already have rows in front of
+them.
+
+``flow/check_floorplan.tcl`` checks the rows outside the halos in every
+column: at least 87.8 um between rows, 19.8 um in C4 and three rows in the
+south band (with ``FLOORPLAN = banded``). ``make check-floorplan-thin-band``
+moves row R1 one grid step (6.9 um) lower in a copy of the placement, which
+leaves the band one row, and sees the check fail.
+
 Wire demand
 ~~~~~~~~~~~
 
@@ -1508,16 +1581,67 @@ the buffers of placement.
      - 54.3%
      - 62.4%
 
-The plan's table of units by region was written for its own grid and does not
-match this one. Here the flow does not fence the units, and the placer puts
-each one by its connections. In ``fp-c-2`` the combiner fills the slot of E2, the FFT tail with the fourth twiddle
-multiplier the slot of W2, and the estimator's power products stand beside
-both. Another placement seed (``fp-c-5``) put the estimator into the
-combiner's slot and the combiner into C3, with 16,177 tracks of overflow
-against 10,665. A region for the combiner alone (``fp-c-6``, ``fp-c-7``)
-gained in one draw and lost in the other, and was not kept. Regions for the
-estimator, the IFFTs and the FFT tail have not been tried, so which unit
-takes which slot is still left to the placement draw.
+Unit places
+^^^^^^^^^^^
+
+With ``UNIT_PLACEMENT = free`` (release 1.0) the placer puts each unit by its
+connections alone. In ``fp-c-2`` the combiner filled the slot of E2 and the
+FFT tail the slot of W2, but another placement draw (``fp-c-5``) put the
+estimator into the combiner's slot, with 16,177 tracks of overflow against
+10,665, and the output FIFO landed about 1,000 um from the east pins.
+
+With ``UNIT_PLACEMENT = script``, ``flow/unit_placement.tcl`` gives four
+units a region for global placement. ``flow/unit_areas.tcl`` finds the
+areas from the placed macros, column by column, and the units by their
+instance names, so no coordinate of this grid is written in it. Each
+region is sized to hold its unit's cells at the 60% start limit with the
+spare allowance, filling its boxes in order from the side named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - boxes, in order
+     - reason
+   * - resampler with the input stage
+     - the west strip above the south band
+     - the inputs enter on the west edge
+   * - combiner (without its output FIFO)
+     - the E2 slot from the east
+     - the read faces of both spectrum memories look into that slot, and
+       its words go east to the output FIFO
+   * - estimator
+     - C1 of E2, then the gap between W2 and E2 beside the W2 slot, then the
+       rest of the E2 slot, then the W2 slot from the east
+     - the state memory's live port faces C1 of E2 and the weights go to the
+       combiner, and the W2 slot's west part is left to the FFT tail, which
+       reads ``u_fft.u_delay5`` and writes ``u_fft.u_delay4`` there
+   * - output FIFO
+     - the east strip beside C3, then C3 of E from the east
+     - the east pins stand in C3
+
+A box that an earlier unit's region reaches into ends where that region
+begins. In ``fp-d-6`` the combiner took x = 1,590.9 to 1,876.9 um of the E2
+slot, and the estimator the rest of it and x = 1,168.4 to 1,337.1 um of the
+W2 slot, which left the FFT tail 311 um of the slot's width. The first
+version of the table (``fp-d-2``, ``fp-d-4``) gave the combiner the west part
+of the E2 slot and IFFT B the east part and the gap east of it, so the
+estimator took three quarters of the W2 slot and the FFT tail spilled into
+the gap between W and W2, where 1,148 to 2,390 tracks of global-route
+overflow gathered beside row R3 against 270 in ``route-7``.
+
+The placer keeps a region's cells inside it and every other cell out of it,
+whatever the region's type, so the regions are removed right after global
+placement (``flow/post_global_place.tcl``), before the spare pool, repair and
+the clock structure, whose cells belong to no unit. IFFT A, IFFT B, the FFT,
+the unpack logic and the small units are not fenced and take the rest.
+
+The floorplan check measures the share of each unit's cell area whose
+centres lie in its boxes, and fails under 90% with ``UNIT_PLACEMENT =
+script``. ``make check-floorplan-unit-moved`` moves the combiner's cells into
+the W2 slot in a copy of the placement and sees the check fail. A second
+placement draw (the placer's seed 2, ``PLACEMENT_DRAW = 2``) is taken to
+global routing beside the default in ``fp-d-8``.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
@@ -1566,7 +1690,8 @@ columns and the channels, at most 250 um apart along a line. A span of a
 column without a macro that is taller than 200 um gets one line per 200 um:
 the free slot of W2 with its channels (672 um) and that of E2 (651.3 um) get
 four lines each. A channel with less than 14 um of rows outside the halos
-gets no line, so there is none below row R1. A group holds a tie cell, a
+gets no line, so in the edge floorplan there is none below row R1. The south
+band of the banded floorplan gets one line in its middle row. A group holds a tie cell, a
 nand2, nor2, and2, or2, xor2, inverter and 2:1 mux, two scan flops with reset
 on ``clk_sample`` and one on ``hclk``. The two groups nearest the centre of
 the register block's cells and the two nearest that of the estimator's cells
