@@ -254,7 +254,9 @@ finding whose fix is not in the flow is marked open.
        the floorplan check holds each at 90% or more of its cell area inside
        its boxes. ``make check-floorplan-unit-moved`` sees it fail with the
        combiner moved into the W2 slot.
-     - ``fp-d-7`` and the second placement draw ``fp-d-8``
+     - ``fp-d-7``; open: the second placement draw ``fp-d-8`` kept the
+       units in their slots but stopped in global routing at the mouth of
+       the gap between W and W2 beside R3
    * - F5
      - Channel C4 is 29.84 um (19.84 um of rows) under four macro faces and
        the register block. An estimate scaled from the first cut's wire demand
@@ -401,10 +403,10 @@ G1 to G16, each kept here with its fix and the run that covers it.
        revisions on the options.
      - ``fp-d-7``, ``fp-d-8``
    * - G4
-     - The start of 57.4% holds only because the band is blocked, and no
+     - The start of 57.3% holds only because the band is blocked, and no
        check held the blockage or the band's emptiness.
      - minor
-     - The floorplan document gives both figures (57.4% blocked, about
+     - The floorplan document gives both figures (57.3% blocked, about
        56.5% counted as placeable) and the reason, and the floorplan check
        holds the blockage over the whole band and finds no logic cell in it.
      - ``make check-floorplan`` on ``fp-d-7`` (0 logic cells in the band)

@@ -536,6 +536,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 15,426 tracks at global routing
      - 0 (router)
      - not recorded
+   * - ``fp-d-8`` (`fp_d.rst <fp_d.rst>`__)
+     - commit ``96f8b79``, options of ``fp-d-7`` with the placer's seed 2
+     - global routing, stopped on congestion
+     - flow: -0.912 at placement, +0.274 after the clock structure
+     - not reached
+     - not reached
+     - 2,120 tracks over 115%, 239 gcell edges short
+     - not routed
+     - not recorded
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the

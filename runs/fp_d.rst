@@ -1,4 +1,4 @@
-fp-d-1 to fp-d-7: the south band, units by script and the designed clock structure
+fp-d-1 to fp-d-8: the south band, units by script and the designed clock structure
 ===================================================================================
 
 ``make final`` with the layout options of release 1.1 at the working commits
@@ -118,6 +118,47 @@ The respin on the ``fp-d-7`` base stopped on five pins at 0.80 ns against
 a ``nor2b_2``, through 96 um of new wire. A base net with a NOR-type driver
 now takes at most 70 um of new wire (the NOR's share of the 150 um that any
 base net takes) before a repeater.
+
+A second placement draw
+-----------------------
+
+``fp-d-8`` is ``fp-d-7``'s flow at commit ``96f8b79`` with the placer's
+seed 2 (``PLACEMENT_DRAW=2``, 7 threads), taken to global routing. The units
+kept their slots as in the default draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fp-d-7`` (seed 1)
+     - ``fp-d-8`` (seed 2)
+   * - resampler, combiner, estimator, output FIFO inside their areas
+     - 99.8%, 99.7%, 99.9%, 99.7%
+     - 99.9%, 99.9%, 99.7%, 99.7%
+   * - start utilization
+     - 57.3%
+     - 57.3%
+   * - setup at placement ns
+     - -1.647
+     - -0.912
+   * - setup after the clock structure ns
+     - +0.378
+     - +0.274
+   * - global routing
+     - 15,426 tracks of overflow, 14 gcell edges short; setup -0.750 ns
+     - stopped after the repair of the placement's global route: 3% of the
+       die over what detailed routing can fill, up to 270% near (855.6,
+       1,131.6) um, 2,120 tracks over 115% and 239 gcell edges short; no
+       setup figure
+
+The second draw does not route. Its congestion sits at the south mouth of
+the gap between columns W and W2 beside row R3, where ``fp-d-2`` and
+``fp-d-4`` crowded too, and where the clock structure's lane crossing at
+(827.3, 1,020.7) um puts a stop and a tap in front of the gap's buses. The
+default draw routes with the same regions, so the layout of release 1.1
+stands, but the margin of that gap mouth is small, and a change that moves
+cells there should be judged at global routing first. Whether the tap at
+that crossing or the FFT tail's cells take the room was not measured.
 
 What was not run
 ----------------
