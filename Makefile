@@ -18,17 +18,18 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_LIBS := $(foreach name,$(SRAM_NAMES),build/lib/$(name)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),build/lib/$(name).lef)
 
-# Layout options: the floorplan (edge: release 1.0's core margin, banded: rows in front of every
-# macro face), the units' places (free: the placer's choice, script) and the clock structure
-# (stock: the tree builder's trees, designed: flow/clock_tree.tcl)
-FLOORPLAN ?= edge
-UNIT_PLACEMENT ?= free
-CLOCK_STRUCTURE ?= stock
+# Layout options: the floorplan (banded: rows in front of every macro face, edge: release 1.0's core
+# margin), the units' places (script, or free: the placer's choice) and the clock structure
+# (designed: flow/clock_tree.tcl, stock: the tree builder's trees). Release 1.1 is banded, script
+# and designed; release 1.0 is edge, free and stock with RESPIN_WEAK_CAP=0.05.
+FLOORPLAN ?= banded
+UNIT_PLACEMENT ?= script
+CLOCK_STRUCTURE ?= designed
 export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
-RESPIN_WEAK_CAP ?= 0.05
+RESPIN_WEAK_CAP ?= 0.09
 
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/sky130hd/ofdr_combiner/base

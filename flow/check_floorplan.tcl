@@ -86,7 +86,7 @@ result [expr {$density <= 0.65}] setting "PLACE_DENSITY $density, at most 0.65"
 
 # Outline: a 20 um core margin, except on the south edge of the banded floorplan, where the core
 # reaches down to the band in front of row R1
-set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "edge"}]
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "banded"}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
@@ -680,7 +680,7 @@ if {[llength $lengths] > 2} {
 # same boxes as the unit placement but whole, since the regions are sized to the cells of the
 # floorplan database and gone after global placement
 # Under UNIT_PLACEMENT=free the placer chooses the slots, so the shares are only reported
-set unit_mode [expr {[info exists ::env(UNIT_PLACEMENT)] && $::env(UNIT_PLACEMENT) ne "" ? $::env(UNIT_PLACEMENT) : "free"}]
+set unit_mode [expr {[info exists ::env(UNIT_PLACEMENT)] && $::env(UNIT_PLACEMENT) ne "" ? $::env(UNIT_PLACEMENT) : "script"}]
 if {[catch {source $::env(PROJECT_ROOT)/flow/unit_areas.tcl} message]} {
   result 0 unit_place "no unit areas on this grid: $message"
 } else {

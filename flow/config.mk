@@ -27,10 +27,10 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 # Wire values for estimates at each corner, correlated to sign-off's extraction
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
-# Floorplan: the locked outline, 2,700 x 2,068 um (5,583,600 um2) with a 20 um core margin.
-# FLOORPLAN=banded brings the core's south edge down to 5.44 um, so that a band of three rows
-# stands in front of the write faces of row R1, whose macros stay where they are.
-FLOORPLAN ?= edge
+# Floorplan: the locked outline, 2,700 x 2,068 um (5,583,600 um2), with a 20 um core margin but on
+# the south edge, which the banded floorplan brings down to 5.44 um, so that a band of three rows
+# stands in front of the write faces of row R1. FLOORPLAN=edge keeps release 1.0's margin.
+FLOORPLAN ?= banded
 export DIE_AREA = 0 0 2700 2068
 ifeq ($(FLOORPLAN),banded)
 export CORE_AREA = 20 5.44 2680 2048
@@ -48,7 +48,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channel_blockages.tcl
 # Units in the free slots: free leaves them to the global placer, script gives the big units
 # regions on the memory grid for global placement (flow/unit_placement.tcl)
-UNIT_PLACEMENT ?= free
+UNIT_PLACEMENT ?= script
 ifeq ($(UNIT_PLACEMENT),script)
 export UNIT_PLACEMENT_TCL = $(FLOW_DIR)/unit_placement.tcl
 else ifneq ($(UNIT_PLACEMENT),free)
@@ -71,12 +71,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock trees: the tree builder's own trees, one for each clock. Under a skew limit of about
-# 0.38 ns it pads every branch to keep that much in hand, which made hclk 1.2 ns later; at 0.4 ns
-# it keeps no reserve. CLOCK_STRUCTURE=designed builds entry buffers, trunks, the clock gates at a
-# hub and taps by our own script instead (runs clk-0 to clk-11); it is not the default, because
-# its skew is four times the stock tree's.
-CLOCK_STRUCTURE ?= stock
+# Clock trees: entry buffers, trunks along the channels and gaps, the clock gates at a hub and taps,
+# built by our own script, with the tree builder's trees below the taps (runs clk-0 to clk-13).
+# CLOCK_STRUCTURE=stock gives the tree builder's own trees, as in release 1.0; under a skew limit
+# of about 0.38 ns it pads every branch to keep that much in hand, at 0.4 ns it keeps no reserve.
+CLOCK_STRUCTURE ?= designed
 ifeq ($(CLOCK_STRUCTURE),designed)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -keep_tree

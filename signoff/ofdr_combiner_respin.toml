@@ -9,8 +9,10 @@ synth = "build/respin/synth/ofdr_combiner.v"
 def = "build/respin/final/ofdr_combiner.def"
 gds = "build/respin/final/ofdr_combiner.gds"
 
-# Against the base's final layout: every cell, the clock tree's cells and sinks, the pins and the
-# outline stay, and no layer from li1 up is held, so that the change and the router may rewire them
+# Against the base's final layout, which make builds at the same path (release 1.1: the banded
+# floorplan, the units by script and the designed clock structure): every cell, the clock tree's
+# cells and sinks, the pins and the outline stay, and no layer from li1 up is held, so that the
+# change and the router may rewire them
 [frozen]
 start = "build/flow/final/ofdr_combiner.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]

@@ -22,9 +22,18 @@ grid is told in Three attempts at the locked outline below.
 Outline
 ~~~~~~~
 
-The core keeps a margin of 20 um on every side, rounded to the site grid of
-0.46 x 2.72 um (20.04 to 22.56 um). It runs from x = 20.24 to 2,679.96 and from y = 21.76 to
-2,045.44, which makes it 2,659.72 x 2,023.68 um (5.382 mm\ :sup:`2`).
+The core keeps a margin of 20 um on the west, east and north sides, rounded
+to the site grid of 0.46 x 2.72 um (20.04 to 22.56 um). On the south side the
+banded floorplan of release 1.1 (``FLOORPLAN = banded``, the default) brings
+it down to two rows, 5.44 um, for the band of rows in front of row R1 (see
+South band), and release 1.0's edge floorplan (``FLOORPLAN = edge``) kept
+20 um there too. The core runs from x = 20.24 to 2,679.96 and from y = 5.44
+(21.76 in the edge floorplan) to 2,045.44 um, which makes it 2,659.72 x
+2,040.00 um (5.426 mm\ :sup:`2`, 5.382 in the edge floorplan). The table and
+the utilization below are those of the edge floorplan. The band is under a
+soft blockage and adds almost no placeable area (a sliver between the band
+and the taller halos), so the banded floorplan starts at 57.3% of 1.676
+mm\ :sup:`2` (``fp-d-7``).
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +134,11 @@ north face. The orientations turn the faces as follows:
   (bank 3). Their shared write bus comes from FFT stage 11 and runs up the
   gap beside column E.
 
-The macros of row R1 stand on the core's south edge, so the write faces of
-``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and ``u_reorder.u_bank0`` (about
-40 bits each) look at the die edge with no channel below them. The router
+In the edge floorplan the macros of row R1 stand on the core's south edge, so
+the write faces of ``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and
+``u_reorder.u_bank0`` (about 40 bits each) look at the die edge with no
+channel below them. The banded floorplan puts three rows in front of them
+(see South band), and its band's rails and spare groups stand there too. The router
 takes their wires round the macros' south faces on met1 to met4, partly in
 the 20 um margin outside the core, and above C4 it does the same in the north
 margin. In ``int-1``, 117 nets have routed wire below the core and 638 above
@@ -287,12 +298,12 @@ for the tap cells, the via stacks under the met4 straps and the spare groups
 of the band (see Spare pool). The top row of the band lies 10.6 um below a
 32x256 face and 12.3 um below a 32x512 face.
 
-The band takes none of the placeable area. A soft blockage over it
+The band takes almost none of the placeable area. A soft blockage over it
 (``flow/channel_blockages.tcl``) keeps the logic out at global placement, so
 that the band stays free for the cells that repair, the tree builder under
 the taps and the antenna stage put there, as the halos stay free for the
-macros' wires. Counted as placeable, the band would take the start from
-57.4% to about 56.5%. The floorplan check holds the blockage over the whole
+macros' wires. The start is 57.3% (``fp-d-7``), against 57.4% in the edge
+floorplan, and counted as placeable the band would take it to about 56.5%. The floorplan check holds the blockage over the whole
 band and finds no cell of the floorplan database in it.
 
 The met5 straps keep their places (the lowest VSS strap at y = 35.36 um and
@@ -1640,8 +1651,12 @@ The floorplan check measures the share of each unit's cell area whose
 centres lie in its boxes, and fails under 90% with ``UNIT_PLACEMENT =
 script``. ``make check-floorplan-unit-moved`` moves the combiner's cells into
 the W2 slot in a copy of the placement and sees the check fail. A second
-placement draw (the placer's seed 2, ``PLACEMENT_DRAW = 2``) is taken to
-global routing beside the default in ``fp-d-8``.
+placement draw (the placer's seed 2, ``PLACEMENT_DRAW = 2``) kept every
+unit at 99.7% or more inside its area, but stopped in global routing on
+congestion at the south mouth of the gap between W and W2 beside row R3, up
+to 270% of what detailed routing can fill (``fp-d-8``). The regions fix the
+units' places, but not the congestion at that mouth, which another draw can
+raise past what routes.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
@@ -1718,10 +1733,11 @@ from a group. On the first cut (``route-1``) it had 116 groups.
 Clock trees
 ~~~~~~~~~~~
 
-The flow builds the tree builder's own tree for each clock (``CLOCK_STRUCTURE
-= stock``, the default). With ``CLOCK_STRUCTURE = designed``, both clocks run
-on a structure that ``flow/clock_tree.tcl`` builds in the hook before the
-flow's tree step, which then keeps it (``CTS_ARGS = -keep_tree``). The script finds its objects by query: the lanes from the
+Both clocks run on a structure that ``flow/clock_tree.tcl`` builds in the
+hook before the flow's tree step, which then keeps it (``CLOCK_STRUCTURE =
+designed``, the default of release 1.1, with ``CTS_ARGS = -keep_tree``).
+``CLOCK_STRUCTURE = stock`` gives the tree builder's own tree for each clock,
+as in release 1.0. ``clk-13`` compares the two on the final layouts. The script finds its objects by query: the lanes from the
 placed macros, the clock pins, the clock gates, the macros' clock pins and
 the registers on port paths. It holds no coordinate of this floorplan, so it
 follows the macro grid when that changes.
@@ -1830,6 +1846,13 @@ from the taps above the 95% target, the 0.2 ns steps of the delay cells and
 the spread inside each tap's tree; how much each adds was not measured. On the way to the latest taps the trunk to the hub takes
 0.94 ns and a gate 0.45 to 0.57 ns (``clk-2``, ``clk-5``).
 
+On the final layouts of the adopted grid (``clk-13``) the figures change.
+Over every register and macro clock pin the structure's ``clk_sample`` skew
+at ss is 0.565 ns against the stock tree's 0.640 ns, whose macros' clock pins
+come late, and its ``hclk`` skew 0.509 ns against 0.250 ns. The clock network
+draws 37.2 mW against 27.1 mW, mostly in the trunk's and taps' size-16 cells
+and the 859 delay cells, and sign-off's setup slack is 35 ps larger.
+
 ``flow/check_clocks.tcl`` (``make clocks``) reports the insertion delay and
 skew of each clock at each corner, with that corner alone loaded, and the
 range of the macros' clock pins. Sign-off's clocks check judges the registers
@@ -1875,7 +1898,13 @@ then hold to a margin of 0.02 ns, routes the nets it changed, extracts them
 again and is undone if it left timing worse. The rounds extract the max
 rules for both corners, so hold is then read again at the fast corner on
 the min extraction, and if it is under 0.02 ns a hold repair to 0.03 ns
-adds buffers, which alone are legalized and routed. Antenna repair and routing then
+adds buffers, which alone are legalized and routed. A slew repair 10%
+inside the limits follows, and since it buffers without regard to timing
+(in ``fp-d-2`` a ``clkbuf_1`` in the reset tree cost 0.924 ns of recovery
+slack), setup is repaired again on the changed wires whenever it ends below
+what the stage found. Rerouted wires can detour and miss the limit again, so
+the pair repeats up to three times (``fp-d-7``: 67 pins, then 5, 2 and
+none). Antenna repair and routing then
 repeat up to three times, because a rerouted net can break the antenna rule
 on another layer, and the stage fails if a violation is left. The fill goes
 back in last. The stage stops the flow if setup or hold came out more than
