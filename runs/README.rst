@@ -545,6 +545,24 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 2,120 tracks over 115%, 239 gcell edges short
      - not routed
      - not recorded
+   * - ``clk-13`` (`clk_13.rst <clk_13.rst>`__)
+     - the final layouts of ``fp-d-7`` (designed structure) and ``route-7`` (stock trees), ``make clock-figures-layout``
+     - clock figures at ss and ff, no stage run
+     - sign-off: +0.135 against +0.100 (func, ss)
+     - not rerun
+     - sign-off +0.095 against +0.060
+     - not rerun
+     - not rerun
+     - not rerun
+   * - ``signoff-7`` (`signoff_7.rst <signoff_7.rst>`__)
+     - commit ``36bf633``, fresh clone, ``FLOORPLAN=banded UNIT_PLACEMENT=script CLOCK_STRUCTURE=designed RESPIN_WEAK_CAP=0.09``
+     - ``make signoff``: both revisions, SIGNOFF PASS, every own check passes
+     - sign-off: +0.136 (func, ss) in both; flow reading +0.135
+     - 0
+     - sign-off +0.095 (base), +0.025 (respin, shift, ff)
+     - as ``fp-d-7``
+     - 0 (sign-off)
+     - 1.152 (sign-off)
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -698,3 +716,11 @@ on the core's edge, so it was not adopted.
 release 1.0: ``make signoff`` in a fresh clone of commit ``8bc2c2f`` built
 both layouts byte for byte as ``route-7`` and ``respin-eco-5`` and gave
 SIGNOFF PASS for both revisions, with every own check passing, in 77 minutes.
+
+``signoff-7`` (`signoff_7.rst <signoff_7.rst>`__): ``make signoff`` with the
+release 1.1 options on commit ``36bf633``, from a fresh clone, built the base
+byte for byte as ``fp-d-7`` and gave SIGNOFF PASS for both revisions with
+every own check passing: setup +0.136 ns at func ss in both, hold +0.095 ns
+(base) and +0.025 ns (respin, shift mode, a new path through the respin's
+spare gates), the antenna stage with nothing to mend, 0 DRC markers and a
+clean LVS.
