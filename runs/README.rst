@@ -563,6 +563,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - as ``fp-d-7``
      - 0 (sign-off)
      - 1.152 (sign-off)
+   * - ``handoff-5`` (`handoff_5.rst <handoff_5.rst>`__)
+     - the build folder of ``signoff-7``, release 1.1 options
+     - ``make handoff handoff-notes``: both revisions' views, no stage rebuilt
+     - as ``signoff-7``
+     - as ``signoff-7``
+     - as ``signoff-7``
+     - as ``fp-d-7``
+     - as ``signoff-7``
+     - as ``signoff-7``
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
