@@ -130,7 +130,8 @@ inside the block, with the macros' clock pins on the tree of their clock.
 Because the trees are deep, the registers see each edge several nanoseconds
 after the pin. The Liberty models carry this delay in their arcs, so the chip
 must time the block through the models and balance its own tree against
-them. Sign-off's mean arrival at the port registers in run ``handoff-1``:
+them. Sign-off's mean arrival at the port registers in the release run
+``signoff-7`` (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +141,20 @@ them. Sign-off's mean arrival at the port registers in run ``handoff-1``:
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk_sample``
-     - 4.467 ns
-     - 2.522 ns
-     - 1.696 ns
+     - 3.933 ns
+     - 2.224 ns
+     - 1.518 ns
    * - ``hclk``
-     - 3.804 ns
-     - 2.182 ns
-     - 1.467 ns
+     - 3.173 ns
+     - 1.812 ns
+     - 1.237 ns
+
+Against release 1.0's trees, measured the same way on OpenROAD's extraction
+at the slow corner (run ``clk-13``), the mean arrival at the port registers
+came 0.08 ns earlier for ``clk_sample`` (4.017 against 4.093 ns) and 0.90 ns
+earlier for ``hclk`` (3.151 against 4.052 ns), so a chip balanced to
+release 1.0 must take its own tree's delay down by as much; the timing
+models carry the new arrivals.
 
 The block has two reset pins, one for each clock domain. ``rst_sample_n`` is
 asserted asynchronously and released inside the block through a two-flop
@@ -179,10 +187,11 @@ east edge, where the abstract gives each strap a pin shape of its own
 (1.6 um long). Sign-off's drop analysis takes its sources at these points,
 1 um inside the die.
 
-The block drew 228.5 mW at the slow corner on the sign-off workload (run
-``signoff-4``), which is about 143 mA on each rail at 1.60 V. The
-specification gives the block 3% of the supply as static drop on each rail,
-counted from the strap ends, and run ``signoff-4`` measured 0.35% (5.6 mV),
+The block drew 241.1 mW at the slow corner on the sign-off workload (run
+``signoff-7``, release 1.1; 228.5 mW in release 1.0), which is about 151 mA
+on each rail at 1.60 V. The specification gives the block 3% of the supply as
+static drop on each rail, counted from the strap ends, and run ``signoff-7``
+measured 0.36% (5.7 mV),
 with each macro counted at 4 mW. Drops add across the levels, so the chip's
 grid from its pads to the strap ends must stay within whatever its own budget
 leaves after the block's 3%.
@@ -211,6 +220,13 @@ supply straps at their ends.
      - met5
      - the straps, each with a 1.6 um end piece at both edges
 
+Besides the straps, the ``VDD`` pin has one met5 stripe from (779.36, 6.90)
+to (862.38, 10.10) um that feeds the south band's rails, and the ``VSS`` pin
+two pieces along the core's north edge, (87.29, 2,026.5) to
+(224.59, 2,029.7) um and (222.99, 2,040.1) to (2,640.05, 2,043.3) um (run
+``handoff-5``). They lie inside the blocked outline and need no connection
+from the chip.
+
 ``doc/handoff/pin_order.txt`` gives the side, layer, order and centre of every
 signal pin, counted on each side from its south or west end. The pins keep the
 floorplan's order: each bus is grouped and ordered by bit, with bit 0 at the
@@ -230,19 +246,22 @@ gate and diffusion areas of each pin and the diodes on its net.
 
 Each input drives one cell inside the block, most often a buffer or
 a hold delay cell, with a gate area of 0.126 to 0.495 um\ :sup:`2`. The
-exceptions are the two clock pins, which each drive an
-inverter of the tree's root (3.96 um\ :sup:`2`), ``in_sweep_start`` and
-``scan_en`` (1.98 and 1.485 um\ :sup:`2`), and the eight unread inputs, which
-drive nothing. Six inputs already have a diode on their net inside the block
-(``rst_sample_n``, ``in_delay[0]`` to ``in_delay[2]``, ``out_ready`` and
-``scan_mode``, 0.4347 um\ :sup:`2` each), placed by the router's antenna
-repair. Every output is driven by a cell with at least
-0.34 um\ :sup:`2` of drain diffusion, most by a ``sky130_fd_sc_hd__buf_2``
-(0.4455 um\ :sup:`2`). A long wire of the chip into an input without a diode
-should get a diode at the chip's side, and the chip's check must read the
-block's values from the abstract, since the block's own check knows nothing
-of the chip's wires. These figures are from the base revision of run
-``handoff-1``.
+exceptions are the two clock pins, ``clk_sample`` with the
+``sky130_fd_sc_hd__clkinv_16`` at the head of its trunk (4.608 um\ :sup:`2`)
+and ``hclk`` with a ``sky130_fd_sc_hd__clkbuf_16`` (0.852 um\ :sup:`2`),
+``scan_en`` (2.97 um\ :sup:`2`), and the eight unread inputs, which drive
+nothing. 24 inputs already have a diode on their net inside the block
+(0.4347 um\ :sup:`2` each), placed by the router's antenna repair: 20 of the
+28 sample bits, ``in_sweep_start``, ``in_delay[1]``, ``in_delay[3]`` and
+``hwdata[18]``; ``doc/handoff/pin_order.txt`` names them. Every output is
+driven by a cell with at least 0.34 um\ :sup:`2` of drain diffusion, most by a
+``sky130_fd_sc_hd__buf_2`` (0.4455 um\ :sup:`2`). A long wire of the chip into
+an input without a diode should get a diode at the chip's side, and the chip's
+check must read the block's values from the abstract, since the block's own
+check knows nothing of the chip's wires. These figures are from the base
+revision of release 1.1 (run ``handoff-5``); the values behind 133 of the
+215 pins differ from release 1.0's, since other cells and wires now stand
+behind them.
 
 Scan and test modes
 -------------------
@@ -259,13 +278,13 @@ and its chain, and no chain inverts.
      - flops
    * - 0
      - ``hclk``
-     - 281
-   * - 1
+     - 287
+   * - 1, 4, 7, 10, 13
      - ``clk_sample``
-     - 1,078
-   * - 2 to 15
+     - 1,080 each
+   * - 2, 3, 5, 6, 8, 9, 11, 12, 14, 15
      - ``clk_sample``
-     - 1,079 each
+     - 1,081 each
 
 ``scan_en`` selects shift in every scan flop and is also the test enable of
 each clock gate, so all gated clocks run while it is high. ``scan_mode`` is
@@ -274,8 +293,8 @@ held high for the whole test. It bypasses the reset synchronizer, so that
 run at 25 MHz, in phase, from one timing generator, so the block's
 constraints time the two domains together in that mode. Shift and capture
 cycles are both timed in ``ofdr_combiner_shift.sdc``. The chains were shifted
-end to end in simulation on the final netlist of run ``handoff-1`` (16,465
-flops, 1,207 bits a chain, no mismatch). No ATPG patterns come with the block,
+end to end in simulation on the final netlist of run ``signoff-7``
+(16,497 flops, 1,209 bits a chain, no mismatch). No ATPG patterns come with the block,
 and its fault coverage has not been measured.
 
 Revisions
@@ -296,19 +315,59 @@ laser off, every segment after the first lies below the fade floor, and a
 sweep sets bit 10 only in the respin. ``doc/handoff/spare_map.txt`` lists every
 spare group with its cells and places, and which of them the respin uses.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 rebuilt the base layout on a new floorplan and clock structure,
+and the respin on that base. What the chip connects to stays as it was:
+
+- Pins: none moved. The pin order of release 1.0 (``doc/handoff/pin_order.txt``
+  at commit ``8bc2c2f``) and that of release 1.1 agree for all 215 signal pins
+  in side, order, name, direction, layer and centre, compared line by line.
+  The antenna values behind 133 pins changed, as section 'Antennas at the
+  pins' gives.
+- Die and abstract: the outline is still 2,700 x 2,068 um, and the abstract
+  still blocks all of it on every layer from li1 to met5. Inside it, the
+  core's south edge came down from 20 um to 5.44 um above the die's edge, so
+  that a band of rows stands in front of the SRAMs of the southern row; cells
+  now stand from 5.44 um up. The band is under a soft placement blockage,
+  which the chip does not see. The core is 2,659.72 x 2,040.00 um.
+- Power: the supply pins are the same 74 straps of each net at the same
+  places, with the same end pieces. The grid gained one VDD met5 stripe inside
+  the block, from (779.36, 6.90) to (862.38, 10.10) um, which feeds the
+  band's rails; it lies inside the blocked outline. The block draws
+  241.1 mW against 228.5 mW at the slow corner, most of the difference in
+  the clock network (37.2 against 27.1 mW), and the drop stays at 0.36%.
+- Clocks: the clock trees are the project's designed structure (entry
+  buffers, trunks along the channels, the clock gates at a hub and taps, the
+  tree builder's trees below the taps) in place of the tree builder's own. The
+  mean arrival at the port registers came about 0.08 ns earlier for
+  ``clk_sample`` and 0.90 ns earlier for ``hclk`` at the slow corner
+  (section 'Clocks and resets'), and the timing models carry the new
+  figures. Each clock pin now drives a
+  different first cell (section 'Antennas at the pins').
+- Scan: the spare pool grew from 109 to 122 groups, so the chains are
+  1,209 bits long instead of 1,207 (section 'Scan and test modes'). The scan
+  ports and their order are unchanged.
+- Timing at the ports: the budgets and constraints are unchanged. Sign-off's
+  setup slack at the slow corner rose from +0.100 to +0.136 ns and hold at the
+  fast corner from +0.060 to +0.095 ns.
+
 What is not signed off
 ----------------------
 
-Both revisions are signed off on the same base layout (``route-7``). Run
-``signoff-4`` gave the base SIGNOFF PASS with setup +0.100 ns and hold
-+0.060 ns at their worst corners, and run ``signoff-5`` gave the respin
-SIGNOFF PASS with +0.100 ns and +0.063 ns, the frozen table unchanged and no
-cell added, moved or resized. Neither has a slew, load or antenna miss, and
-both have 0 DRC markers and a clean LVS. ``doc/handoff/timing_base.txt`` and
-``doc/handoff/timing_respin.txt`` come from those two reports. The release
-run ``signoff-6`` (release 1.0, commit ``8bc2c2f``) built both layouts again
-from a clean checkout, byte for byte the same, and gave the same verdicts and
-figures.
+Both revisions of release 1.1 are signed off on the same base layout, the
+banded floorplan with the units placed by script and the designed clock
+structure (``fp-d-7``). Run ``signoff-7`` (the settings of commit
+``edbdd67`` as options on ``36bf633``, from a clean checkout) gave the base
+SIGNOFF PASS with setup +0.136 ns and hold +0.095 ns at their worst corners,
+and the respin SIGNOFF PASS with +0.136 ns and +0.025 ns, the frozen table
+unchanged and no cell added, moved, removed or resized. Neither has a slew,
+load or antenna miss, and both have 0 DRC markers and a clean LVS.
+``doc/handoff/timing_base.txt`` and ``doc/handoff/timing_respin.txt`` come
+from its reports. The release run of ``edbdd67`` is still to be recorded.
+Release 1.0 (commit ``8bc2c2f``, release run ``signoff-6``) stays as it was
+signed off.
 
 The SRAM macros have typical timing views only, so paths through them are
 estimates at the slow and fast corners, and their power and the IR drop are

@@ -151,11 +151,17 @@ scan-shift`` on the placed netlist written on 2026-12-22 at 03:58 UTC
 On that netlist of run ``route-4``, with the clock trees and the spare flops,
 the 16,465 scan flops lie on the 16 chains (281 on ``hclk`` in chain 0, 1,078
 or 1,079 on ``clk_sample`` in each of the others), and 1,207 bits shifted
-through each with no mismatch.
+through each with no mismatch. On the final netlist of release 1.1 (run
+``signoff-7``, base and respin), the 16,497 scan flops lie on the 16 chains
+(287 on ``hclk`` in chain 0, 1,080 or 1,081 on ``clk_sample`` in each of the
+others), and 1,209 bits shifted through each with no mismatch.
 
 The clock check passed on the tree step's database of run ``clk-9`` at both
-corners, with placement parasitics (``runs/clk_9.rst`` has its rows). It has
-not yet run on a routed database with the new clock structure.
+corners, with placement parasitics (``runs/clk_9.rst`` has its rows), and on
+the routed database of the designed clock structure in run ``signoff-7`` at
+both corners, with the flow's extraction (``clk_sample`` 3.876 ns mean and
+0.519 ns spread over 16,210 sinks at the slow corner, ``hclk`` 3.117 and
+0.452 ns over 287).
 
 .. list-table:: four-state start-up
    :header-rows: 1
