@@ -131,7 +131,7 @@ Because the trees are deep, the registers see each edge several nanoseconds
 after the pin. The Liberty models carry this delay in their arcs, so the chip
 must time the block through the models and balance its own tree against
 them. Sign-off's mean arrival at the port registers in the release run
-``signoff-7`` (release 1.1):
+``signoff-8`` (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +188,9 @@ east edge, where the abstract gives each strap a pin shape of its own
 1 um inside the die.
 
 The block drew 241.1 mW at the slow corner on the sign-off workload (run
-``signoff-7``, release 1.1; 228.5 mW in release 1.0), which is about 151 mA
+``signoff-8``, release 1.1; 228.5 mW in release 1.0), which is about 151 mA
 on each rail at 1.60 V. The specification gives the block 3% of the supply as
-static drop on each rail, counted from the strap ends, and run ``signoff-7``
+static drop on each rail, counted from the strap ends, and run ``signoff-8``
 measured 0.36% (5.7 mV),
 with each macro counted at 4 mW. Drops add across the levels, so the chip's
 grid from its pads to the strap ends must stay within whatever its own budget
@@ -293,7 +293,7 @@ held high for the whole test. It bypasses the reset synchronizer, so that
 run at 25 MHz, in phase, from one timing generator, so the block's
 constraints time the two domains together in that mode. Shift and capture
 cycles are both timed in ``ofdr_combiner_shift.sdc``. The chains were shifted
-end to end in simulation on the final netlist of run ``signoff-7``
+end to end in simulation on the final netlist of the release run ``signoff-8``
 (16,497 flops, 1,209 bits a chain, no mismatch). No ATPG patterns come with the block,
 and its fault coverage has not been measured.
 
@@ -358,14 +358,15 @@ What is not signed off
 
 Both revisions of release 1.1 are signed off on the same base layout, the
 banded floorplan with the units placed by script and the designed clock
-structure (``fp-d-7``). Run ``signoff-7`` (the settings of commit
-``edbdd67`` as options on ``36bf633``, from a clean checkout) gave the base
-SIGNOFF PASS with setup +0.136 ns and hold +0.095 ns at their worst corners,
-and the respin SIGNOFF PASS with +0.136 ns and +0.025 ns, the frozen table
-unchanged and no cell added, moved, removed or resized. Neither has a slew,
-load or antenna miss, and both have 0 DRC markers and a clean LVS.
+structure (``fp-d-7``). The release run ``signoff-8`` (commit ``edbdd67``,
+from a clean checkout) gave the base SIGNOFF PASS with setup +0.136 ns and
+hold +0.095 ns at their worst corners, and the respin SIGNOFF PASS with
++0.136 ns and +0.025 ns, the frozen table unchanged and no cell added,
+moved, removed or resized. Neither has a slew, load or antenna miss, and both
+have 0 DRC markers and a clean LVS. Run ``signoff-7`` had given the same
+verdicts on the same layouts before the defaults changed.
 ``doc/handoff/timing_base.txt`` and ``doc/handoff/timing_respin.txt`` come
-from its reports. The release run of ``edbdd67`` is still to be recorded.
+from the reports of ``signoff-7``, whose layouts the release run built again.
 Release 1.0 (commit ``8bc2c2f``, release run ``signoff-6``) stays as it was
 signed off.
 

@@ -563,6 +563,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - as ``fp-d-7``
      - 0 (sign-off)
      - 1.152 (sign-off)
+   * - ``signoff-8``, release run (`signoff_8.rst <signoff_8.rst>`__)
+     - commit ``edbdd67`` (release 1.1), fresh clone, empty build folder
+     - ``make signoff``: both revisions, SIGNOFF PASS (lock not applicable in that folder; passed alone), every own check passes
+     - sign-off: +0.136 (func, ss) in both; flow reading +0.135
+     - 0
+     - sign-off +0.095 (base), +0.025 (respin, shift, ff)
+     - as ``fp-d-7``
+     - 0 (sign-off)
+     - 1.152 (sign-off)
    * - ``handoff-5`` (`handoff_5.rst <handoff_5.rst>`__)
      - the build folder of ``signoff-7``, release 1.1 options
      - ``make handoff handoff-notes``: both revisions' views, no stage rebuilt
@@ -733,3 +742,8 @@ every own check passing: setup +0.136 ns at func ss in both, hold +0.095 ns
 (base) and +0.025 ns (respin, shift mode, a new path through the respin's
 spare gates), the antenna stage with nothing to mend, 0 DRC markers and a
 clean LVS.
+
+``signoff-8`` (`signoff_8.rst <signoff_8.rst>`__) is the release run of
+release 1.1: ``make signoff`` in a fresh clone of commit ``edbdd67`` built
+both layouts byte for byte as ``signoff-7`` and gave SIGNOFF PASS for both
+revisions, with every own check passing, in 148 minutes.
