@@ -41,7 +41,7 @@ EXPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/export_stage.tcl
 REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved \
-  check-floorplan-thin-band check-floorplan-unit-moved check-slack \
+  check-floorplan-thin-band check-floorplan-unit-moved check-floorplan-south-pin-moved check-slack \
   wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
   antenna antenna-report-test FORCE
 all: final
@@ -255,6 +255,22 @@ check-floorplan-unit-moved: build/flow/place/ofdr_combiner.def
 	! UNIT_PLACEMENT=script STAGE_ODB=$(CURDIR)/build/flow/place/unit_moved.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
 	  $(PNR_RUN) flow/check_floorplan.tcl | tee build/flow/place/unit_moved.log
 	grep -q "^FAIL unit_place: combiner" build/flow/place/unit_moved.log
+
+# The floorplan check must pass the placement and fail on a copy with scan_in[3] under the macro of
+# row R1 west of its gap and the pins of chains 12 and 13 swapped
+check-floorplan-south-pin-moved: build/flow/place/ofdr_combiner.def
+	UNIT_PLACEMENT=$(UNIT_PLACEMENT) STAGE_ODB=$(RESULTS)/3_place.odb START_CELLS=build/flow/floorplan/logic_cells.txt \
+	  $(PNR_RUN) flow/check_floorplan.tcl | tee build/flow/place/south_pin_good.log
+	grep -q "^PASS south_pin_clear" build/flow/place/south_pin_good.log
+	grep -q "^PASS south_pin_order" build/flow/place/south_pin_good.log
+	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CURDIR)/build/flow/place/south_pin_moved.odb \
+	  $(PNR_RUN) tests/move_south_pin.tcl
+	! UNIT_PLACEMENT=$(UNIT_PLACEMENT) STAGE_ODB=$(CURDIR)/build/flow/place/south_pin_moved.odb \
+	  START_CELLS=build/flow/floorplan/logic_cells.txt \
+	  $(PNR_RUN) flow/check_floorplan.tcl | tee build/flow/place/south_pin_moved.log
+	grep -q "^FAIL south_pin_clear: .*scan_in\[3\] at" build/flow/place/south_pin_moved.log
+	grep -q "^FAIL south_pin_order: chain 12:" build/flow/place/south_pin_moved.log
+	grep -q "^FAIL south_pin_order: chain 13:" build/flow/place/south_pin_moved.log
 
 # Negative slack at placement fails unless signoff/pending lists it
 check-slack: build/flow/place/ofdr_combiner.def

@@ -212,9 +212,10 @@ finding whose fix is not in the flow is marked open.
        the spare lines, the region names and the supply figures.
      - serious
      - The floorplan document describes the adopted grid, derives its widths
-       and gives the region starts of ``int-1``. Open: the floorplan check still names its regions by the
-       plan's columns. The pending row ``start_utilization`` is gone, since
-       the check passes at 57.4% (``signoff-4``).
+       and gives the region starts of ``int-1``. The floorplan check names
+       its regions by this grid's columns (W, W2, E2, E) since the fix of
+       F8. The pending row ``start_utilization`` is gone, since the check
+       passes at 57.4% (``signoff-4``).
      - floorplan check on the placement of ``int-1`` and of ``route-7``
        (189 of 189 items)
    * - F2
@@ -278,14 +279,20 @@ finding whose fix is not in the flow is marked open.
        ``fp-c-2`` record still names C0.
      - minor
      - The floorplan document says that both margins carry signal wiring and
-       that the chip's routing must keep out of them (117 nets below the
-       core and 638 above it in ``int-1``, pin nets included). Open: the
-       ``fp-c-2`` record and the integration notes. A pin on such a face has
-       no row in front of it, so the antenna stage's buffer lands over 100 um
-       away and its wire can still break the rule (``clk-12``, 585.87
-       against 400). Fixed by the banded floorplan: three rows stand in
-       front of every write face of row R1.
-     - ``int-1``; ``fp-d-7`` (antenna stage with nothing to mend)
+       that the chip's routing must keep out of them (117 nets below the core
+       and 638 above it in ``int-1``, pin nets included), and its wire demand
+       no longer says that signals pass only through channels and gaps. The
+       integration notes say the same to the chip, with the counts of
+       ``demand-1`` (567 nets above the core and 118 below it in ``route-7``),
+       and the ``fp-c-2`` record has a note that C0 is the first cut's name and
+       that this grid has no C0. A pin on such a face has no row in front of
+       it, so the antenna stage's buffer lands over 100 um away and its wire
+       can still break the rule (``clk-12``, 585.87 against 400). Fixed by the
+       banded floorplan: three rows stand in front of every write face of row
+       R1. Open: the nets in the margins of the release 1.1 layout were not
+       counted.
+     - ``int-1``; ``demand-1``; ``fp-d-7`` (antenna stage with nothing to
+       mend)
    * - F7
      - ``flow/pins.tcl`` holds the south openings and the channel centres
        as numbers that repeat the macro placement's arithmetic, so a width
@@ -295,9 +302,18 @@ finding whose fix is not in the flow is marked open.
      - ``flow/memory_grid.tcl`` holds the grid's row tops, column edges
        and halo, and both the macro placement and ``flow/pins.tcl`` read it,
        so the channel centres and south openings follow a width change. The
-       floorplan check still does not check the south pins.
+       floorplan check holds every scan pin to the south edge
+       (``south_pin_edge``), to the order that ``flow/pins.tcl`` gives them
+       from the west, ``scan_en``, ``scan_mode`` and then each chain's pair
+       from 0 to 15 (``south_pin_order``), and clear of the macros of row R1
+       and their halos (``south_pin_clear``). A pin may stand on the first
+       track at a halo's edge, up to half a track inside, as ``scan_in[7]``,
+       ``scan_in[10]`` and ``scan_in[14]`` do.
      - rebuild of ``route-7`` from the shared grid, final DEF byte for byte
-       the same (sha256 ``2117f41dbd1f9c6a``)
+       the same (sha256 ``2117f41dbd1f9c6a``); ``make
+       check-floorplan-south-pin-moved`` passes the placement and fails a
+       copy with ``scan_in[3]`` under ``u_fft.u_delay1_lower`` and the pins
+       of chains 12 and 13 swapped
    * - F8
      - The floorplan check was fitted to the design: the east band accepts
        any channel of column E that holds the middle of the output bus, the

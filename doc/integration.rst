@@ -220,6 +220,16 @@ supply straps at their ends.
      - met5
      - the straps, each with a 1.6 um end piece at both edges
 
+The block's own signal wiring also runs outside its core, in the margins
+between the core and the die edge on the north and south sides, because the
+channel along the north edge is short of tracks and the write faces of the
+southern row of SRAMs look at the south edge. In release 1.0's layout 567 nets
+had wire in the 22.56 um above the core and 118 in the 21.76 um below it (run
+``demand-1``). Release 1.1 keeps the north margin and leaves 5.44 um below the
+core, and its nets there were not counted. The chip's routing must therefore
+keep out of both margins as well as the core, so the blockage must not be
+trimmed to the core area.
+
 Besides the straps, the ``VDD`` pin has one met5 stripe from (779.36, 6.90)
 to (862.38, 10.10) um that feeds the south band's rails, and the ``VSS`` pin
 two pieces along the core's north edge, (87.29, 2,026.5) to

@@ -391,6 +391,7 @@ if {$floorplan eq "banded"} {
 # Pins: sides, buses grouped and ordered by bit, bands beside their logic, layers met1 to met4
 set sides {clk_sample west rst_sample_n west in_* west out_* east scan_* south h* north}
 set on_edge {}
+set pin_places {}
 set misplaced 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -435,6 +436,7 @@ foreach bterm [$block getBTerms] {
   }
   set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
   dict lappend on_edge $side [list $along $name]
+  dict set pin_places $name [list $side $along [$box xMin] [$box xMax] [$layer getPitch]]
   if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
     dict lappend buses $base [list $index $along $side]
   }
@@ -493,6 +495,96 @@ if {[info exists edge(W)]} {
       }
     }
     result [expr {![llength $outside]}] pin_band "$side pins within $text ([um $from] to [um $to] um)[expr {[llength $outside] ? ", not [lrange $outside 0 3]" : ""}]"
+  }
+}
+
+# South scan pins. pins.tcl puts scan_en and scan_mode at the west end of the core, then takes the
+# chains in order and gives each pair the opening nearest the middle of its chain's strip, with the
+# strips running west to east by chain and every opening filled from its west end. Along the edge the
+# pins thus run scan_en, scan_mode, scan_in[0], scan_out[0], scan_in[1] and so on to scan_out[15].
+# A chain whose nearest opening is full can fall back to one west of an earlier chain, far from its
+# strip, and the check fails that as well.
+set scan_pins {scan_en scan_mode}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set unplanned {}
+set south_pins {}
+dict for {name place} $pin_places {
+  if {[string match scan_* $name] && $name ni $scan_pins} {
+    lappend unplanned $name
+  }
+  if {[lindex $place 0] eq "south"} {
+    lappend south_pins [list [lindex $place 1] $name]
+  }
+}
+set missing {}
+set off_edge {}
+foreach name $scan_pins {
+  if {![dict exists $pin_places $name]} {
+    lappend missing $name
+  } elseif {[lindex [dict get $pin_places $name] 0] ne "south"} {
+    lappend off_edge "$name ([lindex [dict get $pin_places $name] 0])"
+  }
+}
+set problems [concat \
+  [expr {[llength $missing] ? [list "missing [join [lrange $missing 0 3] ", "]"] : {}}] \
+  [expr {[llength $unplanned] ? [list "not planned [join [lrange $unplanned 0 3] ", "]"] : {}}] \
+  [expr {[llength $off_edge] ? [list "off the south edge [join [lrange $off_edge 0 3] ", "]"] : {}}]]
+result [expr {![llength $problems]}] south_pin_edge \
+  "[llength $scan_pins] scan pins of 16 chains on the south edge[expr {[llength $problems] ? ", [join $problems ", "]" : ""}]"
+
+set south_scan [lmap pin [lsort -real -index 0 $south_pins] {
+  expr {[string match scan_* [lindex $pin 1]] ? [lindex $pin 1] : [continue]}
+}]
+set pin_groups [list "scan_en and scan_mode" {scan_en scan_mode}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend pin_groups "chain $chain" [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set expected 1
+foreach {group names} $pin_groups {
+  set found [lmap name $names {
+    set rank [lsearch -exact $south_scan $name]
+    expr {$rank < 0 ? "none" : $rank + 1}
+  }]
+  set wanted [list $expected [expr {$expected + 1}]]
+  set where [join [lmap name $names {
+    expr {[dict exists $pin_places $name] ? "$name at [um [lindex [dict get $pin_places $name] 1]]" : "$name nowhere"}
+  }] ", "]
+  result [expr {$found eq $wanted}] south_pin_order \
+    "$group: $where um, scan pins [join $found " and "] of the south edge from the west, [join $wanted " and "] in the order of pins.tcl"
+  incr expected 2
+}
+
+# No south pin under a macro of row R1, the lowest of each column, or under its halo. pins.tcl starts
+# an opening at the halo's edge and rounds every pin to the nearest track of its layer, so a pin
+# centre up to half a track inside the halo stands on the opening's first track and is let through.
+if {![info exists edge(W)]} {
+  result 0 south_pin_clear "no row R1 to check against: macros stand in [llength $columns] columns, not 4"
+} else {
+  foreach column {W W2 E2 E} {
+    set inst [lindex [column_macros [lindex $edge($column) 0]] 0 4]
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set west_end [expr {[$box xMin] - ($halo eq "NULL" ? 0 : [$halo xMin])}]
+    set east_end [expr {[$box xMax] + ($halo eq "NULL" ? 0 : [$halo xMax])}]
+    set under {}
+    set at_edge {}
+    foreach pin $south_pins {
+      lassign [dict get $pin_places [lindex $pin 1]] side along x0 x1 pitch
+      set depth [expr {min($along - $west_end, $east_end - $along)}]
+      if {$depth > $pitch / 2} {
+        lappend under "[lindex $pin 1] at [um $along]"
+      } elseif {$x1 > $west_end && $x0 < $east_end} {
+        lappend at_edge "[lindex $pin 1] at [um $along]"
+      }
+    }
+    set text "[llength $under] south pins under [$inst getName] (row R1 of column $column)"
+    append text [expr {$halo eq "NULL" ? ", which has no halo," : " or its halo"}]
+    append text ", [um $west_end] to [um $east_end] um"
+    append text [expr {[llength $under] ? ": [join [lrange $under 0 3] ", "]" : ""}]
+    append text [expr {[llength $at_edge] ? "; on the first track at its edge: [join $at_edge ", "]" : ""}]
+    result [expr {![llength $under]}] south_pin_clear $text
   }
 }
 

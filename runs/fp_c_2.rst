@@ -162,6 +162,13 @@ spread along a channel or a gap, not traffic between units:
 The banks' shared write bus still has to reach channels C0, C1, C3 and C4 of
 column E, so the gap beside the banks carries it over the whole height.
 
+Note added after the run: C0 is the first cut's name for the channel below
+row R1. This grid has no C0, because row R1 stands on the core's south edge.
+The write face of bank 0 looks at the die edge, and the router takes its
+wires round the macro's south face, partly in the margin outside the core
+(the floorplan document, Macro grid). The banded floorplan of release 1.1
+(``fp-d-7``) puts a band of three rows between that face and the core's edge.
+
 Timing: the clock tree stage met setup by 0.322 ns and hold by 0.165 ns. At
 global routing two register paths inside the weight queue miss by 0.174 ns,
 and the recovery check of ``u_reset_sync.stage2`` into ``u_ifft_b`` misses by

@@ -332,9 +332,10 @@ leaves the band one row, and sees the check fail.
 Wire demand
 ~~~~~~~~~~~
 
-Signals cross the macro grid only in the channels and gaps, on met1 to met4,
-so the outline is set by how many wires must pass each of them against the
-tracks that are left there. ``flow/wire_demand.py`` (``make wire-demand``)
+Signals cross the macro grid in the channels, gaps and free slots on met1
+to met4, and some run in the margins outside the core (see Macro grid). The
+outline is set by how many wires must pass each passage against the tracks
+that are left there. ``flow/wire_demand.py`` (``make wire-demand``)
 measures both from a placed DEF and the LEFs. It finds the grid from the
 macros and the core from the DEF's rows, and names the regions as the
 overflow maps do: rows R1 to R4 and channels C1 to C4 from the south, columns
@@ -360,13 +361,14 @@ leave out the wires that run along a passage. The same count across the
 middle of each channel, split by the bands along it, gives the vertical
 wires through the channel. The tracks are those of the
 two layers that run across the cut (met2 and met4 past a row or across a
-channel, met1 and met3 past a column). A track counts after the grid only if no supply shape comes
-within its spacing anywhere along the cut: the met1 rails, the met4 straps,
-and the via stack with its met2 and met3 pads that joins every strap to every
-rail. The last track column applies the router's layer adjustments of
+channel, met1 and met3 past a column). A track counts after the grid only if
+no supply shape comes within its spacing anywhere along the cut: the met1
+rails, the met4 straps, and the via stack with its met2 and met3 pads that
+joins every strap to every rail. The usable tracks are those left after the
+supply shapes and the router's layer adjustments of
 ``flow/global_route_setup.tcl``.
 
-The third table counts the cell pins per 6.9 um gcell and the wire of nets
+The script also counts the cell pins per 6.9 um gcell and the wire of nets
 that lie inside one gcell, which the global router does not see, and turns
 them into the share of each layer that pin access takes. Every pin lands on
 met1 with a pad of 0.64 um of track (the pad at met1's minimum area and the
@@ -374,7 +376,8 @@ spacing on both sides). A pin whose net rises above met1 takes a met2 pad of
 0.76 um, and one whose net rises above met3 a met3 pad of 1.4 um for the
 stacked via. The local wire is split evenly between met1 and met2. The shares
 of the routed wire above each layer come from the layer table of the global
-route of the same placement, and the tracks per gcell from the cut tables.
+route of the same placement, and the tracks per gcell from the script's cut
+tables.
 
 For each channel the script also gives the area of its rows and of the cells
 placed in them, and the terminals there: cell pins, the macro pins on the
@@ -459,837 +462,39 @@ port), so the margins must stay free of the chip's own wiring.
 First cut
 ^^^^^^^^^
 
-The tables below are the script's output for the placement of run
-``fp-a-0``, the first cut built from commit ``edacc76``, on the plan's grid
-of that cut (2,750 x 2,115 um, columns W, W2, M and E, the free slots in row
-R1 of W2 and E, a channel C0). They use that grid's names: channels C0 to C4,
-column M in place of E2, and the gaps gW2-M and gM-E.
-
-Macro faces of the first cut
-""""""""""""""""""""""""""""
-
-.. list-table::
-   :header-rows: 1
-
-   * - macro
-     - face
-     - bits
-     - other ends by region (share)
-     - median distance um
-     - bits past a macro end
-   * - ``u_fft.u_delay1_lower`` (R1/W, N)
-     - S
-     - 40
-     - C0/W 78%, R1/west 10%, C1/W 6%
-     - 73
-     - 3
-   * - ``u_fft.u_delay1_lower`` (R1/W, N)
-     - N
-     - 35
-     - C1/W 92%, R2/gW-W2 6%, R1/W2 1%
-     - 25
-     - 1
-   * - ``u_fft.u_delay1_lower`` (R1/W, N)
-     - W
-     - 10
-     - R1/west 70%, R2/W 15%, C1/west 5%
-     - 302
-     - 1
-   * - ``u_fft.u_delay1_lower`` (R1/W, N)
-     - E
-     - 6
-     - R1/gW-W2 50%, C1/gW-W2 29%, R2/W 12%
-     - 342
-     - 0
-   * - ``u_reorder.u_bank0`` (R1/M, N)
-     - S
-     - 40
-     - C0/M 50%, C1/M 24%, R1/gW2-M 15%
-     - 200
-     - 12
-   * - ``u_reorder.u_bank0`` (R1/M, N)
-     - N
-     - 35
-     - C1/M 97%, R2/gM-E 1%, C2/M 1%
-     - 56
-     - 0
-   * - ``u_reorder.u_bank0`` (R1/M, N)
-     - W
-     - 10
-     - R1/gW2-M 30%, R2/gW2-M 26%, R2/M 25%
-     - 540
-     - 0
-   * - ``u_reorder.u_bank0`` (R1/M, N)
-     - E
-     - 6
-     - C1/M 50%, R1/gM-E 33%, C1/gM-E 17%
-     - 343
-     - 0
-   * - ``u_fft.u_delay1_upper`` (R2/W, N)
-     - S
-     - 40
-     - C1/W 56%, C1/west 12%, R2/west 11%
-     - 193
-     - 6
-   * - ``u_fft.u_delay1_upper`` (R2/W, N)
-     - N
-     - 35
-     - C2/W 92%, R2/gW-W2 6%, R1/W2 1%
-     - 27
-     - 1
-   * - ``u_fft.u_delay1_upper`` (R2/W, N)
-     - W
-     - 10
-     - R1/west 70%, R1/W 15%, C1/west 5%
-     - 297
-     - 1
-   * - ``u_fft.u_delay1_upper`` (R2/W, N)
-     - E
-     - 6
-     - C1/gW-W2 63%, R2/gW-W2 19%, R1/W 13%
-     - 108
-     - 0
-   * - ``u_reorder.u_bank1`` (R2/M, N)
-     - S
-     - 40
-     - C1/M 73%, C1/W2 14%, C1/gW2-M 5%
-     - 79
-     - 1
-   * - ``u_reorder.u_bank1`` (R2/M, N)
-     - N
-     - 35
-     - C2/M 95%, C1/M 4%, R2/gW2-M 0%
-     - 32
-     - 2
-   * - ``u_reorder.u_bank1`` (R2/M, N)
-     - W
-     - 10
-     - R2/gW2-M 51%, R1/M 25%, C2/M 14%
-     - 278
-     - 0
-   * - ``u_reorder.u_bank1`` (R2/M, N)
-     - E
-     - 6
-     - R2/gM-E 67%, C1/M 17%, C1/gM-E 8%
-     - 14
-     - 0
-   * - ``u_fft.u_delay5`` (R2/W2, N)
-     - S
-     - 42
-     - R2/W2 68%, C1/W2 28%, R2/gW-W2 2%
-     - 45
-     - 1
-   * - ``u_fft.u_delay5`` (R2/W2, N)
-     - N
-     - 34
-     - C2/W2 94%, R2/gW2-M 3%, R1/W2 1%
-     - 18
-     - 1
-   * - ``u_fft.u_delay5`` (R2/W2, N)
-     - W
-     - 9
-     - R2/gW-W2 100%
-     - 21
-     - 0
-   * - ``u_fft.u_delay5`` (R2/W2, N)
-     - E
-     - 4
-     - R2/gW2-M 100%
-     - 19
-     - 0
-   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
-     - S
-     - 42
-     - R2/E 84%, R2/gM-E 7%, C2/E 3%
-     - 45
-     - 2
-   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
-     - N
-     - 34
-     - C2/E 94%, C2/M 3%, R3/E 2%
-     - 24
-     - 1
-   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
-     - W
-     - 9
-     - R3/E 54%, C2/M 28%, C2/gM-E 19%
-     - 530
-     - 0
-   * - ``u_segment_buffer.u_spectrum_a`` (R2/E, N)
-     - E
-     - 4
-     - R2/east 75%, R3/E 25%
-     - 194
-     - 0
-   * - ``u_fft.u_delay2`` (R3/W, N)
-     - S
-     - 40
-     - C2/W 68%, R3/west 32%
-     - 63
-     - 0
-   * - ``u_fft.u_delay2`` (R3/W, N)
-     - N
-     - 35
-     - C3/W 92%, R3/gW-W2 6%, R1/W2 1%
-     - 60
-     - 1
-   * - ``u_fft.u_delay2`` (R3/W, N)
-     - W
-     - 10
-     - R3/west 90%, R1/W2 4%, C1/W2 1%
-     - 70
-     - 1
-   * - ``u_fft.u_delay2`` (R3/W, N)
-     - E
-     - 6
-     - R3/gW-W2 100%
-     - 18
-     - 0
-   * - ``u_reorder.u_bank2`` (R3/M, FS)
-     - S
-     - 35
-     - C2/M 98%, C1/M 1%, R2/gW2-M 0%
-     - 25
-     - 1
-   * - ``u_reorder.u_bank2`` (R3/M, FS)
-     - N
-     - 40
-     - C3/M 68%, C3/gW2-M 9%, R3/gW2-M 9%
-     - 17
-     - 6
-   * - ``u_reorder.u_bank2`` (R3/M, FS)
-     - W
-     - 10
-     - C2/M 34%, R4/M 30%, R3/gW2-M 15%
-     - 403
-     - 0
-   * - ``u_reorder.u_bank2`` (R3/M, FS)
-     - E
-     - 6
-     - R3/gM-E 42%, R4/M 33%, C2/M 25%
-     - 270
-     - 0
-   * - ``u_fft.u_delay4`` (R3/W2, N)
-     - S
-     - 42
-     - R3/W2 60%, R3/gW-W2 29%, C3/W2 10%
-     - 186
-     - 5
-   * - ``u_fft.u_delay4`` (R3/W2, N)
-     - N
-     - 34
-     - C3/W2 94%, R3/gW2-M 3%, R1/W2 1%
-     - 66
-     - 1
-   * - ``u_fft.u_delay4`` (R3/W2, N)
-     - W
-     - 9
-     - R3/gW-W2 100%
-     - 32
-     - 0
-   * - ``u_fft.u_delay4`` (R3/W2, N)
-     - E
-     - 4
-     - R3/gW2-M 100%
-     - 55
-     - 0
-   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
-     - S
-     - 34
-     - R3/E 89%, C2/E 6%, C2/M 3%
-     - 21
-     - 0
-   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
-     - N
-     - 42
-     - C3/E 87%, R3/E 7%, C2/E 3%
-     - 65
-     - 5
-   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
-     - W
-     - 9
-     - R2/E 54%, C2/M 28%, C2/gM-E 19%
-     - 511
-     - 0
-   * - ``u_segment_buffer.u_spectrum_b`` (R3/E, FS)
-     - E
-     - 4
-     - R3/E 88%, R2/E 12%
-     - 335
-     - 0
-   * - ``u_fft.u_twiddle`` (R4/W, FS)
-     - S
-     - 35
-     - C3/W 92%, R4/gW-W2 6%, R1/W2 1%
-     - 25
-     - 1
-   * - ``u_fft.u_twiddle`` (R4/W, FS)
-     - N
-     - 72
-     - C4/W 100%
-     - 44
-     - 0
-   * - ``u_fft.u_twiddle`` (R4/W, FS)
-     - W
-     - 10
-     - C4/W 55%, R4/west 40%, C4/W2 0%
-     - 205
-     - 1
-   * - ``u_fft.u_twiddle`` (R4/W, FS)
-     - E
-     - 6
-     - R4/gW-W2 67%, C4/W 17%, C4/gW-W2 17%
-     - 26
-     - 0
-   * - ``u_reorder.u_bank3`` (R4/M, FS)
-     - S
-     - 35
-     - C3/M 91%, C2/M 7%, C1/M 1%
-     - 28
-     - 0
-   * - ``u_reorder.u_bank3`` (R4/M, FS)
-     - N
-     - 40
-     - C4/M 48%, C3/M 28%, R4/gW2-M 20%
-     - 203
-     - 11
-   * - ``u_reorder.u_bank3`` (R4/M, FS)
-     - W
-     - 10
-     - C2/M 34%, R3/M 30%, R3/gW2-M 10%
-     - 666
-     - 0
-   * - ``u_reorder.u_bank3`` (R4/M, FS)
-     - E
-     - 6
-     - R3/gM-E 67%, R3/M 33%
-     - 531
-     - 0
-   * - ``u_fft.u_delay3`` (R4/W2, N)
-     - S
-     - 42
-     - R4/W2 50%, R4/gW-W2 36%, C3/W2 7%
-     - 176
-     - 2
-   * - ``u_fft.u_delay3`` (R4/W2, N)
-     - N
-     - 34
-     - C4/W2 94%, R4/gW2-M 3%, R1/W2 1%
-     - 62
-     - 1
-   * - ``u_fft.u_delay3`` (R4/W2, N)
-     - W
-     - 9
-     - R4/gW-W2 100%
-     - 21
-     - 0
-   * - ``u_fft.u_delay3`` (R4/W2, N)
-     - E
-     - 4
-     - R4/gW2-M 100%
-     - 21
-     - 0
-   * - ``u_estimator.u_state`` (R4/E, N)
-     - S
-     - 74
-     - R4/E 61%, C3/M 18%, C3/E 12%
-     - 50
-     - 1
-   * - ``u_estimator.u_state`` (R4/E, N)
-     - N
-     - 2
-     - C4/E 53%, C3/M 7%, C3/E 7%
-     - 579
-     - 1
-   * - ``u_estimator.u_state`` (R4/E, N)
-     - W
-     - 9
-     - R4/gM-E 79%, C3/M 11%, C3/gM-E 10%
-     - 24
-     - 0
-   * - ``u_estimator.u_state`` (R4/E, N)
-     - E
-     - 4
-     - R4/east 100%
-     - 14
-     - 0
-
-Pins, local wire and layer shares per gcell of the first cut
-""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
-
-.. list-table::
-   :header-rows: 1
-
-   * - place
-     - gcells
-     - pins per gcell, mean / 90%
-     - local wire per gcell um, 90%
-     - met1
-     - met2
-     - met3
-     - met4
-   * - channels
-     - 18996
-     - 10.0 / 18
-     - 5.7
-     - 0.13
-     - 0.15
-     - 0.10
-     - 0.00
-   * - gaps
-     - 3725
-     - 8.8 / 16
-     - 5.3
-     - 0.12
-     - 0.13
-     - 0.09
-     - 0.00
-   * - strips
-     - 5902
-     - 10.4 / 18
-     - 6.4
-     - 0.13
-     - 0.15
-     - 0.10
-     - 0.00
-   * - empty slots
-     - 7982
-     - 11.0 / 20
-     - 6.6
-     - 0.14
-     - 0.16
-     - 0.11
-     - 0.00
-   * - tracks left by the grid
-     -
-     -
-     -
-     - 0.80
-     - 0.86
-     - 0.59
-     - 0.83
-   * - wire above the layer
-     -
-     -
-     -
-     - 0.74
-     - 0.44
-     - 0.16
-     -
-
-Vertical wires past each macro row of the first cut
-"""""""""""""""""""""""""""""""""""""""""""""""""""
-
-.. list-table::
-   :header-rows: 1
-
-   * - cut
-     - passage
-     - width um
-     - bits
-     - tracks
-     - after the grid
-     - by layer
-     - after adjustment
-     - bits per track
-     - pins per 100 um2
-   * - R1
-     - west
-     - 120.2
-     - 195
-     - 392
-     - 348
-     - met2 261/234, met4 131/114
-     - 249
-     - 0.78
-     - 15.8
-   * - R1
-     - W2
-     - 599.8
-     - 377
-     - 1955
-     - 1643
-     - met2 1303/1109, met4 652/534
-     - 1175
-     - 0.32
-     - 18.8
-   * - R1
-     - E
-     - 663.8
-     - 276
-     - 2164
-     - 1830
-     - met2 1443/1236, met4 721/594
-     - 1308
-     - 0.21
-     - 20.7
-   * - R2
-     - west
-     - 120.2
-     - 293
-     - 392
-     - 348
-     - met2 261/234, met4 131/114
-     - 249
-     - 1.18
-     - 12.8
-   * - R2
-     - gW-W2
-     - 60.0
-     - 147
-     - 195
-     - 166
-     - met2 130/112, met4 65/54
-     - 119
-     - 1.24
-     - 8.0
-   * - R2
-     - gW2-M
-     - 60.0
-     - 124
-     - 195
-     - 166
-     - met2 130/112, met4 65/54
-     - 119
-     - 1.04
-     - 9.7
-   * - R2
-     - gM-E
-     - 60.0
-     - 243
-     - 196
-     - 175
-     - met2 131/118, met4 65/57
-     - 125
-     - 1.94
-     - 10.8
-   * - R2
-     - east
-     - 124.0
-     - 256
-     - 403
-     - 350
-     - met2 269/236, met4 134/114
-     - 250
-     - 1.02
-     - 14.6
-   * - R3
-     - west
-     - 120.2
-     - 179
-     - 392
-     - 348
-     - met2 261/234, met4 131/114
-     - 249
-     - 0.72
-     - 13.0
-   * - R3
-     - gW-W2
-     - 60.0
-     - 123
-     - 195
-     - 166
-     - met2 130/112, met4 65/54
-     - 119
-     - 1.04
-     - 9.8
-   * - R3
-     - gW2-M
-     - 60.0
-     - 189
-     - 195
-     - 166
-     - met2 130/112, met4 65/54
-     - 119
-     - 1.59
-     - 11.1
-   * - R3
-     - gM-E
-     - 60.0
-     - 121
-     - 196
-     - 175
-     - met2 131/118, met4 65/57
-     - 125
-     - 0.97
-     - 12.1
-   * - R3
-     - east
-     - 124.0
-     - 94
-     - 403
-     - 350
-     - met2 269/236, met4 134/114
-     - 250
-     - 0.38
-     - 16.3
-   * - R4
-     - west
-     - 120.2
-     - 142
-     - 392
-     - 348
-     - met2 261/234, met4 131/114
-     - 249
-     - 0.57
-     - 15.4
-   * - R4
-     - gW-W2
-     - 60.0
-     - 141
-     - 195
-     - 166
-     - met2 130/112, met4 65/54
-     - 119
-     - 1.19
-     - 11.9
-   * - R4
-     - gW2-M
-     - 60.0
-     - 173
-     - 195
-     - 166
-     - met2 130/112, met4 65/54
-     - 119
-     - 1.46
-     - 9.4
-   * - R4
-     - gM-E
-     - 60.0
-     - 174
-     - 196
-     - 175
-     - met2 131/118, met4 65/57
-     - 125
-     - 1.39
-     - 9.5
-   * - R4
-     - east
-     - 124.0
-     - 154
-     - 403
-     - 350
-     - met2 269/236, met4 134/114
-     - 250
-     - 0.62
-     - 16.2
-
-Horizontal wires past each macro column of the first cut
-""""""""""""""""""""""""""""""""""""""""""""""""""""""""
-
-.. list-table::
-   :header-rows: 1
-
-   * - cut
-     - passage
-     - width um
-     - bits
-     - tracks
-     - after the grid
-     - by layer
-     - after adjustment
-     - bits per track
-     - pins per 100 um2
-   * - W
-     - C0
-     - 46.6
-     - 14
-     - 205
-     - 181
-     - met1 137/125, met3 68/56
-     - 110
-     - 0.13
-     - 3.6
-   * - W
-     - C1
-     - 107.9
-     - 187
-     - 475
-     - 343
-     - met1 317/251, met3 158/92
-     - 204
-     - 0.92
-     - 17.0
-   * - W
-     - C2
-     - 107.9
-     - 174
-     - 475
-     - 343
-     - met1 316/250, met3 159/93
-     - 204
-     - 0.85
-     - 14.9
-   * - W
-     - C3
-     - 107.9
-     - 213
-     - 475
-     - 347
-     - met1 317/253, met3 158/94
-     - 206
-     - 1.03
-     - 16.8
-   * - W
-     - C4
-     - 78.7
-     - 154
-     - 346
-     - 274
-     - met1 231/195, met3 115/79
-     - 165
-     - 0.94
-     - 11.0
-   * - W2
-     - R1
-     - 590.0
-     - 451
-     - 2602
-     - 1778
-     - met1 1735/1323, met3 867/455
-     - 1048
-     - 0.43
-     - 18.5
-   * - W2
-     - C2
-     - 126.9
-     - 272
-     - 559
-     - 399
-     - met1 372/292, met3 187/107
-     - 237
-     - 1.15
-     - 17.6
-   * - W2
-     - C3
-     - 126.9
-     - 151
-     - 559
-     - 403
-     - met1 373/295, met3 186/108
-     - 239
-     - 0.63
-     - 16.6
-   * - W2
-     - C4
-     - 78.7
-     - 103
-     - 346
-     - 274
-     - met1 231/195, met3 115/79
-     - 165
-     - 0.63
-     - 10.8
-   * - M
-     - C0
-     - 46.6
-     - 52
-     - 205
-     - 181
-     - met1 137/125, met3 68/56
-     - 110
-     - 0.47
-     - 4.5
-   * - M
-     - C1
-     - 107.9
-     - 192
-     - 475
-     - 343
-     - met1 317/251, met3 158/92
-     - 204
-     - 0.94
-     - 16.7
-   * - M
-     - C2
-     - 107.9
-     - 184
-     - 475
-     - 343
-     - met1 316/250, met3 159/93
-     - 204
-     - 0.90
-     - 14.4
-   * - M
-     - C3
-     - 107.9
-     - 212
-     - 475
-     - 347
-     - met1 317/253, met3 158/94
-     - 206
-     - 1.03
-     - 18.0
-   * - M
-     - C4
-     - 78.7
-     - 120
-     - 346
-     - 274
-     - met1 231/195, met3 115/79
-     - 165
-     - 0.73
-     - 10.4
-   * - E
-     - R1
-     - 590.0
-     - 513
-     - 2602
-     - 1778
-     - met1 1735/1323, met3 867/455
-     - 1048
-     - 0.49
-     - 20.2
-   * - E
-     - C2
-     - 126.9
-     - 182
-     - 559
-     - 399
-     - met1 372/292, met3 187/107
-     - 237
-     - 0.77
-     - 18.0
-   * - E
-     - C3
-     - 126.9
-     - 141
-     - 559
-     - 403
-     - met1 373/295, met3 186/108
-     - 239
-     - 0.59
-     - 16.0
-   * - E
-     - C4
-     - 78.7
-     - 114
-     - 346
-     - 274
-     - met1 231/195, met3 115/79
-     - 165
-     - 0.69
-     - 12.6
+The script first measured the placement of run ``fp-a-0``, the first cut
+built from commit ``edacc76`` on the plan's grid of that cut (2,750 x
+2,115 um, columns W, W2, M and E, the free slots in row R1 of W2 and E, a
+channel C0). Its full tables, the macro faces, the pins and local wire per
+gcell and the wires past each macro row and column, are in the record of
+that run. The figures below use that grid's names: column M in place of E2,
+and the gaps gW2-M and gM-E.
 
 The macros' own buses stay short. Of the 1,294 connected macro pins, 71 have
 an end beyond the opposite face, at most 12 on one face (the write face of
 ``u_reorder.u_bank0``), and the read and write data of each memory go mostly
 to the channel or slot right at the face. The bits that pass the macro ends
-are the logic-to-logic buses between the units, and they show in the cut
-tables. Past the rows, the gaps carry about one bit per usable track or
-more: gM-E past R2 needs 243 bits on 125 tracks and gW2-M past R3 189 on
-119. The strips are lighter, except both strips past R2. Past the columns,
-channels C1 to C4 need 0.59 to 1.15 bits per track, most in C2 under W2 and
-in C3 under W and M. Most of these places are also among the worst in the
-overflow map of ``fp-a-0`` (below) and in those of the outline runs.
+are the buses between the units. Past the rows, the gaps carry about one bit
+per usable track or more: gM-E past R2 needs 243 bits on 125 tracks and
+gW2-M past R3 189 on 119. The strips are lighter, except both strips past
+R2. Past the columns, channels C1 to C4 need 0.59 to 1.15 bits per track,
+most in C2 under W2 and in C3 under W and M. Most of these places are also
+among the worst in the overflow map of ``fp-a-0`` and in those of the outline
+runs (see Overflow of the first cut and the outline runs).
 
-The supply grid costs more than its share of area suggests. The via stacks under
-the met4 straps, every 13.57 um, leave only 59% of the met3 tracks free along
-a channel, because each met3 pad of a stack blocks the two met3 tracks next
-to its rail, and the rails block a fifth of met1. In the gaps the straps and
-their stacks take 14% of met2 and 17% of met4. The pins, on the other hand,
-take far less than the router's adjustments set aside: at the 90th
-percentile a gcell holds 16 to 20 pins and their access takes 12% to 16% of
+Both directions thus stand near one bit per usable track, so neither the
+channels nor the gaps can give room to the other. That is why the adopted
+grid keeps the first cut's row pitch of 524.4 um and its channels of
+107.86 um, and takes the area from the strips, C0 and C4 (see Channel
+widths). ``outline-2``, which lowered the channels, confirmed it.
+
+The supply grid costs more than its share of area suggests. The via stacks
+under the met4 straps, every 13.57 um, leave only 59% of the met3 tracks free
+along a channel, because each met3 pad of a stack blocks the two met3 tracks
+next to its rail, and the rails block a fifth of met1. In the gaps the straps
+and their stacks take 14% of met2 and 17% of met4. The pins, on the other
+hand, take far less than the router's adjustments set aside. At the 90th
+percentile a gcell holds 16 to 20 pins, and their access takes 12% to 16% of
 met1 and met2 and at most 11% of met3, against adjustments of 50%, 35% and
 15%.
 
@@ -1537,12 +742,30 @@ chain sit together.
 
 ``flow/pins.tcl`` works these openings and the two channel centres out from
 ``flow/memory_grid.tcl``, so they follow a change of a strip or gap width.
-``flow/check_floorplan.tcl`` checks the west, north and east bands but not
-where the south pins stand. The east band is channel C3, between rows R3
-and R4 of column E, and ``make check-floorplan-moved`` shows the check
-failing once the east pins are moved one row pitch south into C2.
-On the placement of ``int-1`` the check passed all three bands (west 25.86 to
-966.80 um, north 114.24 to 1,337.12 um, east 1,491.20 to 1,599.06 um).
+``flow/check_floorplan.tcl`` checks the west, north and east bands. The east
+band is channel C3, between rows R3 and R4 of column E, and ``make
+check-floorplan-moved`` shows the check failing once the east pins are moved
+one row pitch south into C2. On the placement of ``int-1`` the check passed
+all three bands (west 25.86 to 966.80 um, north 114.24 to 1,337.12 um, east
+1,491.20 to 1,599.06 um).
+
+The check also holds the south pins to the rules of ``flow/pins.tcl``. All 34
+scan pins must lie on the south edge (``south_pin_edge``). From the west they
+must run ``scan_en``, ``scan_mode``, then ``scan_in[i]`` and ``scan_out[i]``
+for each chain from 0 to 15 (``south_pin_order``, one item for the first two
+and one for each chain), because the chains' strips run west to east and every
+opening fills from its west end. No south pin may lie under a macro of row R1,
+the lowest macro of each column, or under its halo (``south_pin_clear``).
+``flow/pins.tcl`` starts each opening at the halo's edge and rounds every pin
+to the nearest met2 track, so a pin may stand on the first track at the edge,
+up to half a track (0.23 um) inside the halo. Three pins of release 1.1
+(``handoff-5``) stand there, and the check reports them: ``scan_in[7]`` and
+``scan_in[10]`` with their centres 0.01 and 0.21 um inside the halos of
+``u_fft.u_delay5`` and ``u_estimator.u_state``, and ``scan_in[14]`` with its
+shape 0.02 um inside that of ``u_reorder.u_bank0``. ``make
+check-floorplan-south-pin-moved`` moves ``scan_in[3]`` under
+``u_fft.u_delay1_lower`` and swaps the pins of chains 12 and 13 in a copy of
+the placement, and sees ``south_pin_clear`` and ``south_pin_order`` fail.
 
 Regions and start densities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
