@@ -25,7 +25,8 @@ SRAM_LEFS := $(foreach name,$(SRAM_NAMES),build/lib/$(name).lef)
 FLOORPLAN ?= banded
 UNIT_PLACEMENT ?= script
 CLOCK_STRUCTURE ?= designed
-export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE
+GAP_MOUTH_DEPTH ?= 30
+export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -43,7 +44,7 @@ REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved \
   check-floorplan-thin-band check-floorplan-unit-moved check-floorplan-south-pin-moved check-slack \
   wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
-  antenna antenna-report-test FORCE
+  antenna antenna-report-test clock-sink-map clock-levels check-clock-mouths check-clock-mouths-moved FORCE
 all: final
 
 # Stamps: a stage is redone when the content of its inputs changes, not their dates. Each stamp
@@ -55,13 +56,13 @@ FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/memory_gr
   flow/unit_areas.tcl flow/unit_placement.tcl flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl \
   flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
 PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
-CTS_INPUTS = flow/clock_tree.tcl flow/cts_repair.tcl flow/tie_padding.tcl
+CTS_INPUTS = flow/clock_tree.tcl flow/clock_equal_depth.tcl flow/clock_plan.py flow/gap_mouths.tcl flow/clock_balanced.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
-FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT)
+FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 $(STAMPS)/%.hash: FORCE
@@ -271,6 +272,24 @@ check-floorplan-south-pin-moved: build/flow/place/ofdr_combiner.def
 	grep -q "^FAIL south_pin_clear: .*scan_in\[3\] at" build/flow/place/south_pin_moved.log
 	grep -q "^FAIL south_pin_order: chain 12:" build/flow/place/south_pin_moved.log
 	grep -q "^FAIL south_pin_order: chain 13:" build/flow/place/south_pin_moved.log
+
+# Clock sinks by clock and region of the macro grid, on the placement (floorplan document, Clock trees)
+clock-sink-map: build/flow/place/ofdr_combiner.def
+	STAGE_ODB=$(RESULTS)/3_place.odb PDK_ROOT=$(PDK_ROOT) $(PNR_RUN) flow/clock_sink_map.tcl | tee build/flow/place/clock_sink_map.txt
+
+# The clock trees level by level after the tree step (floorplan document, Clock trees)
+clock-levels: build/flow/cts/ofdr_combiner.def
+	STAGE_ODB=$(RESULTS)/4_cts.odb PDK_ROOT=$(PDK_ROOT) $(PNR_RUN) flow/clock_levels.tcl | tee build/flow/cts/clock_levels.txt
+
+# No cell of a clock network in a gap mouth, on the final database (CLOCK_STRUCTURE=balanced)
+check-clock-mouths: build/flow/final/ofdr_combiner.def
+	STAGE_ODB=$(BASE_ODB) $(PNR_RUN) flow/check_clock_mouths.tcl | tee build/flow/final/clock_mouths.txt
+
+# The gap-mouth check must fail on a copy of that database with one clock buffer moved into a mouth
+check-clock-mouths-moved: build/flow/final/ofdr_combiner.def
+	IN_ODB=$(BASE_ODB) OUT_ODB=$(CURDIR)/build/flow/final/clock_in_mouth.odb $(PNR_RUN) tests/move_clock_cell.tcl
+	! STAGE_ODB=$(CURDIR)/build/flow/final/clock_in_mouth.odb $(PNR_RUN) flow/check_clock_mouths.tcl | tee build/flow/final/clock_in_mouth.txt
+	grep -q "^FAIL clock_mouth: 1 clock cells" build/flow/final/clock_in_mouth.txt
 
 # Negative slack at placement fails unless signoff/pending lists it
 check-slack: build/flow/place/ofdr_combiner.def
@@ -503,7 +522,7 @@ signoff: final
 # Each revision alone; the respin's half takes the base's final database as it stands
 signoff-base: final
 	@status=0; \
-	for check in final-timing check-power check-floorplan spares clocks fourstate; do \
+	for check in final-timing check-power check-floorplan spares clocks fourstate $(if $(filter balanced,$(CLOCK_STRUCTURE)),check-clock-mouths); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v || { echo "signoff: scan-shift failed"; status=1; }; \

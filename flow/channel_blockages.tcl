@@ -14,7 +14,7 @@ foreach blockage [$block getBlockages] {
 # Soft blockages at the mouths of the gaps between macros that stand side by side, so that
 # the placer leaves room there for the buses that turn round the macro ends
 set halo [expr {round(10.0 * $dbu)}]
-set mouth [expr {round(30.0 * $dbu)}]
+set mouth [expr {round($::env(GAP_MOUTH_DEPTH) * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -187,7 +187,14 @@ foreach inst [$block getInsts] {
 }
 result [expr {![llength $intruders]}] keepout "[llength $intruders] cells inside a macro or its halo [lrange $intruders 0 4]"
 
-# Soft blockages over the first 30 um of each gap between macros side by side, at both ends
+# Soft blockages over the first GAP_MOUTH_DEPTH um of each gap between macros side by side, at
+# both ends
+if {![info exists ::env(GAP_MOUTH_DEPTH)]} {
+  result 0 mouth_blockage "GAP_MOUTH_DEPTH is not set, so the depth of the gap mouths is unknown"
+  set mouth_depth 0
+} else {
+  set mouth_depth $::env(GAP_MOUTH_DEPTH)
+}
 set soft {}
 set blocked {}
 foreach blockage [$block getBlockages] {
@@ -204,7 +211,7 @@ foreach pair $pairs {
   set x1 [expr {[lindex $right 0] - 10 * $dbu}]
   set y0 [expr {max([lindex $left 1], [lindex $right 1])}]
   set y1 [expr {min([lindex $left 3], [lindex $right 3])}]
-  foreach mouth [list [list $x0 $y0 $x1 [expr {$y0 + 30 * $dbu}]] [list $x0 [expr {$y1 - 30 * $dbu}] $x1 $y1]] {
+  foreach mouth [list [list $x0 $y0 $x1 [expr {$y0 + $mouth_depth * $dbu}]] [list $x0 [expr {$y1 - $mouth_depth * $dbu}] $x1 $y1]] {
     set wanted [union_area [list $mouth] $mouth]
     set covered [union_area $soft $mouth]
     result [expr {$covered >= 0.99 * $wanted}] mouth_blockage \

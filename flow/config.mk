@@ -46,6 +46,13 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_respin_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channel_blockages.tcl
+# Depth of the soft blockages at each end of the gaps between the macro columns, in um. At 30 the
+# second placement draw let the FFT's twiddle table into the south mouth of the W-W2 gap beside
+# R3, and global routing stopped there (fp-d-8); at 60 it routed with no violation (mouth-1), but
+# the start density of columns W and W2 rose to 60.2%, over the floorplan's 60%; 45 is the
+# setting of release 1.2's option (fp-e).
+GAP_MOUTH_DEPTH ?= 30
+export GAP_MOUTH_DEPTH
 # Units in the free slots: free leaves them to the global placer, script gives the big units
 # regions on the memory grid for global placement (flow/unit_placement.tcl)
 UNIT_PLACEMENT ?= script
@@ -71,17 +78,28 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock trees: entry buffers, trunks along the channels and gaps, the clock gates at a hub and taps,
-# built by our own script, with the tree builder's trees below the taps (runs clk-0 to clk-13).
-# CLOCK_STRUCTURE=stock gives the tree builder's own trees, as in release 1.0; under a skew limit
-# of about 0.38 ns it pads every branch to keep that much in hand, at 0.4 ns it keeps no reserve.
+# Clock trees. designed: entry buffers, trunks along the channels and gaps, the clock gates at a hub
+# and taps, built by our own script, with the tree builder's trees below the taps (runs clk-0 to
+# clk-13, release 1.1). balanced: the tree builder's tree from each pin, the clock gates moved to
+# their registers and the gap mouths closed to clock cells (fp-e). equal_depth: our own tree of
+# equal depth to every tap (equal-1 to equal-8, not adopted). stock: the tree builder's trees, as
+# in release 1.0. Under a skew limit of about 0.38 ns the tree builder pads every branch to keep
+# that much in hand, at 0.4 ns it keeps no reserve.
 CLOCK_STRUCTURE ?= designed
 ifeq ($(CLOCK_STRUCTURE),designed)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -keep_tree
-else
+else ifeq ($(CLOCK_STRUCTURE),balanced)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_balanced.tcl
+export CTS_ARGS = -keep_tree
+else ifeq ($(CLOCK_STRUCTURE),equal_depth)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_equal_depth.tcl
+export CTS_ARGS = -keep_tree
+else ifeq ($(CLOCK_STRUCTURE),stock)
 export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
+else
+$(error CLOCK_STRUCTURE is '$(CLOCK_STRUCTURE)', not balanced, designed, equal_depth or stock)
 endif
 # Repair after the tree in our own hook, once the SDC has been read with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
