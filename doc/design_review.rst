@@ -289,7 +289,7 @@ finding whose fix is not in the flow is marked open.
        it, so the antenna stage's buffer lands over 100 um away and its wire
        can still break the rule (``clk-12``, 585.87 against 400). Fixed by the
        banded floorplan: three rows stand in front of every write face of row
-       R1. Open: the nets in the margins of the release 1.1 layout were not
+       R1, in the floorplan; H10 found them cut from the layout. Open: the nets in the margins of the release 1.1 layout were not
        counted.
      - ``int-1``; ``demand-1``; ``fp-d-7`` (antenna stage with nothing to
        mend)
@@ -500,3 +500,120 @@ G1 to G16, each kept here with its fix and the run that covers it.
      - CI runs the default layout, which becomes the banded one with
        release 1.1.
      - CI after release 1.1
+
+Review of the release 1.2 clock proposal
+----------------------------------------
+
+The proposal to build both clocks with the tree builder's balanced tree,
+keep the gap mouths free of clock cells and deepen the soft blockages at the
+gap ends was reviewed against the requirements and a draft of the floorplan
+document's clock section, after the trials ``equal-1`` to ``equal-8`` and the
+runs ``fp-e-1`` to ``fp-e-4``. The review added the findings H1 to H9. A
+later run added H10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - ``balanced`` was the stock setting with a move of cells after the
+       tree: nothing in it came from the data flow, and the clock gates
+       stayed near their enable logic, from where each gated clock crossed
+       to its unit.
+     - serious
+     - ``flow/clock_balanced.tcl`` moves each clock gate to the middle of
+       the registers it drives before the tree, closes the gap mouths to
+       the tree builder while it builds, and states the tree's settings
+       (skew limit, non-default rule) in the script. Open: the macros'
+       clock pins and the registers on port paths get no target of their
+       own.
+     - ``fp-e-5`` (gates placed, setup +0.328 ns and hold +0.165 ns after
+       the tree step)
+   * - H2
+     - The only final figures of the tree builder's tree on this grid were
+       release 1.0's, on another floorplan, and the second draw of
+       ``fp-e-3`` and ``fp-e-4`` missed setup by 0.68 to 1.36 ns after
+       detailed routing.
+     - serious
+     - ``fp-e-2`` measured on its final layout with ``make clock-figures``;
+       the second draw with the gates placed and blockages of 45 um routed
+       at +0.235 ns. The option stays off the default until a whole
+       sign-off of both revisions passes on it. Open: that sign-off
+       (``signoff-9`` stopped at the antenna stage, H10).
+     - ``fp-e-2``, ``fp-e-6``, ``signoff-9``
+   * - H3
+     - Moving a clock cell out of a mouth and legalizing afterwards put
+       cells back (14 in ``fp-e-2``), moved cells in C4 73 to 127 um down
+       into a gap, and left the moved branches unbalanced.
+     - serious
+     - Hard blockages over the mouths while the tree is built, so that the
+       tree builder places its cells outside them. A cell that legalizing
+       still leaves in a mouth (9 in ``signoff-9``) is moved with every
+       other cell locked and the mouths closed, and all clock cells are then
+       firm.
+     - ``signoff-9``: 0 clock cells in a mouth after the tree step
+   * - H4
+     - The mouth check read only the database after the tree, which later
+       legalizing and repair can change, and was in no sign-off target.
+     - serious
+     - ``make check-clock-mouths`` reads the final database and runs in
+       ``make signoff`` whenever ``CLOCK_STRUCTURE=balanced``. Open: a
+       buffer that the router's antenna repair puts on a clock net at the
+       routing stage (``antload62`` in ``signoff-9``) is not kept out, and
+       the failing case moves one ``clk_sample`` buffer only.
+     - ``signoff-9`` (the check on its ECO database: one cell, ``antload62``)
+   * - H5
+     - dont_touch on the clock cells had not been seen through the ECO
+       stage, and the respin's worst hold rides on the relative latency of
+       the two trees.
+     - serious
+     - ``fp-e-2`` went through the ECO stage with no slew miss and hold
+       +0.117 ns. Open: the respin on this base was not built.
+     - ``fp-e-2``
+   * - H6
+     - The targets come from two layouts, release 1.0's and release 1.1's,
+       and nothing measured what the keep-out costs.
+     - minor
+     - The records compare ``fp-e-2`` with both and give the cells moved
+       out of the mouths. Open: both structures on the same placement.
+     - ``fp-e-2``, ``signoff-9``
+   * - H7
+     - The draft said that every register sits at the same depth and that
+       no cell is added for delay, which no run showed, and its ``hclk``
+       counts mixed registers and registers on port paths.
+     - minor
+     - The floorplan document gives the tree level by level from ``make
+       clock-levels`` and the counts from ``make clock-sink-map``, and says
+       that the tree builder does not report which cells it adds for delay.
+     - ``signoff-9`` (tree step)
+   * - H8
+     - The non-default rule was taken as the builder's default, and its
+       drop blamed on global routing.
+     - minor
+     - ``-apply_ndr half`` is set in the script. Open: the count of nets
+       that keep the rule.
+     - ``signoff-9``
+   * - H9
+     - Blockages 60 um deep take the start density of columns W and W2 to
+       60.2%, over the floorplan's 60%, and the floorplan check still held
+       30 um.
+     - minor
+     - The option takes 45 um (59.3%), and the floorplan check reads
+       ``GAP_MOUTH_DEPTH``.
+     - ``fp-e-6`` (233 of 233 items on its placement)
+   * - H10
+     - The south band has no rows under row R1: the flow's tap step cuts the
+       rows below the R1 macros, which leaves rows only in the strips and
+       gaps, in release 1.1's layout too. The antenna stage's buffer for
+       ``u_fft.u_delay5/din0[3]`` then landed 159 um away, in the gap, and
+       the pin stayed at 429.60 against 400 (``signoff-9``). Release 1.1
+       passed only because its antenna stage found nothing to mend.
+     - serious
+     - Open. The fix of F6 (three rows in front of every write face of row
+       R1) does not hold in the layout.
+     - ``signoff-9``; the rows of ``2_floorplan.odb`` in release 1.1's build

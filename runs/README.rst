@@ -581,6 +581,42 @@ propagated clocks on extracted wires, and their cell area after routing.
      - as ``fp-d-7``
      - as ``signoff-7``
      - as ``signoff-7``
+   * - ``mouth-1`` (`mouth_1.rst <mouth_1.rst>`__)
+     - commit ``68bf5b0``, ``fp-d-8`` and the default draw rebuilt to the tree step
+     - tree step; cells and pins in the south mouth of gap W-W2 counted
+     - not read
+     - not read
+     - not read
+     - 326 and 334 tracks in the 50 um tiles of the mouth (``fp-d-8``)
+     - not routed
+     - not recorded
+   * - ``equal-1`` to ``equal-8`` (`equal_depth.rst <equal_depth.rst>`__)
+     - working states of ``be3f113``, ``CLOCK_STRUCTURE=equal_depth``
+     - tree step; ``equal-8`` to the GDS
+     - ``equal-8``, flow: +0.042 after the ECO stage
+     - 0
+     - ``equal-8``, flow +0.058
+     - not read
+     - 0 (router)
+     - not recorded
+   * - ``fp-e-1`` to ``fp-e-6`` (`fp_e.rst <fp_e.rst>`__)
+     - working states of ``be3f113``, ``CLOCK_STRUCTURE=balanced``, blockages 60 or 45 um
+     - ``fp-e-2`` to the GDS; ``fp-e-3``, ``fp-e-4`` and ``fp-e-6`` (second draw) to detailed routing
+     - ``fp-e-2``, flow: +0.048 after the ECO stage; ``fp-e-6``: +0.235 after detailed routing
+     - 0
+     - ``fp-e-2`` flow +0.117; ``fp-e-6`` +0.084
+     - ``fp-e-6`` routed with 0 gcell edges over their tracks
+     - 0 (router)
+     - not recorded
+   * - ``signoff-9`` (`signoff_9.rst <signoff_9.rst>`__)
+     - commit ``be3f113``, fresh clone, ``CLOCK_STRUCTURE=balanced GAP_MOUTH_DEPTH=45``
+     - ``make signoff``: stopped at the antenna stage (one macro pin at 429.60 against 400)
+     - flow: +0.057 after the ECO stage
+     - 0
+     - flow +0.055; shift +0.123
+     - not read
+     - 0 (router)
+     - not recorded
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -747,3 +783,24 @@ clean LVS.
 release 1.1: ``make signoff`` in a fresh clone of commit ``edbdd67`` built
 both layouts byte for byte as ``signoff-7`` and gave SIGNOFF PASS for both
 revisions, with every own check passing, in 148 minutes.
+
+``mouth-1`` (`mouth_1.rst <mouth_1.rst>`__): the second placement draw
+stopped at the south mouth of gap W-W2 beside R3 because the FFT's twiddle
+ROM took it (309 cells, 2,972 pins against 1,675 in the default draw); the
+clock cells there were as many in both draws.
+
+``equal-1`` to ``equal-8`` (`equal_depth.rst <equal_depth.rst>`__): a clock
+tree of equal depth to every tap, sized from its loads, reached at best
+0.85 ns between the 1st and 99th percentile of ``clk_sample``'s registers
+after the tree step, against 0.14 ns for the tree builder's own tree, and
+``equal-8``'s final layout drew 38.9 mW in its clock networks.
+
+``fp-e-1`` to ``fp-e-6`` (`fp_e.rst <fp_e.rst>`__): the tree builder's tree
+with the gap mouths kept free of clock cells. ``fp-e-2`` drew 28.1 mW in its
+clock networks (37.2 in release 1.1), with ``clk_sample`` skew 0.497 ns and
+``hclk`` 0.227 ns at ss; the second draw routed with blockages of 45 um
+(``fp-e-6``).
+
+``signoff-9`` (`signoff_9.rst <signoff_9.rst>`__): ``make signoff`` with the
+balanced option stopped at the antenna stage, because the south band has no
+rows under row R1 (finding H10).

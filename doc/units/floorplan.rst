@@ -956,130 +956,276 @@ from a group. On the first cut (``route-1``) it had 116 groups.
 Clock trees
 ~~~~~~~~~~~
 
-Both clocks run on a structure that ``flow/clock_tree.tcl`` builds in the
-hook before the flow's tree step, which then keeps it (``CLOCK_STRUCTURE =
-designed``, the default of release 1.1, with ``CTS_ARGS = -keep_tree``).
-``CLOCK_STRUCTURE = stock`` gives the tree builder's own tree for each clock,
-as in release 1.0. ``clk-13`` compares the two on the final layouts. The script finds its objects by query: the lanes from the
-placed macros, the clock pins, the clock gates, the macros' clock pins and
-the registers on port paths. It holds no coordinate of this floorplan, so it
-follows the macro grid when that changes.
+Each clock gets one tree from its pin to every register and macro clock
+pin. ``CLOCK_STRUCTURE`` picks how the tree is built:
 
-The structure follows the channels and gaps, because cells can only stand
-there. The centre lines of the free spans between the macro columns (halos
-included) and the core edges are the vertical lanes, and those between the
-rows are the horizontal ones. The clock runs were made on the first cut,
-whose grid had the columns W, W2, M and E and a channel C0, and there they
-lie at:
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - tree
+     - used by
+   * - ``balanced``
+     - the tree builder's tree from each clock pin, the clock gates moved
+       to their registers, the gap mouths kept free of clock cells
+       (``flow/clock_balanced.tcl``)
+     - the option for release 1.2, not yet signed off
+   * - ``designed``
+     - our trunks, stops and taps along the lanes, the tree builder below
+       the taps, and delay cells ahead of the early taps
+       (``flow/clock_tree.tcl``)
+     - release 1.1
+   * - ``equal_depth``
+     - our tree of equal depth to every tap, sized from its loads
+       (``flow/clock_equal_depth.tcl``, ``flow/clock_plan.py``)
+     - trials ``equal-1`` to ``equal-8``
+   * - ``stock``
+     - the tree builder's tree, as in release 1.0
+     - release 1.0
+
+Sinks
+^^^^^
+
+The sinks come from the placement of ``fp-e-2`` (``make clock-sink-map``).
+Registers on port paths are the first register behind each data input and
+the last before each output, which sign-off's clocks check judges. The
+macros' clock pins stand on their faces, in the halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - ``clk_sample`` registers (on port paths)
+     - ``clk_sample`` gates
+     - ``hclk`` registers (on port paths)
+   * - west strip
+     - 1,522 (49)
+     - 0
+     - 11
+   * - gap W-W2
+     - 861
+     - 2
+     - 18 (5)
+   * - gap W2-E2
+     - 558
+     - 3
+     - 12
+   * - gap E2-E
+     - 416
+     - 1
+     - 12
+   * - east strip
+     - 1,552 (31)
+     - 0
+     - 11
+   * - channels C1, C2, C3
+     - 1,538, 1,479, 1,162 (4)
+     - 0, 1, 0
+     - 10, 10, 7
+   * - channel C4
+     - 432
+     - 0
+     - 74 (90)
+   * - free slot of W2 (FFT tail, estimator)
+     - 3,881
+     - 0
+     - 13
+   * - free slot of E2 (combiner)
+     - 2,725
+     - 15
+     - 14
+   * - macro clock pins
+     - 27 (W 7, W2 6, E2 6, E 8)
+     - 
+     - 1 (the twiddle table)
+
+Counts in brackets are the registers on port paths, which come on top of
+the others. ``clk_sample`` has 16,210 registers behind 22 clock gates (9 on
+the pin, 13 behind the combiner's datapath gate) and 27 macro clock pins,
+spread over the whole die. ``hclk`` has 287 registers: 164 in C4 round the
+AHB pins and the rest mostly the spare pool's ``hclk`` flops.
+
+Lanes
+^^^^^
+
+Clock cells, like any cell, stand only in the strips, gaps, channels and
+free slots. On the adopted grid the centre lines of the free spans between
+the macros with their halos are:
 
 .. list-table::
    :header-rows: 1
 
    * - lanes
      - um
-   * - vertical: west strip, gaps W-W2, W2-M and M-E, east strip
-     - x = 65.2, 833.3, 1,373.1, 2,116.2 and 2,682.8
-   * - horizontal: C0, C1, C2, C3 and C4
-     - y = 29.2, 517.0, 1,041.4, 1,565.8 and 2,070.3
+   * - vertical: west strip, gaps W-W2, W2-E2 and E2-E, east strip
+     - x = 62.2, 827.3, 1,367.1, 1,906.9 and 2,655.0
+   * - horizontal: channels C1, C2, C3 and C4
+     - y = 496.3, 1,020.7, 1,545.1 and 2,035.5
 
-From each clock pin an entry cell at the core edge starts a trunk of
-``clkinv_16`` that runs to the nearest lane, along it and along the hub's
-lane to the hub, with cells at most 650 um apart. The hub is the lane
-crossing nearest the centre of the clock's registers, gated ones included:
-gap W2-M at C2 (1,373.1, 1,041.4) for ``clk_sample``, in the middle of the
-die, and gap W-W2 at C3 (833.3, 1,565.8) for ``hclk``. A trunk with an odd
-number of cells starts with a buffer, so the clock reaches the hub upright.
-Inverters are used because at the slow corner a ``clkinv_16`` drives a
-trunk stage of 0.1 to 0.15 pF in 0.15 to 0.2 ns, where a ``clkbuf_16`` takes
-0.33 to 0.4 ns.
+The south band, 8.8 um of rows below row R1's halos, is too thin to carry a
+lane.
 
-The clock gates stand at the hub: the nine gates on ``clk_sample`` and the
-thirteen behind the combiner's datapath gate, which that gate drives
-directly. Each gate's output, and the trunk's end for the registers on no
-gate, is a root with a buffer at the hub and a fishbone of its own. Every
-sink of a root goes to the nearest tap point: the lane crossings and points
-along the lanes about 400 um apart. Registers, registers on port paths and
-macro clock pins get separate taps at a point, so that a port register hangs
-on a short branch near its pin and the delay rounds below can set the macros
-apart from the registers. A group of more than 120 sinks is cut into slices,
-each with its own tap. The fishbone runs from the hub along the hub's row
-(the spine) and up and down the vertical lanes (the ribs), with a stop at
-every lane crossing on the way to a tap. A stop has one inverter for each
-run that leaves it and one for every three taps, all driven by the wire that
-arrives there. A single inverter for all of them drove up to 0.43 pF at the
-hub and took 0.51 ns (``clk-5``). Each tap is an inverter where the trunk
-arrives inverted and a buffer where it arrives upright.
+The balanced tree
+^^^^^^^^^^^^^^^^^
 
-``clock_tree_synthesis -clk_nets`` then builds a tree under every tap and
-under every gate behind a gate, with the skew limit of 0.4 ns that the stock
-tree had. The structure's own nets are not listed, so the tree builder does
-not buffer them again. It balances each tap's tree but not the taps against
-each other, and before balancing the taps of ``clk_sample`` lie 2.0 to
-4.1 ns from the pin (``clk-9``). Three rounds then put ``clkbuf_2`` delay
-cells, about 0.2 ns each, ahead of every early tap, up to the latency that
-95% of the clock's sinks reach at their taps: 3.89 ns for ``clk_sample`` and
-3.23 ns for ``hclk`` in ``clk-9``. The target is set in the first round,
-because a target taken anew each round crept up by 0.27 ns (``clk-4``). The rounds follow
-every cell with one input and one output, the tree builder's ``clkinvlp``
-cells among them. Last, every cell of the structure and of the trees below it
-is set dont_touch, so that the repair after the tree leaves them as built.
-``clk-1`` had no such setting, and after the repair its ``clk_sample``
-registers spread over 2.87 ns.
+``flow/clock_balanced.tcl`` runs in the hook before the flow's tree step,
+which then keeps what it built. It first moves each clock gate to the
+middle of the registers and gates that it drives, so that every gated tree
+starts in its own unit: the placer leaves a gate near its enable logic, and
+the combiner's gates, for example, then drive their registers in the E2 slot
+from wherever that logic stands. It then closes the gap mouths with hard
+blockages and has the tree builder build each clock from its pin, with the
+skew limit of 0.4 ns that release 1.0 used. The tree builder clusters the
+registers under cells sized by their load, balances the branches behind the
+gates against the rest, and places its cells clear of obstructions, so its
+cells stand only in the strips, gaps, channels and slots. The blockages go
+again before the flow legalizes, so that the registers and logic placed in
+the mouths stay.
 
-The structure's nets get no non-default rule. Whether the tree builder gives
-the upper levels of the trees below the taps its default rule was not
-checked.
+After the tree step, ``make clock-levels`` gives the tree of ``fp-e-2`` level
+by level, at the slow corner on placement parasitics:
 
-.. list-table:: clock trees after the tree step on the same placement, stock tree (``clk-0``) against ``clk-9`` (``flow/check_clocks.tcl``, placement parasitics)
+.. list-table:: ``clk_sample`` after the tree step of ``signoff-9`` (levels 0 to 2 are the tree builder's buffers from the pin)
    :header-rows: 1
 
-   * - clock, corner
-     - stock: min, mean, max insertion ns
-     - stock: skew ns
-     - ``clk-9``: min, mean, max ns
-     - ``clk-9``: skew ns
-   * - ``clk_sample``, slow
-     - 3.980, 4.007, 4.066
-     - 0.085
-     - 3.615, 3.761, 3.969
-     - 0.354
-   * - ``clk_sample``, fast
-     - 1.544, 1.635, 1.676
-     - 0.131
-     - 1.418, 1.535, 1.643
-     - 0.226
-   * - ``hclk``, slow
-     - 3.290, 3.306, 3.344
-     - 0.054
-     - 2.996, 3.111, 3.492
-     - 0.496
-   * - ``hclk``, fast
-     - 1.335, 1.397, 1.418
-     - 0.083
-     - 1.175, 1.259, 1.502
-     - 0.326
+   * - level
+     - cells
+     - outputs ns
+   * - 0 to 2
+     - 1 each, size 16
+     - 0.38 to 0.81
+   * - 3 to 6
+     - 4, 4, 7 and 3
+     - 1.12 to 2.06
+   * - 7 to 9
+     - 5, 7 and 10, with the 9 clock gates on the pin
+     - 2.34 to 3.45
+   * - 10 to 14
+     - 14, 43, 37, 77 and 125, the 13 gates behind the combiner's
+       datapath gate among the first
+     - 3.03 to 4.26
+   * - 15, 16
+     - 683 and 60, the cells at the registers
+     - 3.97 to 4.19
 
-The structure has 3,233 buffers and inverters (1,123 of them delay cells)
-against the stock tree's 1,824. After global routing its worst setup slack
-is -1.360 ns against -3.532 ns for the stock tree, the total -9.349 ns against
--5.188 ns, each on 28 endpoints, and hold +0.064 ns against +0.040 ns
-(``clk-9``). It takes 0.25 ns off the mean insertion of ``clk_sample`` at
-the slow corner, but leaves four times the stock tree's skew. That skew comes
-from the taps above the 95% target, the 0.2 ns steps of the delay cells and
-the spread inside each tap's tree; how much each adds was not measured. On the way to the latest taps the trunk to the hub takes
-0.94 ns and a gate 0.45 to 0.57 ns (``clk-2``, ``clk-5``).
+The registers hang on levels 6 to 17, most on 15 to 17. ``hclk`` runs
+through five single cells from its pin (1.32 ns), then 3 to 46 cells a
+level, and its registers hang on levels 7 to 17.
 
-On the final layouts of the adopted grid (``clk-13``) the figures change.
-Over every register and macro clock pin the structure's ``clk_sample`` skew
-at ss is 0.565 ns against the stock tree's 0.640 ns, whose macros' clock pins
-come late, and its ``hclk`` skew 0.509 ns against 0.250 ns. The clock network
-draws 37.2 mW against 27.1 mW, mostly in the trunk's and taps' size-16 cells
-and the 859 delay cells, and sign-off's setup slack is 35 ps larger.
+On the final layout of ``fp-e-2`` a register of ``clk_sample`` is reached
+through 13 to 18 cells, and every register of ``hclk`` through 14, so the
+largest difference in cell count between two registers' paths is 5 and 0,
+against 7 and 4 in release 1.1. The tree builder does not report which of
+its cells it adds for delay alone, so that count is not given.
+
+The script asks for the tree builder's non-default rule on the upper half
+of the levels (``-apply_ndr half``), which is its default. At the slow
+corner a 1,000 um met3 run of minimum width adds about 20 ps of wire delay
+against 0.2 to 0.4 ns for the stage that drives it, so the rule serves the
+edges and the coupling more than the delay. The tool drops the rule on a net
+where fixed wires leave no room, and global routing reports nets that give
+it up (GRT-0273); how many nets keep it was not counted.
+
+No clock cell may stand in a gap mouth: the end of a gap between two
+macros that stand side by side, from 60 um inside the gap to 45 um out into
+the channel in front of it (``flow/gap_mouths.tcl``), where the delay
+lines' buses turn from the gaps into the channels. Legalizing after the tree
+still left 9 cells in mouths in ``signoff-9``, so the script moves those
+with every other cell locked and the mouths closed again, and then makes
+every clock cell firm and dont_touch, so that no later legalizing or repair
+moves or changes them. Without dont_touch the ECO stage's slew repair took
+setup from -0.218 to -1.167 ns (``fp-e-1``). ``make check-clock-mouths``
+holds every buffer, inverter and gate of both clocks out of all 16 mouths
+on the final database, and runs in ``make signoff`` with this option.
+``make check-clock-mouths-moved`` sees it fail with one clock buffer moved
+into a mouth. A buffer that the router's antenna repair puts on a clock net
+is not kept out: ``antload62`` stood in the south mouth of gap E2-E in
+``signoff-9``.
+
+With this option the soft blockages at the gap ends reach 45 um into each
+gap (``GAP_MOUTH_DEPTH=45``, 30 before). The second placement draw let the
+FFT's twiddle ROM into the south mouth of gap W-W2 beside R3 at 30 um
+(``mouth-1``), and routes at 45 um (``fp-e-6``). At 60 um it routed too,
+but the start density of columns W and W2 with their gap and slot rose to
+60.2%, over the floorplan's 60%.
+
+Release 1.1's structure and the equal-depth trials
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1's structure runs trunks of ``clkinv_16`` along the lanes from a
+hub at the crossing (1,367.1, 1,020.7) for ``clk_sample`` and (827.3,
+1,545.1) for ``hclk``, with the clock gates at the hub, a stop at every
+lane crossing on the way to a tap, and taps about 400 um apart. A tap's
+latency grows with the stops between it and the hub, so before balancing
+the taps lie 2.0 to 4.1 ns from the pin (``clk-9``), and 859 ``clkbuf_2``
+delay cells then pad the early taps. That padding and the size-16 trunk and
+tap cells make its clock network draw 37.2 mW against the stock tree's
+27.1 mW (``clk-13``).
+
+The equal-depth trials reached every tap through the same number of stages,
+sized from their loads, with no cell added for delay above the taps. Equal
+depth did not give equal delay: the loads of one level differed tenfold,
+the free registers of ``clk_sample`` spread over the whole die while each
+gated root stays in its unit, and the taps of the spare flops had no tree
+below them. Their best spread was 0.85 ns between the 1st and 99th
+percentile, six times the tree builder's, at the clock power of release 1.1
+(``equal-1`` to ``equal-8``).
+
+Figures
+^^^^^^^
+
+.. list-table:: final layouts, ``make clock-figures`` with sign-off's activity for the sustained workload
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``route-7``)
+     - release 1.1 (``fp-d-7``)
+     - ``balanced``, gates left (``fp-e-2``)
+     - ``balanced`` (``signoff-9``)
+   * - clock network at ss mW
+     - 27.08
+     - 37.23
+     - 28.11
+     - 27.83
+   * - block at ss mW
+     - 228.5
+     - 241.1
+     - 230.9
+     - 230.8
+   * - ``clk_sample`` skew, all pins, ss / ff ns
+     - 0.640 / 0.234
+     - 0.565 / 0.276
+     - 0.497 / 0.198
+     - 0.372 / 0.172
+   * - ``hclk`` skew, all pins, ss / ff ns
+     - 0.250 / 0.120
+     - 0.509 / 0.290
+     - 0.227 / 0.123
+     - 0.444 / 0.140
+   * - ``clk_sample`` port registers, mean at ss ns
+     - 4.093
+     - 4.017
+     - 4.351
+     - 4.345
+   * - cells of the clock networks (``clk_sample``, ``hclk``)
+     - 1,851, 152
+     - 2,698, 270
+     - 1,989, 235
+     - 1,831, 320
+
+``fp-e-2`` is the tree with the gates where the placer left them and
+blockages of 60 um; ``signoff-9``'s layout has the gates at their registers
+and blockages of 45 um, and was measured with one antenna violation left
+(its record says why). With the gates at their registers ``clk_sample``'s
+network draws what release 1.0's stock tree drew, and the 0.7 mW over
+release 1.0 is in ``hclk``, whose tree grew to 320 cells and whose skew
+doubled. Release 1.0's figures come from the edge floorplan, the others
+from the banded one.
 
 ``flow/check_clocks.tcl`` (``make clocks``) reports the insertion delay and
 skew of each clock at each corner, with that corner alone loaded, and the
-range of the macros' clock pins. Sign-off's clocks check judges the registers
-on port paths.
+range of the macros' clock pins. ``make clock-figures`` gives the figures
+above on the final layout.
 
 Routing and the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~

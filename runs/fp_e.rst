@@ -1,0 +1,130 @@
+fp-e-1 to fp-e-6: the tree builder's balanced tree with the gap mouths kept free
+===============================================================================
+
+The equal-depth trials (``equal-1`` to ``equal-8``) did not balance, while the
+tree builder's own tree reached every register of ``clk_sample`` within
+0.14 ns on the same placement at 27% less clock power. These runs take that
+tree, built from each clock pin with the clock gates inside it, and add what
+the floorplan asks of it: no clock cell in a gap mouth, the clock cells kept
+as built through repair, and deeper soft blockages at the gap ends, so that
+the second placement draw routes. All runs are on the banded floorplan with
+the units placed by script, 8 threads unless stated, at working states of
+commit ``be3f113`` (``CLOCK_STRUCTURE=balanced``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``fp-e-1``
+     - tree builder's tree (``-max_skew 0.4``), then clock cells found in a
+       mouth moved to the nearer end of the box; blockages 60 um deep; 6
+       threads
+     - routed with no violation, setup -0.218 ns; the ECO stage's slew repair
+       changed the tree and took setup to -1.167 ns, then -1.887 ns, and the
+       stage stopped on it
+   * - ``fp-e-2``
+     - ``fp-e-1`` with every clock cell dont_touch after the tree
+     - GDS; the ECO stage ended at setup +0.048 ns, hold +0.117 ns, no slew
+       miss (the flow's figures); 14 clock cells still in mouths, put back
+       by later legalizing
+   * - ``fp-e-3``, ``fp-e-4``
+     - the second placement draw (seed 2) of ``fp-e-1`` and ``fp-e-2``, 4
+       threads, to detailed routing
+     - routed with no violation; setup -1.359 and -0.684 ns after detailed
+       routing, -1.352 and -2.324 ns after global routing
+   * - ``fp-e-5``
+     - the clock gates moved to the middle of the registers they drive before
+       the tree; hard blockages over the mouths while the tree is built,
+       removed before legalizing
+     - stopped after the tree step (setup +0.328 ns, hold +0.165 ns): one
+       ``hclk`` inverter in the C4 part of a mouth after legalizing
+   * - ``fp-e-6``
+     - ``fp-e-5`` with blockages 45 um deep, second draw, 6 threads, to
+       detailed routing
+     - routed with no violation; setup +0.164 ns after global routing, +0.235
+       ns after detailed routing, hold +0.084 ns; one leaf buffer left in the
+       south mouth of gap W-W2 after the tree step
+   * - ``signoff-9``
+     - commit ``be3f113``: ``fp-e-5`` with blockages 45 um deep, and a cell
+       left in a mouth moved out with every other cell locked and the mouths
+       closed, then all clock cells firm; default draw, ``make signoff``
+     - stopped at the antenna stage; see `signoff_9.rst <signoff_9.rst>`__
+
+Clock figures of ``fp-e-2``
+---------------------------
+
+``make clock-figures`` on the final layout of ``fp-e-2``, with the activity of
+sign-off's power check on that layout, against release 1.0's stock trees
+(``route-7``, edge floorplan) and release 1.1 (``fp-d-7``), from ``clk-13``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-7``
+     - ``fp-d-7``
+     - ``fp-e-2``
+   * - clock network at ss mW
+     - 27.08
+     - 37.23
+     - 28.11
+   * - block at ss mW
+     - 228.5
+     - 241.1
+     - 230.9
+   * - ``clk_sample`` skew, all pins, ss / ff ns
+     - 0.640 / 0.234
+     - 0.565 / 0.276
+     - 0.497 / 0.198
+   * - ``hclk`` skew, all pins, ss / ff ns
+     - 0.250 / 0.120
+     - 0.509 / 0.290
+     - 0.227 / 0.123
+   * - cells of the clock networks (``clk_sample``, ``hclk``)
+     - 1,851, 152
+     - 2,698, 270
+     - 1,989, 235
+   * - largest difference in cell count between two registers' paths
+     - 5, 0
+     - 7, 4
+     - 5, 0
+
+The ECO stage of ``fp-e-2``, from its log::
+
+    eco before: setup WNS -0.066 ns, hold WNS 0.059 ns, 13 slew or capacitance misses
+    eco slew repair 1: setup WNS 0.048 ns, hold WNS 0.117 ns, 0 slew or capacitance misses
+    eco after: 0 router violations
+    eco shift after: hold WNS 0.117 ns
+
+.. image:: fp_e_2_units.png
+   :alt: final layout of fp-e-2, each unit in its own colour
+
+Causes
+------
+
+- The ECO stage repairs slew on the extracted wires with the tool's own
+  command, which also buffers and resizes clock nets when nothing stops it.
+  In ``fp-e-1`` that moved whole branches and cost 0.95 ns of setup in the
+  first round. Release 1.1's structure was dont_touch for the same reason.
+- Moving a clock cell out of a mouth and legalizing afterwards did not hold:
+  where the rows beside a mouth are full the legalizer puts the cell back.
+  Hard blockages while the tree is built keep most cells out. Since
+  ``be3f113`` the few that legalizing still leaves there are moved with every
+  other cell locked and the mouths closed, and the clock cells are then
+  firm, so that no later legalizing moves them.
+- Blockages 60 um deep let the second draw route, but took the start density
+  of columns W and W2 with their gap and slot to 60.2%, over the floorplan's
+  60%. At 45 um it is 59.3% (57.6% over the whole core) on the second draw
+  (``fp-e-6``), which routes with no violation and with positive setup.
+- The clock network of ``fp-e-2`` draws 1.0 mW more than release 1.0's stock
+  trees: ``hclk`` has 235 cells against 152 and 2.41 mW against 1.99, and
+  ``clk_sample`` 25.70 mW against 25.10. ``fp-e-2``'s clock gates stood
+  where the placer left them, near their enable logic.
+
+What was not run
+----------------
+
+``fp-e-1`` to ``fp-e-6`` had no sign-off check, and the respin was not built
+on any of them.
