@@ -26,7 +26,8 @@ FLOORPLAN ?= banded
 UNIT_PLACEMENT ?= script
 CLOCK_STRUCTURE ?= designed
 GAP_MOUTH_DEPTH ?= 30
-export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH
+BAND_ROWS ?= cut
+export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -53,7 +54,7 @@ all: final
 STAMPS := build/stamps
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/memory_grid.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
-  flow/unit_areas.tcl flow/unit_placement.tcl flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl \
+  flow/unit_areas.tcl flow/unit_placement.tcl flow/band_rows.tcl flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl \
   flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
 PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_equal_depth.tcl flow/clock_plan.py flow/gap_mouths.tcl flow/clock_balanced.tcl flow/cts_repair.tcl flow/tie_padding.tcl
@@ -62,7 +63,7 @@ ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
-FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH)
+FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 $(STAMPS)/%.hash: FORCE

@@ -46,6 +46,14 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_respin_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channel_blockages.tcl
+# Rows in the south band: cut (release 1.1) leaves the tap step's rows, which it drops under row R1
+# because the band is under 14 um tall (signoff-9); kept puts them back with their taps
+BAND_ROWS ?= cut
+ifeq ($(BAND_ROWS),kept)
+export POST_TAPCELL_TCL = $(FLOW_DIR)/band_rows.tcl
+else ifneq ($(BAND_ROWS),cut)
+$(error BAND_ROWS is '$(BAND_ROWS)', not cut or kept)
+endif
 # Depth of the soft blockages at each end of the gaps between the macro columns, in um. At 30 the
 # second placement draw let the FFT's twiddle table into the south mouth of the W-W2 gap beside
 # R3, and global routing stopped there (fp-d-8); at 60 it routed with no violation (mouth-1), but
