@@ -84,6 +84,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+# With the band's rows kept, the placement's legalizing puts logic in them (31 cells on fp-e-7),
+# which then moves out
+ifeq ($(BAND_ROWS),kept)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/band_hold.tcl
+endif
 export SKIP_REPORT_METRICS = 1
 
 # Clock trees. designed: entry buffers, trunks along the channels and gaps, the clock gates at a hub

@@ -275,6 +275,20 @@ would leave a single row's height (2.72 um) between the core and the die edge,
 where the south pins and their wires stand, and moving row R1 up would take a
 6.9 um step from C1.
 
+The layout, though, loses those rows under the macros. The flow's tap step
+drops every row piece of an area under about 14 um tall, and the band is
+8.16 um, so release 1.1's layout has band rows only in the strips and gaps
+(at y = 5.44 um: 20.24 to 103.96, 807.76 to 847.32, 1,347.34 to 1,386.90,
+1,886.92 to 1,926.48 and 2,630.28 to 2,679.96 um). Release 1.1 signed off
+because its antenna stage found nothing to mend; in ``signoff-9`` the stage's
+buffer for ``u_fft.u_delay5/din0[3]`` found no site in front of the pin and
+landed 159 um away (design review H10). ``BAND_ROWS = kept``
+(``flow/band_rows.tcl``, after the tap step) puts back the 12 row pieces
+between the strips and gaps, with 350 taps on the pattern of the pieces
+beside them: 27.6 um apart in a row, offset by 13.8 um from row to row, and
+13.8 um apart in the bottom row. The floorplan check measures the band's
+height between the core edge and the halos, not its rows.
+
 Three rows are more than a write face needs. The kit's LEF puts on the south
 face of each macro in N the write data ``din0`` (32 bits), the mask
 ``wmask0`` (4), ``clk0``, one or two ``addr0`` bits and a few ``addr1`` bits,
