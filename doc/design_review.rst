@@ -566,7 +566,8 @@ later run added H10.
        buffer that the router's antenna repair puts on a clock net at the
        routing stage (``antload62`` in ``signoff-9``) is not kept out, and
        the failing case moves one ``clk_sample`` buffer only.
-     - ``signoff-9`` (the check on its ECO database: one cell, ``antload62``)
+     - ``signoff-9`` (the check on its ECO database: one cell, ``antload62``);
+       ``fp-e-7`` (18 of 18 on the final database)
    * - H5
      - dont_touch on the clock cells had not been seen through the ECO
        stage, and the respin's worst hold rides on the relative latency of
@@ -614,6 +615,12 @@ later run added H10.
        the pin stayed at 429.60 against 400 (``signoff-9``). Release 1.1
        passed only because its antenna stage found nothing to mend.
      - serious
-     - Open. The fix of F6 (three rows in front of every write face of row
-       R1) does not hold in the layout.
-     - ``signoff-9``; the rows of ``2_floorplan.odb`` in release 1.1's build
+     - ``BAND_ROWS=kept`` (``flow/band_rows.tcl``) puts the band's 12 row
+       pieces and 350 taps back after the tap step, and
+       ``flow/band_hold.tcl`` moves the logic that the placement's
+       legalizing puts there out again. Open: release 1.1, the default,
+       keeps the cut rows, and the floorplan check measures the band's
+       height, not its rows.
+     - ``signoff-9``; ``fp-e-7`` (antenna stage with no violation left,
+       sign-off's antenna check passed); ``fp-e-9`` (floorplan check 233
+       of 233)

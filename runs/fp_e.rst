@@ -1,4 +1,4 @@
-fp-e-1 to fp-e-6: the tree builder's balanced tree with the gap mouths kept free
+fp-e-1 to fp-e-9: the tree builder's balanced tree with the gap mouths kept free
 ===============================================================================
 
 The equal-depth trials (``equal-1`` to ``equal-8``) did not balance, while the
@@ -51,6 +51,27 @@ commit ``be3f113`` (``CLOCK_STRUCTURE=balanced``).
        left in a mouth moved out with every other cell locked and the mouths
        closed, then all clock cells firm; default draw, ``make signoff``
      - stopped at the antenna stage; see `signoff_9.rst <signoff_9.rst>`__
+   * - ``fp-e-7``
+     - ``signoff-9``'s settings with the south band's rows and taps put back
+       (``BAND_ROWS=kept``, commit ``814be58``), default draw, to the GDS;
+       then ``signoff run --only timing,electrical,clocks,antenna``
+     - antenna stage: 4 buffers within 2.4 um of their aimed points, 0
+       violations left; the ECO stage ended at setup +0.133 ns, hold
+       +0.103 ns, no slew miss (the flow's figures); no clock cell in a
+       mouth on the final database (18 of 18); sign-off: setup +0.199 ns
+       (func, ss), hold +0.032 ns (shift, ff), clocks 16 of 16, antenna
+       passed, electrical failed on one pin (``rebuffer24103/A`` at
+       0.778 ns against 0.75); the floorplan check failed on 31 logic cells
+       in the band's new rows
+   * - ``fp-e-8``
+     - ``fp-e-7``'s settings, second draw, 6 threads, to detailed routing
+     - routed with no violation; setup -0.022 ns and hold -0.016 ns before
+       the ECO stage
+   * - ``fp-e-9``
+     - commit ``d08f887``: the logic in the band's rows moved out after the
+       placement's legalizing, default draw
+     - placement: 141 cells moved out of the band, floorplan check 233 of
+       233; see below for the rest
 
 Clock figures of ``fp-e-2``
 ---------------------------
@@ -101,6 +122,42 @@ The ECO stage of ``fp-e-2``, from its log::
 .. image:: fp_e_2_units.png
    :alt: final layout of fp-e-2, each unit in its own colour
 
+Clock figures of ``fp-e-7``
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fp-e-7``
+     - target
+   * - clock network at ss mW (``clk_sample``, ``hclk``)
+     - 28.39 (26.02, 2.37)
+     - 27.1 at most
+   * - block at ss mW
+     - 231.3
+     - 228.5 at most
+   * - ``clk_sample`` skew, all pins, ss / ff ns
+     - 0.557 / 0.197
+     - 0.565 / 0.276 at most
+   * - ``hclk`` skew, all pins, ss / ff ns
+     - 0.309 / 0.128
+     - 0.250 / 0.120 at most
+   * - mean arrival of the port registers at ss, ``clk_sample`` / ``hclk`` ns
+     - 4.269 / 3.978
+     - within sign-off's clocks check (passed)
+   * - cells of the clock networks (``clk_sample``, ``hclk``)
+     - 1,615, 182
+     -
+
+Sign-off's partial run on ``fp-e-7``, from its output::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 1 pins over; worst rebuffer24103/A 0.7778 ns (at most 0.75)
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=9.09 setup_slack_ns=0.19904 hold_slack_ns=0.03197
+
 Causes
 ------
 
@@ -126,5 +183,6 @@ Causes
 What was not run
 ----------------
 
-``fp-e-1`` to ``fp-e-6`` had no sign-off check, and the respin was not built
-on any of them.
+``fp-e-1`` to ``fp-e-6`` and ``fp-e-8`` had no sign-off check; ``fp-e-7`` had
+the partial one above. The respin was not built on any of them, and no whole
+sign-off of the option has run.
