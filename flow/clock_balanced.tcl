@@ -11,7 +11,7 @@ proc um {value} {
 
 # Clock gates at the middle of the registers and gates that they drive, so that each gated tree
 # starts in its unit: the placer leaves a gate near its enable logic, from where its whole gated
-# clock would cross to the unit. Gates behind gates are placed first.
+# clock would cross to the unit. Two rounds, so that a gate that drives gates follows them.
 proc gate_loads {inst} {
   set places {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {

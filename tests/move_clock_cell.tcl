@@ -15,7 +15,7 @@ lassign [lindex [gap_mouths $macros] 0] x0 y0 x1 y1
 set net [[$block findBTerm clk_sample] getNet]
 set inst ""
 foreach iterm [$net getITerms] {
-  if {[regexp {clkbuf|clkinv} [[[$iterm getInst] getMaster] getName]]} {
+  if {[regexp {__(clk)?(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
     set inst [$iterm getInst]
     break
   }
@@ -23,6 +23,8 @@ foreach iterm [$net getITerms] {
 if {$inst eq ""} {
   error "move_clock_cell: no clock buffer on the clk_sample pin's net"
 }
+# The balanced tree's clock cells are firm
+$inst setPlacementStatus PLACED
 $inst setLocation [expr {round(($x0 + $x1) / 2.0 * $dbu)}] [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
 puts "move_clock_cell: [$inst getName] moved into the gap mouth at ([expr {($x0 + $x1) / 2.0}], [expr {($y0 + $y1) / 2.0}]) um"
 write_db $::env(OUT_ODB)
