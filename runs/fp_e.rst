@@ -71,7 +71,10 @@ commit ``be3f113`` (``CLOCK_STRUCTURE=balanced``).
      - commit ``d08f887``: the logic in the band's rows moved out after the
        placement's legalizing, default draw
      - placement: 141 cells moved out of the band, floorplan check 233 of
-       233; see below for the rest
+       233; the ECO stage ended at setup +0.038 ns, hold +0.078 ns, no slew
+       miss; antenna stage with no violation left; no clock cell in a mouth
+       (18 of 18); sign-off (``--only timing,electrical,clocks,antenna``):
+       all 9 checks passed, setup +0.043 ns (func, ss), hold +0.103 ns (ff)
 
 Clock figures of ``fp-e-2``
 ---------------------------
@@ -158,6 +161,56 @@ Sign-off's partial run on ``fp-e-7``, from its output::
     PASS  clocks       16 of 16 items passed
     figures: period_ns=9.09 setup_slack_ns=0.19904 hold_slack_ns=0.03197
 
+Clock figures and sign-off of ``fp-e-9``
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fp-e-9``
+     - target
+   * - clock network at ss mW (``clk_sample``, ``hclk``)
+     - 28.94 (26.58, 2.36)
+     - 27.1 at most
+   * - block at ss mW
+     - 232.9
+     - 228.5 at most
+   * - ``clk_sample`` skew, all pins, ss / ff ns
+     - 0.466 / 0.176
+     - 0.565 / 0.276 at most
+   * - ``hclk`` skew, all pins, ss / ff ns
+     - 0.220 / 0.148
+     - 0.250 / 0.120 at most
+   * - mean arrival of the port registers at ss, ``clk_sample`` / ``hclk`` ns
+     - 4.326 / 3.754
+     - within sign-off's clocks check (passed)
+   * - setup, func ss, sign-off ns
+     - +0.043
+     - +0.136 at least, never under +0.100
+   * - hold, sign-off ns
+     - +0.103 (ff)
+     - met
+
+Sign-off's partial run on ``fp-e-9``, from its output::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=9.09 setup_slack_ns=0.042923 hold_slack_ns=0.10258
+
+Its worst setup path runs inside the resampler, from
+``u_resampler.u_coefficients.coefficient_2[0]`` to
+``u_resampler.u_channel_a.lower[2][22]``; why it lost 0.156 ns against
+``fp-e-7``, whose layout differs only by the band's logic moved out, was not
+analysed. The figures of ``fp-e-2``, ``signoff-9``'s layout, ``fp-e-7`` and
+``fp-e-9`` spread over 27.8 to 28.9 mW and +0.04 to +0.20 ns of setup, so a
+single layout of the option does not settle a target.
+
+.. image:: fp_e_9_units.png
+   :alt: final layout of fp-e-9, each unit in its own colour
+
 Causes
 ------
 
@@ -183,6 +236,6 @@ Causes
 What was not run
 ----------------
 
-``fp-e-1`` to ``fp-e-6`` and ``fp-e-8`` had no sign-off check; ``fp-e-7`` had
-the partial one above. The respin was not built on any of them, and no whole
+``fp-e-1`` to ``fp-e-6`` and ``fp-e-8`` had no sign-off check; ``fp-e-7`` and
+``fp-e-9`` had the partial ones above. The respin was not built on any of them, and no whole
 sign-off of the option has run.
