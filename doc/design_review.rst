@@ -545,7 +545,8 @@ later run added H10.
        at +0.235 ns. The option stays off the default until a whole
        sign-off of both revisions passes on it. Open: that sign-off
        (``signoff-9`` stopped at the antenna stage, H10).
-     - ``fp-e-2``, ``fp-e-6``, ``signoff-9``
+     - ``fp-e-2``, ``fp-e-6``, ``signoff-9``; ``fp-e-7`` and ``fp-e-9``
+       (partial sign-offs, setup +0.199 and +0.043 ns)
    * - H3
      - Moving a clock cell out of a mouth and legalizing afterwards put
        cells back (14 in ``fp-e-2``), moved cells in C4 73 to 127 um down

@@ -602,9 +602,9 @@ propagated clocks on extracted wires, and their cell area after routing.
    * - ``fp-e-1`` to ``fp-e-9`` (`fp_e.rst <fp_e.rst>`__)
      - working states of ``be3f113``, then ``814be58`` and ``d08f887``, ``CLOCK_STRUCTURE=balanced``, blockages 60 or 45 um, from ``fp-e-7`` ``BAND_ROWS=kept``
      - ``fp-e-2`` and ``fp-e-7`` to the GDS, ``fp-e-7`` with a partial sign-off; ``fp-e-3``, ``fp-e-4``, ``fp-e-6`` and ``fp-e-8`` (second draw) to detailed routing
-     - ``fp-e-7``, sign-off: +0.199 (func, ss); ``fp-e-6``: +0.235 after detailed routing
+     - sign-off: ``fp-e-7`` +0.199, ``fp-e-9`` +0.043 (func, ss); ``fp-e-6``: +0.235 after detailed routing
      - 0
-     - ``fp-e-7`` sign-off +0.032 (shift, ff)
+     - sign-off: ``fp-e-7`` +0.032 (shift, ff), ``fp-e-9`` +0.103
      - ``fp-e-6`` routed with 0 gcell edges over their tracks
      - 0 (router)
      - not recorded
@@ -801,7 +801,8 @@ clock networks (37.2 in release 1.1), with ``clk_sample`` skew 0.497 ns and
 ``hclk`` 0.227 ns at ss; the second draw routed with blockages of 45 um
 (``fp-e-6``). With the south band's rows put back (``fp-e-7``) the antenna
 stage passed, and a partial sign-off read setup +0.199 ns and failed
-electrical on one pin.
+electrical on one pin; on ``fp-e-9``, the option as committed, all nine
+checks of the partial sign-off passed at setup +0.043 ns.
 
 ``signoff-9`` (`signoff_9.rst <signoff_9.rst>`__): ``make signoff`` with the
 balanced option stopped at the antenna stage, because the south band has no
