@@ -1196,36 +1196,43 @@ Figures
      - release 1.1 (``fp-d-7``)
      - ``balanced``, gates left (``fp-e-2``)
      - ``balanced`` (``signoff-9``)
+     - ``balanced``, band rows kept (``fp-e-9``)
    * - clock network at ss mW
      - 27.08
      - 37.23
      - 28.11
      - 27.83
+     - 28.94
    * - block at ss mW
      - 228.5
      - 241.1
      - 230.9
      - 230.8
+     - 232.9
    * - ``clk_sample`` skew, all pins, ss / ff ns
      - 0.640 / 0.234
      - 0.565 / 0.276
      - 0.497 / 0.198
      - 0.372 / 0.172
+     - 0.466 / 0.176
    * - ``hclk`` skew, all pins, ss / ff ns
      - 0.250 / 0.120
      - 0.509 / 0.290
      - 0.227 / 0.123
      - 0.444 / 0.140
+     - 0.220 / 0.148
    * - ``clk_sample`` port registers, mean at ss ns
      - 4.093
      - 4.017
      - 4.351
      - 4.345
+     - 4.326
    * - cells of the clock networks (``clk_sample``, ``hclk``)
      - 1,851, 152
      - 2,698, 270
      - 1,989, 235
      - 1,831, 320
+     - 1,645, 188
 
 ``fp-e-2`` is the tree with the gates where the placer left them and
 blockages of 60 um; ``signoff-9``'s layout has the gates at their registers
@@ -1233,8 +1240,10 @@ and blockages of 45 um, and was measured with one antenna violation left
 (its record says why). With the gates at their registers ``clk_sample``'s
 network draws what release 1.0's stock tree drew, and the 0.7 mW over
 release 1.0 is in ``hclk``, whose tree grew to 320 cells and whose skew
-doubled. Release 1.0's figures come from the edge floorplan, the others
-from the banded one.
+doubled; on ``fp-e-9``, with the band's rows kept, ``hclk`` came back to 188
+cells and 0.220 ns, and the network to 28.94 mW. Sign-off's setup on the
+option was +0.199 ns on ``fp-e-7`` and +0.043 ns on ``fp-e-9``. Release
+1.0's figures come from the edge floorplan, the others from the banded one.
 
 ``flow/check_clocks.tcl`` (``make clocks``) reports the insertion delay and
 skew of each clock at each corner, with that corner alone loaded, and the
