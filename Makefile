@@ -28,6 +28,13 @@ CLOCK_STRUCTURE ?= designed
 GAP_MOUTH_DEPTH ?= 30
 BAND_ROWS ?= cut
 export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS
+# Setup slack at func ss, in the flow's own view on the extracted wires, that the ECO stage holds on
+# the routed database: a layout at or above it passes through unchanged, and repair aims at it. 0 on
+# release 1.1's designed structure; 0.15 on the balanced one, whose layouts came out of detailed
+# routing between +0.04 and +0.20 ns at sign-off (fp-e-9, fp-e-7), where release 1.2 is to reach
+# release 1.1's +0.136 ns and never fall under +0.100 ns.
+ECO_SETUP_TARGET ?= $(if $(filter balanced,$(CLOCK_STRUCTURE)),0.15,0)
+export ECO_SETUP_TARGET
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -67,6 +74,7 @@ FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
 FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
+ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)
 $(STAMPS)/%.hash: FORCE
 	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:

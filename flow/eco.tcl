@@ -20,6 +20,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set drc_report $::env(ECO_DIR)/eco_drc.rpt
+# Setup slack that the stage holds (ECO_SETUP_TARGET, from the Makefile), and the margin that its
+# repairs aim at: the target, and 0.03 ns at least
+if {![info exists ::env(ECO_SETUP_TARGET)] || ![string is double -strict $::env(ECO_SETUP_TARGET)]} {
+  error "eco.tcl: ECO_SETUP_TARGET is not set to a number"
+}
+set setup_target $::env(ECO_SETUP_TARGET)
+set setup_margin [expr {max(0.03, $setup_target)}]
+puts [format "eco: setup target %.3f ns, repair margin %.3f ns" $setup_target $setup_margin]
 
 # Worst setup slack at the slow corner and hold slack at the fast one over every path group, and the
 # pins over their slew or capacitance limit
@@ -57,8 +65,8 @@ lassign [measure before] setup hold slews
 set drc [violations $::env(ROUTE_DRC)]
 puts "eco before: $drc router violations"
 
-# A database that meets timing and limits and routes clean passes through unchanged
-if {$setup >= 0 && $hold >= 0 && $drc == 0 && $slews == 0} {
+# A database that meets the setup target, hold and limits and routes clean passes through unchanged
+if {$setup >= $setup_target && $hold >= 0 && $drc == 0 && $slews == 0} {
   puts "eco: nothing to mend"
   write_db $::env(ECO_OUT)
   exit
@@ -93,8 +101,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set_case_analysis 0 [get_ports scan_mode]
   extract_corners $::env(ECO_DIR)/after
   lassign [measure "slew repair $pass"] setup_now hold_now slews_now
-  if {$setup_now < min($setup, 0.0)} {
-    repair_routed $drc_report [list repair_timing -setup -setup_margin 0.03 -skip_gate_cloning]
+  if {$setup_now < min($setup, $setup_target)} {
+    repair_routed $drc_report [list repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning]
     extract_corners $::env(ECO_DIR)/after
     lassign [measure "setup repair $pass"] setup_now hold_now slews_now
   }
@@ -124,7 +132,7 @@ puts "eco after: $drc_after router violations"
 
 # A round that leaves timing worse than it found it, or the routing unclean, stops the flow
 set faults {}
-if {$setup_after < min($setup, 0) - 0.005} {
+if {$setup_after < min($setup, $setup_target) - 0.005} {
   lappend faults [format "setup WNS from %.3f to %.3f ns" $setup $setup_after]
 }
 if {$hold_after < min($hold, 0) - 0.005} {
