@@ -376,7 +376,9 @@ class Change:
             if current is None or self.rank(net) < self.rank(current[1]):
                 index[value] = ("net", net)
         for net in self.raw_nets:
-            if not rare(self.base_values[net]):
+            # A driver too weak for a new wire (self.weak) gives its old value to no spare gate: that
+            # value is built from the patched netlist's cells instead
+            if not rare(self.base_values[net]) and net not in self.weak:
                 index[self.base_values[net]] = ("raw", net)
         self.index = index
 
@@ -885,13 +887,19 @@ def write_outputs(change, tcl_path, report_path):
 
 
 def weak_nets(base, layout_path, liberty, limit):
-    """Base nets whose driver in the base's final netlist has a maximum load under the limit (pF)."""
+    """Base nets that the layout can't give a new branch: the driver in the base's final netlist has a
+    maximum load under the limit (pF), or neither the driver nor the net is in that netlist."""
     masters = {}
     text = open(layout_path).read()
     for cell, name in re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", text, flags=re.M):
         masters[name.lstrip("\\")] = cell
     if not masters:
         raise SystemExit("respin_change.py: no standard cells read from %s" % layout_path)
+    # Nets of the layout by name: a base net whose driver the layout's repair removed may still be
+    # there under its own name, and the layout script takes either
+    wires = {name.lstrip("\\") for name in re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_]\w*)\s*;", text, flags=re.M)}
+    if not wires:
+        raise SystemExit("respin_change.py: no wires read from %s" % layout_path)
     weak = {}
     missing = 0
     for net, (inst, pin) in base.driver.items():
@@ -900,6 +908,9 @@ def weak_nets(base, layout_path, liberty, limit):
         cell = masters.get(inst)
         if cell is None:
             missing += 1
+            if net not in wires and re.sub(r"\[\d+\]$", "", net) not in wires:
+                # Neither the driver nor the net is in the layout: nothing there gives the value
+                weak[net] = (inst, None, None)
             continue
         limit_here = liberty.get(cell, {}).get("max_cap", {}).get(pin)
         if limit_here is not None and limit_here < limit:
@@ -924,8 +935,10 @@ def main():
     base = Netlist(args.base, liberty)
     patched = Netlist(args.patched, liberty)
     weak, missing = weak_nets(base, args.layout, liberty, args.weak_cap)
-    print("respin_change: %d base nets driven by cells under %.3f pF in the layout; %d drivers not in it"
-          % (len(weak), args.weak_cap, missing))
+    absent = sum(1 for inst, cell, cap in weak.values() if cell is None)
+    print("respin_change: %d base nets driven by cells under %.3f pF in the layout; %d drivers not in it,"
+          " %d of them with no net of the same name there"
+          % (len(weak) - absent, args.weak_cap, missing, absent))
     change = Change(base, patched, "draw-1", weak).derive()
     failures = verify(change, "draw-2")
     counts = write_outputs(change, args.tcl, args.report)
