@@ -7,6 +7,15 @@ set core [$block getCoreArea]
 # Groups stand at most this far apart along a centre line. With 110 um channels and 60 um gaps,
 # 250 um keeps every site within 150 um of a group and the pool near 1.5% of the cell area.
 set pitch [expr {250.0 * $dbu}]
+# The south band's line runs between groups that other lines place near its ends, and dropping a
+# group next to one already placed can stretch a step there to 1.3 pitches: at 250 um the band's
+# rows under row R1, which BAND_ROWS=kept puts back, had a site 153.2 um from the nearest group
+# (fp-f-1). With those rows the band's line takes 200 um, whose longest step leaves 130 um. With
+# the rows cut (release 1.1) no site lies under R1, and the band keeps 250 um.
+if {![info exists ::env(BAND_ROWS)] || $::env(BAND_ROWS) ni {cut kept}} {
+  error "spares.tcl: BAND_ROWS is not cut or kept"
+}
+set band_pitch [expr {($::env(BAND_ROWS) eq "kept" ? 200.0 : 250.0) * $dbu}]
 set slot_band [expr {200.0 * $dbu}]
 set halo [expr {10.0 * $dbu}]
 set least_rows [expr {14.0 * $dbu}]
@@ -46,7 +55,7 @@ set middles {}
 foreach {left right} $edges {
   set middle [expr {($left + $right) / 2}]
   lappend middles $middle
-  lappend lines [list $middle [$core yMin] $middle [$core yMax]]
+  lappend lines [list $middle [$core yMin] $middle [$core yMax] $pitch]
 }
 
 # Horizontal centre lines of the channels in each column, from one vertical line to the next.
@@ -68,7 +77,7 @@ foreach column $columns left [lrange $middles 0 end-1] right [lrange $middles 1 
       set band_rows [expr {$y0 - $halo - $bottom}]
       if {$band_rows >= 3 * $row_height} {
         set y [expr {$bottom + $row_height * round(0.5 * $band_rows / $row_height - 0.5) + $row_height / 2}]
-        lappend lines [list $left $y $right $y]
+        lappend lines [list $left $y $right $y $band_pitch]
       }
       set bottom $y1
       continue
@@ -80,7 +89,7 @@ foreach column $columns left [lrange $middles 0 end-1] right [lrange $middles 1 
     set bands [expr {max(1, int(ceil(double($height) / $slot_band)))}]
     for {set band 0} {$band < $bands} {incr band} {
       set y [expr {$bottom + round(($band + 0.5) * $height / $bands)}]
-      lappend lines [list $left $y $right $y]
+      lappend lines [list $left $y $right $y $pitch]
     }
     set bottom $y1
   }
@@ -89,9 +98,9 @@ foreach column $columns left [lrange $middles 0 end-1] right [lrange $middles 1 
 # Groups at equal steps along each line; a group near one already placed, as at crossings, is dropped
 set centres {}
 foreach line $lines {
-  lassign $line x0 y0 x1 y1
+  lassign $line x0 y0 x1 y1 step_length
   set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $pitch)))}]
+  set count [expr {max(1, int(ceil($length / $step_length)))}]
   for {set step 0} {$step < $count} {incr step} {
     set share [expr {($step + 0.5) / $count}]
     set x [expr {round($x0 + $share * ($x1 - $x0))}]
