@@ -63,7 +63,7 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/memory_grid.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
   flow/unit_areas.tcl flow/unit_placement.tcl flow/band_rows.tcl flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl \
   flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
-PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
+PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/reset_tree.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_padding.tcl \
   flow/band_hold.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_equal_depth.tcl flow/clock_plan.py flow/gap_mouths.tcl flow/clock_balanced.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
@@ -72,7 +72,7 @@ ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
 FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS)
-PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW)
+PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)
 $(STAMPS)/%.hash: FORCE

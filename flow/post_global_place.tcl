@@ -12,3 +12,7 @@ foreach region [$block getRegions] {
 source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/reset_sync_place.tcl
+# With the balanced clock tree the reset release gets a tree of its own (fp-f-3)
+if {$::env(CLOCK_STRUCTURE) eq "balanced"} {
+  source $::env(FLOW_DIR)/reset_tree.tcl
+}
