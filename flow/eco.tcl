@@ -110,6 +110,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+# Setup rounds on the changed wires while the stage stands under its target and a round still gains
+# 5 ps: on fp-f-3 the slew repair took setup to -0.861 ns and one round back to +0.102 only
+for {set round 1} {$round <= 2 && $setup_now < $setup_target} {incr round} {
+  set setup_round $setup_now
+  repair_routed $drc_report [list repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning]
+  extract_corners $::env(ECO_DIR)/after
+  lassign [measure "setup round $round"] setup_now hold_now slews_now
+  if {$setup_now < $setup_round + 0.005} {
+    break
+  }
+}
 
 # Antennas on the new wires. Each repair routes its nets again, which can break the rule on
 # another layer, so it is repeated up to three times.
