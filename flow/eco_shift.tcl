@@ -51,6 +51,22 @@ if {$before >= 0.02} {
 
 remove_fillers
 repair_hold_routed $dir/drc.rpt
+# Slew on the hold buffers' nets: where the rows near a synchronizer are full, legalizing put a
+# buf_1 333 um from its load, at 1.353 ns of slew at ss against 0.75 (fp-f-8, shift hold -0.476 ns
+# into u_sample_registers.u_control_sync.stage1). The slew repair buffers those wires, and hold is
+# read again below. A repair that leaves no miss is not followed by one.
+extract_corners $dir
+with_output_to_variable slew_text {report_check_types -max_slew -max_capacitance -violators}
+set slews [regexp -all -line {VIOLATED} $slew_text]
+puts [format "eco shift hold repair: hold WNS %.3f ns, %d slew or capacitance misses" [worst_hold] $slews]
+if {$slews > 0} {
+  repair_routed $dir/drc.rpt [list repair_design -slew_margin 10 -cap_margin 10]
+  extract_corners $dir
+  puts [format "eco shift slew repair: hold WNS %.3f ns" [worst_hold]]
+  if {[worst_hold] < 0.02} {
+    repair_hold_routed $dir/drc.rpt
+  }
+}
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
@@ -65,6 +81,9 @@ puts [format "eco shift after: hold WNS %.3f ns" $after]
 set channel [open $dir/drc.rpt]
 set violations [regexp -all -line -nocase {^\s*violation type} [read $channel]]
 close $channel
-if {$after < 0 || $violations > 0 || [check_antennas] > 0} {
-  error [format "eco_shift.tcl: hold WNS %.3f ns, %d router violations left" $after $violations]
+with_output_to_variable slew_text {report_check_types -max_slew -max_capacitance -violators}
+set slews [regexp -all -line {VIOLATED} $slew_text]
+puts "eco shift after: $slews slew or capacitance misses"
+if {$after < 0 || $violations > 0 || [check_antennas] > 0 || $slews > 0} {
+  error [format "eco_shift.tcl: hold WNS %.3f ns, %d router violations, %d slew or capacitance misses left" $after $violations $slews]
 }
