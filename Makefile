@@ -20,13 +20,17 @@ SRAM_LEFS := $(foreach name,$(SRAM_NAMES),build/lib/$(name).lef)
 
 # Layout options: the floorplan (banded: rows in front of every macro face, edge: release 1.0's core
 # margin), the units' places (script, or free: the placer's choice) and the clock structure
-# (designed: flow/clock_tree.tcl, stock: the tree builder's trees). Release 1.1 is banded, script
-# and designed; release 1.0 is edge, free and stock with RESPIN_WEAK_CAP=0.05.
+# (balanced: the tree builder's tree from each pin with the gap mouths kept free, designed:
+# flow/clock_tree.tcl, stock: the tree builder's trees as they come), the depth of the soft
+# blockages at the gap ends and the south band's rows. Release 1.2 is banded, script and balanced,
+# with GAP_MOUTH_DEPTH=45 and BAND_ROWS=kept; release 1.1 is banded, script and designed, with
+# GAP_MOUTH_DEPTH=30 and BAND_ROWS=cut; release 1.0 is edge, free and stock with
+# GAP_MOUTH_DEPTH=30, BAND_ROWS=cut and RESPIN_WEAK_CAP=0.05.
 FLOORPLAN ?= banded
 UNIT_PLACEMENT ?= script
-CLOCK_STRUCTURE ?= designed
-GAP_MOUTH_DEPTH ?= 30
-BAND_ROWS ?= cut
+CLOCK_STRUCTURE ?= balanced
+GAP_MOUTH_DEPTH ?= 45
+BAND_ROWS ?= kept
 export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS
 # Setup slack at func ss, in the flow's own view on the extracted wires, that the ECO stage holds on
 # the routed database: a layout at or above it passes through unchanged, and repair aims at it. 0 on

@@ -46,9 +46,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_respin_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channel_blockages.tcl
-# Rows in the south band: cut (release 1.1) leaves the tap step's rows, which it drops under row R1
-# because the band is under 14 um tall (signoff-9); kept puts them back with their taps
-BAND_ROWS ?= cut
+# Rows in the south band: cut (releases 1.0 and 1.1) leaves the tap step's rows, which it drops under row R1
+# because the band is under 14 um tall (signoff-9); kept (release 1.2) puts them back with their taps
+BAND_ROWS ?= kept
 ifeq ($(BAND_ROWS),kept)
 export POST_TAPCELL_TCL = $(FLOW_DIR)/band_rows.tcl
 else ifneq ($(BAND_ROWS),cut)
@@ -58,8 +58,8 @@ endif
 # second placement draw let the FFT's twiddle table into the south mouth of the W-W2 gap beside
 # R3, and global routing stopped there (fp-d-8); at 60 it routed with no violation (mouth-1), but
 # the start density of columns W and W2 rose to 60.2%, over the floorplan's 60%; 45 is the
-# setting of release 1.2's option (fp-e).
-GAP_MOUTH_DEPTH ?= 30
+# setting of release 1.2 (fp-e); releases 1.0 and 1.1 took 30.
+GAP_MOUTH_DEPTH ?= 45
 export GAP_MOUTH_DEPTH
 # Units in the free slots: free leaves them to the global placer, script gives the big units
 # regions on the memory grid for global placement (flow/unit_placement.tcl)
@@ -94,11 +94,12 @@ export SKIP_REPORT_METRICS = 1
 # Clock trees. designed: entry buffers, trunks along the channels and gaps, the clock gates at a hub
 # and taps, built by our own script, with the tree builder's trees below the taps (runs clk-0 to
 # clk-13, release 1.1). balanced: the tree builder's tree from each pin, the clock gates moved to
-# their registers and the gap mouths closed to clock cells (fp-e). equal_depth: our own tree of
+# their registers, the gap mouths closed to clock cells and the reset release on a tree of its own
+# (fp-e, fp-f, release 1.2). equal_depth: our own tree of
 # equal depth to every tap (equal-1 to equal-8, not adopted). stock: the tree builder's trees, as
 # in release 1.0. Under a skew limit of about 0.38 ns the tree builder pads every branch to keep
 # that much in hand, at 0.4 ns it keeps no reserve.
-CLOCK_STRUCTURE ?= designed
+CLOCK_STRUCTURE ?= balanced
 ifeq ($(CLOCK_STRUCTURE),designed)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -keep_tree
