@@ -566,17 +566,23 @@ later run added H10.
        ``make signoff`` whenever ``CLOCK_STRUCTURE=balanced``. Open: a
        buffer that the router's antenna repair puts on a clock net at the
        routing stage (``antload62`` in ``signoff-9``) is not kept out, and
-       the failing case moves one ``clk_sample`` buffer only.
+       the failing case moves one ``clk_sample`` buffer only. The check on
+       the final database sees such a buffer; none stood in a mouth on
+       ``fp-f-9``, release 1.2's layout.
      - ``signoff-9`` (the check on its ECO database: one cell, ``antload62``);
-       ``fp-e-7`` (18 of 18 on the final database)
+       ``fp-e-7``, ``fp-f-9`` (18 of 18 on the final database)
    * - H5
      - dont_touch on the clock cells had not been seen through the ECO
        stage, and the respin's worst hold rides on the relative latency of
        the two trees.
      - serious
      - ``fp-e-2`` went through the ECO stage with no slew miss and hold
-       +0.117 ns. Open: the respin on this base was not built.
-     - ``fp-e-2``
+       +0.117 ns. The respin was built on the balanced base: the change's
+       generator no longer takes a net that the layout lost or moves a weak
+       driver onto a new wire (``respin-f-1``), and on ``fp-f-9`` the respin's
+       layout script passed with the clock tree kept, hold +0.102 ns in the
+       flow, and 30 layers below li1 equal (``respin-f-9``).
+     - ``fp-e-2``; ``respin-f-1``, ``respin-f-9``
    * - H6
      - The targets come from two layouts, release 1.0's and release 1.1's,
        and nothing measured what the keep-out costs.
@@ -597,9 +603,14 @@ later run added H10.
      - The non-default rule was taken as the builder's default, and its
        drop blamed on global routing.
      - minor
-     - ``-apply_ndr half`` is set in the script. Open: the count of nets
-       that keep the rule.
-     - ``signoff-9``
+     - ``-apply_ndr half`` is set in the script. On the final layout of
+       ``fp-f-9`` 75 of the 1,724 clock nets keep the rule (``CTS_NDR_0``:
+       the default widths at about twice the spacing), among them the two
+       clock pins' nets, 67 upper-level nets and 4 leaf nets. Global
+       routing may still route a ruled net without the rule where it is
+       crowded (its message GRT-0273 named ``hclk`` in ``fp-f-7``); the
+       routed spacing of the 75 was not measured.
+     - ``signoff-9``; ``fp-f-9`` (count read from its final DEF)
    * - H9
      - Blockages 60 um deep take the start density of columns W and W2 to
        60.2%, over the floorplan's 60%, and the floorplan check still held

@@ -917,6 +917,20 @@ legalizes them. The script stops the flow if it finds other than two
 synchronizer flops or fewer than 1,000 reset pins. The first run with it is
 ``route-7``.
 
+Synthesis buffers the release as a chain, each buffer driving some 46 reset
+pins and the next buffer, and repair after placement keeps it. With the
+balanced clock structure that chain was the worst path: on ``fp-f-3`` the
+release reached ``u_segment_buffer`` through 33 buffers in series, 7.4 ns of
+the 9.09 ns period, and sign-off read recovery -0.030 ns. With
+``CLOCK_STRUCTURE=balanced`` ``flow/reset_tree.tcl`` therefore runs next: it
+takes the chain's buffers out (129 on ``fp-f-8``), hangs the 1,293 reset
+pins on 33 ``buf_8`` at the middles of clusters of at most 40 pins, and those
+on 6 ``buf_16`` at the middles of their clusters, driven by the release's
+last gate. Repair then buffers the long wires between the levels. On
+``fp-f-9`` the worst recovery path runs through 25 cells and reads +0.126 ns
+at sign-off; repair strung two of the six trunk buffers on one buffered
+wire, which the script does not prevent.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -943,7 +957,12 @@ column without a macro that is taller than 200 um gets one line per 200 um:
 the free slot of W2 with its channels (672 um) and that of E2 (651.3 um) get
 four lines each. A channel with less than 14 um of rows outside the halos
 gets no line, so in the edge floorplan there is none below row R1. The south
-band of the banded floorplan gets one line in its middle row. A group holds a tie cell, a
+band of the banded floorplan gets one line in its middle row. With its rows
+under R1 kept (``BAND_ROWS=kept``) that line takes a group every 200 um,
+since at 250 um a site under R1 lay 153.2 um from the nearest group
+(``fp-f-1``): dropping a group next to one that another line placed can
+stretch a step to 1.3 pitches. ``fp-f-9`` has 123 groups and its farthest
+site 149.2 um from one (``fp-f-9``). A group holds a tie cell, a
 nand2, nor2, and2, or2, xor2, inverter and 2:1 mux, two scan flops with reset
 on ``clk_sample`` and one on ``hclk``. The two groups nearest the centre of
 the register block's cells and the two nearest that of the estimator's cells
@@ -1283,9 +1302,12 @@ their limits before routing, because routed wires come out longer than
 their global routes where a gap is crowded.
 
 Detailed routing is followed by a scripted ECO stage (``flow/eco.tcl``,
-``make eco``) on the routed database. It extracts the wires, and if setup,
-hold, slew, load or the router's own check fails, it removes the fill and
-repairs in up to four rounds. Each round mends slew and load, then setup,
+``make eco``) on the routed database. It extracts the wires, and if setup
+falls under the stage's target (``ECO_SETUP_TARGET``: 0 with the designed
+structure, 0.15 ns with the balanced one, whose layouts left detailed
+routing between +0.04 and +0.20 ns), or hold, slew, load or the router's own
+check fails, it removes the fill and repairs in up to four rounds, with
+setup aimed at the target (0.03 ns at least). Each round mends slew and load, then setup,
 then hold to a margin of 0.02 ns, routes the nets it changed, extracts them
 again and is undone if it left timing worse. The rounds extract the max
 rules for both corners, so hold is then read again at the fast corner on
@@ -1296,13 +1318,21 @@ inside the limits follows, and since it buffers without regard to timing
 slack), setup is repaired again on the changed wires whenever it ends below
 what the stage found. Rerouted wires can detour and miss the limit again, so
 the pair repeats up to three times (``fp-d-7``: 67 pins, then 5, 2 and
-none). Antenna repair and routing then
+none). Up to two more setup rounds follow while setup stands under the
+target and a round still gains 5 ps. Antenna repair and routing then
 repeat up to three times, because a rerouted net can break the antenna rule
 on another layer, and the stage fails if a violation is left. The fill goes
 back in last. The stage stops the flow if setup or hold came out more than
 5 ps worse than it found them and below zero, or if the router reports any
 violation. A round that only spends positive slack is kept, as in ``int-1``,
 where one slew pin took setup from +0.242 to +0.098 ns.
+
+Shift-mode hold, which times both clocks together, is repaired after that
+stage (``flow/eco_shift.tcl``). Where the rows near a synchronizer are full,
+legalizing can put a hold buffer far from its load (a ``buf_1`` 333 um from
+``u_sample_registers._169_``, 1.353 ns of slew in ``fp-f-8``), so slew is read
+after the hold repair, mended if missed, hold read again, and the step fails
+on any slew, load, hold or router miss left.
 
 Sign-off's antenna check and the router's own check compute the same ratios
 but not always the same diffusion credit. Where the wire leaves a macro input
