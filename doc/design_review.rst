@@ -543,10 +543,13 @@ later run added H10.
      - ``fp-e-2`` measured on its final layout with ``make clock-figures``;
        the second draw with the gates placed and blockages of 45 um routed
        at +0.235 ns. The option stays off the default until a whole
-       sign-off of both revisions passes on it. Open: that sign-off
-       (``signoff-9`` stopped at the antenna stage, H10).
+       sign-off of both revisions passes on it. ``signoff-9`` stopped at
+       the antenna stage (H10); the release run ``signoff-10`` of release
+       1.2 gave SIGNOFF PASS for both revisions. Open: the second draw
+       with release 1.2's settings routes in detail with no violation but
+       stops in the ECO stage (``fp-f-10``).
      - ``fp-e-2``, ``fp-e-6``, ``signoff-9``; ``fp-e-7`` and ``fp-e-9``
-       (partial sign-offs, setup +0.199 and +0.043 ns)
+       (partial sign-offs, setup +0.199 and +0.043 ns); ``signoff-10``
    * - H3
      - Moving a clock cell out of a mouth and legalizing afterwards put
        cells back (14 in ``fp-e-2``), moved cells in C4 73 to 127 um down
@@ -630,9 +633,9 @@ later run added H10.
      - ``BAND_ROWS=kept`` (``flow/band_rows.tcl``) puts the band's 12 row
        pieces and 350 taps back after the tap step, and
        ``flow/band_hold.tcl`` moves the logic that the placement's
-       legalizing puts there out again. Open: release 1.1, the default,
-       keeps the cut rows, and the floorplan check measures the band's
-       height, not its rows.
+       legalizing puts there out again. Release 1.2 makes
+       ``BAND_ROWS=kept`` the default. Open: the floorplan check measures
+       the band's height, not its rows.
      - ``signoff-9``; ``fp-e-7`` (antenna stage with no violation left,
        sign-off's antenna check passed); ``fp-e-9`` (floorplan check 233
        of 233)

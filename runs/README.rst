@@ -617,6 +617,24 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not read
      - 0 (router)
      - not recorded
+   * - ``fp-f-0`` to ``fp-f-10``, ``respin-f-1``, ``respin-f-9`` (`fp_f.rst <fp_f.rst>`__)
+     - ``d08f887`` rebuilt, then commits ``3adf15c`` to ``202ecca`` and working states, the balanced option; ``fp-f-2`` and ``fp-f-10`` second draw
+     - GDS; ``fp-f-1``, ``fp-f-3`` to ``fp-f-5``, ``fp-f-8`` and ``fp-f-9`` with a partial sign-off; ``fp-f-6`` and ``fp-f-7`` stopped at the ECO stage
+     - sign-off: ``fp-f-1`` +0.256, ``fp-f-3`` -0.030 (recovery), ``fp-f-9`` +0.126 (func, ss)
+     - 0
+     - sign-off: ``fp-f-1`` +0.103, ``fp-f-9`` +0.089
+     - ``fp-f-1`` 14,243 and ``fp-f-2`` 11,832 tracks, 0 gcell edges short of tracks
+     - 0 (router)
+     - not recorded
+   * - ``signoff-10`` (`signoff_10.rst <signoff_10.rst>`__)
+     - commit ``8edd534`` (release 1.2), fresh clone beside the locked testbench
+     - ``make signoff``: SIGNOFF PASS for both revisions, lock check applied
+     - sign-off: +0.126 (base), +0.124 (respin)
+     - 0
+     - sign-off: +0.089 in both
+     - not read
+     - 0
+     - 1.121
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -807,3 +825,19 @@ checks of the partial sign-off passed at setup +0.043 ns.
 ``signoff-9`` (`signoff_9.rst <signoff_9.rst>`__): ``make signoff`` with the
 balanced option stopped at the antenna stage, because the south band has no
 rows under row R1 (finding H10).
+
+``fp-f-0`` to ``fp-f-10`` (`fp_f.rst <fp_f.rst>`__): the balanced option to
+a whole sign-off. The ECO stage holds a setup target of 0.15 ns with that
+option; the spare pool gives the band's rows a group every 200 um; the
+sample reset's release gets a buffer tree of its own, which took its
+recovery path from -0.030 to +0.126 ns at sign-off; and the shift-mode hold
+repair mends the slew that its buffers can leave. On ``fp-f-9`` a partial
+sign-off passed all nine checks it ran, and its clock network drew 27.20 mW.
+The second draw routes in detail with no violation, but with release 1.2's
+settings (``fp-f-10``) its ECO stage left router violations and stopped.
+
+``signoff-10`` (`signoff_10.rst <signoff_10.rst>`__) is the release run of
+release 1.2: ``make signoff`` in a fresh clone of commit ``8edd534`` beside
+the locked copy of the testbench built the base byte for byte as ``fp-f-9``
+and gave SIGNOFF PASS for both revisions, the lock check passing in both,
+with every own check passing, in 85 minutes.

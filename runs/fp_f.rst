@@ -57,20 +57,27 @@ synthesis or from the stage that changed to the GDS, in the work build,
        (CTS-0911: no room at 0.4 ns, nothing to gain at 0.475 ns), and
        the ECO stage again ended at +0.100 ns
    * - ``fp-f-8``
-     - commit ``2fe5efc``'s ``flow/reset_tree.tcl``: the release's chain of
-       129 buffers replaced after global placement by 33 buf_8 over
-       clusters of its 1,293 reset pins under 6 buf_16
+     - ``flow/reset_tree.tcl`` as in commit ``2fe5efc`` but without its last
+       line (``global_connect``, whose lack the floorplan check caught as 156
+       unconnected supply pins): the release's chain of 129 buffers replaced
+       after global placement by 33 buf_8 over clusters of its 1,293 reset
+       pins under 6 buf_16
      - flow: setup +0.140 ns after detailed routing, +0.153 ns after the
        ECO stage; sign-off setup +0.126 ns, hold +0.089 ns, clocks passed;
        electrical failed on 4 pins: the shift-mode hold repair had put a
        buf_1 333 um from ``u_sample_registers._169_``, at 1.353 ns of slew
    * - ``fp-f-9``
-     - commits ``d1384fe`` and ``202ecca``: more setup rounds in the ECO
-       stage, and a slew repair after the shift-mode hold repair
+     - commit ``202ecca``: ``2fe5efc``'s reset tree, more setup rounds in the
+       ECO stage (``d1384fe``), and a slew repair after the shift-mode hold
+       repair
      - sign-off 9 of 9 checks, setup +0.126 ns (func, ss), hold +0.089 ns;
        floorplan check 233 of 233, spares (farthest site 149.2 um), gap
        mouths 18 of 18; the respin on it passed its layout script
        (``respin-f-9``)
+   * - ``fp-f-10``
+     - release 1.2's settings (commit ``8edd534``), second draw
+     - see the draws below: routed with no violation, stopped in the ECO
+       stage
 
 Sign-off's partial run on ``fp-f-9``, from its output::
 
@@ -200,8 +207,18 @@ places in both:
      - +0.258 ns, +0.078 ns, 0
      - +0.140 ns, +0.111 ns, 0
 
-The second draw routes in detail with no violation and no slew miss. It was
-not rebuilt with the reset tree of ``fp-f-8``.
+The second draw routes in detail with no violation and no slew miss.
+
+``fp-f-10`` is the second draw of release 1.2's settings (commit
+``8edd534``, with the reset tree). Global routing: 11,829 tracks of overflow
+on 7,929 gcell edges, 0 edges short of tracks, the tightest gcells at 142% at
+(855.6, 358.8) um, setup -2.170 ns (the reset release into the output FIFO;
+-1.014 ns on the default draw, ``fp-f-9``). Detailed routing: 0 violations,
+setup -0.060 ns, hold +0.089 ns, 62 slew or load misses (flow). The ECO
+stage's slew repair then took setup to -1.799 ns, the setup repair's routing
+of the changed nets left 17 violations after 58 rounds (10 minutes), and the
+extraction stopped on 26 shorts (RCX-0577), so the second draw of release
+1.2 does not reach the GDS.
 
 The respin on the balanced base
 -------------------------------
@@ -235,7 +252,6 @@ round now mends. Release 1.1 stays buildable byte for byte from its tag.
 What was not run
 ----------------
 
-``fp-f-2`` had no sign-off check, and the second draw was not rebuilt on the
-later commits. The figures of ``fp-f-4`` to ``fp-f-7`` are from runs of
+``fp-f-2`` and ``fp-f-10`` had no sign-off check. The figures of ``fp-f-4`` to ``fp-f-7`` are from runs of
 working states that were not committed. The whole sign-off of ``fp-f-9``'s
 layout is the release run ``signoff-10``.

@@ -1,29 +1,29 @@
 name,figure,value
 ofdr_combiner,bench_cycles_per_sweep,2048
-ofdr_combiner,cell_area_um2,1.15176e+06
+ofdr_combiner,cell_area_um2,1.12071e+06
 ofdr_combiner,core_area_um2,5.42583e+06
 ofdr_combiner,die_area_um2,5.5836e+06
-ofdr_combiner,excepted_endpoints,172
+ofdr_combiner,excepted_endpoints,174
 ofdr_combiner,exceptions,9
-ofdr_combiner,hold_slack_ns,0.09534
+ofdr_combiner,hold_slack_ns,0.088522
 ofdr_combiner,max_delays_ns,9
 ofdr_combiner,period_ns,9.09
-ofdr_combiner,power_mw,241.121
-ofdr_combiner,setup_slack_ns,0.136041
+ofdr_combiner,power_mw,230.074
+ofdr_combiner,setup_slack_ns,0.126454
 ofdr_combiner,synth_cells,83994
-ofdr_combiner,timed_endpoints,85502
-ofdr_combiner,wire_length_um,5.19993e+06
+ofdr_combiner,timed_endpoints,85512
+ofdr_combiner,wire_length_um,5.05978e+06
 ofdr_combiner-respin,bench_cycles_per_sweep,2048
-ofdr_combiner-respin,cell_area_um2,1.15176e+06
+ofdr_combiner-respin,cell_area_um2,1.12071e+06
 ofdr_combiner-respin,core_area_um2,5.42583e+06
 ofdr_combiner-respin,die_area_um2,5.5836e+06
-ofdr_combiner-respin,excepted_endpoints,172
+ofdr_combiner-respin,excepted_endpoints,174
 ofdr_combiner-respin,exceptions,9
-ofdr_combiner-respin,hold_slack_ns,0.024704
+ofdr_combiner-respin,hold_slack_ns,0.088522
 ofdr_combiner-respin,max_delays_ns,9
 ofdr_combiner-respin,period_ns,9.09
-ofdr_combiner-respin,power_mw,240.335
-ofdr_combiner-respin,setup_slack_ns,0.135679
+ofdr_combiner-respin,power_mw,229.334
+ofdr_combiner-respin,setup_slack_ns,0.124358
 ofdr_combiner-respin,synth_cells,83233
-ofdr_combiner-respin,timed_endpoints,85504
-ofdr_combiner-respin,wire_length_um,5.20344e+06
+ofdr_combiner-respin,timed_endpoints,85514
+ofdr_combiner-respin,wire_length_um,5.06431e+06
