@@ -1002,7 +1002,7 @@ pin. ``CLOCK_STRUCTURE`` picks how the tree is built:
      - the tree builder's tree from each clock pin, the clock gates moved
        to their registers, the gap mouths kept free of clock cells
        (``flow/clock_balanced.tcl``)
-     - the option for release 1.2, not yet signed off
+     - release 1.2, the default (``signoff-10``)
    * - ``designed``
      - our trunks, stops and taps along the lanes, the tree builder below
        the taps, and delay cells ahead of the early taps
@@ -1216,42 +1216,49 @@ Figures
      - ``balanced``, gates left (``fp-e-2``)
      - ``balanced`` (``signoff-9``)
      - ``balanced``, band rows kept (``fp-e-9``)
+     - release 1.2 (``fp-f-9``, ``signoff-10``)
    * - clock network at ss mW
      - 27.08
      - 37.23
      - 28.11
      - 27.83
      - 28.94
+     - 27.20
    * - block at ss mW
      - 228.5
      - 241.1
      - 230.9
      - 230.8
      - 232.9
+     - 230.07
    * - ``clk_sample`` skew, all pins, ss / ff ns
      - 0.640 / 0.234
      - 0.565 / 0.276
      - 0.497 / 0.198
      - 0.372 / 0.172
      - 0.466 / 0.176
+     - 0.488 / 0.203
    * - ``hclk`` skew, all pins, ss / ff ns
      - 0.250 / 0.120
      - 0.509 / 0.290
      - 0.227 / 0.123
      - 0.444 / 0.140
      - 0.220 / 0.148
+     - 0.443 / 0.191
    * - ``clk_sample`` port registers, mean at ss ns
      - 4.093
      - 4.017
      - 4.351
      - 4.345
      - 4.326
+     - 4.543
    * - cells of the clock networks (``clk_sample``, ``hclk``)
      - 1,851, 152
      - 2,698, 270
      - 1,989, 235
      - 1,831, 320
      - 1,645, 188
+     - 1,552, 171
 
 ``fp-e-2`` is the tree with the gates where the placer left them and
 blockages of 60 um; ``signoff-9``'s layout has the gates at their registers
@@ -1261,8 +1268,13 @@ network draws what release 1.0's stock tree drew, and the 0.7 mW over
 release 1.0 is in ``hclk``, whose tree grew to 320 cells and whose skew
 doubled; on ``fp-e-9``, with the band's rows kept, ``hclk`` came back to 188
 cells and 0.220 ns, and the network to 28.94 mW. Sign-off's setup on the
-option was +0.199 ns on ``fp-e-7`` and +0.043 ns on ``fp-e-9``. Release
-1.0's figures come from the edge floorplan, the others from the banded one.
+option was +0.199 ns on ``fp-e-7`` and +0.043 ns on ``fp-e-9``. Release 1.2
+adds the ECO stage's setup target, a spare group every 200 um along the
+band and the reset's own tree (``fp-f``): its clock network draws 27.20 mW,
+and ``hclk``'s skew is back at 0.443 ns, its earliest pins the spare
+groups' ``hclk`` flops in the south band; sign-off's setup is +0.126 ns.
+Release 1.0's figures come from the edge floorplan, the others from the
+banded one.
 
 ``flow/check_clocks.tcl`` (``make clocks``) reports the insertion delay and
 skew of each clock at each corner, with that corner alone loaded, and the
