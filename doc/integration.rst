@@ -130,8 +130,8 @@ inside the block, with the macros' clock pins on the tree of their clock.
 Because the trees are deep, the registers see each edge several nanoseconds
 after the pin. The Liberty models carry this delay in their arcs, so the chip
 must time the block through the models and balance its own tree against
-them. Sign-off's mean arrival at the port registers in the release run
-``signoff-8`` (release 1.1):
+them. Sign-off's mean arrival at the registers in the release run
+``signoff-10`` (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -141,13 +141,15 @@ them. Sign-off's mean arrival at the port registers in the release run
      - tt, 1.80 V, 25 C
      - ff, 1.95 V, -40 C
    * - ``clk_sample``
-     - 3.933 ns
-     - 2.224 ns
-     - 1.518 ns
+     - 4.464 ns
+     - 2.501 ns
+     - 1.686 ns
    * - ``hclk``
-     - 3.173 ns
-     - 1.812 ns
-     - 1.237 ns
+     - 3.524 ns
+     - 2.027 ns
+     - 1.376 ns
+
+Section 'Changes in release 1.2' gives release 1.1's figures beside these.
 
 Against release 1.0's trees, measured the same way on OpenROAD's extraction
 at the slow corner (run ``clk-13``), the mean arrival at the port registers
@@ -187,11 +189,11 @@ east edge, where the abstract gives each strap a pin shape of its own
 (1.6 um long). Sign-off's drop analysis takes its sources at these points,
 1 um inside the die.
 
-The block drew 241.1 mW at the slow corner on the sign-off workload (run
-``signoff-8``, release 1.1; 228.5 mW in release 1.0), which is about 151 mA
-on each rail at 1.60 V. The specification gives the block 3% of the supply as
-static drop on each rail, counted from the strap ends, and run ``signoff-8``
-measured 0.36% (5.7 mV),
+The block drew 230.1 mW at the slow corner on the sign-off workload (run
+``signoff-10``, release 1.2; 241.1 mW in release 1.1 and 228.5 mW in release
+1.0), which is about 144 mA on each rail at 1.60 V. The specification gives the block 3% of the supply as
+static drop on each rail, counted from the strap ends, and run ``signoff-10``
+measured 0.33% (5.2 mV),
 with each macro counted at 4 mW. Drops add across the levels, so the chip's
 grid from its pads to the strap ends must stay within whatever its own budget
 leaves after the block's 3%.
@@ -257,21 +259,22 @@ gate and diffusion areas of each pin and the diodes on its net.
 Each input drives one cell inside the block, most often a buffer or
 a hold delay cell, with a gate area of 0.126 to 0.495 um\ :sup:`2`. The
 exceptions are the two clock pins, ``clk_sample`` with the
-``sky130_fd_sc_hd__clkinv_16`` at the head of its trunk (4.608 um\ :sup:`2`)
-and ``hclk`` with a ``sky130_fd_sc_hd__clkbuf_16`` (0.852 um\ :sup:`2`),
-``scan_en`` (2.97 um\ :sup:`2`), and the eight unread inputs, which drive
-nothing. 24 inputs already have a diode on their net inside the block
-(0.4347 um\ :sup:`2` each), placed by the router's antenna repair: 20 of the
-28 sample bits, ``in_sweep_start``, ``in_delay[1]``, ``in_delay[3]`` and
-``hwdata[18]``; ``doc/handoff/pin_order.txt`` names them. Every output is
+``sky130_fd_sc_hd__clkinv_16`` at the head of its tree (4.608 um\ :sup:`2`)
+and ``hclk`` with 2.97 um\ :sup:`2`, ``scan_en`` (2.97 um\ :sup:`2`),
+``scan_mode`` (0.99 um\ :sup:`2`), and the eight unread inputs, which drive
+nothing. 11 inputs already have a diode on their net inside the block
+(0.4347 um\ :sup:`2` each), placed by the router's antenna repair:
+``rst_sample_n``, ``in_sweep_start``, the four ``in_delay`` bits, and
+``in_sample_a[11]`` to ``in_sample_a[13]``, ``in_sample_b[4]`` and
+``in_sample_b[5]``; ``doc/handoff/pin_order.txt`` names them. Every output is
 driven by a cell with at least 0.34 um\ :sup:`2` of drain diffusion, most by a
 ``sky130_fd_sc_hd__buf_2`` (0.4455 um\ :sup:`2`). A long wire of the chip into
 an input without a diode should get a diode at the chip's side, and the chip's
 check must read the block's values from the abstract, since the block's own
 check knows nothing of the chip's wires. These figures are from the base
-revision of release 1.1 (run ``handoff-5``); the values behind 133 of the
-215 pins differ from release 1.0's, since other cells and wires now stand
-behind them.
+revision of release 1.2 (``make handoff-notes`` after the release run
+``signoff-10``); the values behind 108 of the 215 pins differ from release
+1.1's, since other cells and wires now stand behind them.
 
 Scan and test modes
 -------------------
@@ -288,11 +291,11 @@ and its chain, and no chain inverts.
      - flops
    * - 0
      - ``hclk``
-     - 287
-   * - 1, 4, 7, 10, 13
+     - 288
+   * - 1, 6, 11
      - ``clk_sample``
      - 1,080 each
-   * - 2, 3, 5, 6, 8, 9, 11, 12, 14, 15
+   * - 2 to 5, 7 to 10, 12 to 15
      - ``clk_sample``
      - 1,081 each
 
@@ -303,8 +306,8 @@ held high for the whole test. It bypasses the reset synchronizer, so that
 run at 25 MHz, in phase, from one timing generator, so the block's
 constraints time the two domains together in that mode. Shift and capture
 cycles are both timed in ``ofdr_combiner_shift.sdc``. The chains were shifted
-end to end in simulation on the final netlist of the release run ``signoff-8``
-(16,497 flops, 1,209 bits a chain, no mismatch). No ATPG patterns come with the block,
+end to end in simulation on the final netlist of the release run ``signoff-10``
+(16,500 flops, 1,209 bits a chain, no mismatch). No ATPG patterns come with the block,
 and its fault coverage has not been measured.
 
 Revisions
@@ -363,22 +366,76 @@ and the respin on that base. What the chip connects to stays as it was:
   setup slack at the slow corner rose from +0.100 to +0.136 ns and hold at the
   fast corner from +0.060 to +0.095 ns.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 rebuilt the base layout with another clock structure on the same
+floorplan, and the respin on that base. What the chip connects to:
+
+- Pins and die: unchanged. The pin order of release 1.2
+  (``doc/handoff/pin_order.txt``) agrees with release 1.1's for all 215
+  signal pins in side, order, name, direction, layer and centre, compared
+  line by line. The antenna values behind 108 pins changed, as section
+  'Antennas at the pins' gives; the abstract carries them. The outline, the
+  core, the blocked abstract and the supply straps with their end pieces
+  are as in release 1.1 (sign-off's power feeds match the same sources).
+- Clocks: each clock is now the tree builder's tree from its pin, with the
+  clock gates at the middle of their registers and no clock cell in the
+  mouths of the gaps between the macro columns. The trees are later than
+  release 1.1's: sign-off's mean arrival at the registers, in the release
+  run ``signoff-10`` against ``signoff-8``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - ss, 1.60 V, 100 C
+       - tt, 1.80 V, 25 C
+       - ff, 1.95 V, -40 C
+     * - ``clk_sample``
+       - 4.464 ns (3.933)
+       - 2.501 ns (2.224)
+       - 1.686 ns (1.518)
+     * - ``hclk``
+       - 3.524 ns (3.173)
+       - 2.027 ns (1.812)
+       - 1.376 ns (1.237)
+
+  The skew over the port registers at ss is 0.328 ns for ``clk_sample`` and
+  0.079 ns for ``hclk`` (sign-off allows 0.5 and 0.6). The timing models
+  carry the new arrivals, so a chip balanced to release 1.1 must add about
+  0.5 ns to its own tree ahead of ``clk_sample`` and 0.35 ns ahead of
+  ``hclk`` at ss.
+- Power: the block draws 230.1 mW at the slow corner on the sign-off
+  workload against 241.1 mW in release 1.1, most of it in the clock network
+  (27.2 against 37.2 mW). The static drop is 0.33% (5.2 mV).
+- Reset: the synchronized sample reset now reaches its registers through a
+  buffer tree of its own. ``rst_sample_n``, its synchronizer and its timing
+  at the port are unchanged.
+- Scan: the spare pool grew from 122 to 123 groups, so chain 0 holds 288
+  ``hclk`` flops and the sample chains 1,080 (chains 1, 6 and 11) or 1,081
+  flops; the chains still shift 1,209 bits. The scan ports and their order
+  are unchanged.
+- Timing at the ports: the budgets and constraints are unchanged. Sign-off's
+  setup slack at the slow corner is +0.126 ns (+0.136 in release 1.1) and
+  hold at the fast corner +0.089 ns (+0.095), in the respin +0.124 and
+  +0.089 ns (+0.136 and +0.025).
+
 What is not signed off
 ----------------------
 
-Both revisions of release 1.1 are signed off on the same base layout, the
-banded floorplan with the units placed by script and the designed clock
-structure (``fp-d-7``). The release run ``signoff-8`` (commit ``edbdd67``,
-from a clean checkout) gave the base SIGNOFF PASS with setup +0.136 ns and
-hold +0.095 ns at their worst corners, and the respin SIGNOFF PASS with
-+0.136 ns and +0.025 ns, the frozen table unchanged and no cell added,
-moved, removed or resized. Neither has a slew, load or antenna miss, and both
-have 0 DRC markers and a clean LVS. Run ``signoff-7`` had given the same
-verdicts on the same layouts before the defaults changed.
-``doc/handoff/timing_base.txt`` and ``doc/handoff/timing_respin.txt`` come
-from the reports of ``signoff-7``, whose layouts the release run built again.
-Release 1.0 (commit ``8bc2c2f``, release run ``signoff-6``) stays as it was
-signed off.
+Both revisions of release 1.2 are signed off on the same base layout, the
+banded floorplan with the units placed by script, the south band's rows and
+the balanced clock structure (``fp-f-9``). The release run ``signoff-10``
+(commit ``8edd534``, from a clean checkout beside the locked copy of the
+testbench) gave the base SIGNOFF PASS with setup +0.126 ns and hold
++0.089 ns at their worst corners, and the respin SIGNOFF PASS with
++0.124 ns and +0.089 ns, the frozen table unchanged and no cell
+added, moved, removed or resized. Neither has a slew, load or antenna miss,
+and both have 0 DRC markers and a clean LVS. ``doc/handoff/timing_base.txt``
+and ``doc/handoff/timing_respin.txt`` come from the reports of ``signoff-10``.
+Release 1.1 (commit ``edbdd67``, release run ``signoff-8``) and release 1.0
+(commit ``8bc2c2f``, release run ``signoff-6``) stay as they were signed off.
 
 The SRAM macros have typical timing views only, so paths through them are
 estimates at the slow and fast corners, and their power and the IR drop are
