@@ -151,11 +151,11 @@ them. Sign-off's mean arrival at the registers in the release run
 
 Section 'Changes in release 1.2' gives release 1.1's figures beside these.
 
-Against release 1.0's trees, measured the same way on OpenROAD's extraction
+In release 1.1, against release 1.0's trees, measured on OpenROAD's extraction
 at the slow corner (run ``clk-13``), the mean arrival at the port registers
 came 0.08 ns earlier for ``clk_sample`` (4.017 against 4.093 ns) and 0.90 ns
 earlier for ``hclk`` (3.151 against 4.052 ns), so a chip balanced to
-release 1.0 must take its own tree's delay down by as much; the timing
+release 1.0 had to take its own tree's delay down by as much; the timing
 models carry the new arrivals.
 
 The block has two reset pins, one for each clock domain. ``rst_sample_n`` is
