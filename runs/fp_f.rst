@@ -207,7 +207,11 @@ places in both:
      - +0.258 ns, +0.078 ns, 0
      - +0.140 ns, +0.111 ns, 0
 
-The second draw routes in detail with no violation and no slew miss.
+The second draw routes in detail with no violation and no slew miss. On
+release 1.2's layout (``fp-f-9``, default draw) global routing ended with
+8,585 gcell edges over their adjusted capacity by 15,746 tracks, all with
+free tracks (GRT-9010), the tightest gcells at 140% at (855.6, 1449.0) um,
+and setup -1.014 ns there.
 
 ``fp-f-10`` is the second draw of release 1.2's settings (commit
 ``8edd534``, with the reset tree). Global routing: 11,829 tracks of overflow
