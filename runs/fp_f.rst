@@ -222,7 +222,12 @@ setup -0.060 ns, hold +0.089 ns, 62 slew or load misses (flow). The ECO
 stage's slew repair then took setup to -1.799 ns, the setup repair's routing
 of the changed nets left 17 violations after 58 rounds (10 minutes), and the
 extraction stopped on 26 shorts (RCX-0577), so the second draw of release
-1.2 does not reach the GDS.
+1.2 does not reach the GDS. A rerun of that stage with a path report after
+the slew repair showed the cause of the -1.799 ns: the repair's new
+``load_slew37650`` (buf_4) on ``u_fft.u_twiddle8``'s input path drives
+0.38 pF at 1.61 ns of slew, so legalizing put it far from its loads, as the
+shift-mode hold buffer of ``fp-f-8``; the ECO stage does not check how far
+legalizing moves its new cells. That rerun was stopped there.
 
 The respin on the balanced base
 -------------------------------
