@@ -693,3 +693,6 @@ respin-bench-bad-input:
 respin-layout-equivalence: build/respin/final/ofdr_combiner.gds
 	$(EQUIV_RUN) build/respin/final/ofdr_combiner.v build/respin/synth/stages build/respin/equivalence-layout \
 	  $$(cat build/respin/rtl/files.f)
+
+# The 125 MHz speed grade
+include grade.mk

@@ -1,0 +1,82 @@
+# The 125 MHz speed grade: the respin's function (FADE_HOLD set) closed at an 8.0 ns sample clock on
+# the base's outline, pins and macros, as a full mask set. The root Makefile includes this file.
+#
+# The grade's RTL is the respin's patched copy (build/respin/rtl) with the grade's own files of
+# rtl/g125/ laid over it, so that the frozen RTL in rtl/ and its netlist stay as they are. The
+# grade's layout runs the project's own Makefile in a folder of its own (build/g125/root), whose
+# rtl/, design.json, constraints/func.sdc and sign-off configuration are the grade's and whose
+# other folders are links to the project's: every target of the base then serves the grade, as
+# 'make g125-TARGET' (g125-final, g125-check-floorplan, g125-clock-figures-layout and so on).
+G125 := build/g125
+G125_ROOT := $(G125)/root
+G125_FILES := $(sort $(wildcard rtl/g125/*.sv))
+G125_LINKS := Makefile grade.mk tools flow tb tests model eco doc
+# Settings that the grade's runs take from the command line, as the base's do
+G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS \
+  PLACEMENT_DRAW THREADS ROUTE_THREADS SIGNOFF_FLAGS,$(if $($(name)),$(name)=$($(name))))
+
+.PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
+
+# The respin's copy with the grade's files over it; each grade file replaces one of the same name
+g125-rtl: $(G125)/rtl/files.f
+$(G125)/rtl/files.f: $(RESPIN)/rtl/files.f $(G125_FILES)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp $$(cat $<) $(dir $@)
+	for file in $(G125_FILES); do \
+	  test -f $(dir $@)$$(basename $$file) || { echo "g125-rtl: $$file replaces no file of the respin"; exit 1; }; \
+	  cp $$file $(dir $@); \
+	done
+	grep -q "parameter bit FADE_HOLD = 1'b1" $(dir $@)ofdr_combiner.sv
+	printf '%s\n' $(addprefix $(CURDIR)/$(dir $@),$(notdir $(RTL_FILES))) > $@
+
+# The grade's project folder. Links for the shared folders; copies, made here, for what differs.
+g125-root: $(G125_ROOT)/design.json
+$(G125_ROOT)/design.json: $(G125)/rtl/files.f constraints/func_g125.sdc constraints/shift.sdc \
+    signoff/ofdr_combiner_g125.toml signoff/ofdr_combiner_g125.limits.toml signoff/ofdr_combiner_respin.toml \
+    design.json flow/grade_root.py
+	mkdir -p $(G125_ROOT)/constraints $(G125_ROOT)/signoff $(G125_ROOT)/rtl
+	for name in $(G125_LINKS); do ln -sfn $(CURDIR)/$$name $(G125_ROOT)/$$name; done
+	rm -f $(G125_ROOT)/rtl/*.sv
+	cp $(G125)/rtl/*.sv $(G125_ROOT)/rtl/
+	cp constraints/func_g125.sdc $(G125_ROOT)/constraints/func.sdc
+	cp constraints/shift.sdc $(G125_ROOT)/constraints/shift.sdc
+	python3 flow/grade_root.py --root $(G125_ROOT) --design design.json --config signoff/ofdr_combiner_g125.toml \
+	  --limits signoff/ofdr_combiner_g125.limits.toml --respin signoff/ofdr_combiner_respin.toml
+
+# Any target of the project's Makefile on the grade, in its folder
+g125-%: $(G125_ROOT)/design.json
+	$(MAKE) --no-print-directory -C $(G125_ROOT) $* $(G125_SETTINGS)
+
+# The grade's design description for sign-off, from the project root
+g125-design: $(G125)/design.json
+$(G125)/design.json: $(G125_ROOT)/design.json
+	python3 flow/grade_root.py --design-out $@ --root $(G125_ROOT) --design design.json
+
+# Sign-off of the grade: its layout, the checks that the base's sign-off takes, and the run
+g125-signoff: $(G125)/design.json
+	@status=0; \
+	$(MAKE) --no-print-directory g125-final || { echo "signoff: the grade's layout failed"; status=1; }; \
+	for check in check-floorplan check-power equivalence check-clock-mouths; do \
+	  $(MAKE) --no-print-directory g125-$$check || { echo "signoff: the grade's $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory g125-scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v \
+	  || { echo "signoff: the grade's scan-shift failed"; status=1; }; \
+	signoff run signoff/ofdr_combiner_g125.toml $(SIGNOFF_FLAGS) || { echo "signoff: the grade's sign-off run failed"; status=1; }; \
+	exit $$status
+
+# The frozen RTL's netlist is release 1.2's: synthesis of rtl/ must give the netlist whose sha256
+# flow/release_1_2_netlist.sha256 holds (written from release 1.2's build, commit 8edd534).
+base-netlist-check: $(NETLIST)
+	python3 flow/netlist_hash.py --check flow/release_1_2_netlist.sha256 $(NETLIST)
+# The check must fail on a netlist with one cell changed
+base-netlist-check-bad-input: $(NETLIST)
+	mkdir -p build/netlist_check
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nand2_2 /' $(NETLIST) > build/netlist_check/changed.v
+	! cmp -s $(NETLIST) build/netlist_check/changed.v
+	! python3 flow/netlist_hash.py --check flow/release_1_2_netlist.sha256 build/netlist_check/changed.v
+
+# The respin's bench, unchanged, on the grade's RTL, with the respin's expectations
+.PHONY: g125-bench
+g125-bench: $(G125)/rtl/files.f
+	$(RESPIN_BENCH) BENCH_ARGS=+revision=respin $(BENCH_RUN) $(G125)/rtl $(G125)/bench $(RESPIN_BENCH_TESTS)
