@@ -4,9 +4,9 @@ fp-a-0: the first cut to global routing, for the wire demand
 This run builds the first cut (2,750 x 2,115 um, start 50.9%) with the
 scripts of commit ``edacc76``, which are those of ``route-5``, to global
 routing (``make grt THREADS=4`` in the fp-a worktree, synthesis copied from
-the same commit). It gives the placement that the wire-demand tables of the
-floorplan document are measured on, and an overflow map made the same way as
-those of the attempts at the locked outline.
+the same commit). It gives the placement that the first cut's wire-demand
+tables below are measured on, and an overflow map made the same way as those
+of the attempts at the locked outline.
 
 After the repair of its stage, global routing left 4,322 tracks over 115%
 and 3 gcell edges short of free tracks (0.6 tracks per crowded gcell).
@@ -67,8 +67,8 @@ Wire demand of this placement
 ``flow/wire_demand.py`` (commit ``47d4d9d``) measured this run's placement
 with the first cut's regions: channels C0 to C4 from the south, columns W,
 W2, M and E, the gaps gW-W2, gW2-M and gM-E, and the west and east strips.
-The method is described in the floorplan document (Wire demand), which also
-sums these tables up. In the cut tables, the tracks are those of the two
+The method is described in the floorplan document (Wire demand), and what
+the tables say is summed up at the end of this record. In the cut tables, the tracks are those of the two
 layers that run across the cut, "after the grid" counts those that no supply
 shape blocks along the whole cut, "by layer" gives both counts for each
 layer, and "after adjustment" applies the router's layer adjustments. In the gcell table, the
@@ -881,3 +881,24 @@ Horizontal wires past each macro column of the first cut
      - 165
      - 0.69
      - 12.6
+
+What the tables say
+-------------------
+
+The macros' own buses stay short. Of the 1,294 connected macro pins, 71 have
+an end beyond the opposite face, at most 12 on one face (the write face of
+``u_reorder.u_bank0``), and the read and write data of each memory go mostly
+to the channel or slot right at the face. The bits that pass the macro ends
+are the buses between the units. Past the rows, the gaps carry about one bit
+per usable track or more: gM-E past R2 needs 243 bits on 125 tracks and
+gW2-M past R3 189 on 119. The strips are lighter, except both strips past
+R2. Past the columns, channels C1 to C4 need 0.59 to 1.15 bits per track,
+most in C2 under W2 and in C3 under W and M. Most of these places are also
+among the worst in the overflow map above and in those of the outline runs
+(``outline-1``, ``outline-3``).
+
+Both directions thus stand near one bit per usable track, so neither the
+channels nor the gaps can give room to the other. That is why the adopted
+grid keeps this cut's row pitch of 524.4 um and its channels of 107.86 um,
+and takes the area from the strips, C0 and C4. ``outline-2``, which lowered
+the channels, confirmed it.

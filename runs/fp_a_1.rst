@@ -4,9 +4,9 @@ fp-a-1: the locked outline with supply straps from the drop budget
 This is the first run of attempt A at the locked outline, in which the
 macro grid stays as it is and the routing resources come from
 budgets instead of stock values. The outline is that of ``outline-1``, the
-best of the three outline runs, because the wire-demand tables of the
-floorplan document (run ``fp-a-0``) show both directions near one bit per
-usable track, so neither can give up room to the other.
+best of the three outline runs, because the wire-demand tables of
+``fp-a-0`` show both directions near one bit per usable track, so neither
+can give up room to the other.
 
 .. list-table::
    :header-rows: 1

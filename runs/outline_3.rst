@@ -75,3 +75,54 @@ taking the area from the channels (``outline-2``) or from the strips and
 edges (``outline-3``) was worse. The first cut at 50.9% routes (4,164 tracks
 over 115%, no short edge) and stays the outline. The miss stands in
 signoff/pending as ``start_utilization``.
+
+The first cut and the outline runs side by side
+-----------------------------------------------
+
+The worst regions are the four largest entries of each run's overflow map
+over the adjusted capacity, named by row or channel and by column, gap or
+strip as in the maps (``fp-a-0`` for the first cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die um
+     - start
+     - tracks over 115%
+     - gcell edges short
+     - overflow H / V tracks
+     - worst regions
+   * - ``fp-a-0`` (first cut)
+     - 2,750 x 2,115
+     - 50.9%
+     - 4,322
+     - 3
+     - 12,793 / 17,511
+     - C3/M, R2/gM-E, C2/W, R3/gW2-M
+   * - ``outline-1`` (even shrink)
+     - 2,720.5 x 2,052
+     - 57.8%
+     - 6,635
+     - 78
+     - 15,324 / 19,476
+     - C1/W, R2/east, C3/W, R3/gM-E
+   * - ``outline-2`` (lower channels, wider gaps)
+     - 2,753 x 2,030.5
+     - 57.9% (design)
+     - 13,739
+     - 2,523
+     - not recorded
+     - not recorded (no map)
+   * - ``outline-3`` (channels kept, edges taken)
+     - 2,696.3 x 2,068.2
+     - 57.7%
+     - 12,454
+     - 2,039
+     - not recorded
+     - C2/M, R3/gW2-M, R2/gM-E, R3/gW-W2
+
+``outline-1`` shrank the channels by 20.7 um and kept the gaps, so its
+overflow grew most in the channels (C1 and C3 under W) and in the east strip
+past R2, where the estimator's products crowd a strip 21 um narrower. The
+other two took room from one direction to give the other and lost in both.

@@ -75,7 +75,7 @@ worse: the slow pins sit on nets that the router took round the crowded gap
 between columns M and E, 2.2 to 2.7 mm of wire for 450 um of distance
 (``net24868``, ``net21488``, ``net2865``). The ECO rounds that buffer them
 were undone because their new nets detoured too and cost 0.4 to 1.3 ns of
-setup. The wire-demand table of the floorplan document puts 243 bits on
-125 tracks in that gap past row R2, so the cure is the floorplan, which
+setup. The wire-demand tables of ``fp-a-0`` put 243 bits on 125 tracks
+in that gap past row R2, so the cure is the floorplan, which
 the move to the locked outline changes anyway. This layout was not taken to
 a whole sign-off run, DRC, LVS or the own checks.

@@ -68,9 +68,8 @@ the synthesized cells are smaller.
 The floorplan database of ``int-1`` holds 84,332 logic cells, which take
 0.960 mm\ :sup:`2` with the spare allowance, and ``flow/check_floorplan.tcl``
 reads a start of 57.4% of 1.672 mm\ :sup:`2` on its placement, inside the
-check's window of 57% to 58%. ``fp-c-2`` read
-the same. The die is 5,583,600 um\ :sup:`2` against the limit of 5,585,000.
-The first cut of 2,750 x 2,115 um started at 50.9%.
+check's window of 57% to 58%. The die is 5,583,600 um\ :sup:`2` against the
+limit of 5,585,000.
 
 Macro grid
 ~~~~~~~~~~
@@ -223,7 +222,7 @@ Channel widths
      - 59.96
      - 49.96
 
-There is no channel C0, and the channels beside a free slot (C1 and C2 of
+The channels beside a free slot (C1 and C2 of
 W2, C2 and C3 of E2) are part of it. The widths follow from the locked outline and the
 macro sizes (``fp-c-1``):
 
@@ -234,15 +233,23 @@ macro sizes (``fp-c-1``):
   needs at 58%. The east strip keeps 59.96 um for the banks' read address
   pins on their east faces and the output pins.
 - Up, the four rows of 32x512 macros take 4 x 416.54 = 1,666.16 um. The row
-  pitch stays at the first cut's 524.4 um, because ``outline-2`` showed that
-  the channels can't give up height, so C1 to C3 keep 107.86 um. Row R1
+  pitch stays at the first cut's 524.4 um, so C1 to C3 keep 107.86 um. The
+  first cut's wire demand stands near one bit per usable track both past
+  the rows and past the columns (``fp-a-0``), so neither the channels nor
+  the gaps can give room to the other, and ``outline-2`` showed that the
+  channels can't give up height. Row R1
   stands on the core edge, and C4 takes what is left:
   4.10 + 1,666.16 + 3 x 107.86 + 29.84 = 2,023.68 um. Its 19.84 um of rows
   hold the register block (about 9,000 um\ :sup:`2` of cells), which spreads
   along C4 over columns W and W2.
 
-Against the first cut the die lost 50 um of width from the strips and 47 um
-of height from C0 and C4. ``fp-c-3`` and ``fp-c-4`` moved 30 um into the gap
+The first cut, its wire demand and its overflow are recorded in run
+``fp-a-0`` (the first cut to global routing, for the wire demand). The
+outline runs, which shrank the first cut to the area limit and failed global
+routing, are recorded in runs ``outline-1`` to ``outline-3``, and the last
+of them (58% with the channels of the first cut) sets them side by side.
+
+``fp-c-3`` and ``fp-c-4`` moved 30 um into the gap
 beside the banks or into the west strip, and each lost more to a swing of the
 big units between the free slots than the width gained, so the widths above
 stay. C4 is the thinnest channel. Its rows hold cells as densely as the other
@@ -401,8 +408,15 @@ wire crosses the middle of each cut, by passage and layer, and the nets with
 wire in the north and south margins, taking the centre lines of the wires and
 vias.
 
-Adopted grid
-^^^^^^^^^^^^
+The supply grid costs more than its share of area suggests. On the first
+cut's placement (``fp-a-0``) the via stacks under the met4 straps, every
+13.57 um, leave only 59% of the met3 tracks free along a channel, because
+each met3 pad of a stack blocks the two met3 tracks next to its rail, and the
+rails block a fifth of met1. In the gaps the straps and their stacks take 14%
+of met2 and 17% of met4. The pins, on the other hand, take far less than the
+router's adjustments set aside. At the 90th percentile a gcell holds 16 to 20
+pins, and their access takes 12% to 16% of met1 and met2 and at most 11% of
+met3, against adjustments of 50%, 35% and 15%.
 
 Run ``demand-1`` measured the placement of ``route-7`` (release 1.0), with
 the routed DEF of the same layout. The table gives, for each channel, the
@@ -472,136 +486,6 @@ than of room. At its usable 2.0 tracks per um, C4 would need about 67 um to
 carry the bits past W inside the core. In the routed layout 567 nets have
 wire above the core (87 of them with a port) and 118 below it (34 with a
 port), so the margins must stay free of the chip's own wiring.
-
-First cut
-^^^^^^^^^
-
-The script first measured the placement of run ``fp-a-0``, the first cut
-built from commit ``edacc76`` on the plan's grid of that cut (2,750 x
-2,115 um, columns W, W2, M and E, the free slots in row R1 of W2 and E, a
-channel C0). Its full tables, the macro faces, the pins and local wire per
-gcell and the wires past each macro row and column, are in the record of
-that run. The figures below use that grid's names: column M in place of E2,
-and the gaps gW2-M and gM-E.
-
-The macros' own buses stay short. Of the 1,294 connected macro pins, 71 have
-an end beyond the opposite face, at most 12 on one face (the write face of
-``u_reorder.u_bank0``), and the read and write data of each memory go mostly
-to the channel or slot right at the face. The bits that pass the macro ends
-are the buses between the units. Past the rows, the gaps carry about one bit
-per usable track or more: gM-E past R2 needs 243 bits on 125 tracks and
-gW2-M past R3 189 on 119. The strips are lighter, except both strips past
-R2. Past the columns, channels C1 to C4 need 0.59 to 1.15 bits per track,
-most in C2 under W2 and in C3 under W and M. Most of these places are also
-among the worst in the overflow map of ``fp-a-0`` and in those of the outline
-runs (see Overflow of the first cut and the outline runs).
-
-Both directions thus stand near one bit per usable track, so neither the
-channels nor the gaps can give room to the other. That is why the adopted
-grid keeps the first cut's row pitch of 524.4 um and its channels of
-107.86 um, and takes the area from the strips, C0 and C4 (see Channel
-widths). ``outline-2``, which lowered the channels, confirmed it.
-
-The supply grid costs more than its share of area suggests. The via stacks
-under the met4 straps, every 13.57 um, leave only 59% of the met3 tracks free
-along a channel, because each met3 pad of a stack blocks the two met3 tracks
-next to its rail, and the rails block a fifth of met1. In the gaps the straps
-and their stacks take 14% of met2 and 17% of met4. The pins, on the other
-hand, take far less than the router's adjustments set aside. At the 90th
-percentile a gcell holds 16 to 20 pins, and their access takes 12% to 16% of
-met1 and met2 and at most 11% of met3, against adjustments of 50%, 35% and
-15%.
-
-Overflow of the first cut and the outline runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The global router reports two figures: the tracks by which gcells ask for
-more than 115% of what detailed routing can fill, with the gcell edges short
-of free tracks, and the overflow over the adjusted capacity by region. The
-outline runs' figures come from their records.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - die um
-     - start
-     - tracks over 115%
-     - gcell edges short
-     - overflow H / V tracks
-     - worst regions
-   * - ``fp-a-0`` (first cut)
-     - 2,750 x 2,115
-     - 50.9%
-     - 4,322
-     - 3
-     - 12,793 / 17,511
-     - C3/M, R2/gM-E, C2/W, R3/gW2-M
-   * - ``outline-1`` (even shrink)
-     - 2,720.5 x 2,052
-     - 57.8%
-     - 6,635
-     - 78
-     - 15,324 / 19,476
-     - C1/W, R2/east, C3/W, R3/gM-E
-   * - ``outline-2`` (lower channels, wider gaps)
-     - 2,753 x 2,030.5
-     - 57.9% (design)
-     - 13,739
-     - 2,523
-     - not recorded
-     - not recorded
-   * - ``outline-3`` (channels kept, edges taken)
-     - 2,696.3 x 2,068.2
-     - 57.7%
-     - 12,454
-     - 2,039
-     - not recorded
-     - C2/M, R3/gW2-M, R2/gM-E, R3/gW-W2
-
-The maps give the overflow over the adjusted capacity in tracks by region,
-rows from the north. That of
-``fp-a-0`` is made by ``flow/overflow_map.py`` (``make wire-demand``) from the
-router's last congestion report. The record of ``outline-2`` has no map.
-
-.. code-block:: text
-
-   fp-a-0      west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
-   C4             0     11      0      2      0    206     17    301      0
-   R4             0      0    980    151   1536     89   1779    132      6
-   C3             0    147     34     26    197   3407    117    377      2
-   R3             7      0   1061    366   2795    153     41    133      3
-   C2           155   2853     36    933    133   1288    140    839    263
-   R2           818     23    918     90    992     52   2998    102   2409
-   C1             7    359      0      0     18    749      5     30     15
-   R1             0      0      0      0      1      0      0      0      0
-   C0             2      0      0      0      0      0      0      0      0
-
-   outline-1   west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
-   C4             0    355     10     11      3      1      2      1      0
-   R4             0      0   2693     21   2290    102      0      7      0
-   C3             0   2880     14     31     16    484     17     51      0
-   R3             0      0     27     29    617     20   2839    398      5
-   C2             4    213     47     66    142   2684    482   1474    125
-   R2            42      4   1346     14   2080     99   2478     13   4362
-   C1           242   4952     33     43     13    466      6      9      6
-   R1            22      5     11     57      0      0      3      2      0
-   C0            18    310      0      3      0      0      0      0      0
-
-   outline-3   west      W  gW-W2     W2  gW2-M      M   gM-E      E   east
-   C4             0    510     25    112      3      9      0      0      0
-   R4             0     20    287    263    296      7    216    599     87
-   C3            18   1746    119   1326    127   2325     29   2728    152
-   R3           227    220   3628    488   4249    168   2611    585     57
-   C2            49   1335    140    474    158   6801    377   2173     68
-   R2           662    201   3558    373   3450    294   3769    319     50
-   C1           254   2036     24     18     92   1616      49     17      0
-   R1            25      0      0      0      5      0      3      2      0
-
-``outline-1`` shrank the channels by 20.7 um and kept the gaps, so its
-overflow grew most in the channels (C1 and C3 under W) and in the east strip
-past R2, where the estimator's products crowd a strip 21 um narrower. The
-other two took room from one direction to give the other and lost in both.
 
 Three attempts at the locked outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
