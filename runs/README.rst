@@ -642,8 +642,7 @@ router's tracks over 115% of what detailed routing can fill and the gcell edges
 short of free tracks after the repair of the global-route stage. Attempt C's
 runs stayed below the share of the die at which the router reports that
 figure, so they give the overflow over the adjusted capacity at the end. The
-floorplan document, section Three attempts at the locked outline, compares
-the two. ``int-1`` is the ``fp-c-2`` grid built to the GDS, and ``so-int-1``
+record of ``fp-c-2`` compares the two. ``int-1`` is the ``fp-c-2`` grid built to the GDS, and ``so-int-1``
 ran sign-off's placement, macros, antenna, electrical, slack, clocks, routing
 and goals checks on it. Its electrical check failed only because a pending
 slew row no longer had a miss to cover, and its goals check had no bench

@@ -205,3 +205,82 @@ group, within its limits of 1.3% to 1.8% and 150 um.
 Not checked: no detailed routing and no sign-off; the spare pool's figures are
 at placement, before the buffers of the later stages. The floorplan document
 was not updated for this grid.
+
+The three attempts at the locked outline
+----------------------------------------
+
+The outline runs had shown that the plan's grid, shrunk evenly to the area
+limit, does not route. Three attempts then looked for a layout at a locked
+outline of about 5.58 mm\ :sup:`2`, each judged at global routing. The
+router reports the tracks over 115% of what detailed routing can fill only
+where more than about 5% of the die is above 100%, and the overflow over the
+adjusted capacity is summed by region from its last congestion report.
+Attempt A is summed up in the record of ``fp-a-6``, and attempt B
+(``fp-b-1`` to ``fp-b-18``) has records of its own and is not in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline and grid
+     - overflow over the adjusted capacity at the end, tracks
+     - tracks over 115%, gcell edges short, at the end
+     - share of the die above 100%, tightest gcell
+     - setup WNS at global routing ns
+   * - ``fp-a-0`` (first cut)
+     - 2,750 x 2,115, plan's grid, full supply grid
+     - 30,304
+     - 4,322, 3
+     - 6%, 145%
+     - -3.532
+   * - ``fp-a-1``
+     - 2,720.5 x 2,052, plan's grid, straps in gaps, strips and slots
+     - 20,379
+     - 4,272, 15
+     - 6%, 152%
+     - -1.116
+   * - ``fp-a-6``
+     - as ``fp-a-1``, with a strap pair in each column's middle
+     - 25,716
+     - 6,168, 5
+     - not recorded
+     - -2.477
+   * - ``fp-a-8``
+     - as ``fp-a-6``, met3 and met4 adjustments 0.10 and 0.05
+     - 20,937 (other capacity)
+     - 6,243, 1
+     - not recorded
+     - -1.049
+   * - ``fp-c-2``
+     - 2,700 x 2,068, attempt C's grid, full supply grid
+     - 10,665
+     - below the router's warning, 0
+     - 2.5%, 134%
+     - -0.174, recovery -0.971
+   * - ``fp-c-5``, ``fp-c-8``
+     - as ``fp-c-2``, placement seeds 2 and 3
+     - 16,177, 11,825
+     - below the router's warning, 2 and 0
+     - 3.7%, 168%; 2.1%, 139%
+     - -1.305, recovery -2.139; -0.929, recovery -0.780
+   * - ``int-1``
+     - as ``fp-c-2``, on the flow of commit ``52d27fb``
+     - 12,751 (router's total)
+     - below the router's warning, 0
+     - 2.6%, 138%
+     - +0.198
+
+The fp-c records were made on a flow branched at commit ``edacc76``, without
+the per-corner wire values, the slew and load margins and the extraction of
+the flow that ``int-1`` ran, so their timing is not comparable with that of
+``int-1``.
+
+Attempt C needs neither a thinned supply grid nor changed layer adjustments.
+It was taken because every one of its runs kept well under the first cut,
+which routes clean, and because ``int-1`` took this grid through detailed
+routing, the ECO stage and the antenna stage with 0 router violations. No
+run of attempt A went past global routing. The weak points of C are the
+share that the placement draw decides (which unit takes which free slot) and
+the reset recovery path, which missed at global routing in all three draws
+of this floorplan (``fp-c-2``, ``fp-c-5``, ``fp-c-8``).
+

@@ -16,8 +16,11 @@ placed database to the rules of this section. Coordinates are in um from the
 die origin at the south-west corner.
 
 This grid is attempt C at the locked outline (runs ``fp-c-1`` to ``fp-c-8``),
-built through detailed routing as ``int-1``. How it was chosen over the plan's
-grid is told in Three attempts at the locked outline below.
+built through detailed routing as ``int-1``. It was taken because every
+placement draw of it stayed well under the overflow of the first cut, which
+routes clean, and ``int-1`` routed it with no violation. The three attempts at
+the locked outline are compared in the record of run ``fp-c-2`` (the free
+slots corner to corner, one in each half of the grid).
 
 Outline
 ~~~~~~~
@@ -486,111 +489,6 @@ than of room. At its usable 2.0 tracks per um, C4 would need about 67 um to
 carry the bits past W inside the core. In the routed layout 567 nets have
 wire above the core (87 of them with a port) and 118 below it (34 with a
 port), so the margins must stay free of the chip's own wiring.
-
-Three attempts at the locked outline
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The outline runs showed that the plan's grid, shrunk evenly to the area
-limit, does not route. Three attempts then looked for a layout at a locked
-outline of about 5.58 mm\ :sup:`2`, each judged at global routing. The router
-reports the tracks over 115% of what detailed routing can fill only where
-more than about 5% of the die is above 100%. The overflow over the adjusted
-capacity is summed by region from its last congestion report.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - outline and grid
-     - overflow over the adjusted capacity at the end, tracks
-     - tracks over 115%, gcell edges short, at the end
-     - share of the die above 100%, tightest gcell
-     - setup WNS at global routing ns
-   * - ``fp-a-0`` (first cut)
-     - 2,750 x 2,115, plan's grid, full supply grid
-     - 30,304
-     - 4,322, 3
-     - 6%, 145%
-     - -3.532
-   * - ``fp-a-1``
-     - 2,720.5 x 2,052, plan's grid, straps in gaps, strips and slots
-     - 20,379
-     - 4,272, 15
-     - 6%, 152%
-     - -1.116
-   * - ``fp-a-6``
-     - as ``fp-a-1``, with a strap pair in each column's middle
-     - 25,716
-     - 6,168, 5
-     - not recorded
-     - -2.477
-   * - ``fp-a-8``
-     - as ``fp-a-6``, met3 and met4 adjustments 0.10 and 0.05
-     - 20,937 (other capacity)
-     - 6,243, 1
-     - not recorded
-     - -1.049
-   * - ``fp-c-2``
-     - 2,700 x 2,068, attempt C's grid, full supply grid
-     - 10,665
-     - below the router's warning, 0
-     - 2.5%, 134%
-     - -0.174, recovery -0.971
-   * - ``fp-c-5``, ``fp-c-8``
-     - as ``fp-c-2``, placement seeds 2 and 3
-     - 16,177, 11,825
-     - below the router's warning, 2 and 0
-     - 3.7%, 168%; 2.1%, 139%
-     - -1.305, recovery -2.139; -0.929, recovery -0.780
-   * - ``int-1``
-     - as ``fp-c-2``, on the flow of this revision
-     - 12,751 (router's total)
-     - below the router's warning, 0
-     - 2.6%, 138%
-     - +0.198
-
-The fp-c records were made on a flow branched at commit ``edacc76``, without
-the per-corner wire values, the slew and load margins and the extraction of
-this revision, so their timing is not comparable with that of ``int-1``.
-
-Attempt A (``fp-a-1`` to ``fp-a-8``) kept the plan's grid at 2,720.5 x 2,052 um
-and took routing room from the supply grid. ``flow/pdn_trim.tcl`` thinned the
-met4 straps to one pair in each strip and gap, in the middle of each column
-and every fourth pair over the empty slots, 65 of 831, which the drop budget
-allows (``fp-a-1``, measured in ``fp-a-6``). On one placement this took the
-first global route from 7,242 tracks over 115% and 399 short edges, which
-stopped, to 4,755 and none (``fp-a-4`` against ``fp-a-3``). Measured layer
-adjustments for met1 and met2 made it worse (``fp-a-5``), and those for met3
-and met4 gained little (``fp-a-8``). At the outline of ``fp-a-1`` every
-placement with the thinned grid finished global routing, but with 1 to 15
-short edges and 4,272 to 6,656 tracks over 115%, against 4,322 for the first
-cut. Other widths (``fp-a-2``) stopped on congestion, and the placement moved the figures more than any setting: 726 to 1,206 nets
-crossed row R2 from one run to the next.
-
-Attempt B is on its own branch, with runs named ``fp-b-1`` onwards. Its
-records are not in this revision, and its figures are not in the table.
-
-Attempt C (``fp-c-1`` to ``fp-c-8``) changed which memory stands in which
-slot. The first cut's overflow map showed almost none next to the two free
-slots of row R1 and most of it in the gaps beside rows R2 to R4 and in C2
-and C3, so the free slots moved up to where the wiring is. ``fp-c-1`` put
-them side by side in row R2 of W2 and E2, which left the upper half full and
-the combiner spread along C3 (20,599 tracks at the end). ``fp-c-2`` moved
-spectrum A down to row R2, so that the slots touch at a corner and the
-combiner has a slot between the spectra's read faces. It halved the overflow
-of the first cut, with most of the gain in the gaps (3,371 vertical tracks
-against 17,511), and needs neither a thinned supply grid nor changed layer
-adjustments. ``fp-c-3`` and ``fp-c-4`` (other widths), ``fp-c-5`` and
-``fp-c-8`` (other placement draws) and ``fp-c-6`` and ``fp-c-7`` (a placement
-region for the combiner, not kept) stayed between 10,600 and 16,200 tracks.
-
-Attempt C was taken because every one of its runs kept well under the first
-cut, which routes clean, and because ``int-1`` took the ``fp-c-2`` grid
-through detailed routing, the ECO stage and the antenna stage with 0 router
-violations. No run of attempt A went past global routing. The weak points of
-C are the share that the placement draw decides (which unit takes which free
-slot) and the reset recovery path, which missed at global routing in all
-three draws of ``fp-c-2`` (see Reset synchronizer).
 
 Pin sides
 ~~~~~~~~~
