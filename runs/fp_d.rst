@@ -105,7 +105,10 @@ overflowed by 31,607 tracks (``fp-d-5``), twice ``fp-d-6``.
 The antenna stage passed with no violation in ``fp-d-6`` and ``fp-d-7``:
 every pin of row R1's write faces now has rows in front of it, and the
 stage found nothing to mend. In ``clk-12`` the same structure on the edge
-floorplan left ``u_fft.u_delay5/din0[2]`` at 585.87 against 400.
+floorplan left ``u_fft.u_delay5/din0[2]`` at 585.87 against 400. The
+designed structure puts no cell in the band, because its lanes run only
+where a free span is wider than 10 um, and the band has 8.8 um of rows below
+the halos of row R1.
 
 Sign-off's timing and electrical checks on the ``fp-d-6`` layout (``signoff
 run --only timing,electrical``) read setup +0.135 ns in func at ss and hold

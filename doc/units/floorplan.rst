@@ -339,9 +339,8 @@ join its rails to met5. Under the macros of row R1 the met4 straps of the band
 stop at the halo and reach no met5 strap, so the band's rails there are fed
 along met1 from the gaps, over up to 700 um. At the block's average current
 density such a rail drops about 5 mV at its middle, and the band holds only
-repair and antenna cells. The clock structure puts no cell in the band,
-because its lanes run only where a free span is wider than 10 um. The
-signal pins on the south edge stay in the openings between the columns.
+repair, antenna and spare cells. The signal pins on the south edge stay in
+the openings between the columns.
 
 North of row R4, C4 keeps its 19.84 um of rows. Its faces are the read faces
 of R4 and the twiddle table's AHB port, which already have rows in front of
@@ -798,6 +797,14 @@ pin. ``CLOCK_STRUCTURE`` picks how the tree is built:
      - the tree builder's tree, as in release 1.0
      - release 1.0
 
+Release 1.1's designed structure was built up on the first cut in runs
+``clk-1`` to ``clk-11``, and its lanes on this grid, the centre lines of the
+free spans between the macros, are logged in run ``clk-12`` (the designed
+clock structure on the adopted grid). What it costs against the stock trees
+is recorded in run ``clk-13`` (the designed clock structure against the
+stock trees). The equal-depth trials are recorded in runs ``equal-1`` to
+``equal-8`` (a clock structure of equal depth, built by our own script).
+
 Sinks
 ^^^^^
 
@@ -859,26 +866,6 @@ the others. ``clk_sample`` has 16,210 registers behind 22 clock gates (9 on
 the pin, 13 behind the combiner's datapath gate) and 27 macro clock pins,
 spread over the whole die. ``hclk`` has 287 registers: 164 in C4 round the
 AHB pins and the rest mostly the spare pool's ``hclk`` flops.
-
-Lanes
-^^^^^
-
-Clock cells, like any cell, stand only in the strips, gaps, channels and
-free slots. On the adopted grid the centre lines of the free spans between
-the macros with their halos are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - lanes
-     - um
-   * - vertical: west strip, gaps W-W2, W2-E2 and E2-E, east strip
-     - x = 62.2, 827.3, 1,367.1, 1,906.9 and 2,655.0
-   * - horizontal: channels C1, C2, C3 and C4
-     - y = 496.3, 1,020.7, 1,545.1 and 2,035.5
-
-The south band, 8.8 um of rows below row R1's halos, is too thin to carry a
-lane.
 
 The balanced tree
 ^^^^^^^^^^^^^^^^^
@@ -964,28 +951,6 @@ FFT's twiddle ROM into the south mouth of gap W-W2 beside R3 at 30 um
 but the start density of columns W and W2 with their gap and slot rose to
 60.2%, over the floorplan's 60%.
 
-Release 1.1's structure and the equal-depth trials
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Release 1.1's structure runs trunks of ``clkinv_16`` along the lanes from a
-hub at the crossing (1,367.1, 1,020.7) for ``clk_sample`` and (827.3,
-1,545.1) for ``hclk``, with the clock gates at the hub, a stop at every
-lane crossing on the way to a tap, and taps about 400 um apart. A tap's
-latency grows with the stops between it and the hub, so before balancing
-the taps lie 2.0 to 4.1 ns from the pin (``clk-9``), and 859 ``clkbuf_2``
-delay cells then pad the early taps. That padding and the size-16 trunk and
-tap cells make its clock network draw 37.2 mW against the stock tree's
-27.1 mW (``clk-13``).
-
-The equal-depth trials reached every tap through the same number of stages,
-sized from their loads, with no cell added for delay above the taps. Equal
-depth did not give equal delay: the loads of one level differed tenfold,
-the free registers of ``clk_sample`` spread over the whole die while each
-gated root stays in its unit, and the taps of the spare flops had no tree
-below them. Their best spread was 0.85 ns between the 1st and 99th
-percentile, six times the tree builder's, at the clock power of release 1.1
-(``equal-1`` to ``equal-8``).
-
 Figures
 ^^^^^^^
 
@@ -1042,19 +1007,14 @@ Figures
      - 1,645, 188
      - 1,552, 171
 
-``fp-e-2`` is the tree with the gates where the placer left them and
-blockages of 60 um; ``signoff-9``'s layout has the gates at their registers
-and blockages of 45 um, and was measured with one antenna violation left
-(its record says why). With the gates at their registers ``clk_sample``'s
-network draws what release 1.0's stock tree drew, and the 0.7 mW over
-release 1.0 is in ``hclk``, whose tree grew to 320 cells and whose skew
-doubled; on ``fp-e-9``, with the band's rows kept, ``hclk`` came back to 188
-cells and 0.220 ns, and the network to 28.94 mW. Sign-off's setup on the
-option was +0.199 ns on ``fp-e-7`` and +0.043 ns on ``fp-e-9``. Release 1.2
-adds the ECO stage's setup target, a spare group every 200 um along the
-band and the reset's own tree (``fp-f``): its clock network draws 27.20 mW,
-and ``hclk``'s skew is back at 0.443 ns, its earliest pins the spare
-groups' ``hclk`` flops in the south band; sign-off's setup is +0.126 ns.
+The three middle columns are steps of the balanced option: ``fp-e-2`` with
+the gates where the placer left them and blockages of 60 um, ``signoff-9``'s
+layout with the gates at their registers and blockages of 45 um (measured
+with one antenna violation left), and ``fp-e-9`` with the band's rows kept.
+Those steps are recorded in runs ``fp-e-1`` to ``fp-e-9`` (the tree
+builder's balanced tree with the gap mouths kept free) and ``signoff-9``.
+In release 1.2 the earliest pins of ``hclk`` are the spare groups' ``hclk``
+flops in the south band, which sets its skew of 0.443 ns (``fp-f-9``).
 Release 1.0's figures come from the edge floorplan, the others from the
 banded one.
 
