@@ -269,12 +269,12 @@ there.
 South band
 ~~~~~~~~~~
 
-In release 1.0 the write faces of row R1 (``u_fft.u_delay1_lower``,
-``u_fft.u_delay5`` and ``u_reorder.u_bank0``) stand 2.44 to 4.10 um above the core's south edge, inside their halos, so no
-cell can stand in front of them. The repair and antenna cells of those pins
-then land outside the macro's span. In ``clk-12`` the antenna stage found no
-site near ``u_fft.u_delay5/din0[2]``, and the buffer that repair put on that
-net stood 147 um away.
+With the core's south edge at 21.76 um, as in the edge floorplan, the write
+faces of row R1 (``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and
+``u_reorder.u_bank0``) stand 2.44 to 4.10 um above it, inside their halos, so
+no cell can stand in front of them. The repair and antenna cells of those
+pins then land outside the macro's span (147 um away for
+``u_fft.u_delay5/din0[2]`` in ``clk-12``).
 
 The banded floorplan (``FLOORPLAN = banded``) brings the core's south edge down
 from 21.76 to 5.44 um, two site rows above the die edge, and leaves every macro
@@ -285,19 +285,16 @@ would leave a single row's height (2.72 um) between the core and the die edge,
 where the south pins and their wires stand, and moving row R1 up would take a
 6.9 um step from C1.
 
-The layout, though, loses those rows under the macros. The flow's tap step
-drops every row piece of an area under about 14 um tall, and the band is
-8.16 um, so release 1.1's layout has band rows only in the strips and gaps
-(at y = 5.44 um: 20.24 to 103.96, 807.76 to 847.32, 1,347.34 to 1,386.90,
-1,886.92 to 1,926.48 and 2,630.28 to 2,679.96 um). Release 1.1 signed off
-because its antenna stage found nothing to mend; in ``signoff-9`` the stage's
-buffer for ``u_fft.u_delay5/din0[3]`` found no site in front of the pin and
-landed 159 um away (design review H10). ``BAND_ROWS = kept``
-(``flow/band_rows.tcl``, after the tap step) puts back the 12 row pieces
-between the strips and gaps, with 350 taps on the pattern of the pieces
-beside them: 27.6 um apart in a row, offset by 13.8 um from row to row, and
-13.8 um apart in the bottom row. The floorplan check measures the band's
-height between the core edge and the halos, not its rows.
+The flow's tap step drops every row piece of an area under about 14 um tall,
+and the band is 8.16 um, which leaves band rows only in the strips and gaps.
+``BAND_ROWS = kept`` (``flow/band_rows.tcl``, after the tap step) therefore
+puts back the 12 row pieces under the macros of row R1, with 350 taps on the
+pattern of the pieces beside them: 27.6 um apart in a row, offset by 13.8 um
+from row to row, and 13.8 um apart in the bottom row. The floorplan check
+measures the band's height between the core edge and the halos, not its
+rows. Release 1.1's layout, which lacked those rows, and the antenna miss it
+led to are recorded in run ``signoff-9`` (make signoff with the balanced
+clock option, stopped at the antenna stage).
 
 Three rows are more than a write face needs. The kit's LEF puts on the south
 face of each macro in N the write data ``din0`` (32 bits), the mask
@@ -324,11 +321,12 @@ of the band (see Spare pool). The top row of the band lies 10.6 um below a
 
 The band takes almost none of the placeable area. A soft blockage over it
 (``flow/channel_blockages.tcl``) keeps the logic out at global placement, so
-that the band stays free for the cells that repair, the tree builder under
-the taps and the antenna stage put there, as the halos stay free for the
-macros' wires. The start is 57.3% (``fp-d-7``), against 57.4% in the edge
-floorplan, and counted as placeable the band would take it to about 56.5%. The floorplan check holds the blockage over the whole
-band and finds no cell of the floorplan database in it.
+that the band stays free for the cells that repair, the tree builder and
+the antenna stage put there, as the halos stay free for the macros' wires.
+The start is 57.3% (``fp-d-7``), against 57.4% in the edge floorplan, and
+counted as placeable the band would take it to about 56.5%. The floorplan
+check holds the blockage over the whole band and finds no cell of the
+floorplan database in it.
 
 The met5 straps keep their places (the lowest VSS strap at y = 35.36 um and
 the lowest VDD strap at 48.96 um, 13.6 and 27.2 um above the edge floorplan's
