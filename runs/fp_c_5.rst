@@ -67,7 +67,8 @@ Without the region, the third draw left the combiner in its slot, as the first
 did, with the overflow spread much as in ``fp-c-2`` (C2 under W 2,910, the gap
 beside the banks 805 to 1,320). The second draw put the estimator into the
 combiner's slot and the combiner into C3 under W2 and E2 and the gap between
-them; the worst place moved to the gap between W and W2 beside row R3 (168% at
+them, and the output FIFO landed about 1,000 um from the east pins; the
+worst place moved to the gap between W and W2 beside row R3 (168% at
 (855.6, 1283.4) um). With the region the combiner fills its slot and no other
 unit shows there (`fp_c_6_units.png <fp_c_6_units.png>`__, drawn by
 ``flow/unit_map.py``), so the slot's spare room is lost to the rest (the placer

@@ -15,6 +15,13 @@ the macro placement also reads. ``flow/check_floorplan.tcl`` holds every
 placed database to the rules of this section. Coordinates are in um from the
 die origin at the south-west corner.
 
+Release 1.2 builds the layout with the flow's defaults: the banded floorplan
+with the band's rows kept (``FLOORPLAN = banded``, ``BAND_ROWS = kept``), the
+big units placed by script (``UNIT_PLACEMENT = script``), soft blockages
+45 um deep at the gap mouths (``GAP_MOUTH_DEPTH = 45``), the balanced clock
+structure (``CLOCK_STRUCTURE = balanced``) and a buffer tree for the sample
+reset. Its sign-off run is ``signoff-10``.
+
 This grid is attempt C at the locked outline (runs ``fp-c-1`` to ``fp-c-8``),
 built through detailed routing as ``int-1``. It was taken because every
 placement draw of it stayed well under the overflow of the first cut, which
@@ -27,16 +34,15 @@ Outline
 
 The core keeps a margin of 20 um on the west, east and north sides, rounded
 to the site grid of 0.46 x 2.72 um (20.04 to 22.56 um). On the south side the
-banded floorplan of release 1.1 (``FLOORPLAN = banded``, the default) brings
-it down to two rows, 5.44 um, for the band of rows in front of row R1 (see
-South band), and release 1.0's edge floorplan (``FLOORPLAN = edge``) kept
-20 um there too. The core runs from x = 20.24 to 2,679.96 and from y = 5.44
-(21.76 in the edge floorplan) to 2,045.44 um, which makes it 2,659.72 x
-2,040.00 um (5.426 mm\ :sup:`2`, 5.382 in the edge floorplan). The table and
-the utilization below are those of the edge floorplan. The band is under a
-soft blockage and adds almost no placeable area (a sliver between the band
-and the taller halos), so the banded floorplan starts at 57.3% of 1.676
-mm\ :sup:`2` (``fp-d-7``).
+banded floorplan brings it down to two rows, 5.44 um, for the band of rows in
+front of row R1 (see South band), and release 1.0's edge floorplan
+(``FLOORPLAN = edge``) kept 20 um there too. The core runs from x = 20.24 to
+2,679.96 and from y = 5.44 (21.76 in the edge floorplan) to 2,045.44 um,
+which makes it 2,659.72 x 2,040.00 um (5.426 mm\ :sup:`2`, 5.382 in the edge
+floorplan). The table and the utilization below are those of the edge
+floorplan. The band is under a soft blockage and adds almost no placeable
+area (a sliver between the band and the taller halos), so the banded
+floorplan starts at 57.3% of 1.676 mm\ :sup:`2` (``fp-d-7``).
 
 .. list-table::
    :header-rows: 1
@@ -66,13 +72,11 @@ Utilization is counted as the synthesized cells after scan replacement,
 without tap cells, plus the spare pool at 1.5% of their area, over the
 placeable area. The outline at RTL freeze follows from 58%. The plan's 85,000
 cells at 12.5 um\ :sup:`2` a cell would fill 64% of the placeable area, but
-the synthesized cells are smaller.
-
-The floorplan database of ``int-1`` holds 84,332 logic cells, which take
-0.960 mm\ :sup:`2` with the spare allowance, and ``flow/check_floorplan.tcl``
-reads a start of 57.4% of 1.672 mm\ :sup:`2` on its placement, inside the
-check's window of 57% to 58%. The die is 5,583,600 um\ :sup:`2` against the
-limit of 5,585,000.
+the synthesized cells are smaller. The floorplan database of ``int-1`` holds
+84,332 logic cells, which take 0.960 mm\ :sup:`2` with the spare allowance,
+and ``flow/check_floorplan.tcl`` reads a start of 57.4% of 1.672
+mm\ :sup:`2` on its placement, inside the check's window of 57% to 58%. The
+die is 5,583,600 um\ :sup:`2` against the limit of 5,585,000.
 
 Macro grid
 ~~~~~~~~~~
@@ -112,14 +116,11 @@ combiner in the free slot between them.
      - ``u_estimator.u_state``, FS
      - ``u_reorder.u_bank0``, N
 
-The units named in the free slots are where the placer put them in
-``fp-c-2``. The flow does not fence them, and another
-placement draw can swap them (see Regions and start densities).
-
-The two free slots touch at a corner across the gap between W2 and E2, so
-every inner channel has a free slot beside it, through which wires pass
-between the macro rows. The slot of W2 is 479.78 x 672.00 um between the
-macros and the slot of E2 479.78 x 651.30 um.
+The units named in the free slots are held there by their placement regions
+(see Unit places). The two free slots touch at a corner across the gap
+between W2 and E2, so every inner channel has a free slot beside it, through
+which wires pass between the macro rows. The slot of W2 is 479.78 x
+672.00 um between the macros and the slot of E2 479.78 x 651.30 um.
 
 A macro is placed only as N or FS (R0 or MX in the database), never rotated,
 because its data pins are met4 shapes meant for vertical access. In N, port
@@ -136,17 +137,14 @@ north face. The orientations turn the faces as follows:
   (bank 3). Their shared write bus comes from FFT stage 11 and runs up the
   gap beside column E.
 
-In the edge floorplan the macros of row R1 stand on the core's south edge, so
-the write faces of ``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and
-``u_reorder.u_bank0`` (about 40 bits each) look at the die edge with no
-channel below them. The banded floorplan puts three rows in front of them
-(see South band), and its band's rails and spare groups stand there too. The router
-takes their wires round the macros' south faces on met1 to met4, partly in
-the 20 um margin outside the core, and above C4 it does the same in the north
-margin. In ``int-1``, 117 nets have routed wire below the core and 638 above
-it, the nets of the south and north pins included (counted from the routed
-DEF). The chip's own routing must therefore keep out of the
-block's margin on the south and north edges.
+The write faces of row R1 (``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and
+``u_reorder.u_bank0``, about 40 bits each) look at the south die edge, with
+the south band in front of them. The router takes their wires round the
+macros' south faces on met1 to met4, partly in the margin outside the core,
+and above C4 it does the same in the north margin (117 nets below the core
+and 638 above it in ``int-1``, pin nets included, and 118 and 567 in
+``route-7``, see Wire demand). The chip's own routing must therefore keep
+out of the block's margin on the south and north edges.
 
 The top edge of every macro lies 0.8 um above a multiple of 6.9 um, as the
 design review asks (finding R15): columns of these macros with their top
@@ -175,11 +173,11 @@ rows are 524.4 um apart (76 x 6.9 um).
 In rows R2 to R4 the 32x256 macros, 19.04 um shorter than the 32x512 ones,
 are aligned by their top edges, so the channel below them is 19.04 um
 taller. In row R1 they stand 20.7 um (3 x 6.9 um) lower, so that both types
-stand inside their halos on the core edge: the 32x512 macros 4.10 um and the
-32x256 macros 2.44 um above it. The columns start at x = 114.24 (W),
-857.34 (W2), 1,397.12 (E2) and 1,936.90 um (E), from a 94 um west strip and
-60 um between columns. ``flow/check_floorplan.tcl`` passed the top edges of
-all 14 macros on the placement of ``int-1``.
+stand inside their halos on the edge floorplan's core edge: the 32x512 macros
+4.10 um and the 32x256 macros 2.44 um above it. The columns start at
+x = 114.24 (W), 857.34 (W2), 1,397.12 (E2) and 1,936.90 um (E), from a 94 um
+west strip and 60 um between columns. ``flow/check_floorplan.tcl`` passed the
+top edges of all 14 macros on the placement of ``int-1``.
 
 Every macro has a 10 um halo. The macro placer of the flow also soft-blocks
 the macros and some strips beside them, the west strip beside
@@ -225,9 +223,9 @@ Channel widths
      - 59.96
      - 49.96
 
-The channels beside a free slot (C1 and C2 of
-W2, C2 and C3 of E2) are part of it. The widths follow from the locked outline and the
-macro sizes (``fp-c-1``):
+The channels beside a free slot (C1 and C2 of W2, C2 and C3 of E2) are part
+of it. The widths follow from the locked outline and the macro sizes
+(``fp-c-1``):
 
 - Across, the macros take 2 x 683.10 + 2 x 479.78 = 2,325.76 um of the
   core's 2,659.72 um. The three gaps stay at 60 um, as the kit's notes advise
@@ -240,50 +238,52 @@ macro sizes (``fp-c-1``):
   first cut's wire demand stands near one bit per usable track both past
   the rows and past the columns (``fp-a-0``), so neither the channels nor
   the gaps can give room to the other, and ``outline-2`` showed that the
-  channels can't give up height. Row R1
-  stands on the core edge, and C4 takes what is left:
+  channels can't give up height. Row R1 stands on the edge floorplan's core
+  edge, and C4 takes what is left:
   4.10 + 1,666.16 + 3 x 107.86 + 29.84 = 2,023.68 um. Its 19.84 um of rows
   hold the register block (about 9,000 um\ :sup:`2` of cells), which spreads
   along C4 over columns W and W2.
 
-The first cut, its wire demand and its overflow are recorded in run
-``fp-a-0`` (the first cut to global routing, for the wire demand). The
-outline runs, which shrank the first cut to the area limit and failed global
-routing, are recorded in runs ``outline-1`` to ``outline-3``, and the last
-of them (58% with the channels of the first cut) sets them side by side.
-
-``fp-c-3`` and ``fp-c-4`` moved 30 um into the gap
-beside the banks or into the west strip, and each lost more to a swing of the
-big units between the free slots than the width gained, so the widths above
-stay. C4 is the thinnest channel. Its rows hold cells as densely as the other
-channels, but over column W it is short of tracks (see Wire demand).
+``fp-c-3`` and ``fp-c-4`` moved 30 um into the gap beside the banks or into
+the west strip, and each lost more to a swing of the big units between the
+free slots than the width gained, so the widths above stay. C4 is the
+thinnest channel. Its rows hold cells as densely as the other channels, but
+over column W it is short of tracks (see Wire demand). The first cut, its
+wire demand and its overflow are recorded in run ``fp-a-0`` (the first cut
+to global routing, for the wire demand). The outline runs, which shrank the
+first cut to the area limit and failed global routing, are recorded in runs
+``outline-1`` to ``outline-3``, and the last of them (58% with the channels
+of the first cut) sets them side by side.
 
 The gaps between macros that stand side by side carry one 32-bit bus per
 delay line round the macro ends, with a register at each end. To keep room
 for those wires where they turn out of a gap into a channel,
-``flow/channel_blockages.tcl`` puts a soft blockage over the first 30 um of
-each gap at both ends (40 x 30 um between the halos, 16 in all on this grid).
+``flow/channel_blockages.tcl`` puts a soft blockage over the ends of each gap
+(40 um wide between the halos, 16 in all on this grid), ``GAP_MOUTH_DEPTH``
+deep: 45 um, and 30 um in releases 1.0 and 1.1 and in the area table above.
 The global placer keeps cells out of them, and repair may still put buffers
-there.
+there. At 30 um the second placement draw stopped in global routing on
+congestion at the south mouth of gap W-W2 beside R3 (``fp-d-8``), where it
+had let in the FFT's twiddle ROM (``mouth-1``), and at 45 um it routes
+(``fp-e-6``). At 60 um it routed too, but the start density of columns W and
+W2 with their gap and slot rose to 60.2%, over the floorplan's 60%.
 
 South band
 ~~~~~~~~~~
 
 With the core's south edge at 21.76 um, as in the edge floorplan, the write
-faces of row R1 (``u_fft.u_delay1_lower``, ``u_fft.u_delay5`` and
-``u_reorder.u_bank0``) stand 2.44 to 4.10 um above it, inside their halos, so
-no cell can stand in front of them. The repair and antenna cells of those
-pins then land outside the macro's span (147 um away for
+faces of row R1 stand 2.44 to 4.10 um above it, inside their halos, so no
+cell can stand in front of them. The repair and antenna cells of those pins
+then land outside the macro's span (147 um away for
 ``u_fft.u_delay5/din0[2]`` in ``clk-12``).
 
-The banded floorplan (``FLOORPLAN = banded``) brings the core's south edge down
-from 21.76 to 5.44 um, two site rows above the die edge, and leaves every macro
-where it was. The halos of row R1 end at y = 14.20 um (32x256) and 15.86 um
-(32x512), so three whole rows, y = 5.44 to 13.60 um, stand between the core
-edge and the halos, across the whole core. That is what fits: a fourth row
-would leave a single row's height (2.72 um) between the core and the die edge,
-where the south pins and their wires stand, and moving row R1 up would take a
-6.9 um step from C1.
+The banded floorplan brings the core's south edge down to 5.44 um, two site
+rows above the die edge, and leaves every macro where it was. The halos of row
+R1 end at y = 14.20 um (32x256) and 15.86 um (32x512), so three whole rows, y
+= 5.44 to 13.60 um, stand between the core edge and the halos, across the
+whole core. That is what fits: a fourth row would leave a single row's height
+(2.72 um) between the core and the die edge, where the south pins and their
+wires stand, and moving row R1 up would take a 6.9 um step from C1.
 
 The flow's tap step drops every row piece of an area under about 14 um tall,
 and the band is 8.16 um, which leaves band rows only in the strips and gaps.
@@ -317,16 +317,14 @@ about 42 pins, of which the delay lines and the reorder banks connect about
 One row would hold them. The other two leave room where the pins bunch, and
 for the tap cells, the via stacks under the met4 straps and the spare groups
 of the band (see Spare pool). The top row of the band lies 10.6 um below a
-32x256 face and 12.3 um below a 32x512 face.
-
-The band takes almost none of the placeable area. A soft blockage over it
+32x256 face and 12.3 um below a 32x512 face. A soft blockage over the band
 (``flow/channel_blockages.tcl``) keeps the logic out at global placement, so
-that the band stays free for the cells that repair, the tree builder and
-the antenna stage put there, as the halos stay free for the macros' wires.
-The start is 57.3% (``fp-d-7``), against 57.4% in the edge floorplan, and
-counted as placeable the band would take it to about 56.5%. The floorplan
-check holds the blockage over the whole band and finds no cell of the
-floorplan database in it.
+that the band stays free for the cells that repair, the tree builder and the
+antenna stage put there, as the halos stay free for the macros' wires. The
+start is 57.3% (``fp-d-7``), against 57.4% in the edge floorplan, and counted
+as placeable the band would take it to about 56.5%. The floorplan check holds
+the blockage over the whole band and finds no cell of the floorplan database
+in it.
 
 The met5 straps keep their places (the lowest VSS strap at y = 35.36 um and
 the lowest VDD strap at 48.96 um, 13.6 and 27.2 um above the edge floorplan's
@@ -338,11 +336,9 @@ stop at the halo and reach no met5 strap, so the band's rails there are fed
 along met1 from the gaps, over up to 700 um. At the block's average current
 density such a rail drops about 5 mV at its middle, and the band holds only
 repair, antenna and spare cells. The signal pins on the south edge stay in
-the openings between the columns.
-
-North of row R4, C4 keeps its 19.84 um of rows. Its faces are the read faces
-of R4 and the twiddle table's AHB port, which already have rows in front of
-them.
+the openings between the columns. North of row R4, C4 keeps its 19.84 um of
+rows, and its faces (the read faces of R4 and the twiddle table's AHB port)
+already have rows in front of them.
 
 ``flow/check_floorplan.tcl`` checks the rows outside the halos in every
 column: at least 87.8 um between rows, 19.8 um in C4 and three rows in the
@@ -353,35 +349,30 @@ leaves the band one row, and sees the check fail.
 Wire demand
 ~~~~~~~~~~~
 
-Signals cross the macro grid in the channels, gaps and free slots on met1
-to met4, and some run in the margins outside the core (see Macro grid). The
+Signals cross the macro grid in the channels, gaps and free slots on met1 to
+met4, and some run in the margins outside the core (see Macro grid), so the
 outline is set by how many wires must pass each passage against the tracks
-that are left there. ``flow/wire_demand.py`` (``make wire-demand``)
-measures both from a placed DEF and the LEFs. It finds the grid from the
-macros and the core from the DEF's rows, and names the regions as the
-overflow maps do: rows R1 to R4 and channels C1 to C4 from the south, columns
-W, W2, E2 and E, the gaps between them (gW-W2, gW2-E2, gE2-E), the west and
-east strips, and the margins outside the core. The sliver of core below row
-R1, inside the halos, is the south edge. A passage that spans a whole macro
-row or column is a free slot (slot W2, slot E2 past a row, slot R2, slot R3
-past a column). A row band spans the tallest macro of its row, so for a
-32x256 macro the region of its own row and column holds the 19 um of channel
-just below it.
+left there. ``flow/wire_demand.py`` (``make wire-demand``) measures both from
+a placed DEF and the LEFs. It finds the grid from the macros and the core
+from the DEF's rows, and names the regions as the overflow maps do: rows R1
+to R4 and channels C1 to C4 from the south, columns W, W2, E2 and E, the gaps
+between them (gW-W2, gW2-E2, gE2-E), the west and east strips, the south
+edge (the sliver of core below row R1, inside the halos) and the margins
+outside the core. A passage that spans a whole macro row or column is a free
+slot (slot W2, slot E2 past a row, slot R2, slot R3 past a column). A row
+band spans the tallest macro of its row, so for a 32x256 macro the region of
+its own row and column holds the 19 um of channel just below it.
 
-For each macro the script lists the connected signal pins on each face, where
-the other ends of their nets sit (weighted so that each bit counts once), the
+For each macro face the script lists the connected signal pins, where the
+other ends of their nets sit (weighted so that each bit counts once), the
 median distance to them, and how many bits have an end beyond the opposite
-face, which must go round a macro end.
-
-Past each macro row it counts the nets with pins both below and above the
-middle of the row, and past each column the nets with pins both west and
-east of its middle. Each such net must cross there at least once. It is
-given to the passage (strip, gap, empty slot or channel) nearest the median
-of its pins that lies inside its span, so the counts are a lower bound and
-leave out the wires that run along a passage. The same count across the
-middle of each channel, split by the bands along it, gives the vertical
-wires through the channel. The tracks are those of the
-two layers that run across the cut (met2 and met4 past a row or across a
+face, which must go round a macro end. Past each macro row it counts the
+nets with pins both below and above the row's middle, past each column those
+with pins on both sides of its middle, and across each channel's middle the
+vertical wires through it. Each such net is given to the passage nearest the
+median of its pins inside its span, so the counts are a lower bound that
+leaves out the wires running along a passage. The tracks are those of the two
+layers that run across the cut (met2 and met4 past a row or across a
 channel, met1 and met3 past a column). A track counts after the grid only if
 no supply shape comes within its spacing anywhere along the cut: the met1
 rails, the met4 straps, and the via stack with its met2 and met3 pads that
@@ -389,24 +380,17 @@ joins every strap to every rail. The usable tracks are those left after the
 supply shapes and the router's layer adjustments of
 ``flow/global_route_setup.tcl``.
 
-The script also counts the cell pins per 6.9 um gcell and the wire of nets
-that lie inside one gcell, which the global router does not see, and turns
-them into the share of each layer that pin access takes. Every pin lands on
-met1 with a pad of 0.64 um of track (the pad at met1's minimum area and the
-spacing on both sides). A pin whose net rises above met1 takes a met2 pad of
-0.76 um, and one whose net rises above met3 a met3 pad of 1.4 um for the
-stacked via. The local wire is split evenly between met1 and met2. The shares
-of the routed wire above each layer come from the layer table of the global
-route of the same placement, and the tracks per gcell from the script's cut
-tables.
-
-For each channel the script also gives the area of its rows and of the cells
-placed in them, and the terminals there: cell pins, the macro pins on the
-faces that look into it, and the ports of the die edge beside it. Given the
-routed DEF of the same layout (``--routed``), it counts the routed nets whose
-wire crosses the middle of each cut, by passage and layer, and the nets with
-wire in the north and south margins, taking the centre lines of the wires and
-vias.
+The script also turns the cell pins per 6.9 um gcell and the wire of nets
+inside one gcell, which the global router does not see, into the share of
+each layer that pin access takes. Every pin lands on met1 with a pad of
+0.64 um of track (the pad at met1's minimum area and the spacing on both
+sides), a pin whose net rises above met1 takes a met2 pad of 0.76 um, and one
+whose net rises above met3 a met3 pad of 1.4 um for the stacked via. The
+local wire is split evenly between met1 and met2, and the shares of the
+routed wire above each layer come from the global route's layer table. For
+each channel the script also gives the area of its rows and cells and its
+terminals, and with the routed DEF (``--routed``) the routed nets across each
+cut and those with wire in the north and south margins.
 
 The supply grid costs more than its share of area suggests. On the first
 cut's placement (``fp-a-0``) the via stacks under the met4 straps, every
@@ -418,12 +402,12 @@ router's adjustments set aside. At the 90th percentile a gcell holds 16 to 20
 pins, and their access takes 12% to 16% of met1 and met2 and at most 11% of
 met3, against adjustments of 50%, 35% and 15%.
 
-Run ``demand-1`` measured the placement of ``route-7`` (release 1.0), with
-the routed DEF of the same layout. The table gives, for each channel, the
-bits past the middle of each macro column against the usable met1 and met3
-tracks there, after the supply shapes and the router's adjustments, and the
-share of the channel's rows that the cells take. Where the channel is part of
-a free slot, the slot's figures are in the script's output.
+Run ``demand-1`` measured this grid on the placement of ``route-7`` (release
+1.0), with the routed DEF of the same layout. The table gives, for each
+channel, the bits past the middle of each macro column against the usable
+met1 and met3 tracks there, and the share of the channel's rows that the
+cells take. Where the channel is part of a free slot, the slot's figures are
+in the script's output.
 
 .. list-table::
    :header-rows: 1
@@ -480,12 +464,11 @@ track, the highest of any cut on this grid. The routed layout carries 86
 nets there inside the core and 70 more in the north margin, and the global
 route leaves 325 tracks over the adjusted capacity in C4 and 584 in the
 margin above column W. Across C4 the vertical wires need at most 0.38 bits
-per usable met2 and met4 track. The cells fill 0.70 of C4's rows,
-against 0.66 to 0.68 in C1 to C3, so C4 is short of tracks rather
-than of room. At its usable 2.0 tracks per um, C4 would need about 67 um to
-carry the bits past W inside the core. In the routed layout 567 nets have
-wire above the core (87 of them with a port) and 118 below it (34 with a
-port), so the margins must stay free of the chip's own wiring.
+per usable met2 and met4 track, and the cells fill 0.70 of its rows against
+0.66 to 0.68 in C1 to C3, so C4 is short of tracks rather than of room. At
+its usable 2.0 tracks per um it would need about 67 um to carry the bits
+past W inside the core. In the routed layout 567 nets have wire above the
+core (87 with a port) and 118 below it (34 with a port).
 
 Pin sides
 ~~~~~~~~~
@@ -526,15 +509,14 @@ tracks of their layers. ``flow/pins.tcl`` places them as follows.
      - ``scan_en`` and ``scan_mode`` at x = 30.24 and 45.24, then each chain's
        pair in the opening nearest the middle of its strip that has room
 
-Row R1 stands on the south edge, so the south pins can only go where no
-macro or halo of R1 is: the west strip (x = 20.24 to 104.24), the three gaps
-(807.34 to 847.34, 1,347.12 to 1,387.12 and 1,886.90 to 1,926.90) and the
-east strip (2,630.00 to 2,679.96). A gap takes five pairs. The scan buses are
-each ordered by bit but interleaved, so that the input and the output of a
-chain sit together.
-
+The south pins can only go where no macro or halo of row R1 is: the west
+strip (x = 20.24 to 104.24), the three gaps (807.34 to 847.34, 1,347.12 to
+1,387.12 and 1,886.90 to 1,926.90) and the east strip (2,630.00 to
+2,679.96). A gap takes five pairs. The scan buses are each ordered by bit but
+interleaved, so that the input and the output of a chain sit together.
 ``flow/pins.tcl`` works these openings and the two channel centres out from
 ``flow/memory_grid.tcl``, so they follow a change of a strip or gap width.
+
 ``flow/check_floorplan.tcl`` checks the west, north and east bands. The east
 band is channel C3, between rows R3 and R4 of column E, and ``make
 check-floorplan-moved`` shows the check failing once the east pins are moved
@@ -542,23 +524,21 @@ one row pitch south into C2. On the placement of ``int-1`` the check passed
 all three bands (west 25.86 to 966.80 um, north 114.24 to 1,337.12 um, east
 1,491.20 to 1,599.06 um).
 
-The check also holds the south pins to the rules of ``flow/pins.tcl``. All 34
-scan pins must lie on the south edge (``south_pin_edge``). From the west they
-must run ``scan_en``, ``scan_mode``, then ``scan_in[i]`` and ``scan_out[i]``
-for each chain from 0 to 15 (``south_pin_order``, one item for the first two
-and one for each chain), because the chains' strips run west to east and every
-opening fills from its west end. No south pin may lie under a macro of row R1,
-the lowest macro of each column, or under its halo (``south_pin_clear``).
-``flow/pins.tcl`` starts each opening at the halo's edge and rounds every pin
-to the nearest met2 track, so a pin may stand on the first track at the edge,
-up to half a track (0.23 um) inside the halo. Three pins of release 1.1
-(``handoff-5``) stand there, and the check reports them: ``scan_in[7]`` and
-``scan_in[10]`` with their centres 0.01 and 0.21 um inside the halos of
-``u_fft.u_delay5`` and ``u_estimator.u_state``, and ``scan_in[14]`` with its
-shape 0.02 um inside that of ``u_reorder.u_bank0``. ``make
-check-floorplan-south-pin-moved`` moves ``scan_in[3]`` under
-``u_fft.u_delay1_lower`` and swaps the pins of chains 12 and 13 in a copy of
-the placement, and sees ``south_pin_clear`` and ``south_pin_order`` fail.
+The check also holds the south pins to the rules of ``flow/pins.tcl``: all 34
+scan pins on the south edge (``south_pin_edge``), in the order of the table
+from the west, chain by chain (``south_pin_order``, one item for the first
+two and one for each chain), because the chains' strips run west to east and
+every opening fills from its west end, and none under a macro of row R1 or
+its halo (``south_pin_clear``). ``flow/pins.tcl`` starts each opening at the
+halo's edge and rounds every pin to the nearest met2 track, so a pin may
+stand up to half a track (0.23 um) inside the halo. The check reports the
+three that do (``handoff-5``): ``scan_in[7]`` and ``scan_in[10]`` with their
+centres 0.01 and 0.21 um inside the halos of ``u_fft.u_delay5`` and
+``u_estimator.u_state``, and ``scan_in[14]`` with its shape 0.02 um inside
+that of ``u_reorder.u_bank0``. ``make check-floorplan-south-pin-moved`` moves
+``scan_in[3]`` under ``u_fft.u_delay1_lower`` and swaps the pins of chains 12
+and 13 in a copy of the placement, and sees ``south_pin_clear`` and
+``south_pin_order`` fail.
 
 Regions and start densities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,9 +550,9 @@ placed sites, plus 1.5% of their area for the spare pool. No region may
 start above 60%.
 
 ``flow/check_floorplan.tcl`` cuts its regions at the edges of columns W,
-W2, E2 and E and names them as in the table below. The figures are the check's on the placement of
-``int-1``. The placed figures also count the tap cells, the spare pool and
-the buffers of placement.
+W2, E2 and E and names them as in the table below. The figures are the
+check's on the placement of ``int-1``. The placed figures also count the tap
+cells, the spare pool and the buffers of placement.
 
 .. list-table::
    :header-rows: 1
@@ -611,18 +591,16 @@ the buffers of placement.
 Unit places
 ^^^^^^^^^^^
 
-With ``UNIT_PLACEMENT = free`` (release 1.0) the placer puts each unit by its
-connections alone. In ``fp-c-2`` the combiner filled the slot of E2 and the
-FFT tail the slot of W2, but another placement draw (``fp-c-5``) put the
-estimator into the combiner's slot, with 16,177 tracks of overflow against
-10,665, and the output FIFO landed about 1,000 um from the east pins.
-
-With ``UNIT_PLACEMENT = script``, ``flow/unit_placement.tcl`` gives four
-units a region for global placement. ``flow/unit_areas.tcl`` finds the
-areas from the placed macros, column by column, and the units by their
-instance names, so no coordinate of this grid is written in it. Each
-region is sized to hold its unit's cells at the 60% start limit with the
-spare allowance, filling its boxes in order from the side named:
+Left to its connections alone (``UNIT_PLACEMENT = free``, release 1.0), the
+placer decides which big unit takes which free slot, and one draw of the
+adopted grid put the estimator into the combiner's slot, with 16,177 tracks
+of overflow against 10,665 (``fp-c-5`` against ``fp-c-2``). With
+``UNIT_PLACEMENT = script``, ``flow/unit_placement.tcl`` gives four units a
+region for global placement. ``flow/unit_areas.tcl`` finds the areas from the
+placed macros, column by column, and the units by their instance names, so no
+coordinate of this grid is written in it. Each region is sized to hold its
+unit's cells at the 60% start limit with the spare allowance, filling its
+boxes in order from the side named:
 
 .. list-table::
    :header-rows: 1
@@ -651,11 +629,9 @@ A box that an earlier unit's region reaches into ends where that region
 begins. In ``fp-d-6`` the combiner took x = 1,590.9 to 1,876.9 um of the E2
 slot, and the estimator the rest of it and x = 1,168.4 to 1,337.1 um of the
 W2 slot, which left the FFT tail 311 um of the slot's width. The first
-version of the table (``fp-d-2``, ``fp-d-4``) gave the combiner the west part
-of the E2 slot and IFFT B the east part and the gap east of it, so the
-estimator took three quarters of the W2 slot and the FFT tail spilled into
-the gap between W and W2, where 1,148 to 2,390 tracks of global-route
-overflow gathered beside row R3 against 270 in ``route-7``.
+version of the table, which let the FFT tail spill into gap W-W2, is
+recorded in runs ``fp-d-1`` to ``fp-d-8`` (the south band, units by script
+and the designed clock structure).
 
 The placer keeps a region's cells inside it and every other cell out of it,
 whatever the region's type, so the regions are removed right after global
@@ -667,12 +643,10 @@ The floorplan check measures the share of each unit's cell area whose
 centres lie in its boxes, and fails under 90% with ``UNIT_PLACEMENT =
 script``. ``make check-floorplan-unit-moved`` moves the combiner's cells into
 the W2 slot in a copy of the placement and sees the check fail. A second
-placement draw (the placer's seed 2, ``PLACEMENT_DRAW = 2``) kept every
-unit at 99.7% or more inside its area, but stopped in global routing on
-congestion at the south mouth of the gap between W and W2 beside row R3, up
-to 270% of what detailed routing can fill (``fp-d-8``). The regions fix the
-units' places, but not the congestion at that mouth, which another draw can
-raise past what routes.
+placement draw (the placer's seed 2, ``PLACEMENT_DRAW = 2``) kept every unit
+at 99.7% or more inside its area (``fp-d-8``). The regions fix the units'
+places, but not the congestion at the gap mouths, which the blockages
+described under Channel widths deal with.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
@@ -680,35 +654,30 @@ Reset synchronizer
 The synchronized sample reset reaches 1,293 reset pins, in every unit of the
 sample domain. Global placement leaves the synchronizer by its pin in the
 south-west corner. In ``int-1`` its two flops and the bypass mux stood
-within 12 um of the core's corner at (20.24, 21.76) um, its release crossed the die to IFFT B through more
-than 20 repair buffers, and the recovery check into ``u_ifft_b`` was the
-block's worst path: +0.098 ns in the flow after the ECO stage and 0.036 ns at sign-off
-(``so-int-1``). At global routing it missed in all three draws of the
-``fp-c-2`` floorplan (-0.971, -2.139 and -0.780 ns in ``fp-c-2``, ``fp-c-5``
-and ``fp-c-8``).
-
-``flow/reset_sync_place.tcl`` therefore runs after global placement. It
-follows the release from the second stage through plain gates (the
-``scan_mode`` bypass mux among them) to the ``RESET_B`` and ``SET_B`` pins,
+within 12 um of the core's corner at (20.24, 21.76) um, its release crossed
+the die to IFFT B through more than 20 repair buffers, and the recovery check
+into ``u_ifft_b`` was the block's worst path, 0.036 ns at sign-off
+(``so-int-1``). ``flow/reset_sync_place.tcl`` therefore runs after global
+placement. It follows the release from the second stage through plain gates
+(the ``scan_mode`` bypass mux among them) to the ``RESET_B`` and ``SET_B`` pins,
 and moves the synchronizer's cells and the gates that the release drives
 directly to the mean position of those pins. Detailed placement then
 legalizes them. The script stops the flow if it finds other than two
-synchronizer flops or fewer than 1,000 reset pins. The first run with it is
-``route-7``.
+synchronizer flops or fewer than 1,000 reset pins.
 
 Synthesis buffers the release as a chain, each buffer driving some 46 reset
 pins and the next buffer, and repair after placement keeps it. With the
 balanced clock structure that chain was the worst path: on ``fp-f-3`` the
 release reached ``u_segment_buffer`` through 33 buffers in series, 7.4 ns of
 the 9.09 ns period, and sign-off read recovery -0.030 ns. With
-``CLOCK_STRUCTURE=balanced`` ``flow/reset_tree.tcl`` therefore runs next: it
+``CLOCK_STRUCTURE=balanced`` ``flow/reset_tree.tcl`` therefore runs next. It
 takes the chain's buffers out (129 on ``fp-f-8``), hangs the 1,293 reset
 pins on 33 ``buf_8`` at the middles of clusters of at most 40 pins, and those
 on 6 ``buf_16`` at the middles of their clusters, driven by the release's
 last gate. Repair then buffers the long wires between the levels. On
 ``fp-f-9`` the worst recovery path runs through 25 cells and reads +0.126 ns
-at sign-off; repair strung two of the six trunk buffers on one buffered
-wire, which the script does not prevent.
+at sign-off. Repair strung two of the six trunk buffers on one buffered wire
+there, which the script does not prevent.
 
 Scan chains
 ~~~~~~~~~~~
@@ -735,35 +704,31 @@ columns and the channels, at most 250 um apart along a line. A span of a
 column without a macro that is taller than 200 um gets one line per 200 um:
 the free slot of W2 with its channels (672 um) and that of E2 (651.3 um) get
 four lines each. A channel with less than 14 um of rows outside the halos
-gets no line, so in the edge floorplan there is none below row R1. The south
-band of the banded floorplan gets one line in its middle row. With its rows
-under R1 kept (``BAND_ROWS=kept``) that line takes a group every 200 um,
-since at 250 um a site under R1 lay 153.2 um from the nearest group
-(``fp-f-1``): dropping a group next to one that another line placed can
+gets no line. The south band gets one line in its middle row, with a group
+every 200 um, since at 250 um a site under R1 lay 153.2 um from the nearest
+group (``fp-f-1``): dropping a group next to one that another line placed can
 stretch a step to 1.3 pitches. ``fp-f-9`` has 123 groups and its farthest
-site 149.2 um from one (``fp-f-9``). A group holds a tie cell, a
-nand2, nor2, and2, or2, xor2, inverter and 2:1 mux, two scan flops with reset
-on ``clk_sample`` and one on ``hclk``. The two groups nearest the centre of
-the register block's cells and the two nearest that of the estimator's cells
-hold a second ``hclk`` flop. Every gate input and every flop's data input is
-tied low, every reset high, and the flops shift on ``scan_en``. The gates and
-tie cells are dont_touch. The flops are not, because the tree builder stops
-at a dont_touch register.
+site 149.2 um from one.
 
-On this grid the estimator spreads over both free slots, and the centre of
-its cells falls in the gap between W2 and E2, so the two estimator groups
-with a second ``hclk`` flop are chosen by that centre and not by the cells
-that the respin touches (``u_estimator.u_solver.u_reference`` and
-``u_sample_registers.sticky``).
+A group holds a tie cell, a nand2, nor2, and2, or2, xor2, inverter and 2:1
+mux, two scan flops with reset on ``clk_sample`` and one on ``hclk``. The two
+groups nearest the centre of the register block's cells and the two nearest
+that of the estimator's cells hold a second ``hclk`` flop. On this grid the
+estimator spreads over both free slots, so the centre of its cells falls in
+the gap between W2 and E2, and those two groups are chosen by that centre
+and not by the cells that the respin touches
+(``u_estimator.u_solver.u_reference`` and ``u_sample_registers.sticky``).
+Every gate input and every flop's data input is tied low, every reset high,
+and the flops shift on ``scan_en``. The gates and tie cells are dont_touch.
+The flops are not, because the tree builder stops at a dont_touch register.
 
 Points inside a macro are not counted in the reach of the pool, because the
 centre of a 32x512 macro lies 218 um from the nearest site.
 ``flow/check_spares.tcl`` (``make spares``) measures the pool's share of the
 cell area (taps, fill and decap left out), the largest distance from any
 site to a group, and writes the spare map. It fails outside 1.3% to 1.8% or
-beyond 150 um. On the placed database of ``fp-c-2`` the pool had 109 groups
-and 1,203 cells, 1.54% of the cell area, and no site lay more than 131.6 um
-from a group. On the first cut (``route-1``) it had 116 groups.
+beyond 150 um. On the placed database of ``fp-c-2``, before the band, the
+pool had 109 groups and 1,203 cells, 1.54% of the cell area.
 
 Clock trees
 ~~~~~~~~~~~
@@ -869,18 +834,16 @@ The balanced tree
 ^^^^^^^^^^^^^^^^^
 
 ``flow/clock_balanced.tcl`` runs in the hook before the flow's tree step,
-which then keeps what it built. It first moves each clock gate to the
-middle of the registers and gates that it drives, so that every gated tree
-starts in its own unit: the placer leaves a gate near its enable logic, and
-the combiner's gates, for example, then drive their registers in the E2 slot
-from wherever that logic stands. It then closes the gap mouths with hard
-blockages and has the tree builder build each clock from its pin, with the
-skew limit of 0.4 ns that release 1.0 used. The tree builder clusters the
-registers under cells sized by their load, balances the branches behind the
-gates against the rest, and places its cells clear of obstructions, so its
-cells stand only in the strips, gaps, channels and slots. The blockages go
-again before the flow legalizes, so that the registers and logic placed in
-the mouths stay.
+which then keeps what it built. It first moves each clock gate to the middle
+of the registers and gates that it drives, so that every gated tree starts
+in its own unit (the placer leaves a gate near its enable logic, wherever
+that stands). It then closes the gap mouths with hard blockages and has the
+tree builder build each clock from its pin, with release 1.0's skew limit of
+0.4 ns. The tree builder clusters the registers under cells sized by their
+load, balances the branches behind the gates against the rest, and places
+its cells clear of obstructions, so they stand only in the strips, gaps,
+channels and slots. The blockages go again before the flow legalizes, so
+that the registers and logic placed in the mouths stay.
 
 After the tree step, ``make clock-levels`` gives the tree of ``fp-e-2`` level
 by level, at the slow corner on placement parasitics:
@@ -910,13 +873,12 @@ by level, at the slow corner on placement parasitics:
 
 The registers hang on levels 6 to 17, most on 15 to 17. ``hclk`` runs
 through five single cells from its pin (1.32 ns), then 3 to 46 cells a
-level, and its registers hang on levels 7 to 17.
-
-On the final layout of ``fp-e-2`` a register of ``clk_sample`` is reached
-through 13 to 18 cells, and every register of ``hclk`` through 14, so the
-largest difference in cell count between two registers' paths is 5 and 0,
-against 7 and 4 in release 1.1. The tree builder does not report which of
-its cells it adds for delay alone, so that count is not given.
+level, and its registers hang on levels 7 to 17. On the final layout of
+``fp-e-2`` a register of ``clk_sample`` is reached through 13 to 18 cells,
+and every register of ``hclk`` through 14, so the largest difference in cell
+count between two registers' paths is 5 and 0, against 7 and 4 in release
+1.1. The tree builder does not report which of its cells it adds for delay
+alone, so that count is not given.
 
 The script asks for the tree builder's non-default rule on the upper half
 of the levels (``-apply_ndr half``), which is its default. At the slow
@@ -941,13 +903,6 @@ on the final database, and runs in ``make signoff`` with this option.
 into a mouth. A buffer that the router's antenna repair puts on a clock net
 is not kept out: ``antload62`` stood in the south mouth of gap E2-E in
 ``signoff-9``.
-
-With this option the soft blockages at the gap ends reach 45 um into each
-gap (``GAP_MOUTH_DEPTH=45``, 30 before). The second placement draw let the
-FFT's twiddle ROM into the south mouth of gap W-W2 beside R3 at 30 um
-(``mouth-1``), and routes at 45 um (``fp-e-6``). At 60 um it routed too,
-but the start density of columns W and W2 with their gap and slot rose to
-60.2%, over the floorplan's 60%.
 
 Figures
 ^^^^^^^
@@ -1215,27 +1170,26 @@ reached by the lowest straps.
 
 Each met4 strap takes three met4 tracks, and the via stack that joins it to
 every rail takes four met2 tracks and the two met3 tracks beside each rail
-(see Wire demand). Attempt A thinned the met4 straps to 65 of 831 for that
-reason (``fp-a-1`` to ``fp-a-8``). The adopted grid routes without the trim,
-so the flow keeps the full grid.
+(see Wire demand). The adopted grid routes with every strap, so the flow
+keeps the full grid. The trimmed grid of attempt A (65 of 831 straps) is
+recorded in runs ``fp-a-1`` to ``fp-a-8``, summed up in run ``fp-a-6`` (the
+locked outline with the straps of the drop budget).
 
 We size met5 for a block power of 200 mW at 1.6 V, that is 125 mA on each
-rail: 56 mW for the 14 macros at 4 mW each and an allowance for the logic,
-which no run has measured yet. The 74 straps of each net share the current,
-1.69 mA each. A strap of length L fed from both ends with its load spread
-evenly drops I R / 8 at its middle, where I is the strap's current and R its
-resistance. With met5 at 0.0285 ohm a square, a 3.2 um strap of 2,698 um
-between its feeds has 24.0 ohm, and it drops 5.1 mV (0.32% of 1.6 V). A met1
-rail (0.26 ohm/um) that serves the two rows beside it draws j = 0.3 uA/um
-when the logic's 144 mW spread evenly over the placeable area, and between
-straps D apart it drops j r D\ :sup:`2` / 8, under 0.01 mV at D = 27.14 um.
-Most of the 3% limit is thus left for the places that draw several times the
-average. At the strap ends each strap carries 0.84 mA, 0.26 mA/um, against
-the layer's limit of 10 mA/um. Each macro draws 2.5 mA through the 15 or so
-straps of each net that cross it, 0.17 mA a crossing, well under the 2.49 mA
-that a single via4 cut may carry.
+rail: 56 mW for the 14 macros at 4 mW each and an allowance for the logic.
+The 74 straps of each net share the current, 1.69 mA each. A strap of length
+L fed from both ends with its load spread evenly drops I R / 8 at its middle,
+where I is the strap's current and R its resistance. With met5 at 0.0285 ohm
+a square, a 3.2 um strap of 2,698 um between its feeds has 24.0 ohm, and it
+drops 5.1 mV (0.32% of 1.6 V). A met1 rail (0.26 ohm/um) that serves the two
+rows beside it draws j = 0.3 uA/um when the logic's 144 mW spread evenly over
+the placeable area, and between straps D apart it drops j r D\ :sup:`2` / 8,
+under 0.01 mV at D = 27.14 um. Most of the 3% limit is thus left for the
+places that draw several times the average. At the strap ends each strap
+carries 0.84 mA, 0.26 mA/um, against the layer's limit of 10 mA/um. Each
+macro draws 2.5 mA through the 15 or so straps of each net that cross it,
+0.17 mA a crossing, well under the 2.49 mA that a single via4 cut may carry.
 
-Sign-off read a worst static drop of 0.40% on the full grid of the first cut
-(``signoff-1``). The partial sign-off run ``so-int-1`` did not run the grid,
-power and drop checks, so the drop on this outline has not been checked by
-sign-off.
+On release 1.2's layout sign-off reads a block power of 230.07 mW at ss and
+a worst static drop of 0.33% (5.2 mV), and the same drop for the respin
+(``signoff-10``).
