@@ -1,5 +1,5 @@
 fp-e-1 to fp-e-9: the tree builder's balanced tree with the gap mouths kept free
-===============================================================================
+================================================================================
 
 The equal-depth trials (``equal-1`` to ``equal-8``) did not balance, while the
 tree builder's own tree reached every register of ``clk_sample`` within
@@ -210,6 +210,19 @@ single layout of the option does not settle a target.
 
 .. image:: fp_e_9_units.png
    :alt: final layout of fp-e-9, each unit in its own colour
+
+Figures from the floorplan document
+-----------------------------------
+
+The clock figures table of the floorplan document set ``fp-e-2``,
+``signoff-9``'s layout and ``fp-e-9`` beside the releases, from ``make
+clock-figures`` on the final layouts. Besides the figures above and in the
+record of ``signoff-9``, it gave the mean arrival of ``clk_sample``'s port
+registers at ss, 4.351 ns on ``fp-e-2`` and 4.345 ns on ``signoff-9``'s
+layout, and the cells of the clock networks of ``fp-e-9``, 1,645 on
+``clk_sample`` and 188 on ``hclk``. The 4.345 ns equals the mean arrival of
+``hclk`` over all pins in the record of ``signoff-9``, and which of the two
+figures that layout really has was not checked.
 
 Causes
 ------

@@ -913,63 +913,40 @@ Figures
    * - figure
      - release 1.0 (``route-7``)
      - release 1.1 (``fp-d-7``)
-     - ``balanced``, gates left (``fp-e-2``)
-     - ``balanced`` (``signoff-9``)
-     - ``balanced``, band rows kept (``fp-e-9``)
      - release 1.2 (``fp-f-9``, ``signoff-10``)
    * - clock network at ss mW
      - 27.08
      - 37.23
-     - 28.11
-     - 27.83
-     - 28.94
      - 27.20
    * - block at ss mW
      - 228.5
      - 241.1
-     - 230.9
-     - 230.8
-     - 232.9
      - 230.07
    * - ``clk_sample`` skew, all pins, ss / ff ns
      - 0.640 / 0.234
      - 0.565 / 0.276
-     - 0.497 / 0.198
-     - 0.372 / 0.172
-     - 0.466 / 0.176
      - 0.488 / 0.203
    * - ``hclk`` skew, all pins, ss / ff ns
      - 0.250 / 0.120
      - 0.509 / 0.290
-     - 0.227 / 0.123
-     - 0.444 / 0.140
-     - 0.220 / 0.148
      - 0.443 / 0.191
    * - ``clk_sample`` port registers, mean at ss ns
      - 4.093
      - 4.017
-     - 4.351
-     - 4.345
-     - 4.326
      - 4.543
    * - cells of the clock networks (``clk_sample``, ``hclk``)
      - 1,851, 152
      - 2,698, 270
-     - 1,989, 235
-     - 1,831, 320
-     - 1,645, 188
      - 1,552, 171
 
-The three middle columns are steps of the balanced option: ``fp-e-2`` with
-the gates where the placer left them and blockages of 60 um, ``signoff-9``'s
-layout with the gates at their registers and blockages of 45 um (measured
-with one antenna violation left), and ``fp-e-9`` with the band's rows kept.
-Those steps are recorded in runs ``fp-e-1`` to ``fp-e-9`` (the tree
-builder's balanced tree with the gap mouths kept free) and ``signoff-9``.
-In release 1.2 the earliest pins of ``hclk`` are the spare groups' ``hclk``
-flops in the south band, which sets its skew of 0.443 ns (``fp-f-9``).
 Release 1.0's figures come from the edge floorplan, the others from the
-banded one.
+banded one. The steps of the balanced option between releases 1.1 and 1.2
+(the gates left where the placer put them, blockages of 60 and 45 um, the
+band's rows kept) and their clock figures are recorded in runs ``fp-e-1`` to
+``fp-e-9`` (the tree builder's balanced tree with the gap mouths kept free)
+and ``signoff-9``. In release 1.2 the earliest pins of ``hclk`` are the spare
+groups' ``hclk`` flops in the south band, which sets its skew of 0.443 ns
+(``fp-f-9``).
 
 ``flow/check_clocks.tcl`` (``make clocks``) reports the insertion delay and
 skew of each clock at each corner, with that corner alone loaded, and the
