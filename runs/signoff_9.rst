@@ -1,5 +1,5 @@
 signoff-9: make signoff with the balanced clock option, stopped at the antenna stage
-===================================================================================
+====================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8 CLOCK_STRUCTURE=balanced
 GAP_MOUTH_DEPTH=45`` ran in a fresh clone of commit ``be3f113`` under the
