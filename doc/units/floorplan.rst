@@ -248,20 +248,21 @@ of it. The widths follow from the locked outline and the macro sizes
 the west strip, and each lost more to a swing of the big units between the
 free slots than the width gained, so the widths above stay. C4 is the
 thinnest channel. Its rows hold cells as densely as the other channels, but
-over column W it is short of tracks (see Wire demand). The first cut, its
-wire demand and its overflow are recorded in run ``fp-a-0`` (the first cut
-to global routing, for the wire demand). The outline runs, which shrank the
-first cut to the area limit and failed global routing, are recorded in runs
-``outline-1`` to ``outline-3``, and the last of them (58% with the channels
-of the first cut) sets them side by side.
+over column W it is short of tracks (see Wire demand).
+
+The first cut, its wire demand and its overflow are recorded in run
+``fp-a-0`` (the first cut to global routing, for the wire demand). The
+outline runs, which shrank the first cut to the area limit and failed global
+routing, are recorded in runs ``outline-1`` to ``outline-3``, and the last of
+them (58% with the channels of the first cut) sets them side by side.
 
 The gaps between macros that stand side by side carry one 32-bit bus per
 delay line round the macro ends, with a register at each end. To keep room
 for those wires where they turn out of a gap into a channel,
 ``flow/channel_blockages.tcl`` puts a soft blockage over the ends of each gap
-(40 um wide between the halos, 16 in all on this grid), ``GAP_MOUTH_DEPTH``
-deep: 45 um, and 30 um in releases 1.0 and 1.1 and in the area table above.
-The global placer keeps cells out of them, and repair may still put buffers
+(40 um wide between the halos, 16 in all on this grid). The blockages are
+``GAP_MOUTH_DEPTH`` deep, which is 45 um (30 um in releases 1.0 and 1.1 and
+in the area table above). The global placer keeps cells out of them, and repair may still put buffers
 there. At 30 um the second placement draw stopped in global routing on
 congestion at the south mouth of gap W-W2 beside R3 (``fp-d-8``), where it
 had let in the FFT's twiddle ROM (``mouth-1``), and at 45 um it routes
