@@ -7,7 +7,7 @@
 # rtl/, design.json, constraints/func.sdc and sign-off configuration are the grade's and whose
 # other folders are links to the project's: every target of the base then serves the grade, as
 # 'make g125-TARGET' (g125-final, g125-check-floorplan, g125-clock-figures-layout and so on).
-G125 := build/g125
+G125 ?= build/g125
 G125_ROOT := $(G125)/root
 G125_FILES := $(sort $(wildcard rtl/g125/*.sv))
 G125_LINKS := Makefile grade.mk tools flow tb tests model eco doc

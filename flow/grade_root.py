@@ -49,8 +49,8 @@ if args.design_out:
 if not (args.config and args.limits and args.respin):
     raise SystemExit("grade_root.py: --config, --limits and --respin go together")
 config = open(args.config).read()
-prefix = os.path.relpath(os.path.abspath(args.root), project) + "/"
-rewritten = config.replace(prefix, "")
+# The configuration's paths are the grade's folder from the project root
+rewritten = config.replace("build/g125/root/", "")
 rewritten = rewritten.replace('include = "signoff/ofdr_combiner_g125.limits.toml"',
                               'include = "signoff/ofdr_combiner.limits.toml"')
 rewritten = rewritten.replace('design = "build/g125/design.json"', 'design = "design.json"')
