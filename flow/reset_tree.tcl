@@ -17,18 +17,6 @@ proc reset_tree_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $master]
 }
 
-# The release's last gate: follow stage2's output through plain gates to the net on which the
-# reset pins hang, the one with the most reset pins behind its buffers
-set stage2 ""
-foreach inst [$block getInsts] {
-  if {[string match "u_reset_sync.stage2*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-    set stage2 $inst
-  }
-}
-if {$stage2 eq ""} {
-  error "reset_tree.tcl: no reset synchronizer stage2 flop"
-}
-
 # Loads of a net behind its buffers: {sink iterms} {buffers}
 proc reset_tree_loads {net} {
   set sinks {}
@@ -65,64 +53,6 @@ proc reset_pin_count {sinks} {
     }
   }
   return $count
-}
-
-set root ""
-set root_pins 0
-set front [list [[$stage2 findITerm Q] getNet]]
-set seen {}
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    lassign [reset_tree_loads $net] sinks buffers
-    set pins [reset_pin_count $sinks]
-    if {$pins > $root_pins} {
-      set root $net
-      set root_pins $pins
-    }
-    foreach iterm $sinks {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set front $next
-}
-if {$root eq "" || $root_pins < 1000} {
-  error "reset_tree.tcl: the release reaches at most $root_pins reset pins on one net, expected the sample domain's registers"
-}
-
-# Take the chain's buffers out and hang every load on the root net
-lassign [reset_tree_loads $root] sinks buffers
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $root
-}
-foreach inst $buffers {
-  set out [[$inst findITerm X] getNet]
-  odb::dbInst_destroy $inst
-  if {$out ne "NULL" && $out ne $root && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
-    odb::dbNet_destroy $out
-  }
-}
-set driver ""
-foreach iterm [$root getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set driver [$iterm getInst]
-  }
-}
-if {$driver eq ""} {
-  error "reset_tree.tcl: the root net [$root getName] has no driving cell"
 }
 
 # k-means clusters of points {x y item}, k of them, from a start spread along the points' order
@@ -210,19 +140,116 @@ proc reset_tree_level {points k master prefix parent} {
   return $made
 }
 
-set points {}
-foreach iterm $sinks {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    lassign [[$iterm getInst] getLocation] x y
+# One tree behind a release flop: the net behind it with the most reset pins loses its chain
+# buffers and gets the tree, named after PREFIX
+proc reset_tree_build {start_flop prefix min_pins required} {
+  set block [ord::get_db_block]
+  set root ""
+  set root_pins 0
+  set front [list [[$start_flop findITerm Q] getNet]]
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      lassign [reset_tree_loads $net] sinks buffers
+      set pins [reset_pin_count $sinks]
+      if {$pins > $root_pins} {
+        set root $net
+        set root_pins $pins
+      }
+      foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
   }
-  lappend points [list $x $y $iterm]
+  if {$root eq "" || $root_pins < $min_pins} {
+    if {$required} {
+      error "reset_tree.tcl: the release reaches at most $root_pins reset pins on one net, expected the sample domain's registers"
+    }
+    puts "reset_tree: [$start_flop getName] reaches at most $root_pins reset pins on one net, too few for a tree"
+    return
+  }
+
+  # Take the chain's buffers out and hang every load on the root net
+  lassign [reset_tree_loads $root] sinks buffers
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $buffers {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL" && $out ne $root && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  set driver ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "reset_tree.tcl: the root net [$root getName] has no driving cell"
+  }
+
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend points [list $x $y $iterm]
+  }
+  set leaf_count [expr {int(ceil([llength $points] / 40.0))}]
+  set leaves [reset_tree_level $points $leaf_count sky130_fd_sc_hd__buf_8 ${prefix}_leaf $root]
+  set trunk_count [expr {max(1, int(ceil([llength $leaves] / 6.0)))}]
+  set trunks [reset_tree_level $leaves $trunk_count sky130_fd_sc_hd__buf_16 ${prefix}_trunk $root]
+  puts [format "reset_tree: %d chain buffers taken out of %s (driven by %s); %d loads, %d reset pins, on %d leaf and %d trunk buffers" \
+    [llength $buffers] [$root getName] [$driver getName] [llength $sinks] $root_pins [llength $leaves] [llength $trunks]]
 }
-set leaf_count [expr {int(ceil([llength $points] / 40.0))}]
-set leaves [reset_tree_level $points $leaf_count sky130_fd_sc_hd__buf_8 reset_tree_leaf $root]
-set trunk_count [expr {max(1, int(ceil([llength $leaves] / 6.0)))}]
-set trunks [reset_tree_level $leaves $trunk_count sky130_fd_sc_hd__buf_16 reset_tree_trunk $root]
-puts [format "reset_tree: %d chain buffers taken out of %s (driven by %s); %d loads, %d reset pins, on %d leaf and %d trunk buffers" \
-  [llength $buffers] [$root getName] [$driver getName] [llength $sinks] $root_pins [llength $leaves] [llength $trunks]]
+
+# The release's last gate: follow stage2's output through plain gates to the net on which the
+# reset pins hang, the one with the most reset pins behind its buffers
+set stage2 ""
+foreach inst [$block getInsts] {
+  if {[string match "u_reset_sync.stage2*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set stage2 $inst
+  }
+}
+if {$stage2 eq ""} {
+  error "reset_tree.tcl: no reset synchronizer stage2 flop"
+}
+
+# The units' own release stages, where the RTL has them, each get a tree of their own, and the
+# synchronizer then drives only them
+set release_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "u_release_*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend release_flops $inst
+  }
+}
+if {[llength $release_flops]} {
+  foreach inst $release_flops {
+    regsub {^u_release_} [lindex [split [$inst getName] .] 0] {} unit
+    reset_tree_build $inst reset_tree_$unit 80 0
+  }
+} else {
+  reset_tree_build $stage2 reset_tree 1000 1
+}
+
 # The new buffers on the supply nets, as every other cell
 global_connect
