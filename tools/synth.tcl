@@ -34,6 +34,13 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(PROJECT_ROOT)/constraints/func.sdc
 
+# A late derate for synthesis alone, over the layout's, leaves room for what placement and routing
+# lose; gatesyn keeps no margin of its own. The 125 MHz grade sets it, the base and respin do not.
+if {[info exists ::env(SYNTH_LATE_DERATE)] && $::env(SYNTH_LATE_DERATE) ne ""} {
+  set_timing_derate -late -cell_delay $::env(SYNTH_LATE_DERATE)
+  set_timing_derate -late -net_delay $::env(SYNTH_LATE_DERATE)
+}
+
 synthesize -stages $stages
 
 report_results
