@@ -75,6 +75,8 @@ ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
+SYNTH_SETTINGS = $(if $(SYNTH_LATE_DERATE),SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE))
+export SYNTH_LATE_DERATE
 FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
@@ -510,7 +512,7 @@ ci-flow: antenna
 	$(MAKE) --no-print-directory check-power
 
 # Continuous integration, the README's test command: models, the sign-off command's function
-# checks, and the flow at full size
+# checks, and the flow at full size, for the base and then for the 125 MHz grade
 .PHONY: ci model-tests
 model-tests:
 	python3 -m unittest discover -s model -t . -p 'test_*.py'
@@ -520,6 +522,12 @@ ci: model-tests antenna-report-test
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v
+	$(MAKE) --no-print-directory base-netlist-check base-netlist-check-bad-input
+	$(MAKE) --no-print-directory g125-design
+	signoff run signoff/ofdr_combiner_g125.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_g125
+	$(MAKE) --no-print-directory g125-ci-flow
+	$(MAKE) --no-print-directory g125-fourstate
+	$(MAKE) --no-print-directory g125-scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v
 
 # Sign-off of both revisions from a clean checkout. The base first: the layout to GDS, the project's
 # own checks of what the command does not measure, then the whole command in both modes at every

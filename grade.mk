@@ -11,9 +11,12 @@ G125 ?= build/g125
 G125_ROOT := $(G125)/root
 G125_FILES := $(sort $(wildcard rtl/g125/*.sv))
 G125_LINKS := Makefile grade.mk tools flow tb tests model eco doc
-# Settings that the grade's runs take from the command line, as the base's do
+# Settings that the grade's runs take from the command line, as the base's do, and the grade's
+# own: synthesis derates late paths by 1.10 where layout takes 1.05 (run g125-place-3)
+G125_SYNTH_LATE_DERATE ?= 1.10
 G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS \
-  PLACEMENT_DRAW THREADS ROUTE_THREADS SIGNOFF_FLAGS,$(if $($(name)),$(name)=$($(name))))
+  PLACEMENT_DRAW THREADS ROUTE_THREADS SIGNOFF_FLAGS,$(if $($(name)),$(name)=$($(name)))) \
+  SYNTH_LATE_DERATE=$(G125_SYNTH_LATE_DERATE)
 
 .PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
 

@@ -53,6 +53,7 @@ set slot_w2 [free_slot W2]
 set slot_e2 [free_slot E2]
 set channel_c1_e2 [channel_above E2 0]
 set channel_c3_e [channel_above E 2]
+set channel_c2_w [channel_above W 1]
 set gap_w2_e2 [list $column_x1(W2) [lindex $slot_w2 1] $column_x0(E2) [lindex $slot_w2 3]]
 set gap_e2_e [list $column_x1(E2) [lindex $slot_e2 1] $column_x0(E) [$core yMax]]
 # The west strip starts above the south band, where the banded floorplan has one
@@ -61,6 +62,8 @@ set west_strip [list [$core xMin] $strip_bottom $column_x0(W) [$core yMax]]
 set east_c3 [list $column_x1(E) [lindex $channel_c3_e 1] [$core xMax] [lindex $channel_c3_e 3]]
 
 # Units by instance name, with the boxes each takes in order and the side each box is filled from.
+# The resampler spills from the west strip into the channel C2 of column W only where its cells
+# outgrow the strip, as in the 125 MHz grade, whose synthesis leaves room for layout.
 # The combiner reads both spectra across the full width of the E2 slot and writes the output FIFO
 # at the east pins, so it takes the slot from the east. The estimator's state port faces C1 of E2,
 # and its weights go to the combiner, so it takes that channel, the gap beside the W2 slot, the
@@ -68,7 +71,7 @@ set east_c3 [list $column_x1(E) [lindex $channel_c3_e 1] [$core xMax] [lindex $c
 # that reads u_fft.u_delay5 and writes u_fft.u_delay4 there. The output FIFO sits at the east pins
 # in C3. IFFT A, IFFT B and the FFT take the rest.
 set unit_areas [list \
-  resampler {u_resampler.* u_input.*} {} [list [list $west_strip south]] \
+  resampler {u_resampler.* u_input.*} {} [list [list $west_strip south] [list $channel_c2_w west]] \
   combiner {u_combiner.*} {u_combiner.u_output_fifo.*} [list [list $slot_e2 east]] \
   estimator {u_estimator.*} {} [list [list $channel_c1_e2 west] [list $gap_w2_e2 south] [list $slot_e2 west] \
     [list $slot_w2 east]] \
