@@ -29,6 +29,7 @@ module complex_multiplier #(
   localparam int HIGH_WIDTH = WIDTH + 2;
   localparam int SUM_WIDTH = HIGH_WIDTH + 15;
   localparam int SIGN_BIT = WIDTH + 14;
+  localparam int SETTLED = 10;
   localparam logic [WIDTH-1:0] LARGEST = {1'b0, {(WIDTH - 1){1'b1}}};
   localparam logic [WIDTH-1:0] SMALLEST = {1'b1, {(WIDTH - 1){1'b0}}};
 
@@ -55,8 +56,10 @@ module complex_multiplier #(
   logic [5:0]              correction [2];
   logic [SUM_WIDTH-1:0]    total_sum [2];
   logic [SUM_WIDTH-1:0]    total_carry [2];
-  logic [SUM_WIDTH-1:0]    sum_word [2];
-  logic [SUM_WIDTH-2:0]    carry_word [2];
+  logic [SETTLED:0]        settled [2];
+  logic [SUM_WIDTH-1:SETTLED] sum_word [2];
+  logic [SUM_WIDTH-1:SETTLED] carry_word [2];
+  logic                    carry_in [2];
 
   // Sum and carry of three words; the carry word holds the majorities one bit up
   function automatic logic [GROUP_WIDTH-1:0] sum3(input logic [GROUP_WIDTH-1:0] a, input logic [GROUP_WIDTH-1:0] b, input logic [GROUP_WIDTH-1:0] c);
@@ -151,7 +154,8 @@ module complex_multiplier #(
   // Step 2: the product plus the rounding half is low + 64 middle + 4096 top plus the late
   // corrections and the offset, modulo the sum's width. The corrections of digits 2 and 5
   // go into the empty low bits of the middle and top sums, those of digit 7 into the
-  // offset, and four levels take the nine words to two.
+  // offset, and four levels take the nine words to two. The low bits of the two, which
+  // the few words there settle early, are added for their carry alone.
   generate
     for (genvar o = 0; o < 2; o++) begin : g_totals
       logic [SUM_WIDTH-1:0] word [9];
@@ -182,27 +186,30 @@ module complex_multiplier #(
       assign level3_carry = total_carry3(level2_sum[0], level2_carry[0], level2_sum[1]);
       assign total_sum[o] = total_sum3(level3_sum, level3_carry, level2_carry[1]);
       assign total_carry[o] = total_carry3(level3_sum, level3_carry, level2_carry[1]);
+      assign settled[o] = {1'b0, total_sum[o][SETTLED-1:0]} + {1'b0, total_carry[o][SETTLED-1:0]};
     end
   endgenerate
 
   always_ff @(posedge clk) begin
     for (int o = 0; o < 2; o++) begin
-      sum_word[o] <= total_sum[o];
-      carry_word[o] <= total_carry[o][SUM_WIDTH-1:1];
+      sum_word[o] <= total_sum[o][SUM_WIDTH-1:SETTLED];
+      carry_word[o] <= total_carry[o][SUM_WIDTH-1:SETTLED];
+      carry_in[o] <= settled[o][SETTLED];
     end
   end
 
   // Step 3: the sum of the two words from bit 15 up, saturated where the bits from the
   // output sign up differ. Those top bits are added apart for both values of the carry
   // into them, so that the carry out of the lower bits only selects.
-  function automatic logic [WIDTH-1:0] saturated(input logic [SUM_WIDTH-1:0] sum, input logic [SUM_WIDTH-2:0] carry);
-    logic [SIGN_BIT:0] lower;
+  function automatic logic [WIDTH-1:0] saturated(input logic [SUM_WIDTH-1:SETTLED] sum, input logic [SUM_WIDTH-1:SETTLED] carry,
+                                                 input logic carry_low);
+    logic [SIGN_BIT:SETTLED] lower;
     logic [2:0]        upper [2];
     logic [1:0]        in_range;
     logic [2:0]        top;
-    lower = {1'b0, sum[SIGN_BIT-1:0]} + {1'b0, carry[SIGN_BIT-2:0], 1'b0};
+    lower = {1'b0, sum[SIGN_BIT-1:SETTLED]} + {1'b0, carry[SIGN_BIT-1:SETTLED]} + carry_low;
     for (int c = 0; c < 2; c++) begin
-      upper[c] = sum[SUM_WIDTH-1:SIGN_BIT] + carry[SUM_WIDTH-2:SIGN_BIT-1] + 3'(c);
+      upper[c] = sum[SUM_WIDTH-1:SIGN_BIT] + carry[SUM_WIDTH-1:SIGN_BIT] + 3'(c);
       in_range[c] = upper[c] == 3'b000 || upper[c] == 3'b111;
     end
     top = upper[lower[SIGN_BIT]];
@@ -216,8 +223,8 @@ module complex_multiplier #(
   endfunction
 
   always_ff @(posedge clk) begin
-    y_re <= saturated(sum_word[0], carry_word[0]);
-    y_im <= saturated(sum_word[1], carry_word[1]);
+    y_re <= saturated(sum_word[0], carry_word[0], carry_in[0]);
+    y_im <= saturated(sum_word[1], carry_word[1], carry_in[1]);
   end
 
 endmodule
