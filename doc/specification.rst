@@ -392,6 +392,108 @@ After each valid sweep the model's estimator lists in ``fade_holds`` the
 segments that the floor held, and ``ofdr_model.SweepResult`` carries that
 list, so that a bench can expect FADE_HOLD from it.
 
+125 MHz grade
+-------------
+
+The 125 MHz grade is the respin's function (``FADE_HOLD`` set) closed at a
+sample clock of 8.0 ns on the same outline, pins, macros and macro grid as
+the base, so that it drops into the same place on the chip. Its RTL is the
+respin's with the files of ``rtl/g125/`` in place of those of the same name,
+so the frozen RTL and its netlist stay as they are. Every result at the
+ports is bit-exact with the respin, and every cycle count inside the units
+is unchanged, but for the two registers below that the ports can see.
+
+Each unit was timed at 8.0 ns on release 1.2's routed base and at placement
+before any change (runs ``g125-survey`` and ``g125-place-0``). Every unit
+missed by about the 1.09 ns that the period shrinks, with paths 20 to 38
+cells deep, so the grade is synthesized for 8.0 ns with a late derate of
+1.10, over the layout's 1.05. The paths that still missed at placement were
+then mended unit by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst at placement, ``g125-place-0``
+     - decision
+     - change in the grade
+   * - reset release
+     - recovery into ``u_ifft_a``, -0.947 ns routed (``g125-final-0``)
+     - pipeline stage
+     - each unit's reset is released by a flop of its own
+       (``u_release_<unit>``) one cycle after the synchronizer, placed at the
+       middle of the unit's reset pins, with a buffer tree behind it where
+       the unit has 80 or more
+   * - IFFTs
+     - -1.302 ns, twiddle 32 of ``u_ifft_b``
+     - restructure
+     - twiddle 32 reads ``S - C`` and ``S + C`` from its table and holds each
+       multiplier operand twice; the butterflies hold their controls and
+       twiddle 8 its rotate flag once for each part or product they drive
+   * - combiner
+     - -0.854 ns, spectrum read to dot product
+     - restructure
+     - dot products in carry-save form, one carry chain in the last stage;
+       the output FIFO keeps its credit test as two registered flags
+   * - unpack window
+     - -0.729 ns, coefficient to product
+     - restructure
+     - one coefficient register for each of the four products
+   * - resampler taps
+     - -0.320 ns
+     - placement
+     - synthesis for 8.0 ns, and the unit's region spills from the west strip
+       into channel C2 of column W where its cells outgrow the strip
+   * - FFT twiddle multipliers
+     - -0.177 ns
+     - restructure
+     - the twiddle product takes two carry-save levels in its first step, four
+       in the second and the final add with saturation in the third
+   * - FFT butterflies and delays, SRAM reads
+     - pass
+     - none
+     - synthesis for 8.0 ns alone
+   * - estimator
+     - +0.065 ns (-0.788 ns on the routed base)
+     - restructure within the budgets
+     - see 'Estimator at 8.0 ns' below
+   * - crossings and AHB
+     - the delivered counter's enable, -0.546 ns (``g125-place-3``)
+     - pipeline stage
+     - ``u_sample_registers`` registers the delivered and dropped events
+       once before they count
+
+Ports
+~~~~~
+
+Two changes reach the ports, both by one ``clk_sample`` cycle:
+
+* The sample domain leaves reset on the third ``clk_sample`` edge after
+  ``rst_sample_n`` rises, where the base and the respin leave it on the
+  second. ``rst_sample_n`` must still be held low for at least four cycles.
+* SWEEPS_DELIVERED and SWEEPS_DROPPED count an event one cycle after it. A
+  counter read returns the count at some instant between its address phase
+  and its completion in every revision, so the change is not seen by
+  software.
+
+The latencies from the input ports to the output stream, the estimator's
+cycles and the throughput are those of the respin. The reference model
+works sweep by sweep and holds no reset or counter timing, so it needs no
+change for the grade, and the locked benches of the respin run on the
+grade's RTL unchanged.
+
+Budgets
+~~~~~~~
+
+The estimator's chain cannot spread, since the weights must leave within 20
+cycles of a segment's last bin and the phase reference within the 32-cycle
+segment period. The grade moves work between the stages of the powers, the
+branch in cycle 6 and the pool multipliers, and keeps every step in its
+cycle. The weights still leave in cycle 19 and the reference in cycle 28,
+as the tables below give cycle by cycle.
+
+.. include:: units/estimator_g125.rst
+
 Memories
 --------
 
