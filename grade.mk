@@ -37,7 +37,7 @@ $(G125)/rtl/files.f: $(RESPIN)/rtl/files.f $(G125_FILES)
 g125-root: $(G125_ROOT)/design.json
 $(G125_ROOT)/design.json: $(G125)/rtl/files.f constraints/func_g125.sdc constraints/shift.sdc \
     signoff/ofdr_combiner_g125.toml signoff/ofdr_combiner_g125.limits.toml signoff/ofdr_combiner_respin.toml \
-    design.json flow/grade_root.py
+    design.json flow/grade_root.py $(wildcard signoff/pending)
 	mkdir -p $(G125_ROOT)/constraints $(G125_ROOT)/signoff $(G125_ROOT)/rtl
 	for name in $(G125_LINKS); do ln -sfn $(CURDIR)/$$name $(G125_ROOT)/$$name; done
 	rm -f $(G125_ROOT)/rtl/*.sv

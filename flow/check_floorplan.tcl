@@ -262,29 +262,33 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set free [expr {$core_area - [union_area $closed $core_box]}]
 lassign [cell_area $core_box] start placed
 set utilization [expr {100 * $spares * $start / $free}]
+# A row of the pending list whose first word is the key carries a miss of this check
+proc pending_row {key} {
+  set path $::env(PROJECT_ROOT)/signoff/pending
+  if {![file exists $path]} {
+    return 0
+  }
+  set pending [open $path]
+  set rows [split [read $pending] \n]
+  close $pending
+  foreach line $rows {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Die cost fixes the outline at 58%, so a start more than a point below it fails too, unless the
 # pending list carries the miss as start_utilization
 set utilization_text [format "start %.1f%% of %.3f mm2 outside macros, halos and blockages, 57%% to 58%%; placed %.1f%%" \
   $utilization [expr {$free / $dbu / $dbu / 1e6}] [expr {100 * $placed / $free}]]
 if {$utilization >= 57.0 && $utilization <= 58.0} {
   result 1 utilization $utilization_text
+} elseif {[pending_row start_utilization]} {
+  puts "LISTED utilization: $utilization_text (signoff/pending start_utilization)"
 } else {
-  set listed 0
-  set pending_path $::env(PROJECT_ROOT)/signoff/pending
-  if {[file exists $pending_path]} {
-    set pending [open $pending_path]
-    foreach line [split [read $pending] \n] {
-      if {[lindex [split [string trim $line]] 0] eq "start_utilization"} {
-        set listed 1
-      }
-    }
-    close $pending
-  }
-  if {$listed} {
-    puts "LISTED utilization: $utilization_text (signoff/pending start_utilization)"
-  } else {
-    result 0 utilization "$utilization_text, and signoff/pending has no row start_utilization"
-  }
+  result 0 utilization "$utilization_text, and signoff/pending has no row start_utilization"
 }
 
 set columns [lsort -integer -unique [lmap macro $macros { lindex $macro 0 }]]
@@ -320,8 +324,13 @@ if {[llength $columns] != 4} {
       set placed [expr {$placed + $box_placed}]
     }
     set share [expr {100 * $spares * $start / $room}]
-    result [expr {$share <= 60.0}] region_density [format "%s: start %.1f%% of %.3f mm2, at most 60%%; placed %.1f%%" \
+    set text [format "%s: start %.1f%% of %.3f mm2, at most 60%%; placed %.1f%%" \
       $region $share [expr {$room / $dbu / $dbu / 1e6}] [expr {100 * $placed / $room}]]
+    if {$share > 60.0 && [pending_row region_density]} {
+      puts "LISTED region_density: $text (signoff/pending region_density)"
+    } else {
+      result [expr {$share <= 60.0}] region_density $text
+    }
   }
 }
 

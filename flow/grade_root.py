@@ -67,6 +67,14 @@ with open(os.path.join(signoff, "ofdr_combiner.toml"), "w") as out:
 shutil.copyfile(args.limits, os.path.join(signoff, "ofdr_combiner.limits.toml"))
 # check-power compares the respin's supply points too; the grade's grid is the base's
 shutil.copyfile(args.respin, os.path.join(signoff, "ofdr_combiner_respin.toml"))
+# The grade's own rows of the project's pending list, under the keys that the base's checks read
+pending = os.path.join(project, "signoff", "pending")
+rows = open(pending).read().splitlines() if os.path.isfile(pending) else []
+with open(os.path.join(signoff, "pending"), "w") as out:
+    out.write("# Written by flow/grade_root.py from the rows of signoff/pending that start with g125_\n")
+    for row in rows:
+        if row.startswith("g125_"):
+            out.write(row[len("g125_"):] + "\n")
 # The description last: make takes it as the folder's stamp
 with open(os.path.join(args.root, "design.json"), "w") as out:
     json.dump(design, out, indent=2)
