@@ -635,6 +635,24 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not read
      - 0
      - 1.121
+   * - ``g125-survey``, ``g125-place-0`` (`g125_survey.rst <g125_survey.rst>`__)
+     - release 1.2's routed base at 8.0 ns; then the respin's RTL synthesized for 8.0 ns
+     - timing only; placement
+     - -0.967 (routed base, recovery); -1.302 at placement
+     - not kept
+     - not read
+     - not routed
+     - not routed
+     - 0.870 (synthesis)
+   * - ``g125-final-0`` to ``g125-final-2`` (`g125_final.rst <g125_final.rst>`__)
+     - the grade's RTL as it stood, ``g125-final-2`` commit ``9f13c9b``
+     - detailed routing; ECO stage stopped (0, 1) or failed on shorts (2)
+     - ``g125-final-2``: -0.419 after detailed routing, -2.418 at global routing
+     - ``g125-final-2``: -11.0
+     - ``g125-final-2``: +0.095 (flow, ff)
+     - ``g125-final-2``: 19,683 tracks, 1 gcell edge short
+     - not read after the ECO stage
+     - 0.909 (synthesis)
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -840,3 +858,12 @@ release 1.2: ``make signoff`` in a fresh clone of commit ``8edd534`` beside
 the locked copy of the testbench built the base byte for byte as ``fp-f-9``
 and gave SIGNOFF PASS for both revisions, the lock check passing in both,
 with every own check passing, in 85 minutes.
+
+``g125-survey`` and ``g125-place-0`` (`g125_survey.rst <g125_survey.rst>`__):
+the frozen design at the grade's 8.0 ns misses by about the 1.09 ns that the
+period shrinks in every unit, with paths 20 to 38 cells deep.
+
+``g125-final-0`` to ``g125-final-2`` (`g125_final.rst <g125_final.rst>`__):
+the grade's RTL changes, the first attempt at 8.0 ns, took detailed routing
+from -1.733 to -0.419 ns, but the ECO stage could not close the rest on the
+grade's crowded wires and failed on router shorts.

@@ -1,0 +1,93 @@
+g125-final-0 to g125-final-2: the grade's RTL to detailed routing at 8.0 ns
+==========================================================================
+
+These runs take the 125 MHz grade through the layout with release 1.2's
+settings (``CLOCK_STRUCTURE=balanced GAP_MOUTH_DEPTH=45 BAND_ROWS=kept``,
+default draw, 4 threads), each with the RTL of ``rtl/g125/`` as it stood,
+so they are the first attempt at 8.0 ns: the RTL. Slack is setup at
+func ss from the flow's own reports (``timing_summary.txt`` of each stage),
+placement with ideal clocks and scan_en free, the later stages with
+propagated clocks. Only ``g125-final-2`` was run from committed files
+(commit ``9f13c9b`` for the RTL, ``cf65131`` for the rest).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - cts
+     - global route
+     - detailed route
+     - ECO stage
+   * - ``g125-final-0``
+     - the respin's, synthesized for 8.0 ns
+     - +0.269
+     - -2.635
+     - -1.202, ``u_ifft_b.u_twiddle32``; recovery -0.947 into ``u_ifft_a``
+     - rounds at -1.89, -1.04 and -2.85 ns; stopped
+   * - ``g125-final-1``
+     - with the reset release, the IFFT and unpack changes and the
+       combiner's carry-save products
+     - +0.262
+     - -1.790
+     - -1.733, 96 endpoints, all in ``u_ifft_b.u_twiddle32``; the delivered
+       counter -0.638, the FFT -0.211, the resampler -0.125
+     - stopped
+   * - ``g125-final-2``
+     - all of ``9f13c9b``: with the estimator's restructure, the FFT's
+       twiddle product, the registered sweep events, synthesis derate 1.10
+       and the resampler's spill
+     - +0.394
+     - -2.418, 259 endpoints; 19,683 tracks of overflow, 1 gcell edge short
+     - -0.419, 96 endpoints, TNS -11.0
+     - failed: four rounds, three undone, then RCX-0577 (30 shorts)
+
+In ``g125-final-0`` the single release net of the sample reset took 8.5 ns
+at ss, which is why each unit now has a release flop of its own. Between
+``g125-final-0`` and ``g125-final-1`` the twiddle 32 path grew worse,
+because u_ifft_b's cells spread over about 700 by 800 um of the north
+strips and channels and its last nets carried 0.34 to 0.40 pF at 1.0 to
+1.45 ns of slew. ``g125-final-2`` has 91,506 cells after synthesis
+(908,503 um2, 17,698 flops).
+
+Detailed routing of ``g125-final-2``
+------------------------------------
+
+::
+
+  clk_sample setup slow wns   -0.419 tns    -11.016 failing     96 endpoints  53186
+  clk_sample hold  fast wns    0.095 tns      0.000 failing      0 endpoints  53186
+  u_ifft_b -> u_ifft_b          35   -0.419  u_twiddle32.sum_q[14] -> u_twiddle32.im_sum_high[18]
+  u_fft -> u_fft                18   -0.352  u_stage10.y_re[12] -> u_twiddle8.sum_word[1][25]
+  u_combiner -> u_segment_buffer 3   -0.196  u_output_fifo.ready_q -> slot_full[5]
+  u_resampler -> u_resampler    16   -0.168  u_coefficients.coefficient_1[1] -> u_channel_b.upper[1][19]
+  u_combiner -> u_combiner      11   -0.164  u_imag.carry_q[21] -> u_output_fifo.storage[0][22]
+  u_unpack -> u_unpack           9   -0.152  sum_b_im[5] -> u_product_b_im.high_q[21]
+  u_estimator -> u_estimator     2   -0.096  average[45] -> u_solver.vector[0][9]
+
+Every failing path also carries the clock's OCV. The tree's insertion delay
+is about 4.4 ns at ss, and launch and capture sit on different branches,
+so 0.3 to 0.4 ns of each path's shortfall is the late and early derate of
+the clock network less its common part (on the unpack path, launch at
+4.658 ns, capture at 4.079 ns with 0.382 ns of pessimism removed). The
+routed layout also has 146 slew or load misses, up to 3.03 ns at a macro's
+address pin, on nets that the router took round congestion.
+
+The ECO stage started at -0.419 ns with a target of +0.150 ns. Its first,
+third and fourth rounds were undone at -2.532, -2.872 and -2.340 ns,
+because the repeaters they added took new detours (RCX-0936: the wires are
+crowded). The slew pass after the rounds left 20 router violations, and the
+extraction stopped on 30 shorts (RCX-0577), so the stage wrote no database.
+
+The placement of the same run (``units`` picture below) has the FFT in the
+west columns and the gap W-W2, the estimator and the combiner in the
+middle, IFFT A in the east and IFFT B spread along the north strip and the
+channel under row R1.
+
+.. image:: g125_final_2_units.png
+
+What this run leaves open: the twiddle 32 stage, the FFT's eighth-turn
+multiplier and the unpack products need shorter stages; the resampler's
+taps and the slot release from the output FIFO need a restructure; the ECO
+stage must not fail on the grade's crowded wires. Not checked on any of
+these runs: hold at ff beyond the flow's report, the antenna check, sign-off.
