@@ -529,16 +529,17 @@ ci: model-tests antenna-report-test
 	$(MAKE) --no-print-directory g125-fourstate
 	$(MAKE) --no-print-directory g125-scan-shift SCAN_NETLIST=build/flow/eco/ofdr_combiner.v
 
-# Sign-off of both revisions from a clean checkout. The base first: the layout to GDS, the project's
-# own checks of what the command does not measure, then the whole command in both modes at every
-# corner. Then the respin: its metal-only layout on the base's final database, the comparison of
-# the layers below li1, the scan shift, and its own whole run. Every step runs, and the target fails
-# if any of them failed.
+# Sign-off of both revisions and the 125 MHz grade from a clean checkout. The base first: the layout
+# to GDS, the project's own checks of what the command does not measure, then the whole command in
+# both modes at every corner. Then the respin: its metal-only layout on the base's final database,
+# the comparison of the layers below li1, the scan shift, and its own whole run. Then the grade, in
+# its own folder (grade.mk). Every step runs, and the target fails if any of them failed.
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-respin || status=1; \
+	$(MAKE) --no-print-directory g125-signoff || status=1; \
 	exit $$status
 
 # Each revision alone; the respin's half takes the base's final database as it stands

@@ -60,7 +60,7 @@ $(G125)/design.json: $(G125_ROOT)/design.json
 g125-signoff: $(G125)/design.json
 	@status=0; \
 	$(MAKE) --no-print-directory g125-final || { echo "signoff: the grade's layout failed"; status=1; }; \
-	for check in check-floorplan check-power equivalence check-clock-mouths; do \
+	for check in final-timing check-floorplan check-power spares clocks fourstate equivalence check-clock-mouths; do \
 	  $(MAKE) --no-print-directory g125-$$check || { echo "signoff: the grade's $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory g125-scan-shift SCAN_NETLIST=build/flow/final/ofdr_combiner.v \
@@ -83,3 +83,19 @@ base-netlist-check-bad-input: $(NETLIST)
 .PHONY: g125-bench
 g125-bench: $(G125)/rtl/files.f
 	$(RESPIN_BENCH) BENCH_ARGS=+revision=respin $(BENCH_RUN) $(G125)/rtl $(G125)/bench $(RESPIN_BENCH_TESTS)
+
+# Hand-off views of the grade, as the base's, in build/handoff/g125, with its pin order, spare map
+# and the timing summary of its sign-off run beside them
+.PHONY: handoff-g125
+handoff: handoff-g125
+handoff-g125: $(G125_ROOT)/design.json
+	$(MAKE) --no-print-directory -C $(G125_ROOT) handoff-base $(G125_SETTINGS)
+	rm -rf $(HANDOFF)/g125
+	mkdir -p $(HANDOFF)
+	cp -r $(G125_ROOT)/$(HANDOFF)/base $(HANDOFF)/g125
+	PIN_DB=$(abspath $(G125_ROOT))/build/flow/results/sky130hd/ofdr_combiner/base/6_final.odb PIN_REVISION=g125 PIN_ORDER=$(CURDIR)/$(HANDOFF)/g125/pin_order.txt \
+	  $(PNR_RUN) flow/pin_order.tcl
+	SPARE_DB=$(abspath $(G125_ROOT))/build/flow/results/sky130hd/ofdr_combiner/base/6_final.odb SPARE_REVISION=g125 SPARE_MAP=$(CURDIR)/$(HANDOFF)/g125/spare_map.txt \
+	  $(PNR_RUN) flow/spare_map.tcl
+	python3 flow/timing_summary.py $(SIGNOFF_REPORTS)/ofdr_combiner_g125 g125 $(HANDOFF)/g125/timing_summary.txt
+	ls -l $(HANDOFF)/g125
