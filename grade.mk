@@ -83,3 +83,70 @@ base-netlist-check-bad-input: $(NETLIST)
 .PHONY: g125-bench
 g125-bench: $(G125)/rtl/files.f
 	$(RESPIN_BENCH) BENCH_ARGS=+revision=respin $(BENCH_RUN) $(G125)/rtl $(G125)/bench $(RESPIN_BENCH_TESTS)
+
+# The estimator's unit and arithmetic benches on the grade's copy of the estimator. The unit bench
+# runs twice for each width and seed: with the locked cases, and with the grade's cases, whose two
+# stored states reach the overflow tests by halves of cycle 6.
+G125_ESTIMATOR := $(G125)/estimator
+G125_ESTIMATOR_WIDTHS ?= 12 13 14 15 16
+G125_ESTIMATOR_SEEDS ?= 1 2 3
+G125_ESTIMATOR_NAMES := estimator_multiplier estimator_square estimator_product estimator_leading_one \
+  estimator_accumulator estimator_powers estimator_rsqrt_table estimator_reference estimator_solver estimator \
+  sram_256x32 clock_gate
+G125_ESTIMATOR_RTL = $(patsubst %,$(G125)/rtl/%.sv,$(G125_ESTIMATOR_NAMES))
+G125_ESTIMATOR_ARITHMETIC_RTL = $(patsubst %,$(G125)/rtl/%.sv,estimator_square estimator_product estimator_multiplier)
+G125_ESTIMATOR_MAKE = $(MAKE) --no-print-directory -f tb/units/estimator.mk ESTIMATOR_BUILD=$(G125_ESTIMATOR) \
+  ESTIMATOR_WIDTHS="$(G125_ESTIMATOR_WIDTHS)" ESTIMATOR_SEEDS="$(G125_ESTIMATOR_SEEDS)"
+
+.PHONY: g125-estimator-bench g125-estimator-arithmetic
+g125-estimator-bench: $(G125)/rtl/files.f
+	@status=0; \
+	$(G125_ESTIMATOR_MAKE) ESTIMATOR_RTL="$(G125_ESTIMATOR_RTL)" estimator-bench || status=1; \
+	for width in $(G125_ESTIMATOR_WIDTHS); do \
+	  for seed in $(G125_ESTIMATOR_SEEDS); do \
+	    cases=$(G125_ESTIMATOR)/grade_cases_$${width}_$${seed}; \
+	    log=$(G125_ESTIMATOR)/grade_run_$${width}_$${seed}.log; \
+	    python3 tests/g125_estimator_cases.py $$width $$cases $$seed > $$log 2>&1 || status=1; \
+	    $(G125_ESTIMATOR)/obj_$${width}/estimator_tb +cases=$$cases +verilator+seed+$$seed +verilator+rand+reset+2 \
+	      >> $$log 2>&1 || status=1; \
+	    grep -q "^PASS estimator" $$log || status=1; \
+	    result=$$(grep -E "^(PASS|FAIL)" $$log | tail -1); \
+	    echo "grade cases, seed $$seed: $${result:-FAIL estimator SAMPLE_WIDTH=$$width: no result}"; \
+	  done; \
+	done; \
+	exit $$status
+
+g125-estimator-arithmetic: $(G125)/rtl/files.f
+	$(G125_ESTIMATOR_MAKE) ESTIMATOR_ARITHMETIC_RTL="$(G125_ESTIMATOR_ARITHMETIC_RTL)" estimator-arithmetic
+
+# The grade's cases must fail on the overflow tests by halves, each broken in turn (the high case
+# never overflowing, the low case without its upper half), where the locked cases pass both
+G125_ESTIMATOR_BAD := high_overflow_off low_upper_dropped
+G125_ESTIMATOR_CHANGE_high_overflow_off = s/high_found ? upper_found \&\& upper_top > high_position/high_found ? 1'b0/
+G125_ESTIMATOR_CHANGE_low_upper_dropped = s/: upper_found || (lower_found/: (lower_found/
+G125_ESTIMATOR_BAD_WIDTHS ?= 12 16
+
+.PHONY: g125-estimator-bench-bad-input
+g125-estimator-bench-bad-input: $(G125)/rtl/files.f
+	rm -rf $(G125)/estimator_bad
+	@status=0; \
+	for name in $(G125_ESTIMATOR_BAD); do \
+	  $(MAKE) --no-print-directory $(G125)/estimator_bad/$$name/result || status=1; \
+	done; \
+	exit $$status
+
+$(G125)/estimator_bad/%/result:
+	mkdir -p $(@D)/rtl
+	cp $(G125_ESTIMATOR_RTL) $(@D)/rtl/
+	sed -i "$(G125_ESTIMATOR_CHANGE_$*)" $(@D)/rtl/estimator_solver.sv
+	! cmp -s $(G125)/rtl/estimator_solver.sv $(@D)/rtl/estimator_solver.sv
+	-$(MAKE) --no-print-directory g125-estimator-bench G125_ESTIMATOR=$(@D) \
+	  G125_ESTIMATOR_RTL="$(patsubst %,$(@D)/rtl/%.sv,$(G125_ESTIMATOR_NAMES))" \
+	  G125_ESTIMATOR_WIDTHS="$(G125_ESTIMATOR_BAD_WIDTHS)" G125_ESTIMATOR_SEEDS=1 > $(@D)/bench.log 2>&1
+	@locked=$$(grep -l "^PASS estimator" $(@D)/run_*.log | wc -l); \
+	failed=$$(grep -l "^MISMATCH" $(@D)/grade_run_*.log | wc -l); \
+	echo "$*: the locked cases pass $$locked of $(words $(G125_ESTIMATOR_BAD_WIDTHS)) runs, the grade's cases fail $$failed" \
+	  | tee $@.log; \
+	grep -h -m 1 "^MISMATCH" $(@D)/grade_run_*.log; \
+	test $$failed -eq $(words $(G125_ESTIMATOR_BAD_WIDTHS))
+	mv $@.log $@
