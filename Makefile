@@ -527,6 +527,7 @@ ci: model-tests antenna-report-test
 	$(MAKE) --no-print-directory g125-estimator-bench G125_ESTIMATOR_WIDTHS="12 16" G125_ESTIMATOR_SEEDS=1
 	$(MAKE) --no-print-directory g125-estimator-arithmetic G125_ESTIMATOR_WIDTHS="12 16"
 	$(MAKE) --no-print-directory g125-estimator-bench-bad-input
+	$(MAKE) --no-print-directory g125-rtl-guard-bad-input
 	signoff run signoff/ofdr_combiner_g125.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_g125
 	$(MAKE) --no-print-directory g125-ci-flow
 	$(MAKE) --no-print-directory g125-fourstate

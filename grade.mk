@@ -20,9 +20,13 @@ G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUT
 
 .PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
 
-# The respin's copy with the grade's files over it; each grade file replaces one of the same name
+# The respin's copy with the grade's files over it. Each grade file replaces one of the same name,
+# and G125_REPLACED holds the sha256 of each replaced file as the grade's copy was made from it, so
+# that a later change to the respin's file stops the build rather than vanish under the grade's.
+G125_REPLACED := rtl/g125/replaced.sha256
 g125-rtl: $(G125)/rtl/files.f
-$(G125)/rtl/files.f: $(RESPIN)/rtl/files.f $(G125_FILES)
+$(G125)/rtl/files.f: $(RESPIN)/rtl/files.f $(G125_FILES) $(G125_REPLACED) flow/grade_replaced.py
+	python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(RESPIN)/rtl $(G125_FILES)
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	cp $$(cat $<) $(dir $@)
@@ -67,6 +71,17 @@ g125-signoff: $(G125)/design.json
 	  || { echo "signoff: the grade's scan-shift failed"; status=1; }; \
 	signoff run signoff/ofdr_combiner_g125.toml $(SIGNOFF_FLAGS) || { echo "signoff: the grade's sign-off run failed"; status=1; }; \
 	exit $$status
+
+# The guard must stop on a respin file with one line changed
+.PHONY: g125-rtl-guard-bad-input
+g125-rtl-guard-bad-input: $(RESPIN)/rtl/files.f
+	rm -rf $(G125)/guard_bad
+	mkdir -p $(G125)/guard_bad
+	cp $$(cat $<) $(G125)/guard_bad/
+	sed -i '0,/^module /s//\/\/ changed\nmodule /' $(G125)/guard_bad/estimator_solver.sv
+	! cmp -s $(RESPIN)/rtl/estimator_solver.sv $(G125)/guard_bad/estimator_solver.sv
+	python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(RESPIN)/rtl $(G125_FILES)
+	! python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(G125)/guard_bad $(G125_FILES)
 
 # The frozen RTL's netlist is release 1.2's: synthesis of rtl/ must give the netlist whose sha256
 # flow/release_1_2_netlist.sha256 holds (written from release 1.2's build, commit 8edd534).
