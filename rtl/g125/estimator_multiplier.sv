@@ -59,6 +59,12 @@ module estimator_multiplier #(
   localparam int LEVELS = levels_for(ROWS);
   localparam int FIRST_ROWS = rows_after(ROWS, FIRST_LEVELS);
 
+  // Without a level after the first stage no level reads row_1, and the product would come a
+  // cycle early
+  if (FIRST_LEVELS < 0 || FIRST_LEVELS >= LEVELS) begin : first_levels_out_of_range
+    $fatal(1, "FIRST_LEVELS %0d must lie from 0 to %0d", FIRST_LEVELS, LEVELS - 1);
+  end
+
   // Radix-4 digits of a from the triples a[2i+1], a[2i], a[2i-1]
   logic [2*DIGITS:0] a_padded;
   logic [B_WIDTH+1:0] b_padded;

@@ -101,7 +101,8 @@ module estimator_solver #(
   );
 
   // Windows of {average, 15'b0}: bits from LOW_WIDTH up for the upper shift, up to LOW_WIDTH + 15 for
-  // the lower one, which are all that bits 16:0 of either shifted word take
+  // the lower one. The lower window's top bit is read only by bit 16 of a cross part, and synthesis
+  // drops it from the diagonals, whose 16 bits stop one below it.
   localparam int UPPER_WINDOW = HIGH_WIDTH + 15;
   localparam int LOWER_WINDOW = LOW_WIDTH + 16;
 
