@@ -639,3 +639,143 @@ later run added H10.
      - ``signoff-9``; ``fp-e-7`` (antenna stage with no violation left,
        sign-off's antenna check passed); ``fp-e-9`` (floorplan check 233
        of 233)
+
+Review of the 125 MHz grade's estimator
+---------------------------------------
+
+The grade's estimator proposal (the pair sums of the powers split between
+cycles 2 and 3, the branch of cycle 6 with its overflow tests by halves, and
+the pool multipliers with two full-adder levels in stage 1) was reviewed
+independently against the requirements and the specification. It found no
+error in the arithmetic or the cycle timing. Its findings are E1 to E14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No case reached the overflow test made when the upper half of ``A``
+       or ``B`` holds a set bit: with that test held at 0 the unit bench
+       still passed at ``W`` = 12 and 16, seeds 1 to 3.
+     - serious
+     - ``tests/g125_estimator_cases.py`` stores at segment 16 the rounding
+       case of segment 14 moved up by ``W + 7`` bits, and
+       ``make g125-estimator-bench`` runs it beside the locked cases. The
+       bench takes two stored states a run, so these replace segments 14
+       and 15 in that set.
+     - ``make g125-estimator-bench`` (30 of 30 runs); with the test held at
+       0 the grade's cases fail 15 of 15 runs; ``make
+       g125-estimator-bench-bad-input``
+   * - E2
+     - Nor did any case reach the low case's term for a cross part whose
+       upper half holds a set bit while both diagonals lie in their lower
+       halves: without the term the bench passed 6 of 6 runs.
+     - serious
+     - The grade's cases store such a state at segment 17.
+     - as E1; without the term the grade's cases fail 15 of 15 runs
+   * - E3
+     - No target or CI step ran the estimator's unit or arithmetic bench on
+       the grade's RTL, so the directed estimator cases and the 200,000
+       pool products never met the changed sub-blocks.
+     - serious
+     - ``make g125-estimator-bench`` and ``make g125-estimator-arithmetic``
+       run the locked benches on the grade's copy at ``W`` = 12 to 16,
+       seeds 1 to 3. CI runs both at ``W`` = 12 and 16, seed 1, and the
+       bad-input target.
+     - ``make g125-estimator-bench``, ``make g125-estimator-arithmetic``
+       (5 of 5)
+   * - E4
+     - The grade's section said nothing of verification.
+     - minor
+     - It lists the benches, widths, seeds and results, the four-state runs
+       and the mutants tried on the restructured parts.
+     - the specification, section 'Estimator at 8.0 ns'
+   * - E5
+     - No document included the grade's section.
+     - minor
+     - The specification includes it under '125 MHz grade', 'Budgets'.
+     - a docutils build of the specification, without warnings
+   * - E6
+     - The section spoke of three stages where five change, said that no
+       stage keeps a full carry chain behind a long reduction, although
+       pool stage 2 gained a full-adder level in front of its adder, and
+       called the powers' levels rows.
+     - minor
+     - The section names the five stages in three places, says what pool
+       stage 2 takes in return and speaks of levels.
+     - the specification, section 'Estimator at 8.0 ns'
+   * - E7
+     - The overflow test was cited from the section 'Weights', which does
+       not hold it, the high case was worded "with the upper halves set",
+       and the diagonals' compare was given as 23 bits, true at ``W = 16``
+       only.
+     - minor
+     - The section states the base's rule in words, says "the upper half of
+       ``A`` or ``B`` holds a set bit" and gives the compare as ``W + 7``
+       bits.
+     - the specification, section 'Estimator at 8.0 ns'
+   * - E8
+     - The grade's cycle table put the reference's cycles 28 and 32 to 38
+       in the row of cycles 7 to 19.
+     - minor
+     - A row of its own for cycles 20 to 38.
+     - the specification, section 'Estimator at 8.0 ns'
+   * - E9
+     - Pool stage 2 gained a full-adder level in front of an adder operator,
+       the kind that had left the powers short after global routing, and no
+       slack was given for it or for cycle 6.
+     - serious
+     - The section gives both from ``g125-final-2``: at placement pool
+       stage 2 +0.049 ns, cycle 6 +0.161 ns; routed, pool stage 2
+       +0.209 ns, and cycle 6 -0.096 ns on one endpoint. Open: that miss,
+       since the run's ECO stage wrote no database.
+     - ``g125-final-2``, its placement and routed databases timed with
+       ``flow/endpoint_slack.tcl``
+   * - E10
+     - The section gave only the added registers, not the area, in the
+       estimator's crowded region.
+     - minor
+     - The section gives the untimed synthesis estimate at ``W = 16``:
+       about 13,500 um\ :sup:`2` and 1,600 cells. Open: the estimator
+       region's start density on the grade.
+     - the specification, section 'Estimator at 8.0 ns'
+   * - E11
+     - About 47 of the added stage-1 register bits hold constants and stay
+       as scan flops under the flow's register keep.
+     - minor
+     - None in the RTL. The flow keeps every register as written so that the
+       RTL and equivalence checks can pair registers, and the section says
+       that these bits are kept on purpose.
+     - the specification, section 'Estimator at 8.0 ns'
+   * - E12
+     - The grade's files are whole copies of the respin's, so a later change
+       to a replaced respin file would vanish under the grade's copy.
+     - serious
+     - ``rtl/g125/replaced.sha256`` holds the sha256 of each replaced respin
+       file as the grade's copy was made from it, and ``make g125-rtl``
+       stops on a difference.
+     - ``make g125-rtl-guard-bad-input`` (a solver with one line added); CI
+   * - E13
+     - With ``FIRST_LEVELS`` at ``LEVELS`` or above no level reads the first
+       stage's registers, and the pool's latency silently drops to two.
+     - minor
+     - Elaboration stops unless ``FIRST_LEVELS`` lies from 0 to
+       ``LEVELS - 1``. The unit benches compile with fatal warnings off and
+       only warn, but the unit bench caught a bypassed first stage through
+       the latency.
+     - synthesis and the four-state simulator stop at ``FIRST_LEVELS`` = 5
+       and elaborate 0 to 4; ``make g125-bench``
+   * - E14
+     - The solver's comment on the shift windows held only for the cross
+       parts, and the header of the respin's powers still says that the
+       pairs are added in the second stage.
+     - minor
+     - The solver's comment now says which parts read the lower window's
+       top bit. The powers are the respin's file, which the grade does not
+       replace, so their comment stays.
+     - none (comments)
