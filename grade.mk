@@ -20,9 +20,13 @@ G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUT
 
 .PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
 
-# The respin's copy with the grade's files over it; each grade file replaces one of the same name
+# The respin's copy with the grade's files over it. Each grade file replaces one of the same name,
+# and G125_REPLACED holds the sha256 of each replaced file as the grade's copy was made from it, so
+# that a later change to the respin's file stops the build rather than vanish under the grade's.
+G125_REPLACED := rtl/g125/replaced.sha256
 g125-rtl: $(G125)/rtl/files.f
-$(G125)/rtl/files.f: $(RESPIN)/rtl/files.f $(G125_FILES)
+$(G125)/rtl/files.f: $(RESPIN)/rtl/files.f $(G125_FILES) $(G125_REPLACED) flow/grade_replaced.py
+	python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(RESPIN)/rtl $(G125_FILES)
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	cp $$(cat $<) $(dir $@)
@@ -68,6 +72,17 @@ g125-signoff: $(G125)/design.json
 	signoff run signoff/ofdr_combiner_g125.toml $(SIGNOFF_FLAGS) || { echo "signoff: the grade's sign-off run failed"; status=1; }; \
 	exit $$status
 
+# The guard must stop on a respin file with one line changed
+.PHONY: g125-rtl-guard-bad-input
+g125-rtl-guard-bad-input: $(RESPIN)/rtl/files.f
+	rm -rf $(G125)/guard_bad
+	mkdir -p $(G125)/guard_bad
+	cp $$(cat $<) $(G125)/guard_bad/
+	sed -i '0,/^module /s//\/\/ changed\nmodule /' $(G125)/guard_bad/estimator_solver.sv
+	! cmp -s $(RESPIN)/rtl/estimator_solver.sv $(G125)/guard_bad/estimator_solver.sv
+	python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(RESPIN)/rtl $(G125_FILES)
+	! python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(G125)/guard_bad $(G125_FILES)
+
 # The frozen RTL's netlist is release 1.2's: synthesis of rtl/ must give the netlist whose sha256
 # flow/release_1_2_netlist.sha256 holds (written from release 1.2's build, commit 8edd534).
 base-netlist-check: $(NETLIST)
@@ -99,3 +114,70 @@ handoff-g125: $(G125_ROOT)/design.json
 	  $(PNR_RUN) flow/spare_map.tcl
 	python3 flow/timing_summary.py $(SIGNOFF_REPORTS)/ofdr_combiner_g125 g125 $(HANDOFF)/g125/timing_summary.txt
 	ls -l $(HANDOFF)/g125
+
+# The estimator's unit and arithmetic benches on the grade's copy of the estimator. The unit bench
+# runs twice for each width and seed: with the locked cases, and with the grade's cases, whose two
+# stored states reach the overflow tests by halves of cycle 6.
+G125_ESTIMATOR := $(G125)/estimator
+G125_ESTIMATOR_WIDTHS ?= 12 13 14 15 16
+G125_ESTIMATOR_SEEDS ?= 1 2 3
+G125_ESTIMATOR_NAMES := estimator_multiplier estimator_square estimator_product estimator_leading_one \
+  estimator_accumulator estimator_powers estimator_rsqrt_table estimator_reference estimator_solver estimator \
+  sram_256x32 clock_gate
+G125_ESTIMATOR_RTL = $(patsubst %,$(G125)/rtl/%.sv,$(G125_ESTIMATOR_NAMES))
+G125_ESTIMATOR_ARITHMETIC_RTL = $(patsubst %,$(G125)/rtl/%.sv,estimator_square estimator_product estimator_multiplier)
+G125_ESTIMATOR_MAKE = $(MAKE) --no-print-directory -f tb/units/estimator.mk ESTIMATOR_BUILD=$(G125_ESTIMATOR) \
+  ESTIMATOR_WIDTHS="$(G125_ESTIMATOR_WIDTHS)" ESTIMATOR_SEEDS="$(G125_ESTIMATOR_SEEDS)"
+
+.PHONY: g125-estimator-bench g125-estimator-arithmetic
+g125-estimator-bench: $(G125)/rtl/files.f
+	@status=0; \
+	$(G125_ESTIMATOR_MAKE) ESTIMATOR_RTL="$(G125_ESTIMATOR_RTL)" estimator-bench || status=1; \
+	for width in $(G125_ESTIMATOR_WIDTHS); do \
+	  for seed in $(G125_ESTIMATOR_SEEDS); do \
+	    cases=$(G125_ESTIMATOR)/grade_cases_$${width}_$${seed}; \
+	    log=$(G125_ESTIMATOR)/grade_run_$${width}_$${seed}.log; \
+	    python3 tests/g125_estimator_cases.py $$width $$cases $$seed > $$log 2>&1 || status=1; \
+	    $(G125_ESTIMATOR)/obj_$${width}/estimator_tb +cases=$$cases +verilator+seed+$$seed +verilator+rand+reset+2 \
+	      >> $$log 2>&1 || status=1; \
+	    grep -q "^PASS estimator" $$log || status=1; \
+	    result=$$(grep -E "^(PASS|FAIL)" $$log | tail -1); \
+	    echo "grade cases, seed $$seed: $${result:-FAIL estimator SAMPLE_WIDTH=$$width: no result}"; \
+	  done; \
+	done; \
+	exit $$status
+
+g125-estimator-arithmetic: $(G125)/rtl/files.f
+	$(G125_ESTIMATOR_MAKE) ESTIMATOR_ARITHMETIC_RTL="$(G125_ESTIMATOR_ARITHMETIC_RTL)" estimator-arithmetic
+
+# The grade's cases must fail on the overflow tests by halves, each broken in turn (the high case
+# never overflowing, the low case without its upper half), where the locked cases pass both
+G125_ESTIMATOR_BAD := high_overflow_off low_upper_dropped
+G125_ESTIMATOR_CHANGE_high_overflow_off = s/high_found ? upper_found \&\& upper_top > high_position/high_found ? 1'b0/
+G125_ESTIMATOR_CHANGE_low_upper_dropped = s/: upper_found || (lower_found/: (lower_found/
+G125_ESTIMATOR_BAD_WIDTHS ?= 12 16
+
+.PHONY: g125-estimator-bench-bad-input
+g125-estimator-bench-bad-input: $(G125)/rtl/files.f
+	rm -rf $(G125)/estimator_bad
+	@status=0; \
+	for name in $(G125_ESTIMATOR_BAD); do \
+	  $(MAKE) --no-print-directory $(G125)/estimator_bad/$$name/result || status=1; \
+	done; \
+	exit $$status
+
+$(G125)/estimator_bad/%/result:
+	mkdir -p $(@D)/rtl
+	cp $(G125_ESTIMATOR_RTL) $(@D)/rtl/
+	sed -i "$(G125_ESTIMATOR_CHANGE_$*)" $(@D)/rtl/estimator_solver.sv
+	! cmp -s $(G125)/rtl/estimator_solver.sv $(@D)/rtl/estimator_solver.sv
+	-$(MAKE) --no-print-directory g125-estimator-bench G125_ESTIMATOR=$(@D) \
+	  G125_ESTIMATOR_RTL="$(patsubst %,$(@D)/rtl/%.sv,$(G125_ESTIMATOR_NAMES))" \
+	  G125_ESTIMATOR_WIDTHS="$(G125_ESTIMATOR_BAD_WIDTHS)" G125_ESTIMATOR_SEEDS=1 > $(@D)/bench.log 2>&1
+	@locked=$$(grep -l "^PASS estimator" $(@D)/run_*.log | wc -l); \
+	failed=$$(grep -l "^MISMATCH" $(@D)/grade_run_*.log | wc -l); \
+	echo "$*: the locked cases pass $$locked of $(words $(G125_ESTIMATOR_BAD_WIDTHS)) runs, the grade's cases fail $$failed" \
+	  | tee $@.log; \
+	grep -h -m 1 "^MISMATCH" $(@D)/grade_run_*.log; \
+	test $$failed -eq $(words $(G125_ESTIMATOR_BAD_WIDTHS))
+	mv $@.log $@
