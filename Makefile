@@ -39,6 +39,13 @@ export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS
 # release 1.1's +0.136 ns and never fall under +0.100 ns.
 ECO_SETUP_TARGET ?= $(if $(filter balanced,$(CLOCK_STRUCTURE)),0.15,0)
 export ECO_SETUP_TARGET
+# Farthest in um that legalizing may move a cell that the ECO stage adds from the point that its
+# repair chose, before the cell is placed again at the centre of its pins: 11 rows or 65 sites.
+# In the combined repair's legalizations of release 1.2's layout and of the second draw, 97% of the
+# added cells moved under 10 um and the largest moves of rounds that were kept stayed under 25 um,
+# while the tail (35 to 153 um) came from cells pushed out of full rows.
+ECO_MOVE_LIMIT ?= 30
+export ECO_MOVE_LIMIT
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -56,7 +63,8 @@ REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved \
   check-floorplan-thin-band check-floorplan-unit-moved check-floorplan-south-pin-moved check-slack \
   wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
-  antenna antenna-report-test clock-sink-map clock-levels check-clock-mouths check-clock-mouths-moved FORCE
+  antenna antenna-report-test clock-sink-map clock-levels check-clock-mouths check-clock-mouths-moved \
+  check-eco-placement-moved FORCE
 all: final
 
 # Stamps: a stage is redone when the content of its inputs changes, not their dates. Each stamp
@@ -72,13 +80,13 @@ PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/reset_t
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_equal_depth.tcl flow/clock_plan.py flow/gap_mouths.tcl flow/clock_balanced.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/placement_check.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
 FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
-ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)
+ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT)
 $(STAMPS)/%.hash: FORCE
 	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 source $::env(PROJECT_ROOT)/flow/extraction.tcl
 source $::env(PROJECT_ROOT)/flow/hold_round.tcl
+source $::env(PROJECT_ROOT)/flow/placement_check.tcl
 set_cut_resistances
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -74,8 +75,14 @@ if {$setup >= $setup_target && $hold >= 0 && $drc == 0 && $slews == 0} {
 
 # Repair on the extracted wires: slew, setup and hold, with the changed nets routed again
 remove_fillers
+if {![info exists ::env(ECO_MOVE_LIMIT)]} {
+  error "eco.tcl: ECO_MOVE_LIMIT is not set"
+}
+eco_placement::start eco $::env(ECO_MOVE_LIMIT)
 set cells_before [llength [$block getInsts]]
+eco_placement::begin_round combined
 source $::env(ECO_REPAIR)
+eco_placement::end_round
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more"
 
 # Hold at the fast corner on its own min extraction. The repair above extracts the max rules for

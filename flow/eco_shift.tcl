@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 source $::env(PROJECT_ROOT)/flow/extraction.tcl
 source $::env(PROJECT_ROOT)/flow/hold_round.tcl
+source $::env(PROJECT_ROOT)/flow/placement_check.tcl
 set_cut_resistances
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -50,6 +51,10 @@ if {$before >= 0.02} {
 }
 
 remove_fillers
+if {![info exists ::env(ECO_MOVE_LIMIT)]} {
+  error "eco_shift.tcl: ECO_MOVE_LIMIT is not set"
+}
+eco_placement::start "eco shift" $::env(ECO_MOVE_LIMIT)
 repair_hold_routed $dir/drc.rpt
 # Slew on the hold buffers' nets: where the rows near a synchronizer are full, legalizing put a
 # buf_1 333 um from its load, at 1.353 ns of slew at ss against 0.75 (fp-f-8, shift hold -0.476 ns

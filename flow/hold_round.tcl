@@ -1,11 +1,20 @@
 # Repair on a routed database: the new buffers alone are legalized, and only their nets are routed
-# again. The repair is a command such as repair_timing -hold.
+# again. The repair is a command such as repair_timing -hold. The placement check of
+# flow/placement_check.tcl measures the legalization as a slew, hold or setup round.
 proc repair_routed {drc_report repair} {
   set block [ord::get_db_block]
   set old_cells {}
   foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [$inst getPlacementStatus]
   }
+  if {[lindex $repair 0] eq "repair_design"} {
+    set kind slew
+  } elseif {"-hold" in $repair} {
+    set kind hold
+  } else {
+    set kind setup
+  }
+  eco_placement::begin_round $kind
   global_route -start_incremental
   {*}$repair
 
@@ -16,6 +25,7 @@ proc repair_routed {drc_report repair} {
     }
   }
   detailed_placement
+  eco_placement::end_round
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
