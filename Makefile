@@ -313,6 +313,20 @@ check-clock-mouths-moved: build/flow/final/ofdr_combiner.def
 	! STAGE_ODB=$(CURDIR)/build/flow/final/clock_in_mouth.odb $(PNR_RUN) flow/check_clock_mouths.tcl | tee build/flow/final/clock_in_mouth.txt
 	grep -q "^FAIL clock_mouth: 1 clock cells" build/flow/final/clock_in_mouth.txt
 
+# The ECO stage's placement check on the routed database with one new buffer aimed into an SRAM: it
+# must place the buffer again by its pins and pass, fail on it with a bound of 0 um, and fail on a
+# new buffer that has no place before legalizing
+ECO_MOVED = STAGE_ODB=$(RESULTS)/5_3_fillcell.odb $(PNR_RUN) tests/eco_cell_moved.tcl
+check-eco-placement-moved: build/flow/route/ofdr_combiner.def
+	mkdir -p build/flow/eco
+	ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) MOVE_CASE=aimed $(ECO_MOVED) | tee build/flow/eco/cell_moved.log
+	grep -q "^eco test placement slew 1: moved_buffer[0-9]* re-placed" build/flow/eco/cell_moved.log
+	grep -q "^eco test placement slew 1: 1 cells added, .* 1 re-placed" build/flow/eco/cell_moved.log
+	! ECO_MOVE_LIMIT=0 MOVE_CASE=aimed $(ECO_MOVED) | tee build/flow/eco/cell_moved_bound_0.log
+	grep -q "1 added cells stay beyond 0.0 um after re-placing: moved_buffer" build/flow/eco/cell_moved_bound_0.log
+	! ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) MOVE_CASE=unplaced $(ECO_MOVED) | tee build/flow/eco/cell_unplaced.log
+	grep -q "1 added cells have no aimed point before legalizing: moved_buffer" build/flow/eco/cell_unplaced.log
+
 # Negative slack at placement fails unless signoff/pending lists it
 check-slack: build/flow/place/ofdr_combiner.def
 	python3 flow/check_slack.py build/flow/place/timing_summary.txt place
