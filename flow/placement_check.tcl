@@ -3,8 +3,9 @@
 # detailed_placement is wrapped for the whole session, so that the legalizations inside the combined
 # repair of tools/eco_repair.tcl are measured as well as the stage's own. A cell's aimed point is its
 # location just before the call. A cell that lands farther than the bound from it is placed again at
-# the centroid of the pins it connects to and legalized once more; one that lands farther than the
-# bound from there too stops the stage.
+# the centroid of the pins it connects to and legalized once more. One that lands farther than the
+# bound from there too stops the stage when its round ends, if it is still in the database then: the
+# combined repair undoes rounds that cost slack, and their cells go with them.
 namespace eval eco_placement {
   variable limit ""
   variable known {}
@@ -17,6 +18,7 @@ namespace eval eco_placement {
   variable round_worst 0.0
   variable round_worst_cell ""
   variable round_replaced 0
+  variable round_beyond {}
 }
 
 proc eco_placement::um {dbu value} {
@@ -126,6 +128,7 @@ proc eco_placement::start {stage_name limit_um} {
 }
 
 proc eco_placement::begin_round {kind} {
+  variable round_beyond
   variable stage
   variable counts
   variable round_failure
@@ -153,9 +156,11 @@ proc eco_placement::begin_round {kind} {
   set round_worst 0.0
   set round_worst_cell ""
   set round_replaced 0
+  set round_beyond {}
 }
 
 proc eco_placement::checked_legalize {options} {
+  variable round_beyond
   variable stage
   variable round_failure
   variable limit
@@ -197,12 +202,11 @@ proc eco_placement::checked_legalize {options} {
     return
   }
   set retried {}
-  set failed {}
   dict for {name distance} $far {
     set inst [$block findInst $name]
     set centre [pin_centroid $inst]
     if {![llength $centre]} {
-      lappend failed [format "%s %.1f um, no pins to aim at" $name $distance]
+      dict set round_beyond $name [format "%s %.1f um, no pins to aim at" $name $distance]
       continue
     }
     lassign $centre x y
@@ -221,7 +225,7 @@ proc eco_placement::checked_legalize {options} {
     dict for {name distance} $again {
       incr round_replaced
       if {$distance > $limit} {
-        lappend failed [format "%s %.1f um from its aimed point, %.1f um from its pins' centre" \
+        dict set round_beyond $name [format "%s %.1f um from its aimed point, %.1f um from its pins' centre" \
           $name [dict get $far $name] $distance]
       } else {
         puts [format "%s: %s re-placed, %.1f um from its aimed point, now %.1f um from its pins' centre" \
@@ -229,13 +233,12 @@ proc eco_placement::checked_legalize {options} {
       }
     }
   }
-  if {[llength $failed]} {
-    fail "$label: [llength $failed] added cells stay beyond [format %.1f $limit] um after re-placing: [join $failed {; }]"
-  }
 }
 
 # One line for the round; a round that added cells and never legalized them has no measurement
 proc eco_placement::end_round {} {
+  variable limit
+  variable round_beyond
   variable stage
   variable round_failure
   variable round
@@ -244,8 +247,9 @@ proc eco_placement::end_round {} {
   variable round_worst
   variable round_worst_cell
   variable round_replaced
+  set block [ord::get_db_block]
   set added 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![dict exists $round_cells [$inst getName]]} {
       incr added
     }
@@ -255,9 +259,23 @@ proc eco_placement::end_round {} {
   if {$round_failure ne ""} {
     error "$label failed: $round_failure"
   }
+
+  # Cells beyond the bound that the round kept
+  set stayed {}
+  set undone 0
+  dict for {name message} $round_beyond {
+    if {[$block findInst $name] eq "NULL"} {
+      incr undone
+    } else {
+      lappend stayed $message
+    }
+  }
+  if {[llength $stayed]} {
+    error "$label: [llength $stayed] added cells stay beyond [format %.1f $limit] um after re-placing: [join $stayed {; }]"
+  }
   if {$added > 0 && $round_calls == 0} {
     error "$label: $added cells added and never legalized, so their displacement is not measured"
   }
   set worst [expr {$round_worst_cell eq "" ? "0.0 um" : [format "%.1f um (%s)" $round_worst $round_worst_cell]}]
-  puts "$label: $added cells added, largest displacement $worst, $round_replaced re-placed, $round_calls calls to the legalizer"
+  puts "$label: $added cells added, largest displacement $worst, $round_replaced re-placed, $undone beyond the bound taken out again by the repair, $round_calls calls to the legalizer"
 }
