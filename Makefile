@@ -314,8 +314,9 @@ check-clock-mouths-moved: build/flow/final/ofdr_combiner.def
 	grep -q "^FAIL clock_mouth: 1 clock cells" build/flow/final/clock_in_mouth.txt
 
 # The ECO stage's placement check on the routed database with one new buffer aimed into an SRAM: it
-# must place the buffer again by its pins and pass, fail on it with a bound of 0 um, and fail on a
-# new buffer that has no place before legalizing
+# must place the buffer again by its pins and pass, fail on it with a bound of 0 um but pass at that
+# bound once the buffer is taken out again, and fail on a new buffer that has no place before
+# legalizing
 ECO_MOVED = STAGE_ODB=$(RESULTS)/5_3_fillcell.odb $(PNR_RUN) tests/eco_cell_moved.tcl
 check-eco-placement-moved: build/flow/route/ofdr_combiner.def
 	mkdir -p build/flow/eco

@@ -1,5 +1,6 @@
 # The ECO placement check on a routed database with one new buffer aimed into an SRAM
-# (MOVE_CASE=aimed) or left without a place (MOVE_CASE=unplaced)
+# (MOVE_CASE=aimed), aimed there and taken out again before the round ends, as the combined repair
+# does with a round that costs slack (MOVE_CASE=undone), or left without a place (MOVE_CASE=unplaced)
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib] {
@@ -44,7 +45,7 @@ set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pi
   -buffer_name moved_buffer]
 set inst [$block findInst [get_full_name $buffer]]
 switch $::env(MOVE_CASE) {
-  aimed {
+  aimed - undone {
     $inst setPlacementStatus PLACED
     puts "eco_cell_moved: [$inst getName] before $pin, aimed at the macro's centre ([join $centre {, }]) um"
   }
@@ -53,8 +54,13 @@ switch $::env(MOVE_CASE) {
     puts "eco_cell_moved: [$inst getName] before $pin, left without a place"
   }
   default {
-    error "eco_cell_moved: MOVE_CASE is aimed or unplaced, not '$::env(MOVE_CASE)'"
+    error "eco_cell_moved: MOVE_CASE is aimed, undone or unplaced, not '$::env(MOVE_CASE)'"
   }
 }
 detailed_placement
+if {$::env(MOVE_CASE) eq "undone"} {
+  set name [get_full_name $buffer]
+  remove_buffers [list $buffer]
+  puts "eco_cell_moved: $name taken out again"
+}
 eco_placement::end_round
