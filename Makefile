@@ -40,10 +40,8 @@ export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS
 ECO_SETUP_TARGET ?= $(if $(filter balanced,$(CLOCK_STRUCTURE)),0.15,0)
 export ECO_SETUP_TARGET
 # Farthest in um that legalizing may move a cell that the ECO stage adds from the point that its
-# repair chose, before the cell is placed again at the centre of its pins: 11 rows or 65 sites.
-# In the combined repair's legalizations of release 1.2's layout and of the second draw, 97% of the
-# added cells moved under 10 um and the largest moves of rounds that were kept stayed under 25 um,
-# while the tail (35 to 153 um) came from cells pushed out of full rows.
+# repair chose, before the cell is placed again at the centre of its pins; one that stays beyond
+# stops the flow (floorplan document, Routing and the ECO stage)
 ECO_MOVE_LIMIT ?= 30
 export ECO_MOVE_LIMIT
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
@@ -325,6 +323,8 @@ check-eco-placement-moved: build/flow/route/ofdr_combiner.def
 	grep -q "^eco test placement slew 1: 1 cells added, .* 1 re-placed" build/flow/eco/cell_moved.log
 	! ECO_MOVE_LIMIT=0 MOVE_CASE=aimed $(ECO_MOVED) | tee build/flow/eco/cell_moved_bound_0.log
 	grep -q "1 added cells stay beyond 0.0 um after re-placing: moved_buffer" build/flow/eco/cell_moved_bound_0.log
+	ECO_MOVE_LIMIT=0 MOVE_CASE=undone $(ECO_MOVED) | tee build/flow/eco/cell_undone.log
+	grep -q "^eco test placement slew 1: 0 cells added, .* 1 re-placed, 1 beyond the bound taken out again" build/flow/eco/cell_undone.log
 	! ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) MOVE_CASE=unplaced $(ECO_MOVED) | tee build/flow/eco/cell_unplaced.log
 	grep -q "1 added cells have no aimed point before legalizing: moved_buffer" build/flow/eco/cell_unplaced.log
 

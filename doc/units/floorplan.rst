@@ -1346,6 +1346,26 @@ legalizing can put a hold buffer far from its load (a ``buf_1`` 333 um from
 after the hold repair, mended if missed, hold read again, and the step fails
 on any slew, load, hold or router miss left.
 
+Every cell that the ECO stage adds is put down by its repair at a point of
+the repair's choosing and then legalized, with the old cells locked. Both
+ECO steps measure how far legalizing moved each added cell from that point,
+in their own rounds and in every legalization inside the combined repair
+(``flow/placement_check.tcl``). A cell moved more than 30 um
+(``ECO_MOVE_LIMIT``, about 11 rows) is placed again at the centre of the pins
+it connects to and legalized once more. If it still lies more than 30 um
+away, the step stops the flow when the round ends, unless the combined
+repair has taken the cell out again with a round that it undid. The bound
+lies well above what legalizing moved the added cells of the rounds that
+were kept, at most 6.2 um on the default draw and 0.0 um on the second draw
+(``fp-g``), and a cell past it has left the rows round its own pins, so the
+wire that its repair sized it for no longer holds. On the default draw the
+larger moves, 31 to 153 um, came only in a step of the combined repair that
+buffers macro pins where the rows are full, and the repair undid that step.
+``make check-eco-placement-moved`` aims a buffer into an SRAM on a routed
+database and sees the check place it again by its pins, fail on it with a
+bound of 0 um, pass at that bound once the buffer is taken out again, and
+fail on a buffer left without a place.
+
 Sign-off's antenna check and the router's own check compute the same ratios
 but not always the same diffusion credit. Where the wire leaves a macro input
 through a via inside the pin shape whose pad stands out of the pin by 40 nm
