@@ -635,6 +635,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not read
      - 0
      - 1.121
+   * - ``fp-g-1`` to ``fp-g-4`` (`fp_g.rst <fp_g.rst>`__)
+     - commits ``fd3df03`` to ``34fcd52``, release 1.2's settings; ``fp-g-2`` and ``fp-g-3`` second draw
+     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s
+     - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.153 after the ECO stage
+     - ``fp-g-2`` -0.117 after routing
+     - flow: ``fp-g-2`` +0.089, ``fp-g-4`` +0.106
+     - ``fp-g-2`` 11,829 tracks, 1,816 of them in gap W-W2 beside R3 after repair
+     - ``fp-g-2`` 126 (router, when stopped), ``fp-g-4`` 0 (router)
+     - not recorded
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -841,3 +850,14 @@ release 1.2: ``make signoff`` in a fresh clone of commit ``8edd534`` beside
 the locked copy of the testbench built the base byte for byte as ``fp-f-9``
 and gave SIGNOFF PASS for both revisions, the lock check passing in both,
 with every own check passing, in 85 minutes.
+
+``fp-g-1`` to ``fp-g-4`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
+how far legalizing moves its new cells, seen to fail on a buffer aimed into
+an SRAM at a bound of 0 um. As first committed it stopped the default draw
+on buffers of a step that the repair undid, and now it holds them to the
+end of the round; the default draw then built release 1.2's DEF again. The
+second draw still stops in the ECO stage: its slew repair's buffers stay where
+they were put, but their nets go 2,000 um round ``u_fft.u_delay4``, because
+the draw splits the FFT's tail round that macro and fills gap W-W2 beside R3
+with ``u_fft.u_twiddle8``, and a repeater on the way round did not restore
+the paths.

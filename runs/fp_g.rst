@@ -1,0 +1,181 @@
+fp-g-1 to fp-g-4: the ECO stage's placement check, and the second draw
+=======================================================================
+
+The ECO stage now measures how far legalizing moves each cell that it adds
+from the point that its repair chose, places a cell moved more than 30 um
+again at the centre of its pins, and stops the flow if the cell stays beyond
+(floorplan document, Routing and the ECO stage). These runs see the check
+fail on a bad input, take the second placement draw of release 1.2's
+settings to the ECO stage with it, and build the default draw again. All ran
+in the work build at 4 threads (4 for the router), one at a time, on
+commits ``fd3df03`` to ``34fcd52``.
+
+The second draw does not reach the GDS, and the check is not the cure for
+it. In ``fp-g-2`` the slew repair's 72 buffers landed exactly where the
+repair put them (largest move 0.0 um), and setup still fell from -0.060 to
+-1.799 ns, as in ``fp-f-10``. The path reads::
+
+   pin                                                    load      slew      delay
+   u_fft.u_twiddle8._1344_/Y (sky130_fd_sc_hd__inv_2)     0.014 pF  0.112 ns  0.129 ns
+   load_slew37600/X          (sky130_fd_sc_hd__buf_6)     0.048 pF  0.163 ns  0.282 ns
+   load_slew37650/X          (sky130_fd_sc_hd__buf_4)     0.377 pF  1.613 ns  1.112 ns
+   load_slew37651/A                                                 1.840 ns  0.487 ns (wire)
+                                                                    -1.799   slack (VIOLATED)
+
+Before the slew repair the same input was a ``clkinv_16`` driving 0.410 pF at
+0.366 ns, and the path met setup at +0.209 ns. The repair took the
+inverter down to an ``inv_2`` and buffered its loads by their pins, which
+span 328 um, but the router took the new ``buf_4``'s net 2,017 um round
+``u_fft.u_delay4``, as it had taken the old one. The detour is the cause,
+not the buffer's place.
+
+The detours come from the placement. The second draw puts 454 cells of
+``u_fft.u_twiddle8`` (of 1,154) into the gap between ``u_fft.u_delay2`` and
+``u_fft.u_delay4`` (gap W-W2 beside row R3, x 797 to 857 um, about 40 um of
+rows between the halos), counted on the routed database. The default draw's
+placement has none of them there, and the gap's 567 cells are mostly stage
+4, the delay line's control, ``u_fft.u_twiddle512`` and ``u_fft.u_twiddle2048``.
+Global routing counts 1,816 tracks over capacity in that gap beside R3 after
+its repair, the most of any region. On the routed database 23 signal nets
+run over 300 um and over three times their pins' half perimeter, 22 of them
+1,492 to 2,561 um long, and 17 of those have pins in or beside the gap both
+below and above row R3 (y 1,043 to 1,590 um). The FFT's tail is split round
+that macro. In the default draw's placement ``u_fft.u_twiddle8`` and
+``u_fft.u_stage10`` stand in the W2 slot below ``u_fft.u_delay4`` (median y
+500 and 471 um). In the second draw's routed layout ``u_fft.u_stage10``
+stands in channel C3 below the macro (median y 1,053 um),
+``u_fft.u_stage11`` in channel C4 above it (1,561 um), and
+``u_fft.u_twiddle8`` between them up the gap (median y 1,520 um, x 802 to
+850 um for 80% of its cells). At the start of the repair at
+global routing the worst endpoint was already
+``u_fft.u_twiddle8.sum_word[1][14]`` at -4.958 ns. This is the weak point that
+``mouth-1`` and the floorplan document (Unit places) name, where another
+draw raises congestion past what routes.
+
+A repeater on the way round does not help. The uncommitted
+``insert_detour_repeaters`` put a ``buf_8`` at the point of each detoured
+net's wire farthest from its pins, before each slew repair (``fp-g-3``,
+from a saved database of ``fp-g-2`` before its slew repair). The 22
+repeaters legalized within 13.4 um, but setup fell to -0.171 ns, because each
+half of the detour is still about 1,000 um (``detour37591`` drove 0.263 pF
+at 0.648 ns). The slew repair after it took setup to -1.810 ns again, and
+the setup repair's 391 cells left 837 router violations after 20 passes,
+so the run was stopped. The code is therefore not committed.
+
+The check did stop the default draw, though, as first committed. The
+combined repair's step that buffers macro pins where the rows are full moved
+four buffers 75 to 153 um, re-placing left them 69 to 160 um from their
+pins' centre, and the check raised inside the repair (``fp-g-4a``)::
+
+   eco placement combined 1: 4 added cells stay beyond 30.0 um after
+   re-placing: wire42391 86.6 um from its aimed point, 69.4 um from its pins' centre;
+   load_slew42433 101.9 um ...; load_slew42479 74.5 um ...; load_slew42480 152.7 um from
+   its aimed point, 159.9 um from its pins' centre
+
+The repair undoes that step anyway, since it left 4 pins over their slew or load limits, so
+commit ``9f7b61c`` holds such a cell until its round ends and stops the flow
+only if the cell is still in the database. The default draw then went
+through the ECO stage with 241 cells more and 6.2 um as the largest move of
+a kept round, and its final DEF is release 1.2's (``fp-g-4``).
+
+Bad input
+---------
+
+``fp-g-1`` is ``make check-eco-placement-moved PLACEMENT_DRAW=2`` on the
+routed database of ``fp-g-2``, and after ``9f7b61c`` the target ran again on
+the default draw's. The buffer aimed at the centre of ``u_fft.u_delay4``'s macro is legalized
+209.1 um away, comes back within 4.7 um of its pins at a bound of 30 um, and
+fails at a bound of 0 um::
+
+   eco test placement slew 1: moved_buffer36904 re-placed, 209.1 um from its aimed point, now 4.7 um from its pins' centre
+   eco test placement slew 1: 1 added cells stay beyond 0.0 um after re-placing: moved_buffer36904 209.1 um from its aimed point, 4.7 um from its pins' centre
+   eco test placement slew 1: 1 added cells have no aimed point before legalizing: moved_buffer36904
+
+On the default draw, with the case added in ``5882e18``::
+
+   eco test placement slew 1: 1 added cells stay beyond 0.0 um after re-placing: moved_buffer41982 212.3 um from its aimed point, 17.9 um from its pins' centre
+   eco test placement slew 1: 0 cells added, largest displacement 212.3 um (moved_buffer41982), 1 re-placed, 1 beyond the bound taken out again by the repair, 1 calls to the legalizer
+
+The target exited 0 both times.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - second draw
+     - ``fp-f-10`` (no check)
+     - ``fp-g-2`` (check)
+     - ``fp-g-3`` (check, detour repeaters)
+   * - after detailed routing: setup, TNS, hold (flow), misses, router violations
+     - -0.060 ns, -0.117 ns, +0.089 ns, 62, 0
+     - the same
+     - the same
+   * - combined repair
+     - not recorded
+     - rounds undone at -0.857, -1.011 and -1.372 ns; largest move 24.5 um
+     - as ``fp-g-2`` (saved database)
+   * - detour repeaters
+     - none
+     - none
+     - 22, largest move 13.4 um; setup -0.171 ns, 23 misses
+   * - slew repair 1: cells, largest move, setup, misses
+     - setup -1.799 ns
+     - 72, 0.0 um, -1.799 ns, 37
+     - 100, 0.0 um, -1.810 ns, 0
+   * - setup repair 1
+     - 17 router violations after 58 rounds, 26 shorts at extraction
+     - 544 cells, 871 nets routed again, 126 violations after 3 passes
+     - 391 cells, 671 nets, 10,421 violations falling to 837 after 20 passes
+   * - reached
+     - stopped in the ECO stage
+     - stopped by hand in the setup repair
+     - stopped by hand in the setup repair
+
+.. list-table::
+   :header-rows: 1
+
+   * - default draw
+     - ``fp-g-4a`` (check of ``fd3df03``)
+     - ``fp-g-4`` (check of ``9f7b61c``)
+   * - ECO stage before: setup, hold, misses, router violations
+     - +0.140 ns, +0.085 ns, 7, 0
+     - the same
+   * - combined repair
+     - stopped on 4 cells 75 to 153 um from their points
+     - 241 cells; 6 re-placed, the 4 beyond the bound in a step it undid
+   * - ECO stage after (and shift-mode hold)
+     - not reached
+     - +0.153 ns, +0.106 ns, 0 misses, 0 violations (shift hold +0.106 ns)
+   * - antenna stage
+     - not reached
+     - 2 diodes and buffers, 0 violations left
+   * - ``make final-timing``, func ss setup / hold, ff hold func / shift
+     - not reached
+     - +0.123 / +0.445 ns, +0.089 / +0.089 ns, as ``signoff-10``
+   * - final DEF sha256
+     - none
+     - ``442c55a6d6f4215729ee114bf1fbe5cffc17aeda574277e2449abe03d12184d1``
+
+The default draw's final DEF starts with ``442c55a6d6f42157``, the value that
+``signoff-10`` records for release 1.2's base, so no cell changed. The
+records hold only those 16 digits of it.
+
+.. image:: fp_g_2_units.png
+   :alt: routed layout of fp-g-2, each unit in its own colour; the FFT fills gap W-W2 beside row R3
+
+.. image:: fp_g_2_overflow.png
+   :alt: global-route overflow of fp-g-2 after the repair at global routing, heaviest in gap W-W2 beside row R3
+
+What was not run
+----------------
+
+The second draw has no final layout, so there is no final setup, hold,
+router DRC or antenna figure for it, and no ``make final-timing``. A region
+that holds the FFT's tail (stages 9 to 11 and ``u_fft.u_twiddle8``) in the
+W2 slot, where the default draw puts most of it, would address the cause,
+but was not tried: it changes the default draw's placement, which is release
+1.2's layout, and the floorplan check's unit table with it. ``fp-g-3`` ran the stage's steps from a saved
+database in a script of its own, not ``make eco``. No sign-off check ran on
+any of these layouts.
