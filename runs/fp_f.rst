@@ -225,9 +225,9 @@ extraction stopped on 26 shorts (RCX-0577), so the second draw of release
 1.2 does not reach the GDS. A rerun of that stage with a path report after
 the slew repair showed the cause of the -1.799 ns: the repair's new
 ``load_slew37650`` (buf_4) on ``u_fft.u_twiddle8``'s input path drives
-0.38 pF at 1.61 ns of slew, so legalizing put it far from its loads, as the
-shift-mode hold buffer of ``fp-f-8``; the ECO stage does not check how far
-legalizing moves its new cells. That rerun was stopped there.
+0.38 pF at 1.61 ns of slew. That rerun was stopped there. Legalizing had
+not moved that buffer; its net was routed 2,017 um round ``u_fft.u_delay4``
+for pins that span 328 um (``fp-g-2``, ``runs/fp_g.rst``).
 
 The respin on the balanced base
 -------------------------------
