@@ -635,14 +635,14 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not read
      - 0
      - 1.121
-   * - ``fp-g-1`` to ``fp-g-4`` (`fp_g.rst <fp_g.rst>`__)
-     - commits ``fd3df03`` to ``34fcd52``, release 1.2's settings; ``fp-g-2`` and ``fp-g-3`` second draw
-     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s
-     - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.153 after the ECO stage
+   * - ``fp-g-1`` to ``fp-g-5`` (`fp_g.rst <fp_g.rst>`__)
+     - commits ``fd3df03`` to ``2e0a7d3``, release 1.2's settings; ``fp-g-2``, ``fp-g-3`` and ``fp-g-5`` second draw, ``fp-g-5`` with an uncommitted region for the FFT's tail
+     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um
+     - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.123 and ``fp-g-5`` +0.279 (final timing)
      - ``fp-g-2`` -0.117 after routing
-     - flow: ``fp-g-2`` +0.089, ``fp-g-4`` +0.106
+     - flow, ff: ``fp-g-2`` +0.089; ``fp-g-4`` +0.089 and ``fp-g-5`` +0.023 (final timing)
      - ``fp-g-2`` 11,829 tracks, 1,816 of them in gap W-W2 beside R3 after repair
-     - ``fp-g-2`` 126 (router, when stopped), ``fp-g-4`` 0 (router)
+     - ``fp-g-2`` 126 (router, when stopped); ``fp-g-4`` and ``fp-g-5`` 0 (router)
      - not recorded
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
@@ -860,4 +860,6 @@ second draw still stops in the ECO stage: its slew repair's buffers stay where
 they were put, but their nets go 2,000 um round ``u_fft.u_delay4``, because
 the draw splits the FFT's tail round that macro and fills gap W-W2 beside R3
 with ``u_fft.u_twiddle8``, and a repeater on the way round did not restore
-the paths.
+the paths. Held in the W2 slot by a region of its own, which is not
+committed, the tail let the second draw reach the GDS, but only with the
+check's bound raised to 50 um and with one slew miss left (``fp-g-5``).

@@ -1,4 +1,4 @@
-fp-g-1 to fp-g-4: the ECO stage's placement check, and the second draw
+fp-g-1 to fp-g-5: the ECO stage's placement check, and the second draw
 =======================================================================
 
 The ECO stage now measures how far legalizing moves each cell that it adds
@@ -6,9 +6,10 @@ from the point that its repair chose, places a cell moved more than 30 um
 again at the centre of its pins, and stops the flow if the cell stays beyond
 (floorplan document, Routing and the ECO stage). These runs see the check
 fail on a bad input, take the second placement draw of release 1.2's
-settings to the ECO stage with it, and build the default draw again. All ran
+settings to the ECO stage with it, build the default draw again, and try
+the second draw with the FFT's tail held in its slot. All ran
 in the work build at 4 threads (4 for the router), one at a time, on
-commits ``fd3df03`` to ``34fcd52``.
+commits ``fd3df03`` to ``2e0a7d3``.
 
 The second draw does not reach the GDS, and the check is not the cure for
 it. In ``fp-g-2`` the slew repair's 72 buffers landed exactly where the
@@ -78,6 +79,35 @@ only if the cell is still in the database. The default draw then went
 through the ECO stage with 241 cells more and 6.2 um as the largest move of
 a kept round, and its final DEF is release 1.2's (``fp-g-4``).
 
+The FFT's tail in the W2 slot
+-----------------------------
+
+To test the cause, ``fp-g-5`` gave the FFT's tail a region of its own in a
+working state that is not committed: one more entry in
+``flow/unit_areas.tcl``, before the estimator's, that holds
+``u_fft.u_stage9`` to ``u_fft.u_stage11`` and ``u_fft.u_twiddle8`` in the
+W2 slot filled from the west. The second draw then placed none of
+``u_fft.u_twiddle8``'s 1,340 cells in gap W-W2 beside R3 and came out of
+detailed routing at setup +0.167 ns and hold +0.077 ns (flow), with 56 slew
+or load misses and no router violation.
+
+Its ECO stage stopped on the placement check. The combined repair kept
+three buffers that legalizing had moved 34.7 to 43.0 um, and placing them
+again at the centre of their pins made two of them worse::
+
+   eco placement combined 1: 3 added cells stay beyond 30.0 um after re-placing:
+   load_slew42987 34.7 um from its aimed point, 146.7 um from its pins' centre;
+   wire43060 38.6 um from its aimed point, 39.6 um from its pins' centre;
+   load_slew43071 43.0 um from its aimed point, 144.4 um from its pins' centre
+
+With ``ECO_MOVE_LIMIT=50`` on the command line, only to see the rest of the
+flow, the draw reached the GDS: setup +0.167 ns and hold +0.076 ns after the
+ECO stage, 0 router violations, the antenna stage mending 5 macro pins to
+0, and ``make final-timing`` read setup +0.279 ns at func ss and hold
++0.044 ns (func) and +0.023 ns (shift) at ff. One slew miss was left,
+``rebuffer26248/A`` at 0.89 ns against 0.75, which the ECO stage does not
+stop on. The final DEF's sha256 starts ``d8cdcdd6b8c72bc6``.
+
 Bad input
 ---------
 
@@ -108,30 +138,39 @@ Figures
      - ``fp-f-10`` (no check)
      - ``fp-g-2`` (check)
      - ``fp-g-3`` (check, detour repeaters)
+     - ``fp-g-5`` (FFT tail region, not committed)
    * - after detailed routing: setup, TNS, hold (flow), misses, router violations
      - -0.060 ns, -0.117 ns, +0.089 ns, 62, 0
      - the same
      - the same
+     - +0.167 ns, 0, +0.077 ns, 56, 0
    * - combined repair
      - not recorded
      - rounds undone at -0.857, -1.011 and -1.372 ns; largest move 24.5 um
      - as ``fp-g-2`` (saved database)
+     - three rounds kept, largest move 43.0 um; stopped by the check at 30 um,
+       104 cells more at 50 um
    * - detour repeaters
      - none
      - none
      - 22, largest move 13.4 um; setup -0.171 ns, 23 misses
+     - none
    * - slew repair 1: cells, largest move, setup, misses
      - setup -1.799 ns
      - 72, 0.0 um, -1.799 ns, 37
      - 100, 0.0 um, -1.810 ns, 0
+     - 36, 0.0 um, +0.145 ns, 3 (at 50 um)
    * - setup repair 1
      - 17 router violations after 58 rounds, 26 shorts at extraction
      - 544 cells, 871 nets routed again, 126 violations after 3 passes
      - 391 cells, 671 nets, 10,421 violations falling to 837 after 20 passes
+     - +0.167 ns; after the stage +0.167 / +0.076 ns, 1 miss, 0 violations
    * - reached
      - stopped in the ECO stage
      - stopped by hand in the setup repair
      - stopped by hand in the setup repair
+     - at 30 um stopped by the check; at 50 um the GDS, final-timing +0.279 ns
+       setup (func ss), +0.023 ns hold (shift ff)
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +207,26 @@ records hold only those 16 digits of it.
 .. image:: fp_g_2_overflow.png
    :alt: global-route overflow of fp-g-2 after the repair at global routing, heaviest in gap W-W2 beside row R3
 
+.. image:: fp_g_5_units.png
+   :alt: final layout of fp-g-5, the second draw with the FFT's tail held in the W2 slot, each unit in its own colour
+
 What was not run
 ----------------
 
-The second draw has no final layout, so there is no final setup, hold,
-router DRC or antenna figure for it, and no ``make final-timing``. A region
-that holds the FFT's tail (stages 9 to 11 and ``u_fft.u_twiddle8``) in the
-W2 slot, where the default draw puts most of it, would address the cause,
-but was not tried: it changes the default draw's placement, which is release
-1.2's layout, and the floorplan check's unit table with it. ``fp-g-3`` ran the stage's steps from a saved
+The second draw of the committed flow has no final layout, so there is no
+final setup, hold, router DRC or antenna figure for it. The FFT tail's
+region of ``fp-g-5`` is not committed: it changes the default draw's
+placement, which is release 1.2's layout, and neither the default draw with
+it nor the floorplan check's unit table was run, and it still left one slew
+miss. ``fp-g-5`` reached the GDS only with the bound raised to 50 um on the
+command line.
+
+Weaknesses found: the bound of 30 um stops a layout on moves of 35 to 43 um
+in rounds that the combined repair kept after reading their timing on the
+routed wires (``fp-g-5``), and placing such a cell at the centre of its pins
+can put it farther away, when that centre lies under a macro or in full rows
+(146.7 um for ``load_slew42987``). The check then fails where the first
+place was the better one. The ECO stage itself does not stop on a slew or
+load miss that it leaves. ``fp-g-3`` ran the stage's steps from a saved
 database in a script of its own, not ``make eco``. No sign-off check ran on
 any of these layouts.
