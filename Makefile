@@ -39,6 +39,11 @@ export FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS
 # release 1.1's +0.136 ns and never fall under +0.100 ns.
 ECO_SETUP_TARGET ?= $(if $(filter balanced,$(CLOCK_STRUCTURE)),0.15,0)
 export ECO_SETUP_TARGET
+# Farthest in um that legalizing may move a cell that the ECO stage adds from the point that its
+# repair chose, before the cell is placed again at the centre of its pins; one that stays beyond
+# stops the flow (floorplan document, Routing and the ECO stage)
+ECO_MOVE_LIMIT ?= 30
+export ECO_MOVE_LIMIT
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -56,7 +61,8 @@ REPORT = STAGE_DIR=$(CURDIR)/$(dir $@) $(PNR_RUN) flow/report_stage.tcl
 .PHONY: all synth floorplan place cts grt route eco final spares clocks check-floorplan check-floorplan-moved \
   check-floorplan-thin-band check-floorplan-unit-moved check-floorplan-south-pin-moved check-slack \
   wire-demand grid-drop check-route check-power early equivalence image ci-flow signoff signoff-base signoff-respin power-sources \
-  antenna antenna-report-test clock-sink-map clock-levels check-clock-mouths check-clock-mouths-moved FORCE
+  antenna antenna-report-test clock-sink-map clock-levels check-clock-mouths check-clock-mouths-moved \
+  check-eco-placement-moved FORCE
 all: final
 
 # Stamps: a stage is redone when the content of its inputs changes, not their dates. Each stamp
@@ -72,7 +78,7 @@ PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/reset_t
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_equal_depth.tcl flow/clock_plan.py flow/gap_mouths.tcl flow/clock_balanced.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/placement_check.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
 SYNTH_SETTINGS = $(if $(SYNTH_LATE_DERATE),SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE))
@@ -80,7 +86,7 @@ export SYNTH_LATE_DERATE
 FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
-ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET)
+ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT)
 $(STAMPS)/%.hash: FORCE
 	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:
@@ -306,6 +312,23 @@ check-clock-mouths-moved: build/flow/final/ofdr_combiner.def
 	IN_ODB=$(BASE_ODB) OUT_ODB=$(CURDIR)/build/flow/final/clock_in_mouth.odb $(PNR_RUN) tests/move_clock_cell.tcl
 	! STAGE_ODB=$(CURDIR)/build/flow/final/clock_in_mouth.odb $(PNR_RUN) flow/check_clock_mouths.tcl | tee build/flow/final/clock_in_mouth.txt
 	grep -q "^FAIL clock_mouth: 1 clock cells" build/flow/final/clock_in_mouth.txt
+
+# The ECO stage's placement check on the routed database with one new buffer aimed into an SRAM: it
+# must place the buffer again by its pins and pass, fail on it with a bound of 0 um but pass at that
+# bound once the buffer is taken out again, and fail on a new buffer that has no place before
+# legalizing
+ECO_MOVED = STAGE_ODB=$(RESULTS)/5_3_fillcell.odb $(PNR_RUN) tests/eco_cell_moved.tcl
+check-eco-placement-moved: build/flow/route/ofdr_combiner.def
+	mkdir -p build/flow/eco
+	ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) MOVE_CASE=aimed $(ECO_MOVED) | tee build/flow/eco/cell_moved.log
+	grep -q "^eco test placement slew 1: moved_buffer[0-9]* re-placed" build/flow/eco/cell_moved.log
+	grep -q "^eco test placement slew 1: 1 cells added, .* 1 re-placed" build/flow/eco/cell_moved.log
+	! ECO_MOVE_LIMIT=0 MOVE_CASE=aimed $(ECO_MOVED) | tee build/flow/eco/cell_moved_bound_0.log
+	grep -q "1 added cells stay beyond 0.0 um after re-placing: moved_buffer" build/flow/eco/cell_moved_bound_0.log
+	ECO_MOVE_LIMIT=0 MOVE_CASE=undone $(ECO_MOVED) | tee build/flow/eco/cell_undone.log
+	grep -q "^eco test placement slew 1: 0 cells added, .* 1 re-placed, 1 beyond the bound taken out again" build/flow/eco/cell_undone.log
+	! ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) MOVE_CASE=unplaced $(ECO_MOVED) | tee build/flow/eco/cell_unplaced.log
+	grep -q "1 added cells have no aimed point before legalizing: moved_buffer" build/flow/eco/cell_unplaced.log
 
 # Negative slack at placement fails unless signoff/pending lists it
 check-slack: build/flow/place/ofdr_combiner.def

@@ -653,6 +653,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - ``g125-final-2``: 19,683 tracks, 1 gcell edge short
      - not read after the ECO stage
      - 0.909 (synthesis)
+   * - ``fp-g-1`` to ``fp-g-5`` (`fp_g.rst <fp_g.rst>`__)
+     - commits ``fd3df03`` to ``2e0a7d3``, release 1.2's settings; ``fp-g-2``, ``fp-g-3`` and ``fp-g-5`` second draw, ``fp-g-5`` with an uncommitted region for the FFT's tail
+     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um
+     - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.123 and ``fp-g-5`` +0.279 (final timing)
+     - ``fp-g-2`` -0.117 after routing
+     - flow, ff: ``fp-g-2`` +0.089; ``fp-g-4`` +0.089 and ``fp-g-5`` +0.023 (final timing)
+     - ``fp-g-2`` 11,829 tracks, 1,816 of them in gap W-W2 beside R3 after repair
+     - ``fp-g-2`` 126 (router, when stopped); ``fp-g-4`` and ``fp-g-5`` 0 (router)
+     - not recorded
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -867,3 +876,16 @@ period shrinks in every unit, with paths 20 to 38 cells deep.
 the grade's RTL changes, the first attempt at 8.0 ns, took detailed routing
 from -1.733 to -0.419 ns, but the ECO stage could not close the rest on the
 grade's crowded wires and failed on router shorts.
+
+``fp-g-1`` to ``fp-g-4`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
+how far legalizing moves its new cells, seen to fail on a buffer aimed into
+an SRAM at a bound of 0 um. As first committed it stopped the default draw
+on buffers of a step that the repair undid, and now it holds them to the
+end of the round; the default draw then built release 1.2's DEF again. The
+second draw still stops in the ECO stage: its slew repair's buffers stay where
+they were put, but their nets go 2,000 um round ``u_fft.u_delay4``, because
+the draw splits the FFT's tail round that macro and fills gap W-W2 beside R3
+with ``u_fft.u_twiddle8``, and a repeater on the way round did not restore
+the paths. Held in the W2 slot by a region of its own, which is not
+committed, the tail let the second draw reach the GDS, but only with the
+check's bound raised to 50 um and with one slew miss left (``fp-g-5``).
