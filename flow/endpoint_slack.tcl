@@ -2,7 +2,9 @@
 # endpoint with its startpoint and logic depth (cells on the path, buffers counted apart), for
 # sorting endpoints by unit and path class (flow/endpoint_classes.py). One session, one corner.
 #   ENDPOINT_ODB     database to time
-#   ENDPOINT_SPEF    parasitics; absent, they are estimated from placement (flow/layer_rc.tcl)
+#   ENDPOINT_SPEF    parasitics; absent, they are estimated (flow/layer_rc.tcl)
+#   ENDPOINT_PARASITICS  the estimate without SPEF: placement (the default, ideal clocks) or
+#                    global_routing (a database after global routing, propagated clocks)
 #   ENDPOINT_SDC     constraints; sign-off's functional mode (scan_en held low) is set
 #   ENDPOINT_CORNER  Liberty corner, such as ss_100C_1v60
 #   ENDPOINT_BOUND   endpoints with less slack than this are written
@@ -20,24 +22,33 @@ foreach lib [glob $::env(PROJECT_ROOT)/build/lib/sky130_sram_*.lib] {
 }
 read_db $::env(ENDPOINT_ODB)
 set ::SIGNOFF_MODE 1
-set routed [expr {[info exists ::env(ENDPOINT_SPEF)] && $::env(ENDPOINT_SPEF) ne ""}]
-if {$routed} {
+if {[info exists ::env(ENDPOINT_SPEF)] && $::env(ENDPOINT_SPEF) ne ""} {
+  set source "spef"
+} elseif {[info exists ::env(ENDPOINT_PARASITICS)] && $::env(ENDPOINT_PARASITICS) ne ""} {
+  set source $::env(ENDPOINT_PARASITICS)
+} else {
+  set source "placement"
+}
+if {$source ni {spef placement global_routing}} {
+  error "endpoint_slack.tcl: ENDPOINT_PARASITICS is $source"
+}
+if {$source ne "placement"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ENDPOINT_SDC)
-if {$routed} {
+# Ideal clocks at placement, as in the flow
+if {$source ne "placement"} {
   set_propagated_clock [all_clocks]
+}
+if {$source eq "spef"} {
   read_spef $::env(ENDPOINT_SPEF)
-  set source "spef"
 } else {
-  # Ideal clocks, as at placement in the flow
   set layer_rc_corners [list $rc_corner]
   source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
   if {[llength [get_cells -quiet -hierarchical *] ] == 0} {
     error "endpoint_slack.tcl: no cells in $::env(ENDPOINT_ODB)"
   }
-  estimate_parasitics -placement
-  set source "placement"
+  estimate_parasitics -$source
 }
 
 set bound $::env(ENDPOINT_BOUND)
