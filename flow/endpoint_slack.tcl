@@ -76,9 +76,11 @@ foreach end $ends {
     }
   }
   set start [$end startpoint]
+  # A bound set by set_max_delay has no capturing clock.
+  set edge [$end target_clk_edge]
+  set clock [expr {$edge eq "NULL" ? "none" : [get_name [$edge clock]]}]
   puts $report [format "%.4f %s %s %s %d %d" [expr {[$end slack] * 1e9}] \
-    [get_full_name [$end endpoint]] [get_full_name $start] \
-    [get_name [[$end target_clk_edge] clock]] $cells $buffers]
+    [get_full_name [$end endpoint]] [get_full_name $start] $clock $cells $buffers]
 }
 close $report
 puts "endpoint_slack: [llength $ends] endpoints below $bound ns"
