@@ -21,7 +21,7 @@ ss_100C_1v60 with scan_en held low (placement with ideal clocks, global route
 with propagated clocks and ``ENDPOINT_PARASITICS=global_routing``) and sorted
 by ``flow/endpoint_classes.py``. The reference is commit ``eac2234`` (the
 grade's RTL at ``9f13c9b`` with the new unit bench). The unit bench
-(``make -f tb/units/twiddle32.mk``) and ``make g125-bench`` passed on every
+(on the branch) and ``make g125-bench`` passed on every
 committed step.
 
 Placement
@@ -162,3 +162,12 @@ would keep the stage together, and a form with fewer partial products (the
 three real products of the reference, in carry-save form) were not tried.
 Detailed routing, the clock tree's timing and hold were not looked at, and the
 unit bench was not added to continuous integration.
+
+Decision
+--------
+
+The grade keeps the twiddle 32 of ``9f13c9b``. The restructured stage is
+not merged: its 36,000 um2 more for the two IFFTs put the grade's start
+utilization, already 61.8% on the base's outline, past what global routing
+can carry. Its RTL, unit bench and these runs stay on the branch
+``g125-twiddle32`` of the work that made them, which did not land.
