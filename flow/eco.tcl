@@ -85,6 +85,19 @@ source $::env(ECO_REPAIR)
 eco_placement::end_round
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more"
 
+# The repair undoes a round that leaves timing worse, but the router's leftovers of the last round
+# can stay: on g125-final-2 the extraction then stopped on 30 shorts. The router runs again over
+# what is left, twice at most, and the stage stops if anything is still left.
+set left [violations $drc_report]
+for {set pass 1} {$pass <= 2 && $left > 0} {incr pass} {
+  puts "eco: $left router violations after the repair, routing again"
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  set left [violations $drc_report]
+}
+if {$left > 0} {
+  error "eco.tcl: $left router violations left after the repair"
+}
+
 # Hold at the fast corner on its own min extraction. The repair above extracts the max rules for
 # both corners, which time the fast corner's clock wires heavier than sign-off does and shift the
 # mean clock arrival that the port budgets count from.
