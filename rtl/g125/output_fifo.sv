@@ -13,7 +13,7 @@ module output_fifo #(
   input  logic        rst_n,
 
   // datapath
-  input  logic        issue,
+  input  logic        reader_ready,
   output logic        read_allow,
   input  logic        write,
   input  logic [31:0] write_data,
@@ -68,13 +68,16 @@ module output_fifo #(
   assign count = count_q - COUNT_WIDTH'(taken);
   assign used = used_q - COUNT_WIDTH'(taken);
   assign used_issued = used + COUNT_WIDTH'(1);
-  assign used_next = issue ? used_issued : used;
+  // The reader issues a word when it is ready and has credit. The next state
+  // is picked by read_allow last and by the reader's ready flag before it, not
+  // by their product, which the reader forms too: that keeps the credit test
+  // from crossing the die and back in one cycle.
+  assign used_next = read_allow ? (reader_ready ? used_issued : used) : used;
 
   // used < DEPTH: credit whatever the pins did, or credit once they took a word
   assign read_allow = credit_q | (credit_if_taken_q & ready_credit_q);
 
-  // The issue comes from across the die, so the flags are formed for both
-  // of its values (index 1 with a word issued) and it only picks one.
+  // flags for both values of the issue, index 1 with a word issued
   assign avail_next = count != '0;
   assign room_next = {used_issued < COUNT_WIDTH'(DEPTH), used < COUNT_WIDTH'(DEPTH)};
   assign edge_next = {used_issued == COUNT_WIDTH'(DEPTH), used == COUNT_WIDTH'(DEPTH)};
@@ -101,8 +104,9 @@ module output_fifo #(
       head_q <= head;
       count_q <= count + COUNT_WIDTH'(write);
       used_q <= used_next;
-      credit_q <= issue ? credit_next[1] : credit_next[0];
-      credit_if_taken_q <= issue ? credit_if_taken_next[1] : credit_if_taken_next[0];
+      credit_q <= read_allow ? (reader_ready ? credit_next[1] : credit_next[0]) : credit_next[0];
+      credit_if_taken_q <= read_allow ? (reader_ready ? credit_if_taken_next[1] : credit_if_taken_next[0])
+                                      : credit_if_taken_next[0];
       avail_q <= avail_next;
       ready_q <= out_ready;
       ready_credit_q <= out_ready;

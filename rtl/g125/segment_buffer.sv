@@ -37,6 +37,7 @@ module segment_buffer #(
 
   // read stream
   input  logic                           read_allow,
+  output logic                           read_ready,
   output logic                           read_valid,
   output logic                           read_first,
   output logic                           read_zero,
@@ -293,6 +294,7 @@ module segment_buffer #(
     end
   end
 
+  assign read_ready = reader_ready;
   assign read_valid = issue;
   assign read_first = read_word == 5'd0;
   assign read_slot = read_segment[2:0];

@@ -32,6 +32,7 @@ module segment_compare_tb #(
   logic [2:0]  coefficient_slot [2];
   logic [7:0]  slot_accepted [2];
   logic        read_allow [2];
+  logic        read_ready;
   logic        read_valid [2];
   logic        read_first [2];
   logic        read_zero [2];
@@ -59,7 +60,7 @@ module segment_compare_tb #(
     .a_re (spec_data[15:0]), .a_im (spec_data[31:16]), .b_re (spec_data[47:32]), .b_im (spec_data[63:48]),
     .coefficient_start (coefficient_start[0]), .coefficient_slot (coefficient_slot[0]),
     .coefficient_ready (coefficient_ready), .slot_accepted (slot_accepted[0]),
-    .read_allow (read_allow[0]), .read_valid (read_valid[0]), .read_first (read_first[0]),
+    .read_allow (read_allow[0]), .read_ready (read_ready), .read_valid (read_valid[0]), .read_first (read_first[0]),
     .read_zero (read_zero[0]), .read_slot (read_slot[0]), .read_last (read_last[0]),
     .read_a_re (read_a_re[0]), .read_a_im (read_a_im[0]), .read_b_re (read_b_re[0]), .read_b_im (read_b_im[0]),
     .sweep_drop (sweep_drop[0]), .segment_zero (segment_zero[0])
@@ -67,7 +68,7 @@ module segment_compare_tb #(
 
   output_fifo #(.DEPTH(6)) u_grade_fifo (
     .clk (clk), .rst_n (rst_n),
-    .issue (read_valid[0]), .read_allow (read_allow[0]),
+    .reader_ready (read_ready), .read_allow (read_allow[0]),
     .write (word_valid[0][DATAPATH-1]), .write_data (datapath_word[31:0]), .write_last (word_last[0][DATAPATH-1]),
     .out_data (out_data[0]), .out_valid (out_valid[0]), .out_last (out_last[0]), .out_ready (out_ready),
     .delivered (delivered[0])
