@@ -68,10 +68,11 @@ module output_fifo #(
   assign count = count_q - COUNT_WIDTH'(taken);
   assign used = used_q - COUNT_WIDTH'(taken);
   assign used_issued = used + COUNT_WIDTH'(1);
+
   // The reader issues a word when it is ready and has credit. The next state
   // is picked by read_allow last and by the reader's ready flag before it, not
-  // by their product, which the reader forms too: that keeps the credit test
-  // from crossing the die and back in one cycle.
+  // by their product, which the reader forms too, so that the credit test does
+  // not cross the die and back in one cycle.
   assign used_next = read_allow ? (reader_ready ? used_issued : used) : used;
 
   // used < DEPTH: credit whatever the pins did, or credit once they took a word

@@ -3,12 +3,7 @@
 // when its slot is free, zero-filled when its sweep has started to leave, and
 // otherwise the whole sweep is dropped. The reader sends the segments to the
 // combiner in order, each once its coefficients are ready and the output FIFO
-// has room, and frees a slot with the read of its last word. The input
-// register also holds the segment's slot as one bit of eight and the slots
-// that a drop of its sweep would free, so that the writer's tests of the slot
-// flags need no decoder. read_allow comes from the output FIFO across the die,
-// so every register that a read changes has its next value formed for both
-// outcomes, and the read only picks one of the two.
+// has room, and frees a slot with the read of its last word.
 module segment_buffer #(
   parameter int SAMPLE_WIDTH = 16
 ) (
@@ -162,6 +157,8 @@ module segment_buffer #(
     in_index <= spec_index;
     in_word_a <= {16'(a_im), 16'(a_re)};
     in_word_b <= {16'(b_im), 16'(b_re)};
+    // The slot as one bit of eight and the slots that a drop would free, so
+    // that the writer's tests of the slot flags need no decoder
     in_slot <= 8'h01 << spec_segment[2:0];
     in_earlier_slots <= (spec_segment >= 5'd8) ? 8'hff : (8'h01 << spec_segment[2:0]) - 8'h01;
   end
@@ -255,7 +252,8 @@ module segment_buffer #(
   assign read_zero = zero_segments[read_segment];
   assign read_release = (at_segment_end & ~read_zero) ? (8'h01 << read_segment[2:0]) : 8'h00;
 
-  // next values without and with a read in this cycle
+  // Next values without and with a read in this cycle. read_allow comes from
+  // the output FIFO across the die, so the read only picks one of the two.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       sweeps_next[r] = sweeps + 2'(start) - 2'(drop_by_read[r]) - 2'(r == 1 && at_sweep_end);
