@@ -66,7 +66,6 @@ module segment_buffer #(
   logic [31:0] in_word_a;
   logic [31:0] in_word_b;
   logic [7:0]  in_slot;
-  logic [7:0]  in_earlier_slots;
   logic        after_last;
 
   // writer
@@ -80,6 +79,7 @@ module segment_buffer #(
   logic        zero_fill;
   logic        drop;
   logic        start;
+  logic [7:0]  earlier_slots;
   logic [7:0]  drop_release [2];
   logic        segment_write;
   logic        write;
@@ -157,10 +157,8 @@ module segment_buffer #(
     in_index <= spec_index;
     in_word_a <= {16'(a_im), 16'(a_re)};
     in_word_b <= {16'(b_im), 16'(b_re)};
-    // The slot as one bit of eight and the slots that a drop would free, so
-    // that the writer's tests of the slot flags need no decoder
+    // the slot as one bit of eight, so that the test of its flag needs no decoder
     in_slot <= 8'h01 << spec_segment[2:0];
-    in_earlier_slots <= (spec_segment >= 5'd8) ? 8'hff : (8'h01 << spec_segment[2:0]) - 8'h01;
   end
 
   // judgement of a segment by its first word
@@ -182,8 +180,9 @@ module segment_buffer #(
 
   // A dropped sweep owns the slots of the segments before the one judged, all
   // eight from segment 8 on.
-  assign drop_release[0] = drop_by_read[0] ? in_earlier_slots : 8'h00;
-  assign drop_release[1] = drop_by_read[1] ? in_earlier_slots : 8'h00;
+  assign earlier_slots = (in_segment >= 5'd8) ? 8'hff : (8'h01 << in_segment[2:0]) - 8'h01;
+  assign drop_release[0] = drop_by_read[0] ? earlier_slots : 8'h00;
+  assign drop_release[1] = drop_by_read[1] ? earlier_slots : 8'h00;
 
   assign write = in_valid & (in_first ? accept : segment_write);
 
