@@ -67,15 +67,12 @@ set east_c3 [list $column_x1(E) [lindex $channel_c3_e 1] [$core xMax] [lindex $c
 # The combiner reads both spectra across the full width of the E2 slot and writes the output FIFO
 # at the east pins, so it takes the slot from the east. The estimator's state port faces C1 of E2,
 # and its weights go to the combiner, so it takes that channel, the gap beside the W2 slot, the
-# rest of the E2 slot and then the W2 slot from the east. The FFT's tail, which reads u_fft.u_delay5
-# and writes u_fft.u_delay4, takes the W2 slot from the west first: left free, a placement draw split
-# it round u_fft.u_delay4 and filled gap W-W2 beside R3 with its eighth-turn multiplier, whose nets
-# the router then took 2,000 um round the macro (fp-g-2, g125-final-2). The output FIFO sits at the
-# east pins in C3. IFFT A, IFFT B and the rest of the FFT take the rest.
+# rest of the E2 slot and then the W2 slot from the east, whose west part is left to the FFT tail
+# that reads u_fft.u_delay5 and writes u_fft.u_delay4 there. The output FIFO sits at the east pins
+# in C3. IFFT A, IFFT B and the FFT take the rest.
 set unit_areas [list \
   resampler {u_resampler.* u_input.*} {} [list [list $west_strip south] [list $channel_c2_w west]] \
   combiner {u_combiner.*} {u_combiner.u_output_fifo.*} [list [list $slot_e2 east]] \
-  fft_tail {u_fft.u_stage9.* u_fft.u_stage10.* u_fft.u_stage11.* u_fft.u_twiddle8.*} {} [list [list $slot_w2 west]] \
   estimator {u_estimator.*} {} [list [list $channel_c1_e2 west] [list $gap_w2_e2 south] [list $slot_e2 west] \
     [list $slot_w2 east]] \
   output_fifo {u_combiner.u_output_fifo.*} {} [list [list $east_c3 south] [list $channel_c3_e east]]]
