@@ -230,3 +230,23 @@ place was the better one. The ECO stage itself does not stop on a slew or
 load miss that it leaves. ``fp-g-3`` ran the stage's steps from a saved
 database in a script of its own, not ``make eco``. No sign-off check ran on
 any of these layouts.
+
+fp-g-6: the FFT's tail region on the default draw
+-------------------------------------------------
+
+To see whether the region of ``fp-g-5`` could become the default, it was
+committed (``9283bd1``) and both draws were built again at 4 threads. The
+default draw came out of detailed routing at setup +0.048 ns, hold
++0.080 ns, 82 slew or load misses and no router violation, and its ECO stage
+stopped on the placement check::
+
+   eco placement combined 1: 5 added cells stay beyond 30.0 um after re-placing:
+   load_slew41942 41.9 um from its aimed point, 136.2 um from its pins' centre;
+   load_slew41950 31.3 um from its aimed point, 254.5 um from its pins' centre; ...
+
+The second draw stopped there too, on the three buffers of ``fp-g-5``. With
+the tail in the W2 slot the slot's rows are full, so the buffers that the
+combined repair puts beside the FFT's delay macros land 31 to 42 um away.
+The same region made the 125 MHz grade fail global routing (``g125-final-3``).
+The region was taken out again (``a1e20c4``), so release 1.2's default layout
+stands, and the second draw stays open.

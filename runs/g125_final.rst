@@ -1,4 +1,4 @@
-g125-final-0 to g125-final-2: the grade's RTL to detailed routing at 8.0 ns
+g125-final-0 to g125-final-3: the grade's RTL to detailed routing at 8.0 ns
 ==========================================================================
 
 These runs take the 125 MHz grade through the layout with release 1.2's
@@ -91,3 +91,25 @@ multiplier and the unpack products need shorter stages; the resampler's
 taps and the slot release from the output FIFO need a restructure; the ECO
 stage must not fail on the grade's crowded wires. Not checked on any of
 these runs: hold at ff beyond the flow's report, the antenna check, sign-off.
+
+g125-final-3: the FFT's tail in a region of its own
+---------------------------------------------------
+
+The second attempt at 8.0 ns went at placement. ``g125-final-2`` lost
+0.352 ns on the FFT's eighth-turn multiplier, whose stage 10 register sat in
+gap W-W2 and whose net the router took round the macro, the cause that
+``fp-g-2`` found on the base's second draw. With the FFT's tail (stages 9
+to 11 and the multiplier) held in the W2 slot (commit ``9283bd1``), the
+grade's placement put the FFT at -0.045 ns, against -0.493 ns before, but
+``u_ifft_b`` stayed at -0.959 ns and ``u_unpack`` at -0.919 ns, and global
+routing failed::
+
+   [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill,
+   up to 224% near (855.6, 1642.2) um. With 6272 tracks over 115% and 271 gcell
+   edges short of free tracks ...
+   [ERROR GRT-0232] Routing congestion too high.
+
+The W2 slot, which the estimator also fills from the east, could not take
+the tail on top of the grade's 7.2% more cell area, and the FFT's other
+stages crowded the north end of gap W-W2 instead. The region was taken out
+again (``a1e20c4``).
