@@ -413,7 +413,6 @@ module ofdr_combiner #(
   logic                coefficient_ready;
   logic [7:0]          slot_accepted;
   logic                read_allow;
-  logic                read_ready;
   logic                read_valid;
   logic                read_first;
   logic                read_zero;
@@ -446,7 +445,6 @@ module ofdr_combiner #(
     .coefficient_ready (coefficient_ready),
     .slot_accepted     (slot_accepted),
     .read_allow        (read_allow),
-    .read_ready        (read_ready),
     .read_valid        (read_valid),
     .read_first        (read_first),
     .read_zero         (read_zero),
@@ -474,7 +472,6 @@ module ofdr_combiner #(
     .coefficient_ready (coefficient_ready),
     .slot_accepted     (slot_accepted),
     .read_allow        (read_allow),
-    .read_ready        (read_ready),
     .read_valid        (read_valid),
     .read_first        (read_first),
     .read_zero         (read_zero),

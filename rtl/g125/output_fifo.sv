@@ -1,11 +1,10 @@
 // Output FIFO and the east stream registers, on the free-running clock.
-// out_ready feeds only its own two registers and the load enable of the pin
+// out_ready feeds only its own register and the load enable of the pin
 // registers, so the FIFO learns of a take one cycle after the edge. Its
 // pointers are therefore kept as of the last cycle and corrected by that
 // take, and the credit count tells the reader how many more words it may
-// send into the datapath. The credit test is registered as two flags, one for
-// either outcome of the last edge, and a copy of the out_ready register picks
-// between them, so that read_allow is one gate from the registers.
+// send into the datapath. The credit test is kept as two flags of the
+// registered count, so that read_allow is two gates from the registers.
 module output_fifo #(
   parameter int DEPTH = 6
 ) (
@@ -13,7 +12,7 @@ module output_fifo #(
   input  logic        rst_n,
 
   // datapath
-  input  logic        reader_ready,
+  input  logic        issue,
   output logic        read_allow,
   input  logic        write,
   input  logic [31:0] write_data,
@@ -35,9 +34,8 @@ module output_fifo #(
   logic [POINTER_WIDTH-1:0] head_q;
   logic [COUNT_WIDTH-1:0]   count_q;
   logic [COUNT_WIDTH-1:0]   used_q;
-  logic                     credit_q;
-  logic                     credit_if_taken_q;
-  logic                     ready_credit_q;
+  logic                     room_q;
+  logic                     edge_q;
   logic                     avail_q;
   logic                     ready_q;
   logic                     valid_d;
@@ -48,12 +46,6 @@ module output_fifo #(
   logic [COUNT_WIDTH-1:0]   count;
   logic [COUNT_WIDTH-1:0]   used;
   logic [COUNT_WIDTH-1:0]   used_next;
-  logic [COUNT_WIDTH-1:0]   used_issued;
-  logic                     avail_next;
-  logic [1:0]               room_next;
-  logic [1:0]               edge_next;
-  logic [1:0]               credit_next;
-  logic [1:0]               credit_if_taken_next;
   logic                     load;
   logic                     refill;
   logic [32:0]              head_word;
@@ -67,23 +59,10 @@ module output_fifo #(
   assign head = taken ? next_entry(head_q) : head_q;
   assign count = count_q - COUNT_WIDTH'(taken);
   assign used = used_q - COUNT_WIDTH'(taken);
-  assign used_issued = used + COUNT_WIDTH'(1);
+  assign used_next = used + COUNT_WIDTH'(issue);
 
-  // The reader issues a word when it is ready and has credit. The next state
-  // is picked by read_allow last and by the reader's ready flag before it, not
-  // by their product, which the reader forms too, so that the credit test does
-  // not cross the die and back in one cycle.
-  assign used_next = read_allow ? (reader_ready ? used_issued : used) : used;
-
-  // used < DEPTH: credit whatever the pins did, or credit once they took a word
-  assign read_allow = credit_q | (credit_if_taken_q & ready_credit_q);
-
-  // flags for both values of the issue, index 1 with a word issued
-  assign avail_next = count != '0;
-  assign room_next = {used_issued < COUNT_WIDTH'(DEPTH), used < COUNT_WIDTH'(DEPTH)};
-  assign edge_next = {used_issued == COUNT_WIDTH'(DEPTH), used == COUNT_WIDTH'(DEPTH)};
-  assign credit_next = room_next | (edge_next & {2{avail_next & ~out_valid}});
-  assign credit_if_taken_next = edge_next & {2{avail_next}};
+  // used < DEPTH, from room_q = (used_q < DEPTH) and edge_q = (used_q == DEPTH)
+  assign read_allow = room_q | (edge_q & taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,9 +70,8 @@ module output_fifo #(
       head_q <= '0;
       count_q <= '0;
       used_q <= '0;
-      credit_q <= 1'b1;
-      credit_if_taken_q <= 1'b0;
-      ready_credit_q <= 1'b0;
+      room_q <= 1'b1;
+      edge_q <= 1'b0;
       avail_q <= 1'b0;
       ready_q <= 1'b0;
       valid_d <= 1'b0;
@@ -105,12 +83,10 @@ module output_fifo #(
       head_q <= head;
       count_q <= count + COUNT_WIDTH'(write);
       used_q <= used_next;
-      credit_q <= read_allow ? (reader_ready ? credit_next[1] : credit_next[0]) : credit_next[0];
-      credit_if_taken_q <= read_allow ? (reader_ready ? credit_if_taken_next[1] : credit_if_taken_next[0])
-                                      : credit_if_taken_next[0];
-      avail_q <= avail_next;
+      room_q <= used_next < COUNT_WIDTH'(DEPTH);
+      edge_q <= used_next == COUNT_WIDTH'(DEPTH);
+      avail_q <= count != '0;
       ready_q <= out_ready;
-      ready_credit_q <= out_ready;
       valid_d <= out_valid;
       last_d <= out_last;
     end
@@ -166,7 +142,7 @@ module output_fifo #(
     else $error("%m: FIFO pointer past the last entry");
 
   credit_flags: assert property (@(posedge clk) disable iff (!rst_n)
-    read_allow == (used < COUNT_WIDTH'(DEPTH)))
+    room_q == (used_q < COUNT_WIDTH'(DEPTH)) && edge_q == (used_q == COUNT_WIDTH'(DEPTH)))
     else $error("%m: credit flags disagree with the count");
 
   credit_covers_words: assert property (@(posedge clk) disable iff (!rst_n)

@@ -3,10 +3,8 @@
 // exact sums and looks up the window coefficient of k[4:0], and a three-stage
 // scaled_product per output multiplies, rounds and halves. Latency is four
 // cycles, and the clock runs only while a pair is in the pipeline. Each
-// product takes its sum and the window coefficient unregistered and holds them
-// in registers of its own (the sum twice and the coefficient as Booth digits),
-// since one register for all four products drove too many multiplier inputs to
-// meet the 8.0 ns clock.
+// product has a coefficient register of its own, since one register for all
+// four drove too many multiplier inputs to meet the 8.0 ns clock.
 module unpack #(
   parameter int SAMPLE_WIDTH = 16
 ) (
@@ -43,6 +41,10 @@ module unpack #(
   logic [4:0]            position;
   logic [4:0]            next_position;
   logic [15:0]           window;
+  logic [15:0]           coefficient_a_re;
+  logic [15:0]           coefficient_a_im;
+  logic [15:0]           coefficient_b_re;
+  logic [15:0]           coefficient_b_im;
   logic signed [W:0]     sum_a_re;
   logic signed [W:0]     sum_a_im;
   logic signed [W:0]     sum_b_re;
@@ -107,58 +109,60 @@ module unpack #(
     endcase
   end
 
-  // channel sums, registered in the products
-  assign sum_a_re = z_re + y_re;
-  assign sum_a_im = z_im - y_im;
-  assign sum_b_re = z_im + y_im;
-  assign sum_b_im = y_re - z_re;
+  // channel sums
+  always_ff @(posedge gated_clk) begin
+    sum_a_re <= z_re + y_re;
+    sum_a_im <= z_im - y_im;
+    sum_b_re <= z_im + y_im;
+    sum_b_im <= y_re - z_re;
+    coefficient_a_re <= window;
+    coefficient_a_im <= window;
+    coefficient_b_re <= window;
+    coefficient_b_im <= window;
+  end
 
   // windowed products, saturated where a difference can reach full scale
   scaled_product #(
-    .IN_WIDTH     (W + 1),
-    .OUT_WIDTH    (W),
-    .SATURATE     (1'b0),
-    .EARLY_INPUTS (1'b1)
+    .IN_WIDTH  (W + 1),
+    .OUT_WIDTH (W),
+    .SATURATE  (1'b0)
   ) u_product_a_re (
     .clk         (gated_clk),
     .value       (sum_a_re),
-    .coefficient ({1'b0, window}),
+    .coefficient ({1'b0, coefficient_a_re}),
     .result      (a_re)
   );
 
   scaled_product #(
-    .IN_WIDTH     (W + 1),
-    .OUT_WIDTH    (W),
-    .SATURATE     (1'b1),
-    .EARLY_INPUTS (1'b1)
+    .IN_WIDTH  (W + 1),
+    .OUT_WIDTH (W),
+    .SATURATE  (1'b1)
   ) u_product_a_im (
     .clk         (gated_clk),
     .value       (sum_a_im),
-    .coefficient ({1'b0, window}),
+    .coefficient ({1'b0, coefficient_a_im}),
     .result      (a_im)
   );
 
   scaled_product #(
-    .IN_WIDTH     (W + 1),
-    .OUT_WIDTH    (W),
-    .SATURATE     (1'b0),
-    .EARLY_INPUTS (1'b1)
+    .IN_WIDTH  (W + 1),
+    .OUT_WIDTH (W),
+    .SATURATE  (1'b0)
   ) u_product_b_re (
     .clk         (gated_clk),
     .value       (sum_b_re),
-    .coefficient ({1'b0, window}),
+    .coefficient ({1'b0, coefficient_b_re}),
     .result      (b_re)
   );
 
   scaled_product #(
-    .IN_WIDTH     (W + 1),
-    .OUT_WIDTH    (W),
-    .SATURATE     (1'b1),
-    .EARLY_INPUTS (1'b1)
+    .IN_WIDTH  (W + 1),
+    .OUT_WIDTH (W),
+    .SATURATE  (1'b1)
   ) u_product_b_im (
     .clk         (gated_clk),
     .value       (sum_b_im),
-    .coefficient ({1'b0, window}),
+    .coefficient ({1'b0, coefficient_b_im}),
     .result      (b_im)
   );
 
