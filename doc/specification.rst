@@ -433,33 +433,22 @@ then mended unit by unit:
    * - combiner
      - -0.854 ns, spectrum read to dot product
      - restructure
-     - dot products in carry-save form, one carry chain in the last stage
-   * - segment release
-     - -0.196 ns routed, output FIFO to ``slot_full`` (``g125-final-2``)
-     - restructure
-     - the output FIFO keeps its credit flags for either outcome of the last
-       edge, so ``read_allow`` is one gate from registers; the segment
-       buffer forms each register's next value with and without a read and
-       sends its reader's ready flag, so the read only picks
+     - dot products in carry-save form, one carry chain in the last stage;
+       the output FIFO keeps its credit test as two registered flags
    * - unpack window
      - -0.729 ns, coefficient to product
      - restructure
-     - each product registers its value twice and its coefficient as radix-4
-       digits, a cycle ahead in place of unpack's own registers, and takes
-       three carry-save levels in its first stage
+     - one coefficient register for each of the four products
    * - resampler taps
      - -0.320 ns
      - placement
      - synthesis for 8.0 ns, and the unit's region spills from the west strip
        into channel C2 of column W where its cells outgrow the strip
    * - FFT twiddle multipliers
-     - -0.177 ns; the eighth-turn multiplier -0.352 ns routed
-       (``g125-final-2``)
+     - -0.177 ns
      - restructure
      - the twiddle product takes two carry-save levels in its first step, four
-       in the second and the final add with saturation in the third; the
-       eighth-turn multiplier takes three levels in its first step, where it
-       took five, and splits its final add between the second and third
+       in the second and the final add with saturation in the third
    * - FFT butterflies and delays, SRAM reads
      - pass
      - none
