@@ -1,5 +1,5 @@
-g125-final-0 to g125-final-3: the grade's RTL to detailed routing at 8.0 ns
-==========================================================================
+g125-final-0 to g125-final-4: the grade's RTL to detailed routing at 8.0 ns
+===========================================================================
 
 These runs take the 125 MHz grade through the layout with release 1.2's
 settings (``CLOCK_STRUCTURE=balanced GAP_MOUTH_DEPTH=45 BAND_ROWS=kept``,
@@ -113,3 +113,32 @@ The W2 slot, which the estimator also fills from the east, could not take
 the tail on top of the grade's 7.2% more cell area, and the FFT's other
 stages crowded the north end of gap W-W2 instead. The region was taken out
 again (``a1e20c4``).
+
+g125-final-4: more RTL for the remaining paths
+----------------------------------------------
+
+Three more changes went at the paths that ``g125-final-2`` left: the unpack
+products took their value and coefficient a cycle early and registered the
+coefficient as radix-4 digits, the eighth-turn multiplier moved two of its
+five carry-save levels into its second step, and the segment release was
+taken to one gate from registers. Each was bit-exact against the respin's
+module in a comparison bench that failed on a broken copy, and the locked
+respin bench passed. At placement on their own branches the unpack products
+went from -0.373 to +0.066 ns, the multiplier's steps to +0.003 ns and
+better, and the slot paths to +0.814 ns. A restructured twiddle 32 (record
+``g125-tw32``) and a carry-save resampler (+12,400 um2) were tried on
+branches too and not taken, for their area.
+
+Together the three took the grade from 908,503 to 919,883 um2 of cells and
+from 17,698 to 18,331 flops, and global routing failed at default threads::
+
+   [WARNING GRT-9012] 7% of the die asks for more than detailed routing can fill,
+   up to 560% near (855.6, 1435.2) um. With 11602 tracks over 115% and 4226 gcell
+   edges short of free tracks ...
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Placement put ``u_ifft_b`` at -2.430 ns (butterfly 1 to butterfly 2). On the
+base's outline the grade starts at 62%, and 1.3% more cell area moved the
+FFT and IFFT B into the north of gap W-W2 beyond what its tracks carry. The
+changes were taken out again (``7bb1056``); their RTL and benches stay on the
+branches of the work that made them, which did not land.
