@@ -644,18 +644,27 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not routed
      - not routed
      - 0.870 (synthesis)
-   * - ``g125-final-0`` to ``g125-final-2`` (`g125_final.rst <g125_final.rst>`__)
-     - the grade's RTL as it stood, ``g125-final-2`` commit ``9f13c9b``
-     - detailed routing; ECO stage stopped (0, 1) or failed on shorts (2)
+   * - ``g125-final-0`` to ``g125-final-4`` (`g125_final.rst <g125_final.rst>`__)
+     - the grade's RTL as it stood, ``g125-final-2`` commit ``9f13c9b``; ``g125-final-3`` with the FFT's tail in a region (``9283bd1``), ``g125-final-4`` with three more RTL changes
+     - detailed routing; ECO stage stopped (0, 1) or failed on shorts (2); global routing failed on congestion (3, 4)
      - ``g125-final-2``: -0.419 after detailed routing, -2.418 at global routing
      - ``g125-final-2``: -11.0
      - ``g125-final-2``: +0.095 (flow, ff)
      - ``g125-final-2``: 19,683 tracks, 1 gcell edge short
      - not read after the ECO stage
      - 0.909 (synthesis)
-   * - ``fp-g-1`` to ``fp-g-5`` (`fp_g.rst <fp_g.rst>`__)
+   * - ``g125-tw32`` (`g125_twiddle32.rst <g125_twiddle32.rst>`__)
+     - the grade's RTL of ``9f13c9b`` with twiddle 32 rebuilt, on a branch that did not land
+     - placement; global routing failed on congestion
+     - placement: twiddle 32 above +1.0 ns; ``u_unpack`` -0.381
+     - not kept
+     - not read
+     - 35,185 to 59,470 tracks (failed)
+     - not routed
+     - about 0.945 (synthesis)
+   * - ``fp-g-1`` to ``fp-g-6`` (`fp_g.rst <fp_g.rst>`__)
      - commits ``fd3df03`` to ``2e0a7d3``, release 1.2's settings; ``fp-g-2``, ``fp-g-3`` and ``fp-g-5`` second draw, ``fp-g-5`` with an uncommitted region for the FFT's tail
-     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um
+     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um; ``fp-g-6`` (the tail's region committed, both draws) stopped in the ECO stage's placement check
      - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.123 and ``fp-g-5`` +0.279 (final timing)
      - ``fp-g-2`` -0.117 after routing
      - flow, ff: ``fp-g-2`` +0.089; ``fp-g-4`` +0.089 and ``fp-g-5`` +0.023 (final timing)
@@ -872,12 +881,19 @@ with every own check passing, in 85 minutes.
 the frozen design at the grade's 8.0 ns misses by about the 1.09 ns that the
 period shrinks in every unit, with paths 20 to 38 cells deep.
 
-``g125-final-0`` to ``g125-final-2`` (`g125_final.rst <g125_final.rst>`__):
+``g125-final-0`` to ``g125-final-4`` (`g125_final.rst <g125_final.rst>`__):
 the grade's RTL changes, the first attempt at 8.0 ns, took detailed routing
 from -1.733 to -0.419 ns, but the ECO stage could not close the rest on the
-grade's crowded wires and failed on router shorts.
+grade's crowded wires and failed on router shorts. The second attempt, the
+FFT's tail in a region of its own, and three more RTL changes each made
+global routing fail: the grade starts at 62% on the base's outline and has
+no room for more cell area or a denser W2 slot.
 
-``fp-g-1`` to ``fp-g-4`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
+``g125-tw32`` (`g125_twiddle32.rst <g125_twiddle32.rst>`__): a twiddle 32
+with radix-4 digits and carry-save sums met 8.0 ns at placement, but its
+36,000 um2 more made global routing fail, so it was not taken.
+
+``fp-g-1`` to ``fp-g-6`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
 how far legalizing moves its new cells, seen to fail on a buffer aimed into
 an SRAM at a bound of 0 um. As first committed it stopped the default draw
 on buffers of a step that the repair undid, and now it holds them to the
@@ -889,3 +905,6 @@ with ``u_fft.u_twiddle8``, and a repeater on the way round did not restore
 the paths. Held in the W2 slot by a region of its own, which is not
 committed, the tail let the second draw reach the GDS, but only with the
 check's bound raised to 50 um and with one slew miss left (``fp-g-5``).
+Committed, the region stopped both draws in the placement check, since the
+full W2 slot made legalizing move buffers 31 to 42 um (``fp-g-6``), and it was
+taken out again.
