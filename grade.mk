@@ -181,3 +181,32 @@ $(G125)/estimator_bad/%/result:
 	grep -h -m 1 "^MISMATCH" $(@D)/grade_run_*.log; \
 	test $$failed -eq $(words $(G125_ESTIMATOR_BAD_WIDTHS))
 	mv $@.log $@
+
+# Shortest sample period at which the grade's final layout meets setup at ss in functional mode:
+# the grade's functional constraints with the period and every bound drawn from it set to each
+# candidate in turn, from 8.0 ns up in steps of 0.05 ns, on the final-timing extraction. The
+# first period that meets setup is written; none up to the base's 9.09 ns fails the target.
+G125_PERIOD := $(G125)/period
+G125_FINAL_ODB = $(abspath $(G125_ROOT))/build/flow/results/sky130hd/ofdr_combiner/base/6_final.odb
+.PHONY: g125-shortest-period
+g125-shortest-period: $(G125_ROOT)/design.json
+	$(MAKE) --no-print-directory -C $(G125_ROOT) final-timing $(G125_SETTINGS)
+	rm -rf $(G125_PERIOD)
+	mkdir -p $(G125_PERIOD)
+	@for step in $$(seq 0 22); do \
+	  period=$$(python3 -c "print(f'{8.0 + 0.05 * $$step:.2f}')"); \
+	  sdc=$(G125_PERIOD)/func_$$period.sdc; \
+	  sed -e "s/-period 8\.0 /-period $$period /" -e "s/0\.25 \* 8\.0}/0.25 * $$period}/" \
+	    -e "s/^set_max_delay 8\.0 /set_max_delay $$period /" constraints/func_g125.sdc > $$sdc; \
+	  test $$(grep -c -- "$$period" $$sdc) -eq 5 || { echo "g125-shortest-period: $$sdc lacks the period"; exit 1; }; \
+	  log=$(G125_PERIOD)/timing_$$period.log; \
+	  FINAL_ODB=$(G125_FINAL_ODB) FINAL_CORNER=ss_100C_1v60 FINAL_MODE=func_$$period SIGNOFF_MODE=func \
+	    FINAL_SPEF=$(abspath $(G125_ROOT))/build/timing/base/max.spef FINAL_SDC=$(CURDIR)/$$sdc \
+	    FINAL_TIMING_REPORT=$(CURDIR)/$(G125_PERIOD)/slack.txt $(PNR_RUN) flow/final_timing.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
+	  tail -n 1 $(G125_PERIOD)/slack.txt; \
+	  if awk '{ exit !($$4 >= 0) }' <<< "$$(tail -n 1 $(G125_PERIOD)/slack.txt)"; then \
+	    echo "g125-shortest-period: setup met at ss from $$period ns" | tee $(G125_PERIOD)/shortest.txt; exit 0; \
+	  fi; \
+	done; \
+	echo "g125-shortest-period: setup missed at ss up to 9.10 ns"; exit 1
