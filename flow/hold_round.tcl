@@ -50,6 +50,24 @@ proc repair_routed {drc_report repair} {
   puts "[lindex $repair 0]: [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+  # Shorts that the router leaves stop the next extraction (g125-final-5, the second draw at 8
+  # threads), so it runs again over what is left, twice at most
+  for {set pass 1} {$pass <= 2 && [drc_count $drc_report] > 0} {incr pass} {
+    puts "[lindex $repair 0]: [drc_count $drc_report] router violations left, routing again"
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  }
+}
+
+# Violations in a router report
+proc drc_count {report} {
+  if {![file exists $report]} {
+    error "hold_round.tcl: no router report $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line -nocase {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
 }
 
 proc repair_hold_routed {drc_report} {
