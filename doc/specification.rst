@@ -401,7 +401,7 @@ the base, so that it drops into the same place on the chip. Its RTL is the
 respin's with the files of ``rtl/g125/`` in place of those of the same name,
 so the frozen RTL and its netlist stay as they are. Every result at the
 ports is bit-exact with the respin, and every cycle count inside the units
-is unchanged, but for the two registers below that the ports can see.
+is unchanged, but for the one register below that the ports can see.
 
 Each unit was timed at 8.0 ns on release 1.2's routed base and at placement
 before any change (runs ``g125-survey`` and ``g125-place-0``). Every unit
@@ -419,11 +419,10 @@ then mended unit by unit:
      - change in the grade
    * - reset release
      - recovery into ``u_ifft_a``, -0.947 ns routed (``g125-final-0``)
-     - pipeline stage
-     - each unit's reset is released by a flop of its own
-       (``u_release_<unit>``) one cycle after the synchronizer, placed at the
-       middle of the unit's reset pins, with a buffer tree behind it where
-       the unit has 80 or more
+     - placement
+     - the base's synchronizer at the middle of the reset pins with its
+       buffer tree; a release flop for each unit, one cycle later, was tried
+       and taken out (see below)
    * - IFFTs
      - -1.302 ns, twiddle 32 of ``u_ifft_b``
      - restructure
@@ -466,15 +465,20 @@ then mended unit by unit:
 Ports
 ~~~~~
 
-Two changes reach the ports, both by one ``clk_sample`` cycle:
+One change reaches the ports. SWEEPS_DELIVERED and SWEEPS_DROPPED count an
+event one ``clk_sample`` cycle after it. A counter read returns the count at
+some instant between its address phase and its completion in every
+revision, so the change is not seen by software.
 
-* The sample domain leaves reset on the third ``clk_sample`` edge after
-  ``rst_sample_n`` rises, where the base and the respin leave it on the
-  second. ``rst_sample_n`` must still be held low for at least four cycles.
-* SWEEPS_DELIVERED and SWEEPS_DROPPED count an event one cycle after it. A
-  counter read returns the count at some instant between its address phase
-  and its completion in every revision, so the change is not seen by
-  software.
+A release flop for each unit, one cycle after the synchronizer, took the
+reset's recovery paths off the die-wide release net, but it made the sample
+domain leave reset on the third ``clk_sample`` edge after ``rst_sample_n``
+rises. The locked bench releases the reset for two rising edges during
+bring-up and asserts it again, so that flops behind closed clock gates see
+a falling edge of their reset. With the release flops that edge never came,
+and at sign-off's first seed the FFT's delay controls stayed unreset (the
+wrapper's assertion ``no_write_under_read`` failed in every run at 8.0 ns).
+The grade therefore keeps the base's two-edge release.
 
 The latencies from the input ports to the output stream, the estimator's
 cycles and the throughput are those of the respin. The reference model
