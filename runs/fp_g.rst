@@ -250,3 +250,21 @@ combined repair puts beside the FFT's delay macros land 31 to 42 um away.
 The same region made the 125 MHz grade fail global routing (``g125-final-3``).
 The region was taken out again (``a1e20c4``), so release 1.2's default layout
 stands, and the second draw stays open.
+
+fp-g-7: the second draw at 8 threads, routing again
+---------------------------------------------------
+
+The release run builds at the default of 8 threads, so the second draw was
+rebuilt from synthesis at 8 threads with the ECO stage's new passes, which
+route again over what a repair's route leaves (``730d515``). Placement,
+routing and the ECO stage's first steps came out as in ``fp-g-2``: setup
+-0.060 ns after detailed routing, the slew repair's 72 buffers moved 0.0 um,
+setup -1.799 ns after it. The setup repair's 544 cells left 17 router violations,
+which one more pass cleared, and setup -0.994 ns. The second slew repair's
+26 buffers then left 67, which two more passes took to 57 and 26 before the
+extraction stopped on the shorts (RCX-0577). The second draw therefore still has no
+GDS. Its cause stands as ``fp-g-2`` found it: the draw fills gap W-W2 beside
+R3 with the FFT's eighth-turn multiplier, and the nets that the repairs
+touch there go 2,000 um round ``u_fft.u_delay4``. Holding the tail out of the
+gap moves the default draw too (``fp-g-6``), so the fix needs a new sign-off
+of the base and the respin, which this stop did not reach.

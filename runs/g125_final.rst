@@ -1,5 +1,5 @@
-g125-final-0 to g125-final-4: the grade's RTL to detailed routing at 8.0 ns
-===========================================================================
+g125-final-0 to g125-final-6: the grade's layouts at 8.0 ns
+===========================================================
 
 These runs take the 125 MHz grade through the layout with release 1.2's
 settings (``CLOCK_STRUCTURE=balanced GAP_MOUTH_DEPTH=45 BAND_ROWS=kept``,
@@ -142,3 +142,79 @@ base's outline the grade starts at 62%, and 1.3% more cell area moved the
 FFT and IFFT B into the north of gap W-W2 beyond what its tracks carry. The
 changes were taken out again (``7bb1056``); their RTL and benches stay on the
 branches of the work that made them, which did not land.
+
+g125-final-5: the ECO stage routing again over what it leaves
+-------------------------------------------------------------
+
+The third attempt went at the flow. ``g125-final-2``'s ECO stage had failed
+because a repair's route left shorts that stopped the next extraction, so
+the stage now routes again over router violations after the combined repair
+(``7ae29e5``) and after each of its repairs on the routed wires, twice at
+most (``730d515``). On ``g125-final-2``'s RTL at 8 threads the layout came out
+of global and detailed routing as before (-2.418 and -0.419 ns). In the ECO
+stage the combined repair added 34 cells, and the slew repair's route left
+17 violations, which two more passes took to 9 and then 4::
+
+   [WARNING DRT-9910] 17 violations are left after 13 rounds; this call does not close the route.
+   repair_design: 17 router violations left, routing again
+   [WARNING DRT-9910] 9 violations are left after 5 rounds; this call does not close the route.
+   repair_design: 9 router violations left, routing again
+   [WARNING DRT-9910] 4 violations are left after 5 rounds; this call does not close the route.
+   [ERROR RCX-0577] 25 faults of the layout; no parasitics are kept.
+
+The crowded wires round gap W-W2 leave the router no room for the slew
+repair's new nets, and each pass only moves the knots. The base's second
+draw, rebuilt at 8 threads with the same passes, ended the same way (67,
+then 57 violations; ``fp-g-7``).
+
+g125-func-1 and g125-func-2: sign-off's function checks
+-------------------------------------------------------
+
+``signoff run signoff/ofdr_combiner_g125.toml --only
+lock,design,bench,coverage,mutants`` on the grade's RTL of ``g125-final-5``
+failed every bench run (``g125-func-1``)::
+
+   [12444000] %Error: sram_512x32.sv:59: Assertion failed in ofdr_combiner_respin_tb.dut.u_fft.u_delay2.no_write_under_read
+
+The bench releases the sample reset for two rising edges during bring-up
+and asserts it again, so that every flop behind a closed clock gate sees its
+reset fall. The grade's release flops, one cycle after the synchronizer,
+never rose in that pulse, so the units' resets never fell, and at sign-off's
+first seed the FFT's delay controls started unreset. The project's own run
+of the same bench (``make g125-bench``) had passed at other random starts,
+and the respin's RTL passes sign-off's bench at 8.0 ns. The release flops
+were taken out (``a14a3ca``); the grade keeps the base's two-edge release and
+its recovery path at 8.0 ns is open again.
+
+Without them (``g125-func-2``) lock, design, bench (16 of 16) and coverage
+pass, and mutants fail: 25 of 30 drawn over all modules caught (83.3%,
+against 85), with survivors in the grade's dot product and accumulator
+copies, ifft32's ``out_valid``, the sample registers' snapshot handshake and
+the input stage's tag, and in control logic survivors in the weight queue,
+``u_ifft_a``'s clock enable and the FFT's ``out_first``. The draw comes from
+the grade's own text. The locked bench can take no better test, so the miss
+is listed in signoff/pending.
+
+g125-final-6: the grade without the release flops
+-------------------------------------------------
+
+With the release flops out, the grade's placement changed, and global
+routing failed on congestion at the north of gap W-W2::
+
+   [INFO GRT-9038] Overflow: 34647 tracks on 18232 gcell edges, 1838 edges short of tracks.
+   [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill,
+   up to 503% near (855.6, 1449.0) um ...
+   [ERROR GRT-0232] Routing congestion too high.
+
+Global routing failed at the same place in ``g125-final-3``, ``-4`` and
+``-6`` and in the runs of ``g125-tw32``, on changes of 0.1% to 4% of cell
+area. The grade
+stays open: its RTL holds the changes of ``g125-final-2`` without the release
+flops, no layout of it reaches the GDS, and the best figure is
+``g125-final-2``'s -0.419 ns after detailed routing, on a layout whose reset
+release the bench does not accept. The shortest period at which a grade
+layout meets setup was not measured, since no grade layout has a final
+database. What limits the grade is room: at 61.8% start utilization on the
+base's outline, the FFT, IFFT B and the estimator crowd the north of gap
+W-W2, and each fix of a remaining path costs cell area that global routing
+there cannot carry.
