@@ -421,6 +421,31 @@ floorplan, and the respin on that base. What the chip connects to:
   hold at the fast corner +0.089 ns (+0.095), in the respin +0.124 and
   +0.089 ns (+0.136 and +0.025).
 
+125 MHz grade
+-------------
+
+The 125 MHz grade (``ofdr_combiner_g125``) is the respin's function built for
+a sample clock of 8.0 ns, for a front end at 125 MSPS. It is meant to drop
+into the block's place on the chip: the same top module, outline, macro grid,
+pins, pin order, layers and supply straps as the base, which its floorplan
+check holds to release 1.2's. What the chip would see differently:
+
+- Clock: ``clk_sample`` at 125 MHz (8.0 ns). ``hclk`` stays at 50 MHz. Every
+  crossing and asynchronous-input bound of the grade's constraints is one
+  sample period, 8.0 ns.
+- Ports: the latencies, the budgets and the reset sequence are the
+  respin's. SWEEPS_DELIVERED and SWEEPS_DROPPED count each event one sample
+  cycle later, which a counter read does not show, as the specification's
+  section '125 MHz grade' explains.
+- Power, IR drop, clock arrivals and timing models: not yet measured, since
+  no layout of the grade has reached the GDS.
+
+The grade is not signed off. Three attempts at 8.0 ns left it open, with the
+best layout at -0.419 ns of setup after detailed routing (``g125-final-2``)
+and none through the ECO stage, so there are no hand-off views of it.
+``make handoff-g125`` would build them in ``build/handoff/g125/``, with the
+same files as the base's, once the grade has a final layout.
+
 What is not signed off
 ----------------------
 
