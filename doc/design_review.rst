@@ -779,3 +779,41 @@ error in the arithmetic or the cycle timing. Its findings are E1 to E14.
        top bit. The powers are the respin's file, which the grade does not
        replace, so their comment stays.
      - none (comments)
+
+Findings of the 125 MHz grade's sign-off runs
+---------------------------------------------
+
+Sign-off's function checks on the grade's RTL (``g125-func-1`` and
+``g125-func-2``) found two more faults, which the project's own runs had not
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A release flop for each unit, one cycle after the reset synchronizer,
+       made the sample domain leave reset on the third edge. The locked
+       bench releases the reset for two rising edges at bring-up, so the
+       units' resets never rose and never fell, and at sign-off's first seed
+       the FFT's delay controls behind their closed clock gate started
+       unreset: ``no_write_under_read`` failed in all 12 runs at 8.0 ns.
+       ``make g125-bench`` had passed at other random starts.
+     - serious
+     - The release flops are out; the grade keeps the base's two-edge
+       release, and its recovery path at 8.0 ns is open with the grade.
+     - sign-off's bench, 16 of 16 (``g125-func-2``), in CI
+   * - G2
+     - Sign-off's mutants, drawn from the grade's own text, catch 25 of 30
+       over all modules (85% needed). Survivors lie in the grade's dot
+       product and accumulator, ifft32's ``out_valid``, the sample
+       registers' snapshot handshake and the input stage's tag.
+     - serious
+     - Open: tb/ is the locked copy, so the bench that sign-off runs can
+       take no better test. Listed in signoff/pending.
+     - none yet
