@@ -87,12 +87,17 @@ puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more"
 
 # The repair undoes a round that leaves timing worse, but the router's leftovers of the last round
 # can stay: on g125-final-2 the extraction then stopped on 30 shorts. The router runs again over
-# what is left, twice at most, and the stage stops if anything is still left.
+# what is left while each pass clears some, six times at most, and the stage stops if anything is
+# still left.
 set left [violations $drc_report]
-for {set pass 1} {$pass <= 2 && $left > 0} {incr pass} {
+for {set pass 1} {$pass <= 6 && $left > 0} {incr pass} {
   puts "eco: $left router violations after the repair, routing again"
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  set before $left
   set left [violations $drc_report]
+  if {$left >= $before} {
+    break
+  }
 }
 if {$left > 0} {
   error "eco.tcl: $left router violations left after the repair"

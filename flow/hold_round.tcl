@@ -51,11 +51,18 @@ proc repair_routed {drc_report repair} {
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
-  # Shorts that the router leaves stop the next extraction (g125-final-5, the second draw at 8
-  # threads), so it runs again over what is left, twice at most
-  for {set pass 1} {$pass <= 2 && [drc_count $drc_report] > 0} {incr pass} {
-    puts "[lindex $repair 0]: [drc_count $drc_report] router violations left, routing again"
+  # Shorts that the router leaves stop the next extraction, so it runs again over what is left
+  # while each pass still clears some, six times at most: on g125-final-5 two passes took 17 to 9
+  # and 4, and on the second draw at 8 threads 67 to 57 and 26 (fp-g-7)
+  set left [drc_count $drc_report]
+  for {set pass 1} {$pass <= 6 && $left > 0} {incr pass} {
+    puts "[lindex $repair 0]: $left router violations left, routing again"
     detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    set before $left
+    set left [drc_count $drc_report]
+    if {$left >= $before} {
+      break
+    }
   }
 }
 
