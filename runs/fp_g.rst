@@ -268,3 +268,14 @@ R3 with the FFT's eighth-turn multiplier, and the nets that the repairs
 touch there go 2,000 um round ``u_fft.u_delay4``. Holding the tail out of the
 gap moves the default draw too (``fp-g-6``), so the fix needs a new sign-off
 of the base and the respin, which this stop did not reach.
+
+fp-g-8: the default draw on the changed ECO stage
+-------------------------------------------------
+
+The default draw was built again at 8 threads on the flow of commit
+``1d27c15`` (the ECO stage routing again over what its repairs leave, and
+the FFT tail's region taken out). Its ECO stage found setup +0.140 ns, hold
++0.085 ns, 7 slew or load misses and no router violation, left setup
++0.153 ns, hold +0.106 ns and no miss, and the final DEF's sha256 starts
+``442c55a6d6f4215729ee``, release 1.2's. The extra routing passes never
+ran, since no repair left a violation.
