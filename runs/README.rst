@@ -644,9 +644,9 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not routed
      - not routed
      - 0.870 (synthesis)
-   * - ``g125-final-0`` to ``g125-final-4`` (`g125_final.rst <g125_final.rst>`__)
-     - the grade's RTL as it stood, ``g125-final-2`` commit ``9f13c9b``; ``g125-final-3`` with the FFT's tail in a region (``9283bd1``), ``g125-final-4`` with three more RTL changes
-     - detailed routing; ECO stage stopped (0, 1) or failed on shorts (2); global routing failed on congestion (3, 4)
+   * - ``g125-final-0`` to ``g125-final-6``, ``g125-func-1``, ``g125-func-2`` (`g125_final.rst <g125_final.rst>`__)
+     - the grade's RTL as it stood, ``g125-final-2`` commit ``9f13c9b``; ``g125-final-3`` with the FFT's tail in a region (``9283bd1``), ``g125-final-4`` with three more RTL changes, ``g125-final-5`` with the ECO stage routing again, ``g125-final-6`` without the release flops; the func runs are sign-off's function checks
+     - detailed routing; ECO stage stopped (0, 1) or failed on shorts (2, 5); global routing failed on congestion (3, 4, 6); sign-off's bench failed (func-1), mutants 25 of 30 (func-2)
      - ``g125-final-2``: -0.419 after detailed routing, -2.418 at global routing
      - ``g125-final-2``: -11.0
      - ``g125-final-2``: +0.095 (flow, ff)
@@ -662,9 +662,9 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 35,185 to 59,470 tracks (failed)
      - not routed
      - about 0.945 (synthesis)
-   * - ``fp-g-1`` to ``fp-g-6`` (`fp_g.rst <fp_g.rst>`__)
+   * - ``fp-g-1`` to ``fp-g-8`` (`fp_g.rst <fp_g.rst>`__)
      - commits ``fd3df03`` to ``2e0a7d3``, release 1.2's settings; ``fp-g-2``, ``fp-g-3`` and ``fp-g-5`` second draw, ``fp-g-5`` with an uncommitted region for the FFT's tail
-     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um; ``fp-g-6`` (the tail's region committed, both draws) stopped in the ECO stage's placement check
+     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um; ``fp-g-6`` (the tail's region committed, both draws) stopped in the ECO stage's placement check; ``fp-g-7`` (second draw, 8 threads) stopped on router shorts; ``fp-g-8`` (default, 8 threads) GDS, release 1.2's DEF
      - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.123 and ``fp-g-5`` +0.279 (final timing)
      - ``fp-g-2`` -0.117 after routing
      - flow, ff: ``fp-g-2`` +0.089; ``fp-g-4`` +0.089 and ``fp-g-5`` +0.023 (final timing)
@@ -881,7 +881,7 @@ with every own check passing, in 85 minutes.
 the frozen design at the grade's 8.0 ns misses by about the 1.09 ns that the
 period shrinks in every unit, with paths 20 to 38 cells deep.
 
-``g125-final-0`` to ``g125-final-4`` (`g125_final.rst <g125_final.rst>`__):
+``g125-final-0`` to ``g125-final-6`` (`g125_final.rst <g125_final.rst>`__):
 the grade's RTL changes, the first attempt at 8.0 ns, took detailed routing
 from -1.733 to -0.419 ns, but the ECO stage could not close the rest on the
 grade's crowded wires and failed on router shorts. The second attempt, the
@@ -893,7 +893,7 @@ no room for more cell area or a denser W2 slot.
 with radix-4 digits and carry-save sums met 8.0 ns at placement, but its
 36,000 um2 more made global routing fail, so it was not taken.
 
-``fp-g-1`` to ``fp-g-6`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
+``fp-g-1`` to ``fp-g-8`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
 how far legalizing moves its new cells, seen to fail on a buffer aimed into
 an SRAM at a bound of 0 um. As first committed it stopped the default draw
 on buffers of a step that the repair undid, and now it holds them to the
