@@ -887,7 +887,11 @@ from -1.733 to -0.419 ns, but the ECO stage could not close the rest on the
 grade's crowded wires and failed on router shorts. The second attempt, the
 FFT's tail in a region of its own, and three more RTL changes each made
 global routing fail: the grade starts at 62% on the base's outline and has
-no room for more cell area or a denser W2 slot.
+no room for more cell area or a denser W2 slot. The third, the ECO stage
+routing again over what its repairs leave, did not clear the grade's shorts
+(``g125-final-5``). Sign-off's bench then failed on the grade's release
+flops, which were taken out, and without them the grade's global routing
+fails too (``g125-final-6``).
 
 ``g125-tw32`` (`g125_twiddle32.rst <g125_twiddle32.rst>`__): a twiddle 32
 with radix-4 digits and carry-save sums met 8.0 ns at placement, but its
