@@ -1191,3 +1191,22 @@ macro draws 2.5 mA through the 15 or so straps of each net that cross it,
 On release 1.2's layout sign-off reads a block power of 230.07 mW at ss and
 a worst static drop of 0.33% (5.2 mV), and the same drop for the respin
 (``signoff-10``).
+
+125 MHz grade
+~~~~~~~~~~~~~
+
+The grade keeps this floorplan as it stands: the outline, the macro grid, the
+south band, the pins, the gap mouths, the balanced clock structure, the reset
+tree and the spare pool, with the units' regions sized by the same rule from
+the grade's own cells. Its synthesis for 8.0 ns takes a late derate of 1.10
+over the layout's 1.05, which left more room at placement in every unit
+(``g125-place-3``), and the resampler's region spills from the west strip
+into channel C2 of column W once its cells outgrow the strip. The grade has
+906,826 um\ :sup:`2` of cells, 7% over the base, so it starts at 61.8% of the
+placeable area against the 58% above, and bands W and W2 start at 65.7% and
+band E at 63.9%, over the 60% of 'Regions and start densities'
+(``g125-final-2``). Both are
+listed as misses. At that density the north end of gap W-W2, where the FFT,
+IFFT B and the estimator meet, is what global routing fails on when the
+grade grows or a unit is held elsewhere (runs ``g125-final-3`` to
+``g125-final-6``).
