@@ -218,3 +218,34 @@ database. What limits the grade is room: at 61.8% start utilization on the
 base's outline, the FFT, IFFT B and the estimator crowd the north of gap
 W-W2, and each fix of a remaining path costs cell area that global routing
 there cannot carry.
+
+Both placement draws at global routing
+--------------------------------------
+
+Overflow is the global router's count over the adjusted capacity after its
+extra iterations, setup is the flow's report at global routing (func, ss,
+propagated clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - draw
+     - overflow
+     - setup ns
+   * - ``g125-final-2`` (with release flops), 8 threads
+     - default
+     - 19,683 tracks, 1 gcell edge short
+     - -2.418, 259 endpoints
+   * - the same, 4 threads
+     - seed 2
+     - 22,958 tracks, 114 edges short (9 after the repair)
+     - -1.040, 176 endpoints
+   * - without the release flops (``g125-final-6``), 8 threads
+     - default
+     - 34,647 tracks, 1,838 edges short; failed (GRT-0232)
+     - not reached
+   * - the same, 8 threads
+     - seed 2
+     - 26,879 tracks, 3,096 edges short; failed (GRT-0116)
+     - not reached
