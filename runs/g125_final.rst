@@ -249,3 +249,16 @@ propagated clocks).
      - seed 2
      - 26,879 tracks, 3,096 edges short; failed (GRT-0116)
      - not reached
+
+g125-mouth-60: deeper blockages at the gap mouths
+-------------------------------------------------
+
+Every failed global route of the grade peaked at (855.6, 1435 to 1449) um,
+the north mouth of gap W-W2 beside R3, where the delay lines' buses turn out
+of the gap. The base's second draw had routed once its mouth blockages went
+from 30 to 45 um (``fp-e-6``), so the grade's RTL without the release flops
+was placed again with ``GAP_MOUTH_DEPTH=60`` (8 threads, default draw). The
+overflow fell from 34,647 to 25,315 tracks and the edges short of tracks
+from 1,838 to 2,063 counted after the extra iterations, with the peak still
+there (353% near (855.6, 1449.0) um), and global routing failed again
+(GRT-0116). The setting is not committed for the grade.
