@@ -258,7 +258,7 @@ the north mouth of gap W-W2 beside R3, where the delay lines' buses turn out
 of the gap. The base's second draw had routed once its mouth blockages went
 from 30 to 45 um (``fp-e-6``), so the grade's RTL without the release flops
 was placed again with ``GAP_MOUTH_DEPTH=60`` (8 threads, default draw). The
-overflow fell from 34,647 to 25,315 tracks and the edges short of tracks
-from 1,838 to 2,063 counted after the extra iterations, with the peak still
+overflow after the extra iterations fell from 34,647 to 25,315 tracks, but
+the gcell edges short of tracks rose from 1,838 to 2,063, with the peak still
 there (353% near (855.6, 1449.0) um), and global routing failed again
 (GRT-0116). The setting is not committed for the grade.
