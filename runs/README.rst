@@ -891,7 +891,8 @@ no room for more cell area or a denser W2 slot. The third, the ECO stage
 routing again over what its repairs leave, did not clear the grade's shorts
 (``g125-final-5``). Sign-off's bench then failed on the grade's release
 flops, which were taken out, and without them the grade's global routing
-fails too (``g125-final-6``).
+fails too (``g125-final-6``), and with the gap mouths' blockages at 60 um
+(``g125-mouth-60``).
 
 ``g125-tw32`` (`g125_twiddle32.rst <g125_twiddle32.rst>`__): a twiddle 32
 with radix-4 digits and carry-save sums met 8.0 ns at placement, but its
