@@ -662,9 +662,9 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 35,185 to 59,470 tracks (failed)
      - not routed
      - about 0.945 (synthesis)
-   * - ``fp-g-1`` to ``fp-g-8`` (`fp_g.rst <fp_g.rst>`__)
+   * - ``fp-g-1`` to ``fp-g-9`` (`fp_g.rst <fp_g.rst>`__)
      - commits ``fd3df03`` to ``2e0a7d3``, release 1.2's settings; ``fp-g-2``, ``fp-g-3`` and ``fp-g-5`` second draw, ``fp-g-5`` with an uncommitted region for the FFT's tail
-     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um; ``fp-g-6`` (the tail's region committed, both draws) stopped in the ECO stage's placement check; ``fp-g-7`` (second draw, 8 threads) stopped on router shorts; ``fp-g-8`` (default, 8 threads) GDS, release 1.2's DEF
+     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um; ``fp-g-6`` (the tail's region committed, both draws) stopped in the ECO stage's placement check; ``fp-g-7`` and ``fp-g-9`` (second draw, 8 threads, two and up to six routing passes) stopped on router shorts; ``fp-g-8`` (default, 8 threads) GDS, release 1.2's DEF
      - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.123 and ``fp-g-5`` +0.279 (final timing)
      - ``fp-g-2`` -0.117 after routing
      - flow, ff: ``fp-g-2`` +0.089; ``fp-g-4`` +0.089 and ``fp-g-5`` +0.023 (final timing)
@@ -898,7 +898,7 @@ fails too (``g125-final-6``), and with the gap mouths' blockages at 60 um
 with radix-4 digits and carry-save sums met 8.0 ns at placement, but its
 36,000 um2 more made global routing fail, so it was not taken.
 
-``fp-g-1`` to ``fp-g-8`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
+``fp-g-1`` to ``fp-g-9`` (`fp_g.rst <fp_g.rst>`__): the ECO stage's check of
 how far legalizing moves its new cells, seen to fail on a buffer aimed into
 an SRAM at a bound of 0 um. As first committed it stopped the default draw
 on buffers of a step that the repair undid, and now it holds them to the

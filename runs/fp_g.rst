@@ -279,3 +279,15 @@ the FFT tail's region taken out). Its ECO stage found setup +0.140 ns, hold
 +0.153 ns, hold +0.106 ns and no miss, and the final DEF's sha256 starts
 ``442c55a6d6f4215729ee``, release 1.2's. The extra routing passes never
 ran, since no repair left a violation.
+
+fp-g-9: the second draw with up to six routing passes
+-----------------------------------------------------
+
+With the router running again while each pass clears some, six times at
+most (``1291838``), the second draw at 8 threads went as in
+``fp-g-7`` up to the second slew repair, whose route left 67 violations;
+the passes took them to 57, 26 and then 38, where the stage stopped
+counting down, and the extraction stopped on 38 faults (RCX-0577). The
+router's own reason was ``the count falls too slowly to reach 0 ... more
+room at the places above``, the rows of gap W-W2 beside R3. The second draw
+stays without a GDS.
