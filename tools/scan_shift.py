@@ -401,7 +401,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the simulation")
     arguments = parser.parse_args()
 
-    root = Path(__file__).resolve().parent.parent
+    # The project folder as the script was called, without following links: the grade's folder
+    # links tools/ to the project's, and a resolved path would read the base's netlist there
+    root = Path(os.path.abspath(os.path.join(os.path.dirname(__file__), "..")))
     os.chdir(root)
     build = Path(arguments.build)
     build.mkdir(parents=True, exist_ok=True)
