@@ -785,7 +785,8 @@ Findings of the 125 MHz grade's sign-off runs
 
 Sign-off's function checks on the grade's RTL (``g125-func-1`` and
 ``g125-func-2``) found two more faults, which the project's own runs had not
-shown.
+shown, and a run of CI's test command in a fresh clone found a third, in the
+project's own check.
 
 .. list-table::
    :header-rows: 1
@@ -817,3 +818,13 @@ shown.
      - Open: tb/ is the locked copy, so the bench that sign-off runs can
        take no better test. Listed in signoff/pending.
      - none yet
+   * - G3
+     - The grade's scan shift check read the base's netlist: the script took
+       the project folder from its own resolved path, and the grade's folder
+       links ``tools/`` to the project's. It passed with the base's 1,209-bit
+       chains where the grade's have 1,314.
+     - serious
+     - The script takes the folder as called, without following links.
+     - ``make g125-scan-shift`` on the routed netlist of ``g125-final-5``
+       (16 chains of 1,314 bits); in a fresh clone with no grade layout it
+       fails, as listed
