@@ -913,3 +913,7 @@ check's bound raised to 50 um and with one slew miss left (``fp-g-5``).
 Committed, the region stopped both draws in the placement check, since the
 full W2 slot made legalizing move buffers 31 to 42 um (``fp-g-6``), and it was
 taken out again.
+
+``ci-check-1`` (`ci_check_1.rst <ci_check_1.rst>`__): CI's test command in a
+fresh clone passed in 30 minutes with the grade's flow listed, and showed
+that the grade's scan shift check read the base's netlist (finding G3).
