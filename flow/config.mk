@@ -61,6 +61,13 @@ endif
 # setting of release 1.2 (fp-e); releases 1.0 and 1.1 took 30.
 GAP_MOUTH_DEPTH ?= 45
 export GAP_MOUTH_DEPTH
+# Pitch of the met4 straps over the cells, in um, one VDD and one VSS strap in each pitch
+PDN_MET4_PITCH ?= 27.14
+export PDN_MET4_PITCH
+# Gaps between macros kept clear of rows and cells (flow/channel_blockages.tcl), as west:east
+# pairs of macro instances separated by commas; none unless a layout setting names them
+GAP_CLEAR ?=
+export GAP_CLEAR
 # Units in the free slots: free leaves them to the global placer, script gives the big units
 # regions on the memory grid for global placement (flow/unit_placement.tcl)
 UNIT_PLACEMENT ?= script

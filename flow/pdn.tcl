@@ -14,7 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the east edge, where the chip's grid feeds them. Their width follows from the drop budget.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+# Their pitch is a layout setting, 27.14 um unless PDN_MET4_PITCH says otherwise, with the first
+# pair half a pitch from the core's west edge
+set met4_pitch [expr {[info exists ::env(PDN_MET4_PITCH)] ? $::env(PDN_MET4_PITCH) : 27.14}]
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $met4_pitch -offset [expr {$met4_pitch / 2.0}]
 # The met5 straps keep release 1.0's places, the lowest at y = 35.36 um, wherever the core's south
 # edge lies, so that the block's supply pins don't move
 set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
