@@ -16,6 +16,12 @@ source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 source $::env(PROJECT_ROOT)/flow/extraction.tcl
 source $::env(PROJECT_ROOT)/flow/hold_round.tcl
 source $::env(PROJECT_ROOT)/flow/placement_check.tcl
+if {![info exists ::env(ECO_ROUTE_LENGTH_FACTOR)] || ![string is double -strict $::env(ECO_ROUTE_LENGTH_FACTOR)]} {
+  error "eco.tcl: ECO_ROUTE_LENGTH_FACTOR is not set to a number"
+}
+if {$::env(ECO_ROUTE_LENGTH_FACTOR) > 0} {
+  source $::env(ECO_ROUTE_LIMITS)
+}
 set_cut_resistances
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -83,6 +89,7 @@ set cells_before [llength [$block getInsts]]
 eco_placement::begin_round combined
 source $::env(ECO_REPAIR)
 eco_placement::end_round
+route_moved_nets $drc_report
 puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more"
 
 # The repair undoes a round that leaves timing worse, but the router's leftovers of the last round

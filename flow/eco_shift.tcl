@@ -18,6 +18,12 @@ source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 source $::env(PROJECT_ROOT)/flow/extraction.tcl
 source $::env(PROJECT_ROOT)/flow/hold_round.tcl
 source $::env(PROJECT_ROOT)/flow/placement_check.tcl
+if {![info exists ::env(ECO_ROUTE_LENGTH_FACTOR)] || ![string is double -strict $::env(ECO_ROUTE_LENGTH_FACTOR)]} {
+  error "eco.tcl: ECO_ROUTE_LENGTH_FACTOR is not set to a number"
+}
+if {$::env(ECO_ROUTE_LENGTH_FACTOR) > 0} {
+  source $::env(ECO_ROUTE_LIMITS)
+}
 set_cut_resistances
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

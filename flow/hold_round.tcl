@@ -27,6 +27,9 @@ proc repair_routed {drc_report repair} {
   detailed_placement
   eco_placement::end_round
   set touched {}
+  foreach name [eco_placement::take_moved_nets] {
+    dict set touched $name [$block findNet $name]
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $old_cells $name]} {
@@ -48,6 +51,10 @@ proc repair_routed {drc_report repair} {
     }
   }
   puts "[lindex $repair 0]: [dict size $touched] nets routed again"
+  # The grade holds the new wires to a length (ECO_ROUTE_LENGTH_FACTOR, tools/eco_route_limits.tcl)
+  if {$::env(ECO_ROUTE_LENGTH_FACTOR) > 0} {
+    eco_route_limits [dict values $touched]
+  }
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
@@ -79,4 +86,29 @@ proc drc_count {report} {
 
 proc repair_hold_routed {drc_report} {
   repair_routed $drc_report [list repair_timing -hold -hold_margin 0.03 -setup_margin 0]
+}
+
+# Nets of cells that the placement check moved to make room inside a repair that routes by itself:
+# their wires go, and they are routed again on an incremental global route that their pins, taken
+# off and put back, mark as changed
+proc route_moved_nets {drc_report} {
+  set block [ord::get_db_block]
+  set names [eco_placement::take_moved_nets]
+  if {![llength $names]} {
+    return
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "placement check: [llength $names] nets of moved neighbours routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }

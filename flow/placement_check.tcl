@@ -19,6 +19,8 @@ namespace eval eco_placement {
   variable round_worst_cell ""
   variable round_replaced 0
   variable round_beyond {}
+  variable moved_nets {}
+  variable make_room 0
 }
 
 proc eco_placement::um {dbu value} {
@@ -114,6 +116,7 @@ proc eco_placement::start {stage_name limit_um} {
     error "placement_check.tcl: the bound '$limit_um' is not a distance in um"
   }
   set limit $limit_um
+  variable make_room [expr {[info exists ::env(ECO_MAKE_ROOM)] && $::env(ECO_MAKE_ROOM) == 1}]
   set known {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set known [$inst getName] 1
@@ -225,6 +228,18 @@ proc eco_placement::checked_legalize {options} {
     dict for {name distance} $again {
       incr round_replaced
       if {$distance > $limit} {
+        # Last, where the layout settings ask for it (ECO_MAKE_ROOM), the cell goes back to its
+        # aimed point and its neighbours make room
+        variable make_room
+        set near {}
+        if {$make_room} {
+          set near [make_room $block [$block findInst $name] [dict get $aimed $name] $options]
+        }
+        if {[llength $near] && [lindex $near 0] <= $limit} {
+          puts [format "%s: %s re-placed at its aimed point, now %.1f um from it, with %d neighbours moved up to %.1f um" \
+            $label $name {*}$near]
+          continue
+        }
         dict set round_beyond $name [format "%s %.1f um from its aimed point, %.1f um from its pins' centre" \
           $name [dict get $far $name] $distance]
       } else {
@@ -233,6 +248,123 @@ proc eco_placement::checked_legalize {options} {
       }
     }
   }
+}
+
+# A cell that neither legalizing nor its pins' centre brings within the bound: it is held at the
+# site nearest its aimed point, and the movable cells of the rows round it, within the bound, are
+# legalized round it. Clock, dont_touch and fixed cells stay. The nets of the neighbours that move
+# are kept in moved_nets, whose wires the stage routes again. Returns the cell's distance from its
+# aimed point, the neighbours moved and their largest move, or nothing where no site is free of
+# fixed cells.
+proc eco_placement::make_room {block inst point options} {
+  variable limit
+  variable moved_nets
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $point aim_x aim_y
+  set master [$inst getMaster]
+  set row_found ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$aim_x < [$box xMin] || $aim_x + [$master getWidth] > [$box xMax]} {
+      continue
+    }
+    if {$row_found eq "" || abs([$box yMin] - $aim_y) < abs([[$row_found getBBox] yMin] - $aim_y)} {
+      set row_found $row
+    }
+  }
+  if {$row_found eq ""} {
+    return {}
+  }
+  set row_box [$row_found getBBox]
+  set site_width [[$row_found getSite] getWidth]
+  set y [$row_box yMin]
+  set x [expr {[$row_box xMin] + round(double($aim_x - [$row_box xMin]) / $site_width) * $site_width}]
+  set window [expr {round($limit * $dbu)}]
+  set height [expr {[$row_box yMax] - $y}]
+
+  # Neighbours, and the fixed cells that the held cell must not cover
+  set neighbours {}
+  set fixed {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] isBlock]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] < $x - $window || [$box xMin] > $x + $window || [$box yMax] < $y - 2 * $height \
+        || [$box yMin] > $y + 3 * $height} {
+      continue
+    }
+    set status [$other getPlacementStatus]
+    set clocked [regexp {clkbuf|clkinv|dlclkp|clkdly} [[$other getMaster] getName]]
+    if {$status in {FIXED FIRM COVER} || [$other isDoNotTouch] || $clocked} {
+      lappend fixed [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      continue
+    }
+    lappend neighbours [list $other $status [$other getLocation]]
+  }
+  # The site nearest the aimed point, stepping along the row, where no fixed cell stands
+  set width [$master getWidth]
+  set chosen ""
+  for {set step 0} {$step * $site_width <= $window && $chosen eq ""} {incr step} {
+    foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+      if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} {
+        continue
+      }
+      set clear 1
+      foreach box $fixed {
+        lassign $box x0 x1 y0 y1
+        if {$candidate < $x1 && $candidate + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set chosen $candidate
+        break
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    return {}
+  }
+  $inst setOrient [$row_found getOrient]
+  $inst setLocation $chosen $y
+  $inst setPlacementStatus LOCKED
+  foreach entry $neighbours {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+  eco_placement::legalize {*}$options
+  $inst setPlacementStatus PLACED
+  set moved 0
+  set farthest 0.0
+  foreach entry $neighbours {
+    lassign $entry other status location
+    $other setPlacementStatus $status
+    lassign $location old_x old_y
+    lassign [$other getLocation] new_x new_y
+    if {$new_x == $old_x && $new_y == $old_y} {
+      continue
+    }
+    incr moved
+    set farthest [expr {max($farthest, (abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu))}]
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set moved_nets [$net getName] 1
+      }
+    }
+  }
+  lassign [$inst getLocation] placed_x placed_y
+  set distance [expr {(abs($placed_x - $aim_x) + abs($placed_y - $aim_y)) / double($dbu)}]
+  return [list $distance $moved $farthest]
+}
+
+# Names of the nets whose cells make_room moved, emptied on reading
+proc eco_placement::take_moved_nets {} {
+  variable moved_nets
+  set names [dict keys $moved_nets]
+  set moved_nets {}
+  return $names
 }
 
 # One line for the round; a round that added cells and never legalized them has no measurement
