@@ -14,9 +14,22 @@ G125_LINKS := Makefile grade.mk tools flow tb tests model eco doc
 # Settings that the grade's runs take from the command line, as the base's do, and the grade's
 # own: synthesis derates late paths by 1.10 where layout takes 1.05 (run g125-place-3)
 G125_SYNTH_LATE_DERATE ?= 1.10
+# The grade's floorplan keeps gap W-W2 beside row R3 clear of cells, since the nets of the cells
+# there outnumbered the tracks out of its mouths (GRT-1285, g125-pdn-1), and has a quarter of the
+# base's met4 straps over the cells, since the base's drop is a ninth of its budget and the straps
+# and their via stacks take met4, met3 and met2 tracks (g125-gap-1 to g125-gap-3). Its ECO stage
+# holds the wires that its own repairs route again to twice their pins' half perimeter, since the
+# slew repair's new nets went round crowded channels (g125-gap-2).
+G125_PDN_MET4_PITCH ?= 108.56
+G125_GAP_CLEAR ?= u_fft.u_delay2.u_macro:u_fft.u_delay4.u_macro
+G125_ECO_ROUTE_LENGTH_FACTOR ?= 2
+# and lets the ECO stage's placement check make room for a buffer that legalizing took beyond the
+# bound, since the rows of the north margin were full (g125-gap-3)
+G125_ECO_MAKE_ROOM ?= 1
 G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS \
   PLACEMENT_DRAW THREADS ROUTE_THREADS SIGNOFF_FLAGS,$(if $($(name)),$(name)=$($(name)))) \
-  SYNTH_LATE_DERATE=$(G125_SYNTH_LATE_DERATE)
+  SYNTH_LATE_DERATE=$(G125_SYNTH_LATE_DERATE) PDN_MET4_PITCH=$(G125_PDN_MET4_PITCH) GAP_CLEAR=$(G125_GAP_CLEAR) \
+  ECO_ROUTE_LENGTH_FACTOR=$(G125_ECO_ROUTE_LENGTH_FACTOR) ECO_MAKE_ROOM=$(G125_ECO_MAKE_ROOM)
 
 .PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
 
