@@ -671,6 +671,24 @@ propagated clocks on extracted wires, and their cell area after routing.
      - ``fp-g-2`` 11,829 tracks, 1,816 of them in gap W-W2 beside R3 after repair
      - ``fp-g-2`` 126 (router, when stopped); ``fp-g-4`` and ``fp-g-5`` 0 (router)
      - not recorded
+   * - ``signoff-11`` (`signoff_11.rst <signoff_11.rst>`__)
+     - commit ``faa620a`` (release 1.3), fresh clone beside the locked testbench
+     - ``make signoff``: SIGNOFF PASS for the base and the respin, lock check applied; the grade failed global routing and stood listed
+     - sign-off: +0.126 (base), +0.124 (respin)
+     - 0
+     - sign-off: +0.089 in both
+     - not read
+     - 0
+     - 1.121
+   * - ``g125-pdn-1``, ``g125-gap-1`` to ``g125-gap-3`` (`g125_gap.rst <g125_gap.rst>`__)
+     - commits ``faa620a`` to ``9afeedb``: met4 straps at 54.28 or 108.56 um, gap W-W2 beside R3 without rows, then the ECO stage's length limits and room making; both draws of ``-gap-2`` and ``-gap-3``
+     - ``-pdn-1`` failed global routing; the rest routed globally; ``-gap-2`` stopped in the ECO stage; ``-gap-3`` GDS
+     - flow, func ss: ``-gap-3`` -0.024 at global routing, +0.008 after detailed routing, +0.091 after the ECO stage, -0.082 at final timing (``scan_en`` into a clock gate, held constant in sign-off's func mode); ``-gap-2`` -0.303 after detailed routing
+     - ``-gap-3`` 0 after detailed routing
+     - flow: ``-gap-3`` +0.079 (func), +0.032 (shift) after the ECO stage; final timing -0.023 (shift, ff, ``u_registers.u_sticky_sync``)
+     - ``-gap-3`` 11,682 tracks, 566 gcell edges short; seed 2 19,732, 122
+     - 0 (router)
+     - 1.186 (``-gap-3``, spares' count)
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -917,3 +935,17 @@ taken out again.
 ``ci-check-1`` (`ci_check_1.rst <ci_check_1.rst>`__): CI's test command in a
 fresh clone passed in 30 minutes with the grade's flow listed, and showed
 that the grade's scan shift check read the base's netlist (finding G3).
+
+``signoff-11`` (`signoff_11.rst <signoff_11.rst>`__) is the release run of
+release 1.3: ``make signoff`` in a fresh clone of commit ``faa620a`` beside
+the locked testbench built the base byte for byte as release 1.2's and gave
+SIGNOFF PASS for the base and the respin, with the grade failing global
+routing and listed, in 92 minutes.
+
+``g125-pdn-1`` and ``g125-gap-1`` to ``g125-gap-3`` (`g125_gap.rst
+<g125_gap.rst>`__): the fourth attempt at the grade. The cells in gap W-W2
+beside R3 had more nets than the gap's mouths have tracks, so that gap lost
+its rows; with the met4 straps at four times the base's pitch as well, both
+draws routed globally, and the default draw met 8.0 ns after detailed routing.
+Holding the ECO stage's new wires to a length, and making room for a buffer
+that legalizing took 43 um away, took it through the ECO stage to the GDS.

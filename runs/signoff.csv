@@ -27,3 +27,5 @@ ofdr_combiner-respin,setup_slack_ns,0.124358
 ofdr_combiner-respin,synth_cells,83233
 ofdr_combiner-respin,timed_endpoints,85514
 ofdr_combiner-respin,wire_length_um,5.06431e+06
+ofdr_combiner_g125,bench_cycles_per_sweep,2048
+ofdr_combiner_g125,synth_cells,91659

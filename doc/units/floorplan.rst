@@ -1195,18 +1195,33 @@ a worst static drop of 0.33% (5.2 mV), and the same drop for the respin
 125 MHz grade
 ~~~~~~~~~~~~~
 
-The grade keeps this floorplan as it stands: the outline, the macro grid, the
-south band, the pins, the gap mouths, the balanced clock structure, the reset
-tree and the spare pool, with the units' regions sized by the same rule from
-the grade's own cells. Its synthesis for 8.0 ns takes a late derate of 1.10
-over the layout's 1.05, which left more room at placement in every unit
-(``g125-place-3``), and the resampler's region spills from the west strip
-into channel C2 of column W once its cells outgrow the strip. The grade has
-906,826 um\ :sup:`2` of cells, 7% over the base, so it starts at 61.8% of the
-placeable area against the 58% above, and bands W and W2 start at 65.7% and
-band E at 63.9%, over the 60% of 'Regions and start densities'
-(``g125-final-2``). Both are
-listed as misses. At that density the north end of gap W-W2, where the FFT,
-IFFT B and the estimator meet, is what global routing fails on when the
-grade grows or a unit is held elsewhere (runs ``g125-final-3`` to
-``g125-final-6``).
+The grade keeps this floorplan's outline, macro grid, south band, pins, gap
+mouths, balanced clock structure, reset tree and spare pool, with the units'
+regions sized by the same rule from the grade's own cells. Its synthesis for
+8.0 ns takes a late derate of 1.10 over the layout's 1.05, which left more
+room at placement in every unit (``g125-place-3``), and the resampler's region
+spills from the west strip into channel C2 of column W once its cells outgrow
+the strip. Three settings of its own (``grade.mk``) differ from the base:
+
+- Gap W-W2 beside R3 has no rows (``GAP_CLEAR``). The nets of the cells that
+  stood there, 504 of them, had to leave through the gap's two mouths, which
+  carry 292 tracks, and global routing failed there (``g125-pdn-1``).
+- The met4 straps over the cells stand 108.56 um apart, four times the base's
+  pitch (``PDN_MET4_PITCH``). The base's drop is 0.33% of the 3% budget, and
+  each strap pair with its via stacks takes met4 tracks and blocks met2 and
+  met3 at every row. The met5 straps, the block's supply pins, are the
+  base's.
+- The ECO stage holds the wires that its own repairs route again to twice
+  their pins' half perimeter plus 20 um (``ECO_ROUTE_LENGTH_FACTOR``), and a
+  cell that stays beyond the 30 um bound is held at its aimed point while the
+  movable cells within the bound round it are legalized round it, their nets
+  routed again (``ECO_MAKE_ROOM``). The base keeps both off, and its layout is
+  release 1.2's.
+
+The grade has 906,826 um\ :sup:`2` of cells at synthesis, 7% over the base, so
+it starts at 61.7% of the placeable area against the 58% above, and bands W
+and W2 start at 64.1%, band E at 64.2% and the gap E2 to E with the east strip
+at 61.3%, over the 60% of 'Regions and start densities' (``make
+g125-check-floorplan`` on ``g125-gap-3``). Both are listed as misses. The
+runs that led here are ``g125-final-0`` to ``g125-final-6`` and ``g125-pdn-1``
+and ``g125-gap-1`` to ``g125-gap-3``.
