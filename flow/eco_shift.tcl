@@ -19,7 +19,7 @@ source $::env(PROJECT_ROOT)/flow/extraction.tcl
 source $::env(PROJECT_ROOT)/flow/hold_round.tcl
 source $::env(PROJECT_ROOT)/flow/placement_check.tcl
 if {![info exists ::env(ECO_ROUTE_LENGTH_FACTOR)] || ![string is double -strict $::env(ECO_ROUTE_LENGTH_FACTOR)]} {
-  error "eco.tcl: ECO_ROUTE_LENGTH_FACTOR is not set to a number"
+  error "eco_shift.tcl: ECO_ROUTE_LENGTH_FACTOR is not set to a number"
 }
 if {$::env(ECO_ROUTE_LENGTH_FACTOR) > 0} {
   source $::env(ECO_ROUTE_LIMITS)
