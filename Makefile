@@ -53,6 +53,11 @@ export ECO_ROUTE_LENGTH_FACTOR
 # layout, stops the flow there
 ECO_MAKE_ROOM ?= 0
 export ECO_MAKE_ROOM
+# Hold margin in ns that the shift-mode ECO adds between clk_sample and hclk, whose trees share no
+# buffer, since its own extraction reads their skew lighter than sign-off's (flow/eco_shift.tcl);
+# 0, as in the base's layout, adds none
+ECO_SHIFT_CROSSING_MARGIN ?= 0
+export ECO_SHIFT_CROSSING_MARGIN
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -96,7 +101,7 @@ FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) ECO_ROUTE_LENGTH_FACTOR=$(ECO_ROUTE_LENGTH_FACTOR) \
-  ECO_MAKE_ROOM=$(ECO_MAKE_ROOM)
+  ECO_MAKE_ROOM=$(ECO_MAKE_ROOM) ECO_SHIFT_CROSSING_MARGIN=$(ECO_SHIFT_CROSSING_MARGIN)
 $(STAMPS)/%.hash: FORCE
 	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:

@@ -14,6 +14,22 @@ read_db $::env(ECO_OUT)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
 set_propagated_clock [all_clocks]
+# Shift mode times clk_sample and hclk together, and their trees share no buffer, so a path between
+# them sees the whole of each tree's arrival. This stage's own extraction reads those arrivals
+# lighter than sign-off's: on the grade's layout it read +0.032 ns of hold into
+# u_registers.u_sticky_sync.stage1[2] where sign-off read -0.023 (capture tree 110 ps and launch
+# tree 51 ps later there, g125-shift-1). A margin above zero adds that much to the hold
+# uncertainty between the two clocks, in this stage's view only; sign-off reads the SDC's.
+if {![info exists ::env(ECO_SHIFT_CROSSING_MARGIN)] || ![string is double -strict $::env(ECO_SHIFT_CROSSING_MARGIN)]} {
+  error "eco_shift.tcl: ECO_SHIFT_CROSSING_MARGIN is not set to a number"
+}
+if {$::env(ECO_SHIFT_CROSSING_MARGIN) > 0} {
+  set crossing_uncertainty [expr {0.05 + $::env(ECO_SHIFT_CROSSING_MARGIN)}]
+  foreach {from to} {clk_sample hclk hclk clk_sample} {
+    set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks $from] -to [get_clocks $to]
+  }
+  puts [format "eco shift: hold uncertainty %.3f ns between clk_sample and hclk" $crossing_uncertainty]
+}
 source $::env(PROJECT_ROOT)/flow/layer_rc.tcl
 source $::env(PROJECT_ROOT)/flow/extraction.tcl
 source $::env(PROJECT_ROOT)/flow/hold_round.tcl
