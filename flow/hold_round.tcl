@@ -98,8 +98,15 @@ proc route_moved_nets {drc_report} {
     return
   }
   global_route -start_incremental
+  set gone 0
   foreach name $names {
     set net [$block findNet $name]
+    # A later step of the same repair can remove a net whose cells were moved (g125-tap-1): its
+    # cells' new nets are that step's, and its own incremental route took them
+    if {$net eq "NULL"} {
+      incr gone
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -108,7 +115,7 @@ proc route_moved_nets {drc_report} {
       $iterm connect $net
     }
   }
-  puts "placement check: [llength $names] nets of moved neighbours routed again"
+  puts "placement check: [expr {[llength $names] - $gone}] nets of moved neighbours routed again, $gone removed by the repair since"
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
