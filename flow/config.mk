@@ -68,6 +68,10 @@ export PDN_MET4_PITCH
 # pairs of macro instances separated by commas; none unless a layout setting names them
 GAP_CLEAR ?=
 export GAP_CLEAR
+# 1 puts a tap where the south band's pieces meet the tap step's rows and their patterns leave a
+# gap of more than a step (flow/band_rows.tcl); 0, as in the base's layout, puts none
+BAND_TAP_JUNCTIONS ?= 0
+export BAND_TAP_JUNCTIONS
 # Units in the free slots: free leaves them to the global placer, script gives the big units
 # regions on the memory grid for global placement (flow/unit_placement.tcl)
 UNIT_PLACEMENT ?= script
