@@ -58,6 +58,12 @@ export ECO_MAKE_ROOM
 # 0, as in the base's layout, adds none
 ECO_SHIFT_CROSSING_MARGIN ?= 0
 export ECO_SHIFT_CROSSING_MARGIN
+# 1 puts a well tap beside each cell that reaches farther than ECO_TAP_LIMIT um from one along
+# either of its wells (flow/eco_taps.tcl); 0, as in the base's layout, leaves the database alone
+ECO_TAP_GAPS ?= 0
+export ECO_TAP_GAPS
+ECO_TAP_LIMIT ?= 14
+export ECO_TAP_LIMIT
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -92,17 +98,18 @@ PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/reset_t
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_equal_depth.tcl flow/clock_plan.py flow/gap_mouths.tcl flow/clock_balanced.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/hold_round.tcl flow/placement_check.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl tools/eco_route_limits.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_taps.tcl flow/hold_round.tcl flow/placement_check.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl tools/eco_route_limits.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
 SYNTH_SETTINGS = $(if $(SYNTH_LATE_DERATE),SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE))
 export SYNTH_LATE_DERATE
 FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS) \
-  PDN_MET4_PITCH=$(PDN_MET4_PITCH) GAP_CLEAR=$(GAP_CLEAR)
+  PDN_MET4_PITCH=$(PDN_MET4_PITCH) GAP_CLEAR=$(GAP_CLEAR) BAND_TAP_JUNCTIONS=$(BAND_TAP_JUNCTIONS)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) ECO_ROUTE_LENGTH_FACTOR=$(ECO_ROUTE_LENGTH_FACTOR) \
-  ECO_MAKE_ROOM=$(ECO_MAKE_ROOM) ECO_SHIFT_CROSSING_MARGIN=$(ECO_SHIFT_CROSSING_MARGIN)
+  ECO_MAKE_ROOM=$(ECO_MAKE_ROOM) ECO_SHIFT_CROSSING_MARGIN=$(ECO_SHIFT_CROSSING_MARGIN) \
+  ECO_TAP_GAPS=$(ECO_TAP_GAPS) ECO_TAP_LIMIT=$(ECO_TAP_LIMIT)
 $(STAMPS)/%.hash: FORCE
 	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:
@@ -178,6 +185,7 @@ build/flow/eco/ofdr_combiner.def: build/flow/route/ofdr_combiner.def $(STAMPS)/e
 	  ECO_ROUTE_LIMITS=$(CURDIR)/tools/eco_route_limits.tcl $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(dir $@)eco.log
 	ECO_OUT=$(RESULTS)/5_eco.odb ECO_DIR=$(CURDIR)/$(dir $@) ECO_ROUTE_LIMITS=$(CURDIR)/tools/eco_route_limits.tcl \
 	  $(PNR_RUN) flow/eco_shift.tcl 2>&1 | tee $(dir $@)eco_shift.log
+	ECO_OUT=$(RESULTS)/5_eco.odb $(PNR_RUN) flow/eco_taps.tcl 2>&1 | tee $(dir $@)eco_taps.log
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	STAGE_ODB=$(RESULTS)/5_eco.odb $(EXPORT)
 	STAGE_ODB=$(RESULTS)/5_eco.odb PARASITICS=extracted $(REPORT)

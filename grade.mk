@@ -29,11 +29,16 @@ G125_ECO_MAKE_ROOM ?= 1
 # and gives the shift-mode hold repair 0.06 ns more between clk_sample and hclk, since its view read
 # +0.032 ns where sign-off read -0.023 on u_registers.u_sticky_sync.stage1[2] (g125-shift-1)
 G125_ECO_SHIFT_CROSSING_MARGIN ?= 0.06
+# and puts a well tap beside each cell that reaches farther than 14 um from one, since sign-off's tap
+# check failed a spare flop 18.86 um from a tap where the south band's pieces meet the tap step's
+# rows (g125-shift-2); taps there from the floorplan on moved the placement, and the ECO stage then
+# ended at -0.262 ns (g125-tap-1)
+G125_ECO_TAP_GAPS ?= 1
 G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS \
   PLACEMENT_DRAW THREADS ROUTE_THREADS SIGNOFF_FLAGS,$(if $($(name)),$(name)=$($(name)))) \
   SYNTH_LATE_DERATE=$(G125_SYNTH_LATE_DERATE) PDN_MET4_PITCH=$(G125_PDN_MET4_PITCH) GAP_CLEAR=$(G125_GAP_CLEAR) \
   ECO_ROUTE_LENGTH_FACTOR=$(G125_ECO_ROUTE_LENGTH_FACTOR) ECO_MAKE_ROOM=$(G125_ECO_MAKE_ROOM) \
-  ECO_SHIFT_CROSSING_MARGIN=$(G125_ECO_SHIFT_CROSSING_MARGIN)
+  ECO_SHIFT_CROSSING_MARGIN=$(G125_ECO_SHIFT_CROSSING_MARGIN) ECO_TAP_GAPS=$(G125_ECO_TAP_GAPS)
 
 .PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
 
