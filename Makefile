@@ -400,7 +400,7 @@ HANDOFF_FILES := ofdr_combiner.gds ofdr_combiner.lef ofdr_combiner.def ofdr_comb
   ofdr_combiner_max.spef ofdr_combiner_min.spef ofdr_combiner_$(CORNER_SLOW).lib \
   ofdr_combiner_$(CORNER_FAST).lib ofdr_combiner_func.sdc ofdr_combiner_shift.sdc
 
-handoff: handoff-base handoff-respin
+handoff: handoff-base handoff-respin handoff-g125
 
 handoff-base: $(BASE_GDS) $(HANDOFF)/views.sdc
 	$(call handoff_views,base,$(BASE_ODB),$(BASE_GDS))

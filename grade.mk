@@ -122,8 +122,7 @@ g125-bench: $(G125)/rtl/files.f
 	$(RESPIN_BENCH) BENCH_ARGS=+revision=respin $(BENCH_RUN) $(G125)/rtl $(G125)/bench $(RESPIN_BENCH_TESTS)
 
 # Hand-off views of the grade, as the base's, in build/handoff/g125, with its pin order, spare map
-# and the timing summary of its sign-off run beside them. make handoff takes them in once the grade
-# is signed off; while it is open (g125_open in signoff/pending) they are built on request only.
+# and the timing summary of its sign-off run beside them; make handoff builds them after make signoff.
 .PHONY: handoff-g125
 handoff-g125: $(G125_ROOT)/design.json
 	$(MAKE) --no-print-directory -C $(G125_ROOT) handoff-base $(G125_SETTINGS)

@@ -291,3 +291,44 @@ counting down, and the extraction stopped on 38 faults (RCX-0577). The
 router's own reason was ``the count falls too slowly to reach 0 ... more
 room at the places above``, the rows of gap W-W2 beside R3. The second draw
 stays without a GDS.
+
+fp-g-10: the second draw with the grade's ECO settings
+------------------------------------------------------
+
+The second draw on release 1.2's floorplan and placement, with the ECO
+stage's two settings that took the grade through it
+(``make final PLACEMENT_DRAW=2 ECO_ROUTE_LENGTH_FACTOR=2 ECO_MAKE_ROOM=1
+THREADS=4`` in a clone of commit ``847e896``). Detailed routing ended as in
+``fp-g-2``: setup -0.060 ns, hold +0.089 ns, 62 slew or load misses, 0
+router violations. The ECO stage's slew repair again took setup to
+-1.804 ns; its setup repair added 491 buffers, none moved by legalizing,
+and held 786 nets to twice their pins' half perimeter, and the routing
+passes now ended clean, but four rounds left setup at -0.344 ns with 15
+slew misses, and the stage stopped because the round had made setup worse
+(-0.060 to -0.344 ns). The length limits end the router shorts of
+``fp-g-7`` and ``fp-g-9``; they do not give the crowded gap's nets a
+shorter way round ``u_fft.u_delay4``.
+
+fp-g-11: the second draw with gap W-W2 beside R3 clear of cells
+----------------------------------------------------------------
+
+The same clone and settings with the grade's gap setting as well
+(``GAP_CLEAR=u_fft.u_delay2.u_macro:u_fft.u_delay4.u_macro``, base grid,
+commit ``4f14cd5``'s stage hashes, which redo the floorplan when that
+setting changes; the first try on ``847e896`` reused the old floorplan and
+was stopped). Global routing's first route overflowed by 110,931 tracks
+(118,602 in ``fp-g-10``) and its repair ended with 11,829 tracks and no
+gcell edge short; setup there was -0.912 ns on 2 endpoints. Detailed
+routing ended at setup +0.137 ns, hold +0.084 ns, 0 misses and 0
+violations; the ECO stage left setup +0.155 ns, hold +0.092 ns (shift
++0.105 ns), 0 misses and 0 violations, and the draw reached the GDS (final
+DEF sha256 ``642b949d3c1550b9a537``).
+
+.. image:: fp_g_11_units.png
+   :width: 480
+
+This confirms ``fp-g-2``'s cause: with the gap's rows gone, the FFT's tail
+stays out of it and the draw closes. It is not release 1.2's floorplan,
+which the base keeps (the setting moves the default draw too, so the base
+and the respin would need a new sign-off), so the second draw on release
+1.2's settings stays without a GDS.
