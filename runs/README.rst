@@ -662,10 +662,10 @@ propagated clocks on extracted wires, and their cell area after routing.
      - 35,185 to 59,470 tracks (failed)
      - not routed
      - about 0.945 (synthesis)
-   * - ``fp-g-1`` to ``fp-g-9`` (`fp_g.rst <fp_g.rst>`__)
+   * - ``fp-g-1`` to ``fp-g-11`` (`fp_g.rst <fp_g.rst>`__)
      - commits ``fd3df03`` to ``2e0a7d3``, release 1.2's settings; ``fp-g-2``, ``fp-g-3`` and ``fp-g-5`` second draw, ``fp-g-5`` with an uncommitted region for the FFT's tail
-     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um; ``fp-g-6`` (the tail's region committed, both draws) stopped in the ECO stage's placement check; ``fp-g-7`` and ``fp-g-9`` (second draw, 8 threads, two and up to six routing passes) stopped on router shorts; ``fp-g-8`` (default, 8 threads) GDS, release 1.2's DEF
-     - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.123 and ``fp-g-5`` +0.279 (final timing)
+     - ``fp-g-2`` and ``fp-g-3`` stopped in the ECO stage; ``fp-g-4`` GDS, its DEF as ``signoff-10``'s; ``fp-g-5`` GDS with the ECO bound at 50 um; ``fp-g-6`` (the tail's region committed, both draws) stopped in the ECO stage's placement check; ``fp-g-7`` and ``fp-g-9`` (second draw, 8 threads, two and up to six routing passes) stopped on router shorts; ``fp-g-8`` (default, 8 threads) GDS, release 1.2's DEF; ``fp-g-10`` (second draw, the ECO stage's length limits and room making) stopped in the ECO stage at -0.344 with 15 slew misses and no router violation; ``fp-g-11`` (the same with gap W-W2 beside R3 clear) GDS
+     - flow, func ss: ``fp-g-2`` -0.060 after routing and -1.799 after the ECO stage's slew repair; ``fp-g-4`` +0.123 and ``fp-g-5`` +0.279 (final timing); ``fp-g-11`` -0.912 at global routing, +0.137 after routing, +0.155 after the ECO stage
      - ``fp-g-2`` -0.117 after routing
      - flow, ff: ``fp-g-2`` +0.089; ``fp-g-4`` +0.089 and ``fp-g-5`` +0.023 (final timing)
      - ``fp-g-2`` 11,829 tracks, 1,816 of them in gap W-W2 beside R3 after repair
@@ -689,6 +689,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - ``-gap-3`` 11,682 tracks, 566 gcell edges short; seed 2 19,732, 122
      - 0 (router)
      - 1.186 (``-gap-3``, spares' count)
+   * - ``g125-shift-1``, ``g125-shift-2``, ``g125-tap-1``, ``g125-tap-2`` (`g125_shift.rst <g125_shift.rst>`__)
+     - commits ``847e896`` to ``67e56c5``: the grade's settings of ``g125-gap-3``, then the shift-mode crossing margin, junction taps in the floorplan (``-tap-1``) or taps in the ECO stage (``-tap-2``)
+     - ``-shift-1``, ``-shift-2`` and ``-tap-2`` GDS with sign-off's layout checks; ``-tap-1`` stopped in the ECO stage
+     - sign-off: +0.216 (func, ss) on ``-shift-1`` to ``-tap-2``; ``-tap-1`` flow -0.262 after the ECO stage
+     - 0
+     - sign-off: ``-shift-1`` -0.023 (shift, ff, ``u_registers.u_sticky_sync.stage1[2]``), ``-shift-2`` and ``-tap-2`` +0.052
+     - ``-tap-2`` as ``g125-gap-3``; ``-tap-1`` 10,468 tracks, 488 gcell edges short
+     - 0 (router); sign-off's placement failed one tap distance on ``-shift-2`` and passed on ``-tap-2``
+     - 1.186
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -949,3 +958,20 @@ its rows; with the met4 straps at four times the base's pitch as well, both
 draws routed globally, and the default draw met 8.0 ns after detailed routing.
 Holding the ECO stage's new wires to a length, and making room for a buffer
 that legalizing took 43 um away, took it through the ECO stage to the GDS.
+
+``g125-shift-1``, ``g125-shift-2``, ``g125-tap-1`` and ``g125-tap-2``
+(`g125_shift.rst <g125_shift.rst>`__): sign-off's slack check failed the
+grade on one shift-mode hold path from a sample register into the fabric's
+synchronizer (-0.023 ns), which the shift-mode ECO step had read at
++0.032 ns, since its extraction reads the two clock trees' skew lighter than
+sign-off's; a margin between the two clocks in that step's view took it to
++0.052 ns. Sign-off's placement check then failed a spare flop 18.86 um from a
+tap where the south band's tap pattern meets the tap step's. Taps there from
+the floorplan on moved the placement and the ECO stage ended at -0.262 ns;
+taps put on free sites by the ECO stage, with no wire changed, passed it.
+
+``fp-g-10`` and ``fp-g-11`` (`fp_g.rst <fp_g.rst>`__): the base's second
+draw with the ECO stage's length limits and room making ends the ECO stage
+without router shorts but at -0.344 ns with 15 slew misses; with gap W-W2
+beside R3 clear of cells as well, it reaches the GDS at +0.155 ns with no
+violation, which confirms the cause but is not release 1.2's floorplan.

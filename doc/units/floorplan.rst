@@ -1201,7 +1201,7 @@ regions sized by the same rule from the grade's own cells. Its synthesis for
 8.0 ns takes a late derate of 1.10 over the layout's 1.05, which left more
 room at placement in every unit (``g125-place-3``), and the resampler's region
 spills from the west strip into channel C2 of column W once its cells outgrow
-the strip. Three settings of its own (``grade.mk``) differ from the base:
+the strip. Five settings of its own (``grade.mk``) differ from the base:
 
 - Gap W-W2 beside R3 has no rows (``GAP_CLEAR``). The nets of the cells that
   stood there, 504 of them, had to leave through the gap's two mouths, which
@@ -1215,13 +1215,24 @@ the strip. Three settings of its own (``grade.mk``) differ from the base:
   their pins' half perimeter plus 20 um (``ECO_ROUTE_LENGTH_FACTOR``), and a
   cell that stays beyond the 30 um bound is held at its aimed point while the
   movable cells within the bound round it are legalized round it, their nets
-  routed again (``ECO_MAKE_ROOM``). The base keeps both off, and its layout is
-  release 1.2's.
+  routed again (``ECO_MAKE_ROOM``).
+- The shift-mode hold repair adds 0.06 ns to the hold uncertainty between
+  ``clk_sample`` and ``hclk`` in its own view (``ECO_SHIFT_CROSSING_MARGIN``),
+  since the two trees share no buffer and its extraction read their skew 59
+  ps lighter than sign-off did on the one path that missed (``g125-shift-1``).
+- The ECO stage puts a well tap beside each cell that reaches farther than
+  14 um from one along either well (``ECO_TAP_GAPS``, ``flow/eco_taps.tcl``),
+  since the south band's tap pattern and the tap step's leave gaps where
+  they meet, and a spare flop stood 18.86 um from a tap there
+  (``g125-shift-2``); 14 taps, no wire changed.
+
+The base keeps all five off, and its layout is release 1.2's.
 
 The grade has 906,826 um\ :sup:`2` of cells at synthesis, 7% over the base, so
 it starts at 61.7% of the placeable area against the 58% above, and bands W
 and W2 start at 64.1%, band E at 64.2% and the gap E2 to E with the east strip
 at 61.3%, over the 60% of 'Regions and start densities' (``make
 g125-check-floorplan`` on ``g125-gap-3``). Both are listed as misses. The
-runs that led here are ``g125-final-0`` to ``g125-final-6`` and ``g125-pdn-1``
-and ``g125-gap-1`` to ``g125-gap-3``.
+runs that led here are ``g125-final-0`` to ``g125-final-6``, ``g125-pdn-1``,
+``g125-gap-1`` to ``g125-gap-3``, ``g125-shift-1`` and ``-2`` and
+``g125-tap-1`` and ``-2``.
