@@ -37,6 +37,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after the floorplan and stitches 16 chains after global placement"
 
+# The grade's dot products (rtl/g125/dot_product.sv) hold carry-save rows in registers (term_carry,
+# term_rest, carry_q), which synthesis regroups: it drops the bits that stay constant and joins equal
+# ones, so 896 of their registers had no partner or another next state in sign-off's rtl check
+# (signoff-12). eqcheck proves the routed netlist equal to the RTL with registers free (make
+# g125-equivalence, EQUIVALENT, exit 0), and what these registers feed rests on sign-off's random runs.
+[[retimed]]
+registers = ["u_combiner.u_real.*", "u_combiner.u_imag.*", "u_combiner.u_weight_queue.u_product.*",
+  "u_fft.u_twiddle32.u_product.*", "u_fft.u_twiddle128.u_product.*", "u_fft.u_twiddle512.u_product.*",
+  "u_fft.u_twiddle2048.u_product.*"]
+reason = "synthesis regroups the carry-save registers of the grade's dot products, dropping constant bits and joining equal ones; eqcheck proves the routed netlist equal to the RTL"
+
 # SRAM pins whose Liberty slew limit of 0.04 ns no cell meets
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
