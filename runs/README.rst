@@ -698,6 +698,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - ``-tap-2`` as ``g125-gap-3``; ``-tap-1`` 10,468 tracks, 488 gcell edges short
      - 0 (router); sign-off's placement failed one tap distance on ``-shift-2`` and passed on ``-tap-2``
      - 1.186
+   * - ``signoff-12`` (`signoff_12.rst <signoff_12.rst>`__)
+     - commit ``b8e667d``, fresh clone beside the locked testbench
+     - ``make signoff``: SIGNOFF PASS for the base and the respin; the grade SIGNOFF FAIL on sign-off's rtl check (896 registers of its dot products regrouped by synthesis), mutants open
+     - sign-off: +0.126 (base), +0.124 (respin), +0.216 (grade)
+     - 0
+     - sign-off: +0.089 (base, respin), +0.052 (grade)
+     - not read
+     - 0
+     - 1.121 (base), 1.186 (grade)
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -975,3 +984,10 @@ draw with the ECO stage's length limits and room making ends the ECO stage
 without router shorts but at -0.344 ns with 15 slew misses; with gap W-W2
 beside R3 clear of cells as well, it reaches the GDS at +0.155 ns with no
 violation, which confirms the cause but is not release 1.2's floorplan.
+
+``signoff-12`` (`signoff_12.rst <signoff_12.rst>`__): ``make signoff`` in a
+fresh clone of ``b8e667d`` built all three layouts, the base byte for byte
+as release 1.2's and the grade as ``g125-tap-2``. The base and the respin
+passed; the grade passed every check but mutants (listed) and rtl, whose
+misses all lie in the registers of the grade's dot products that synthesis
+regroups, which the project's eqcheck proof of the same netlist passed.
