@@ -82,3 +82,17 @@ Report lines
      - +0.126 ns, 0.328% (5.24 mV), 27.20 of 230.07 mW
      - +0.124 ns, 0.326%, 27.14 of 229.33 mW
      - +0.216 ns, 0.497% (7.95 mV), 30.92 of 257.19 mW
+
+The grade's hand-off views
+--------------------------
+
+``make handoff-g125 THREADS=4`` in the same clone after the run (the
+target that ``make handoff`` now takes in) built ``build/handoff/g125/``:
+GDS, DEF, LEF, Liberty at ss and ff, the netlist with and without supplies,
+SPEF at the max and min corners, the func and shift SDC, the spare map, the
+pin order and the timing summary of this run's report. Its pin order, side,
+layer and centre of each of the 215 pins, equals the base's committed
+``doc/handoff/pin_order.txt`` line for line; only the gate and diffusion
+areas inside the block differ. The timing summary reads the grade's worst
+slack as setup +0.216 ns (func ss) and hold +0.052 ns (shift ff), and its
+verdict as this run's FAIL.
