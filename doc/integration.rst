@@ -425,26 +425,39 @@ floorplan, and the respin on that base. What the chip connects to:
 -------------
 
 The 125 MHz grade (``ofdr_combiner_g125``) is the respin's function built for
-a sample clock of 8.0 ns, for a front end at 125 MSPS. It is meant to drop
-into the block's place on the chip: the same top module, outline, macro grid,
-pins, pin order, layers and supply straps as the base, which its floorplan
-check holds to release 1.2's. What the chip would see differently:
+a sample clock of 8.0 ns, for a front end at 125 MSPS. It drops into the
+block's place on the chip: the same top module, outline, macro grid, pins,
+pin order and pin layers as the base, which its floorplan check holds to
+release 1.2's. What the chip sees differently:
 
 - Clock: ``clk_sample`` at 125 MHz (8.0 ns). ``hclk`` stays at 50 MHz. Every
   crossing and asynchronous-input bound of the grade's constraints is one
-  sample period, 8.0 ns.
+  sample period, 8.0 ns. The shift mode is the base's (both clocks at
+  25 MHz, in phase).
 - Ports: the latencies, the budgets and the reset sequence are the
   respin's. SWEEPS_DELIVERED and SWEEPS_DROPPED count each event one sample
   cycle later, which a counter read does not show, as the specification's
   section '125 MHz grade' explains.
-- Power, IR drop, clock arrivals and timing models: not yet measured, since
-  no layout of the grade has reached the GDS.
+- Supplies: the met5 supply pins and straps are the base's. Over the cells
+  the grade's met4 straps stand 108.56 um apart, four times the base's pitch,
+  and gap W-W2 beside row R3 holds no cells (floorplan document, section
+  '125 MHz grade'). Sign-off's power check reads 257.2 mW at the workload's
+  activity (the base 230.1 mW at 110 MHz), 30.9 mW of it in the clock
+  network, and its static drop 0.50% at the slow corner, within the 3%.
+- Cells: 91,659 synthesized (the base 83,994); the spare pool is the base's
+  script, 123 groups and 1.56% of cell area, every site within 145.1 um of a
+  group; its map comes with the hand-off views.
+- Timing: sign-off's slack check passes in both modes at every corner, with
+  setup +0.216 ns at func ss and hold +0.052 ns at shift ff.
 
-The grade is not signed off. Three attempts at 8.0 ns left it open, with the
-best layout at -0.419 ns of setup after detailed routing (``g125-final-2``)
-and none through the ECO stage, so there are no hand-off views of it.
-``make handoff-g125`` would build them in ``build/handoff/g125/``, with the
-same files as the base's, once the grade has a final layout.
+``make handoff`` builds the grade's views after ``make signoff``, as the
+base's, in ``build/handoff/g125/``: GDS, LEF, Liberty, netlists, SPEF, SDC,
+spare-cell map, pin order and the timing summary of its sign-off run.
+
+The grade is not signed off: its sign-off run in ``signoff-13`` gives
+SIGNOFF OPEN, every check passing but mutants (25 of 30 drawn mutants caught, 26 needed), which
+stays listed because the bench that sign-off runs is the locked copy and
+can take no better test.
 
 What is not signed off
 ----------------------
@@ -459,6 +472,9 @@ testbench) gave the base SIGNOFF PASS with setup +0.126 ns and hold
 added, moved, removed or resized. Neither has a slew, load or antenna miss,
 and both have 0 DRC markers and a clean LVS. ``doc/handoff/timing_base.txt``
 and ``doc/handoff/timing_respin.txt`` come from the reports of ``signoff-10``.
+Release 1.3's release run ``signoff-13`` (commit ``b212a22``) built the base
+byte for byte again and gave both revisions SIGNOFF PASS with the same
+figures.
 Release 1.1 (commit ``edbdd67``, release run ``signoff-8``) and release 1.0
 (commit ``8bc2c2f``, release run ``signoff-6``) stay as they were signed off.
 

@@ -707,6 +707,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not read
      - 0
      - 1.121 (base), 1.186 (grade)
+   * - ``signoff-13`` (`signoff_13.rst <signoff_13.rst>`__)
+     - commit ``b212a22`` (release 1.3), fresh clone beside the locked testbench
+     - ``make signoff``: SIGNOFF PASS for the base and the respin, SIGNOFF OPEN for the grade (mutants listed), lock check applied; exit 0
+     - sign-off: +0.126 (base), +0.124 (respin), +0.216 (grade)
+     - 0
+     - sign-off: +0.089 (base, respin), +0.052 (grade)
+     - not read
+     - 0
+     - 1.121 (base), 1.186 (grade)
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -991,3 +1000,9 @@ as release 1.2's and the grade as ``g125-tap-2``. The base and the respin
 passed; the grade passed every check but mutants (listed) and rtl, whose
 misses all lie in the registers of the grade's dot products that synthesis
 regroups, which the project's eqcheck proof of the same netlist passed.
+
+``signoff-13`` (`signoff_13.rst <signoff_13.rst>`__) is the release run of
+release 1.3: ``make signoff`` in a fresh clone of ``b212a22`` built the same
+three layouts and gave SIGNOFF PASS for the base and the respin and SIGNOFF
+OPEN for the grade, whose only miss is the listed mutants check, in 94
+minutes.

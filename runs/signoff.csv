@@ -28,4 +28,16 @@ ofdr_combiner-respin,synth_cells,83233
 ofdr_combiner-respin,timed_endpoints,85514
 ofdr_combiner-respin,wire_length_um,5.06431e+06
 ofdr_combiner_g125,bench_cycles_per_sweep,2048
+ofdr_combiner_g125,cell_area_um2,1.18633e+06
+ofdr_combiner_g125,core_area_um2,5.42583e+06
+ofdr_combiner_g125,die_area_um2,5.5836e+06
+ofdr_combiner_g125,excepted_endpoints,172
+ofdr_combiner_g125,exceptions,9
+ofdr_combiner_g125,hold_slack_ns,0.052449
+ofdr_combiner_g125,max_delays_ns,8
+ofdr_combiner_g125,period_ns,8
+ofdr_combiner_g125,power_mw,257.191
+ofdr_combiner_g125,setup_slack_ns,0.215768
 ofdr_combiner_g125,synth_cells,91659
+ofdr_combiner_g125,timed_endpoints,92637
+ofdr_combiner_g125,wire_length_um,5.1008e+06
