@@ -284,7 +284,8 @@ While ``rst_n`` is low every output is zero except ``stopped``, which is high,
 and N is zero. ``in_sweep_start`` is ignored in reset because its pin register
 is held at zero. The first clock edge after the release registers the pins, so
 a sweep start driven in the first cycle after the release opens a frame in the
-cycle after that if ``enable`` is high. Any sweep that was in flight before the
+cycle after that if ``enable`` is high, which it is whenever CONTROL.ENABLE is
+set, since the enable's synchronizer in the sample registers has no reset. Any sweep that was in flight before the
 reset is forgotten, and the first valid frame after the reset carries
 ``seed``.
 

@@ -150,8 +150,11 @@ receiver can be loading it, so every bit is taken from the same write.
 The synchronizers on the fabric side have no reset. They keep following the
 sample domain while ``hresetn`` is low, so STATUS is right in the first cycle
 after the reset, and a handshake cannot restart while the sample side still
-holds its acknowledge from before the reset. The synchronizers on the sample
-side are reset by ``rst_n``. The held values (``control_avg_shift``,
+holds its acknowledge from before the reset. On the sample side, the enable's
+synchronizer has no reset either: a sample reset leaves CONTROL.ENABLE in the
+fabric, so ``enable`` already equals it in the first cycle after the release,
+and a sweep start there is framed. The request synchronizers on the sample side
+are reset by ``rst_n``. The held values (``control_avg_shift``,
 ``clear_mask``, ``snapshot_select`` and ``snapshot_count``) have no reset
 either, so that a reset of the sending side alone never changes them under a
 receiver that is loading them.
@@ -328,7 +331,9 @@ with and after the clear, clears collected during a handshake, fabric resets
 and sample resets at random points of every handshake, the first cycle after
 each reset, the counters past the 16-bit carry, and random traffic. A monitor
 checks in every ``hclk`` cycle that the sample side holds CONTROL whenever
-PENDING is clear.
+PENDING is clear, and another that ``enable`` equals CONTROL.ENABLE in the first
+``clk_sample`` cycle after ``rst_n`` rises when ENABLE has been steady for four
+cycles.
 
 .. list-table:: measured with seeds 1 to 40 in both builds
    :header-rows: 1

@@ -48,9 +48,13 @@ module sample_registers (
   logic [31:0] dropped_count;
 
   // synchronizers from the fabric
+  // The enable has no reset: a reset of this domain leaves CONTROL.ENABLE set in the fabric, so
+  // the synchronizer keeps following it, and a sweep start in the first cycle after the reset
+  // sees the enable. The request synchronizers are reset, so that each handshake starts again
+  // from idle after the reset.
   synchronizer u_enable_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (control_enable),
     .sync_out (enable)
   );

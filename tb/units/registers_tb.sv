@@ -463,6 +463,22 @@ module registers_tb;
     avg_shift_before <= avg_shift;
   end
 
+  // A sample reset leaves CONTROL in the fabric, so in the first cycle after the release the sample
+  // side already sees an ENABLE that has been steady for four cycles, and a sweep start there is framed.
+  logic rst_n_before = 1'b0;
+  logic control_enable_before = 1'b0;
+  int   enable_steady_cycles = 0;
+
+  always @(negedge clk_sample) begin
+    if (rst_n && !rst_n_before && enable_steady_cycles >= 4) begin
+      check(enable == control_enable,
+            $sformatf("first cycle after the sample reset: enable %b, while ENABLE has been %b", enable, control_enable));
+    end
+    enable_steady_cycles <= (control_enable == control_enable_before) ? enable_steady_cycles + 1 : 0;
+    control_enable_before <= control_enable;
+    rst_n_before <= rst_n;
+  end
+
   // No control output is unknown outside reset (seen only in a four-state run).
   // hrdata is left out, because a read of a table word never written is unknown.
   always @(posedge hclk) begin
@@ -1049,7 +1065,7 @@ module registers_tb;
     write_word(CONTROL, 32'h0000_0021, error);
     check(!error, "CONTROL write during a sample reset");
     fabric_cycles(10);
-    check(!enable && avg_shift == 4, "sample side held in reset");
+    check(avg_shift == 4 && (!enable || enable == control_enable), "sample side held in reset");
     @(negedge clk_sample);
     rst_sample_n = 1'b1;
     wait_status(PENDING | SAMPLE_RESET, 0, 60, "CONTROL sent again after the sample reset");
