@@ -392,8 +392,9 @@ Changing the averaging weight
 
 A CONTROL write sets PENDING. The written value is carried to the sample
 domain by a request and acknowledge handshake. When no frame is in progress
-the sample domain takes AVG_SHIFT at once, and otherwise with the first
-sample of the next frame. PENDING clears at most six ``hclk`` cycles after the
+the sample domain takes AVG_SHIFT at once, and otherwise in the cycle after
+the frame's last sample, which is the first sample of the next frame when
+frames run back to back. PENDING clears at most six ``hclk`` cycles after the
 write when no frame is in progress and no earlier value is still crossing,
 and at most 16 cycles after it when one is. While sweeps arrive back to back
 it can stay set for up to one sweep period (2,048 ``clk_sample`` cycles) more.
@@ -519,6 +520,9 @@ Reset of one domain alone
        once and stays low, so a sweep cut short by the reset has no
        ``out_last``. STATUS shows SAMPLE_RESET and STOPPED, and PENDING stays
        set until CONTROL has been sent again after the reset. The fabric
+       sends it as for a CONTROL write whose data phase ends on the first
+       ``hclk`` edge from which SAMPLE_RESET reads clear, so the bounds of
+       'Changing the averaging weight' apply from that edge. The fabric
        registers are kept. If ENABLE is set, framing resumes with the first
        ``in_sweep_start`` after the reset, and that sweep seeds the averages.
        Counter reads get ERROR, and a counter read that was waiting gets
@@ -545,7 +549,8 @@ Where requests meet
      - the read returns the value written (STATUS as described under
        write-1-to-clear)
    * - AVG_SHIFT arriving in the sample domain during a frame
-     - taken with the first sample of the next frame
+     - taken in the cycle after the frame's last sample, which is the first
+       sample of the next frame when frames run back to back
    * - ENABLE cleared during a frame
      - the frame completes as a valid sweep
    * - ENABLE set while ``in_sweep_start`` arrives

@@ -54,6 +54,8 @@ class TableTest(unittest.TestCase):
         self.assertEqual(table, RSQRT_TABLE)
         self.assertEqual(estimator_table.RTL_FILE.read_text(), estimator_table.rtl_text(table))
         self.assertEqual(estimator_table.MODEL_FILE.read_text(), estimator_table.model_text(table, worst))
+        document = estimator_table.DOC_FILE.read_text()
+        self.assertEqual(document, estimator_table.doc_text(document, table))
 
     def test_reciprocal_root_over_every_m(self):
         worst = 0.0

@@ -250,7 +250,11 @@ reference part is -32,768.
 Without a backlog the first word of a sweep is on the pins 46 cycles after
 the ``spec_segment_last`` of its segment 0, which is 77 cycles after its
 ``spec_sweep_first`` word was at the buffer input. Its last word follows
-1,023 cycles later, in cycle 1,100 after that first input word.
+1,023 cycles later, in cycle 1,100 after that first input word. At the ports,
+without a backlog, the first word of a sweep is on ``out_data`` 161 cycles
+after the first cycle of the frame after next, that is 162 cycles after the
+``in_sweep_start`` of that frame is on the pin (4,258 cycles after the
+sweep's own start when sweeps run back to back).
 
 Output FIFO and pins
 ^^^^^^^^^^^^^^^^^^^^

@@ -251,7 +251,8 @@ counter read's address phase.
      - E10
    * - status clear: bit hidden until
      - E10, or E20 when the clear waited for an earlier one
-   * - counter read, alone
+   * - counter read whose address phase comes ten or more ``hclk`` cycles
+       after the previous counter read's
      - 4 to 6 wait states
    * - counter read right after another one
      - up to 9 wait states
@@ -350,7 +351,8 @@ cycles.
      - 4
      - 4
      - 4
-   * - wait states, counter read alone
+   * - wait states, counter read whose address phase comes ten or more
+       ``hclk`` cycles after the previous counter read's
      - 4 to 6
      - 4 to 6
      - 4 to 6
