@@ -172,7 +172,9 @@ cases (``python3 -m model.make_cases`` prints them).
        must be ignored, and the first valid sweep 300 cycles later must
        seed the averages. AVG_SHIFT 2 must be sent again after the reset,
        and the counters start from zero.
-     - R1, R6; reset of one domain alone in the interface document
+     - R1, R6; reset of one domain alone in the interface document, but
+       without a sweep start in the first cycle after the domain leaves
+       reset (see 'Open points')
    * - ``fabric_reset``
      - OVERFLOW (from a 600-cycle stall) and EARLY_START (a stray start) are
        set, a clear of OVERFLOW is written and ``hresetn`` falls in the next
@@ -581,6 +583,17 @@ Open points
   leaves is not checked, since the bench sees only the ports.
 * ``SAMPLE_WIDTH`` is not varied by the bench. The model is checked at 12,
   14 and 16 against the float chain.
+* Missing test: no bench run drives a sweep start in the first cycle after
+  the sample domain leaves reset, which the requirements ask for ("an access
+  in the first cycle after each reset ends"). The bench cannot carry it
+  through its case files. With that start, the frame opens before the fabric
+  has sent CONTROL again, so the sample domain takes AVG_SHIFT only when the
+  frame ends, and PENDING stays set for about one sweep period, as the
+  interface document allows. The bench then fails its own wait of 2,000 ns
+  for STATUS to read 0 after the release on a design that frames the sweep
+  correctly. The enable that such a start needs is checked by the register
+  unit bench in the first ``clk_sample`` cycle after ``rst_n`` rises, but the
+  framing, seeding and delivery of that sweep are checked by no bench.
 * The bench has not been run in the four-state simulator or on a netlist.
   From random start states (``--x-initial unique``) the workload,
   ``sample_reset`` and ``enable_in_flush`` runs pass for two of four seeds.
