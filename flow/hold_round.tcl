@@ -110,9 +110,16 @@ proc route_moved_nets {drc_report} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # The router takes a net again only once its pins change. A spare cell's pins are dont_touch
+    # (g125 on 792ce38: its tie's net ran past a moved neighbour), so they are freed for the
+    # reconnection alone.
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $inst setDoNotTouch $kept
     }
   }
   puts "placement check: [expr {[llength $names] - $gone}] nets of moved neighbours routed again, $gone removed by the repair since"
