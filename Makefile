@@ -68,6 +68,10 @@ export ECO_TAP_LIMIT
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
 RESPIN_WEAK_CAP ?= 0.09
+# and leaves alone these nets of the base, whose drivers pass that limit but stand too far from the
+# spare groups: on the base of 792ce38 the inv_1 of u_estimator._0274_ took two branches of 81 and
+# 100 um and reached 0.88 ns against the 0.75 ns limit, with no free spare within 50 um of it
+RESPIN_WEAK_NETS ?= u_estimator._0274_
 
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/sky130hd/ofdr_combiner/base
@@ -694,7 +698,8 @@ respin-change: build/respin/eco/change.tcl
 build/respin/eco/change.tcl: $(RESPIN_NETLIST) $(NETLIST) $(RESPIN_BASE) flow/respin_change.py
 	mkdir -p $(dir $@)
 	python3 flow/respin_change.py --liberty $(CELL_LIB) --base $(NETLIST) --patched $(RESPIN_NETLIST) \
-	  --layout $(dir $(RESPIN_BASE))6_final.v --weak-cap $(RESPIN_WEAK_CAP) --tcl $@ --report $(dir $@)change.txt
+	  --layout $(dir $(RESPIN_BASE))6_final.v --weak-cap $(RESPIN_WEAK_CAP) \
+	  $(addprefix --weak-net ,$(RESPIN_WEAK_NETS)) --tcl $@ --report $(dir $@)change.txt
 
 # The change on the spare pool, routed incrementally
 respin-eco: $(RESPIN_RESULTS)/5_route.odb

@@ -929,12 +929,18 @@ def main():
     parser.add_argument("--layout", required=True, help="the base's final netlist, for the drive of each cell")
     parser.add_argument("--weak-cap", type=float, default=0.05,
                         help="a base cell whose output takes less than this many pF gives no new branch")
+    parser.add_argument("--weak-net", action="append", default=[],
+                        help="a base net that gives no new branch whatever its driver")
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
     base = Netlist(args.base, liberty)
     patched = Netlist(args.patched, liberty)
     weak, missing = weak_nets(base, args.layout, liberty, args.weak_cap)
+    for net in args.weak_net:
+        if net not in base.driver:
+            raise SystemExit("respin_change.py: --weak-net %s is no net of the base" % net)
+        weak[net] = (base.driver[net][0], None, None)
     absent = sum(1 for inst, cell, cap in weak.values() if cell is None)
     print("respin_change: %d base nets driven by cells under %.3f pF in the layout; %d drivers not in it,"
           " %d of them with no net of the same name there"

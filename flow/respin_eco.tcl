@@ -212,6 +212,17 @@ proc driver_place {net} {
   }
   error "respin_eco.tcl: net [$net getName] has no driver"
 }
+# Size of a base net's driver, 1 where it has none of its own
+proc driver_size {ref} {
+  if {[lindex $ref 0] eq "net"} {
+    foreach iterm [[base_net {*}[lrange $ref 1 3]] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> size]} {
+        return $size
+      }
+    }
+  }
+  return 1
+}
 proc loads_place {net} {
   set sum_x 0.0
   set sum_y 0.0
@@ -361,11 +372,15 @@ while {[llength $open]} {
 # the size-2 AND or OR, which are two stages, about 0.6 ns plus as much for the wire. No hop is
 # longer than its driver's reach below (300 um for a size-2 inverter, 140 um for a NOR, which
 # rises slowly, 170 um for the size-1 flops), and the first is at most 150 um from a cell of the
-# base, whose net may already be near its limit: a base net gets no new wire longer than that.
+# base, whose net may already be near its limit. A base net whose driver has size 1 gets no more
+# new wire than that in all its branches together, since the base of 792ce38 gave an inv_1 two
+# branches of 81 and 100 um and its net reached 0.88 ns against the 0.75 ns limit. From size 2 up,
+# each branch may reach as far as from a size-2 spare inverter.
 # Base cells too weak for that (the change's generator leaves their outputs alone) are not tapped.
 # The chain does not invert. The size-1 mux and XOR are left out.
 set reach 300.0
 set base_reach 150.0
+set base_wire [dict create]
 # Longest wire each spare kind drives: the load that keeps its slow-corner rise under 0.7 ns at
 # an input slew of 0.3 ns (Liberty: inv_2 0.097 pF, nand2_2 0.086, and2_2 0.087, or2_2 0.088,
 # nor2_2 0.039, the size-1 flops 0.047 to 0.053), over 0.25 fF a um of routed wire, which
@@ -401,9 +416,19 @@ proc repeat {ref target label units} {
       regexp {_(\d+)$} [$master getName] -> size
       set first [expr {$size >= 2 ? [dict get $::drive_reach inv] : $::base_reach}]
     }
-    default { set first $::base_reach }
+    default {
+      set used 0.0
+      if {[dict exists $::base_wire $ref]} {
+        set used [dict get $::base_wire $ref]
+      }
+      set first [expr {[driver_size $ref] >= 2 ? [dict get $::drive_reach inv] : $::base_reach - $used}]
+    }
   }
+  set shared [expr {[lindex $ref 0] ni {gate flop raw} && [driver_size $ref] < 2}]
   if {$length <= $first} {
+    if {$shared} {
+      dict set ::base_wire $ref [expr {$used + $length}]
+    }
     return $ref
   }
 
@@ -485,13 +510,17 @@ proc repeat {ref target label units} {
     }
   }
   if {![llength $best]} {
-    error "respin_eco.tcl: no chain of free spares repeats $label over [format %.0f $length] um"
+    error "respin_eco.tcl: no chain of free spares repeats $label over [format %.0f $length] um, its first hop at most [format %.0f $first] um"
   }
 
   # The chain from the source, then its cells wired in order
   set chain {}
   for {set key [lindex $best 0]} {$key ne "-1"} {set key [dict get $before $key]} {
     set chain [linsert $chain 0 [lindex $key 0]]
+  }
+  if {$shared} {
+    lassign [lindex $cells [lindex $chain 0]] kind group inst x y
+    dict set ::base_wire $ref [expr {$used + [manhattan $source [list $x $y]]}]
   }
   set current $ref
   set here $source
