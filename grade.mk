@@ -105,16 +105,17 @@ g125-rtl-guard-bad-input: $(RESPIN)/rtl/files.f
 	python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(RESPIN)/rtl $(G125_FILES)
 	! python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(G125)/guard_bad $(G125_FILES)
 
-# The frozen RTL's netlist is release 1.2's: synthesis of rtl/ must give the netlist whose sha256
-# flow/release_1_2_netlist.sha256 holds (written from release 1.2's build, commit 8edd534).
+# The base's netlist stays as it was laid out: synthesis of rtl/ must give the netlist whose sha256
+# flow/base_netlist.sha256 holds (written by flow/netlist_hash.py --write from the build of the
+# commit that it names).
 base-netlist-check: $(NETLIST)
-	python3 flow/netlist_hash.py --check flow/release_1_2_netlist.sha256 $(NETLIST)
+	python3 flow/netlist_hash.py --check flow/base_netlist.sha256 $(NETLIST)
 # The check must fail on a netlist with one cell changed
 base-netlist-check-bad-input: $(NETLIST)
 	mkdir -p build/netlist_check
 	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nand2_2 /' $(NETLIST) > build/netlist_check/changed.v
 	! cmp -s $(NETLIST) build/netlist_check/changed.v
-	! python3 flow/netlist_hash.py --check flow/release_1_2_netlist.sha256 build/netlist_check/changed.v
+	! python3 flow/netlist_hash.py --check flow/base_netlist.sha256 build/netlist_check/changed.v
 
 # The respin's bench, unchanged, on the grade's RTL, with the respin's expectations
 .PHONY: g125-bench

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""sha256 of a netlist against a recorded one: netlist_hash.py --check FILE NETLIST, or --write."""
+"""sha256 of a netlist against a recorded one: netlist_hash.py --check FILE NETLIST, or --write FILE --label TEXT."""
 import argparse
 import hashlib
 import sys
@@ -7,12 +7,15 @@ import sys
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--check")
 parser.add_argument("--write")
+parser.add_argument("--label", help="what the recorded netlist is, for --write")
 parser.add_argument("netlist")
 args = parser.parse_args()
 digest = hashlib.sha256(open(args.netlist, "rb").read()).hexdigest()
 if args.write:
+    if not args.label:
+        sys.exit("netlist_hash.py: --write needs --label")
     with open(args.write, "w") as out:
-        out.write(f"{digest}  release 1.2's synthesized netlist of the frozen RTL (commit 8edd534, release run signoff-10)\n")
+        out.write(f"{digest}  {args.label}\n")
     sys.exit(0)
 if not args.check:
     sys.exit("netlist_hash.py: --check or --write")
