@@ -64,6 +64,11 @@ ECO_TAP_GAPS ?= 0
 export ECO_TAP_GAPS
 ECO_TAP_LIMIT ?= 14
 export ECO_TAP_LIMIT
+# Patches of the synthesis copy of the RTL, for a layout that an ECO then brings to the RTL as it
+# stands, and the hierarchy whose flops that ECO takes out of reset (flow/eco_unreset.tcl); the
+# equivalence check then reads the RTL itself. Both empty, as in the base's layout.
+SYNTH_PATCHES ?=
+ECO_UNRESET ?=
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
@@ -93,7 +98,7 @@ all: final
 # holds a hash of the stage's input files and is rewritten only when that hash changes. Outputs
 # of earlier stages keep their dates within build/ and are prerequisites as usual.
 STAMPS := build/stamps
-SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_PATCHES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/layer_rc.tcl flow/pins.tcl flow/memory_grid.tcl flow/macro_placement.tcl flow/channel_blockages.tcl \
   flow/unit_areas.tcl flow/unit_placement.tcl flow/band_rows.tcl flow/pdn.tcl flow/keep_respin_registers.tcl flow/post_floorplan.tcl \
   flow/scan_replace.tcl constraints/func.sdc tools/tools.mk
@@ -102,18 +107,19 @@ PLACE_INPUTS = flow/post_global_place.tcl flow/reset_sync_place.tcl flow/reset_t
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_equal_depth.tcl flow/clock_plan.py flow/gap_mouths.tcl flow/clock_balanced.tcl flow/cts_repair.tcl flow/tie_padding.tcl
 GRT_INPUTS = flow/global_route_setup.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/config.mk
-ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_taps.tcl flow/hold_round.tcl flow/placement_check.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl tools/eco_route_limits.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/eco_shift.tcl flow/eco_taps.tcl flow/eco_unreset.tcl flow/hold_round.tcl flow/placement_check.tcl flow/extraction.tcl flow/layer_rc.tcl tools/eco_repair.tcl tools/eco_route_limits.tcl constraints/func.sdc constraints/shift.sdc
 ANTENNA_INPUTS = flow/antenna_check.tcl flow/antenna_report.tcl flow/antenna_diodes.tcl
 FINAL_INPUTS = flow/gds_pins.py flow/draw_units.py
-SYNTH_SETTINGS = $(if $(SYNTH_LATE_DERATE),SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE))
+SYNTH_SETTINGS = $(strip $(if $(SYNTH_LATE_DERATE),SYNTH_LATE_DERATE=$(SYNTH_LATE_DERATE)) \
+  $(if $(SYNTH_PATCHES),SYNTH_PATCHES=$(SYNTH_PATCHES)))
 export SYNTH_LATE_DERATE
 FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP_MOUTH_DEPTH=$(GAP_MOUTH_DEPTH) BAND_ROWS=$(BAND_ROWS) \
   PDN_MET4_PITCH=$(PDN_MET4_PITCH) GAP_CLEAR=$(GAP_CLEAR) BAND_TAP_JUNCTIONS=$(BAND_TAP_JUNCTIONS)
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
-ECO_SETTINGS = ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) ECO_ROUTE_LENGTH_FACTOR=$(ECO_ROUTE_LENGTH_FACTOR) \
+ECO_SETTINGS = $(strip ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) ECO_ROUTE_LENGTH_FACTOR=$(ECO_ROUTE_LENGTH_FACTOR) \
   ECO_MAKE_ROOM=$(ECO_MAKE_ROOM) ECO_SHIFT_CROSSING_MARGIN=$(ECO_SHIFT_CROSSING_MARGIN) \
-  ECO_TAP_GAPS=$(ECO_TAP_GAPS) ECO_TAP_LIMIT=$(ECO_TAP_LIMIT)
+  ECO_TAP_GAPS=$(ECO_TAP_GAPS) ECO_TAP_LIMIT=$(ECO_TAP_LIMIT) $(if $(ECO_UNRESET),ECO_UNRESET=$(ECO_UNRESET)))
 $(STAMPS)/%.hash: FORCE
 	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
 FORCE:
@@ -124,6 +130,9 @@ $(NETLIST): $(STAMPS)/synth.hash
 	rm -rf build/synth/stages build/synth/rtl
 	mkdir -p build/synth/rtl
 	cp $(RTL_FILES) build/synth/rtl/
+	for patch in $(SYNTH_PATCHES); do \
+	  patch --quiet --fuzz=0 --no-backup-if-mismatch -p2 -d build/synth/rtl < $$patch || exit 1; \
+	done
 	$(SYNTH_RUN) $(CURDIR)/$@ $(CURDIR)/build/synth/stages $(SYNTH_SOURCES) 2>&1 | tee build/synth/synth.log
 	python3 flow/cells_by_unit.py $@ > build/synth/cells_by_unit.txt
 
@@ -190,6 +199,8 @@ build/flow/eco/ofdr_combiner.def: build/flow/route/ofdr_combiner.def $(STAMPS)/e
 	ECO_OUT=$(RESULTS)/5_eco.odb ECO_DIR=$(CURDIR)/$(dir $@) ECO_ROUTE_LIMITS=$(CURDIR)/tools/eco_route_limits.tcl \
 	  $(PNR_RUN) flow/eco_shift.tcl 2>&1 | tee $(dir $@)eco_shift.log
 	ECO_OUT=$(RESULTS)/5_eco.odb $(PNR_RUN) flow/eco_taps.tcl 2>&1 | tee $(dir $@)eco_taps.log
+	$(if $(ECO_UNRESET),ECO_OUT=$(RESULTS)/5_eco.odb ECO_DIR=$(CURDIR)/$(dir $@) ECO_UNRESET='$(ECO_UNRESET)' \
+	  $(PNR_RUN) flow/eco_unreset.tcl 2>&1 | tee $(dir $@)eco_unreset.log)
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	STAGE_ODB=$(RESULTS)/5_eco.odb $(EXPORT)
 	STAGE_ODB=$(RESULTS)/5_eco.odb PARASITICS=extracted $(REPORT)
@@ -386,7 +397,8 @@ early: build/flow/place/ofdr_combiner.def
 
 # The routed netlist after the ECO round against the RTL
 equivalence: build/flow/eco/ofdr_combiner.def
-	$(EQUIV_RUN) build/flow/eco/ofdr_combiner.v build/synth/stages build/equivalence $(SYNTH_SOURCES)
+	$(EQUIV_RUN) build/flow/eco/ofdr_combiner.v build/synth/stages build/equivalence \
+	  $(if $(SYNTH_PATCHES),$(addprefix $(CURDIR)/,$(RTL_FILES)),$(SYNTH_SOURCES))
 
 # Hand-off views of each revision for the chip: GDS, LEF abstract, Liberty at the slow and the fast
 # corner, the netlist with and without supply pins, SPEF at max and min RC and the SDC of each mode,
