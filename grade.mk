@@ -34,11 +34,19 @@ G125_ECO_SHIFT_CROSSING_MARGIN ?= 0.06
 # rows (g125-shift-2); taps there from the floorplan on moved the placement, and the ECO stage then
 # ended at -0.262 ns (g125-tap-1)
 G125_ECO_TAP_GAPS ?= 1
+# The grade's layout is release 1.3's: synthesis reads the grade's RTL with the enable synchronizer
+# of the sample registers reset as it was then, and the ECO stage takes that synchronizer's two
+# flops out of reset on metal alone. Laid out afresh from the RTL as it stands (792ce38), the grade
+# came out of detailed routing at -0.837 ns with 74 slew misses and 17,743 tracks of overflow
+# in the ECO stage's global routes, where release 1.3's layout had +0.008 ns (g125-enable-1).
+G125_SYNTH_PATCHES ?= eco/g125_layout_netlist.diff
+G125_ECO_UNRESET ?= u_sample_registers.u_enable_sync
 G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUTH_DEPTH BAND_ROWS \
   PLACEMENT_DRAW THREADS ROUTE_THREADS SIGNOFF_FLAGS,$(if $($(name)),$(name)=$($(name)))) \
   SYNTH_LATE_DERATE=$(G125_SYNTH_LATE_DERATE) PDN_MET4_PITCH=$(G125_PDN_MET4_PITCH) GAP_CLEAR=$(G125_GAP_CLEAR) \
   ECO_ROUTE_LENGTH_FACTOR=$(G125_ECO_ROUTE_LENGTH_FACTOR) ECO_MAKE_ROOM=$(G125_ECO_MAKE_ROOM) \
-  ECO_SHIFT_CROSSING_MARGIN=$(G125_ECO_SHIFT_CROSSING_MARGIN) ECO_TAP_GAPS=$(G125_ECO_TAP_GAPS)
+  ECO_SHIFT_CROSSING_MARGIN=$(G125_ECO_SHIFT_CROSSING_MARGIN) ECO_TAP_GAPS=$(G125_ECO_TAP_GAPS) \
+  SYNTH_PATCHES=$(G125_SYNTH_PATCHES) ECO_UNRESET=$(G125_ECO_UNRESET)
 
 .PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
 

@@ -1106,7 +1106,14 @@ median of the pins it connects to, which keeps all but one wire short, and
 candidate for each. A connection longer than 300 um gets a chain of spare
 gates as repeaters, found by a shortest-path search over the free spares
 with an estimated delay per hop (inverters first, AND and OR with joined
-inputs if needed, never inverting overall). The spare gates leave their tie
+inputs if needed, never inverting overall). A base net whose driver has
+size 1 takes at most 150 um of new wire in all its branches together, and
+from size 2 up each branch may reach 300 um, as from a size-2 spare inverter.
+A base net named in ``RESPIN_WEAK_NETS`` gives no new branch, and the change
+rebuilds its value from its inputs instead. On the current base that is
+``u_estimator._0274_``, an inv_1 with no free spare within 50 um, whose two
+new branches of 81 and 100 um took it to 0.88 ns against the 0.75 ns limit
+(``enable-1``). The spare gates leave their tie
 nets, the touched nets lose their wires, and the incremental global route and
 the detailed router wire them again. Antenna violations would be mended with
 metal bridges only, since no diode may be added. The script fails if any cell
@@ -1201,7 +1208,7 @@ regions sized by the same rule from the grade's own cells. Its synthesis for
 8.0 ns takes a late derate of 1.10 over the layout's 1.05, which left more
 room at placement in every unit (``g125-place-3``), and the resampler's region
 spills from the west strip into channel C2 of column W once its cells outgrow
-the strip. Five settings of its own (``grade.mk``) differ from the base:
+the strip. Six settings of its own (``grade.mk``) differ from the base:
 
 - Gap W-W2 beside R3 has no rows (``GAP_CLEAR``). The nets of the cells that
   stood there, 504 of them, had to leave through the gap's two mouths, which
@@ -1225,8 +1232,20 @@ the strip. Five settings of its own (``grade.mk``) differ from the base:
   since the south band's tap pattern and the tap step's leave gaps where
   they meet, and a spare flop stood 18.86 um from a tap there
   (``g125-shift-2``); 14 taps, no wire changed.
+- The layout is release 1.3's. Synthesis reads the grade's RTL with the
+  enable synchronizer of the sample registers reset with the sample domain,
+  as it was then (``SYNTH_PATCHES``, ``eco/g125_layout_netlist.diff``), which
+  gives release 1.3's netlist byte for byte, and the last step of the ECO
+  stage moves the reset pins of that synchronizer's two flops to the high tie
+  of the nearest spare group, 25 and 41 um away (``ECO_UNRESET``,
+  ``flow/eco_unreset.tcl``). The two nets are routed again and nothing else
+  changes. The equivalence check and sign-off read the RTL as it stands.
+  Laid out afresh from that RTL, the grade came out of detailed routing at
+  -0.837 ns with 74 slew misses, and its ECO stage did not converge
+  (``g125-enable-1``).
 
-The base keeps all five off, and its layout is release 1.2's.
+The base keeps all six off, and is laid out afresh from the RTL as it stands
+(``enable-1``).
 
 The grade has 906,826 um\ :sup:`2` of cells at synthesis, 7% over the base, so
 it starts at 61.7% of the placeable area against the 58% above, and bands W
