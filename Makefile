@@ -58,6 +58,10 @@ export ECO_MAKE_ROOM
 # 0, as in the base's layout, adds none
 ECO_SHIFT_CROSSING_MARGIN ?= 0
 export ECO_SHIFT_CROSSING_MARGIN
+# Slew limit in ns that the shift-mode ECO holds in its own view, under the constraints' 0.75 ns,
+# since its extraction read a hold buffer's long net 9% lighter than sign-off did (enable-1)
+ECO_SHIFT_SLEW_LIMIT ?= 0.68
+export ECO_SHIFT_SLEW_LIMIT
 # 1 puts a well tap beside each cell that reaches farther than ECO_TAP_LIMIT um from one along
 # either of its wells (flow/eco_taps.tcl); 0, as in the base's layout, leaves the database alone
 ECO_TAP_GAPS ?= 0
@@ -118,7 +122,7 @@ FLOORPLAN_SETTINGS = FLOORPLAN=$(FLOORPLAN) UNIT_PLACEMENT=$(UNIT_PLACEMENT) GAP
 PLACE_SETTINGS = PLACEMENT_DRAW=$(PLACEMENT_DRAW) CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 CTS_SETTINGS = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 ECO_SETTINGS = $(strip ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_MOVE_LIMIT=$(ECO_MOVE_LIMIT) ECO_ROUTE_LENGTH_FACTOR=$(ECO_ROUTE_LENGTH_FACTOR) \
-  ECO_MAKE_ROOM=$(ECO_MAKE_ROOM) ECO_SHIFT_CROSSING_MARGIN=$(ECO_SHIFT_CROSSING_MARGIN) \
+  ECO_MAKE_ROOM=$(ECO_MAKE_ROOM) ECO_SHIFT_CROSSING_MARGIN=$(ECO_SHIFT_CROSSING_MARGIN) ECO_SHIFT_SLEW_LIMIT=$(ECO_SHIFT_SLEW_LIMIT) \
   ECO_TAP_GAPS=$(ECO_TAP_GAPS) ECO_TAP_LIMIT=$(ECO_TAP_LIMIT) $(if $(ECO_UNRESET),ECO_UNRESET=$(ECO_UNRESET)))
 $(STAMPS)/%.hash: FORCE
 	@STAMP_SETTINGS='$($(shell echo $* | tr a-z A-Z)_SETTINGS)' flow/stamp.sh $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -135,6 +139,18 @@ $(NETLIST): $(STAMPS)/synth.hash
 	done
 	$(SYNTH_RUN) $(CURDIR)/$@ $(CURDIR)/build/synth/stages $(SYNTH_SOURCES) 2>&1 | tee build/synth/synth.log
 	python3 flow/cells_by_unit.py $@ > build/synth/cells_by_unit.txt
+
+# Synthesis of the RTL as it stands, beside a layout netlist made with SYNTH_PATCHES: sign-off compares
+# the layout's netlist with this one
+RTL_NETLIST := build/synth_rtl/ofdr_combiner.v
+.PHONY: synth-rtl
+synth-rtl: $(RTL_NETLIST)
+$(RTL_NETLIST): $(STAMPS)/synth.hash
+	rm -rf build/synth_rtl
+	mkdir -p build/synth_rtl/rtl
+	cp $(RTL_FILES) build/synth_rtl/rtl/
+	$(SYNTH_RUN) $(CURDIR)/$@ $(CURDIR)/build/synth_rtl/stages \
+	  $(addprefix $(CURDIR)/build/synth_rtl/rtl/,$(notdir $(RTL_FILES))) 2>&1 | tee build/synth_rtl/synth.log
 
 # Macro Liberty without the 0.04 ns slew limit on address and mask pins
 build/lib/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib

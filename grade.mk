@@ -34,6 +34,9 @@ G125_ECO_SHIFT_CROSSING_MARGIN ?= 0.06
 # rows (g125-shift-2); taps there from the floorplan on moved the placement, and the ECO stage then
 # ended at -0.262 ns (g125-tap-1)
 G125_ECO_TAP_GAPS ?= 1
+# and keeps the constraints' 0.75 ns as the shift-mode ECO's slew limit, as on release 1.3's layout,
+# whose sign-off electrical check passed (signoff-13)
+G125_ECO_SHIFT_SLEW_LIMIT ?= 0.75
 # The grade's layout is release 1.3's: synthesis reads the grade's RTL with the enable synchronizer
 # of the sample registers reset as it was then, and the ECO stage takes that synchronizer's two
 # flops out of reset on metal alone. Laid out afresh from the RTL as it stands (792ce38), the grade
@@ -46,7 +49,7 @@ G125_SETTINGS = $(foreach name,FLOORPLAN UNIT_PLACEMENT CLOCK_STRUCTURE GAP_MOUT
   SYNTH_LATE_DERATE=$(G125_SYNTH_LATE_DERATE) PDN_MET4_PITCH=$(G125_PDN_MET4_PITCH) GAP_CLEAR=$(G125_GAP_CLEAR) \
   ECO_ROUTE_LENGTH_FACTOR=$(G125_ECO_ROUTE_LENGTH_FACTOR) ECO_MAKE_ROOM=$(G125_ECO_MAKE_ROOM) \
   ECO_SHIFT_CROSSING_MARGIN=$(G125_ECO_SHIFT_CROSSING_MARGIN) ECO_TAP_GAPS=$(G125_ECO_TAP_GAPS) \
-  SYNTH_PATCHES=$(G125_SYNTH_PATCHES) ECO_UNRESET=$(G125_ECO_UNRESET)
+  SYNTH_PATCHES=$(G125_SYNTH_PATCHES) ECO_UNRESET=$(G125_ECO_UNRESET) ECO_SHIFT_SLEW_LIMIT=$(G125_ECO_SHIFT_SLEW_LIMIT)
 
 .PHONY: g125-rtl g125-root g125-signoff g125-design base-netlist-check base-netlist-check-bad-input
 
@@ -93,7 +96,7 @@ $(G125)/design.json: $(G125_ROOT)/design.json
 # Sign-off of the grade: its layout, the checks that the base's sign-off takes, and the run
 g125-signoff: $(G125)/design.json
 	@status=0; \
-	$(MAKE) --no-print-directory g125-final || { echo "signoff: the grade's layout failed"; status=1; }; \
+	$(MAKE) --no-print-directory g125-final g125-synth-rtl || { echo "signoff: the grade's layout failed"; status=1; }; \
 	for check in final-timing check-floorplan check-power spares clocks fourstate equivalence check-clock-mouths; do \
 	  $(MAKE) --no-print-directory g125-$$check || { echo "signoff: the grade's $$check failed"; status=1; }; \
 	done; \

@@ -14,6 +14,14 @@ read_db $::env(ECO_OUT)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc
 set_propagated_clock [all_clocks]
+
+# Slew limit of this stage's view. Its extraction reads long nets lighter than sign-off's: on the
+# base of 792ce38 a hold buffer 421 um from the scan input's buffer had 0.724 ns here and 0.789 ns
+# in sign-off, against 0.75 (enable-1).
+if {![info exists ::env(ECO_SHIFT_SLEW_LIMIT)] || ![string is double -strict $::env(ECO_SHIFT_SLEW_LIMIT)]} {
+  error "eco_shift.tcl: ECO_SHIFT_SLEW_LIMIT is not set to a number"
+}
+set_max_transition $::env(ECO_SHIFT_SLEW_LIMIT) [current_design]
 # Shift mode times clk_sample and hclk together, and their trees share no buffer, so a path between
 # them sees the whole of each tree's arrival. This stage's own extraction reads those arrivals
 # lighter than sign-off's: on the grade's layout it read +0.032 ns of hold into

@@ -7,8 +7,11 @@ include = "signoff/ofdr_combiner_g125.limits.toml"
 name = "ofdr_combiner_g125"
 design = "build/g125/design.json"
 
+# The layout's netlist is release 1.3's with the enable synchronizer taken out of reset by the ECO
+# stage (grade.mk, SYNTH_PATCHES and ECO_UNRESET), so sign-off compares it with the synthesis of the
+# RTL as it stands (make g125-synth-rtl), not with the patched synthesis that the layout started from.
 [files]
-synth = "build/g125/root/build/synth/ofdr_combiner.v"
+synth = "build/g125/root/build/synth_rtl/ofdr_combiner.v"
 def = "build/g125/root/build/flow/final/ofdr_combiner.def"
 gds = "build/g125/root/build/flow/final/ofdr_combiner.gds"
 
