@@ -716,6 +716,33 @@ propagated clocks on extracted wires, and their cell area after routing.
      - not read
      - 0
      - 1.121 (base), 1.186 (grade)
+   * - ``enable-1`` (`enable_1.rst <enable_1.rst>`__)
+     - commits ``792ce38`` to ``f119980``: the enable synchronizer without reset; the base laid out afresh with release 1.2's settings, the shift-mode ECO step's slew limit of 0.68 ns, the respin on the new base
+     - GDS; the respin's metal-only layout
+     - flow +0.251 before the ECO stage (nothing to mend); sign-off +0.323 (func, ss)
+     - 0
+     - flow: shift -0.010 before, +0.100 after the shift-mode step; sign-off +0.086 (ff)
+     - not read
+     - 0 (router); sign-off's electrical check failed 2 pins at 0.789 ns before the slew limit, passed after
+     - 1.112
+   * - ``signoff-14`` (`signoff_14.rst <signoff_14.rst>`__)
+     - commit ``f119980`` (release 1.4), fresh clone beside the locked testbench
+     - ``make signoff``: SIGNOFF PASS for the base and the respin, SIGNOFF OPEN for the grade (mutants listed), lock check applied; exit 0
+     - sign-off: +0.323 (base, respin), +0.216 (grade)
+     - 0
+     - sign-off: +0.086 (base, respin), +0.052 (grade)
+     - not read
+     - 0
+     - 1.112 (base), 1.186 (grade)
+   * - ``g125-enable-1``, ``g125-enable-2`` (`g125_enable.rst <g125_enable.rst>`__)
+     - commits ``792ce38`` (laid out afresh) and ``da6c155`` to ``f119980`` (release 1.3's layout, the enable synchronizer taken out of reset by a metal ECO)
+     - ``-1`` stopped in the ECO stage; ``-2`` GDS
+     - ``-1`` flow -0.837 after detailed routing; ``-2`` as release 1.3 (+0.091 after the ECO stage)
+     - 0
+     - ``-2`` flow +0.079 (func), final timing +0.053 (shift, ff)
+     - ``-1`` 17,743 tracks in the ECO stage's global routes
+     - ``-2`` 0 (router)
+     - 1.186 (``-2``)
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -1006,3 +1033,32 @@ release 1.3: ``make signoff`` in a fresh clone of ``b212a22`` built the same
 three layouts and gave SIGNOFF PASS for the base and the respin and SIGNOFF
 OPEN for the grade, whose only miss is the listed mutants check, in 94
 minutes.
+
+``sample-reset-start`` (`sample_reset_start.rst <sample_reset_start.rst>`__):
+a draft of the ``sample_reset`` case with its first sweep after the reset in
+the first cycle after the domain leaves reset failed the base and respin
+benches as it should on the RTL before the enable fix, and on the RTL after
+it failed only the locked bench's 2,000 ns wait for STATUS to read 0, since
+that frame holds the resent AVG_SHIFT for a sweep period. The case was not
+kept, and the start is a listed missing test.
+
+``enable-1`` (`enable_1.rst <enable_1.rst>`__): with the enable synchronizer
+out of reset the base was laid out afresh with release 1.2's settings and
+closed in the flow (+0.251 ns before the ECO stage). Sign-off failed two pins
+at 0.789 ns on a shift-mode hold buffer's long net, which the ECO stage read
+at 0.724 ns; a slew limit of 0.68 ns in that step's view mended it. The
+respin on the new base needed each size-1 base driver's new wire counted
+over all its branches, one net rebuilt from its flop, and a longer reach for
+larger drivers.
+
+``g125-enable-1`` and ``g125-enable-2`` (`g125_enable.rst <g125_enable.rst>`__):
+laid out afresh, the grade came out of detailed routing at -0.837 ns and its
+ECO stage did not converge; release 1.3's layout with the synchronizer's two
+flops moved to a spare group's high tie on metal alone is proved equivalent
+to the RTL and repeats release 1.3's figures.
+
+``signoff-14`` (`signoff_14.rst <signoff_14.rst>`__) is the release run of
+release 1.4: ``make signoff`` in a fresh clone of ``f119980`` built the new
+base, the respin on it and the grade with its metal ECO, and gave SIGNOFF PASS
+for the base and the respin and SIGNOFF OPEN for the grade, whose only miss
+is the listed mutants check, in 124 minutes.
