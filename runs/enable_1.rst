@@ -8,6 +8,32 @@ eight threads, on ``792ce38`` and then on the commits named below). Synthesis
 gave 83,835 cells with 16,127 registers; the two flops of
 ``u_sample_registers.u_enable_sync`` are now flops without reset.
 
+The register unit bench
+-----------------------
+
+The locked register bench now checks that the sample side's ``enable``
+equals CONTROL.ENABLE in the first ``clk_sample`` cycle after ``rst_n``
+rises when ENABLE has been steady for four cycles. ``make -f
+tb/units/registers.mk``, seeds 1 to 8 in both synchronizer builds (RTL
+synchronizer and skew model):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - ``fd8da0b``, enable synchronizer reset by ``rst_n``
+     - 16 of 16 runs fail, 41 failed checks a seed (``first cycle after the
+       sample reset: enable 0, while ENABLE has been 1``), 48 s
+   * - ``035b415``, enable synchronizer without reset
+     - 16 of 16 runs pass (231,758 to 233,718 checks a run)
+
+The top-level bench's runs of a draft case with that start are in
+``sample_reset_start.rst``.
+
+The layout
+----------
+
 .. image:: enable_1_units.png
 
 The placement keeps the units where release 1.2 put them (picture above, the
