@@ -72,9 +72,11 @@ lassign [measure before] setup hold slews
 set drc [violations $::env(ROUTE_DRC)]
 puts "eco before: $drc router violations"
 
-# A database that meets the setup target, hold and limits and routes clean passes through unchanged
+# A database that meets the setup target, hold and limits and routes clean passes through unchanged,
+# with the router's report of the route stage as this stage's
 if {$setup >= $setup_target && $hold >= 0 && $drc == 0 && $slews == 0} {
   puts "eco: nothing to mend"
+  file copy -force $::env(ROUTE_DRC) $drc_report
   write_db $::env(ECO_OUT)
   exit
 }
