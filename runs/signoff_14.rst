@@ -84,3 +84,12 @@ of 1,209 bits) and the grade's equivalence proof (``EQUIVALENT``).
 ``make handoff-notes`` in the same clone wrote ``doc/handoff/`` again;
 ``runs/signoff.csv`` is the run's record. The hand-off views (``make
 handoff``) were not built in this run.
+
+``make ci`` is not part of this run. Run on ``f119980`` in a fresh clone
+(``.ci/run``, empty HOME), it stopped in ``check-route`` with ``FAIL
+router_drc: no report build/flow/eco/eco_drc.rpt``: on the new base the ECO
+stage finds nothing to mend and exited before any routing wrote that report.
+Commit ``f2d4587`` has the stage take the route stage's report in that case;
+rebuilt from the ECO stage, the base's final DEF is unchanged
+(``1d3f61f935f8a636``), and ``.ci/run`` in a fresh clone of ``f2d4587``
+exited 0.
