@@ -351,7 +351,12 @@ since a positive scale does not move the phase. The unit forms
 for the imaginary part, so that the chain carries one inner product a
 segment. With ``(U, V, Z) = (W_a, W_b, conj(C'))`` when ``A >= B`` and
 ``(W_b, W_a, C')`` otherwise, ``rho = U * D' + V * Z``, each of the six
-products taken ``>> 12`` before the sums. ``rho`` is normalized like the
+products is taken of ``D'``, ``C're`` and ``C'im`` as they stand and
+shifted ``>> 12``, and the conjugate's sign is applied to the shifted
+product. For ``A >= B`` that gives
+``rho_re = (U_re D' >> 12) + (V_re C're >> 12) + (V_im C'im >> 12)`` and
+``rho_im = (U_im D' >> 12) + (V_im C're >> 12) - (V_re C'im >> 12)``.
+``rho`` is normalized like the
 column, by the leading one of its one's complement magnitudes, and passed
 through the shared normalizer as ``v = (rho_re', rho_im', 0)``.
 
