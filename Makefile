@@ -58,9 +58,10 @@ export ECO_MAKE_ROOM
 # 0, as in the base's layout, adds none
 ECO_SHIFT_CROSSING_MARGIN ?= 0
 export ECO_SHIFT_CROSSING_MARGIN
-# Slew limit in ns that the shift-mode ECO holds in its own view, under the constraints' 0.75 ns,
-# since its extraction read a hold buffer's long net 9% lighter than sign-off did (enable-1)
-ECO_SHIFT_SLEW_LIMIT ?= 0.68
+# Slew limit in ns that the shift-mode ECO holds in its own view: the constraints' 0.75 ns on the
+# base's layout. 0.68 ns mended a hold buffer's long net that the stage's extraction read 9% lighter
+# than sign-off on the layout of the RTL as it stands (enable-1, release 1.4 at f119980).
+ECO_SHIFT_SLEW_LIMIT ?= 0.75
 export ECO_SHIFT_SLEW_LIMIT
 # 1 puts a well tap beside each cell that reaches farther than ECO_TAP_LIMIT um from one along
 # either of its wells (flow/eco_taps.tcl); 0, as in the base's layout, leaves the database alone
@@ -70,17 +71,22 @@ ECO_TAP_LIMIT ?= 14
 export ECO_TAP_LIMIT
 # Patches of the synthesis copy of the RTL, for a layout that an ECO then brings to the RTL as it
 # stands, and the hierarchy whose flops that ECO takes out of reset (flow/eco_unreset.tcl); the
-# equivalence check then reads the RTL itself. Both empty, as in the base's layout.
-SYNTH_PATCHES ?=
-ECO_UNRESET ?=
+# equivalence check and sign-off then read the RTL itself. The base's layout is release 1.2's:
+# synthesis reads the RTL with the enable synchronizer of the sample registers reset as it was
+# then, and the ECO stage takes its two flops out of reset on metal alone. Laid out afresh from the
+# RTL as it stands (release 1.4 at f119980), the clk_sample tree had 2,173 cells against 1,552 and
+# the clock network drew 30.08 mW against 27.20.
+SYNTH_PATCHES ?= eco/base_layout_netlist.diff
+ECO_UNRESET ?= u_sample_registers.u_enable_sync
 # The respin's change leaves alone the outputs of base cells that drive less than this many pF,
 # and rebuilds their values from their inputs: 0.05 on release 1.0's base, 0.09 on the base of the
 # banded floorplan, where a nor2b_2's net took 96 um of new wire and reached 0.80 ns (fp-d-7)
 RESPIN_WEAK_CAP ?= 0.09
 # and leaves alone these nets of the base, whose drivers pass that limit but stand too far from the
-# spare groups: on the base of 792ce38 the inv_1 of u_estimator._0274_ took two branches of 81 and
-# 100 um and reached 0.88 ns against the 0.75 ns limit, with no free spare within 50 um of it
-RESPIN_WEAK_NETS ?= u_estimator._0274_
+# spare groups: none on the base's layout. On the layout of the RTL as it stands (release 1.4 at
+# f119980) it was u_estimator._0274_, whose inv_1 took two branches of 81 and 100 um and reached
+# 0.88 ns against the 0.75 ns limit, with no free spare within 50 um of it.
+RESPIN_WEAK_NETS ?=
 
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/sky130hd/ofdr_combiner/base
@@ -636,6 +642,7 @@ signoff: final
 # Each revision alone; the respin's half takes the base's final database as it stands
 signoff-base: final
 	@status=0; \
+	$(MAKE) --no-print-directory synth-rtl || { echo "signoff: synth-rtl failed"; status=1; }; \
 	for check in final-timing check-power check-floorplan spares clocks fourstate $(if $(filter balanced,$(CLOCK_STRUCTURE)),check-clock-mouths); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -645,7 +652,7 @@ signoff-base: final
 
 signoff-respin: final
 	@status=0; \
-	$(MAKE) --no-print-directory respin-final respin-design || { echo "signoff: the respin's layout failed"; status=1; }; \
+	$(MAKE) --no-print-directory respin-final respin-design respin-synth || { echo "signoff: the respin's layout failed"; status=1; }; \
 	$(MAKE) --no-print-directory respin-compare || { echo "signoff: respin-compare failed"; status=1; }; \
 	$(MAKE) --no-print-directory final-timing-respin || { echo "signoff: final-timing-respin failed"; status=1; }; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/respin/final/ofdr_combiner.v || { echo "signoff: the respin's scan-shift failed"; status=1; }; \
@@ -688,21 +695,35 @@ $(RESPIN_NETLIST): $(RESPIN)/rtl/files.f constraints/func.sdc tools/synth.tcl to
 	$(SYNTH_RUN) $(CURDIR)/$@ $(CURDIR)/$(dir $@)stages $$(cat $<) 2>&1 | tee $(dir $@)synth.log
 	python3 flow/cells_by_unit.py $@ > $(dir $@)cells_by_unit.txt
 
+# With SYNTH_PATCHES, the change is found between the base's layout netlist and a synthesis of the
+# patched copy through the same patches, so that it holds the respin's change alone; the base's
+# layout already has the ECO that brings it to the RTL as it stands
+RESPIN_LAYOUT_NETLIST := $(if $(SYNTH_PATCHES),$(RESPIN)/synth_layout/ofdr_combiner.v,$(RESPIN_NETLIST))
+$(RESPIN)/synth_layout/ofdr_combiner.v: $(RESPIN)/rtl/files.f $(SYNTH_PATCHES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)rtl
+	cp $$(cat $<) $(dir $@)rtl/
+	for patch in $(SYNTH_PATCHES); do \
+	  patch --quiet --fuzz=0 --no-backup-if-mismatch -p2 -d $(dir $@)rtl < $$patch || exit 1; \
+	done
+	$(SYNTH_RUN) $(CURDIR)/$@ $(CURDIR)/$(dir $@)stages $(addprefix $(CURDIR)/$(dir $@)rtl/,$(notdir $(RTL_FILES))) \
+	  2>&1 | tee $(dir $@)synth.log
+
 # The gates of each change as a patch of the base netlist in the spare pool's cell types, each
 # change under 30 gates. A new synthesis of the whole design can't be compared with the base cell
 # by cell, because synthesis rebuilds logic far from the change.
 respin-gates: $(RESPIN_PATCHED)
-$(RESPIN_PATCHED): $(NETLIST) flow/respin_netlist.py
+$(RESPIN_PATCHED): $(RTL_NETLIST) flow/respin_netlist.py
 	mkdir -p $(dir $@)
-	python3 flow/respin_netlist.py $(NETLIST) $@ $(dir $@)gates.txt
+	python3 flow/respin_netlist.py $(RTL_NETLIST) $@ $(dir $@)gates.txt
 
 # The respin netlist and the patched base netlist against the patched RTL, and the base netlist
-# against the off copy
+# against the off copy; the base netlist is the synthesis of the RTL as it stands
 respin-equivalence: $(RESPIN_NETLIST) $(RESPIN_PATCHED)
 	$(EQUIV_RUN) $(RESPIN_NETLIST) $(RESPIN)/synth/stages $(RESPIN)/equivalence $$(cat $(RESPIN)/rtl/files.f)
-	$(EQUIV_RUN) $(RESPIN_PATCHED) build/synth/stages $(RESPIN)/patch/equivalence $$(cat $(RESPIN)/rtl/files.f)
-respin-off-equivalence: $(NETLIST) $(RESPIN)/off/rtl/files.f
-	$(EQUIV_RUN) $(NETLIST) build/synth/stages $(RESPIN)/off/equivalence $$(cat $(RESPIN)/off/rtl/files.f)
+	$(EQUIV_RUN) $(RESPIN_PATCHED) build/synth_rtl/stages $(RESPIN)/patch/equivalence $$(cat $(RESPIN)/rtl/files.f)
+respin-off-equivalence: $(RTL_NETLIST) $(RESPIN)/off/rtl/files.f
+	$(EQUIV_RUN) $(RTL_NETLIST) build/synth_rtl/stages $(RESPIN)/off/equivalence $$(cat $(RESPIN)/off/rtl/files.f)
 
 # The base revision's testbench on the off copy
 respin-off-bench: $(RESPIN)/off/rtl/files.f
@@ -723,9 +744,9 @@ PYTHON_EXE ?= python3
 .PHONY: respin-change respin-eco respin-final respin-compare respin-compare-moved respin-design \
   respin-layout-equivalence
 respin-change: build/respin/eco/change.tcl
-build/respin/eco/change.tcl: $(RESPIN_NETLIST) $(NETLIST) $(RESPIN_BASE) flow/respin_change.py
+build/respin/eco/change.tcl: $(RESPIN_LAYOUT_NETLIST) $(NETLIST) $(RESPIN_BASE) flow/respin_change.py
 	mkdir -p $(dir $@)
-	python3 flow/respin_change.py --liberty $(CELL_LIB) --base $(NETLIST) --patched $(RESPIN_NETLIST) \
+	python3 flow/respin_change.py --liberty $(CELL_LIB) --base $(NETLIST) --patched $(RESPIN_LAYOUT_NETLIST) \
 	  --layout $(dir $(RESPIN_BASE))6_final.v --weak-cap $(RESPIN_WEAK_CAP) \
 	  $(addprefix --weak-net ,$(RESPIN_WEAK_NETS)) --tcl $@ --report $(dir $@)change.txt
 

@@ -116,9 +116,9 @@ g125-rtl-guard-bad-input: $(RESPIN)/rtl/files.f
 	python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(RESPIN)/rtl $(G125_FILES)
 	! python3 flow/grade_replaced.py --check $(G125_REPLACED) --respin $(G125)/guard_bad $(G125_FILES)
 
-# The base's netlist stays as it was laid out: synthesis of rtl/ must give the netlist whose sha256
-# flow/base_netlist.sha256 holds (written by flow/netlist_hash.py --write from the build of the
-# commit that it names).
+# The base's netlist stays as it was laid out: synthesis of rtl/ through SYNTH_PATCHES must give the
+# netlist whose sha256 flow/base_netlist.sha256 holds (written by flow/netlist_hash.py --write from
+# the build that it names).
 base-netlist-check: $(NETLIST)
 	python3 flow/netlist_hash.py --check flow/base_netlist.sha256 $(NETLIST)
 # The check must fail on a netlist with one cell changed

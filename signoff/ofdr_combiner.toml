@@ -2,8 +2,10 @@
 include = "signoff/ofdr_combiner.limits.toml"
 design = "design.json"
 
+# The synthesis of the RTL as it stands (make synth-rtl); the layout starts from a synthesis through
+# SYNTH_PATCHES, and its ECO stage brings it to this RTL
 [files]
-synth = "build/synth/ofdr_combiner.v"
+synth = "build/synth_rtl/ofdr_combiner.v"
 def = "build/flow/final/ofdr_combiner.def"
 gds = "build/flow/final/ofdr_combiner.gds"
 
