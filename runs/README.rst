@@ -743,6 +743,15 @@ propagated clocks on extracted wires, and their cell area after routing.
      - ``-1`` 17,743 tracks in the ECO stage's global routes
      - ``-2`` 0 (router)
      - 1.186 (``-2``)
+   * - ``unreset-1`` (`unreset_1.rst <unreset_1.rst>`__)
+     - commit ``a4c8dc8``: release 1.2's base layout, the enable synchronizer taken out of reset by a metal ECO; the respin on it
+     - GDS; the respin's metal-only layout; clock figures
+     - flow +0.153 after the ECO stage; sign-off +0.126 (func, ss)
+     - 0
+     - flow +0.106 after the shift-mode step; sign-off +0.089 (ff)
+     - not read
+     - 0 (router)
+     - 1.121
 
 The fp-a and fp-c runs stop at global routing and give their slack there,
 setup at the slow corner and hold at the fast one. Attempt A's runs give the
@@ -1062,3 +1071,10 @@ release 1.4: ``make signoff`` in a fresh clone of ``f119980`` built the new
 base, the respin on it and the grade with its metal ECO, and gave SIGNOFF PASS
 for the base and the respin and SIGNOFF OPEN for the grade, whose only miss
 is the listed mutants check, in 124 minutes.
+
+``unreset-1`` (`unreset_1.rst <unreset_1.rst>`__): release 1.2's base
+layout, built from release 1.2's netlist through a synthesis patch, with the
+enable synchronizer's two flops moved to a spare group's high tie on metal
+alone. Its DEF differs from release 1.2's in three nets only, and its clock
+network draws 27.201 mW and the block 230.068 mW, against release 1.4's
+30.081 and 232.273 mW.

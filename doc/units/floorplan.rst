@@ -1084,7 +1084,9 @@ The metal-only respin
 The respin is built from the base's final database and changes only wires
 and vias from li1 up. Its patched RTL is synthesized with the base's script,
 and ``flow/respin_change.py`` (``make respin-change``) compares that netlist
-with the base netlist. Both are simulated over 2,048 random patterns from
+with the base netlist; since the base's netlist is synthesized through
+``SYNTH_PATCHES``, so is the patched RTL for this comparison, and the
+difference holds the respin's change alone. Both are simulated over 2,048 random patterns from
 their registers, inputs and macro outputs, which pair by name, so every net
 gets a value that stands for its function. A register input whose value
 differs has changed. Where a named net that keeps its value in the patched
@@ -1110,10 +1112,8 @@ inputs if needed, never inverting overall). A base net whose driver has
 size 1 takes at most 150 um of new wire in all its branches together, and
 from size 2 up each branch may reach 300 um, as from a size-2 spare inverter.
 A base net named in ``RESPIN_WEAK_NETS`` gives no new branch, and the change
-rebuilds its value from its inputs instead. On the current base that is
-``u_estimator._0274_``, an inv_1 with no free spare within 50 um, whose two
-new branches of 81 and 100 um took it to 0.88 ns against the 0.75 ns limit
-(``enable-1``). The spare gates leave their tie
+rebuilds its value from its inputs instead; the base's layout needs none.
+The spare gates leave their tie
 nets, the touched nets lose their wires, and the incremental global route and
 the detailed router wire them again. Antenna violations would be mended with
 metal bridges only, since no diode may be added. The script fails if any cell
@@ -1208,7 +1208,7 @@ regions sized by the same rule from the grade's own cells. Its synthesis for
 8.0 ns takes a late derate of 1.10 over the layout's 1.05, which left more
 room at placement in every unit (``g125-place-3``), and the resampler's region
 spills from the west strip into channel C2 of column W once its cells outgrow
-the strip. Six settings of its own (``grade.mk``) differ from the base:
+the strip. Five settings of its own (``grade.mk``) differ from the base:
 
 - Gap W-W2 beside R3 has no rows (``GAP_CLEAR``). The nets of the cells that
   stood there, 504 of them, had to leave through the gap's two mouths, which
@@ -1232,19 +1232,23 @@ the strip. Six settings of its own (``grade.mk``) differ from the base:
   since the south band's tap pattern and the tap step's leave gaps where
   they meet, and a spare flop stood 18.86 um from a tap there
   (``g125-shift-2``); 14 taps, no wire changed.
-- The layout is release 1.3's. Synthesis reads the grade's RTL with the
-  enable synchronizer of the sample registers reset with the sample domain,
-  as it was then (``SYNTH_PATCHES``, ``eco/g125_layout_netlist.diff``), which
-  gives release 1.3's netlist byte for byte, and the last step of the ECO
-  stage moves the reset pins of that synchronizer's two flops to the high tie
-  of the nearest spare group, 25 and 41 um away (``ECO_UNRESET``,
-  ``flow/eco_unreset.tcl``). The two nets are routed again and nothing else
-  changes. The equivalence check and sign-off read the RTL as it stands.
-  Laid out afresh from that RTL, the grade came out of detailed routing at
-  -0.837 ns with 74 slew misses, and its ECO stage did not converge
-  (``g125-enable-1``).
+The base keeps all five off.
 
-The base keeps all six off, and is laid out afresh from the RTL as it stands
+The grade's layout is release 1.3's and the base's release 1.2's, both laid
+out before the enable synchronizer of the sample registers lost its reset.
+Synthesis reads the RTL with that synchronizer reset with the sample domain
+(``SYNTH_PATCHES``: ``eco/g125_layout_netlist.diff`` for the grade,
+``eco/base_layout_netlist.diff`` for the base), which gives those releases'
+netlists byte for byte, and the last step of the ECO stage moves the reset
+pins of the synchronizer's two flops to the high tie of the nearest spare
+group (``ECO_UNRESET``, ``flow/eco_unreset.tcl``), 25 and 41 um away in the
+grade and 34 and 19 um in the base. The two nets are routed again; in the
+base the router also rewires one neighbouring reset net, and nothing else
+changes (``unreset-1``). The equivalence check and sign-off read the RTL as
+it stands. Laid out afresh from that RTL, the grade came out of detailed
+routing at -0.837 ns with 74 slew misses and its ECO stage did not converge
+(``g125-enable-1``), and the base's ``clk_sample`` tree had 2,173 cells
+against 1,552 and its clock network drew 30.08 mW against 27.20
 (``enable-1``).
 
 The grade has 906,826 um\ :sup:`2` of cells at synthesis, 7% over the base, so
