@@ -586,7 +586,8 @@ handoff-notes-base: $(BASE_GDS)
 	python3 flow/timing_summary.py $(SIGNOFF_REPORTS)/ofdr_combiner base doc/handoff/timing_base.txt
 
 handoff-notes-respin: handoff-notes-base $(RESPIN_GOAL)
-	SPARE_DB=$(abspath $(RESPIN_ODB)) SPARE_REVISION=respin SPARE_MAP=$(CURDIR)/doc/handoff/spare_map.txt $(PNR_RUN) flow/spare_map.tcl
+	SPARE_DB=$(abspath $(RESPIN_ODB)) SPARE_REVISION=respin SPARE_MAP=$(CURDIR)/doc/handoff/spare_map.txt \
+	  SPARE_BASE_MAP=$(CURDIR)/doc/handoff/spare_map.txt $(PNR_RUN) flow/spare_map.tcl
 	python3 flow/timing_summary.py $(SIGNOFF_REPORTS)/ofdr_combiner-respin respin doc/handoff/timing_respin.txt
 
 # The flow's part of continuous integration, at full size through detailed routing and the ECO round
