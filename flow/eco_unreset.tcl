@@ -1,8 +1,9 @@
 # Flops taken out of reset on the routed database, on metal alone: each flop under the hierarchy
 # ECO_UNRESET has its RESET_B moved from the reset tree to the high tie of the nearest spare group,
 # and the two nets are routed again. A flop whose reset is held high never resets, which is the RTL
-# of a flop without reset. The grade's layout is release 1.3's, whose enable synchronizer in the
-# sample registers was reset with the sample domain (floorplan document, 'The 125 MHz grade').
+# of a flop without reset. The base's layout is release 1.2's and the grade's release 1.3's, whose
+# enable synchronizer in the sample registers was reset with the sample domain (floorplan document,
+# '125 MHz grade').
 foreach name {ECO_OUT ECO_DIR ECO_UNRESET} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco_unreset.tcl: $name is not set"
