@@ -189,11 +189,11 @@ east edge, where the abstract gives each strap a pin shape of its own
 (1.6 um long). Sign-off's drop analysis takes its sources at these points,
 1 um inside the die.
 
-The block draws 232.3 mW at the slow corner on the sign-off workload (run
-``signoff-14``, release 1.4; 230.1 mW in release 1.2, 241.1 mW in release 1.1
-and 228.5 mW in release 1.0), which is about 145 mA on each rail at 1.60 V. The specification gives the block 3% of the supply as
-static drop on each rail, counted from the strap ends, and run ``signoff-14``
-measured 0.33% (5.3 mV),
+The block draws 230.1 mW at the slow corner on the sign-off workload (run
+``signoff-15``, release 1.5, as in release 1.2; 241.1 mW in release 1.1
+and 228.5 mW in release 1.0), which is about 144 mA on each rail at 1.60 V. The specification gives the block 3% of the supply as
+static drop on each rail, counted from the strap ends, and run ``signoff-15``
+measured 0.33% (5.2 mV),
 with each macro counted at 4 mW. Drops add across the levels, so the chip's
 grid from its pads to the strap ends must stay within whatever its own budget
 leaves after the block's 3%.
@@ -326,7 +326,8 @@ ID reads the same value in both, so software tells them apart by FADE_HOLD,
 as the interface document describes in its section 'Revisions': with the
 laser off, every segment after the first lies below the fade floor, and a
 sweep sets bit 10 only in the respin. ``doc/handoff/spare_map.txt`` lists every
-spare group with its cells and places, and which of them the respin uses.
+spare group with its cells and places, and which of them the respin uses
+and which the base's own layout uses (a tie, for the enable synchronizer).
 
 Changes in release 1.1
 ----------------------
@@ -421,23 +422,21 @@ floorplan, and the respin on that base. What the chip connects to:
   hold at the fast corner +0.089 ns (+0.095), in the respin +0.124 and
   +0.089 ns (+0.136 and +0.025).
 
-Changes in release 1.4
+Changes in release 1.5
 ----------------------
 
-Release 1.4 mends a sweep start in the first cycle after a sample reset,
+Release 1.5 mends a sweep start in the first cycle after a sample reset,
 which the block lost while ENABLE was set: the enable's synchronizer in the
 sample registers now keeps following CONTROL.ENABLE through a sample reset.
-The base is laid out afresh from that RTL on release 1.2's floorplan and
-settings, and the respin is rebuilt on it. What the chip connects to:
+The base keeps release 1.2's layout, in which the synchronizer's two flops
+have their reset pins wired to a spare group's high tie, and the respin is
+rebuilt on it. What the chip connects to:
 
-- Pins and die: unchanged. The pin order of release 1.4
-  (``doc/handoff/pin_order.txt``) agrees with release 1.2's for all 215
-  signal pins in side, order, name, direction, layer and centre, compared
-  line by line; the antenna values behind 131 pins changed with the new
-  placement, and the abstract carries them.
-- Clocks: the trees are built by the same scripts on a new placement.
-  Sign-off's mean arrival at the registers in ``signoff-14`` (release 1.2's
-  in ``signoff-10`` in brackets):
+- Pins and die: unchanged. The pin order (``doc/handoff/pin_order.txt``)
+  is release 1.2's, and so is every wire of a net at a pin, which the
+  abstract's antenna values come from.
+- Clocks: the trees are release 1.2's, cell for cell. Sign-off's mean
+  arrival at the registers in ``signoff-15``:
 
   .. list-table::
      :header-rows: 1
@@ -447,24 +446,27 @@ settings, and the respin is rebuilt on it. What the chip connects to:
        - tt, 1.80 V, 25 C
        - ff, 1.95 V, -40 C
      * - ``clk_sample``
-       - 4.426 ns (4.464)
-       - 2.479 ns (2.501)
-       - 1.658 ns (1.686)
+       - 4.464 ns
+       - 2.501 ns
+       - 1.686 ns
      * - ``hclk``
-       - 4.068 ns (3.524)
-       - 2.303 ns (2.027)
-       - 1.546 ns (1.376)
+       - 3.525 ns
+       - 2.027 ns
+       - 1.376 ns
 
-  ``hclk`` arrives about 0.54 ns later at ss than in release 1.2, and the
-  timing models carry it. The skew over the port registers at ss is
-  0.376 ns for ``clk_sample`` and 0.028 ns for ``hclk``.
-- Power: 232.3 mW at the slow corner on the sign-off workload, 30.1 mW of it
-  in the clock network; static drop 0.33% (5.3 mV).
+  The skew over the port registers at ss is 0.328 ns for ``clk_sample`` and
+  0.079 ns for ``hclk``.
+- Power: 230.1 mW at the slow corner on the sign-off workload, 27.2 mW of
+  it in the clock network; static drop 0.33% (5.2 mV).
 - Timing at the ports: the budgets and constraints are unchanged. Sign-off's
-  setup slack at the slow corner is +0.323 ns and hold at the fast corner
-  +0.086 ns, the same in the respin.
+  setup slack at the slow corner is +0.126 ns and hold at the fast corner
+  +0.089 ns, the same in the respin.
+- A chip that took release 1.4's views takes release 1.5's in their place:
+  release 1.4's base was laid out afresh, and its ``hclk`` arrived about
+  0.54 ns later at ss, 131 pins had other antenna values, and it drew
+  232.3 mW.
 - The 125 MHz grade keeps release 1.3's layout, with the synchronizer's two
-  flops taken out of reset on metal alone.
+  flops taken out of reset in the same way.
 
 125 MHz grade
 -------------
@@ -487,7 +489,7 @@ release 1.2's. What the chip sees differently:
   the grade's met4 straps stand 108.56 um apart, four times the base's pitch,
   and gap W-W2 beside row R3 holds no cells (floorplan document, section
   '125 MHz grade'). Sign-off's power check reads 257.2 mW at the workload's
-  activity (the base 232.3 mW at 110 MHz), 30.9 mW of it in the clock
+  activity (the base 230.1 mW at 110 MHz), 30.9 mW of it in the clock
   network, and its static drop 0.50% at the slow corner, within the 3%.
 - Cells: 91,659 synthesized (the base 83,821); the spare pool is the base's
   script, 123 groups and 1.56% of cell area, every site within 145.1 um of a
@@ -499,7 +501,7 @@ release 1.2's. What the chip sees differently:
 base's, in ``build/handoff/g125/``: GDS, LEF, Liberty, netlists, SPEF, SDC,
 spare-cell map, pin order and the timing summary of its sign-off run.
 
-The grade is not signed off: its sign-off run in ``signoff-14`` gives
+The grade is not signed off: its sign-off run in ``signoff-15`` gives
 SIGNOFF OPEN, every check passing but mutants (25 of 30 drawn mutants caught, 26 needed), which
 stays listed because the bench that sign-off runs is the locked copy and
 can take no better test.
@@ -507,19 +509,21 @@ can take no better test.
 What is not signed off
 ----------------------
 
-Both revisions of release 1.4 are signed off on the same base layout, the
-banded floorplan with the units placed by script, the south band's rows and
-the balanced clock structure (``enable-1``). The release run ``signoff-14``
-(commit ``f119980``, from a clean checkout beside the locked copy of the
-testbench) gave the base SIGNOFF PASS with setup +0.323 ns and hold
-+0.086 ns at their worst corners, and the respin SIGNOFF PASS with the same
-figures, the frozen table unchanged and no cell added, moved, removed or
-resized. Neither has a slew, load or antenna miss, and both have 0 DRC
-markers and a clean LVS. ``doc/handoff/timing_base.txt`` and
-``doc/handoff/timing_respin.txt`` come from the reports of ``signoff-14``.
-Release 1.2 (commit ``8edd534``, release run ``signoff-10``) and release 1.3
-(commit ``b212a22``, release run ``signoff-13``), whose base was release
-1.2's, stay as they were signed off.
+Both revisions of release 1.5 are signed off on the same base layout,
+release 1.2's (the banded floorplan with the units placed by script, the
+south band's rows and the balanced clock structure) with the enable
+synchronizer's two reset pins on a spare group's high tie (``unreset-1``).
+The release run ``signoff-15`` (commit ``a4c8dc8``, from a clean checkout
+beside the locked copy of the testbench) gave the base SIGNOFF PASS with
+setup +0.126 ns and hold +0.089 ns at their worst corners, and the respin
+SIGNOFF PASS with the same figures, the frozen table unchanged and no cell
+added, moved, removed or resized. Neither has a slew, load or antenna miss,
+and both have 0 DRC markers and a clean LVS. ``doc/handoff/timing_base.txt``
+and ``doc/handoff/timing_respin.txt`` come from the reports of
+``signoff-15``. Release 1.4 (commit ``f119980``, release run ``signoff-14``),
+whose base release 1.5 replaces, release 1.2 (commit ``8edd534``, release
+run ``signoff-10``) and release 1.3 (commit ``b212a22``, release run
+``signoff-13``) stay as they were signed off.
 Release 1.1 (commit ``edbdd67``, release run ``signoff-8``) and release 1.0
 (commit ``8bc2c2f``, release run ``signoff-6``) stay as they were signed off.
 

@@ -1232,6 +1232,7 @@ the strip. Five settings of its own (``grade.mk``) differ from the base:
   since the south band's tap pattern and the tap step's leave gaps where
   they meet, and a spare flop stood 18.86 um from a tap there
   (``g125-shift-2``); 14 taps, no wire changed.
+
 The base keeps all five off.
 
 The grade's layout is release 1.3's and the base's release 1.2's, both laid
