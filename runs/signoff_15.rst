@@ -84,7 +84,9 @@ base cells kept apart), wrote ``doc/handoff/`` again: the pin order equals
 release 1.2's line for line, and the spare map gives the respin 25 cells in
 14 groups and the base the tie of ``spare_062``. ``runs/signoff.csv`` is the
 run's record. The hand-off views (``make handoff``) were not built in this
-run, and ``make ci`` is not part of it.
+run, and ``make ci`` is not part of it: ``.ci/run`` in a fresh clone of
+``ec8b364`` (this record's parent, with the same flow) with an empty HOME
+exited 0 in 29 minutes.
 
 Clock figures of this base, from ``unreset-1`` (``make clock-figures``, the
 same DEF): clock network 27.201 mW and block 230.068 mW at ss, against
